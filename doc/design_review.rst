@@ -1,0 +1,142 @@
+Design review of the plan
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. Each fault below was shown with a
+concrete failing case and has been fixed in the specification. The last column
+names the bench run (``test=NAME``) or the flow run that covers it. A second
+reading of the plan later added the cases N1 and N2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``rst_n`` alone cleared the ring-loaded configuration while the slot map
+       SRAM kept its contents. After a swap and a reset, half a frame used the
+       new map and half the old one, a 12-bit link fell back to 16 bits and
+       credit limits of 0 stopped every carrier.
+     - high
+     - Configuration lives in ``clk`` flops that only ``ring_rst_n`` resets,
+       through its own synchronizer.
+     - ``test=reset_core``
+   * - R2
+     - A reset of one side alone broke the four-phase crossing, so a swap was
+       replayed or both sides waited forever. Both resets from a random state
+       let the ``clk`` side act on a random held word.
+     - high
+     - Each half of a crossing is reset by either reset, and each reset lasts
+       at least 40 ns (four ``ring_clk`` periods).
+     - ``test=reset_ring``, ``test=reset_core``, ``test=reset_both``
+   * - R3
+     - The ring could not refuse. With ``rst_n`` held, ring writes were lost or
+       merged, and a node released a cycle late took a data byte as a header.
+     - high
+     - A status byte (done or refused) written by the node that takes the
+       transaction. A node refuses while its ``clk`` side is in reset or busy,
+       and after its own reset takes nothing until ``ring_in_valid`` has been
+       low for a cycle.
+     - ``test=reset_core``, ``test=reset_ring``
+   * - R4
+     - The ring could not tell when a swap had happened, so next-map rows
+       overwrote the map about to go live, or a write hit the active page in
+       mid-frame.
+     - high
+     - Writes name the page. Writes to the active page or while a swap is
+       pending are refused, and the active page and swap-pending bits can be
+       read. A two-step procedure moves a carrier between links.
+     - ``test=ring``, ``test=move``
+   * - R5
+     - The credit limit had no effect above zero, and counting free space in
+       the buffer overflowed it by the grant-to-write delay.
+     - medium
+     - A carrier is granted while granted minus popped is below its limit. A
+       limit above the buffer's capacity (261) is refused.
+     - ``test=backpressure``
+   * - R6
+     - The carrier buffer's return to bypass let a bypassed word overtake the
+       last word read from the SRAM.
+     - high
+     - Bypass only while the SRAM is empty and no read is in flight, and the
+       FIFO keeps room for every read in flight.
+     - ``test=backpressure``
+   * - R7
+     - One push bit per carrier could not report two words committed in one
+       cycle, which happens at 12 bits, so a queue filled and dropped words.
+     - high
+     - The link counts commits not yet reported and reports at most one per
+       carrier per cycle.
+     - ``test=staging``, ``test=workload``
+   * - R8
+     - Read priority starved a bank's write queue, and a four-entry queue
+       dropped words after a DSP stall.
+     - medium
+     - Write queues of 16 entries (see N2), and a bank with waiting writes is
+       taken out of the grants through ``sched_bank_busy``.
+     - ``test=staging``
+   * - R9
+     - Two carriers on one 12-bit link at full slot rate need more than the
+       0.5 words per cycle that the grant spacing allows.
+     - medium
+     - A carrier is limited to one sample per cycle. The workload runs its
+       carriers at legal rates with the other slots invalid, at both widths.
+     - ``test=workload``
+   * - R10
+     - The latency table missed two cycles: the first payload word comes a
+       cycle after the marker, the staging read has four register stages, and
+       the scheduler input register was missing.
+     - low
+     - The table is counted by clock edges and gives 20 of the 24 allowed.
+     - ``test=latency``
+   * - R11
+     - The skew budget left out the 5% derate, and the top's own branch left
+       the tree at the root, so a read-port path missed 100 ps of skew and
+       hold at the slow corner.
+     - high
+     - A common trunk of about 100 ps, link clock pins matched within 10 ps,
+       top sinks within 15 ps of the link mean, 50 ps of nominal spread, and
+       min delays on every link boundary port.
+     - flat timing and the clock report (routed runs)
+   * - R12
+     - The fakeram inputs need 50 ps of hold against about 43 ps of fast
+       clock-to-output, so every SRAM input failed hold by about 15 ps with no
+       buffer budget.
+     - medium
+     - About 3,500 hold buffers are budgeted, near 6% of cell area against the
+       10% limit.
+     - hold buffer share per level (routed runs)
+   * - R13
+     - The deskew depth alone cannot bring a small link up to 24,000 cells.
+     - medium
+     - The depth is set within 8 to 32 from the first synthesis, and if the
+       link is still off, the planned size is corrected with nothing padded.
+     - cell table of the first synthesis in ``runs/``, floorplan check
+   * - R14
+     - The insertion segments added up to more than the plan's own total and
+       about 550 ps after the derate.
+     - low
+     - Segments narrowed to 180 to 230 ps in the link, 140 to 230 ps to the
+       link pins and 460 ps at any sink.
+     - clock report (routed runs)
+   * - N1
+     - After ``ring_rst_n`` in mid-transaction, the top's node forwarded the
+       tail of the cut transaction, and link 0, already out of reset, took its
+       first byte as a header.
+     - high
+     - After reset a node keeps ``ring_out_valid`` low until its own
+       ``ring_in_valid`` has been low for a cycle, so no part of a transaction
+       is ever forwarded.
+     - ``test=reset_ring``
+   * - N2
+     - The bank-busy mark stops reads about six cycles after a write is
+       queued, not three, and bursts of 12-bit words could bring nine writes
+       to a queue of eight.
+     - medium
+     - Write queues of 16 entries. At most 13 words can reach one bank in the
+       seven cycles before reads stop (plan, Staging).
+     - ``test=staging``, pipeline model

@@ -1,0 +1,162 @@
+IQR implementation plan
+=======================
+
+The IQR block is the multi-carrier IQ deinterleaver and carrier router of a 5G
+handset modem's RF interface, built in ASAP7 at 1.0 GHz. Sixteen 16-bit lanes
+arrive from the PHY on the south edge, and eight 64-bit carrier streams leave
+to the DFE on the north edge. The block is four copies of a hardened link
+partition (``iqr_link``) in a row under a top level (``iqr_top``) that holds the
+scheduler, the crossbar and the eight carrier buffers. The behaviour at the
+ports is specified in ``doc/interface.rst`` and the RTL units in
+``doc/units.rst``. This page derives the sizes, the floorplan, the clocking and
+the budgets.
+
+Data flow and rates
+-------------------
+
+A link takes four lanes, 64 bits per cycle. At 16-bit samples a link word
+holds two slots, and at 12-bit samples 64/24 = 2.67 slots, so a link delivers
+at most 1.33 words per cycle to its staging banks and the block accepts
+16 x 16 bits x 1 GHz = 256 Gb/s. A carrier of 491.52 Msps needs 0.49 samples
+per cycle, which the grant spacing (one grant every two cycles, 0.5 words or one
+sample per cycle) covers with 2% to spare.
+
+Each link has two read ports of one word per cycle, so the eight read ports
+give 8 words per cycle against at most 4 x 1.33 = 5.3 words per cycle of input.
+
+Staging write queues
+--------------------
+
+A write queue fills while reads hold its bank. The bank-busy mark stops those
+reads late, because it passes through six registers: the mark register in the
+link, the scheduler's input register, the eligibility register, the grant
+register, the link's grant register and the staging address register. A bank
+can therefore be read for six cycles after its queue first holds a word, and
+words keep arriving for seven.
+
+In seven cycles a 12-bit link unpacks at most 19 samples. With a half word
+held for each of the eight carriers, those complete at most (19 + 8)/2 = 13
+words. A carrier's words go to the four banks in turn, so one bank gets at most
+one word from each carrier that completes one to four words, which bounds the
+writes to a bank by 13. We use 16 entries. After the mark takes effect the
+queue drains at one entry per cycle, faster than a bank fills (0.33 words per
+cycle on average). The pipeline model checks the bound (``doc/protocol_model.rst``).
+
+Carrier buffer capacity
+-----------------------
+
+A carrier buffer holds 256 words in its SRAM, four in its FIFO and one in its
+output register, 261 in all. The FIFO depth covers the SRAM's read latency of
+two cycles with one word per cycle to the DSP. The credit limit is at most 261,
+so the outstanding words of a carrier always fit.
+
+Size
+----
+
+The requirements plan 24,000 cells per link and 16,000 in the top's own logic.
+The main contributors in a link are the deskew FIFOs (four lanes of
+``LANE_DESKEW_DEPTH`` 16-bit words), the four 16-entry write queues (about
+4,600 flops with their read multiplexers), the gather registers and the commit
+counters. The depth is planned at 16 and is set within 8 to 32 from the first
+synthesis to come nearest 24,000 placed cells per link. The measured counts are
+in ``runs/synth_cells.rst``.
+
+Link floorplan
+--------------
+
+The link's macros are four staging banks (``fakeram_256x64``, 16.72 by 42.0 um,
+702 um2 each) and one slot map (``fakeram7_128x64``, 16.72 by 21.6 um, 361 um2),
+3,170 um2 in all. With about 3,200 um2 of standard cells the core needs
+(3,200 + 3,170)/0.54 = 11,800 um2 at 54% utilization, about 110 by 110 um.
+
+Data flows from south to north. The lane input registers and deskew FIFOs fill
+the south band, under the lane pins. The descrambler, unpack and gather logic
+sit in the middle, with the slot map SRAM at the west side of that band. The
+staging banks stand along the north edge as two mirrored pairs in the north-west
+and north-east corners, with their pins (on the left edge of the macro, M4)
+facing the read-port logic between them, which lies under the north pins. Each
+SRAM keeps a halo so that its inputs have room for about five hold buffers each.
+
+Pins: lanes on the south edge, lane n of the link under its FIFO. Read ports,
+scheduler, ring, clock, resets and scan on the north edge, with ``clk`` at the
+centre, ``ring_in_*`` at the west corner and ``ring_out_*`` at the east. Routing
+uses M1 to M6.
+
+Top floorplan
+-------------
+
+The four links stand in a row along the south edge with channels of 10 um
+(at most 12 um), 4 x 110 + 3 x 10 = 470 um plus the edge margins, which gives a
+die about 480 um wide. Above the row is a band of about 70 um. The eight carrier
+buffers stand along the north edge as four mirrored pairs, one pair above each
+link, the scheduler at the centre under the ``clk`` port, and the crossbar switch
+registers between. The die is about 480 by 190 um. Routing uses M1 to M7, and
+because M7 is vertical, the crossbar's 512-bit horizontal bus runs on M4 and M6
+in the band.
+
+Clocking
+--------
+
+``clk`` enters at the north centre. A common trunk of about 100 ps runs south
+into the band and splits there into an H-tree to the four link clock pins,
+matched in length, and a branch for the top's own flops and SRAMs. SRAM clock
+pins hang on the register tree, not on a tree of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment (slow corner, no derate)
+     - budget
+   * - link clock pin to every link sink, SRAMs included
+     - 180 to 230 ps, 30 ps spread within the link
+   * - top clock port to each link clock pin
+     - 140 to 230 ps, matched within 10 ps
+   * - top clock port to the top's own sinks
+     - the mean link sink latency, within 15 ps
+   * - spread over every sink of the block
+     - 50 ps
+   * - any sink
+     - 460 ps at most
+
+Skew is judged on the flat extracted design at the slow corner with the 5%
+derate, late at the latest sink and early at the earliest. At a mean insertion
+of about 410 ps the derate adds 0.05 x 2 x 410 = 41 ps, so 50 ps of nominal
+spread gives about 91 ps against the 100 ps limit. The latest sink at 460 ps
+becomes 483 ps with the late derate, and the port's driving cell adds about
+25 ps, which leaves about 85 ps under the 595 ps insertion limit.
+
+The PHY and the DFE are clocked 595 ps after the root, later than the block's
+mean sink. The port delays count from the block's mean arrival, so the lane and
+ready inputs add that difference to their maximum input delay, and the carrier
+outputs take it as a negative minimum output delay.
+
+Hold
+----
+
+The fakeram inputs need 50 ps of hold at every corner (typical view), against
+about 43 ps of fast clock-to-output plus 8 ps of uncertainty, so each SRAM input
+needs a few hold buffers. With 28 SRAMs of about 74 inputs each we expect about
+1,700 buffers in the top and 1,800 over the four links, about 6% of cell area
+against the 10% limit. The link SDC gives its boundary ports minimum delays as
+well as maximum delays, so hold across the boundary is repaired in the level
+that owns the short path.
+
+Power
+-----
+
+The link's grid has M1 and M2 rails and M5 and M6 straps, with straps over the
+SRAMs, and the link's power pins are its M6 straps. The top adds M7 straps that
+join the link straps, and M8 and M9 straps that carry power only. The static
+drop limit of 3% per rail is shared as 1.0% in the link and 2.0% in the top,
+because the drops add. The SRAMs are taken at 2.0 mW (256 by 64) and 1.2 mW
+(128 by 64).
+
+Scan
+----
+
+Scan chains are built in the flow by swapping flops for scan flops and
+stitching them by location. Each chain holds flops of one clock. A link has
+chains 0 to 2 on ``clk`` and chain 3 on ``ring_clk``. The top passes each link
+chain to its own ports and adds three ``clk`` chains and one ``ring_clk`` chain
+of its own. Clock gates take ``scan_en`` on their test enable, so gated banks
+shift too.
