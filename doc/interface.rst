@@ -227,8 +227,8 @@ recovers d[n] = s[n] ^ s[n-39] ^ s[n-58] (polynomial 1 + x^39 + x^58).
 CRC. The CRC is CRC-16/CCITT-FALSE: polynomial ``16'h1021``, initial value
 ``16'hFFFF``, no reflection and no final inversion. Each scrambled payload word
 is fed most significant bit first. For example, the single word ``16'h0000``
-gives ``16'hE1F0``, and the word sequence ``16'h1234``, ``16'h5678`` gives the
-CRC of the bytes ``12 34 56 78``. A mismatch adds one to the lane's CRC error
+gives ``16'h1D0F``, and the words ``16'h1234``, ``16'h5678`` give ``16'h30EC``,
+the CRC of the bytes ``12 34 56 78``. A mismatch adds one to the lane's CRC error
 counter. The data is delivered all the same.
 
 Alignment and lock
@@ -244,14 +244,17 @@ which all four are non-empty. These four words form a link word, lane 0 in bits
 
 The link counts its link words from the marker (position 0) to the CRC
 (position P + 1). At every position 0, all four words must equal the marker.
-The link is locked from the first position 0 it reads, until:
+The link is locked from the first position 0 it reads (the ``STATUS`` bit
+rises with it), until:
 
 - a word at position 0 is not the marker (marker error), or
 - a lane word arrives at a full deskew FIFO with no read in that cycle
   (deskew error).
 
 Either error adds one to its counter, empties the FIFOs and returns the link to
-hunting. Payload already read stays delivered. With every lane valid in every
+hunting. Payload already read stays delivered. The lane word sampled in the
+cycle of the error is dropped, and hunting starts with the next word. While the
+link is disabled it reads nothing and counts no error. With every lane valid in every
 cycle, lanes whose markers arrive up to ``LANE_DESKEW_DEPTH - 1`` cycles apart
 are aligned. A skew of ``LANE_DESKEW_DEPTH`` cycles or more overflows the
 earliest lane's FIFO and is counted as a deskew error, on each attempt.
