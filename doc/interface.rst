@@ -297,9 +297,14 @@ and bits 2:0 give its carrier. Bits 6:3 are ignored. A slot whose valid bit is
 0 is discarded.
 
 One page is active. A swap is requested through the ``PAGE`` register and takes
-effect at the next position 0 that the link reads while locked. That frame and
-all later frames use the new page. Every frame uses exactly one page. The SRAM
-keeps its contents through every reset.
+effect at the next position 0 that the link reads while locked, including the
+position 0 that gains lock. That frame and all later frames use the new page.
+Every frame uses exactly one page. The SRAM keeps its contents through every
+reset.
+
+After ``ring_rst_n`` page 0 is active, so writes to it are refused. The ring
+master brings a link up by writing page 1, requesting a swap and then setting
+``CONTROL.enable``. The first frame after lock then already uses page 1.
 
 Carrier words
 -------------
@@ -538,7 +543,8 @@ is the register's value at one instant during the transaction. A node refuses:
 
 - while its ``clk`` side is in reset, or its handshake with the ``clk`` side is
   still busy with an earlier transaction;
-- a write to an unknown or read-only address, or a read of an unknown address;
+- a write to an unknown or read-only address, a read of an unknown address,
+  or a slot map write whose row byte has bit 7 set;
 - a slot map write to the active page, or to any page while a swap is pending;
 - a swap request while a swap is pending;
 - a credit limit above 261.
@@ -552,8 +558,9 @@ Transactions seen only in part
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A node counts bytes from the cycle in which ``ring_in_valid`` rises. A run of
-fewer than 11 bytes is forwarded without effect, and bytes after the eleventh
-are forwarded unchanged. After ``ring_rst_n`` a node keeps ``ring_out_valid``
+fewer than 11 bytes has no effect on any register or on the slot map. It is
+still forwarded with its hop count rewritten, and a short read may have its data
+bytes replaced. Bytes after the eleventh are forwarded unchanged. After ``ring_rst_n`` a node keeps ``ring_out_valid``
 low, and takes nothing, until it has seen ``ring_in_valid`` low for a cycle.
 Part of a transaction is therefore never forwarded or acted on after a reset,
 even where the nodes leave reset a cycle apart.
