@@ -237,7 +237,7 @@ Alignment and lock
 A link hunts while it is disabled, after ``rst_n``, and after any alignment
 error. While hunting, each lane discards words until a word equals the marker,
 and then writes that word and every later word into its deskew FIFO of
-``LANE_DESKEW_DEPTH`` words (16 in this build). Once all four FIFOs hold their
+``LANE_DESKEW_DEPTH`` words (8 in this build). Once all four FIFOs hold their
 marker at the head, the link reads one word from each FIFO in every cycle in
 which all four are non-empty. These four words form a link word, lane 0 in bits
 15:0.

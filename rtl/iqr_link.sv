@@ -1,6 +1,6 @@
 // Link partition: lane front end, slot path, staging and the link's ring node
 module iqr_link #(
-  parameter int LANE_DESKEW_DEPTH = 16
+  parameter int LANE_DESKEW_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

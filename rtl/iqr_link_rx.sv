@@ -4,7 +4,7 @@
 // counter checks the marker at every position 0 and tells payload from CRC, and
 // the payload is descrambled and CRC-checked per lane in the next cycle.
 module iqr_link_rx #(
-  parameter int LANE_DESKEW_DEPTH = 16
+  parameter int LANE_DESKEW_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        reset_n,
