@@ -384,8 +384,9 @@ hold:
 - the bank of that word was not busy in link l's input register at edge t - 2.
 
 Each cycle a link gets at most two grants, on different banks (port 0 first),
-and a carrier at most one over all links. Where a carrier waits on two links
-(during a move, see below), the lower-numbered link is served. Within a link,
+and a carrier at most one over all links. Where a carrier has reported words on
+two links (during a move, see below), only the lower-numbered of them may be
+granted it, until it holds no reported word of that carrier. Within a link,
 carriers are chosen round robin, starting after the last carrier granted on that
 link. A request registered at edge t - 2 is granted at edge t at the earliest,
 and the scheduler makes a new match every cycle.
@@ -413,8 +414,8 @@ rising ``clk`` edge where ``car_valid`` and ``car_ready`` are both high, and
 transfer is a pop and is reported to the scheduler.
 
 Words leave in the order they arrive. A word goes straight to the FIFO (bypass)
-only while the SRAM holds no word and no SRAM read is in flight; otherwise it
-is written to the SRAM, and the buffer reads the SRAM into the FIFO while the
+only while the SRAM holds no word, no SRAM read is in flight and the FIFO has
+room; otherwise it is written to the SRAM, and the buffer reads the SRAM into the FIFO while the
 FIFO has room for every read in flight. Writes have priority over reads.
 
 Moving a carrier between links
