@@ -54,20 +54,29 @@ Size
 ----
 
 The requirements plan 24,000 cells per link and 16,000 in the top's own logic.
-The main contributors in a link are the deskew FIFOs (four lanes of
-``LANE_DESKEW_DEPTH`` 16-bit words), the four 16-entry write queues (about
-4,600 flops with their read multiplexers), the gather registers and the commit
-counters. The depth is planned at 16 and is set within 8 to 32 from the first
-synthesis to come nearest 24,000 placed cells per link. The measured counts are
-in ``runs/synth_cells.rst``.
+The first synthesis of the link (ASAP7, slow corner, before scan) gave 34,585
+cells at a deskew depth of 16, and 31,804 at 8. A word of depth costs about 350
+cells, not the 160 first estimated, because each of the four lanes adds a
+16-bit register with its write enable and a wider read multiplexer. The
+largest unit is staging at about 19,900 cells, of which the four 16-entry write
+queues take 11,300 and the eight commit units 3,800. The queue depth comes from
+the bank-busy lateness above and is not a free choice.
+
+Following the rule of the requirements, the depth is set to 8, the value within
+8 to 32 that comes nearest 24,000 placed cells, which tolerates seven cycles of
+lane skew. The link is still about 33,000 placed cells, so the planned link size
+is corrected to 33,000 cells, and nothing is padded or cut. The per-unit counts
+are in ``runs/synth_cells.rst``.
 
 Link floorplan
 --------------
 
 The link's macros are four staging banks (``fakeram_256x64``, 16.72 by 42.0 um,
 702 um2 each) and one slot map (``fakeram7_128x64``, 16.72 by 21.6 um, 361 um2),
-3,170 um2 in all. With about 3,200 um2 of standard cells the core needs
-(3,200 + 3,170)/0.54 = 11,800 um2 at 54% utilization, about 110 by 110 um.
+3,170 um2 in all. The first estimate of 3,200 um2 of standard cells gave a core
+of (3,200 + 3,170)/0.54 = 11,800 um2, about 110 by 110 um. The placed link has
+about 5,400 um2 of cells with scan, so the core needs (5,400 + 3,170)/0.54 =
+15,900 um2 and the outline is about 129 by 129 um.
 
 Data flows from south to north. The lane input registers and deskew FIFOs fill
 the south band, under the lane pins. The descrambler, unpack and gather logic
@@ -86,11 +95,11 @@ Top floorplan
 -------------
 
 The four links stand in a row along the south edge with channels of 10 um
-(at most 12 um), 4 x 110 + 3 x 10 = 470 um plus the edge margins, which gives a
-die about 480 um wide. Above the row is a band of about 70 um. The eight carrier
+(at most 12 um), 4 x 129 + 3 x 10 = 546 um plus the edge margins, which gives a
+die about 560 um wide. Above the row is a band of about 70 um. The eight carrier
 buffers stand along the north edge as four mirrored pairs, one pair above each
 link, the scheduler at the centre under the ``clk`` port, and the crossbar switch
-registers between. The die is about 480 by 190 um. Routing uses M1 to M7, and
+registers between. The die is about 560 by 210 um. Routing uses M1 to M7, and
 because M7 is vertical, the crossbar's 512-bit horizontal bus runs on M4 and M6
 in the band.
 

@@ -1,0 +1,6 @@
+# Link partition, functional mode
+
+# Functional mode holds scan_en low.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] iqr_link.sdc]

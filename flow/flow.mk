@@ -1,0 +1,59 @@
+# Physical flow targets, included by the project Makefile
+
+IQR_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 8
+FLOW_BUILD ?= $(IQR_ROOT)/build/flow
+
+# DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS itself, so the list goes on
+# make's command line. The platform also bars SDF*: we bar only SDFL, so that the resizer can
+# size up the SDFH flops that the scan swap puts in. Synthesis never maps to a scan flop.
+LINK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+
+ORFS_LINK = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(IQR_ROOT)/flow/iqr_link/config.mk \
+	IQR_ROOT=$(IQR_ROOT) \
+	WORK_HOME=$(FLOW_BUILD)/iqr_link \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(LINK_DONT_USE)'
+
+LINK_RESULTS = $(FLOW_BUILD)/iqr_link/results/asap7/iqr_link/base
+
+.PHONY: link-synth link-synth-cells link-floorplan link-gpl link-place link-cts link-final \
+	link-check-floorplan link-clean
+
+link-synth:
+	$(ORFS_LINK) synth
+
+# Cell count per unit after synthesis (runs/synth_cells.rst)
+LINK_DESKEW_DEPTH ?= $(shell sed -n 's/.*parameter int LANE_DESKEW_DEPTH = \([0-9]*\).*/\1/p' $(IQR_ROOT)/rtl/iqr_link.sv)
+
+link-synth-cells: link-synth
+	IQR_ODB=$(LINK_RESULTS)/1_synth.odb IQR_TABLE=$(IQR_ROOT)/runs/synth_cells.rst \
+		IQR_DEPTH=$(LINK_DESKEW_DEPTH) openroad -no_init -no_splash -exit \
+		$(IQR_ROOT)/flow/scripts/synth_cells.tcl
+
+link-floorplan:
+	$(ORFS_LINK) floorplan
+
+# Through global placement, with the scan chains stitched and check_setup clean
+link-gpl:
+	$(ORFS_LINK) 3_3_place_gp
+
+link-place:
+	$(ORFS_LINK) place
+
+link-cts:
+	$(ORFS_LINK) cts
+
+# Routed, filled and streamed: 6_final.odb and 6_final.gds
+link-final:
+	$(ORFS_LINK) finish
+
+# Floorplan and scan targets, held against the placed database
+link-check-floorplan: link-place
+	IQR_ODB=$(LINK_RESULTS)/3_place.odb openroad -no_init -no_splash -exit \
+		$(IQR_ROOT)/scripts/check_floorplan.tcl
+
+link-clean:
+	rm -rf $(FLOW_BUILD)/iqr_link

@@ -1,0 +1,74 @@
+# Link partition, ORFS configuration
+
+export PLATFORM = asap7
+export DESIGN_NAME = iqr_link
+export DESIGN_NICKNAME = iqr_link
+
+IQR_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export IQR_ROOT
+export IQR_SCRIPTS = $(IQR_ROOT)/flow/scripts
+
+# Design
+export VERILOG_FILES ?= $(sort $(wildcard $(IQR_ROOT)/rtl/*.sv))
+export SDC_FILE = $(IQR_ROOT)/constraints/iqr_link.sdc
+# SDC_FILE is unset after synthesis, and the hooks read the constraints again.
+export IQR_SDC = $(IQR_ROOT)/constraints/iqr_link.sdc
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x64.lib \
+                         $(LIB_DIR)/fakeram7_128x64.lib
+
+# Corners and threshold voltages
+# LVT comes first, so flops and clock buffers are LVT. SLVT stays at or under 28% of cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Floorplan: a square core at 54% utilization of the placed link (cells, taps and macros).
+# Scan flops, taps and buffers add 6 to 7% to the synthesized area (8,146 um2 synthesized,
+# 8,670 um2 placed), so the core is sized from the netlist at 54 / 1.07 = 50.5%.
+export CORE_UTILIZATION = 50.5
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 1.08
+export FOOTPRINT_TCL = $(IQR_SCRIPTS)/link_pins.tcl
+export POST_FLOORPLAN_TCL = $(IQR_SCRIPTS)/link_post_floorplan.tcl
+
+# Macros: banks in mirrored pairs, 8 um between the banks of a pair, a 1 um hard halo and a
+# 5 um strip at half density along each pin edge
+export MACRO_PLACEMENT_TCL = $(IQR_SCRIPTS)/link_macros.tcl
+export IQR_BANK_CHANNEL = 8.0
+export IQR_MACRO_HALO = 1.0
+export IQR_PIN_STRIP = 5.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# Power grid
+export PDN_TCL = $(IQR_ROOT)/flow/iqr_link/pdn.tcl
+export POST_PDN_TCL = $(IQR_SCRIPTS)/link_post_pdn.tcl
+
+# Placement
+export PLACE_DENSITY ?= 0.62
+export POST_GLOBAL_PLACE_TCL = $(IQR_SCRIPTS)/link_post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(IQR_SCRIPTS)/link_post_detail_place.tcl
+
+# Clock tree: port budgets follow the tree, so the SDC is read again before timing repair.
+export PRE_CTS_TCL = $(IQR_SCRIPTS)/link_pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(IQR_SCRIPTS)/link_post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
