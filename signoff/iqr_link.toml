@@ -33,42 +33,68 @@ reason = "scan flops are swapped in and chained by location in the flow, after s
 # 970 ps left after uncertainty the top's side takes 600 (plan, Link port budgets)
 [[timing.port]]
 name = "lane_*"
-modes = ["func"]
 input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "sched_grant_*"
-modes = ["func"]
 input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rd_*"
-modes = ["func"]
 output_ns = [0.0, 0.6]
 load_ff = 4
 
 [[timing.port]]
 name = "sched_push"
-modes = ["func"]
 output_ns = [0.0, 0.6]
 load_ff = 4
 
 [[timing.port]]
 name = "sched_bank_busy"
-modes = ["func"]
 output_ns = [0.0, 0.6]
 load_ff = 4
 
+# Ring, half the ring_clk period on each side
 [[timing.port]]
 name = "ring_in_*"
-modes = ["func"]
 input_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "ring_out_*"
-modes = ["func"]
 output_ns = [0.0, 5.0]
 load_ff = 4
+
+# Scan chains shift at 100 MHz
+[[timing.port]]
+name = "scan_in"
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out"
+output_ns = [0.0, 0.5]
+load_ff = 4
+
+# Clocks, resets and scan enable: drivers only
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
