@@ -367,7 +367,9 @@ Scheduler and credit
 --------------------
 
 The top's scheduler samples every link's ``sched_push`` and
-``sched_bank_busy``, and every carrier buffer's pops, in an input register. For
+``sched_bank_busy``, and every carrier buffer's pops, in an input register. A
+pop reaches that register two edges after the transfer, because the buffer
+registers it first. For
 each link l and carrier c it keeps the words reported and not yet granted,
 and the bank of the oldest of them. For each carrier it keeps the outstanding
 count: words granted minus words popped by the DSP.

@@ -133,8 +133,8 @@ Top units
      - ``xbar_valid[7:0]``, ``xbar_data[511:0]`` (edge 18)
    * - ``iqr_carbuf`` (eight copies): SRAM, bypass, FIFO, output register
      - ``xbar_valid[c]``, ``xbar_data``, ``car_ready[c]``
-     - ``car_valid[c]``, ``car_data``, ``pop`` (``car_valid & car_ready``,
-       registered in the scheduler),
+     - ``car_valid[c]``, ``car_data``, ``pop`` (a transfer, registered in the
+       buffer and again in the scheduler's input register),
        ``overflow`` (pulse)
    * - ``iqr_top_regs``: credit limits and top counters
      - ``cfg_*`` from node 0, ``occupancy``, ``overflow``

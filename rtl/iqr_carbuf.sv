@@ -130,6 +130,14 @@ module iqr_carbuf (
     car_data <= fifo_data[fifo_read_ptr];
   end
 
-  assign pop = car_valid && car_ready;
+  // Registered here because car_ready arrives late and the scheduler sits at the centre
+  // of the die. The extra cycle only delays returned credit.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pop <= 1'b0;
+    end else begin
+      pop <= car_valid && car_ready;
+    end
+  end
 
 endmodule

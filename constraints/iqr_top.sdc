@@ -1,0 +1,104 @@
+# Top level constraints, shared by both modes and by the flow (ps, fF)
+
+# Clocks
+if {![info exists clk_period]} {
+  set clk_period 1000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Drivers and loads
+# Every input is driven by a BUFx4 at most. The carrier streams cross the north channel to
+# the DFE, which is about 40 um of wire and a gate.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 8 [all_outputs]
+
+# Port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# The PHY and the DFE are clocked 595 ps after the root, 185 ps after the planned mean sink
+# of 410 ps. Inputs from them add the offset to their max delay, and the carrier outputs
+# take it as a negative min.
+set lanes [get_ports {lane_data[*] lane_valid[*]}]
+set_input_delay {*}$clk_outside -max 535 $lanes
+set_input_delay {*}$clk_outside -min 0 $lanes
+
+set carrier_outputs [get_ports {car_data[*] car_valid[*]}]
+set_input_delay {*}$clk_outside -max 685 [get_ports {car_ready[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {car_ready[*]}]
+set_output_delay {*}$clk_outside -max 500 $carrier_outputs
+set_output_delay {*}$clk_outside -min -185 $carrier_outputs
+
+# Ring
+set ring_inputs [get_ports {ring_in_data[*] ring_in_valid}]
+set ring_outputs [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay {*}$ring_outside -max 5000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 5000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Scan, chain 4l+j is link l's chain j, chains 16 to 18 are the top's own on clk.
+# Chains 3, 7, 11, 15 and 19 run on ring_clk.
+set ring_chains {3 7 11 15 19}
+set clk_scan_inputs {}
+set clk_scan_outputs {}
+set ring_scan_inputs {}
+set ring_scan_outputs {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  if {$chain in $ring_chains} {
+    lappend ring_scan_inputs "scan_in\[$chain\]"
+    lappend ring_scan_outputs "scan_out\[$chain\]"
+  } else {
+    lappend clk_scan_inputs "scan_in\[$chain\]"
+    lappend clk_scan_outputs "scan_out\[$chain\]"
+  }
+}
+set_input_delay {*}$clk_outside -max 500 [get_ports $clk_scan_inputs]
+set_input_delay {*}$clk_outside -min 0 [get_ports $clk_scan_inputs]
+set_output_delay {*}$clk_outside -max 500 [get_ports $clk_scan_outputs]
+set_output_delay {*}$clk_outside -min 0 [get_ports $clk_scan_outputs]
+set_input_delay {*}$ring_outside -max 5000 [get_ports $ring_scan_inputs]
+set_input_delay {*}$ring_outside -min 0 [get_ports $ring_scan_inputs]
+set_output_delay {*}$ring_outside -max 5000 [get_ports $ring_scan_outputs]
+set_output_delay {*}$ring_outside -min 0 [get_ports $ring_scan_outputs]
+
+# scan_en reaches flops of both clocks. It is held in both modes and only the flow times it
+# switching, so it gets a short budget, which leaves its buffer tree and the 70 ps SE setup
+# time of SDFH inside one clk cycle.
+set_input_delay {*}$clk_outside -max 100 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_outside -max 100 [get_ports scan_en] -add_delay
+set_input_delay {*}$ring_outside -min 0 [get_ports scan_en] -add_delay
+
+# Resets
+set reset_ports [get_ports {rst_n ring_rst_n}]
+set reset_pins [get_pins -hierarchical */RESETN]
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# Both resets are asynchronous at the port and load only the reset synchronizers of the top
+# and the links, on RESETN of DFFASRHQNx1, the only flop with a reset pin. Only that path
+# is bounded.
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports -to $reset_pins
+# Removal is meaningless for an asynchronous assertion, and release is synchronized inside.
+set_false_path -hold -from $reset_ports -to $reset_pins
+
+# The ring crossings are a four-phase request and acknowledge with held data, so only the
+# path delay is bounded, to one clk period.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same bound from ring_clk back to clk
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Held data and synchronized handshakes leave no hold relation from clk to ring_clk,
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# nor from ring_clk to clk.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM macros have a typical view only.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]

@@ -1,0 +1,74 @@
+# Top level, ORFS configuration
+
+export PLATFORM = asap7
+export DESIGN_NAME = iqr_top
+export DESIGN_NICKNAME = iqr_top
+
+IQR_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export IQR_ROOT
+export IQR_SCRIPTS = $(IQR_ROOT)/flow/scripts
+export IQR_TOP_SCRIPTS = $(IQR_ROOT)/flow/iqr_top
+
+# Design
+# The links enter by their Liberty cell, which has no LANE_DESKEW_DEPTH, so the link's own top
+# module stays out: as an RTL black box its instances would carry the parameter's default.
+export VERILOG_FILES ?= $(filter-out %/iqr_link.sv,$(sort $(wildcard $(IQR_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(IQR_ROOT)/constraints/iqr_top.sdc
+# SDC_FILE is unset after synthesis, and the hooks read the constraints again.
+export IQR_SDC = $(IQR_ROOT)/constraints/iqr_top.sdc
+
+# Macros: the carrier buffer SRAMs, and the four links as hard blocks by their abstract
+# (make link-abstract)
+IQR_LINK_ABSTRACT ?= $(IQR_ROOT)/build/topflow/link_abstract
+export IQR_LINK_ABSTRACT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(IQR_LINK_ABSTRACT)/iqr_link.lef
+export SYNTH_BLACKBOXES = iqr_link
+# The slot map SRAM lives only in the link, but its wrapper is among the RTL files and names it.
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x64.lib \
+                         $(IQR_LINK_ABSTRACT)/iqr_link_slow.lib \
+                         $(LIB_DIR)/fakeram7_128x64.lib
+
+# Corners and threshold voltages, as in the link
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/fakeram_256x64.lib \
+                        $(IQR_LINK_ABSTRACT)/iqr_link_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeram_256x64.lib \
+                        $(IQR_LINK_ABSTRACT)/iqr_link_fast.lib
+
+# Synthesis, as in the link
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Floorplan: the link row along the south edge and a 70 um band above it. DIE_AREA, CORE_AREA,
+# IQR_LINK_CHANNEL and IQR_LINK_SOUTH follow the link's size and come from outline.py on make's
+# command line.
+export FOOTPRINT_TCL = $(IQR_TOP_SCRIPTS)/floorplan.tcl
+# Constraint check and scan flop swap, as in the link
+export POST_FLOORPLAN_TCL = $(IQR_SCRIPTS)/link_post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(IQR_TOP_SCRIPTS)/macros.tcl
+export IQR_PAIR_CHANNEL = 12.0
+export IQR_MACRO_HALO = 1.0
+export IQR_PIN_STRIP = 5.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# Power grid
+export PDN_TCL = $(IQR_TOP_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(IQR_SCRIPTS)/link_post_pdn.tcl
+
+# Placement
+export PLACE_DENSITY ?= 0.60
+export PRE_GLOBAL_PLACE_TCL = $(IQR_TOP_SCRIPTS)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(IQR_TOP_SCRIPTS)/post_global_place.tcl
+# Legality, supplies and placed timing at both corners, as in the link
+export POST_DETAIL_PLACE_TCL = $(IQR_SCRIPTS)/link_post_detail_place.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

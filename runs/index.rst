@@ -1,0 +1,66 @@
+Runs
+====
+
+One row per flow run that reached a stage. Timing is at the slow corner with
+scan flops, the 5% derate (10% on SRAMs) and 30 ps of setup uncertainty. Runs
+before the clock tree use ideal clocks. Area is standard-cell area without
+macros, taps or fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - link-01
+     - link
+     - placement (depth 16, fixed 130.7 um outline)
+     - -8.3
+     -
+     -
+     - not run
+     - not run
+     - 33,342
+     -
+     - ``link_place.rst``
+   * - link-02
+     - link
+     - placement (depth 8)
+     - -17.2
+     - -128
+     - -1.6
+     - not run
+     - not run
+     - 32,848
+     - 5,417
+     - ``link_place.rst``
+   * - link-03
+     - link
+     - clock tree, stopped in hold repair
+     - -27
+     -
+     - -54.6
+     - not run
+     - not run
+     -
+     -
+     - ``link_cts_01.rst``
+   * - link-04
+     - link
+     - placement (depth 8, staging RTL revised)
+     - +11.0
+     - 0
+     - -0.2
+     - not run
+     - not run
+     - 32,757
+     - 5,423
+     - ``link_place.rst``
