@@ -8,15 +8,26 @@ up to eight component carriers by credit to eight 64-bit sample streams for the
 front-end DSP. A byte-wide register ring on its own clock loads slot maps,
 credit limits and link settings.
 
-LAYOUT_PICTURE
+The layout picture will be added with the first placed run of both levels.
 
 ## Targets and results
 
-RESULTS_TABLE
+No target has been measured on a routed design yet. Figures so far come from
+placement with ideal clocks (`runs/index.rst`).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| link placed cells | planned 33,000 (corrected from 24,000) | 32,757 | link-04 |
+| link utilization | 54% | 53.8% | link-04 |
+| link setup WNS at SS, placed | within 5% of the period | +11.0 ps | link-04 |
+| SLVT share (link) | at most 28% | 25.0% | link-04 |
 
 ## Status
 
-STATUS_TEXT
+Work in progress, not signed off. The RTL of both levels, the link's
+constraints and flow through placement, and the top's flow through placement
+are in place. The scheduler RTL, the testbench, the protocol models and the
+clock trees are not finished. Nothing has been routed.
 
 ## Using the repository
 
