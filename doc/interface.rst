@@ -396,8 +396,11 @@ and the scheduler makes a new match every cycle.
 The credit limit of each carrier is loaded by the ring and may be 0 to 261, the
 capacity of the carrier buffer (256 SRAM words, four FIFO words and the output
 register). A larger value is refused. With a limit of 0 the carrier is never
-granted. Lowering the limit below the outstanding count stops grants until the
-count falls below the new limit. The outstanding count never exceeds the limit.
+granted. A new limit applies to grants from the second edge after it is loaded,
+so the grant registered in the edge right after a change may still use the old
+limit. Lowering the limit below the outstanding count stops grants until the
+count falls below the new limit. The outstanding count never exceeds the larger
+of the old and the new limit, and after that one edge never exceeds the limit.
 
 Crossbar
 --------
@@ -429,9 +432,11 @@ the output is then free. To keep the order, the ring master moves a carrier in
 two steps:
 
 1. Swap in maps on link a that stop carrier c (its slots invalid or given to
-   another carrier) and wait until ``PAGE`` shows the swap done, then until
-   ``OCCUPANCY`` of carrier c at the top stops changing and link a's queue is
-   drained (one frame and the latency of the path is enough).
+   another carrier) and wait until ``PAGE`` shows the swap done. Then wait until
+   ``OCCUPANCY`` of carrier c reads below its credit limit and has not changed
+   for a frame. Only then is link a's queue of c known to be empty, because a
+   carrier held at its limit by a stalled DSP keeps words on link a while its
+   occupancy stands still.
 2. Swap in maps on link b that start carrier c.
 
 Latency

@@ -1,0 +1,291 @@
+Grant and credit protocol models
+================================
+
+The links, the scheduler and the carrier buffers share one protocol. A link
+reports each committed word on ``sched_push`` and marks banks with waiting
+writes on ``sched_bank_busy``. The scheduler grants read ports by credit, the
+link returns the word four cycles later, the crossbar steers it to its carrier
+buffer, and each pop returns one credit. This protocol decides order, loss and
+buffer overflow, so we model-checked it in Murphi (rumur) before the
+scheduler's RTL was written. There are two models in ``model/murphi``. The
+messages model treats every signal as a message with an arbitrary delay, and
+the pipeline model steps the scheduler's two-stage pipeline and the link's
+staging edge by edge.
+
+Messages model
+--------------
+
+``iqr_messages.m`` has two links, two carriers and two banks. Every step is
+one message or one action of one unit:
+
+- a word is accepted into a link's write queue, committed, and reported,
+- the link's bank busy state reaches the scheduler,
+- the scheduler grants, the link reads the granted word, the crossbar delivers
+  it, the DSP pops it and the pop reaches the scheduler,
+- the ring writes a credit limit (any value from 0 to the buffer capacity, so
+  both raising and lowering), and moves carrier 1 between the links with the
+  two-step procedure.
+
+Each link queue holds one word per carrier, the carrier buffer holds two words,
+and two grants can be in flight to a link. Words carry a tag that counts from
+the word the buffer expects next. A message that the receiving state does not
+expect stops the run: a grant for a carrier without a committed word, a grant
+that expects another bank than the oldest word's, a pop with nothing
+outstanding, a word for a full buffer, or a word out of order.
+
+The invariants are that the scheduler's count of each queue equals the link's
+committed words less the pushes and grants in flight, that the outstanding
+count equals the words in flight, in the buffer and in pop messages, and that a
+grant never raises the count above the limit. For deadlock we check that
+whenever a carrier has waiting words and credit, some step that does not depend
+on the environment is enabled, and that from every state all carriers can
+drain (rumur ``liveness``).
+
+The model leaves out timing, the round robin, the write queue depth, resets and
+drops. Read data of one carrier is assumed to return in grant order, which the
+equal latency of all links gives. A queue of two words per carrier ran past
+five minutes, so the queue is one word deep, and only carrier 1 moves (carrier
+0 stays on link 0, where carrier 1 collides with it).
+
+Pipeline model
+--------------
+
+``iqr_sched_pipe.m`` fires one rule per ``clk`` edge. The edges are those of the
+latency table in the specification, from the write queue (edge 7) to the
+carrier buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - registers in the model
+   * - 7
+     - write queue of each bank (entries are carrier numbers)
+   * - 8
+     - SRAM write, commit in order, ``sched_push`` and the backlog of unreported
+       commits, ``sched_bank_busy``
+   * - 9
+     - scheduler input register (push, bank busy, pop)
+   * - 10
+     - eligibility register (stage 1)
+   * - 11
+     - grant register (stage 2), per link two ports with carrier and bank
+   * - 12, 13
+     - link grant register, staging address register (takes the oldest word)
+   * - 14
+     - SRAM read from the address register, which takes the bank from the
+       write queue
+   * - 15
+     - one data register in place of the read data, port, row and switch
+       registers (edges 15 to 18)
+   * - 16
+     - carrier buffer (edges 19 and 20), then the pop flop and the input
+       register
+
+The scheduler keeps, per link and carrier, the reported words not yet granted
+and the bank of the oldest, and per carrier the outstanding count and the
+limit. Stage 2 applies only the rules that the specification states: the mask
+of every carrier in the grant register, bank busy from the input register, at
+most two grants per link on different banks with port 0 first, at most one
+grant per carrier over all links with the lower link first, and round robin per
+link. Words enter the write queues under a budget of 4/3 word per edge with up
+to two words of one carrier in one edge, which is what a 12-bit link delivers.
+The DSP may stall any carrier in any edge.
+
+Besides the link's own checks (a grant for an empty queue, a bank other than
+the oldest word's, two ports on one carrier or one bank), the model asserts the
+grant conditions of the specification at every grant, counts words into exactly
+one buffer per edge, and checks the same count and credit invariants as the
+messages model. Two bounded waits replace the liveness check, because rumur's
+liveness pass did not finish on this model. A queued write may wait for reads
+at most six edges, and an eligible carrier that is not masked must be granted
+within two edges. A write queue that overflows stops the run.
+
+The model runs in three configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - size
+     - what it covers
+   * - ``pipe_grants``
+     - 2 links, 2 carriers, 2 banks, one word per queue, write queue depth 2
+     - grants and credit, carrier 0's limit written between 1 and 2 at any
+       edge, carrier 1 moved between the links at any edge (without the
+       procedure, so its words can wait on both links)
+   * - ``pipe_queue``
+     - 1 link, 2 carriers, 2 banks, two words per queue, depth 2
+     - write queues under 12-bit bursts and DSP stalls
+   * - ``pipe_hot_bank``
+     - 1 link, 2 carriers, 1 bank, four words per queue, buffer of 3, depth 7
+     - every read on the bank being written, one word an edge (16-bit rate)
+
+The path from the SRAM read to the carrier buffer is one register instead of
+five. The outstanding count covers every word in flight, so a longer path
+changes throughput but none of the checks. The carrier buffer is a plain FIFO
+(its SRAM bypass is tested in its own bench), slots and gather are replaced by
+the word budget, and the model has no reset and no drops. The staging queues
+hold at most four words, far from 128, and the full size of eight carriers on
+four banks is out of reach.
+
+Results
+-------
+
+Both models pass. ``make -C model/murphi run`` builds every configuration into
+``build/murphi`` and runs it with 4 threads and a limit of five minutes, and
+``make -C model/murphi cex`` runs the counterexamples below, each of which must
+fail. Times are wall clock on the shared machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+   * - ``messages``
+     - 2,723,264
+     - 24,822,032
+     - 109 s
+   * - ``pipe_grants``
+     - 3,857,088
+     - 31,316,544
+     - 209 s
+   * - ``pipe_queue``
+     - 309,756
+     - 2,553,568
+     - 15 s
+   * - ``pipe_hot_bank``
+     - 2,402,582
+     - 23,252,472
+     - 134 s
+
+Smallest write queue depth and longest waits found by changing one constant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - smallest depth that passes
+     - longest write wait
+     - longest grant wait
+   * - ``pipe_queue``
+     - 2 (1 overflows)
+     - 1 edge
+     - 1 edge
+   * - ``pipe_hot_bank``
+     - 7 (6 overflows)
+     - 6 edges (5 fails)
+     - within 2 edges
+   * - ``pipe_grants``
+     - 2
+     - within 6 edges
+     - within 2 edges
+
+Six edges is exactly the lateness of the busy mark. A word queued at edge t
+shows on ``sched_bank_busy`` after t + 1 and in the input register after
+t + 2, so the grants at t + 4 and later skip the bank. The grant at t + 3 still
+reads it at t + 6. With every read on one bank and one word arriving each edge,
+the queue reaches seven entries. At full size, six reads of one bank on
+consecutive edges need six carriers whose oldest words lie in that bank, and
+each carrier can put only one word into it while its next three go to the other
+banks. We estimate the peak at about nine entries at 12 bits. This is not
+model-checked. The depth of 16 in the specification covers it, and a depth of
+8 would not be shown safe.
+
+Decisions
+---------
+
+The specification left these points open. The models follow them, and the
+scheduler's RTL must too.
+
+- Stage 1 at edge t - 1 uses the tables as updated at edge t - 2 and adds the
+  pushes and subtracts the pops of the input register. It takes bank busy from
+  the input register and the limit from the limit register.
+- The tables take a grant at the edge that registers it. An RTL that updates
+  them one edge later must subtract the grant register in stage 1.
+- Stage 2 masks every carrier that the grant register holds, on any link, and
+  does not look at credit again.
+- A new credit limit applies to grants from the second edge after it is
+  loaded. The grant in the edge right after the write may still use the old
+  limit, so after a lowering the outstanding count can reach the old limit
+  once. The sentence "The outstanding count never exceeds the limit" should
+  read that a grant never raises the count above the limit in force.
+- The round robin of a link starts after the last carrier granted on it, which
+  is the port 1 carrier when two were granted. Port 0 takes the first winner.
+- The bank of a grant is the scheduler's own count of grants to that link and
+  carrier, modulo 4. The link checks it against the oldest word.
+- ``sched_bank_busy[b]`` after edge t + 1 is the write queue of bank b holding
+  an entry after edge t. A word queued at edge t is written at t + 1 at the
+  earliest, and a queue has room for a word if it is not full after that
+  edge's write.
+- A word commits and is reported in the edge of its SRAM write, one report per
+  carrier and edge, with a count of the rest.
+- A read takes its bank in the edge where the SRAM samples the address
+  register, two edges after the link grant register.
+- A pop reaches the scheduler's input register two edges after the transfer
+  (pop flop, then input register).
+- The ring master starts a moved carrier on its new link only when the old
+  link's queue of that carrier is empty (see the first finding below).
+
+Findings and bench tests
+------------------------
+
+Every counterexample stays in ``make cex`` and needs a test in the top's
+testbench. The sequences are given in the block's own terms.
+
+**Carrier move while held by credit** (``cex_move``). Step 1 of the move
+procedure waits for ``PAGE``, then for ``OCCUPANCY`` to stop changing and one
+frame. If the DSP has stalled the carrier at its limit, ``OCCUPANCY`` stays at
+the limit while the old link still holds reported words. When the new link has
+the lower number, its words win every grant and overtake them. In the Murphi
+trace the old link's word is held by a late bank busy mark instead, with the
+same effect. Step 1 should wait until ``OCCUPANCY`` reads below the carrier's
+credit limit. Test sequence:
+
+1. Carrier 5 runs on link 1 with a limit of 8, and ``car_ready[5]`` is held
+   low until ``OCCUPANCY5`` reads 8 and link 1 holds at least 16 more words of
+   carrier 5.
+2. Link 1 swaps to maps without carrier 5. The test waits for ``PAGE`` to show
+   the swap done and one frame more.
+3. Link 0 swaps to maps that start carrier 5, and ``car_ready[5]`` rises once
+   link 0 has committed words of carrier 5.
+4. The samples carry sequence numbers. With step 1 as written the test expects
+   link 0's words to overtake. With the corrected step 1 (waiting for
+   ``OCCUPANCY5`` below 8 after ``car_ready[5]`` rises) every word arrives in
+   order.
+
+**Limit lowered under a pending grant** (``cex_limit``). Carrier 0 has a limit
+of 2 and one word in its buffer with ``car_ready[0]`` low. A second word is
+reported, and stage 1 registers it as eligible at edge t. The ring lowers the
+limit to 1 between edges t and t + 1, and the grant at t + 1 raises the
+outstanding count to 2. This is the two-edge lag in the decisions above. The
+test lowers a limit from 2 to 1 at every cycle offset from 0 to 4 around the
+push of the second word, with the DSP stalled. It checks that ``OCCUPANCY0``
+never exceeds 2, that no grant of carrier 0 is registered from the second edge
+after the new limit until a pop brings the count below 1, and that
+``BUFFER_DROPS`` stays 0.
+
+**Second stage without the mask** (``cex_mask``). A carrier with one reported
+word is eligible at edge t, granted at t + 1, and still eligible from stage 1
+of t + 1, so without the mask it is granted again at t + 2 for a word it does
+not have. The credit of that grant would never return. Test: a slot map that
+gives a carrier exactly two slots of one frame (one word), a limit of 4 and the
+DSP ready. Exactly one word arrives, and ``OCCUPANCY`` returns to 0.
+
+**Reads on one bank for six edges** (``cex_queue``, ``cex_write_wait``). Two
+carriers each hold three committed words in the one bank, and the write queue
+is empty. Their grants alternate on consecutive edges, so the bank is read on
+six consecutive edges, while the link queues one word for that bank in each of
+them. With a depth of 6 the seventh word overflows, and the first queued write
+waits six edges. The full-size test is the eight-carrier case: slot s on
+carrier s mod 8 at 16 bits, an even DSP stall of 16, 32, 64 and 128 cycles so
+that every carrier's oldest word lies in the same bank, then ``car_ready``
+high. It checks ``DROPS`` at 0, ``QUEUE_PEAK`` at 16 or less (the estimate is
+about 9), and every word in order.
+
+**CRC example.** This one is from the reference model, not from Murphi. One
+word ``16'h0000`` gives ``16'h1D0F``, not ``16'hE1F0``, which is the CRC of a
+single zero byte. The example of ``16'h1234``, ``16'h5678`` (``16'h30EC``) is
+right.

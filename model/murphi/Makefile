@@ -1,0 +1,95 @@
+# Murphi models of the grant and credit protocol (rumur)
+
+BUILD ?= ../../build/murphi
+RUMUR ?= rumur
+CC ?= cc
+CFLAGS ?= -O2 -mcx16
+THREADS ?= 4
+TIME_LIMIT ?= 300
+
+RUMUR_FLAGS = --threads $(THREADS) --pack-state off --value-type int32_t \
+	--deadlock-detection off --colour off
+
+# Each configuration is a model file with some constants replaced.
+messages_SOURCE = iqr_messages.m
+messages_SET =
+
+# grants, credit and moves over two links (the model's own constants)
+pipe_grants_SOURCE = iqr_sched_pipe.m
+pipe_grants_SET =
+
+# one link's write queues under 12-bit bursts and DSP stalls
+pipe_queue_SOURCE = iqr_sched_pipe.m
+pipe_queue_SET = LINKS=1 MOVES=false LIMIT_WRITES=false STAGE_WORDS=2 \
+	BURST=2 WORD_COST=3 INPUTS=36
+
+# one bank that every read hits, filled at the 16-bit rate
+pipe_hot_bank_SOURCE = iqr_sched_pipe.m
+pipe_hot_bank_SET = LINKS=1 MOVES=false LIMIT_WRITES=false BANKS=1 STAGE_WORDS=4 \
+	BUFFER_WORDS=3 QUEUE_DEPTH=7 BUDGET_MAX=3 BUDGET_GAIN=3 WORD_COST=3
+
+CONFIGS = messages pipe_grants pipe_queue pipe_hot_bank
+
+# Counterexamples that the models must find
+cex_move_SOURCE = iqr_messages.m
+cex_move_SET = MOVE_WAITS_FOR_DRAIN=false
+
+cex_limit_SOURCE = iqr_sched_pipe.m
+cex_limit_SET = $(pipe_grants_SET) LIMIT_AT_NEXT_EDGE=true
+
+cex_queue_SOURCE = iqr_sched_pipe.m
+cex_queue_SET = $(filter-out QUEUE_DEPTH=%,$(pipe_hot_bank_SET)) QUEUE_DEPTH=6
+
+cex_write_wait_SOURCE = iqr_sched_pipe.m
+cex_write_wait_SET = $(pipe_hot_bank_SET) WRITE_WAIT=5
+
+cex_mask_SOURCE = iqr_sched_pipe.m
+cex_mask_SET = $(pipe_queue_SET) MASK_GRANTED=false
+
+CEX = cex_move cex_limit cex_mask cex_queue cex_write_wait
+
+set_constants = sed -e '' $(foreach s,$(1),-e 's/^\(  $(word 1,$(subst =, ,$(s))):\).*/\1 $(word 2,$(subst =, ,$(s)));/')
+
+.PHONY: all run cex clean
+.SECONDARY:
+.SECONDEXPANSION:
+
+all: $(addprefix $(BUILD)/,$(CONFIGS) $(CEX))
+
+$(BUILD)/%.m: $$($$*_SOURCE) Makefile
+	@mkdir -p $(BUILD)
+	$(call set_constants,$($*_SET)) $< > $@
+	@for s in $($*_SET); do grep -q "^  $${s%%=*}: $${s#*=};" $@ || { echo "constant $$s not set"; exit 1; }; done
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(BUILD)/%: $(BUILD)/%.c
+	$(CC) $(CFLAGS) -o $@ $< -lpthread
+
+run: all
+	@cd $(BUILD) && status=0; for m in $(CONFIGS); do \
+	  start=$$(date +%s); \
+	  timeout $(TIME_LIMIT) ./$$m > $$m.log 2>&1; rc=$$?; \
+	  end=$$(date +%s); \
+	  states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $$m.log); \
+	  if [ $$rc -eq 0 ] && grep -q 'No error found' $$m.log && ! grep -q '^[[:space:]]*0 states,' $$m.log; then \
+	    echo "PASS $$m: $$states, $$((end - start)) s"; \
+	  else \
+	    echo "FAIL $$m (exit $$rc, see $(BUILD)/$$m.log)"; status=1; \
+	  fi; \
+	done; exit $$status
+
+cex: all
+	@cd $(BUILD) && status=0; for m in $(CEX); do \
+	  timeout $(TIME_LIMIT) ./$$m > $$m.log 2>&1; rc=$$?; \
+	  what=$$(grep -A2 'error trace for the error' $$m.log | sed -n 3p | sed 's/^[[:space:]]*//'); \
+	  if [ $$rc -eq 1 ] && [ -n "$$what" ]; then \
+	    echo "FOUND $$m: $$what"; \
+	  else \
+	    echo "MISSED $$m (exit $$rc, see $(BUILD)/$$m.log)"; status=1; \
+	  fi; \
+	done; exit $$status
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,488 @@
+-- IQR grant and credit protocol as messages between links, scheduler, crossbar and carrier buffers
+
+const
+  LINKS: 2;
+  CARRIERS: 2;
+  BANKS: 2;
+  STAGE_WORDS: 1;
+  BUFFER_WORDS: 2;
+  GRANT_SLOTS: 2;
+  TAGS: 4;
+
+  -- The ring master starts a moved carrier on its new link only once the old
+  -- link's queue of that carrier is empty. False lets it start as soon as the
+  -- old link has committed and reported everything (one frame later).
+  MOVE_WAITS_FOR_DRAIN: true;
+
+type
+  link_t: 0..LINKS-1;
+  carrier_t: 0..CARRIERS-1;
+  bank_t: 0..BANKS-1;
+  tag_t: 0..TAGS-1;
+  stage_count_t: 0..STAGE_WORDS;
+  credit_t: 0..BUFFER_WORDS;
+  source_t: 0..LINKS;
+  grant_count_t: 0..GRANT_SLOTS;
+
+  grant_t: record
+    carrier: carrier_t;
+    bank: bank_t;
+  end;
+
+  reservation_t: record
+    link: link_t;
+    filled: boolean;
+    tag: tag_t;
+  end;
+
+  staging_t: record
+    pending: stage_count_t;
+    committed: stage_count_t;
+    head_tag: tag_t;
+    head_bank: bank_t;
+    pushes: stage_count_t;
+  end;
+
+  link_state_t: record
+    queue: array[carrier_t] of staging_t;
+    grant_count: grant_count_t;
+    grants: array[0..GRANT_SLOTS-1] of grant_t;
+    busy_seen: array[bank_t] of boolean;
+    reported: array[carrier_t] of stage_count_t;
+    grant_bank: array[carrier_t] of bank_t;
+  end;
+
+  carrier_state_t: record
+    source: source_t;
+    draining: source_t;
+    next_tag: tag_t;
+    outstanding: credit_t;
+    limit: credit_t;
+    lowered: credit_t;
+    flight_count: credit_t;
+    flight: array[0..BUFFER_WORDS-1] of reservation_t;
+    buffered: credit_t;
+    pops: credit_t;
+  end;
+
+var
+  links: array[link_t] of link_state_t;
+  carriers: array[carrier_t] of carrier_state_t;
+
+-- helpers
+
+function next_bank(b: bank_t): bank_t;
+begin
+  if b = BANKS - 1 then return 0; else return b + 1; endif;
+end;
+
+function next_tag(t: tag_t): tag_t;
+begin
+  if t = TAGS - 1 then return 0; else return t + 1; endif;
+end;
+
+function prev_tag(t: tag_t): tag_t;
+begin
+  if t = 0 then return TAGS - 1; else return t - 1; endif;
+end;
+
+-- Tags count from the word the carrier buffer expects next, which is always
+-- tag 0. Renumbering after each delivery keeps equal histories in one state.
+procedure renumber(c: carrier_t);
+begin
+  carriers[c].next_tag := prev_tag(carriers[c].next_tag);
+  for l: link_t do
+    if !isundefined(links[l].queue[c].head_tag) then
+      links[l].queue[c].head_tag := prev_tag(links[l].queue[c].head_tag);
+    endif;
+  endfor;
+  for i := 0 to BUFFER_WORDS - 1 do
+    if i < carriers[c].flight_count then
+      if carriers[c].flight[i].filled then
+        carriers[c].flight[i].tag := prev_tag(carriers[c].flight[i].tag);
+      endif;
+    endif;
+  endfor;
+end;
+
+function bank_is_busy(l: link_t; b: bank_t): boolean;
+var bank: bank_t;
+begin
+  for c: carrier_t do
+    -- rumur counts down through an empty range, so every loop has a fixed range
+    bank := links[l].queue[c].head_bank;
+    for i := 1 to STAGE_WORDS do
+      if i <= links[l].queue[c].committed then bank := next_bank(bank); endif;
+    endfor;
+    for i := 1 to STAGE_WORDS do
+      if i <= links[l].queue[c].pending then
+        if bank = b then return true; endif;
+        bank := next_bank(bank);
+      endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
+function grants_in_flight(l: link_t; c: carrier_t): grant_count_t;
+var n: grant_count_t;
+begin
+  n := 0;
+  for i := 0 to GRANT_SLOTS - 1 do
+    if i < links[l].grant_count then
+      if links[l].grants[i].carrier = c then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function unfilled(c: carrier_t; l: link_t): boolean;
+begin
+  for i := 0 to BUFFER_WORDS - 1 do
+    if i < carriers[c].flight_count then
+      if carriers[c].flight[i].link = l & !carriers[c].flight[i].filled then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function lower_link_waiting(l: link_t; c: carrier_t): boolean;
+begin
+  for k: link_t do
+    if k < l & links[k].reported[c] > 0 then return true; endif;
+  endfor;
+  return false;
+end;
+
+function can_grant(l: link_t; c: carrier_t): boolean;
+begin
+  return links[l].reported[c] > 0
+       & carriers[c].outstanding < carriers[c].limit
+       & !links[l].busy_seen[links[l].grant_bank[c]]
+       & links[l].grant_count < GRANT_SLOTS
+       & !lower_link_waiting(l, c);
+end;
+
+function drained(l: link_t; c: carrier_t): boolean;
+begin
+  if MOVE_WAITS_FOR_DRAIN then
+    return links[l].queue[c].pending = 0
+         & links[l].queue[c].committed = 0
+         & links[l].queue[c].pushes = 0
+         & links[l].reported[c] = 0
+         & grants_in_flight(l, c) = 0
+         & !unfilled(c, l);
+  else
+    return links[l].queue[c].pending = 0
+         & links[l].queue[c].pushes = 0;
+  endif;
+end;
+
+-- reset state
+
+startstate "reset"
+begin
+  for l: link_t do
+    for c: carrier_t do
+      links[l].queue[c].pending := 0;
+      links[l].queue[c].committed := 0;
+      undefine links[l].queue[c].head_tag;
+      links[l].queue[c].head_bank := 0;
+      links[l].queue[c].pushes := 0;
+      links[l].reported[c] := 0;
+      links[l].grant_bank[c] := 0;
+    endfor;
+    links[l].grant_count := 0;
+    undefine links[l].grants;
+    for b: bank_t do
+      links[l].busy_seen[b] := false;
+    endfor;
+  endfor;
+
+  -- every carrier starts on link 0, so requests collide there
+  for c: carrier_t do
+    carriers[c].source := 0;
+    carriers[c].draining := LINKS;
+    carriers[c].next_tag := 0;
+    carriers[c].outstanding := 0;
+    carriers[c].limit := 0;
+    carriers[c].lowered := 0;
+    carriers[c].flight_count := 0;
+    undefine carriers[c].flight;
+    carriers[c].buffered := 0;
+    carriers[c].pops := 0;
+  endfor;
+end;
+
+-- sample path into staging
+
+ruleset c: carrier_t do
+  rule "word accepted"
+    carriers[c].source < LINKS
+    & links[carriers[c].source].queue[c].pending + links[carriers[c].source].queue[c].committed < STAGE_WORDS
+  ==>
+  begin
+    alias q: links[carriers[c].source].queue[c] do
+      if q.pending + q.committed = 0 then
+        q.head_tag := carriers[c].next_tag;
+      endif;
+      q.pending := q.pending + 1;
+    endalias;
+    carriers[c].next_tag := next_tag(carriers[c].next_tag);
+  endrule;
+endruleset;
+
+ruleset l: link_t; c: carrier_t do
+  rule "word committed"
+    links[l].queue[c].pending > 0
+  ==>
+  begin
+    alias q: links[l].queue[c] do
+      q.pending := q.pending - 1;
+      q.committed := q.committed + 1;
+      q.pushes := q.pushes + 1;
+    endalias;
+  endrule;
+
+  rule "push reaches scheduler"
+    links[l].queue[c].pushes > 0
+  ==>
+  begin
+    links[l].queue[c].pushes := links[l].queue[c].pushes - 1;
+    if links[l].reported[c] = STAGE_WORDS then
+      error "push for a queue the scheduler already counts as full";
+    endif;
+    links[l].reported[c] := links[l].reported[c] + 1;
+  endrule;
+endruleset;
+
+ruleset l: link_t; b: bank_t do
+  rule "bank busy reaches scheduler"
+    links[l].busy_seen[b] != bank_is_busy(l, b)
+  ==>
+  begin
+    links[l].busy_seen[b] := bank_is_busy(l, b);
+  endrule;
+endruleset;
+
+-- scheduler
+
+ruleset l: link_t; c: carrier_t do
+  rule "grant"
+    can_grant(l, c)
+  ==>
+  begin
+    alias g: links[l].grants[links[l].grant_count] do
+      g.carrier := c;
+      g.bank := links[l].grant_bank[c];
+    endalias;
+    links[l].grant_count := links[l].grant_count + 1;
+    links[l].reported[c] := links[l].reported[c] - 1;
+    links[l].grant_bank[c] := next_bank(links[l].grant_bank[c]);
+    carriers[c].outstanding := carriers[c].outstanding + 1;
+
+    -- read data returns in grant order because every link has the same latency
+    if carriers[c].flight_count = BUFFER_WORDS then
+      error "more words in flight than the carrier buffer holds";
+    endif;
+    alias r: carriers[c].flight[carriers[c].flight_count] do
+      r.link := l;
+      r.filled := false;
+    endalias;
+    carriers[c].flight_count := carriers[c].flight_count + 1;
+  endrule;
+endruleset;
+
+ruleset c: carrier_t do
+  rule "pop reaches scheduler"
+    carriers[c].pops > 0
+  ==>
+  begin
+    carriers[c].pops := carriers[c].pops - 1;
+    if carriers[c].outstanding = 0 then
+      error "pop with nothing outstanding";
+    endif;
+    carriers[c].outstanding := carriers[c].outstanding - 1;
+    if carriers[c].lowered > carriers[c].outstanding then
+      carriers[c].lowered := carriers[c].outstanding;
+    endif;
+  endrule;
+endruleset;
+
+-- link read port
+
+ruleset l: link_t do
+  rule "link reads granted word"
+    links[l].grant_count > 0
+  ==>
+  var c: carrier_t;
+      tag: tag_t;
+      slot: 0..BUFFER_WORDS;
+  begin
+    c := links[l].grants[0].carrier;
+    alias q: links[l].queue[c] do
+      if q.committed = 0 then
+        error "grant for a carrier with no committed word";
+      endif;
+      if q.head_bank != links[l].grants[0].bank then
+        error "grant expects another bank than the oldest word's";
+      endif;
+      tag := q.head_tag;
+      q.committed := q.committed - 1;
+      q.head_bank := next_bank(q.head_bank);
+      if q.pending + q.committed = 0 then
+        undefine q.head_tag;
+      else
+        q.head_tag := next_tag(q.head_tag);
+      endif;
+    endalias;
+
+    for i := 0 to GRANT_SLOTS - 1 do
+      if i < GRANT_SLOTS - 1 then
+        links[l].grants[i] := links[l].grants[i + 1];
+      endif;
+    endfor;
+    undefine links[l].grants[GRANT_SLOTS - 1];
+    links[l].grant_count := links[l].grant_count - 1;
+
+    slot := BUFFER_WORDS;
+    for i := BUFFER_WORDS - 1 to 0 by -1 do
+      if i < carriers[c].flight_count then
+        if carriers[c].flight[i].link = l & !carriers[c].flight[i].filled then
+          slot := i;
+        endif;
+      endif;
+    endfor;
+    if slot = BUFFER_WORDS then
+      error "read data without a grant";
+    endif;
+    carriers[c].flight[slot].filled := true;
+    carriers[c].flight[slot].tag := tag;
+  endrule;
+endruleset;
+
+-- crossbar, carrier buffer and DSP
+
+ruleset c: carrier_t do
+  rule "crossbar delivers word"
+    carriers[c].flight_count > 0 & carriers[c].flight[0].filled
+  ==>
+  begin
+    if carriers[c].buffered = BUFFER_WORDS then
+      error "carrier buffer overflow";
+    endif;
+    if carriers[c].flight[0].tag != 0 then
+      error "word out of order, lost or repeated";
+    endif;
+    carriers[c].buffered := carriers[c].buffered + 1;
+    for i := 0 to BUFFER_WORDS - 1 do
+      if i < BUFFER_WORDS - 1 then
+        carriers[c].flight[i] := carriers[c].flight[i + 1];
+      endif;
+    endfor;
+    undefine carriers[c].flight[BUFFER_WORDS - 1];
+    carriers[c].flight_count := carriers[c].flight_count - 1;
+    renumber(c);
+  endrule;
+
+  rule "DSP pops"
+    carriers[c].buffered > 0
+  ==>
+  begin
+    carriers[c].buffered := carriers[c].buffered - 1;
+    carriers[c].pops := carriers[c].pops + 1;
+  endrule;
+endruleset;
+
+-- ring master
+
+ruleset c: carrier_t; v: credit_t do
+  rule "ring writes credit limit"
+    carriers[c].limit != v
+  ==>
+  begin
+    carriers[c].limit := v;
+    if v < carriers[c].outstanding then
+      carriers[c].lowered := carriers[c].outstanding;
+    else
+      carriers[c].lowered := 0;
+    endif;
+  endrule;
+endruleset;
+
+-- Only the last carrier moves. The others stay on link 0, where it collides with them.
+ruleset c: carrier_t do
+  rule "map swap stops carrier"
+    c = CARRIERS - 1 & carriers[c].source < LINKS & carriers[c].draining = LINKS
+  ==>
+  begin
+    carriers[c].draining := carriers[c].source;
+    carriers[c].source := LINKS;
+  endrule;
+endruleset;
+
+ruleset c: carrier_t; l: link_t do
+  rule "map swap starts carrier on another link"
+    carriers[c].source = LINKS
+    & carriers[c].draining < LINKS
+    & carriers[c].draining != l
+    & drained(carriers[c].draining, c)
+  ==>
+  begin
+    carriers[c].source := l;
+    carriers[c].draining := LINKS;
+  endrule;
+endruleset;
+
+-- properties
+
+invariant "scheduler count matches committed words"
+  forall l: link_t do forall c: carrier_t do
+    links[l].reported[c] + links[l].queue[c].pushes + grants_in_flight(l, c)
+      = links[l].queue[c].committed
+  endforall endforall;
+
+invariant "outstanding covers every word granted and not popped"
+  forall c: carrier_t do
+    carriers[c].outstanding = carriers[c].flight_count + carriers[c].buffered + carriers[c].pops
+  endforall;
+
+invariant "credit never raised above the limit"
+  forall c: carrier_t do
+    carriers[c].outstanding <= carriers[c].limit
+    | carriers[c].outstanding <= carriers[c].lowered
+  endforall;
+
+function can_progress(): boolean;
+begin
+  return exists l: link_t do
+           links[l].grant_count > 0
+           | exists b: bank_t do links[l].busy_seen[b] != bank_is_busy(l, b) endexists
+           | exists c: carrier_t do
+               links[l].queue[c].pending > 0
+               | links[l].queue[c].pushes > 0
+               | can_grant(l, c)
+             endexists
+         endexists
+       | exists c: carrier_t do
+           carriers[c].pops > 0
+           | (carriers[c].flight_count > 0 & carriers[c].flight[0].filled)
+         endexists;
+end;
+
+invariant "waiting words can always move"
+  forall c: carrier_t do
+    (exists l: link_t do
+       links[l].queue[c].pending + links[l].queue[c].committed > 0
+     endexists
+     & carriers[c].outstanding < carriers[c].limit)
+    -> can_progress()
+  endforall;
+
+liveness "every carrier can drain"
+  forall c: carrier_t do
+    carriers[c].outstanding = 0
+    & forall l: link_t do
+        links[l].queue[c].pending + links[l].queue[c].committed = 0
+      endforall
+  endforall;

@@ -1,0 +1,608 @@
+-- IQR scheduler pipeline, one rule firing per clk edge, with the link staging around it
+
+const
+  LINKS: 2;
+  CARRIERS: 2;
+  BANKS: 2;
+  QUEUE_DEPTH: 2;
+  STAGE_WORDS: 1;
+  BUFFER_WORDS: 2;
+
+  -- Gathered words of a link: each edge adds BUDGET_GAIN to a budget of at
+  -- most BUDGET_MAX, and a word costs WORD_COST. A 12-bit link is 4, 6 and 3
+  -- (4/3 word an edge), a 16-bit link 3, 3 and 3. BURST is the most words of
+  -- one carrier in one edge.
+  BUDGET_MAX: 6;
+  BUDGET_GAIN: 4;
+  WORD_COST: 0;
+  BURST: 1;
+
+  -- False lets a grant use the limit of the edge before, because eligibility
+  -- is registered one edge ahead of the grant. True forbids it.
+  LIMIT_AT_NEXT_EDGE: false;
+
+  -- The second stage masks every carrier in the grant register, because the
+  -- eligibility it uses was registered before that grant.
+  MASK_GRANTED: true;
+
+  -- A queued write waits for reads at most this many edges, and an eligible
+  -- carrier that is not masked is granted within this many edges.
+  WRITE_WAIT: 6;
+  GRANT_WAIT: 2;
+
+  -- environment
+  DSP_STALLS: true;
+  MOVES: true;
+  LIMIT_WRITES: true;
+  START_LIMIT: BUFFER_WORDS;
+  LOWEST_LIMIT: 1;
+
+  -- (BURST + 1)^CARRIERS, times 2^CARRIERS with DSP stalls
+  INPUTS: 16;
+
+type
+  link_t: 0..LINKS-1;
+  carrier_t: 0..CARRIERS-1;
+  bank_t: 0..BANKS-1;
+  port_t: 0..1;
+  stage_count_t: 0..STAGE_WORDS;
+  queue_count_t: 0..QUEUE_DEPTH;
+  credit_t: 0..BUFFER_WORDS;
+  budget_t: 0..BUDGET_MAX;
+  burst_t: 0..BURST;
+  input_t: 0..INPUTS-1;
+
+  write_queue_t: record
+    count: queue_count_t;
+    entry: array[0..QUEUE_DEPTH-1] of carrier_t;
+  end;
+
+  staging_t: record
+    uncommitted: stage_count_t;
+    unread: stage_count_t;
+    read_bank: bank_t;
+    unreported: stage_count_t;
+  end;
+
+  grant_reg_t: record
+    valid: boolean;
+    carrier: carrier_t;
+    bank: bank_t;
+  end;
+
+  link_state_t: record
+    write_wait: array[bank_t] of 0..WRITE_WAIT;
+    budget: budget_t;
+    write_queue: array[bank_t] of write_queue_t;
+    staging: array[carrier_t] of staging_t;
+    push_out: array[carrier_t] of boolean;
+    busy_out: array[bank_t] of boolean;
+    grant_reg: array[port_t] of grant_reg_t;
+    address_reg: array[port_t] of grant_reg_t;
+  end;
+
+  table_t: record
+    in_push: boolean;
+    reported: stage_count_t;
+    bank: bank_t;
+    eligible: boolean;
+  end;
+
+  sched_link_t: record
+    in_busy: array[bank_t] of boolean;
+    table: array[carrier_t] of table_t;
+    grant: array[port_t] of grant_reg_t;
+    last: carrier_t;
+  end;
+
+  carrier_state_t: record
+    grant_wait: 0..GRANT_WAIT;
+    home: link_t;
+    limit: credit_t;
+    limit_fresh: boolean;
+    limit_before: credit_t;
+    outstanding: credit_t;
+    in_pop: boolean;
+    data_valid: boolean;
+    buffered: credit_t;
+    pop_out: boolean;
+  end;
+
+var
+  links: array[link_t] of link_state_t;
+  sched: array[link_t] of sched_link_t;
+  carriers: array[carrier_t] of carrier_state_t;
+
+-- helpers
+
+function next_bank(b: bank_t): bank_t;
+begin
+  if b = BANKS - 1 then return 0; else return b + 1; endif;
+end;
+
+function advance(b: bank_t; n: 0..STAGE_WORDS * 2): bank_t;
+var r: bank_t;
+begin
+  r := b;
+  for i := 1 to STAGE_WORDS * 2 do
+    if i <= n then r := next_bank(r); endif;
+  endfor;
+  return r;
+end;
+
+function words_of(input: input_t; c: carrier_t): burst_t;
+var v: 0..INPUTS;
+begin
+  v := input;
+  for k: carrier_t do
+    if k < c then v := v / (BURST + 1); endif;
+  endfor;
+  return v % (BURST + 1);
+end;
+
+function ready_of(input: input_t; c: carrier_t): boolean;
+var v: 0..INPUTS;
+begin
+  if !DSP_STALLS then return true; endif;
+  v := input;
+  for k: carrier_t do
+    v := v / (BURST + 1);
+  endfor;
+  for k: carrier_t do
+    if k < c then v := v / 2; endif;
+  endfor;
+  return v % 2 = 1;
+end;
+
+-- A carrier's words go to consecutive banks and every bank queue keeps them
+-- in order, so the ones still queued are the newest of each bank. The
+-- written prefix of the uncommitted words is what commits.
+function written_prefix(link: link_state_t; c: carrier_t): stage_count_t;
+var bank: bank_t;
+    later: stage_count_t;
+    queued: queue_count_t;
+    n: stage_count_t;
+begin
+  bank := advance(link.staging[c].read_bank, link.staging[c].unread);
+  n := 0;
+  for i := 0 to STAGE_WORDS - 1 do
+    if i < link.staging[c].uncommitted & n = i then
+      later := (link.staging[c].uncommitted - i + BANKS - 1) / BANKS;
+      queued := 0;
+      for k := 0 to QUEUE_DEPTH - 1 do
+        if k < link.write_queue[bank].count then
+          if link.write_queue[bank].entry[k] = c then queued := queued + 1; endif;
+        endif;
+      endfor;
+      if later > queued then n := n + 1; endif;
+      bank := next_bank(bank);
+    endif;
+  endfor;
+  return n;
+end;
+
+function input_legal(input: input_t): boolean;
+var words: 0..CARRIERS * BURST;
+begin
+  for l: link_t do
+    words := 0;
+    for c: carrier_t do
+      if carriers[c].home = l then
+        words := words + words_of(input, c);
+        if links[l].staging[c].uncommitted + links[l].staging[c].unread + words_of(input, c) > STAGE_WORDS then
+          return false;
+        endif;
+      endif;
+    endfor;
+    if words * WORD_COST > links[l].budget then return false; endif;
+  endfor;
+  return true;
+end;
+
+function grants_pending(l: link_t; c: carrier_t): 0..4;
+var n: 0..4;
+begin
+  n := 0;
+  for p: port_t do
+    if sched[l].grant[p].valid & sched[l].grant[p].carrier = c then n := n + 1; endif;
+    if links[l].grant_reg[p].valid & links[l].grant_reg[p].carrier = c then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function words_granted(c: carrier_t): 0..9;
+var n: 0..9;
+begin
+  n := 0;
+  for l: link_t do
+    for p: port_t do
+      if sched[l].grant[p].valid & sched[l].grant[p].carrier = c then n := n + 1; endif;
+      if links[l].grant_reg[p].valid & links[l].grant_reg[p].carrier = c then n := n + 1; endif;
+      if links[l].address_reg[p].valid & links[l].address_reg[p].carrier = c then n := n + 1; endif;
+    endfor;
+  endfor;
+  if carriers[c].data_valid then n := n + 1; endif;
+  return n;
+end;
+
+-- one clk edge
+
+-- Every register is read before it is written, in this order: carrier
+-- buffers, scheduler (grants kept aside), link read path, link staging, and
+-- last the scheduler's grant register.
+procedure clock_edge(input: input_t);
+var
+  grant: array[link_t] of array[port_t] of grant_reg_t;
+  eligible: array[link_t] of array[carrier_t] of boolean;
+  granted: array[carrier_t] of boolean;
+  masked: array[carrier_t] of boolean;
+  used_bank: array[bank_t] of boolean;
+  bank_read: array[bank_t] of boolean;
+  port: 0..2;
+  c: carrier_t;
+  b: bank_t;
+  words: 0..CARRIERS * BURST;
+  commits: stage_count_t;
+  popped: array[carrier_t] of boolean;
+  credit: 0..BUFFER_WORDS;
+begin
+  -- carrier buffers
+  for k: carrier_t do
+    alias car: carriers[k] do
+      popped[k] := ready_of(input, k) & car.buffered > 0;
+      if car.data_valid then
+        if car.buffered = BUFFER_WORDS then
+          error "carrier buffer overflow";
+        endif;
+        car.buffered := car.buffered + 1;
+        car.data_valid := false;
+      endif;
+      if popped[k] then car.buffered := car.buffered - 1; endif;
+    endalias;
+  endfor;
+
+  -- scheduler second stage: carriers in the grant register wait one more edge
+  for k: carrier_t do
+    granted[k] := false;
+    masked[k] := false;
+  endfor;
+  for l: link_t do
+    for p: port_t do
+      if sched[l].grant[p].valid then masked[sched[l].grant[p].carrier] := true; endif;
+    endfor;
+  endfor;
+  for l: link_t do
+    port := 0;
+    for b: bank_t do used_bank[b] := false; endfor;
+    for p: port_t do
+      undefine grant[l][p];
+      grant[l][p].valid := false;
+    endfor;
+    for i := 1 to CARRIERS do
+      c := (sched[l].last + i) % CARRIERS;
+      alias t: sched[l].table[c] do
+        if port < 2 & t.eligible & !(MASK_GRANTED & masked[c]) & !granted[c] & !used_bank[t.bank] then
+          assert t.reported > 0 "grant without a reported word";
+          credit := carriers[c].outstanding - (carriers[c].in_pop ? 1 : 0);
+          if LIMIT_AT_NEXT_EDGE | !carriers[c].limit_fresh then
+            assert credit < carriers[c].limit "grant at or above the credit limit";
+          else
+            assert credit < carriers[c].limit_before "grant above the limit of the edge before";
+          endif;
+          grant[l][port].valid := true;
+          grant[l][port].carrier := c;
+          grant[l][port].bank := t.bank;
+          granted[c] := true;
+          used_bank[t.bank] := true;
+          port := port + 1;
+        endif;
+      endalias;
+    endfor;
+  endfor;
+
+  -- an eligible, unmasked carrier that got no grant anywhere has waited
+  for k: carrier_t do
+    if !granted[k] & !(MASK_GRANTED & masked[k]) & exists l: link_t do sched[l].table[k].eligible endexists then
+      if carriers[k].grant_wait = GRANT_WAIT then
+        error "eligible carrier waits too long for a grant";
+      endif;
+      carriers[k].grant_wait := carriers[k].grant_wait + 1;
+    else
+      carriers[k].grant_wait := 0;
+    endif;
+  endfor;
+
+  -- scheduler first stage, from the tables and the input register. A carrier
+  -- with reported words on a lower link is not eligible on a higher one.
+  for l: link_t do
+    for k: carrier_t do
+      alias t: sched[l].table[k] do
+        eligible[l][k] :=
+          (t.reported > 0 | t.in_push)
+          & carriers[k].outstanding - (carriers[k].in_pop ? 1 : 0) < carriers[k].limit
+          & !sched[l].in_busy[t.bank]
+          & forall m: link_t do
+              m >= l | (sched[m].table[k].reported = 0 & !sched[m].table[k].in_push)
+            endforall;
+      endalias;
+    endfor;
+  endfor;
+
+  -- tables take this edge's grants and the input register
+  for l: link_t do
+    for k: carrier_t do
+      alias t: sched[l].table[k] do
+        if t.in_push then t.reported := t.reported + 1; endif;
+        t.eligible := eligible[l][k];
+        t.in_push := links[l].push_out[k];
+      endalias;
+    endfor;
+    for p: port_t do
+      if grant[l][p].valid then
+        c := grant[l][p].carrier;
+        sched[l].table[c].reported := sched[l].table[c].reported - 1;
+        sched[l].table[c].bank := next_bank(sched[l].table[c].bank);
+        sched[l].last := c;
+        carriers[c].outstanding := carriers[c].outstanding + 1;
+      endif;
+    endfor;
+    for b: bank_t do
+      sched[l].in_busy[b] := links[l].busy_out[b];
+    endfor;
+  endfor;
+  for k: carrier_t do
+    alias car: carriers[k] do
+      if car.in_pop then
+        if car.outstanding = 0 then
+          error "pop with nothing outstanding";
+        endif;
+        car.outstanding := car.outstanding - 1;
+      endif;
+      car.in_pop := car.pop_out;
+      car.pop_out := popped[k];
+      car.limit_fresh := false;
+      undefine car.limit_before;
+    endalias;
+  endfor;
+
+  -- links
+  for l: link_t do
+    alias link: links[l] do
+
+    -- SRAM reads take their banks this edge and send the words on
+    for b: bank_t do bank_read[b] := false; endfor;
+    for p: port_t do
+      if link.address_reg[p].valid then
+        c := link.address_reg[p].carrier;
+        bank_read[link.address_reg[p].bank] := true;
+        if carriers[c].data_valid then
+          error "two words reach one carrier buffer in one edge";
+        endif;
+        carriers[c].data_valid := true;
+      endif;
+    endfor;
+
+    -- staging address register takes the oldest committed word
+    for p: port_t do
+      undefine link.address_reg[p];
+      link.address_reg[p].valid := false;
+      if link.grant_reg[p].valid then
+        c := link.grant_reg[p].carrier;
+        alias s: link.staging[c] do
+          if s.unread = 0 then
+            error "grant for a carrier with no committed word";
+          endif;
+          if s.read_bank != link.grant_reg[p].bank then
+            error "grant expects another bank than the oldest word's";
+          endif;
+          if p = 1 & link.grant_reg[0].valid then
+            if link.grant_reg[0].carrier = c then
+              error "both read ports granted to one carrier";
+            endif;
+            if link.address_reg[0].bank = s.read_bank then
+              error "both read ports granted on one bank";
+            endif;
+          endif;
+          link.address_reg[p].valid := true;
+          link.address_reg[p].carrier := c;
+          link.address_reg[p].bank := s.read_bank;
+          s.unread := s.unread - 1;
+          s.read_bank := next_bank(s.read_bank);
+        endalias;
+      endif;
+    endfor;
+
+    -- link grant register
+    link.grant_reg := sched[l].grant;
+
+    -- busy mark follows the write queue by one edge
+    for b: bank_t do
+      link.busy_out[b] := link.write_queue[b].count > 0;
+    endfor;
+
+    -- a bank that is not read writes its oldest queued word
+    for b: bank_t do
+      alias q: link.write_queue[b] do
+        if bank_read[b] & q.count > 0 then
+          if link.write_wait[b] = WRITE_WAIT then
+            error "queued write waits too long for reads to stop";
+          endif;
+          link.write_wait[b] := link.write_wait[b] + 1;
+        else
+          link.write_wait[b] := 0;
+        endif;
+        if !bank_read[b] & q.count > 0 then
+          for k := 0 to QUEUE_DEPTH - 1 do
+            if k + 1 < q.count then
+              q.entry[k] := q.entry[k + 1];
+            else
+              undefine q.entry[k];
+            endif;
+          endfor;
+          q.count := q.count - 1;
+        endif;
+      endalias;
+    endfor;
+
+    -- gathered words join their banks' queues in carrier order
+    words := 0;
+    for k: carrier_t do
+      if carriers[k].home = l then
+        for w := 1 to BURST do
+          if w <= words_of(input, k) then
+            words := words + 1;
+            alias s: link.staging[k] do
+              b := advance(s.read_bank, s.unread + s.uncommitted);
+              s.uncommitted := s.uncommitted + 1;
+            endalias;
+            alias q: link.write_queue[b] do
+              if q.count = QUEUE_DEPTH then
+                error "write queue overflow";
+              endif;
+              q.entry[q.count] := k;
+              q.count := q.count + 1;
+            endalias;
+          endif;
+        endfor;
+      endif;
+    endfor;
+    if link.budget + BUDGET_GAIN - words * WORD_COST > BUDGET_MAX then
+      link.budget := BUDGET_MAX;
+    else
+      link.budget := link.budget + BUDGET_GAIN - words * WORD_COST;
+    endif;
+
+    -- commit in order and report at most one word a carrier an edge
+    for k: carrier_t do
+      commits := written_prefix(link, k);
+      alias s: link.staging[k] do
+        s.uncommitted := s.uncommitted - commits;
+        s.unread := s.unread + commits;
+        link.push_out[k] := s.unreported + commits > 0;
+        if s.unreported + commits > 0 then
+          s.unreported := s.unreported + commits - 1;
+        endif;
+      endalias;
+    endfor;
+
+    endalias;
+  endfor;
+
+  -- scheduler grant register
+  for l: link_t do
+    sched[l].grant := grant[l];
+  endfor;
+end;
+
+-- reset state
+
+startstate "reset"
+begin
+  for l: link_t do
+    alias k: links[l] do
+      k.budget := BUDGET_MAX;
+      for b: bank_t do k.write_wait[b] := 0; endfor;
+      for b: bank_t do
+        k.write_queue[b].count := 0;
+        undefine k.write_queue[b].entry;
+        k.busy_out[b] := false;
+      endfor;
+      for c: carrier_t do
+        k.staging[c].uncommitted := 0;
+        k.staging[c].unread := 0;
+        k.staging[c].read_bank := 0;
+        k.staging[c].unreported := 0;
+        k.push_out[c] := false;
+      endfor;
+      for p: port_t do
+        undefine k.grant_reg[p];
+        k.grant_reg[p].valid := false;
+        undefine k.address_reg[p];
+        k.address_reg[p].valid := false;
+      endfor;
+    endalias;
+    alias s: sched[l] do
+      for b: bank_t do s.in_busy[b] := false; endfor;
+      for c: carrier_t do
+        s.table[c].in_push := false;
+        s.table[c].reported := 0;
+        s.table[c].bank := 0;
+        s.table[c].eligible := false;
+      endfor;
+      for p: port_t do
+        undefine s.grant[p];
+        s.grant[p].valid := false;
+      endfor;
+      s.last := CARRIERS - 1;
+    endalias;
+  endfor;
+  for c: carrier_t do
+    alias k: carriers[c] do
+      k.grant_wait := 0;
+      k.home := 0;
+      k.limit := START_LIMIT;
+      k.limit_fresh := false;
+      undefine k.limit_before;
+      k.outstanding := 0;
+      k.in_pop := false;
+      k.data_valid := false;
+      k.buffered := 0;
+      k.pop_out := false;
+    endalias;
+  endfor;
+end;
+
+-- clock
+
+ruleset input: input_t do
+  rule "clk edge"
+    input_legal(input)
+  ==>
+  begin
+    clock_edge(input);
+  endrule;
+endruleset;
+
+-- ring writes between edges
+
+-- The ring loads carrier 0's limit between edges, raising and lowering it.
+ruleset v: credit_t do
+  rule "ring writes credit limit"
+    LIMIT_WRITES & v >= LOWEST_LIMIT & carriers[0].limit != v
+  ==>
+  begin
+    if !carriers[0].limit_fresh then
+      carriers[0].limit_before := carriers[0].limit;
+    endif;
+    carriers[0].limit := v;
+    carriers[0].limit_fresh := true;
+  endrule;
+endruleset;
+
+-- The last carrier can be moved at any time, without the two-step
+-- procedure, so its words may wait on both links.
+ruleset l: link_t do
+  rule "slot map moves carrier"
+    MOVES & carriers[CARRIERS - 1].home != l
+  ==>
+  begin
+    carriers[CARRIERS - 1].home := l;
+  endrule;
+endruleset;
+
+-- properties
+
+invariant "scheduler count matches committed words"
+  forall l: link_t do forall c: carrier_t do
+    sched[l].table[c].reported + (sched[l].table[c].in_push ? 1 : 0)
+      + (links[l].push_out[c] ? 1 : 0) + links[l].staging[c].unreported
+      + grants_pending(l, c)
+      = links[l].staging[c].unread
+  endforall endforall;
+
+invariant "outstanding covers every word granted and not popped"
+  forall c: carrier_t do
+    carriers[c].outstanding
+      = words_granted(c) + carriers[c].buffered
+        + (carriers[c].pop_out ? 1 : 0) + (carriers[c].in_pop ? 1 : 0)
+  endforall;
