@@ -147,19 +147,19 @@ fail. Times are wall clock on the shared machine.
    * - ``messages``
      - 2,723,264
      - 24,822,032
-     - 109 s
+     - 104 s
    * - ``pipe_grants``
-     - 3,857,088
-     - 31,316,544
-     - 209 s
+     - 3,747,888
+     - 30,562,656
+     - 187 s
    * - ``pipe_queue``
      - 309,756
      - 2,553,568
-     - 15 s
+     - 14 s
    * - ``pipe_hot_bank``
      - 2,402,582
      - 23,252,472
-     - 134 s
+     - 123 s
 
 Smallest write queue depth and longest waits found by changing one constant:
 
@@ -179,7 +179,7 @@ Smallest write queue depth and longest waits found by changing one constant:
      - 6 edges (5 fails)
      - within 2 edges
    * - ``pipe_grants``
-     - 2
+     - 2 (not searched)
      - within 6 edges
      - within 2 edges
 
@@ -289,3 +289,13 @@ about 9), and every word in order.
 word ``16'h0000`` gives ``16'h1D0F``, not ``16'hE1F0``, which is the CRC of a
 single zero byte. The example of ``16'h1234``, ``16'h5678`` (``16'h30EC``) is
 right.
+
+Link priority
+-------------
+
+Stage 1 of the pipeline model now makes a carrier eligible on a link only
+while no lower-numbered link holds a reported word of it, as the specification
+requires, so a carrier is never eligible on two links and stage 2 no longer
+hands a higher link a carrier that a lower link passed over. With this change
+``pipe_grants`` passes with 3,747,888 states in 192 s, and ``pipe_queue``,
+``pipe_hot_bank`` and the four pipeline counterexamples give the same results.

@@ -7,7 +7,7 @@ LINKS = 4
 LANES = 4
 CARRIERS = 8
 SLOTS = 512
-DESKEW_DEPTH = 16
+DESKEW_DEPTH = 8
 PAYLOAD_WORDS = {16: 256, 12: 192}
 SLOT_BITS = {16: 32, 12: 24}
 
@@ -127,13 +127,14 @@ class LinkReceiver:
         self.width = width
         self.page = page
         self.deskew_depth = deskew_depth
-        self.crc_errors = [0] * LANES
-        self.marker_errors = 0
-        self.deskew_errors = 0
         self.words = {c: [] for c in range(CARRIERS)}
         self.reset()
 
     def reset(self):
+        """rst_n: the data path and the error counters clear, delivered words stay."""
+        self.crc_errors = [0] * LANES
+        self.marker_errors = 0
+        self.deskew_errors = 0
         self.fifos = [deque() for _ in range(LANES)]
         self.found = [False] * LANES
         self.locked = False

@@ -28,12 +28,6 @@ def one_carrier_map(carrier=1, stride=3):
     return rows
 
 
-def lanes_of(frames_per_lane):
-    """Cycle list of (valid, data) for a link whose lanes start together."""
-    length = len(frames_per_lane[0])
-    return [([True] * 4, [frames_per_lane[n][t] for n in range(4)]) for t in range(length)]
-
-
 def make_frames(width, count, rng, carrier_slots):
     half = m.SLOT_BITS[width] // 2
     lanes = [[] for _ in range(4)]
