@@ -21,6 +21,8 @@
     "rtl/iqr_staging.sv",
     "rtl/iqr_link_regs.sv",
     "rtl/iqr_link.sv",
+    "rtl/iqr_sched_arbiter.sv",
+    "rtl/iqr_sched_pick.sv",
     "rtl/iqr_sched.sv",
     "rtl/iqr_xbar.sv",
     "rtl/iqr_carbuf.sv",

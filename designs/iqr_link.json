@@ -50,6 +50,8 @@
   "bench": {
     "top": "iqr_tb",
     "files": [
+      "rtl/iqr_sched_arbiter.sv",
+      "rtl/iqr_sched_pick.sv",
       "rtl/iqr_sched.sv",
       "rtl/iqr_xbar.sv",
       "rtl/iqr_carbuf.sv",
