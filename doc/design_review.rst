@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. Each fault below was shown with a
 concrete failing case and has been fixed in the specification. The last column
 names the bench run (``test=NAME``) or the flow run that covers it. A second
-reading of the plan later added the cases N1 and N2.
+reading of the plan later added the cases N1 and N2, and the bench found N3.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +140,13 @@ reading of the plan later added the cases N1 and N2.
      - Write queues of 16 entries. At most 13 words can reach one bank in the
        seven cycles before reads stop (plan, Staging).
      - ``test=staging``, pipeline model
+   * - N3
+     - A 12-bit link with carriers on contiguous runs of 192 slots (one
+       sample per cycle, the grant cap) lost grant slots to bank-busy marks,
+       drained each carrier at under 96 words a frame and dropped 70 words in
+       six frames.
+     - medium
+     - No design change. The specification guarantees delivery without drops
+       up to half a sample per cycle (above the 0.49 of a 491.52 Msps carrier),
+       and words above that are dropped and counted.
+     - ``test=staging`` (contiguous runs of 96 slots)

@@ -314,10 +314,15 @@ bits 31:0 of a 64-bit word and the second in bits 63:32. Pairing continues
 across frames. A half word that is waiting for its second sample is discarded
 when the link leaves lock or is reset.
 
-A carrier is carried by one link, and may be given at most one sample per
-cycle, which is 256 slots of a 258-cycle frame at 16 bits and 192 of a
-194-cycle frame at 12 bits. A slot map that gives a carrier more is outside
-this specification. At 491.52 Msps a carrier needs 0.49 samples per cycle.
+A carrier is carried by one link. The scheduler grants a carrier at most one
+word every two cycles, which is one sample per cycle (256 slots of a 258-cycle
+frame at 16 bits, 192 of a 194-cycle frame at 12 bits), and a slot map that
+gives a carrier more is outside this specification. Bank-busy marks take some of
+those grant slots, so a carrier is delivered without drops up to half a sample
+per cycle averaged over a frame (128 slots of a 16-bit frame, 97 of a 12-bit
+frame). At 491.52 Msps a carrier needs 0.49 samples per cycle. Between half a
+sample and one sample per cycle a carrier's staging queue can fill, and the
+words that do not fit are dropped and counted in ``DROPS``.
 
 Staging
 -------
@@ -662,4 +667,5 @@ Throughput
 Every lane may be valid in every cycle, which is 256 Gb/s into the block, and
 no lane word is ever refused. Each link delivers at most 64 bits per cycle to
 its staging. Samples are lost only through the counted drops above, which a
-slot map within this specification and a DSP that keeps up never cause.
+slot map that keeps each carrier at or below half a sample per cycle and a DSP
+that keeps up never cause.

@@ -1,0 +1,3305 @@
+// Self-checking top-level testbench of the IQR block
+`timescale 1ns/1ps
+
+module iqr_tb;
+
+  import iqr_tb_pkg::*;
+
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real RING_OFFSET_NS = 2.3;
+  localparam real RESET_NS = 40.0;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // Ports of the design
+  logic         clk = 1'b0;
+  logic         ring_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic [255:0] lane_data = '0;
+  logic [15:0]  lane_valid = '0;
+  logic [511:0] car_data;
+  logic [7:0]   car_valid;
+  logic [7:0]   car_ready = '0;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_in_valid = 1'b0;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_valid;
+  logic         scan_en = 1'b0;
+  logic [19:0]  scan_in = '0;
+  logic [19:0]  scan_out;
+
+  iqr_top dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .lane_data      (lane_data),
+    .lane_valid     (lane_valid),
+    .car_data       (car_data),
+    .car_valid      (car_valid),
+    .car_ready      (car_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------
+
+  real    period_ns = 1.0;
+  longint cyc = 0;
+  longint ring_cyc = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The ring clock is offset so that its edges never meet clk edges
+  initial begin
+    #(RING_OFFSET_NS);
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cyc <= cyc + 1;
+
+  always @(posedge ring_clk)
+    ring_cyc <= ring_cyc + 1;
+
+  // clk edges up to the rising ring_clk edge number e
+  function automatic longint ring_edge_clk(longint e);
+    real t;
+    t = RING_OFFSET_NS + RING_PERIOD_NS / 2.0 + RING_PERIOD_NS * real'(e - 1);
+    return longint'($rtoi(t / period_ns + 0.5));
+  endfunction
+
+  // The bench lives in a class, so that Verilator compiles its tasks as
+  // methods instead of inlining them into one process.
+  class Bench;
+    // Port values, driven by the module
+    logic [255:0] lane_data_drive = '0;
+    logic [15:0]  lane_valid_drive = '0;
+    logic [7:0]   car_ready_drive = '0;
+    logic [7:0]   ring_in_data_drive = '0;
+    logic         ring_in_valid_drive = 1'b0;
+    logic         rst_n_drive = 1'b0;
+    logic         ring_rst_n_drive = 1'b0;
+    bit           resets_together = 1;
+
+    // ---------------------------------------------------------------------
+    // Verdict
+    // ---------------------------------------------------------------------
+
+    string test_name = "workload";
+    int    fail_count = 0;
+    int    fail_limit = 60;
+    int    print_limit = 40;
+
+    function void fail(string message);
+      fail_count++;
+      if (fail_count <= print_limit)
+        $display("BENCH FAIL at %0.1f ns (%s): %s", $realtime, test_name, message);
+      if (fail_count == print_limit)
+        $display("BENCH FAIL: later failures are not printed");
+    endfunction
+
+    function void note(string message);
+      $display("[%0.1f ns] %s", $realtime, message);
+    endfunction
+
+    task finish_test();
+      if (fail_count == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d failures in test %s", fail_count, test_name);
+      $finish;
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Random numbers (own generator, so runs repeat on every simulator)
+    // ---------------------------------------------------------------------
+
+    bit [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+    function int unsigned rnd32();
+      rng_state ^= rng_state << 13;
+      rng_state ^= rng_state >> 7;
+      rng_state ^= rng_state << 17;
+      return rng_state[47:16];
+    endfunction
+
+    function int rnd(int n);
+      return int'(rnd32() % n);
+    endfunction
+
+    function bit [63:0] rnd64();
+      return {rnd32(), rnd32()};
+    endfunction
+
+    // ---------------------------------------------------------------------
+    // Scoreboard of carrier words
+    // ---------------------------------------------------------------------
+
+    bit [63:0] exp_data [8][$];
+    int        exp_seg [8][$];
+    int        seg_kind [$];
+    int        seg_link [$];
+    int        seg_total [$];
+    int        seg_got [$];
+    int        seg_skipped [$];
+    int        seg_partner [$];
+    bit        seg_flushed [$];
+    longint    recv_count [8];
+    bit [63:0] recent [8][$];
+    longint    last_recv_edge = 0;
+    bit        sb_ignore = 0;
+
+    function int new_seg(int kind, int link);
+      seg_kind.push_back(kind);
+      seg_link.push_back(link);
+      seg_total.push_back(0);
+      seg_got.push_back(0);
+      seg_skipped.push_back(0);
+      seg_partner.push_back(-1);
+      seg_flushed.push_back(0);
+      return seg_kind.size() - 1;
+    endfunction
+
+    function void exp_push(int c, bit [63:0] word, int seg);
+      exp_data[c].push_back(word);
+      exp_seg[c].push_back(seg);
+      seg_total[seg]++;
+    endfunction
+
+    function void exp_pop(int c);
+      void'(exp_data[c].pop_front());
+      void'(exp_seg[c].pop_front());
+    endfunction
+
+    function void sb_receive(int c, bit [63:0] word);
+      int s;
+      recv_count[c]++;
+      last_recv_edge = cyc;
+      recent[c].push_back(word);
+      if (recent[c].size() > 32)
+        void'(recent[c].pop_front());
+      if (sb_ignore)
+        return;
+      forever begin
+        if (exp_data[c].size() == 0) begin
+          fail($sformatf("carrier %0d: unexpected word %h (word %0d)", c, word, recv_count[c]));
+          return;
+        end
+        s = exp_seg[c][0];
+        if (exp_data[c][0] == word) begin
+          seg_got[s]++;
+          exp_pop(c);
+          return;
+        end
+        case (seg_kind[s])
+          SEG_FIXED: begin
+            // report once, then fall back in step: skip to a matching owed
+            // word, or leave the owed words alone for an extra word
+            int ahead;
+            int back;
+            ahead = -1;
+            back = -1;
+            foreach (exp_data[c][i])
+              if (ahead < 0 && exp_data[c][i] == word)
+                ahead = i;
+            foreach (recent[c][i])
+              if (i < recent[c].size() - 1 && recent[c][i] == word)
+                back = recent[c].size() - 1 - i;
+            if (ahead > 0) begin
+              fail($sformatf("carrier %0d word %0d: expected %h, got %h, %0d words later; %0d words were lost",
+                             c, recv_count[c], exp_data[c][0], word, ahead, ahead));
+              for (int i = 0; i <= ahead; i++) begin
+                seg_skipped[exp_seg[c][0]]++;
+                exp_pop(c);
+              end
+              seg_skipped[s]--;
+              seg_got[s]++;
+            end else
+              fail($sformatf("carrier %0d word %0d: expected %h, got %h (%s)", c, recv_count[c], exp_data[c][0], word,
+                             (back > 0) ? $sformatf("a repeat of the word %0d back", back) : "not an owed word"));
+            return;
+          end
+          SEG_LOSSY: begin
+            seg_skipped[s]++;
+            exp_pop(c);
+          end
+          default: begin
+            while (exp_data[c].size() > 0 && exp_seg[c][0] == s) begin
+              seg_skipped[s]++;
+              exp_pop(c);
+            end
+          end
+        endcase
+      end
+    endfunction
+
+    // Words still owed whole
+    function int sb_fixed_pending();
+      int count;
+      count = 0;
+      for (int c = 0; c < 8; c++)
+        foreach (exp_seg[c][i])
+          if (seg_kind[exp_seg[c][i]] == SEG_FIXED)
+            count++;
+      return count;
+    endfunction
+
+    function int sb_pending();
+      int count;
+      count = 0;
+      for (int c = 0; c < 8; c++)
+        count += exp_data[c].size();
+      return count;
+    endfunction
+
+    // rst_n loses every word not yet delivered
+    function void sb_flush();
+      for (int c = 0; c < 8; c++)
+        while (exp_data[c].size() > 0) begin
+          seg_flushed[exp_seg[c][0]] = 1;
+          exp_pop(c);
+        end
+      for (int l = 0; l < 4; l++)
+        pb_clear(l);
+    endfunction
+
+    task sb_drain(int quiet_cycles = 400, int limit_cycles = 40000);
+      longint start;
+      start = cyc;
+      forever begin
+        @(negedge clk);
+        if (sb_pending() == 0 && cyc - last_recv_edge > 20)
+          break;
+        if (sb_fixed_pending() == 0 && cyc - last_recv_edge > quiet_cycles)
+          break;
+        // owed words that have not come in 3000 cycles will not come
+        if (cyc - start > 3000 && cyc - last_recv_edge > 3000)
+          break;
+        if (cyc - start > limit_cycles) begin
+          fail($sformatf("carrier words did not drain in %0d cycles (%0d fixed words owed)", limit_cycles, sb_fixed_pending()));
+          break;
+        end
+      end
+    endtask
+
+    // Close the books: owed words, choice pairs, drops per link
+    longint lossy_skipped [4];
+
+    function void sb_final();
+      int missing;
+      for (int l = 0; l < 4; l++)
+        lossy_skipped[l] = 0;
+      for (int c = 0; c < 8; c++) begin
+        missing = 0;
+        while (exp_data[c].size() > 0) begin
+          if (seg_kind[exp_seg[c][0]] == SEG_FIXED) begin
+            if (missing == 0)
+              fail($sformatf("carrier %0d: word %h never arrived (after %0d words)", c, exp_data[c][0], recv_count[c]));
+            missing++;
+          end
+          seg_skipped[exp_seg[c][0]]++;
+          exp_pop(c);
+        end
+        if (missing > 0)
+          fail($sformatf("carrier %0d: %0d words missing", c, missing));
+      end
+      foreach (seg_kind[s]) begin
+        if (seg_kind[s] == SEG_LOSSY)
+          lossy_skipped[seg_link[s]] += seg_skipped[s];
+        if (seg_kind[s] == SEG_CHOICE && seg_partner[s] > s && !seg_flushed[s] && !seg_flushed[seg_partner[s]]) begin
+          int p;
+          bit a_whole, b_whole;
+          p = seg_partner[s];
+          a_whole = (seg_got[s] == seg_total[s]) && (seg_got[p] == 0);
+          b_whole = (seg_got[p] == seg_total[p]) && (seg_got[s] == 0);
+          if (!a_whole && !b_whole)
+            fail($sformatf("link %0d frame used neither map whole: old map %0d of %0d words, new map %0d of %0d",
+                           seg_link[s], seg_got[s], seg_total[s], seg_got[p], seg_total[p]));
+        end
+      end
+    endfunction
+
+    // ---------------------------------------------------------------------
+    // Link model: slot maps, pages, pairing of samples, counters
+    // ---------------------------------------------------------------------
+
+    bit [63:0] map_mem [4][128];
+    bit        map_known [4][128];
+    bit [7:0]  map_next [4][512];
+    int        page_model [4];
+    Txn        swap_req [4];
+    bit        model_on [4];
+    longint    accept_from [4];
+    longint    prefix_until [4];
+    Frame      last_frame [4];
+    int        last_seg [4];
+    bit        pb_have [4][8];
+    bit [31:0] pb_value [4][8];
+    int        exp_crc [4][4];
+    int        exp_marker [4];
+    int        exp_deskew_low [4];
+    int        exp_deskew_high [4];
+    bit [31:0] samples [2][8][$];
+    int        frames_delivered [4];
+
+    function void pb_clear(int l);
+      for (int c = 0; c < 8; c++)
+        pb_have[l][c] = 0;
+    endfunction
+
+    function void pb_push(int l, int c, bit [31:0] sample, int seg);
+      if (!pb_have[l][c]) begin
+        pb_value[l][c] = sample;
+        pb_have[l][c] = 1;
+      end else begin
+        exp_push(c, {sample, pb_value[l][c]}, seg);
+        pb_have[l][c] = 0;
+      end
+    endfunction
+
+    function void counters_clear();
+      for (int l = 0; l < 4; l++) begin
+        for (int n = 0; n < 4; n++)
+          exp_crc[l][n] = 0;
+        exp_marker[l] = 0;
+        exp_deskew_low[l] = 0;
+        exp_deskew_high[l] = 0;
+      end
+    endfunction
+
+    // Samples of a frame read with the map of one page, in slot order per carrier
+    function void frame_samples(Frame f, int page, int positions, int alt);
+      bit [16383:0] bits;
+      bit [63:0]    history;
+      bit [15:0]    scrambled;
+      int           width;
+      int           l;
+      bit [7:0]     entry;
+      bit [31:0]    sample;
+      int           row;
+      l = f.link;
+      bits = '0;
+      for (int c = 0; c < 8; c++)
+        samples[alt][c].delete();
+      for (int n = 0; n < 4; n++) begin
+        history = 0;
+        for (int w = 1; w <= positions; w++) begin
+          scrambled = f.word[n][w];
+          for (int i = 0; i < 16; i++) begin
+            bits[64 * (w - 1) + 16 * n + i] = scrambled[i] ^ history[38] ^ history[57];
+            history = {history[62:0], scrambled[i]};
+          end
+        end
+      end
+      width = f.narrow ? 24 : 32;
+      for (int k = 0; k < 512; k++) begin
+        if ((k + 1) * width > 64 * positions)
+          break;
+        row = 64 * page + k / 8;
+        if (!map_known[l][row]) begin
+          fail($sformatf("bench: link %0d map row %0d used before it was written", l, row));
+          map_known[l][row] = 1;
+        end
+        entry = map_mem[l][row][8 * (k % 8) +: 8];
+        if (entry[7]) begin
+          if (f.narrow)
+            sample = {bits[k * width + 12 +: 12], 4'b0, bits[k * width +: 12], 4'b0};
+          else
+            sample = bits[k * width +: 32];
+          samples[alt][entry[2:0]].push_back(sample);
+        end
+      end
+    endfunction
+
+    function bit frame_crc_ok(Frame f, int n);
+      logic [15:0] crc;
+      crc = 16'hFFFF;
+      for (int w = 1; w <= f.payload_words; w++)
+        crc = crc16_word(crc, f.word[n][w]);
+      return crc == f.word[n][f.payload_words + 1];
+    endfunction
+
+    // The link reads this frame from position 0: which page, which words
+    function void deliver_frame(Frame f, int kind);
+      int     l;
+      int     positions;
+      longint read_edge;
+      bit     choice;
+      int     page_a;
+      int     page_b;
+      int     seg_main;
+      int     seg_lossy;
+      int     seg_a;
+      int     seg_b;
+      bit     same;
+      l = f.link;
+      positions = (f.positions < 0) ? f.payload_words : f.positions;
+      read_edge = f.marker_edge + 2;
+      choice = 0;
+      page_a = page_model[l];
+      page_b = page_a;
+
+      // pending swap: before, inside or after its window of effect
+      if (swap_req[l] != null && swap_req[l].sent) begin
+        longint t0;
+        longint t1;
+        t0 = ring_edge_clk(swap_req[l].first_edge + 9 + NODE_DELAY * (l + 1));
+        t1 = ring_edge_clk(swap_req[l].first_edge + 10 + NODE_DELAY * (l + 2)) + 3;
+        if (trace_frames)
+          $display("trace link %0d swap request sent at ring edge %0d: window %0d to %0d", l, swap_req[l].first_edge, t0, t1);
+        if (read_edge > t1) begin
+          page_model[l] ^= 1;
+          page_a = page_model[l];
+          page_b = page_a;
+          swap_req[l] = null;
+        end else if (read_edge >= t0) begin
+          choice = 1;
+          page_b = page_a ^ 1;
+        end
+      end
+
+      if (trace_frames)
+        $display("trace frame %0d link %0d: read at edge %0d with page %0d%s", f.id, l, read_edge, page_a,
+                 choice ? " or the other" : "");
+      frame_samples(f, page_a, positions, 0);
+      if (choice)
+        frame_samples(f, page_b, positions, 1);
+      seg_main = new_seg(kind, l);
+      seg_lossy = (f.lossy_mask != 0) ? new_seg(SEG_LOSSY, l) : seg_main;
+      seg_a = -1;
+      seg_b = -1;
+      if (choice) begin
+        seg_a = new_seg(SEG_CHOICE, l);
+        seg_b = new_seg(SEG_CHOICE, l);
+        seg_partner[seg_a] = seg_b;
+        seg_partner[seg_b] = seg_a;
+      end
+      for (int c = 0; c < 8; c++) begin
+        same = 1;
+        if (choice) begin
+          if (samples[0][c].size() != samples[1][c].size())
+            same = 0;
+          else
+            foreach (samples[0][c][i])
+              if (samples[0][c][i] != samples[1][c][i])
+                same = 0;
+        end
+        if (same) begin
+          foreach (samples[0][c][i])
+            pb_push(l, c, samples[0][c][i], f.lossy_mask[c] ? seg_lossy : seg_main);
+        end else begin
+          if (trace_frames)
+            $display("trace frame %0d carrier %0d: %0d samples with page %0d, %0d with page %0d", f.id, c,
+                     samples[0][c].size(), page_a, samples[1][c].size(), page_b);
+          if (pb_have[l][c] || samples[0][c].size() % 2 != 0 || samples[1][c].size() % 2 != 0)
+            fail($sformatf("bench: carrier %0d needs an even sample count in a frame of uncertain page", c));
+          for (int i = 0; i + 1 < samples[0][c].size(); i += 2)
+            exp_push(c, {samples[0][c][i + 1], samples[0][c][i]}, seg_a);
+          for (int i = 0; i + 1 < samples[1][c].size(); i += 2)
+            exp_push(c, {samples[1][c][i + 1], samples[1][c][i]}, seg_b);
+        end
+      end
+
+      if (f.crc_read && positions == f.payload_words)
+        for (int n = 0; n < 4; n++)
+          if (!frame_crc_ok(f, n))
+            exp_crc[l][n]++;
+      if (f.lock_loss_after)
+        pb_clear(l);
+      last_frame[l] = f;
+      last_seg[l] = seg_main;
+      frames_delivered[l]++;
+      if (log_frames)
+        delivered_log[l].push_back(f);
+    endfunction
+
+    // Called at the edge that samples the last lane's marker of a frame
+    function void frame_started(Frame f, longint e);
+      int l;
+      int kind;
+      bit deliver;
+      l = f.link;
+      f.started = 1;
+      f.marker_edge = e;
+      kind = f.kind;
+      if (f.fate == FATE_DROP) begin
+        if (trace_frames)
+          $display("trace frame %0d link %0d: last marker at edge %0d, dropped by the test", f.id, l, e);
+        pb_clear(l);
+        return;
+      end
+      if (f.fate == FATE_DELIVER)
+        deliver = 1;
+      else if (model_on[l] && e >= accept_from[l])
+        deliver = 1;
+      else if (!model_on[l] && e < prefix_until[l]) begin
+        deliver = 1;
+        kind = SEG_PREFIX;
+        f.lock_loss_after = 1;
+      end else
+        deliver = 0;
+      if (trace_frames)
+        $display("trace frame %0d link %0d: last marker at edge %0d, %s", f.id, l, e,
+                 deliver ? $sformatf("read (kind %0d), carrier 0 owed %0d words", kind, exp_data[0].size()) : "not read");
+      if (!deliver) begin
+        pb_clear(l);
+        return;
+      end
+      deliver_frame(f, kind);
+    endfunction
+
+    // ---------------------------------------------------------------------
+    // Lane side: frame builder and driver
+    // ---------------------------------------------------------------------
+
+    bit [15:0] lane_q [16][$];
+    Frame      tag_q [16][$];
+    Frame      custom_q [4][$];
+    Frame      pushed_q [4][$];
+    bit        gen_on [4];
+    bit        gen_narrow [4];
+    int        gen_left [4];
+    longint    hold_until [4];
+    longint    pause_at [4][$];
+    int        pause_len [4][$];
+    int        gap_pct [4];
+    int        deskew_depth = 8;
+    int        lead_limit = 4;
+    int        gap_left [16];
+    longint    lane_sent [16];
+    longint    lane_hold_until [16];
+    longint    lane_pause_at [16];
+    int        lane_pause_len [16];
+    longint    lane_drop_at [16];
+    int        lane_drop_len [16];
+    bit        lane_random [4];
+    int        next_frame_id = 0;
+    longint    win_start = NEVER;
+    longint    win_end = NEVER;
+    longint    win_bits = 0;
+    longint    win_cycles = 0;
+
+    // Scrambled frame of random payload, never showing a marker outside position 0
+    function Frame build_frame(int l, bit narrow);
+      Frame      f;
+      bit        clean;
+      bit [63:0] history;
+      bit [15:0] data;
+      bit [15:0] scrambled;
+      logic [15:0] crc;
+      f = new();
+      f.id = next_frame_id++;
+      f.link = l;
+      f.narrow = narrow;
+      f.payload_words = narrow ? 192 : 256;
+      do begin
+        clean = 1;
+        for (int n = 0; n < 4; n++) begin
+          history = 0;
+          crc = 16'hFFFF;
+          f.word[n][0] = MARKER;
+          for (int w = 1; w <= f.payload_words; w++) begin
+            data = rnd32();
+            for (int i = 0; i < 16; i++) begin
+              scrambled[i] = data[i] ^ history[38] ^ history[57];
+              history = {history[62:0], scrambled[i]};
+            end
+            f.word[n][w] = scrambled;
+            crc = crc16_word(crc, scrambled);
+            if (scrambled == MARKER)
+              clean = 0;
+          end
+          f.word[n][f.payload_words + 1] = crc;
+          if (crc == MARKER)
+            clean = 0;
+        end
+      end while (!clean);
+      return f;
+    endfunction
+
+    function bit [15:0] filler_word();
+      bit [15:0] w;
+      do
+        w = rnd32();
+      while (w == MARKER);
+      return w;
+    endfunction
+
+    function void push_frame(Frame f);
+      int base;
+      base = 4 * f.link;
+      f.plan_edge = cyc + 1 + lane_q[base].size() + gap_left[base];
+      foreach (pause_at[f.link][i])
+        if (f.plan_edge >= pause_at[f.link][i])
+          f.plan_edge += pause_len[f.link][i];
+      for (int n = 0; n < 4; n++)
+        for (int w = 0; w <= f.payload_words + 1; w++) begin
+          lane_q[base + n].push_back(f.word[n][w]);
+          tag_q[base + n].push_back((w == 0) ? f : null);
+        end
+      while (pushed_q[f.link].size() > 0 && pushed_q[f.link][0].started)
+        void'(pushed_q[f.link].pop_front());
+      pushed_q[f.link].push_back(f);
+    endfunction
+
+    function void push_raw(int lane, bit [15:0] word);
+      lane_q[lane].push_back(word);
+      tag_q[lane].push_back(null);
+    endfunction
+
+    function int link_queue_min(int l);
+      int size;
+      size = lane_q[4 * l].size();
+      for (int n = 1; n < 4; n++)
+        if (lane_q[4 * l + n].size() < size)
+          size = lane_q[4 * l + n].size();
+      return size;
+    endfunction
+
+    function int link_queue_max(int l);
+      int size;
+      size = lane_q[4 * l].size();
+      for (int n = 1; n < 4; n++)
+        if (lane_q[4 * l + n].size() > size)
+          size = lane_q[4 * l + n].size();
+      return size;
+    endfunction
+
+    function void fill_link(int l);
+      Frame f;
+      while (gen_on[l] && link_queue_min(l) < 300) begin
+        if (gen_left[l] == 0) begin
+          gen_on[l] = 0;
+          break;
+        end
+        if (custom_q[l].size() > 0)
+          f = custom_q[l].pop_front();
+        else
+          f = build_frame(l, gen_narrow[l]);
+        push_frame(f);
+        if (gen_left[l] > 0)
+          gen_left[l]--;
+      end
+    endfunction
+
+    // Lane words for the edge after edge e
+    function logic [271:0] drive_lanes(longint e);
+      longint       next_edge;
+      logic [255:0] data;
+      logic [15:0]  valid;
+      bit           v;
+      bit [15:0]    w;
+      Frame         f;
+      longint       least;
+      next_edge = e + 1;
+      if (raw_mode) begin
+        if (raw_lanes.size() > 0) begin
+          bit [271:0] line;
+          line = raw_lanes.pop_front();
+          lane_valid_drive = line[271:256];
+          lane_data_drive = line[255:0];
+        end else begin
+          lane_valid_drive = '0;
+          lane_data_drive = {8{rnd32()}};
+        end
+        return {lane_valid_drive, lane_data_drive};
+      end
+      for (int l = 0; l < 4; l++) begin
+        fill_link(l);
+        if (pause_at[l].size() > 0 && pause_at[l][0] == next_edge) begin
+          for (int n = 0; n < 4; n++)
+            gap_left[4 * l + n] += pause_len[l][0];
+          void'(pause_at[l].pop_front());
+          void'(pause_len[l].pop_front());
+        end
+        least = lane_sent[4 * l];
+        for (int n = 1; n < 4; n++)
+          if (lane_sent[4 * l + n] < least)
+            least = lane_sent[4 * l + n];
+        for (int n = 0; n < 4; n++) begin
+          int i;
+          i = 4 * l + n;
+          v = 0;
+          if (lane_pause_at[i] == next_edge) begin
+            gap_left[i] += lane_pause_len[i];
+            lane_pause_at[i] = NEVER;
+          end
+          if (lane_drop_at[i] == next_edge) begin
+            for (int k = 0; k < lane_drop_len[i] && lane_q[i].size() > 0; k++) begin
+              if (tag_q[i][0] != null)
+                fail("bench: a dropped lane word is a marker");
+              void'(lane_q[i].pop_front());
+              void'(tag_q[i].pop_front());
+            end
+            gap_left[i] += lane_drop_len[i];
+            lane_drop_at[i] = NEVER;
+          end
+          if (gap_left[i] > 0)
+            gap_left[i]--;
+          else if (lane_random[l])
+            v = rnd(4) != 0;
+          else if (next_edge >= hold_until[l] && next_edge >= lane_hold_until[i] && lane_q[i].size() > 0) begin
+            v = 1;
+            if (gap_pct[l] > 0) begin
+              if (lane_sent[i] - least >= lead_limit)
+                v = 0;
+              else if (rnd(100) < gap_pct[l])
+                v = 0;
+            end
+          end
+          if (v && lane_random[l]) begin
+            w = rnd32();
+            if (rnd(6) == 0)
+              w = MARKER;
+          end else if (v) begin
+            w = lane_q[i].pop_front();
+            f = tag_q[i].pop_front();
+            lane_sent[i]++;
+            if (f != null) begin
+              f.markers_seen++;
+              if (f.markers_seen == 4)
+                frame_started(f, next_edge);
+            end
+          end else begin
+            w = rnd32();
+            if (rnd(8) == 0)
+              w = MARKER;
+          end
+          data[16 * i +: 16] = w;
+          valid[i] = v;
+        end
+      end
+      lane_data_drive = data;
+      lane_valid_drive = valid;
+      if (next_edge >= win_start && next_edge < win_end) begin
+        win_bits += 16 * $countones(valid);
+        win_cycles++;
+      end
+      return {lane_valid_drive, lane_data_drive};
+    endfunction
+
+    task wait_lanes_idle(int l);
+      while (gen_on[l] || link_queue_max(l) > 0)
+        @(negedge clk);
+      repeat (4) @(negedge clk);
+    endtask
+
+    task run_frames(bit [3:0] links, int count);
+      for (int l = 0; l < 4; l++)
+        if (links[l]) begin
+          gen_left[l] = count;
+          gen_on[l] = 1;
+        end
+      for (int l = 0; l < 4; l++)
+        if (links[l])
+          wait_lanes_idle(l);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Carrier streams: ready, transfers, output checks
+    // ---------------------------------------------------------------------
+
+    int        ready_mode [8];      // 0 always, 1 never, 2 random, 3 a quota of words
+    int        ready_pct [8];
+    int        ready_quota [8];
+    int        trace_carrier = -1;
+    bit        trace_frames = 0;
+    longint    trace_from = 0;
+    bit        record_rises = 0;
+    bit        checks_on = 0;
+    bit        rst_at_edge = 0;
+    bit [7:0]  prev_valid = 0;
+    bit [7:0]  prev_ready = 0;
+    bit [511:0] prev_data = 0;
+    bit        prev_checked = 0;
+    bit [7:0]  valid_seen = 0;
+    longint    rise_edge [8][$];
+    bit [63:0] rise_word [8][$];
+
+    function logic [7:0] car_side(longint e);
+      bit [7:0] ready_next;
+      // outputs after edge e
+      if (checks_on) begin
+        if ($isunknown(car_valid))
+          fail($sformatf("car_valid is unknown: %b", car_valid));
+        if (!rst_at_edge && car_valid != 0)
+          fail($sformatf("car_valid %b during rst_n", car_valid));
+        if (rst_at_edge && prev_checked)
+          for (int c = 0; c < 8; c++)
+            if (prev_valid[c] && !prev_ready[c]) begin
+              if (!car_valid[c])
+                fail($sformatf("carrier %0d: car_valid fell without a transfer", c));
+              else if (car_data[64 * c +: 64] != prev_data[64 * c +: 64])
+                fail($sformatf("carrier %0d: car_data changed from %h to %h while stalled", c,
+                               prev_data[64 * c +: 64], car_data[64 * c +: 64]));
+            end
+        if (record_rises)
+          for (int c = 0; c < 8; c++)
+            if (car_valid[c] && !(prev_valid[c] && !prev_ready[c])) begin
+              rise_edge[c].push_back(e);
+              rise_word[c].push_back(car_data[64 * c +: 64]);
+            end
+        valid_seen |= car_valid;
+      end
+
+      // ready for edge e + 1, and the transfers it makes
+      for (int c = 0; c < 8; c++)
+        case (ready_mode[c])
+          0: ready_next[c] = 1'b1;
+          1: ready_next[c] = 1'b0;
+          3: ready_next[c] = (ready_quota[c] > 0);
+          default: ready_next[c] = (rnd(100) < ready_pct[c]);
+        endcase
+      if (checks_on && rst_n)
+        for (int c = 0; c < 8; c++)
+          if (car_valid[c] && ready_next[c]) begin
+            sb_receive(c, car_data[64 * c +: 64]);
+            if (ready_mode[c] == 3)
+              ready_quota[c]--;
+          end
+      if (trace_carrier >= 0 && (car_valid[trace_carrier] || ready_next[trace_carrier]) && e >= trace_from && e < trace_from + 400)
+        $display("trace edge %0d carrier %0d: valid %b data %h, ready for the next edge %b",
+                 e, trace_carrier, car_valid[trace_carrier], car_data[64 * trace_carrier +: 64], ready_next[trace_carrier]);
+      prev_checked = checks_on && rst_at_edge && rst_n;
+      prev_valid = car_valid;
+      prev_ready = ready_next;
+      prev_data = car_data;
+      car_ready_drive = ready_next;
+      rst_at_edge = rst_n;
+      return ready_next;
+    endfunction
+
+    // ---------------------------------------------------------------------
+    // Register ring master
+    // ---------------------------------------------------------------------
+
+    Txn     tx_q [$];
+    Txn     tx_cur = null;
+    int     tx_index = 0;
+    int     tx_idle = 100;
+    Txn     sent_q [$];
+    bit     ring_checks_on = 0;
+    bit     ring_rst_at_edge = 0;
+    bit     ring_unexpected_ok = 0;
+    bit     rx_active = 0;
+    longint rx_start = 0;
+    bit [7:0] rx_bytes [$];
+    int     ring_unexpected = 0;
+
+    function Txn make_txn(int hop, bit [1:0] op, bit [7:0] addr, bit [63:0] data);
+      Txn t;
+      t = new();
+      t.bytes.push_back({3'(hop), 3'b000, op});
+      t.bytes.push_back(addr);
+      for (int i = 0; i < 8; i++)
+        t.bytes.push_back(data[8 * i +: 8]);
+      t.bytes.push_back(8'h00);
+      return t;
+    endfunction
+
+    function void ring_packet(longint start, bit [7:0] bytes [$]);
+      Txn found;
+      found = null;
+      foreach (sent_q[i])
+        if (sent_q[i].first_edge + RING_LATENCY == start)
+          found = sent_q[i];
+      if (found == null) begin
+        ring_unexpected++;
+        if (!ring_unexpected_ok)
+          fail($sformatf("ring_out: %0d bytes at ring edge %0d belong to no transaction (first %h)", bytes.size(), start, bytes[0]));
+        return;
+      end
+      if (ring_unexpected_ok) begin
+        found.resp = bytes;
+        found.done = 1;
+        return;
+      end
+      if (found.expect_none)
+        fail($sformatf("ring_out: a transaction that no node may forward came out (%0d bytes, first %h)", bytes.size(), bytes[0]));
+      if (bytes.size() != found.bytes.size() && !(found.allow_cut && bytes.size() < found.bytes.size()))
+        fail($sformatf("ring_out: %0d bytes came out of a run of %0d", bytes.size(), found.bytes.size()));
+      found.resp = bytes;
+      found.done = 1;
+      // a slot map write enters the model when its done answer comes back
+      if (found.map_link >= 0 && bytes.size() == 11 && bytes[10] == 8'h01) begin
+        map_mem[found.map_link][found.bytes[1][6:0]] = found.wdata();
+        map_known[found.map_link][found.bytes[1][6:0]] = 1;
+      end
+    endfunction
+
+    function void ring_side(longint e);
+      // output after ring edge e
+      if (ring_checks_on) begin
+        if ($isunknown(ring_out_valid))
+          fail("ring_out_valid is unknown");
+        if (!ring_rst_at_edge && ring_out_valid)
+          fail("ring_out_valid high during ring_rst_n");
+      end
+      if (ring_checks_on && ring_out_valid === 1'b1) begin
+        if (!rx_active) begin
+          rx_active = 1;
+          rx_start = e + 1;
+          rx_bytes.delete();
+        end
+        rx_bytes.push_back(ring_out_data);
+      end else if (rx_active) begin
+        rx_active = 0;
+        ring_packet(rx_start, rx_bytes);
+      end
+      while (sent_q.size() > 0 && sent_q[0].first_edge + RING_LATENCY + 80 < e)
+        void'(sent_q.pop_front());
+
+      // input for ring edge e + 1
+      if (tx_cur == null && tx_q.size() > 0 && tx_idle >= tx_q[0].gap && e + 1 >= tx_q[0].start_edge) begin
+        tx_cur = tx_q.pop_front();
+        tx_cur.first_edge = e + 1;
+        tx_cur.sent = 1;
+        sent_q.push_back(tx_cur);
+        tx_index = 0;
+      end
+      if (tx_cur != null) begin
+        ring_in_valid_drive = 1'b1;
+        ring_in_data_drive = tx_cur.bytes[tx_index];
+        tx_index++;
+        if (tx_index == tx_cur.bytes.size()) begin
+          tx_cur = null;
+          tx_idle = 0;
+        end
+      end else begin
+        ring_in_valid_drive = 1'b0;
+        ring_in_data_drive = rnd32();
+        tx_idle++;
+      end
+      ring_rst_at_edge = ring_rst_n;
+    endfunction
+
+    task ring_send(Txn t);
+      tx_q.push_back(t);
+    endtask
+
+    task ring_wait(Txn t);
+      while (!t.done) begin
+        if (t.sent && ring_cyc > t.first_edge + RING_LATENCY + t.bytes.size() + 4)
+          break;
+        @(negedge ring_clk);
+      end
+    endtask
+
+    function int exp_hop(int node);
+      if (node <= 4 || node == 7)
+        return 7;
+      return node - 5;
+    endfunction
+
+    // Checks that hold for every answered transaction
+    function void check_resp(Txn t, int node, bit [1:0] op, string what);
+      if (!t.done) begin
+        fail($sformatf("%s: no answer on ring_out", what));
+        return;
+      end
+      if (t.resp.size() != 11) begin
+        fail($sformatf("%s: answer of %0d bytes", what, t.resp.size()));
+        return;
+      end
+      if (t.resp[0][7:5] != 3'(exp_hop(node)))
+        fail($sformatf("%s: hop count %0d out, expected %0d", what, t.resp[0][7:5], exp_hop(node)));
+      if (t.resp[0][4:0] != t.bytes[0][4:0] || t.resp[1] != t.bytes[1])
+        fail($sformatf("%s: header changed to %h %h", what, t.resp[0], t.resp[1]));
+      if (!(op == 2'd1 && t.resp[10] == 8'h01))
+        for (int i = 2; i < 10; i++)
+          if (t.resp[i] != t.bytes[i])
+            fail($sformatf("%s: data byte %0d changed from %h to %h", what, i - 2, t.bytes[i], t.resp[i]));
+      if (node >= 5 && t.resp[10] != 8'h00)
+        fail($sformatf("%s: status %h from a transaction that addressed no node", what, t.resp[10]));
+      if (node <= 4 && t.resp[10] != 8'h01 && t.resp[10] != 8'h02)
+        fail($sformatf("%s: status %h", what, t.resp[10]));
+    endfunction
+
+    task ring_op(int node, bit [1:0] op, bit [7:0] addr, bit [63:0] data,
+                           output bit [7:0] status, output bit [63:0] rdata);
+      Txn t;
+      t = make_txn(node, op, addr, data);
+      ring_send(t);
+      ring_wait(t);
+      check_resp(t, node, op, $sformatf("node %0d op %0d address %h", node, op, addr));
+      status = t.status();
+      rdata = t.rdata();
+    endtask
+
+    task reg_write_status(int node, bit [7:0] addr, bit [63:0] data, bit [7:0] expected);
+      bit [7:0]  status;
+      bit [63:0] rdata;
+      ring_op(node, 2'd0, addr, data, status, rdata);
+      if (status != expected)
+        fail($sformatf("write of %h to node %0d address %h: status %h, expected %h", data, node, addr, status, expected));
+    endtask
+
+    task reg_write(int node, bit [7:0] addr, bit [63:0] data);
+      reg_write_status(node, addr, data, 8'h01);
+    endtask
+
+    task reg_read(int node, bit [7:0] addr, output bit [63:0] value);
+      bit [7:0] status;
+      ring_op(node, 2'd1, addr, 64'h0123_4567_89AB_CDEF, status, value);
+      if (status != 8'h01)
+        fail($sformatf("read of node %0d address %h: status %h", node, addr, status));
+    endtask
+
+    task reg_expect(int node, bit [7:0] addr, bit [63:0] expected, string name);
+      bit [63:0] value;
+      reg_read(node, addr, value);
+      if (value != expected)
+        fail($sformatf("%s (node %0d address %h) reads %h, expected %h", name, node, addr, value, expected));
+    endtask
+
+    // Checks gathered into one burst of transactions
+    Txn        check_txn [$];
+    int        check_node [$];
+    bit [7:0]  check_status [$];
+    bit        check_value_on [$];
+    bit [63:0] check_value [$];
+    string     check_name [$];
+
+    function void queue_check(int node, bit [1:0] op, bit [7:0] addr, bit [63:0] data,
+                              bit [7:0] status, bit value_on, bit [63:0] value, string name);
+      check_txn.push_back(make_txn(node, op, addr, data));
+      check_node.push_back(node);
+      check_status.push_back(status);
+      check_value_on.push_back(value_on);
+      check_value.push_back(value);
+      check_name.push_back(name);
+    endfunction
+
+    // A read that must answer done with this value
+    function void queue_read(int node, bit [7:0] addr, bit [63:0] value, string name);
+      queue_check(node, 2'd1, addr, 64'h0123_4567_89AB_CDEF, 8'h01, 1'b1, value, name);
+    endfunction
+
+    function void queue_refused(int node, bit [1:0] op, bit [7:0] addr, bit [63:0] data, string name);
+      queue_check(node, op, addr, data, 8'h02, 1'b0, 64'h0, name);
+    endfunction
+
+    task run_checks();
+      Txn list [$];
+      list = check_txn;
+      ring_batch(list);
+      foreach (list[i]) begin
+        check_resp(list[i], check_node[i], list[i].bytes[0][1:0], check_name[i]);
+        if (list[i].status() != check_status[i])
+          fail($sformatf("%s: status %h, expected %h", check_name[i], list[i].status(), check_status[i]));
+        else if (check_value_on[i] && list[i].rdata() != check_value[i])
+          fail($sformatf("%s reads %h, expected %h", check_name[i], list[i].rdata(), check_value[i]));
+      end
+      check_txn.delete();
+      check_node.delete();
+      check_status.delete();
+      check_value_on.delete();
+      check_value.delete();
+      check_name.delete();
+    endtask
+
+    // Configuration of a link and the limits as the model has them
+    function void queue_config(int l, bit enable, bit narrow, int page, bit pending);
+      queue_read(l + 1, 8'h00, {62'b0, narrow, enable}, $sformatf("link %0d CONTROL", l));
+      queue_read(l + 1, 8'h01, {62'b0, pending, 1'(page)}, $sformatf("link %0d PAGE", l));
+    endfunction
+
+    function void queue_limits();
+      for (int c = 0; c < 8; c++)
+        queue_read(0, 8'(c), 64'(limit_model[c]), $sformatf("CREDIT_LIMIT%0d", c));
+    endfunction
+
+    // Several transactions back to back, then all their answers
+    task ring_batch(Txn list [$]);
+      foreach (list[i])
+        ring_send(list[i]);
+      foreach (list[i])
+        ring_wait(list[i]);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Configuration
+    // ---------------------------------------------------------------------
+
+    int limit_model [8];
+
+    function void map_clear(int l);
+      for (int k = 0; k < 512; k++)
+        map_next[l][k] = {1'b0, 7'(rnd32())};
+    endfunction
+
+    function void map_set(int l, int k, int c);
+      map_next[l][k] = {1'b1, 4'(rnd32()), 3'(c)};
+    endfunction
+
+    // n free slots of link l, drawn at random, go to carrier c
+    function void map_spread(int l, int c, int n);
+      int k;
+      for (int i = 0; i < n; i++) begin
+        do
+          k = rnd(512);
+        while (map_next[l][k][7]);
+        map_set(l, k, c);
+      end
+    endfunction
+
+    function bit [63:0] map_row(int l, int r);
+      bit [63:0] value;
+      for (int e = 0; e < 8; e++)
+        value[8 * e +: 8] = map_next[l][8 * r + e];
+      return value;
+    endfunction
+
+    // Rows of map_next into one page of several links, repeating refused ones
+    task load_maps(bit [3:0] links, int page);
+      Txn  list [$];
+      int  list_link [$];
+      int  list_row [$];
+      bit  done_row [4][64];
+      bit  more;
+      for (int l = 0; l < 4; l++)
+        for (int r = 0; r < 64; r++)
+          done_row[l][r] = 0;
+      for (int attempt = 0; attempt < 6; attempt++) begin
+        list.delete();
+        list_link.delete();
+        list_row.delete();
+        for (int r = 0; r < 64; r++)
+          for (int l = 0; l < 4; l++)
+            if (links[l] && !done_row[l][r]) begin
+              list.push_back(make_txn(l + 1, 2'd2, {1'b0, 1'(page), 6'(r)}, map_row(l, r)));
+              list_link.push_back(l);
+              list_row.push_back(r);
+            end
+        if (list.size() == 0)
+          break;
+        ring_batch(list);
+        foreach (list[i]) begin
+          check_resp(list[i], list_link[i] + 1, 2'd2, $sformatf("slot map write link %0d row %0d", list_link[i], 64 * page + list_row[i]));
+          if (list[i].status() == 8'h01) begin
+            done_row[list_link[i]][list_row[i]] = 1;
+            map_mem[list_link[i]][64 * page + list_row[i]] = map_row(list_link[i], list_row[i]);
+            map_known[list_link[i]][64 * page + list_row[i]] = 1;
+          end
+        end
+      end
+      more = 0;
+      for (int l = 0; l < 4; l++)
+        for (int r = 0; r < 64; r++)
+          if (links[l] && !done_row[l][r])
+            more = 1;
+      if (more) begin
+        bit [63:0] value;
+        fail($sformatf("slot map rows of page %0d still refused after six attempts (last status %h)", page, list[0].status()));
+        for (int l = 0; l < 4; l++)
+          if (links[l]) begin
+            reg_read(l + 1, 8'h01, value);
+            note($sformatf("link %0d PAGE reads %h", l, value));
+          end
+      end
+    endtask
+
+    task write_control(int l, bit enable, bit narrow);
+      reg_write(l + 1, 8'h00, {62'b0, narrow, enable});
+    endtask
+
+    task write_limit(int c, int limit);
+      reg_write(0, 8'(c), 64'(limit));
+      limit_model[c] = limit;
+    endtask
+
+    task write_limits(int limit);
+      Txn list [$];
+      for (int c = 0; c < 8; c++) begin
+        list.push_back(make_txn(0, 2'd0, 8'(c), 64'(limit)));
+        limit_model[c] = limit;
+      end
+      ring_batch(list);
+      foreach (list[i]) begin
+        check_resp(list[i], 0, 2'd0, "credit limit write");
+        if (list[i].status() != 8'h01)
+          fail($sformatf("credit limit %0d write: status %h", i, list[i].status()));
+      end
+    endtask
+
+    // Swap request; the model learns its window of effect from the launch edge
+    task request_swap(int l);
+      Txn t;
+      t = make_txn(l + 1, 2'd0, 8'h01, 64'h1);
+      swap_req[l] = t;
+      ring_send(t);
+      ring_wait(t);
+      check_resp(t, l + 1, 2'd0, "swap request");
+      if (t.status() != 8'h01) begin
+        fail($sformatf("link %0d swap request: status %h", l, t.status()));
+        if (swap_req[l] == t)
+          swap_req[l] = null;
+      end
+    endtask
+
+    task wait_swap_done(int l);
+      bit [63:0] value;
+      for (int i = 0; i < 40; i++) begin
+        reg_read(l + 1, 8'h01, value);
+        if (!value[1]) begin
+          if (value != 64'(page_model[l]))
+            fail($sformatf("link %0d PAGE reads %h after its swap, expected %0d", l, value, page_model[l]));
+          return;
+        end
+      end
+      fail($sformatf("link %0d swap still pending", l));
+    endtask
+
+    // Inactive page from map_next, swap requested, link on, every limit set. Lanes must be idle.
+    task bring_up(bit [3:0] links, bit [3:0] narrow, int limit);
+      int page;
+      page = -1;
+      for (int l = 0; l < 4; l++)
+        if (links[l]) begin
+          if (page >= 0 && page != (page_model[l] ^ 1))
+            fail("bench: links to bring up have different active pages");
+          page = page_model[l] ^ 1;
+        end
+      load_maps(links, page);
+      for (int l = 0; l < 4; l++)
+        if (links[l]) begin
+          request_swap(l);
+          write_control(l, 1'b1, narrow[l]);
+          gen_narrow[l] = narrow[l];
+          model_on[l] = 1;
+          accept_from[l] = 0;
+        end
+      write_limits(limit);
+    endtask
+
+    // Every counter of a link against the model
+    task check_link_counters(int l, bit check_drops = 1);
+      Txn  list [$];
+      bit [63:0] value;
+      for (int a = 4; a <= 11; a++)
+        list.push_back(make_txn(l + 1, 2'd1, 8'(a), 64'h0));
+      ring_batch(list);
+      foreach (list[i]) begin
+        check_resp(list[i], l + 1, 2'd1, $sformatf("link %0d counter read", l));
+        if (list[i].status() != 8'h01)
+          fail($sformatf("link %0d counter %h: status %h", l, i + 4, list[i].status()));
+      end
+      for (int n = 0; n < 4; n++) begin
+        value = list[n].rdata();
+        if (value != 64'(exp_crc[l][n]))
+          fail($sformatf("link %0d CRC_ERRORS%0d reads %0d, expected %0d", l, n, value, exp_crc[l][n]));
+      end
+      value = list[4].rdata();
+      if (value != 64'(exp_marker[l]))
+        fail($sformatf("link %0d MARKER_ERRORS reads %0d, expected %0d", l, value, exp_marker[l]));
+      value = list[5].rdata();
+      if (value < 64'(exp_deskew_low[l]) || value > 64'(exp_deskew_high[l]))
+        fail($sformatf("link %0d DESKEW_ERRORS reads %0d, expected %0d to %0d", l, value, exp_deskew_low[l], exp_deskew_high[l]));
+      value = list[6].rdata();
+      if (check_drops && value != 64'(lossy_skipped[l]))
+        fail($sformatf("link %0d DROPS reads %0d, expected %0d", l, value, lossy_skipped[l]));
+      value = list[7].rdata();
+      if (value > 64'd16)
+        fail($sformatf("link %0d QUEUE_PEAK reads %0d, above the 16 entries of a write queue", l, value));
+    endtask
+
+    task check_top_counters(bit occupancy_zero = 1);
+      Txn list [$];
+      for (int c = 0; c < 8; c++)
+        list.push_back(make_txn(0, 2'd1, 8'h10 + 8'(c), 64'h0));
+      list.push_back(make_txn(0, 2'd1, 8'h18, 64'h0));
+      ring_batch(list);
+      foreach (list[i]) begin
+        check_resp(list[i], 0, 2'd1, "top counter read");
+        if (list[i].status() != 8'h01)
+          fail($sformatf("top register %0d read: status %h", i, list[i].status()));
+      end
+      if (occupancy_zero)
+        for (int c = 0; c < 8; c++)
+          if (list[c].rdata() != 0)
+            fail($sformatf("OCCUPANCY%0d reads %0d after every word was taken", c, list[c].rdata()));
+      if (list[8].rdata() != 0)
+        fail($sformatf("BUFFER_DROPS reads %0d", list[8].rdata()));
+    endtask
+
+    task check_config(int l, bit enable, bit narrow);
+      reg_expect(l + 1, 8'h00, {62'b0, narrow, enable}, $sformatf("link %0d CONTROL", l));
+    endtask
+
+    // Drain, close the books and read every counter
+    task final_checks(bit [3:0] links);
+      for (int c = 0; c < 8; c++)
+        if (ready_mode[c] == 1)
+          ready_mode[c] = 0;
+      sb_drain();
+      sb_final();
+      for (int l = 0; l < 4; l++)
+        if (links[l])
+          check_link_counters(l);
+      check_top_counters();
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Resets
+    // ---------------------------------------------------------------------
+
+    longint core_release_edge = 0;
+    longint ring_release_edge = 0;
+
+    function void on_core_reset();
+      sb_flush();
+      counters_clear();
+      for (int l = 0; l < 4; l++) begin
+        accept_from[l] = NEVER;
+        last_frame[l] = null;
+      end
+    endfunction
+
+    function void on_core_release(longint e);
+      for (int l = 0; l < 4; l++)
+        accept_from[l] = e + 3;
+    endfunction
+
+    // ring_rst_n stops every link where it stands and resets the configuration
+    function void on_ring_reset();
+      longint e;
+      e = cyc;
+      for (int l = 0; l < 4; l++) begin
+        if (model_on[l]) begin
+          model_on[l] = 0;
+          prefix_until[l] = e + 8;
+          if (last_frame[l] != null)
+            if (last_frame[l].marker_edge + last_frame[l].payload_words + 8 >= e && seg_kind[last_seg[l]] == SEG_FIXED)
+              seg_kind[last_seg[l]] = SEG_PREFIX;
+          pb_clear(l);
+        end
+        swap_req[l] = null;
+        page_model[l] = 0;
+      end
+      for (int c = 0; c < 8; c++)
+        limit_model[c] = 0;
+      foreach (sent_q[i])
+        sent_q[i].allow_cut = 1;
+      if (tx_cur != null)
+        tx_cur.allow_cut = 1;
+    endfunction
+
+    // Resets are driven onto the ports by the module, a quarter period after
+    // a clock edge. core_fall_edge and ring_fall_edge are the edges before the fall.
+    longint core_fall_edge = 0;
+    longint ring_fall_edge = 0;
+
+    function int cycles_of(real length_ns, real clock_ns);
+      return $rtoi((length_ns + clock_ns - 0.001) / clock_ns);
+    endfunction
+
+    task core_reset_assert();
+      rst_n_drive = 1'b0;
+      @(negedge rst_n);
+      core_fall_edge = cyc;
+      on_core_reset();
+    endtask
+
+    task core_reset_release_after(int cycles);
+      while (cyc < core_fall_edge + cycles - 1)
+        @(negedge clk);
+      rst_n_drive = 1'b1;
+      @(posedge rst_n);
+      core_release_edge = cyc;
+      on_core_release(cyc);
+      if (trace_frames)
+        $display("trace rst_n low after edge %0d, high after edge %0d", core_fall_edge, core_release_edge);
+    endtask
+
+    task core_reset_pulse(real length_ns = RESET_NS);
+      core_reset_assert();
+      core_reset_release_after(cycles_of(length_ns, period_ns));
+    endtask
+
+    task ring_reset_assert();
+      ring_rst_n_drive = 1'b0;
+      @(negedge ring_rst_n);
+      ring_fall_edge = ring_cyc;
+      on_ring_reset();
+    endtask
+
+    task ring_reset_release_after(int cycles);
+      while (ring_cyc < ring_fall_edge + cycles - 1)
+        @(negedge ring_clk);
+      ring_rst_n_drive = 1'b1;
+      @(posedge ring_rst_n);
+      ring_release_edge = ring_cyc;
+    endtask
+
+    task ring_reset_pulse(real length_ns = RESET_NS);
+      ring_reset_assert();
+      ring_reset_release_after(cycles_of(length_ns, RING_PERIOD_NS));
+    endtask
+
+    // Both resets fall and rise together, on the clk side of the module
+    task both_reset_pulse(real length_ns = RESET_NS);
+      resets_together = 1;
+      rst_n_drive = 1'b0;
+      ring_rst_n_drive = 1'b0;
+      @(negedge rst_n);
+      core_fall_edge = cyc;
+      ring_fall_edge = ring_cyc;
+      on_core_reset();
+      on_ring_reset();
+      while (cyc < core_fall_edge + cycles_of(length_ns, period_ns) - 1)
+        @(negedge clk);
+      rst_n_drive = 1'b1;
+      ring_rst_n_drive = 1'b1;
+      @(posedge rst_n);
+      core_release_edge = cyc;
+      ring_release_edge = ring_cyc;
+      on_core_release(cyc);
+      resets_together = 0;
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Start-up
+    // ---------------------------------------------------------------------
+
+    task init_bench();
+      int seed;
+      if ($value$plusargs("seed=%d", seed))
+        rng_state = rng_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+      for (int l = 0; l < 4; l++) begin
+        gen_on[l] = 0;
+        gen_narrow[l] = 0;
+        gen_left[l] = -1;
+        hold_until[l] = 0;
+        pause_at[l].delete();
+        pause_len[l].delete();
+        gap_pct[l] = 0;
+        model_on[l] = 0;
+        accept_from[l] = NEVER;
+        prefix_until[l] = 0;
+        page_model[l] = 0;
+        swap_req[l] = null;
+        last_frame[l] = null;
+        last_seg[l] = 0;
+        frames_delivered[l] = 0;
+        lossy_skipped[l] = 0;
+        for (int r = 0; r < 128; r++) begin
+          map_known[l][r] = 0;
+          map_mem[l][r] = 0;
+        end
+        pb_clear(l);
+      end
+      for (int i = 0; i < 16; i++) begin
+        gap_left[i] = 0;
+        lane_sent[i] = 0;
+        lane_hold_until[i] = 0;
+        lane_pause_at[i] = NEVER;
+        lane_pause_len[i] = 0;
+        lane_drop_at[i] = NEVER;
+        lane_drop_len[i] = 0;
+      end
+      for (int l = 0; l < 4; l++)
+        lane_random[l] = 0;
+      for (int c = 0; c < 8; c++) begin
+        ready_mode[c] = 0;
+        ready_pct[c] = 100;
+        ready_quota[c] = 0;
+        recv_count[c] = 0;
+        limit_model[c] = 0;
+      end
+      counters_clear();
+    endtask
+
+    // Both resets from power-up, then outputs are judged
+    task power_up();
+      resets_together = 1;
+      rst_n_drive = 1'b0;
+      ring_rst_n_drive = 1'b0;
+      #(60.0);
+      @(negedge clk);
+      rst_n_drive = 1'b1;
+      ring_rst_n_drive = 1'b1;
+      @(posedge rst_n);
+      core_release_edge = cyc;
+      ring_release_edge = ring_cyc;
+      on_core_release(cyc);
+      resets_together = 0;
+      repeat (4) @(negedge clk);
+      checks_on = 1;
+      @(negedge ring_clk);
+      @(negedge ring_clk);
+      ring_checks_on = 1;
+      repeat (6) @(negedge ring_clk);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Helpers of the tests
+    // ---------------------------------------------------------------------
+
+    Frame delivered_log [4][$];
+    bit   log_frames = 0;
+    bit   stalls_on = 0;
+    bit [271:0] raw_lanes [$];
+    bit   raw_mode = 0;
+
+    task wait_cycles(int n);
+      repeat (n) @(negedge clk);
+    endtask
+
+    task wait_ring_cycles(int n);
+      repeat (n) @(negedge ring_clk);
+    endtask
+
+    function int reset_cycles();
+      return $rtoi((RESET_NS + period_ns - 0.001) / period_ns);
+    endfunction
+
+    function real reset_ns();
+      return real'(reset_cycles()) * period_ns;
+    endfunction
+
+    task start_traffic(bit [3:0] links);
+      for (int l = 0; l < 4; l++)
+        if (links[l]) begin
+          gen_left[l] = -1;
+          gen_on[l] = 1;
+        end
+    endtask
+
+    task stop_traffic(bit [3:0] links);
+      for (int l = 0; l < 4; l++)
+        if (links[l])
+          gen_on[l] = 0;
+      for (int l = 0; l < 4; l++)
+        if (links[l])
+          wait_lanes_idle(l);
+    endtask
+
+    // The link leaves lock and hunts again; lanes must be idle
+    task relink(int l);
+      wait_lanes_idle(l);
+      write_control(l, 1'b0, gen_narrow[l]);
+      model_on[l] = 0;
+      pb_clear(l);
+      write_control(l, 1'b1, gen_narrow[l]);
+      model_on[l] = 1;
+      accept_from[l] = 0;
+    endtask
+
+    task link_off(int l);
+      wait_lanes_idle(l);
+      write_control(l, 1'b0, gen_narrow[l]);
+      model_on[l] = 0;
+      pb_clear(l);
+    endtask
+
+    task link_on(int l, bit narrow);
+      write_control(l, 1'b1, narrow);
+      gen_narrow[l] = narrow;
+      model_on[l] = 1;
+      accept_from[l] = 0;
+    endtask
+
+    // Frames pushed straight into the lanes, first one held to a known edge
+    task push_held(int l, Frame f, int delay = 20);
+      @(negedge clk);
+      hold_until[l] = cyc + delay;
+      push_frame(f);
+      f.plan_edge = hold_until[l];
+    endtask
+
+    task stall_driver(int first, int last);
+      int c;
+      while (stalls_on) begin
+        wait_cycles(300 + rnd(600));
+        if (!stalls_on)
+          break;
+        c = first + rnd(last - first + 1);
+        ready_mode[c] = 1;
+        wait_cycles(50 + rnd(250));
+        ready_mode[c] = 2;
+      end
+    endtask
+
+    // The active map of a link back into map_next
+    function void map_from_model(int l, int page);
+      for (int r = 0; r < 64; r++)
+        for (int e = 0; e < 8; e++)
+          map_next[l][8 * r + e] = map_mem[l][64 * page + r][8 * e +: 8];
+    endfunction
+
+    function string rate_text(int l, int c);
+      int slots;
+      int frame;
+      slots = 0;
+      for (int k = 0; k < 512; k++)
+        if (map_next[l][k][7] && map_next[l][k][2:0] == 3'(c))
+          slots++;
+      frame = gen_narrow[l] ? 194 : 258;
+      return $sformatf("carrier %0d on link %0d: %0d slots a frame, %0.2f Msps", c, l, slots,
+                       1000.0 * real'(slots) / (real'(frame) * period_ns));
+    endfunction
+
+    // ---------------------------------------------------------------------
+    // workload: every lane valid in every cycle, eight carriers, both widths
+    // ---------------------------------------------------------------------
+
+    task test_workload();
+      int     frames16;
+      int     frames12;
+      int     window;
+      longint start;
+      real    gbps;
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+      map_spread(0, 0, 126);
+      map_spread(0, 1, 64);
+      map_spread(1, 2, 124);
+      map_spread(1, 3, 8);
+      map_spread(2, 4, 94);
+      map_spread(2, 5, 48);
+      map_spread(3, 6, 90);
+      map_spread(3, 7, 24);
+      bring_up(4'b1111, 4'b1100, 261);
+      for (int c = 0; c < 8; c++) begin
+        ready_mode[c] = 2;
+        ready_pct[c] = 80;
+      end
+      for (int c = 0; c < 8; c++)
+        note(rate_text(c / 2, c));
+
+      frames16 = 10;
+      window = frames16 * 258;
+      frames12 = (window + 193) / 194;
+      @(negedge clk);
+      start = cyc + 20;
+      win_start = start;
+      win_end = start + window;
+      for (int l = 0; l < 4; l++) begin
+        hold_until[l] = start;
+        gen_left[l] = (l < 2) ? frames16 : frames12;
+        gen_on[l] = 1;
+      end
+      for (int l = 0; l < 4; l++)
+        wait_lanes_idle(l);
+      final_checks(4'b1111);
+      for (int l = 0; l < 4; l++)
+        reg_expect(l + 1, 8'h02, 64'h1, $sformatf("link %0d STATUS", l));
+      if (win_cycles != window)
+        fail($sformatf("bench: window of %0d cycles counted %0d", window, win_cycles));
+      if (fail_count == 0) begin
+        gbps = real'(win_bits) / (real'(window) * period_ns);
+        note($sformatf("%0d lane bits in %0d cycles of %0.3f ns", win_bits, window, period_ns));
+        if (gbps == real'($rtoi(gbps)))
+          $display("FIGURE lane_gbps %0d", $rtoi(gbps));
+        else
+          $display("FIGURE lane_gbps %0.3f", gbps);
+      end
+    endtask
+
+    // ---------------------------------------------------------------------
+    // latency: marker to car_valid, uncontended
+    // ---------------------------------------------------------------------
+
+    task test_latency();
+      int latency;
+      int figure;
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+      map_set(0, 0, 0);
+      map_set(0, 1, 0);
+      bring_up(4'b0001, 4'b0000, 261);
+      record_rises = 1;
+      log_frames = 1;
+      run_frames(4'b0001, 5);
+
+      note("lane 2 five words behind the others from here on");
+      @(negedge clk);
+      hold_until[0] = cyc + 20;
+      lane_hold_until[2] = cyc + 25;
+      run_frames(4'b0001, 4);
+      wait_cycles(100);
+
+      figure = -1;
+      if (rise_edge[0].size() != delivered_log[0].size())
+        fail($sformatf("%0d frames gave %0d words on carrier 0", delivered_log[0].size(), rise_edge[0].size()));
+      for (int i = 0; i < delivered_log[0].size() && i < rise_edge[0].size(); i++) begin
+        latency = int'(rise_edge[0][i] - delivered_log[0][i].marker_edge);
+        note($sformatf("frame %0d: last marker at edge %0d, car_valid after edge %0d, latency %0d",
+                       i, delivered_log[0][i].marker_edge, rise_edge[0][i], latency));
+        if (i >= 1 && figure < 0)
+          figure = latency;
+        if (i >= 1 && latency != 20)
+          fail($sformatf("frame %0d: marker-to-valid latency %0d, the design gives 20", i, latency));
+      end
+      final_checks(4'b0001);
+      $display("FIGURE marker_latency_cycles %0d", figure);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // backpressure: credit limits, stalls, the carrier buffer's bypass
+    // ---------------------------------------------------------------------
+
+    task pop_words(int c, int count);
+      ready_quota[c] = count;
+      ready_mode[c] = 3;
+      for (int i = 0; i < 5000 && ready_quota[c] > 0; i++)
+        @(negedge clk);
+      if (ready_quota[c] > 0)
+        fail($sformatf("carrier %0d: %0d of %0d words never came", c, ready_quota[c], count));
+      ready_mode[c] = 1;
+      wait_cycles(40);
+    endtask
+
+    task test_backpressure();
+      longint taken;
+      bit [63:0] value;
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+      map_spread(0, 0, 32);
+      map_spread(0, 1, 32);
+      map_spread(1, 2, 32);
+      map_spread(1, 3, 126);
+      bring_up(4'b0011, 4'b0000, 261);
+      write_limit(0, 0);
+      write_limit(1, 1);
+      write_limit(2, 16);
+      for (int c = 0; c < 4; c++)
+        ready_mode[c] = 1;
+      valid_seen = 0;
+
+      note("Outstanding counts stop exactly at limits 0, 1, 16 and 261");
+      run_frames(4'b0011, 5);
+      wait_cycles(300);
+      reg_expect(0, 8'h10, 64'd0, "OCCUPANCY0 with a limit of 0");
+      reg_expect(0, 8'h11, 64'd1, "OCCUPANCY1 with a limit of 1");
+      reg_expect(0, 8'h12, 64'd16, "OCCUPANCY2 with a limit of 16");
+      reg_expect(0, 8'h13, 64'd261, "OCCUPANCY3 with a limit of 261");
+      if (valid_seen[0])
+        fail("carrier 0 showed a word with a credit limit of 0");
+      if (car_valid[3:1] != 3'b111)
+        fail($sformatf("stalled carriers 1 to 3 show car_valid %b", car_valid[3:1]));
+      for (int c = 0; c < 4; c++)
+        if (recv_count[c] != 0)
+          fail($sformatf("carrier %0d moved %0d words with car_ready low", c, recv_count[c]));
+      check_link_counters(0);
+      check_link_counters(1);
+
+      note("A limit lowered below the outstanding count stops grants until the count falls below it");
+      pop_words(3, 61);
+      reg_expect(0, 8'h13, 64'd254, "OCCUPANCY3 after 61 pops and 54 new grants");
+      pop_words(3, 54);
+      reg_expect(0, 8'h13, 64'd200, "OCCUPANCY3 after 115 pops");
+      write_limit(3, 16);
+      run_frames(4'b0010, 1);
+      wait_cycles(200);
+      reg_expect(0, 8'h13, 64'd200, "OCCUPANCY3 with limit 16 and new words staged");
+      pop_words(3, 50);
+      reg_expect(0, 8'h13, 64'd150, "OCCUPANCY3 with limit 16 after 50 more pops");
+      pop_words(3, 50);
+      reg_expect(0, 8'h13, 64'd100, "OCCUPANCY3 with limit 16 after 100 more pops");
+      pop_words(3, 50);
+      reg_expect(0, 8'h13, 64'd50, "OCCUPANCY3 with limit 16 after 150 more pops");
+      pop_words(3, 34);
+      reg_expect(0, 8'h13, 64'd16, "OCCUPANCY3 with limit 16 after 184 more pops");
+      pop_words(3, 1);
+      wait_cycles(60);
+      reg_expect(0, 8'h13, 64'd16, "OCCUPANCY3 refilled to its limit of 16");
+      pop_words(3, 20);
+      wait_cycles(60);
+      reg_expect(0, 8'h13, 64'd16, "OCCUPANCY3 refilled to its limit of 16 again");
+      taken = recv_count[3];
+      if (taken != 320)
+        fail($sformatf("carrier 3 gave %0d words for 320 pops", taken));
+
+      note("Drain, then ready near the carrier rates with stalls; stall sweep on carrier 3");
+      write_limit(0, 261);
+      write_limit(1, 261);
+      write_limit(2, 40);
+      write_limit(3, 261);
+      for (int c = 0; c < 4; c++)
+        ready_mode[c] = 0;
+      wait_cycles(600);
+      ready_pct[0] = 9;
+      ready_pct[1] = 9;
+      ready_pct[2] = 9;
+      for (int c = 0; c < 3; c++)
+        ready_mode[c] = 2;
+      start_traffic(4'b0011);
+      stalls_on = 1;
+      fork
+        stall_driver(0, 2);
+      join_none
+      for (int s = 1; s <= 60; s++) begin
+        ready_mode[3] = 1;
+        wait_cycles(s);
+        ready_mode[3] = 0;
+        wait_cycles(4 + rnd(30));
+      end
+      ready_pct[3] = 31;
+      ready_mode[3] = 2;
+      for (int i = 0; i < 3; i++) begin
+        wait_cycles(500);
+        for (int c = 0; c < 8; c++) begin
+          reg_read(0, 8'h10 + 8'(c), value);
+          if (value > 64'(limit_model[c]))
+            fail($sformatf("OCCUPANCY%0d reads %0d above its limit %0d", c, value, limit_model[c]));
+        end
+      end
+      stalls_on = 0;
+      stop_traffic(4'b0011);
+      wait_cycles(600);
+      for (int c = 0; c < 8; c++)
+        ready_mode[c] = 0;
+      final_checks(4'b0011);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // ring: addressing, registers, refusals, runs, swaps at every offset
+    // ---------------------------------------------------------------------
+
+    task expect_refused(int node, bit [1:0] op, bit [7:0] addr, bit [63:0] data, string what);
+      bit [7:0]  status;
+      bit [63:0] value;
+      ring_op(node, op, addr, data, status, value);
+      if (status != 8'h02)
+        fail($sformatf("%s: status %h, expected refused (02)", what, status));
+    endtask
+
+    // Rows of a swap map: all eight slots to carrier a, to carrier b, or none
+    function void swap_map(int l, int a, int b);
+      int pick;
+      for (int r = 0; r < 64; r++) begin
+        pick = rnd(3);
+        for (int e = 0; e < 8; e++)
+          if (pick == 0)
+            map_set(l, 8 * r + e, a);
+          else if (pick == 1)
+            map_set(l, 8 * r + e, b);
+          else
+            map_next[l][8 * r + e] = {1'b0, 7'(rnd32())};
+      end
+    endfunction
+
+    function bit [63:0] swap_row(int a, int b);
+      bit [63:0] value;
+      int pick;
+      pick = rnd(3);
+      for (int e = 0; e < 8; e++)
+        if (pick == 0)
+          value[8 * e +: 8] = {1'b1, 4'(rnd32()), 3'(a)};
+        else if (pick == 1)
+          value[8 * e +: 8] = {1'b1, 4'(rnd32()), 3'(b)};
+        else
+          value[8 * e +: 8] = {1'b0, 7'(rnd32())};
+      return value;
+    endfunction
+
+    // Swap requests with the next marker at each offset after the request (R4).
+    // Each request takes two frames: the target frame, whose page is uncertain,
+    // and the next one, by which the swap has surely happened. Links 0 and 1
+    // share the offsets and reserve the ring in turn.
+    longint ring_free_edge = 0;
+    Txn     sweep_page_writes [$];
+    Txn     sweep_row_writes [$];
+    Txn     sweep_live_writes [$];
+
+    task swap_sweep_link(int l, int first_offset, int step);
+      Txn     page_write;
+      Txn     row_write;
+      Frame   target;
+      longint marker;
+      longint ring_edge;
+      longint resolve_marker;
+      longint window_end;
+      int     delay;
+      int     old_page;
+      bit     new_page_write;
+      bit     row_write_on;
+      int     count;
+      resolve_marker = cyc - 1000;
+      new_page_write = 0;
+      count = 0;
+      for (int offset = first_offset; offset >= 0; offset -= step) begin
+        // a row write behind every second request, alternating between pages
+        row_write_on = (count % 2 == 0);
+        new_page_write = (count % 4 == 2);
+        count++;
+        target = null;
+        while (target == null) begin
+          @(negedge clk);
+          foreach (pushed_q[l][i])
+            if (target == null && !pushed_q[l][i].started)
+              if (pushed_q[l][i].plan_edge >= cyc + offset + 40 && pushed_q[l][i].plan_edge - offset >= resolve_marker + 30)
+                target = pushed_q[l][i];
+        end
+        marker = target.plan_edge;
+        ring_edge = ring_cyc + 2;
+        if (ring_edge < ring_free_edge)
+          ring_edge = ring_free_edge;
+        while (ring_edge_clk(ring_edge) < marker - offset)
+          ring_edge++;
+        ring_free_edge = ring_edge + (row_write_on ? 34 : 19);
+        delay = offset - int'(marker - ring_edge_clk(ring_edge));
+        if (delay > 0) begin
+          pause_at[l].push_back(marker);
+          pause_len[l].push_back(delay);
+          foreach (pushed_q[l][i])
+            if (!pushed_q[l][i].started && pushed_q[l][i].plan_edge >= marker)
+              pushed_q[l][i].plan_edge += delay;
+        end
+        // the model settles the page with the first frame read after the window
+        window_end = ring_edge_clk(ring_edge + 10 + NODE_DELAY * (l + 2)) + 3;
+        resolve_marker = marker + delay;
+        while (resolve_marker + 2 <= window_end)
+          resolve_marker += 258;
+
+        // the model learns a write to the old page from its answer, so the
+        // next request, which makes that page active again, waits for it
+        if (row_write_on && !new_page_write && resolve_marker < ring_edge_clk(ring_edge + 15 + RING_LATENCY + 11) - 140)
+          resolve_marker = ring_edge_clk(ring_edge + 15 + RING_LATENCY + 11) - 140;
+
+        if (trace_frames)
+          $display("trace sweep link %0d offset %0d: marker %0d, launch at ring edge %0d (clk %0d), pause %0d, settled by %0d",
+                   l, offset, marker, ring_edge, ring_edge_clk(ring_edge), delay, resolve_marker);
+
+        // the request, and a write to the page about to go inactive right behind it
+        while (ring_cyc < ring_edge - 2)
+          @(negedge ring_clk);
+        if (swap_req[l] != null)
+          fail($sformatf("bench: the previous swap of link %0d is still open in the model", l));
+        // Behind it goes a write to the page that goes inactive, refused until
+        // the swap, or to the page that goes live, refused always.
+        old_page = page_model[l];
+        page_write = make_txn(l + 1, 2'd0, 8'h01, 64'h1);
+        page_write.start_edge = ring_edge;
+        swap_req[l] = page_write;
+        ring_send(page_write);
+        if (row_write_on && new_page_write) begin
+          row_write = make_txn(l + 1, 2'd2, {1'b0, 1'(old_page ^ 1), 6'(rnd(64))},
+                               swap_row(4 * l + (old_page ^ 1), 4 * l + (old_page ^ 1) + 2));
+          sweep_live_writes.push_back(row_write);
+          ring_send(row_write);
+        end else if (row_write_on) begin
+          row_write = make_txn(l + 1, 2'd2, {1'b0, 1'(old_page), 6'(rnd(64))},
+                               swap_row(4 * l + old_page, 4 * l + old_page + 2));
+          row_write.map_link = l;
+          sweep_row_writes.push_back(row_write);
+          ring_send(row_write);
+        end
+        sweep_page_writes.push_back(page_write);
+      end
+    endtask
+
+    task swap_sweep(int step);
+      int done_rows;
+      fork
+        swap_sweep_link(0, 257, 2 * step);
+        swap_sweep_link(1, 257 - step, 2 * step);
+      join
+      done_rows = 0;
+      foreach (sweep_page_writes[i]) begin
+        ring_wait(sweep_page_writes[i]);
+        check_resp(sweep_page_writes[i], sweep_page_writes[i].bytes[0][7:5], 2'd0, "swap request");
+        if (sweep_page_writes[i].status() != 8'h01)
+          fail($sformatf("swap request %0d: status %h", i, sweep_page_writes[i].status()));
+        if (sweep_page_writes[i].first_edge != sweep_page_writes[i].start_edge)
+          fail("bench: a swap request left later than planned");
+      end
+      foreach (sweep_row_writes[i]) begin
+        ring_wait(sweep_row_writes[i]);
+        check_resp(sweep_row_writes[i], sweep_row_writes[i].bytes[0][7:5], 2'd2, "slot map write behind a swap request");
+        if (sweep_row_writes[i].status() == 8'h01)
+          done_rows++;
+      end
+      foreach (sweep_live_writes[i]) begin
+        ring_wait(sweep_live_writes[i]);
+        check_resp(sweep_live_writes[i], sweep_live_writes[i].bytes[0][7:5], 2'd2, "slot map write to the page going live");
+        if (sweep_live_writes[i].status() != 8'h02)
+          fail($sformatf("slot map write to the page going live behind swap request %0d: status %h, expected refused",
+                         i, sweep_live_writes[i].status()));
+      end
+      note($sformatf("%0d swaps at offsets 257 down to 0 in steps of %0d on links 0 and 1; of the writes to the old page %0d done, %0d refused",
+                     sweep_page_writes.size(), step, done_rows, sweep_row_writes.size() - done_rows));
+    endtask
+
+    task test_ring();
+      bit [63:0] control [4];
+      Txn        t;
+      Txn        list [$];
+      int        limits [8];
+      bit [7:0]  top_unknown [$];
+      bit [7:0]  link_unknown [$];
+      bit [7:0]  link_read_only [$];
+      int        step;
+
+      note("Node identity: each link's CONTROL differs, limit 0 is 85");
+      for (int l = 0; l < 4; l++) begin
+        control[l] = 64'(l);
+        queue_check(l + 1, 2'd0, 8'h00, control[l], 8'h01, 1'b0, 64'h0, $sformatf("link %0d CONTROL write", l));
+      end
+      limit_model[0] = 85;
+      queue_check(0, 2'd0, 8'h00, 64'd85, 8'h01, 1'b0, 64'h0, "CREDIT_LIMIT0 write");
+      run_checks();
+
+      note("Hop counts 0 to 7, read of address 0; 5 to 7 address no node");
+      for (int node = 0; node < 8; node++)
+        queue_check(node, 2'd1, 8'h00, 64'hFEDC_BA98_7654_3210, (node < 5) ? 8'h01 : 8'h00, node < 5,
+                    (node == 0) ? 64'd85 : (node < 5) ? control[node - 1] : 64'h0, $sformatf("read with hop count %0d", node));
+      for (int node = 5; node < 8; node++) begin
+        queue_check(node, 2'd0, 8'h00, 64'h3, 8'h00, 1'b0, 64'h0, $sformatf("write with hop count %0d", node));
+        queue_check(node, 2'd2, 8'h45, 64'hFFFF_FFFF_FFFF_FFFF, 8'h00, 1'b0, 64'h0, $sformatf("slot map write with hop count %0d", node));
+      end
+      run_checks();
+      queue_read(0, 8'h00, 64'd85, "CREDIT_LIMIT0 after unaddressed writes");
+      for (int l = 0; l < 4; l++)
+        queue_read(l + 1, 8'h00, control[l], $sformatf("link %0d CONTROL after unaddressed writes", l));
+      run_checks();
+
+      note("Credit limits over their range, written and read back in batches");
+      limits = '{0, 1, 16, 100, 255, 256, 260, 261};
+      for (int round = 0; round < 3; round++) begin
+        for (int c = 0; c < 8; c++) begin
+          limit_model[c] = limits[(c + 3 * round) % 8];
+          queue_check(0, 2'd0, 8'(c), 64'(limit_model[c]), 8'h01, 1'b0, 64'h0, $sformatf("CREDIT_LIMIT%0d write", c));
+        end
+        queue_limits();
+        run_checks();
+      end
+
+      // Refusals: limits above 261, unknown and read-only addresses, operation 3,
+      // slot map writes to the top, to an active page or with row bit 7 set
+      note("Refusals: limits above 261, unknown and read-only addresses, operation 3, slot map writes");
+      queue_refused(0, 2'd0, 8'h03, 64'd262, "CREDIT_LIMIT3 write of 262");
+      queue_refused(0, 2'd0, 8'h03, 64'd300, "CREDIT_LIMIT3 write of 300");
+      queue_refused(0, 2'd0, 8'h05, 64'd511, "CREDIT_LIMIT5 write of 511");
+      queue_refused(0, 2'd0, 8'h06, 64'd512, "CREDIT_LIMIT6 write of 512");
+      queue_refused(0, 2'd0, 8'h07, 64'h0000_0001_0000_0005, "CREDIT_LIMIT7 write of 2^32 + 5");
+      queue_refused(0, 2'd0, 8'h02, 64'h8000_0000_0000_0010, "CREDIT_LIMIT2 write of 2^63 + 16");
+      top_unknown = '{8'h08, 8'h0F, 8'h19, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hFF};
+      foreach (top_unknown[i]) begin
+        queue_refused(0, 2'd1, top_unknown[i], 64'h0, $sformatf("top read of unknown address %h", top_unknown[i]));
+        queue_refused(0, 2'd0, top_unknown[i], 64'h1, $sformatf("top write of unknown address %h", top_unknown[i]));
+      end
+      for (int a = 8'h10; a <= 8'h18; a++)
+        queue_refused(0, 2'd0, 8'(a), 64'h1, $sformatf("top write of read-only address %h", a));
+      link_unknown = '{8'h03, 8'h0C, 8'h0F, 8'h10, 8'h40, 8'h80, 8'hFF};
+      link_read_only = '{8'h02, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A, 8'h0B};
+      for (int l = 0; l < 4; l++) begin
+        foreach (link_unknown[i]) begin
+          queue_refused(l + 1, 2'd1, link_unknown[i], 64'h0, $sformatf("link %0d read of unknown address %h", l, link_unknown[i]));
+          queue_refused(l + 1, 2'd0, link_unknown[i], 64'h1, $sformatf("link %0d write of unknown address %h", l, link_unknown[i]));
+        end
+        foreach (link_read_only[i])
+          queue_refused(l + 1, 2'd0, link_read_only[i], 64'h1, $sformatf("link %0d write of read-only address %h", l, link_read_only[i]));
+      end
+      for (int node = 0; node < 5; node++) begin
+        queue_refused(node, 2'd3, 8'h00, 64'h1, $sformatf("operation 3 write form at node %0d", node));
+        queue_refused(node, 2'd3, 8'h01, 64'h1, $sformatf("operation 3 read form at node %0d", node));
+      end
+      queue_refused(0, 2'd2, 8'h41, 64'h0, "slot map write to the top node");
+      for (int l = 0; l < 4; l++) begin
+        queue_refused(l + 1, 2'd2, 8'h03, 64'h0, $sformatf("slot map write to active page 0 of link %0d", l));
+        queue_refused(l + 1, 2'd2, 8'hC3, 64'h0, $sformatf("slot map write to row byte C3 of link %0d", l));
+        queue_refused(l + 1, 2'd2, 8'h80, 64'h0, $sformatf("slot map write to row byte 80 of link %0d", l));
+      end
+      run_checks();
+
+      note("Registers at rest; a PAGE write of 0 does nothing; nothing above changed anything");
+      queue_check(2, 2'd0, 8'h01, 64'h0, 8'h01, 1'b0, 64'h0, "link 1 PAGE write of 0");
+      queue_check(3, 2'd0, 8'h01, 64'h2, 8'h01, 1'b0, 64'h0, "link 2 PAGE write of 2, bit 0 clear");
+      for (int l = 0; l < 4; l++) begin
+        queue_config(l, control[l][0], control[l][1], 0, 1'b0);
+        queue_read(l + 1, 8'h02, 64'h0, $sformatf("link %0d STATUS", l));
+        for (int a = 4; a <= 10; a++)
+          queue_read(l + 1, 8'(a), 64'h0, $sformatf("link %0d counter %h", l, a));
+      end
+      queue_limits();
+      for (int c = 0; c < 9; c++)
+        queue_read(0, 8'h10 + 8'(c), 64'h0, $sformatf("top counter %h", 8'h10 + 8'(c)));
+      run_checks();
+
+      note("Runs of 5 and 10 bytes act on nothing");
+      for (int length = 5; length <= 10; length += 5) begin
+        t = make_txn(2, 2'd0, 8'h00, 64'h2);
+        while (t.bytes.size() > length)
+          void'(t.bytes.pop_back());
+        ring_send(t);
+        ring_wait(t);
+        if (!t.done || t.resp.size() != length)
+          fail($sformatf("run of %0d bytes: %0d bytes came out", length, t.resp.size()));
+        reg_expect(2, 8'h00, control[1], $sformatf("link 1 CONTROL after a run of %0d bytes", length));
+      end
+
+      note("Runs of 13 and 20 bytes: the first 11 act, the rest pass unchanged");
+      for (int extra = 2; extra <= 9; extra += 7) begin
+        t = make_txn(3, 2'd0, 8'h00, 64'h1);
+        for (int i = 0; i < extra; i++)
+          t.bytes.push_back(8'(rnd32()));
+        ring_send(t);
+        ring_wait(t);
+        if (!t.done || t.resp.size() != t.bytes.size())
+          fail($sformatf("run of %0d bytes: %0d bytes came out", t.bytes.size(), t.resp.size()));
+        else begin
+          if (t.resp[10] != 8'h01)
+            fail($sformatf("long run: status %h", t.resp[10]));
+          if (t.resp[0][7:5] != 3'd7)
+            fail($sformatf("long run: hop count %0d out", t.resp[0][7:5]));
+          for (int i = 11; i < t.bytes.size(); i++)
+            if (t.resp[i] != t.bytes[i])
+              fail($sformatf("long run: byte %0d changed from %h to %h", i, t.bytes[i], t.resp[i]));
+        end
+        control[2] = 64'h1;
+        reg_expect(3, 8'h00, control[2], "link 2 CONTROL after a long run");
+        reg_write(3, 8'h00, 64'h2);
+        control[2] = 64'h2;
+      end
+      for (int l = 0; l < 4; l++)
+        reg_write(l + 1, 8'h00, 64'h0);
+
+      note("Swap requests with the marker at every offset, links 0 and 1 locked (R4)");
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+      swap_map(0, 1, 3);
+      swap_map(1, 5, 7);
+      load_maps(4'b0011, 1);
+      request_swap(0);
+      reg_expect(1, 8'h01, 64'h2, "link 0 PAGE with a swap pending while unlocked");
+      expect_refused(1, 2'd0, 8'h01, 64'h1, "second swap request while one is pending");
+      reg_write(1, 8'h01, 64'h0);
+      reg_expect(1, 8'h01, 64'h2, "link 0 PAGE after a write of 0 while a swap is pending");
+      expect_refused(1, 2'd2, 8'h45, 64'h0, "slot map write to page 1 while its swap is pending");
+      expect_refused(1, 2'd2, 8'h05, 64'h0, "slot map write to page 0 while a swap is pending");
+      request_swap(1);
+      link_on(0, 1'b0);
+      link_on(1, 1'b0);
+      write_limits(261);
+      for (int c = 0; c < 8; c++) begin
+        ready_mode[c] = 2;
+        ready_pct[c] = 85;
+      end
+      start_traffic(4'b0011);
+      wait_swap_done(0);
+      wait_swap_done(1);
+      swap_map(0, 0, 2);
+      swap_map(1, 4, 6);
+      load_maps(4'b0011, 0);
+      step = 1;
+      void'($value$plusargs("swap_step=%d", step));
+      swap_sweep(step);
+      stop_traffic(4'b0010);
+
+      note("Swaps requested while the link is disabled take effect with its first frame");
+      wait_cycles(600);
+      for (int i = 0; i < 3; i++) begin
+        stop_traffic(4'b0001);
+        wait_swap_done(0);
+        link_off(0);
+        request_swap(0);
+        reg_expect(1, 8'h01, {62'b0, 1'b1, 1'(page_model[0])}, "PAGE with a swap pending on a disabled link");
+        link_on(0, 1'b0);
+        run_frames(4'b0001, 2);
+        wait_swap_done(0);
+      end
+
+      note("CONTROL width change between frames");
+      stop_traffic(4'b0001);
+      write_control(0, 1'b1, 1'b1);
+      gen_narrow[0] = 1;
+      run_frames(4'b0001, 3);
+      write_control(0, 1'b1, 1'b0);
+      gen_narrow[0] = 0;
+      run_frames(4'b0001, 2);
+      check_config(0, 1'b1, 1'b0);
+      final_checks(4'b0011);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // errors: CRC, markers, lane gaps, deskew, staging overflow
+    // ---------------------------------------------------------------------
+
+    // A frame whose marker is lost on one lane, then a false marker while the
+    // link hunts, which it reads as a frame of K random words and the next frame
+    task lost_then_false_marker(int l, int lane, int k);
+      Frame      lost;
+      Frame      next;
+      Frame      fake;
+      bit [15:0] stream [4][$];
+      int        p;
+      lost = build_frame(l, gen_narrow[l]);
+      lost.word[lane][0] = filler_word();
+      lost.fate = FATE_DROP;
+      exp_marker[l]++;
+      push_held(l, lost);
+
+      next = build_frame(l, gen_narrow[l]);
+      p = next.payload_words;
+      fake = new();
+      fake.id = next_frame_id++;
+      fake.link = l;
+      fake.narrow = gen_narrow[l];
+      fake.payload_words = p;
+      fake.fate = FATE_DELIVER;
+      fake.lock_loss_after = 1;
+      for (int n = 0; n < 4; n++) begin
+        stream[n].delete();
+        for (int i = 0; i < k; i++)
+          stream[n].push_back(filler_word());
+        for (int w = 0; w <= p + 1; w++)
+          stream[n].push_back(next.word[n][w]);
+        fake.word[n][0] = MARKER;
+        for (int w = 1; w <= p + 1; w++)
+          fake.word[n][w] = stream[n][w - 1];
+      end
+      exp_marker[l]++;
+      push_frame(fake);
+      for (int n = 0; n < 4; n++)
+        for (int i = p + 1; i < stream[n].size(); i++)
+          push_raw(4 * l + n, stream[n][i]);
+      wait_lanes_idle(l);
+    endtask
+
+    task skew_frames(int l, int skew, int count, int fate);
+      Frame f;
+      @(negedge clk);
+      hold_until[l] = cyc + 20;
+      lane_hold_until[4 * l + 3] = cyc + 20 + skew;
+      for (int i = 0; i < count; i++) begin
+        f = build_frame(l, gen_narrow[l]);
+        f.fate = fate;
+        push_frame(f);
+      end
+      wait_lanes_idle(l);
+      lane_hold_until[4 * l + 3] = 0;
+    endtask
+
+    task test_errors();
+      Frame f;
+      int   first_seg;
+      int   stalled_words;
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+      map_spread(0, 0, 126);
+      map_spread(0, 1, 41);
+      map_spread(2, 4, 45);
+      map_spread(2, 5, 30);
+      bring_up(4'b0101, 4'b0100, 261);
+      run_frames(4'b0101, 2);
+
+      note("CRC errors are counted, and the data is delivered all the same");
+      f = build_frame(0, 1'b0);
+      f.word[1][257] ^= 16'h0101;
+      if (f.word[1][257] == MARKER)
+        f.word[1][257] ^= 16'h0003;
+      custom_q[0].push_back(f);
+      f = build_frame(0, 1'b0);
+      f.word[2][50] ^= 16'h0040;
+      if (f.word[2][50] == MARKER)
+        f.word[2][50] ^= 16'h0001;
+      custom_q[0].push_back(f);
+      f = build_frame(2, 1'b1);
+      f.word[3][193] ^= 16'h8000;
+      if (f.word[3][193] == MARKER)
+        f.word[3][193] ^= 16'h0001;
+      custom_q[2].push_back(f);
+      run_frames(4'b0101, 3);
+      check_link_counters(0, 0);
+      check_link_counters(2, 0);
+
+      note("Lost marker, then a false marker, then the link locks again");
+      lost_then_false_marker(0, 3, 37);
+      lost_then_false_marker(2, 0, 11);
+      run_frames(4'b0101, 2);
+      check_link_counters(0, 0);
+      check_link_counters(2, 0);
+
+      note("Lane gaps that keep the lanes within the deskew depth");
+      gap_pct[0] = 30;
+      gap_pct[2] = 20;
+      run_frames(4'b0101, 3);
+      gap_pct[0] = 0;
+      gap_pct[2] = 0;
+      check_link_counters(0, 0);
+      check_link_counters(2, 0);
+
+      note("Lane 3 pauses DEPTH - 1 words in mid-frame, the other lanes as long later");
+      f = build_frame(0, 1'b0);
+      push_held(0, f);
+      lane_pause_at[3] = f.plan_edge + 100;
+      lane_pause_len[3] = deskew_depth - 1;
+      for (int n = 0; n < 3; n++) begin
+        lane_pause_at[n] = f.plan_edge + 180;
+        lane_pause_len[n] = deskew_depth - 1;
+      end
+      push_frame(build_frame(0, 1'b0));
+      wait_lanes_idle(0);
+
+      note("Lane 3 stops DEPTH + 4 words in mid-frame: deskew error, payload read so far delivered");
+      f = build_frame(0, 1'b0);
+      f.fate = FATE_DELIVER;
+      f.positions = 99;
+      f.crc_read = 0;
+      f.lock_loss_after = 1;
+      push_held(0, f);
+      lane_drop_at[3] = f.plan_edge + 100;
+      lane_drop_len[3] = deskew_depth + 4;
+      exp_deskew_low[0]++;
+      exp_deskew_high[0]++;
+      push_frame(build_frame(0, 1'b0));
+      push_frame(build_frame(0, 1'b0));
+      wait_lanes_idle(0);
+      check_link_counters(0, 0);
+
+      note("Skew at lock: DEPTH - 1 aligns, DEPTH and more fail on each attempt");
+      relink(0);
+      skew_frames(0, deskew_depth - 1, 3, FATE_AUTO);
+      relink(0);
+      skew_frames(0, deskew_depth, 2, FATE_DROP);
+      exp_deskew_low[0] += 2;
+      exp_deskew_high[0] += 2;
+      relink(0);
+      skew_frames(0, deskew_depth + 4, 2, FATE_DROP);
+      exp_deskew_low[0] += 4;
+      exp_deskew_high[0] += 4;
+      relink(0);
+      run_frames(4'b0001, 2);
+      check_link_counters(0, 0);
+
+      note("Staging overflow: DSP stopped, high limit; drops counted word by word");
+      ready_mode[0] = 1;
+      first_seg = seg_kind.size();
+      for (int i = 0; i < 9; i++) begin
+        f = build_frame(0, 1'b0);
+        f.lossy_mask = 8'h01;
+        custom_q[0].push_back(f);
+      end
+      run_frames(4'b0001, 9);
+      wait_cycles(100);
+      stalled_words = 0;
+      for (int i = first_seg; i < seg_kind.size(); i++)
+        if (seg_kind[i] == SEG_LOSSY)
+          stalled_words += seg_total[i];
+      queue_read(0, 8'h10, 64'd261, "OCCUPANCY0 with the DSP stopped and a limit of 261");
+      queue_read(1, 8'h0A, 64'(stalled_words - 261 - 128),
+                 $sformatf("link 0 DROPS after %0d words with the DSP stopped (261 granted, 128 staged)", stalled_words));
+      run_checks();
+      ready_mode[0] = 0;
+      for (int i = 0; i < 3; i++) begin
+        f = build_frame(0, 1'b0);
+        f.lossy_mask = 8'h01;
+        custom_q[0].push_back(f);
+      end
+      run_frames(4'b0001, 4);
+      final_checks(4'b0101);
+      if (lossy_skipped[0] < 100)
+        fail($sformatf("bench: only %0d words of carrier 0 were dropped in the overflow", lossy_skipped[0]));
+      reg_expect(1, 8'h02, 64'h1, "link 0 STATUS");
+      reg_expect(3, 8'h02, 64'h1, "link 2 STATUS");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // reset_core: rst_n alone
+    // ---------------------------------------------------------------------
+
+    // Frames held so that their markers meet a known edge after rst_n rises
+    task reset_lane_timing(bit [3:0] links, int hold_after_release, int frames_expected);
+      longint release_edge;
+      int     earlier [4];
+      stop_traffic(links);
+      for (int l = 0; l < 4; l++)
+        earlier[l] = frames_delivered[l];
+      @(negedge clk);
+      release_edge = cyc + 1 + reset_cycles();
+      for (int l = 0; l < 4; l++)
+        if (links[l]) begin
+          hold_until[l] = release_edge + hold_after_release;
+          gen_left[l] = 2;
+          gen_on[l] = 1;
+        end
+      core_reset_pulse(reset_ns());
+      if (core_release_edge != release_edge)
+        fail($sformatf("bench: rst_n rose after edge %0d, planned %0d", core_release_edge, release_edge));
+      for (int l = 0; l < 4; l++)
+        wait_lanes_idle(l);
+      for (int l = 0; l < 4; l++)
+        if (links[l] && frames_delivered[l] - earlier[l] != frames_expected)
+          fail($sformatf("bench: link %0d model took %0d frames with the marker at release + %0d",
+                         l, frames_delivered[l] - earlier[l], hold_after_release));
+      wait_cycles(300);
+    endtask
+
+    // rst_n at each offset of a register write; done means written, refused may
+    // be either. The read of each goes out behind it, and all are judged at the end.
+    task core_reset_write_sweep(int node, bit [7:0] addr, bit [63:0] value_a, bit [63:0] value_b,
+                                int first, int last, int step, string name);
+      bit [63:0] current;
+      bit [63:0] value;
+      Txn        writes [$];
+      Txn        reads [$];
+      Txn        t;
+      int        done;
+      int        refused;
+      done = 0;
+      refused = 0;
+      reg_read(node, addr, current);
+      for (int k = first; k <= last; k += step) begin
+        t = make_txn(node, 2'd0, addr, (writes.size() % 2 == 0) ? value_a : value_b);
+        t.start_edge = ring_cyc + 3;
+        ring_send(t);
+        writes.push_back(t);
+        while (!t.sent)
+          @(negedge clk);
+        while (cyc < ring_edge_clk(t.first_edge) + k)
+          @(negedge clk);
+        core_reset_pulse(reset_ns());
+        t = make_txn(node, 2'd1, addr, 64'h0);
+        t.start_edge = ring_cyc + 3;
+        ring_send(t);
+        reads.push_back(t);
+      end
+      foreach (writes[i]) begin
+        ring_wait(writes[i]);
+        ring_wait(reads[i]);
+        check_resp(writes[i], node, 2'd0, $sformatf("%s %0d with rst_n %0d cycles after its first byte", name, i, first + i * step));
+        check_resp(reads[i], node, 2'd1, $sformatf("read after %s %0d", name, i));
+        value = reads[i].rdata();
+        if (reads[i].status() != 8'h01)
+          fail($sformatf("read after %s %0d: status %h", name, i, reads[i].status()));
+        else if (writes[i].status() == 8'h01) begin
+          done++;
+          if (value != writes[i].wdata())
+            fail($sformatf("%s answered done with rst_n at %0d, but reads %h instead of %h",
+                           name, first + i * step, value, writes[i].wdata()));
+        end else begin
+          refused++;
+          if (value != writes[i].wdata() && value != current)
+            fail($sformatf("%s refused with rst_n at %0d reads %h, neither %h nor %h",
+                           name, first + i * step, value, current, writes[i].wdata()));
+        end
+        current = value;
+      end
+      note($sformatf("%s under rst_n: %0d done, %0d refused", name, done, refused));
+    endtask
+
+    // rst_n at each offset of a swap request: at most one swap, and only at a frame
+    task core_reset_swap_sweep(int l, int first, int last, int step);
+      Txn        t;
+      bit [63:0] page;
+      for (int k = first; k <= last; k += step) begin
+        t = make_txn(l + 1, 2'd0, 8'h01, 64'h1);
+        t.start_edge = ring_cyc + 3;
+        ring_send(t);
+        while (!t.sent)
+          @(negedge clk);
+        while (cyc < ring_edge_clk(t.first_edge) + k)
+          @(negedge clk);
+        core_reset_pulse(reset_ns());
+        ring_wait(t);
+        check_resp(t, l + 1, 2'd0, $sformatf("swap request with rst_n %0d cycles after its first byte", k));
+        reg_read(l + 1, 8'h01, page);
+        if (t.status() == 8'h01 && !page[1])
+          fail($sformatf("swap request done with rst_n at %0d, but PAGE reads %h", k, page));
+        if (page[0] != 1'(page_model[l]))
+          fail($sformatf("active page changed to %0d with no frame (rst_n at %0d)", page[0], k));
+        swap_req[l] = page[1] ? t : null;
+        run_frames(4'b0001 << l, 1);
+        wait_cycles(100);
+        wait_swap_done(l);
+      end
+    endtask
+
+    task test_reset_core();
+      Frame f;
+      bit [63:0] value;
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+      map_spread(0, 0, 100);
+      map_spread(0, 1, 50);
+      map_spread(1, 2, 90);
+      map_spread(1, 3, 32);
+      bring_up(4'b0011, 4'b0010, 261);
+      write_limit(1, 16);
+      write_limit(3, 3);
+      for (int c = 0; c < 8; c++) begin
+        ready_mode[c] = 2;
+        ready_pct[c] = 70;
+      end
+      start_traffic(4'b0011);
+      wait_swap_done(0);
+      wait_swap_done(1);
+
+      note("map B in page 0: carriers trade places, so the page of every frame shows");
+      map_clear(0);
+      map_clear(1);
+      map_spread(0, 1, 90);
+      map_spread(0, 0, 62);
+      map_spread(1, 3, 80);
+      map_spread(1, 2, 40);
+      load_maps(4'b0011, 0);
+
+      note("a CRC error for rst_n to clear");
+      f = build_frame(1, 1'b1);
+      f.word[0][193] ^= 16'h1234;
+      if (f.word[0][193] == MARKER)
+        f.word[0][193] ^= 16'h0001;
+      custom_q[1].push_back(f);
+      wait_cycles(800);
+      check_link_counters(1, 0);
+
+      note("rst_n alone at random cycles in mid-traffic; configuration stays (R1)");
+      for (int i = 0; i < 3; i++) begin
+        wait_cycles(200 + rnd(700));
+        core_reset_pulse(reset_ns());
+        wait_cycles(600);
+        if (i == 0)
+          check_link_counters(1, 0);
+      end
+      queue_config(0, 1'b1, 1'b0, 1, 1'b0);
+      queue_config(1, 1'b1, 1'b1, 1, 1'b0);
+      queue_limits();
+      run_checks();
+
+      note("swap to map B, then rst_n: every frame after it follows map B (R1)");
+      request_swap(0);
+      request_swap(1);
+      wait_swap_done(0);
+      wait_swap_done(1);
+      wait_cycles(rnd(400));
+      core_reset_pulse(reset_ns());
+      wait_cycles(1000);
+      queue_config(0, 1'b1, 1'b0, 0, 1'b0);
+      queue_config(1, 1'b1, 1'b1, 0, 1'b0);
+      run_checks();
+
+      // slot map writes while rst_n is held for 1 us are all refused (R3); page 1
+      // of link 1 goes live below and shows whether any of them landed
+      note("slot map writes while rst_n is held for 1 us are all refused (R3)");
+      begin
+        Txn        held [$];
+        bit [63:0] row_value;
+        bit [7:0]  entry;
+        core_reset_assert();
+        wait_ring_cycles(5);
+        for (int i = 0; i < 5; i++) begin
+          row_value = map_mem[1][64 + 7 * i];
+          for (int e = 0; e < 8; e++) begin
+            entry = row_value[8 * e +: 8];
+            if (entry[7])
+              row_value[8 * e +: 8] = {entry[7:3], entry[2:0] ^ 3'b001};
+          end
+          held.push_back(make_txn(2, 2'd2, {1'b0, 1'b1, 6'(7 * i)}, row_value));
+          held[i].map_link = 1;
+          ring_send(held[i]);
+        end
+        foreach (held[i])
+          ring_wait(held[i]);
+        core_reset_release_after(cycles_of(1000.0, period_ns));
+        foreach (held[i]) begin
+          check_resp(held[i], 2, 2'd2, "slot map write during rst_n");
+          if (held[i].status() != 8'h02)
+            fail($sformatf("slot map write %0d while rst_n was held: status %h, expected refused", i, held[i].status()));
+        end
+      end
+
+      note("a swap pending across rst_n takes effect with the first frame after it");
+      stop_traffic(4'b0011);
+      request_swap(1);
+      core_reset_pulse(reset_ns());
+      reg_expect(2, 8'h01, 64'h2, "link 1 PAGE with a swap pending across rst_n");
+      start_traffic(4'b0011);
+      wait_cycles(500);
+      wait_swap_done(1);
+
+      note("the first lane word taken is the one at the third edge after rst_n rises");
+      reset_lane_timing(4'b0011, 3, 2);
+      reset_lane_timing(4'b0011, -25, 1);
+
+      note("rst_n in the cycles of the crossing of register writes and swaps (R2)");
+      for (int c = 0; c < 8; c++)
+        ready_mode[c] = 0;
+      core_reset_write_sweep(0, 8'h06, 64'd37, 64'd38, 50, 170, 1, "CREDIT_LIMIT6 write");
+      core_reset_write_sweep(1, 8'h00, 64'h1, 64'h0, 170, 290, 2, "link 0 CONTROL write");
+      core_reset_swap_sweep(1, 170, 290, 10);
+
+      note("clean traffic at the end");
+      reg_read(0, 8'h06, value);
+      limit_model[6] = int'(value);
+      link_on(0, 1'b0);
+      for (int c = 0; c < 8; c++)
+        ready_mode[c] = 2;
+      run_frames(4'b0011, 3);
+      final_checks(4'b0011);
+      queue_limits();
+      run_checks();
+
+      note("a marker at the second edge after rst_n rises is not taken");
+      reset_lane_timing(4'b0011, 2, 1);
+      final_checks(4'b0011);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // reset_ring: ring_rst_n alone
+    // ---------------------------------------------------------------------
+
+    // ring_rst_n at each second ring cycle of a burst of writes and a swap (R2, R3)
+    task ring_reset_burst_sweep(int first, int last, int step);
+      Txn burst [4];
+      bit taken [4];
+      int row;
+      for (int k = first; k <= last; k += step) begin
+        row = rnd(64);
+        burst[0] = make_txn(1, 2'd0, 8'h00, 64'h3);
+        burst[1] = make_txn(0, 2'd0, 8'h04, 64'd99);
+        burst[2] = make_txn(1, 2'd0, 8'h01, 64'h1);
+        burst[3] = make_txn(2, 2'd2, {1'b0, 1'b1, 6'(row)}, map_mem[1][64 + row]);
+        burst[0].start_edge = ring_cyc + 3;
+        for (int j = 0; j < 4; j++) begin
+          burst[j].allow_cut = 1;
+          ring_send(burst[j]);
+        end
+        while (!burst[0].sent)
+          @(negedge ring_clk);
+        while (ring_cyc < burst[0].first_edge + k - 1)
+          @(negedge ring_clk);
+        ring_reset_pulse(RESET_NS);
+        wait_ring_cycles(3);
+        for (int j = 0; j < 4; j++)
+          ring_wait(burst[j]);
+        for (int j = 0; j < 4; j++) begin
+          taken[j] = burst[j].first_edge >= ring_release_edge + 3;
+          if (taken[j] && burst[j].status() != 8'h01)
+            fail($sformatf("write %0d of a burst started %0d cycles after ring_rst_n rose: status %h",
+                           j, burst[j].first_edge - ring_release_edge, burst[j].status()));
+        end
+        queue_read(1, 8'h00, taken[0] ? 64'h3 : 64'h0, $sformatf("link 0 CONTROL, ring_rst_n at %0d", k));
+        queue_read(0, 8'h04, taken[1] ? 64'd99 : 64'h0, $sformatf("CREDIT_LIMIT4, ring_rst_n at %0d", k));
+        queue_read(1, 8'h01, taken[2] ? 64'h2 : 64'h0, $sformatf("link 0 PAGE, ring_rst_n at %0d", k));
+        if (taken[0])
+          queue_check(1, 2'd0, 8'h00, 64'h0, 8'h01, 1'b0, 64'h0, "CONTROL restore");
+        if (taken[1])
+          queue_check(0, 2'd0, 8'h04, 64'h0, 8'h01, 1'b0, 64'h0, "CREDIT_LIMIT4 restore");
+        run_checks();
+      end
+      ring_reset_pulse(RESET_NS);
+      wait_ring_cycles(4);
+    endtask
+
+    // A run cut by ring_rst_n whose tail would decode as a write from edge release + j
+    task ring_tail_case(int j, int kind);
+      Txn run;
+      Txn tail;
+      longint reset_edge;
+      case (kind)
+        0: tail = make_txn(1, 2'd2, 8'h49, 64'h8787_8787_8787_8787);
+        1: tail = make_txn(1, 2'd0, 8'h00, 64'h3);
+        2: tail = make_txn(0, 2'd0, 8'h02, 64'd77);
+        default: tail = make_txn(1, 2'd0, 8'h01, 64'h1);
+      endcase
+      run = new();
+      run.allow_cut = 1;
+      run.bytes.push_back({3'd7, 3'b000, 2'd1});
+      for (int i = 1; i < 6 + j; i++)
+        run.bytes.push_back(8'h00);
+      foreach (tail.bytes[i])
+        run.bytes.push_back(tail.bytes[i]);
+      run.bytes.push_back(8'h00);
+      run.bytes.push_back(8'h00);
+      run.start_edge = ring_cyc + 4;
+      reset_edge = run.start_edge + 2;
+      ring_send(run);
+      while (ring_cyc < reset_edge - 1)
+        @(negedge ring_clk);
+      ring_reset_pulse(RESET_NS);
+      if (ring_release_edge + j != run.start_edge + 6 + j)
+        fail("bench: the tail does not start where planned");
+      ring_wait(run);
+      queue_read(1, 8'h00, 64'h0, $sformatf("link 0 CONTROL after a cut run (tail at %0d, kind %0d)", j, kind));
+      queue_read(1, 8'h01, 64'h0, $sformatf("link 0 PAGE after a cut run (tail at %0d, kind %0d)", j, kind));
+      queue_read(0, 8'h02, 64'h0, $sformatf("CREDIT_LIMIT2 after a cut run (tail at %0d, kind %0d)", j, kind));
+      run_checks();
+    endtask
+
+    task test_reset_ring();
+      Frame      f;
+      longint    snapshot [8];
+      bit [3:0]  narrow;
+      Txn        t;
+      narrow = 4'b0010;
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+      map_spread(0, 0, 80);
+      map_spread(0, 1, 45);
+      map_spread(1, 2, 100);
+      map_spread(1, 3, 22);
+      bring_up(4'b0011, narrow, 261);
+      for (int c = 0; c < 8; c++) begin
+        ready_mode[c] = 2;
+        ready_pct[c] = 70;
+      end
+      start_traffic(4'b0011);
+      wait_swap_done(0);
+      wait_swap_done(1);
+      map_clear(0);
+      map_clear(1);
+      map_spread(0, 1, 70);
+      map_spread(0, 0, 33);
+      map_spread(1, 3, 90);
+      map_spread(1, 2, 41);
+      load_maps(4'b0011, 0);
+
+      note("a CRC error that ring_rst_n must not clear");
+      f = build_frame(1, 1'b1);
+      f.word[3][193] ^= 16'h0F00;
+      if (f.word[3][193] == MARKER)
+        f.word[3][193] ^= 16'h0001;
+      custom_q[1].push_back(f);
+      wait_cycles(800);
+      check_link_counters(1, 0);
+
+      note("ring_rst_n alone in mid-traffic");
+      for (int i = 0; i < 2; i++) begin
+        wait_cycles(300 + rnd(600));
+        ring_reset_pulse(RESET_NS);
+        wait_ring_cycles(4);
+        for (int l = 0; l < 2; l++) begin
+          queue_config(l, 1'b0, 1'b0, 0, 1'b0);
+          queue_read(l + 1, 8'h02, 64'h0, $sformatf("link %0d STATUS after ring_rst_n", l));
+        end
+        queue_limits();
+        run_checks();
+        check_link_counters(1, 0);
+
+        // nothing is granted while the limits are 0
+        wait_cycles(600);
+        for (int c = 0; c < 8; c++)
+          snapshot[c] = recv_count[c];
+        wait_cycles(600);
+        for (int c = 0; c < 8; c++)
+          if (recv_count[c] != snapshot[c])
+            fail($sformatf("carrier %0d delivered %0d words with its limit at 0 after ring_rst_n", c, recv_count[c] - snapshot[c]));
+
+        stop_traffic(4'b0011);
+        for (int l = 0; l < 2; l++)
+          link_on(l, narrow[l]);
+        write_limits(261);
+        start_traffic(4'b0011);
+        wait_cycles(700);
+      end
+
+      note("ring_rst_n in each second ring cycle of writes and of a swap");
+      stop_traffic(4'b0011);
+      ring_reset_burst_sweep(0, 82, 2);
+
+      note("a transaction started in each of the first four ring cycles after release");
+      for (int k = 1; k <= 4; k++) begin
+        ring_reset_pulse(RESET_NS);
+        t = make_txn(1, 2'd0, 8'h00, 64'h1);
+        t.start_edge = ring_release_edge + k;
+        if (k <= 2) begin
+          t.expect_none = 1;
+          t.allow_cut = 1;
+        end
+        ring_send(t);
+        ring_wait(t);
+        if (t.first_edge != ring_release_edge + k)
+          fail("bench: transaction did not start where planned");
+        if (k >= 3) begin
+          check_resp(t, 1, 2'd0, $sformatf("CONTROL write %0d ring cycles after release", k));
+          if (t.status() != 8'h01)
+            fail($sformatf("CONTROL write starting %0d ring cycles after ring_rst_n rose: status %h", k, t.status()));
+        end
+        reg_expect(1, 8'h00, (k >= 3) ? 64'h1 : 64'h0, $sformatf("link 0 CONTROL after a write %0d ring cycles after release", k));
+      end
+
+      note("runs cut by ring_rst_n: nothing acts on their tails");
+      for (int j = 2; j <= 5; j++)
+        for (int kind = 0; kind < 4; kind++)
+          ring_tail_case(j, kind);
+
+      note("page 1 of both links still holds its map");
+      for (int l = 0; l < 2; l++) begin
+        request_swap(l);
+        link_on(l, narrow[l]);
+      end
+      write_limits(261);
+      run_frames(4'b0011, 3);
+      final_checks(4'b0011);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // reset_both: both resets together
+    // ---------------------------------------------------------------------
+
+    // Random runs on the ring; no slot map writes, so the maps stay known
+    task random_ring_traffic(int count);
+      Txn t;
+      int length;
+      int op;
+      for (int i = 0; i < count; i++) begin
+        t = new();
+        length = 1 + rnd(14);
+        for (int b = 0; b < length; b++)
+          t.bytes.push_back(8'(rnd32()));
+        op = rnd(3);
+        t.bytes[0] = {3'(rnd(8)), 3'b000, (op == 2) ? 2'd3 : 2'(op)};
+        if (length > 1 && rnd(2) == 0)
+          t.bytes[1] = 8'(rnd(12));
+        t.gap = 4 + rnd(4);
+        t.allow_cut = 1;
+        ring_send(t);
+      end
+    endtask
+
+    task test_reset_both();
+      Txn       t;
+      bit [3:0] narrow;
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+      for (int c = 0; c < 4; c++)
+        map_spread(c / 2, c, 20 + rnd(100));
+      narrow = 4'b0010;
+      bring_up(4'b0011, narrow, 261);
+      for (int c = 0; c < 8; c++) begin
+        ready_mode[c] = 2;
+        ready_pct[c] = 60;
+      end
+      for (int round = 0; round < 3; round++) begin
+        // a busy design, then random lanes and register traffic
+        note($sformatf("round %0d: traffic, then random lanes and ring runs, then both resets", round));
+        start_traffic(4'b0011);
+        wait_cycles(500);
+        sb_ignore = 1;
+        ring_unexpected_ok = 1;
+        lane_random[1] = 1;
+        random_ring_traffic(30);
+        wait_cycles(300 + rnd(1200));
+        tx_q.delete();
+        while (tx_cur != null)
+          @(negedge ring_clk);
+        wait_cycles(rnd(30));
+        both_reset_pulse(RESET_NS);
+
+        // an access in the first ring cycles after the resets end
+        t = make_txn(2, 2'd1, 8'h00, 64'h0);
+        t.start_edge = ring_release_edge + 4;
+        ring_send(t);
+        for (int l = 0; l < 4; l++)
+          lane_random[l] = 0;
+        stop_traffic(4'b0011);
+        sb_ignore = 0;
+        ring_wait(t);
+        check_resp(t, 2, 2'd1, "read in the first ring cycles after both resets");
+        if (t.status() != 8'h01 || t.rdata() != 64'h0)
+          fail($sformatf("CONTROL read after both resets: status %h data %h", t.status(), t.rdata()));
+        wait_ring_cycles(60);
+        ring_unexpected_ok = 0;
+
+        // reset values everywhere, counters zero
+        for (int l = 0; l < 2; l++) begin
+          queue_config(l, 1'b0, 1'b0, 0, 1'b0);
+          for (int a = 2; a <= 10; a++)
+            if (a != 3)
+              queue_read(l + 1, 8'(a), 64'h0, $sformatf("link %0d register %h after both resets", l, a));
+        end
+        queue_limits();
+        for (int c = 0; c < 9; c++)
+          queue_read(0, 8'h10 + 8'(c), 64'h0, $sformatf("top counter %h after both resets", 8'h10 + 8'(c)));
+        run_checks();
+
+        // a clean configuration; page 1 still holds the maps
+        narrow = 4'(rnd(4));
+        for (int l = 0; l < 2; l++) begin
+          request_swap(l);
+          link_on(l, narrow[l]);
+        end
+        write_limits(261);
+        run_frames(4'b0011, 2);
+        final_checks(4'b0011);
+      end
+
+      note("both resets in each few ring cycles of a write");
+      for (int k = 0; k <= 44; k += 4) begin
+        t = make_txn(2, 2'd0, 8'h00, 64'h1);
+        t.start_edge = ring_cyc + 3;
+        t.allow_cut = 1;
+        ring_send(t);
+        while (!t.sent)
+          @(negedge ring_clk);
+        while (ring_cyc < t.first_edge + k - 1)
+          @(negedge ring_clk);
+        @(negedge clk);
+        both_reset_pulse(RESET_NS);
+        ring_wait(t);
+        wait_ring_cycles(4);
+        reg_expect(2, 8'h00, 64'h0, $sformatf("link 1 CONTROL after both resets %0d ring cycles into its write", k));
+      end
+      for (int l = 0; l < 2; l++) begin
+        request_swap(l);
+        link_on(l, narrow[l]);
+      end
+      write_limits(261);
+      run_frames(4'b0011, 2);
+      final_checks(4'b0011);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // staging: bursts of one carrier, eight carriers, one bank
+    // ---------------------------------------------------------------------
+
+    task test_staging();
+      Frame      f;
+      bit [63:0] peak;
+      int        lengths [4];
+      int        offsets [6];
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+
+      // Contiguous runs of 96 slots keep each carrier at the sustained rate of
+      // half a sample per cycle, with two words of one carrier committed together.
+      note("12-bit runs, contiguous on link 0 and interleaved on link 1 (R7)");
+      for (int k = 0; k < 512; k++) begin
+        if (k < 288)
+          map_set(0, k, k / 96);
+        else
+          map_next[0][k] = {1'b0, 7'(rnd32())};
+        map_set(1, k, 3 + k % 3);
+        map_set(2, k, k % 8);
+      end
+      load_maps(4'b0111, 1);
+      for (int l = 0; l < 3; l++)
+        request_swap(l);
+      link_on(0, 1'b1);
+      link_on(1, 1'b1);
+      write_limits(261);
+      run_frames(4'b0011, 6);
+      final_checks(4'b0011);
+
+      // rst_n between the parts, so that each starts with its counters at zero
+      core_reset_pulse(reset_ns());
+      note("the map of the one-bank case in page 0 of link 0");
+      for (int k = 0; k < 512; k++)
+        if (k < 456)
+          map_set(0, k, (k / 3) % 8);
+        else
+          map_next[0][k] = {1'b0, 7'(rnd32())};
+      load_maps(4'b0001, 0);
+
+      note("eight carriers on link 2 with slot s on carrier s mod 8, DSP stalls (R8)");
+      link_off(0);
+      link_off(1);
+      link_on(2, 1'b0);
+      write_limits(8);
+      start_traffic(4'b0100);
+      lengths = '{16, 60, 130, 220};
+      foreach (lengths[i]) begin
+        wait_cycles(350);
+        for (int c = 0; c < 8; c++)
+          ready_mode[c] = 1;
+        wait_cycles(lengths[i]);
+        for (int c = 0; c < 8; c++)
+          ready_mode[c] = 0;
+      end
+      wait_cycles(400);
+      stop_traffic(4'b0100);
+      final_checks(4'b0100);
+      reg_read(3, 8'h0B, peak);
+      note($sformatf("link 2 QUEUE_PEAK %0d", peak));
+      if (peak == 0 || peak > 16)
+        fail($sformatf("link 2 QUEUE_PEAK reads %0d after bank contention", peak));
+
+      note("link 0 at 12 bits, eight carriers each with half a word and staged words");
+      note("in one bank, bursts of writes to that bank while reads hold it");
+      core_reset_pulse(reset_ns());
+      link_off(2);
+      request_swap(0);
+      link_on(0, 1'b1);
+      write_limits(4);
+      offsets = '{0, 20, 45, 70, 100, 140};
+      foreach (offsets[i]) begin
+        for (int c = 0; c < 8; c++)
+          ready_mode[c] = 1;
+        run_frames(4'b0001, 1);
+        f = build_frame(0, 1'b1);
+        push_held(0, f, 30);
+        while (cyc < f.plan_edge + offsets[i])
+          @(negedge clk);
+        for (int c = 0; c < 8; c++)
+          ready_mode[c] = 0;
+        wait_lanes_idle(0);
+        wait_cycles(300);
+      end
+      final_checks(4'b0001);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // move: a carrier moved between links by the two-step procedure
+    // ---------------------------------------------------------------------
+
+    task test_move();
+      bit [63:0] value;
+      bit [63:0] previous;
+      int        from;
+      int        to;
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+      map_spread(0, 0, 64);
+      map_spread(0, 1, 64);
+      map_spread(1, 2, 64);
+      bring_up(4'b0011, 4'b0000, 261);
+      for (int c = 0; c < 8; c++) begin
+        ready_mode[c] = 2;
+        ready_pct[c] = 75;
+      end
+      start_traffic(4'b0011);
+      wait_swap_done(0);
+      wait_swap_done(1);
+      wait_cycles(600);
+      for (int round = 0; round < 2; round++) begin
+        from = round;
+        to = 1 - round;
+
+        // step 1: the old link stops carrier 0
+        map_from_model(from, page_model[from]);
+        for (int k = 0; k < 512; k++)
+          if (map_next[from][k][7] && map_next[from][k][2:0] == 3'd0)
+            map_next[from][k] = {1'b0, 7'(rnd32())};
+        load_maps(4'b0001 << from, page_model[from] ^ 1);
+        request_swap(from);
+        wait_swap_done(from);
+        wait_cycles(400);
+        previous = 64'hFFFF;
+        for (int i = 0; i < 20; i++) begin
+          reg_read(0, 8'h10, value);
+          if (value == previous)
+            break;
+          previous = value;
+          wait_cycles(100);
+        end
+
+        // step 2: the new link starts it
+        map_from_model(to, page_model[to]);
+        map_spread(to, 0, 64);
+        load_maps(4'b0001 << to, page_model[to] ^ 1);
+        request_swap(to);
+        wait_swap_done(to);
+        wait_cycles(800);
+      end
+      stop_traffic(4'b0011);
+
+      // a carrier with words waiting on two links: the lower-numbered link is
+      // served first, so link 0's words come out ahead of link 1's
+      note("a carrier with words waiting on links 0 and 1: link 0 is served first");
+      write_limit(5, 0);
+      for (int l = 0; l < 2; l++) begin
+        map_from_model(l, page_model[l]);
+        map_spread(l, 5, 32);
+      end
+      load_maps(4'b0011, page_model[0] ^ 1);
+      request_swap(0);
+      request_swap(1);
+      run_frames(4'b0001, 1);
+      run_frames(4'b0010, 1);
+      wait_cycles(300);
+      if (recv_count[5] != 0)
+        fail($sformatf("carrier 5 moved %0d words with a limit of 0", recv_count[5]));
+      write_limit(5, 261);
+      final_checks(4'b0011);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // vectors: lane words and expected carrier words from the reference model
+    // ---------------------------------------------------------------------
+
+    task test_vectors();
+      string     folder;
+      int        fd;
+      int        count [8];
+      bit [63:0] row;
+      bit [63:0] word;
+      bit [271:0] line;
+      bit [3:0]  widths;
+      int        seg;
+      folder = "tests/cases/ref_mixed";
+      void'($value$plusargs("vectors=%s", folder));
+      fd = $fopen({folder, "/maps.hex"}, "r");
+      if (fd == 0) begin
+        fail($sformatf("%s/maps.hex cannot be read", folder));
+        return;
+      end
+      for (int i = 0; i < 256; i++) begin
+        if ($fscanf(fd, "%h", row) != 1)
+          fail($sformatf("maps.hex ends at line %0d", i));
+        for (int e = 0; e < 8; e++)
+          map_next[i / 64][8 * (i % 64) + e] = row[8 * e +: 8];
+      end
+      $fclose(fd);
+      fd = $fopen({folder, "/widths.hex"}, "r");
+      if (fd == 0 || $fscanf(fd, "%h", widths) != 1)
+        fail("widths.hex cannot be read");
+      if (fd != 0)
+        $fclose(fd);
+      fd = $fopen({folder, "/expect_count.hex"}, "r");
+      for (int c = 0; c < 8; c++)
+        if (fd == 0 || $fscanf(fd, "%h", count[c]) != 1) begin
+          fail("expect_count.hex cannot be read");
+          count[c] = 0;
+        end
+      if (fd != 0)
+        $fclose(fd);
+      seg = new_seg(SEG_FIXED, 0);
+      fd = $fopen({folder, "/expect.hex"}, "r");
+      for (int c = 0; c < 8; c++)
+        for (int i = 0; i < count[c]; i++) begin
+          if (fd == 0 || $fscanf(fd, "%h", word) != 1) begin
+            fail($sformatf("expect.hex ends in carrier %0d", c));
+            break;
+          end
+          exp_push(c, word, seg);
+        end
+      if (fd != 0)
+        $fclose(fd);
+      fd = $fopen({folder, "/lanes.hex"}, "r");
+      if (fd == 0)
+        fail("lanes.hex cannot be read");
+      else begin
+        while ($fscanf(fd, "%h", line) == 1)
+          raw_lanes.push_back(line);
+        $fclose(fd);
+      end
+      if (fail_count > 0)
+        return;
+      note($sformatf("%0d lane cycles, %0d carrier words expected, 12-bit links %b", raw_lanes.size(), sb_pending(), widths));
+
+      bring_up(4'b1111, widths, 261);
+      for (int l = 0; l < 4; l++)
+        model_on[l] = 0;
+      raw_mode = 1;
+      while (raw_lanes.size() > 0)
+        @(negedge clk);
+      raw_mode = 0;
+      sb_drain();
+      sb_final();
+      check_top_counters();
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Run
+    // ---------------------------------------------------------------------
+
+    task run();
+      real limit_ns;
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("trace_carrier=%d", trace_carrier));
+      void'($value$plusargs("trace_from=%d", trace_from));
+      trace_frames = $test$plusargs("trace_frames");
+      void'($value$plusargs("fail_limit=%d", fail_limit));
+      void'($value$plusargs("print_limit=%d", print_limit));
+      if ($value$plusargs("deskew_depth=%d", deskew_depth))
+        lead_limit = deskew_depth - 4;
+      void'($value$plusargs("lead_limit=%d", lead_limit));
+      init_bench();
+      // watchdog in simulated time, about twice what each test needs
+      case (test_name)
+        "latency":      limit_ns = 60.0e3;
+        "workload":     limit_ns = 150.0e3;
+        "errors":       limit_ns = 200.0e3;
+        "staging":      limit_ns = 250.0e3;
+        "move":         limit_ns = 250.0e3;
+        "vectors":      limit_ns = 250.0e3;
+        "backpressure": limit_ns = 250.0e3;
+        default:        limit_ns = 500.0e3;
+      endcase
+      fork
+        begin
+          #(limit_ns);
+          $display("BENCH FAIL: watchdog after %0.0f ns in test %s", limit_ns, test_name);
+          $finish;
+        end
+      join_none
+      power_up();
+      case (test_name)
+        "workload":     test_workload();
+        "latency":      test_latency();
+        "backpressure": test_backpressure();
+        "ring":         test_ring();
+        "errors":       test_errors();
+        "reset_core":   test_reset_core();
+        "reset_ring":   test_reset_ring();
+        "reset_both":   test_reset_both();
+        "staging":      test_staging();
+        "move":         test_move();
+        "vectors":      test_vectors();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_test();
+    endtask
+
+  endclass
+
+  Bench bench = null;
+
+  // A run with many failures stops early
+  always @(negedge clk)
+    if (bench != null && bench.fail_count >= bench.fail_limit) begin
+      $display("BENCH FAIL: stopped after %0d failures", bench.fail_count);
+      $finish;
+    end
+
+  // Inputs change here, in module code, so that Verilator wakes the logic
+  // behind them. Writes from class methods do not wake a clock gate's latch.
+  always @(negedge clk)
+    if (bench != null) begin
+      // Taken from the return values: Verilator may order a copy of a class
+      // member ahead of the call that sets it.
+      car_ready = bench.car_side(cyc);
+      {lane_valid, lane_data} = bench.drive_lanes(cyc);
+    end
+
+  always @(negedge ring_clk)
+    if (bench != null) begin
+      bench.ring_side(ring_cyc);
+      ring_in_data = bench.ring_in_data_drive;
+      ring_in_valid = bench.ring_in_valid_drive;
+    end
+
+  // Resets change a quarter period after an edge of their clock, or both
+  // after a clk edge when they move together
+  always @(posedge clk) begin
+    #(period_ns / 4.0);
+    if (bench != null) begin
+      rst_n = bench.rst_n_drive;
+      if (bench.resets_together)
+        ring_rst_n = bench.ring_rst_n_drive;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    #(RING_PERIOD_NS / 4.0);
+    if (bench != null && !bench.resets_together)
+      ring_rst_n = bench.ring_rst_n_drive;
+  end
+
+  initial begin
+    bench = new();
+    bench.run();
+  end
+
+endmodule
