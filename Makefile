@@ -40,8 +40,10 @@ early-link: link-gpl
 early-top: top-synth
 	signoff run signoff/iqr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early-top
 
-# Full sign-off of both levels, link first (the top's levels check reads the link's run)
+# Full sign-off of both levels, link first (the top's levels check reads the link's run),
+# then the project's own checks on the results
 signoff: signoff-link signoff-top
+	$(MAKE) own-checks
 
 signoff-link: link-final
 	signoff run signoff/iqr_link.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/iqr_link
@@ -54,3 +56,4 @@ clean:
 
 include flow/flow.mk
 include flow/top.mk
+include scripts/checks.mk
