@@ -2967,6 +2967,8 @@ module iqr_tb;
     task test_staging();
       Frame      f;
       bit [63:0] peak;
+      bit [63:0] value;
+      longint    start_count [8];
       int        lengths [4];
       int        offsets [6];
       for (int l = 0; l < 4; l++)
@@ -3025,28 +3027,78 @@ module iqr_tb;
       if (peak == 0 || peak > 16)
         fail($sformatf("link 2 QUEUE_PEAK reads %0d after bank contention", peak));
 
-      note("link 0 at 12 bits, eight carriers each with half a word and staged words");
+      // The hot bank: every link in turn, after the other links' maps are loaded
+      note("each link at 12 bits, eight carriers each with half a word and staged words");
       note("in one bank, bursts of writes to that bank while reads hold it");
       core_reset_pulse(reset_ns());
       link_off(2);
-      request_swap(0);
-      link_on(0, 1'b1);
+      for (int l = 1; l < 4; l++)
+        for (int k = 0; k < 512; k++)
+          map_next[l][k] = map_next[0][k];
+      load_maps(4'b0110, 0);
+      load_maps(4'b1000, 1);
       write_limits(4);
       offsets = '{0, 20, 45, 70, 100, 140};
-      foreach (offsets[i]) begin
-        for (int c = 0; c < 8; c++)
+      for (int l = 0; l < 4; l++) begin
+        request_swap(l);
+        link_on(l, 1'b1);
+        foreach (offsets[i]) begin
+          for (int c = 0; c < 8; c++)
+            ready_mode[c] = 1;
+          run_frames(4'(1 << l), 1);
+          f = build_frame(l, 1'b1);
+          push_held(l, f, 30);
+          while (cyc < f.plan_edge + offsets[i])
+            @(negedge clk);
+          for (int c = 0; c < 8; c++)
+            ready_mode[c] = 0;
+          wait_lanes_idle(l);
+          wait_cycles(300);
+        end
+        link_off(l);
+      end
+      final_checks(4'b1111);
+
+      // Limits of 3 hold one half of the carriers at the link, so that 93 of
+      // their words wait in staging. The other half take 261 and pile up in
+      // their carrier buffers. The halves swap roles from link to link.
+      note("each link in turn: eight carriers at 12 bits with the DSP stalled, deep staging and carrier buffer backlogs");
+      for (int l = 0; l < 4; l++)
+        for (int k = 0; k < 512; k++)
+          map_set(l, k, k / 64);
+      load_maps(4'b0111, 1);
+      load_maps(4'b1000, 0);
+      for (int l = 0; l < 4; l++) begin
+        for (int c = 0; c < 8; c++) begin
+          write_limit(c, (c / 4 == l % 2) ? 261 : 3);
           ready_mode[c] = 1;
-        run_frames(4'b0001, 1);
-        f = build_frame(0, 1'b1);
-        push_held(0, f, 30);
-        while (cyc < f.plan_edge + offsets[i])
-          @(negedge clk);
+        end
+        start_count = recv_count;
+        request_swap(l);
+        link_on(l, 1'b1);
+        run_frames(4'(1 << l), 3);
+        wait_cycles(300);
+        for (int c = 0; c < 8; c++) begin
+          reg_read(0, 8'h10 + 8'(c), value);
+          if (limit_model[c] == 3 ? value != 64'd3 : value < 64'd64)
+            fail($sformatf("link %0d: OCCUPANCY%0d reads %0d with the DSP stalled and a limit of %0d",
+                           l, c, value, limit_model[c]));
+          if (recv_count[c] != start_count[c])
+            fail($sformatf("carrier %0d moved words with car_ready low", c));
+        end
+
+        // A full carrier buffer drains at one word per cycle
         for (int c = 0; c < 8; c++)
           ready_mode[c] = 0;
-        wait_lanes_idle(0);
-        wait_cycles(300);
+        wait_cycles(70);
+        for (int c = 0; c < 8; c++)
+          if (limit_model[c] == 261 && recv_count[c] - start_count[c] < 64)
+            fail($sformatf("carrier %0d gave %0d words in 70 cycles from a full buffer",
+                           c, recv_count[c] - start_count[c]));
+        sb_drain();
+        link_off(l);
       end
-      final_checks(4'b0001);
+      final_checks(4'b1111);
     endtask
 
     // ---------------------------------------------------------------------
