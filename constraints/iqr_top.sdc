@@ -20,18 +20,34 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# The PHY and the DFE are clocked 595 ps after the root, 185 ps after the planned mean sink
-# of 410 ps. Inputs from them add the offset to their max delay, and the carrier outputs
-# take it as a negative min.
+# The PHY and the DFE hang off the same root, 595 ps down at the slow corner, where the block's
+# mean sink is planned at 410 ps. Inputs from them add the offset to their max delay, and the
+# carrier outputs take it as a negative min. Their tree is taken to scale with the block's own,
+# so the offset is 0.45 times the block's mean latency at each corner: 185 ps with ideal clocks,
+# about 190 ps at SS and 110 ps at FF on the built tree. A fixed 185 ps at FF would ask for
+# about five hold buffers on each of the 520 carrier outputs. A session with several corners
+# (the flow's) takes the slowest mean for the max delays and the fastest for the min ones.
+proc outside_offset {side} {
+  if {[catch {mean_clock_arrival clk} mean]} {
+    set mean [tcl::mathfunc::$side {*}[lmap corner $::env(CORNERS) {mean_clock_arrival clk $corner}]]
+  }
+  if {$mean == 0} {
+    return 185.0
+  }
+  return [expr {(595.0 / 410.0 - 1) * $mean}]
+}
+set late_offset [outside_offset max]
+set early_offset [outside_offset min]
+
 set lanes [get_ports {lane_data[*] lane_valid[*]}]
-set_input_delay {*}$clk_outside -max 535 $lanes
+set_input_delay {*}$clk_outside -max [expr {350 + $late_offset}] $lanes
 set_input_delay {*}$clk_outside -min 0 $lanes
 
 set carrier_outputs [get_ports {car_data[*] car_valid[*]}]
-set_input_delay {*}$clk_outside -max 685 [get_ports {car_ready[*]}]
+set_input_delay {*}$clk_outside -max [expr {500 + $late_offset}] [get_ports {car_ready[*]}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {car_ready[*]}]
 set_output_delay {*}$clk_outside -max 500 $carrier_outputs
-set_output_delay {*}$clk_outside -min -185 $carrier_outputs
+set_output_delay {*}$clk_outside -min [expr {-$early_offset}] $carrier_outputs
 
 # Ring
 set ring_inputs [get_ports {ring_in_data[*] ring_in_valid}]
@@ -66,9 +82,9 @@ set_input_delay {*}$ring_outside -min 0 [get_ports $ring_scan_inputs]
 set_output_delay {*}$ring_outside -max 5000 [get_ports $ring_scan_outputs]
 set_output_delay {*}$ring_outside -min 0 [get_ports $ring_scan_outputs]
 
-# scan_en reaches flops of both clocks. It is held in both modes and only the flow times it
-# switching, so it gets a short budget, which leaves its buffer tree and the 70 ps SE setup
-# time of SDFH inside one clk cycle.
+# scan_en reaches flops of both clocks and the links. Both modes hold it, and only the flow
+# times it switching, at the clk period like any input. The short budget leaves its buffer tree,
+# which is built right after global placement, and the SE setup of SDFH inside one cycle.
 set_input_delay {*}$clk_outside -max 100 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$ring_outside -max 100 [get_ports scan_en] -add_delay
@@ -77,6 +93,11 @@ set_input_delay {*}$ring_outside -min 0 [get_ports scan_en] -add_delay
 # Resets
 set reset_ports [get_ports {rst_n ring_rst_n}]
 set reset_pins [get_pins -hierarchical */RESETN]
+# A hardened link is a macro here: its reset pins lead only to its own synchronizers.
+set link_reset_pins [get_pins -quiet {u_link*/rst_n u_link*/ring_rst_n}]
+if {[llength $link_reset_pins] > 0} {
+  set reset_pins [concat $reset_pins $link_reset_pins]
+}
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 # Both resets are asynchronous at the port and load only the reset synchronizers of the top

@@ -4,6 +4,7 @@ IQR_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 8
 FLOW_BUILD ?= $(IQR_ROOT)/build/flow
+PYTHON_EXE ?= python3
 
 # DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS itself, so the list goes on
 # make's command line. The platform also bars SDF*: we bar only SDFL, so that the resizer can
@@ -19,8 +20,8 @@ ORFS_LINK = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 LINK_RESULTS = $(FLOW_BUILD)/iqr_link/results/asap7/iqr_link/base
 
-.PHONY: link-synth link-synth-cells link-floorplan link-gpl link-place link-cts link-final \
-	link-check-floorplan link-clean
+.PHONY: link-synth link-synth-cells link-floorplan link-gpl link-place link-cts link-grt link-route \
+	link-final link-clock-latency link-image link-check-floorplan link-clean
 
 link-synth:
 	$(ORFS_LINK) synth
@@ -46,9 +47,27 @@ link-place:
 link-cts:
 	$(ORFS_LINK) cts
 
+# Global route alone, to judge overflow and timing before detailed route
+link-grt:
+	$(ORFS_LINK) grt
+
+link-route:
+	$(ORFS_LINK) route
+
 # Routed, filled and streamed: 6_final.odb and 6_final.gds
 link-final:
 	$(ORFS_LINK) finish
+
+# Latency of every clk sink against the budget, at the slow corner without derate
+LINK_CLOCK_STAGE ?= 6_final
+link-clock-latency:
+	$(ORFS_LINK) run CORNERS=slow IQR_STAGE=$(LINK_CLOCK_STAGE) \
+		RUN_SCRIPT=$(IQR_ROOT)/flow/scripts/clock_latency.tcl \
+		RUN_LOG_NAME_STEM=clock_latency_$(LINK_CLOCK_STAGE)
+
+link-image: link-final
+	$(PYTHON_EXE) $(IQR_ROOT)/flow/scripts/link_image.py $(LINK_RESULTS)/6_final.gds \
+		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(FLOW_BUILD)/iqr_link.png
 
 # Floorplan and scan targets, held against the placed database
 link-check-floorplan: link-place

@@ -2,7 +2,7 @@
 
 IQR_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 TOP_BUILD ?= $(IQR_ROOT)/build/topflow
 
 # The link's list (flow.mk), so that both levels map and size alike
@@ -14,7 +14,18 @@ TOP_LINK_RESULTS ?= $(LINK_RESULTS)
 TOP_LINK_ODB ?= $(lastword $(wildcard $(addprefix $(TOP_LINK_RESULTS)/,\
 	2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
 TOP_LINK_SDC = $(IQR_ROOT)/constraints/iqr_link.sdc
-TOP_ABSTRACT = $(TOP_BUILD)/link_abstract
+TOP_ABSTRACT ?= $(TOP_BUILD)/link_abstract
+
+# The link's insertion from its clk pin to its sinks, ps at the slow corner: the link's measured
+# mean once its tree is built, the budget's midpoint until then (plan: 180 to 230 ps). A link
+# database without a tree gets it as an ideal latency in its views, and the clock pin load of a
+# tree root. The other corners scale as a BUFx12f does in the kit's tables: 0.60 at FF, which
+# the top's own tree matches, and 0.75 at TT (the view that sign-off's typical corner reads).
+TOP_LINK_INSERTION ?= 205
+TOP_LINK_LATENCY_slow ?= $(TOP_LINK_INSERTION)
+TOP_LINK_LATENCY_fast ?= 125
+TOP_LINK_LATENCY_typical ?= 155
+TOP_LINK_CLOCK_CAP ?= 10
 
 # One ORFS session a corner, so each view holds only its own corner's delays
 ORFS_LINK_VIEW = $(MAKE) --no-print-directory -C $(FLOW_HOME) run \
@@ -25,18 +36,19 @@ ORFS_LINK_VIEW = $(MAKE) --no-print-directory -C $(FLOW_HOME) run \
 	RUN_SCRIPT=$(IQR_ROOT)/flow/iqr_top/link_abstract.tcl \
 	IQR_LINK_ODB=$(TOP_LINK_ODB) \
 	IQR_LINK_SDC=$(TOP_LINK_SDC) \
-	IQR_ABSTRACT_DIR=$(TOP_ABSTRACT)
+	IQR_ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	IQR_LINK_CLOCK_CAP=$(TOP_LINK_CLOCK_CAP)
 
 # The database is looked up when the view is wanted, after any link step of the same make run.
 .SECONDEXPANSION:
 $(TOP_ABSTRACT)/iqr_link_%.lib: $$(TOP_LINK_ODB) $(TOP_LINK_SDC) $(IQR_ROOT)/flow/iqr_top/link_abstract.tcl
 	@test -n "$(TOP_LINK_ODB)" || { echo "link-abstract: no link database in $(TOP_LINK_RESULTS)"; exit 1; }
-	$(ORFS_LINK_VIEW) CORNERS=$* RUN_LOG_NAME_STEM=link_view_$*
+	$(ORFS_LINK_VIEW) CORNERS=$* RUN_LOG_NAME_STEM=link_view_$* IQR_LINK_LATENCY=$(TOP_LINK_LATENCY_$*)
 
 $(TOP_ABSTRACT)/iqr_link.lef: $(TOP_ABSTRACT)/iqr_link_slow.lib
 
 TOP_ABSTRACT_FILES = $(TOP_ABSTRACT)/iqr_link.lef $(TOP_ABSTRACT)/iqr_link_slow.lib \
-	$(TOP_ABSTRACT)/iqr_link_fast.lib
+	$(TOP_ABSTRACT)/iqr_link_typical.lib $(TOP_ABSTRACT)/iqr_link_fast.lib
 
 # Top
 # The outline follows the link's size, read from its abstract.
@@ -49,12 +61,14 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	IQR_LINK_ABSTRACT=$(TOP_ABSTRACT) \
+	IQR_LINK_INSERTION=$(TOP_LINK_INSERTION) \
 	$(TOP_OUTLINE)
 
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/iqr_top/base
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/iqr_top/base
 
-.PHONY: link-abstract top-synth top-floorplan top-place top-timing top-image top-clean
+.PHONY: link-abstract top-synth top-floorplan top-place top-cts top-route top-final top-timing \
+	top-image top-clean
 
 link-abstract: $(TOP_ABSTRACT_FILES)
 
@@ -67,17 +81,30 @@ top-floorplan: $(TOP_ABSTRACT_FILES)
 top-place: $(TOP_ABSTRACT_FILES)
 	$(ORFS_TOP) place
 
-# Placed timing in each mode at the slow corner, one session each
-top-timing: top-place
-	$(foreach mode,func shift,$(ORFS_TOP) run CORNERS=slow RUN_SCRIPT=$(IQR_ROOT)/flow/iqr_top/timing.tcl \
-		RUN_LOG_NAME_STEM=3_timing_$(mode) IQR_MODE=$(mode) IQR_TIMING_ODB=$(TOP_RESULTS)/3_place.odb \
-		IQR_TIMING_REPORT=$(TOP_REPORTS)/3_timing_$(mode)_slow.rpt &&) true
+top-cts: $(TOP_ABSTRACT_FILES)
+	$(ORFS_TOP) cts
 
-# Picture of the placed top, without the power grid
-top-image: top-place
+top-route: $(TOP_ABSTRACT_FILES)
+	$(ORFS_TOP) route
+
+# Routed, filled and streamed: 6_final.odb and 6_final.gds
+top-final: $(TOP_ABSTRACT_FILES)
+	$(ORFS_TOP) finish
+
+# Timing in each mode at both corners, one session a mode: the placed database with placement
+# parasitics and ideal clocks (TOP_STAGE=3_place), or the final one with its extracted parasitics
+TOP_STAGE ?= 3_place
+top-timing:
+	$(foreach mode,func shift,$(ORFS_TOP) run RUN_SCRIPT=$(IQR_ROOT)/flow/iqr_top/timing.tcl \
+		RUN_LOG_NAME_STEM=$(TOP_STAGE)_timing_$(mode) IQR_MODE=$(mode) \
+		IQR_TIMING_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb \
+		IQR_TIMING_REPORT=$(TOP_REPORTS)/$(TOP_STAGE)_timing_$(mode).rpt &&) true
+
+# Picture of the placed or the final top, without the power grid
+top-image:
 	QT_QPA_PLATFORM=offscreen $(ORFS_TOP) run RUN_SCRIPT=$(IQR_ROOT)/flow/iqr_top/image.tcl \
-		RUN_LOG_NAME_STEM=3_image IQR_IMAGE_ODB=$(TOP_RESULTS)/3_place.odb \
-		IQR_IMAGE=$(TOP_REPORTS)/3_place.png
+		RUN_LOG_NAME_STEM=$(TOP_STAGE)_image IQR_IMAGE_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb \
+		IQR_IMAGE=$(TOP_REPORTS)/$(TOP_STAGE).png
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects \

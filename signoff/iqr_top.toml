@@ -27,10 +27,91 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "iqr_link"
 lef = "build/topflow/link_abstract/iqr_link.lef"
 gds = "build/flow/iqr_link/results/asap7/iqr_link/base/6_final.gds"
-lib = { slow = "build/topflow/link_abstract/iqr_link_slow.lib", fast = "build/topflow/link_abstract/iqr_link_fast.lib" }
+lib = { slow = "build/topflow/link_abstract/iqr_link_slow.lib", typical = "build/topflow/link_abstract/iqr_link_typical.lib", fast = "build/topflow/link_abstract/iqr_link_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location in the flow, after synthesis"
+
+# Drivers and loads, and the budgets in shift mode, where the locked entries name only func
+[[timing.port]]
+name = "lane_*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "car_ready"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "car_*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# Scan chains shift at 100 MHz
+[[timing.port]]
+name = "scan_in"
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out"
+output_ns = [0.0, 0.5]
+load_ff = 8
+
+# Resets are asynchronous and bounded by set_max_delay alone
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+# The PHY, the DFE and the ring master drive through a BUFx4; outputs see 8 fF
+[[timing.port]]
+name = "lane_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "car_ready"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "car_*"
+load_ff = 8
+
+[[timing.port]]
+name = "ring_in_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_out_*"
+load_ff = 8
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"

@@ -8,8 +8,11 @@ IQR_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export IQR_ROOT
 export IQR_SCRIPTS = $(IQR_ROOT)/flow/scripts
 
-# Design
-export VERILOG_FILES ?= $(sort $(wildcard $(IQR_ROOT)/rtl/*.sv))
+# Design: the link's own RTL as designs/iqr_link.json lists it, so that the top's files
+# neither rebuild nor break the link.
+LINK_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(IQR_ROOT)/designs/iqr_link.json)
+export VERILOG_FILES ?= $(addprefix $(IQR_ROOT)/,$(LINK_RTL))
 export SDC_FILE = $(IQR_ROOT)/constraints/iqr_link.sdc
 # SDC_FILE is unset after synthesis, and the hooks read the constraints again.
 export IQR_SDC = $(IQR_ROOT)/constraints/iqr_link.sdc
@@ -27,6 +30,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Typical views are only for the link's typical timing model, which the top's sign-off reads
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -63,6 +68,9 @@ export POST_GLOBAL_PLACE_TCL = $(IQR_SCRIPTS)/link_post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(IQR_SCRIPTS)/link_post_detail_place.tcl
 
 # Clock tree: port budgets follow the tree, so the SDC is read again before timing repair.
+# The tree's stages are lightly loaded (fanout 2 to 20), where BUFx24 is mostly intrinsic
+# delay, so the tree is built of BUFx16f in SLVT to meet the latency budget.
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(IQR_SCRIPTS)/link_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IQR_SCRIPTS)/link_post_cts.tcl
@@ -72,3 +80,7 @@ export SETUP_SLACK_MARGIN = 0
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(IQR_SCRIPTS)/link_post_global_route.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(IQR_SCRIPTS)/link_post_final_report.tcl

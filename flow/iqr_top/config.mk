@@ -14,8 +14,9 @@ export IQR_TOP_SCRIPTS = $(IQR_ROOT)/flow/iqr_top
 # module stays out: as an RTL black box its instances would carry the parameter's default.
 export VERILOG_FILES ?= $(filter-out %/iqr_link.sv,$(sort $(wildcard $(IQR_ROOT)/rtl/*.sv)))
 export SDC_FILE = $(IQR_ROOT)/constraints/iqr_top.sdc
-# SDC_FILE is unset after synthesis, and the hooks read the constraints again.
-export IQR_SDC = $(IQR_ROOT)/constraints/iqr_top.sdc
+# SDC_FILE is unset after synthesis, and the hooks read the constraints again: from the floorplan
+# on, the flow's own file, which has the scan enable switching (iqr_top_flow.sdc).
+export IQR_SDC = $(IQR_ROOT)/constraints/iqr_top_flow.sdc
 
 # Macros: the carrier buffer SRAMs, and the four links as hard blocks by their abstract
 # (make link-abstract)
@@ -65,10 +66,36 @@ export POST_PDN_TCL = $(IQR_SCRIPTS)/link_post_pdn.tcl
 # Placement
 export PLACE_DENSITY ?= 0.60
 export PRE_GLOBAL_PLACE_TCL = $(IQR_TOP_SCRIPTS)/pre_global_place.tcl
+# Scan chains 16 to 19, the scan enable tree and the constraint check
 export POST_GLOBAL_PLACE_TCL = $(IQR_TOP_SCRIPTS)/post_global_place.tcl
 # Legality, supplies and placed timing at both corners, as in the link
 export POST_DETAIL_PLACE_TCL = $(IQR_SCRIPTS)/link_post_detail_place.tcl
 
-# Routing
+# Clock tree
+# The tree builder makes the register tree; the hooks add the SRAMs, the trunk, the H-tree to the
+# links and the delay chain that sets the registers the link's insertion (IQR_LINK_INSERTION, ps
+# at the slow corner) after the link pins. The port budgets follow the tree, so timing is
+# repaired in the hook after the SDC is read again.
+export PRE_CTS_TCL = $(IQR_TOP_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(IQR_TOP_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L
+export IQR_CLOCK_TRUNK_STAGES = 3
+export IQR_LINK_INSERTION ?= 205
+export IQR_OUTPUT_OFFSET = 25
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# Routing: signals on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(IQR_TOP_SCRIPTS)/pre_final_report.tcl
+
+# Stream: the links' layout once the link is routed; until then their cells stay empty.
+IQR_LINK_GDS ?= $(IQR_ROOT)/build/flow/iqr_link/results/asap7/iqr_link/base/6_final.gds
+ifneq ($(wildcard $(IQR_LINK_GDS)),)
+export ADDITIONAL_GDS = $(IQR_LINK_GDS)
+else
+export GDS_ALLOW_EMPTY = fakeram.*|iqr_link
+endif

@@ -37,22 +37,37 @@ if {$stage >= 4} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Without a tree, the link's flops stand at the budgeted insertion of its clock pin, as an ideal
+# latency that the arcs then carry (IQR_LINK_LATENCY, ps at this corner).
+if {$stage < 4} {
+  set_clock_latency $::env(IQR_LINK_LATENCY) [get_clocks clk]
+}
+
 set view $out/iqr_link_$view_corner.lib
 write_timing_model -library_name iqr_link_$view_corner $view
 
-# Before the link's tree is built its clock is ideal, yet write_timing_model still counts the
-# unbuffered clock gates (about 600 ps) as the clock tree path, which the top then subtracts from
-# every output arc. The view of a database without a tree gets a tree path of zero.
+# Before the link's tree is built, write_timing_model still counts the unbuffered clock gates
+# (about 600 ps) as the clock tree path, which the top would subtract from every arc: the view
+# gets a tree path of zero. The clock pins' load is then every flop of the link (1.3 pF on clk),
+# so they get that of the future tree's root instead (IQR_LINK_CLOCK_CAP, fF).
 if {$stage < 4} {
   set channel [open $view]
   set text [read $channel]
   close $channel
   set tree_path {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\))}
   set zeroed [regsub -all $tree_path $text {\10.00000\20.00000\3} text]
+  set clock_cap [format %.4f $::env(IQR_LINK_CLOCK_CAP)]
+  foreach clock {clk ring_clk} {
+    set pin_load [string map [list CLOCK $clock] \
+      {(pin\("CLOCK"\) \{\s*direction : input;\s*clock : true;\s*capacitance : )[0-9.]+}]
+    if {![regsub $pin_load $text "\\1$clock_cap" text]} {
+      error "link abstract: no $clock pin capacitance in $view"
+    }
+  }
   set channel [open $view w]
   puts -nonewline $channel $text
   close $channel
-  puts "link abstract: clock tree path set to zero on $zeroed arcs"
+  puts "link abstract: clock tree path set to zero on $zeroed arcs, clock pin loads $clock_cap fF, insertion $::env(IQR_LINK_LATENCY) ps"
 }
 puts "link abstract: $view from [file tail $odb] (stage $stage)"
 if {$view_corner eq "slow"} {

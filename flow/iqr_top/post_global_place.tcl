@@ -1,12 +1,26 @@
-# Global placement hook
+# Global placement hook: scan chains, the scan enable tree, then the constraint check
+
+source $::env(IQR_SCRIPTS)/checks.tcl
+source $::env(IQR_SCRIPTS)/scan_stitch.tcl
+source $::env(IQR_TOP_SCRIPTS)/scan_enable_tree.tcl
+set block [ord::get_db_block]
+
+# Chains 0 to 15 belong to the links; the top stitches its own clk flops into chains 16 to 18
+# and its ring_clk flops into chain 19.
+set chains {clk {16 17 18} ring_clk 19}
+scan_stitch $chains scan_in scan_out $::env(REPORTS_DIR)/scan_chains.rpt
+scan_stitch::check $chains
+
+# scan_en was held out of timing-driven placement (pre_global_place.tcl) and now gets its tree.
+unset_dont_touch [get_nets scan_en]
+scan_enable_tree scan_en
+
 # The detailed placer takes a partial (max density) blockage for a full one, so the half-density
 # pin strips, which only steer global placement, are removed here.
-set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] < 100} {
     odb::dbBlockage_destroy $blockage
   }
 }
 
-# The scan enable goes back to repair_design (see pre_global_place.tcl).
-unset_dont_touch [get_nets scan_en]
+check_constrained $::env(REPORTS_DIR)/check_setup.rpt

@@ -1,5 +1,6 @@
-# Placed timing of the top in one mode at one corner, with the mode's own SDC
-# Run through the ORFS make environment with one name in CORNERS.
+# Timing of the top in one mode with the mode's own SDC, at every corner in CORNERS
+# A placed database is timed with placement parasitics and ideal clocks, a final one with its
+# extracted parasitics (6_final.spef, one reading a corner) and propagated clocks.
 
 set mode $::env(IQR_MODE)
 set odb $::env(IQR_TIMING_ODB)
@@ -9,9 +10,23 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $odb
-read_sdc $::env(IQR_ROOT)/constraints/iqr_top_$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set spef [file rootname $odb].spef
+set routed [file exists $spef]
+if {$routed} {
+  set ::clock_tree_built 1
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set parasitics "extracted parasitics, propagated clocks"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics, ideal clocks"
+}
+read_sdc $::env(IQR_ROOT)/constraints/iqr_top_$mode.sdc
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
 
 # Cells and utilization (cells, taps and macros over the core)
 set block [ord::get_db_block]
@@ -26,6 +41,7 @@ foreach inst [$block getInsts] {
   switch -glob [$master getType] {
     BLOCK { set macro_area [expr {$macro_area + $area}] }
     CORE_WELLTAP - ENDCAP* { set tap_area [expr {$tap_area + $area}] }
+    CORE_SPACER {}
     default {
       incr cells
       set cell_area [expr {$cell_area + $area}]
@@ -37,7 +53,7 @@ set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set free_area [expr {$core_area - $macro_area}]
 
 set channel [open $report w]
-puts $channel "mode $mode, corner $::env(CORNERS), [file tail $odb], placement parasitics, ideal clocks"
+puts $channel "mode $mode, corners $::env(CORNERS), [file tail $odb], $parasitics"
 puts $channel [format "cells %d, cell area %.0f um2, taps %.0f um2, macros %.0f um2, core %.0f um2" \
   $cells $cell_area $tap_area $macro_area $core_area]
 puts $channel [format "utilization %.1f%% (cells, taps and macros over the core), %.1f%% of the area beside the macros" \
@@ -45,16 +61,31 @@ puts $channel [format "utilization %.1f%% (cells, taps and macros over the core)
   [expr {100 * ($cell_area + $tap_area) / $free_area}]]
 close $channel
 
-# Slack, the worst endpoints and paths, and the paths across the link boundary
-report_worst_slack -max >> $report
-report_tns -max >> $report
-report_worst_slack -min >> $report
-report_tns -min >> $report
-report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 \
-  -fields {slew cap fanout input_pins} -digits 1 >> $report
+# Slack at each corner, the worst endpoints and paths, and the paths across the link boundary
 set links [get_cells u_link*]
-report_checks -path_delay max -from $links -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay max -to $links -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
-puts "timing: $mode at $::env(CORNERS) in $report"
+foreach corner $::env(CORNERS) {
+  set channel [open $report a]
+  puts $channel "\n==== corner $corner"
+  close $channel
+  report_worst_slack -max -corner $corner >> $report
+  report_tns -max -corner $corner >> $report
+  report_worst_slack -min -corner $corner >> $report
+  report_tns -min -corner $corner >> $report
+  report_checks -path_delay max -corner $corner -group_path_count 30 -endpoint_path_count 1 \
+    -format end >> $report
+  report_checks -path_delay max -corner $corner -group_path_count 3 -endpoint_path_count 1 \
+    -fields {slew cap fanout input_pins} -digits 1 >> $report
+  report_checks -path_delay max -corner $corner -from $links -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay max -corner $corner -to $links -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 \
+    -format end >> $report
+  report_checks -path_delay min -corner $corner -group_path_count 2 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 >> $report
+}
+
+# Clock latencies of the routed top, no derate (the derates go with this)
+if {$routed} {
+  source $::env(IQR_TOP_SCRIPTS)/clock_latency.tcl
+  clock_latency::report [file rootname $report]_clock.rpt 0
+}
+puts "timing: $mode in $report"

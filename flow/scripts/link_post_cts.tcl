@@ -1,14 +1,16 @@
-# Clock tree hook (SKIP_CTS_REPAIR_TIMING = 1): the port budgets follow the tree, so the SDC
-# is read again before timing repair.
+# Clock tree hook (SKIP_CTS_REPAIR_TIMING = 1): the SRAMs join the register tree, and the
+# port budgets follow the tree, so the SDC is read again before timing repair.
 
+source $::env(IQR_SCRIPTS)/clock_tree.tcl
+attach_macro_clocks clk
+detailed_placement
+
+# Latencies are measured with the clock wires estimated, before the SDC reads them.
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_sdc $::env(IQR_SDC)
 estimate_parasitics -placement
-
-# Tree against the link's latency budget, slow corner
-set latency $::env(REPORTS_DIR)/4_clock_latency.rpt
-report_clock_latency -clock clk -digits 1 > $latency
-report_clock_skew -digits 1 >> $latency
 
 repair_timing_helper
 detailed_placement
@@ -16,3 +18,6 @@ set violations [check_placement -verbose]
 if {$violations > 0} {
   error "placement: $violations violations after timing repair"
 }
+
+source $::env(IQR_SCRIPTS)/reports.tcl
+report_stage_summary cts

@@ -1,0 +1,213 @@
+# Clock tree hook, after the tree (SKIP_CTS_REPAIR_TIMING = 1)
+# The builder has made the column register trees and the trees below the clock gates on the
+# skeleton of pre_cts.tcl. Here the SRAMs join the register tree, every group of registers (a
+# column's ungated registers, or a gate's) is padded to the latest group, and a delay chain puts
+# the top's registers the link's own insertion (IQR_LINK_INSERTION) after the link pins. Then the
+# port budgets follow the tree and timing is repaired. The procedures come from clock_tree.tcl,
+# which pre_cts.tcl has sourced in the same session.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAMs onto the register tree
+# Each SRAM clock pin gets a copy of the nearest leaf buffer of its column's register tree, fed
+# from the same net, so that it is clocked at the depth of the registers beside it.
+set leaves {}
+foreach column {0 1 2 3} {
+  set nets [list [[[$block findInst "clk_column_${column}_registers"] findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match "BUF*" [[$inst getMaster] getName]]} {
+        # The builder's dummy loads drive nothing.
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[$inst findITerm QN] ne "NULL"} {
+        foreach pin [$net getITerms] {
+          if {[$pin isOutputSignal] && [lsearch -exact $leaves [$pin getInst]] < 0} {
+            lappend leaves [$pin getInst]
+          }
+        }
+      }
+    }
+  }
+}
+foreach pin $::iqr_sram_clock_pins {
+  lassign [clock_tree::box_centre [$pin getBBox]] x y
+  set nearest ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set sram [[$pin getInst] getName]
+  set source [[$nearest findITerm A] getNet]
+  $pin connect [clock_tree::buffer "clk_sram_[regsub -all {\W+} $sram _]" \
+    [[$nearest getMaster] getName] $x $y $source]
+  puts "clock tree: $sram beside [$nearest getName], fed from [$source getName]"
+}
+
+# ring_clk
+# The links' ring_clk pins get an H-tree of their own straight from the port, 4 um south of the
+# clk trees, which clocks them no later than the top's ring registers, so that every ring
+# crossing between the levels holds.
+set ring_port [[$block findBTerm ring_clk] getBBox]
+set ring_x [expr {([$ring_port xMin] + [$ring_port xMax]) / 2}]
+set ring_port_y [expr {([$ring_port yMin] + [$ring_port yMax]) / 2}]
+set ring_root [lindex [[$block findInst clk_trunk_[expr {$::env(IQR_CLOCK_TRUNK_STAGES) - 1}]] getLocation] 0]
+set ring_y [expr {[lindex [[$block findInst clk_trunk_[expr {$::env(IQR_CLOCK_TRUNK_STAGES) - 1}]] getLocation] 1] - 4 * $dbu}]
+set net [clock_tree::buffer ring_clk_trunk_0 $clock_tree::tree_master $ring_x [expr {$ring_port_y - 2 * $dbu}] \
+  [[$block findBTerm ring_clk] getNet]]
+set net [clock_tree::buffer ring_clk_trunk_1 $clock_tree::tree_master $ring_root $ring_y $net]
+set ring_pins [lsort -command {apply {{a b} {
+  expr {[lindex [clock_tree::box_centre [$a getBBox]] 0] - [lindex [clock_tree::box_centre [$b getBBox]] 0]}
+}}} $::iqr_link_ring_pins]
+set ring_xs [lmap pin $ring_pins {lindex [clock_tree::box_centre [$pin getBBox]] 0}]
+foreach pin $ring_pins leaf [clock_tree::h_tree ring_clk_h $net $ring_root $ring_y $ring_xs] {
+  $pin connect [[[lindex $leaf 0] findITerm Y] getNet]
+}
+
+# Group padding
+# Every group gets one delay buffer first, so that the net it hangs on keeps the same loads from
+# then on. Then, in three rounds on a legal placement, each group is brought to the latest
+# group's mean. Each group's step per buffer is measured once its count has changed (25 ps until
+# then), and a count only changes where that gains more than half a step. The carrier output
+# stages aim IQR_OUTPUT_OFFSET later: their clock gate's enable comes from car_ready, late in
+# the cycle, and the gate is clocked a subtree ahead of its registers.
+set groups [dict keys [clock_tree::group_means]]
+set padding {}
+foreach group $groups {
+  dict set padding $group 1
+  clock_tree::pad_group $group 1
+}
+detailed_placement
+set steps {}
+set last {}
+for {set round 1} {$round <= 3} {incr round} {
+  set means [clock_tree::group_means]
+  if {$round == 1} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  puts [format "clock tree: padding round %d, groups %.1f to %.1f ps, target %.1f ps" $round \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target]
+  dict for {group mean} $means {
+    set goal [expr {[string match "*u_output_gate*" $group] ? $target + $::env(IQR_OUTPUT_OFFSET) : $target}]
+    set count [dict get $padding $group]
+    if {[dict exists $last $group]} {
+      lassign [dict get $last $group] last_count last_mean
+      dict set steps $group [expr {min(40.0, max(10.0, ($mean - $last_mean) / ($count - $last_count)))}]
+      dict unset last $group
+    }
+    set step [expr {[dict exists $steps $group] ? [dict get $steps $group] : 25.0}]
+    set change [expr {round(($goal - $mean) / $step)}]
+    if {$change == 0 || ($round > 1 && abs($goal - $mean) < 0.6 * $step)} {
+      continue
+    }
+    dict set last $group [list $count $mean]
+    dict set padding $group [expr {max(1, $count + $change)}]
+    clock_tree::pad_group $group [dict get $padding $group]
+  }
+  detailed_placement
+}
+set means [clock_tree::group_means]
+puts [format "clock tree: %d padding buffers, groups %.1f to %.1f ps" \
+  [tcl::mathop::+ {*}[dict values $padding]] \
+  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+
+# Chain length
+# Equal chains ahead of the top's H-tree grow until the registers' mean latency reaches the link pins' mean
+# plus the link's insertion. If the registers are late already, the link pins get equal chains.
+proc tree_error {} {
+  set latency [clock_latency::measure]
+  set links [lindex [dict get $latency links slow] 1]
+  set registers [lindex [dict get $latency registers slow] 1]
+  return [expr {$links + $::env(IQR_LINK_INSERTION) - $registers}]
+}
+
+proc top_chain {count} {
+  foreach side {west east} {
+    set first [[ord::get_db_block] findInst "clk_top_h_${side}_0"]
+    lassign [$first getLocation] x y
+    clock_tree::delay_chain "clk_top_delay_$side" $count $::iqr_root_net [list [$first findITerm A]] \
+      $x [expr {$y + [[ord::get_db_block] getDbUnitsPerMicron]}]
+  }
+}
+
+proc link_chains {count} {
+  dict for {link leaf} $::iqr_link_leaves {
+    lassign $leaf input source x y
+    clock_tree::delay_chain "clk_link_delay_$link" $count $source [list $input] $x $y
+  }
+}
+
+set error [tree_error]
+puts [format "clock tree: registers %.1f ps from their target with no delay chain" $error]
+set count 0
+set previous $error
+while {$count < 20} {
+  incr count
+  if {$error > 0} {
+    top_chain $count
+  } else {
+    link_chains $count
+  }
+  set next [tree_error]
+  puts [format "clock tree: %d delay buffers, registers %.1f ps from their target" $count $next]
+  if {($error > 0) != ($next > 0) || $next == 0} {
+    if {abs($next) > abs($previous)} {
+      incr count -1
+    }
+    break
+  }
+  set previous $next
+}
+if {$error > 0} {
+  top_chain $count
+  puts "clock tree: $count delay buffers ahead of the top's registers"
+} else {
+  link_chains $count
+  puts "clock tree: $count delay buffers ahead of each link pin"
+}
+detailed_placement
+
+# Double spacing on the trunks and the H-trees, and double width on M6 and M7. Double width on
+# M4 and M5 left 55 Rect Only markers that the router could not clear.
+create_ndr -name iqr_clock_trunk -spacing *2 -width {M6 *2 M7 *2}
+assign_ndr -ndr iqr_clock_trunk -net clk
+foreach buffer $clock_tree::buffers {
+  set name [[[$buffer findITerm Y] getNet] getName]
+  if {[regexp {^clk_(trunk|link_h|top_h|top$)} $name]} {
+    assign_ndr -ndr iqr_clock_trunk -net $name
+  }
+}
+
+# The hand-placed buffers stay put from here on.
+foreach buffer $clock_tree::buffers {
+  $buffer setPlacementStatus FIRM
+}
+clock_latency::report $::env(REPORTS_DIR)/4_clock_latency.rpt
+puts "clock tree: [llength $clock_tree::buffers] hand-placed buffers, latencies in 4_clock_latency.rpt"
+
+# Port budgets after the tree, then repair
+# Hold repair takes about 5,000 buffers here: the carrier outputs' -185 ps minimum output delay
+# (about five buffers on each of 520 outputs), the scan shift paths and the SRAM inputs. That is
+# above the resizer's default of 20% of the instances.
+set ::clock_tree_built 1
+read_sdc $::env(IQR_SDC)
+estimate_parasitics -placement
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  error "placement: $violations violations after timing repair"
+}
