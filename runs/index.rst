@@ -64,3 +64,47 @@ macros, taps or fill.
      - 32,757
      - 5,423
      - ``link_place.rst``
+   * - top-05
+     - top
+     - placement (stand-in scheduler)
+     - -119.3
+     - -172.7
+     - -95
+     - not run
+     - not run
+     - 22,287
+     - 3,448
+     - ``top_place_and_tree.rst``
+   * - top-06
+     - top
+     - clock tree (stock builder), stopped in hold repair
+     - -262
+     -
+     - -172
+     - not run
+     - not run
+     -
+     -
+     - ``top_place_and_tree.rst``
+   * - top-07
+     - top
+     - global route (stand-in scheduler, own tree)
+     - -26.6
+     -
+     - -19.8
+     - 0
+     - not run
+     -
+     - 4,340
+     - ``top_place_and_tree.rst``
+   * - top-08
+     - top
+     - placement and tree (real scheduler)
+     - -129.6 (scan outputs), -6.7 (functional)
+     - -820
+     -
+     - not run
+     - not run
+     -
+     -
+     - ``top_place_and_tree.rst``

@@ -8,26 +8,67 @@ up to eight component carriers by credit to eight 64-bit sample streams for the
 front-end DSP. A byte-wide register ring on its own clock loads slot maps,
 credit limits and link settings.
 
-The layout picture will be added with the first placed run of both levels.
+![Placed top: the four links along the south edge, the carrier buffer pairs along the north edge](runs/top_placed.png)
+
+The top as placed in run top-08 (549 by 207 um): the four links in a row with
+10 um channels and the eight carrier buffers as mirrored pairs above them.
 
 ## Targets and results
 
-No target has been measured on a routed design yet. Figures so far come from
-placement with ideal clocks (`runs/index.rst`).
+The design is **not signed off**. Neither level is routed yet, so the timing,
+clock, power and layout targets below have figures from placement or the
+clock-tree stage only, each from the run named (`runs/index.rst`). All figures
+come from commit `84195a2` or the runs recorded against it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| link placed cells | planned 33,000 (corrected from 24,000) | 32,757 | link-04 |
-| link utilization | 54% | 53.8% | link-04 |
-| link setup WNS at SS, placed | within 5% of the period | +11.0 ps | link-04 |
-| SLVT share (link) | at most 28% | 25.0% | link-04 |
+| lane throughput (`bench_lane_gbps`) | at least 256 Gb/s | 256 | bench, `test=workload` |
+| marker to carrier valid (`bench_marker_latency_cycles`) | at most 24 cycles | 20 | bench, `test=latency` |
+| scheduler request to grant | 2 cycles, a new match every cycle | 2, checked by the assertions in `iqr_sched` in every bench run | bench, all runs |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | `signoff --only mutants` |
+| link placed size | planned 33,000 cells (corrected from 24,000) | 32,757 cells, 5,423 um2 | link-04 |
+| link utilization | 54%, near square | 53.8%, 129.1 by 129.1 um | link-04 |
+| link setup at SS, placed, ideal clock | within 5% of the period | WNS +11.0 ps | link-04 |
+| top setup at SS, placed, ideal clock | within 5% of the period | functional paths -6.7 ps; scan outputs -129.6 ps (see below) | top-08 |
+| top channels between links | at most 12 um | 10.0 um | top-08 |
+| SLVT share | at most 28% of cells | link 25.0%, top 24.2% | link-04, top-05 |
+| top clock tree, link clock pins matched | within 10 ps | 2.4 ps (231.8 to 234.3 ps) | top-08, tree stage |
+| insertion delay, any sink | at most 595 ps (flat, SS, 5% derate) | not measured on a routed design; top's own sinks 431 to 486 ps nominal at the tree stage | top-08 |
+| skew over the block | at most 100 ps (flat, SS, derate) | not measured | |
+| hold buffers | under 10% of cell area | top 10.5% in run top-07, not yet measured after the fix of the DFE offset | top-07 |
+| static IR drop | 3% per rail (1.0% link, 2.0% top) | not run | |
+| DRC, LVS, antennas | clean | not routed | |
+
+The top's worst setup paths at placement are the scan outputs (`scan_out[*]`),
+which the flow's combined constraints time against the 1 GHz clock although
+they only shift at 100 MHz. The worst functional path is `car_ready` into a
+carrier buffer's pop register (-6.7 ps).
 
 ## Status
 
-Work in progress, not signed off. The RTL of both levels, the link's
-constraints and flow through placement, and the top's flow through placement
-are in place. The scheduler RTL, the testbench, the protocol models and the
-clock trees are not finished. Nothing has been routed.
+Closed: the specification and plan, the review table with its cases, the
+Murphi models of the grant and credit protocol, the Python reference model and
+its vector case, the RTL of both levels, the self-checking testbench (eleven
+runs, all passing), mutants in CI, the constraints of both levels, and both
+levels placed on floorplans designed from the data flow.
+
+Open, with the figures above and the items in `signoff/pending`:
+
+- Clock trees. The link's first stock tree spread 200 ps against 30 ps
+  (`runs/link_cts_01.rst`); the top's hand-built tree meets its link-pin match
+  but its own sinks still spread 54 ps.
+- Routing, GDS, sign-off runs of both levels, flat timing across both levels,
+  the clock report, IR drop and the hand-off views.
+- The four-state simulation fails on the link netlist, where the commit
+  counters' reset folds into logic that a four-state simulator cannot resolve.
+- Coverage in CI and RTL freeze.
+
+Weaknesses found and not yet answered by a test: three mutants survive in the
+"all" draw (a commit unit's direct-push bank select, the scheduler ignoring one
+bank's busy mark, and one link's queue-space term near full) and three in the
+control draw. A carrier above half a sample per cycle can lose words to
+bank-busy marks (review finding N3); the specification allows it and counts
+them, and no run drives it.
 
 ## Using the repository
 
@@ -37,15 +78,16 @@ The test command, which CI runs through `.ci/run`:
 
 | target | what it does |
 |---|---|
-| `make test` | reference model self-test, bench on the RTL at both levels, mutants, the link flow through global placement, the floorplan and scan check, and `signoff run --early` on both levels |
+| `make test` | reference model self-test, bench on the RTL at both levels, mutants, the link flow through placement with the floorplan and scan check, top synthesis, and `signoff run --early` on both levels |
 | `make model` | the Murphi models of the grant and credit protocol (needs the `rumur` package, outside CI) |
 | `make link-place`, `make top-place` | the flow of each level through placement |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` on each |
+| `make signoff` | every level from a clean checkout to GDS, `signoff` on each, then the project's own checks |
 
-Tools needed: the machine's `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
-`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and
-Python 3. `build/` holds every generated file and is never committed.
+Tools needed: the machine's `signoff` command (the project's sign-off; only
+SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform
+(`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus
+Verilog, KLayout and Python 3. `build/` holds every generated file and is never
+committed.
 
 | folder | contents |
 |---|---|
@@ -53,10 +95,10 @@ Python 3. `build/` holds every generated file and is never committed.
 | `sim/` | the behavioural model of `fakeram7_128x64` |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model and the Murphi protocol models |
-| `tests/cases/` | vectors made by the reference model, with their generator |
+| `tests/` | vectors made by the reference model with their generator, and the benches of the own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and hook scripts by level |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
-| `doc/` | specification, plan, units, review and model notes |
+| `doc/` | specification (`interface.rst`), plan, units, review and model notes |
 | `runs/` | the table of runs and a record of each run that decided something |
