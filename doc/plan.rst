@@ -95,11 +95,13 @@ Top floorplan
 -------------
 
 The four links stand in a row along the south edge with channels of 10 um
-(at most 12 um), 4 x 129 + 3 x 10 = 546 um plus the edge margins, which gives a
-die about 560 um wide. Above the row is a band of about 70 um. The eight carrier
+(at most 12 um), 4 x 129.1 + 3 x 10.0 = 546.6 um plus the core margins, which
+gives a die 549.2 um wide. The links sit on a 5.4 um strip of rows that holds
+the lane port buffers. Above the row is a band of about 70 um. The eight carrier
 buffers stand along the north edge as four mirrored pairs, one pair above each
 link, the scheduler at the centre under the ``clk`` port, and the crossbar switch
-registers between. The die is about 560 by 210 um. Routing uses M1 to M7, and
+registers between. The die is 549.2 by 207.1 um, and the flow derives it from
+the link's abstract. Routing uses M1 to M7, and
 because M7 is vertical, the crossbar's 512-bit horizontal bus runs on M4 and M6
 in the band.
 
@@ -138,6 +140,44 @@ The PHY and the DFE are clocked 595 ps after the root, later than the block's
 mean sink. The port delays count from the block's mean arrival, so the lane and
 ready inputs add that difference to their maximum input delay, and the carrier
 outputs take it as a negative minimum output delay.
+
+Link port budgets
+-----------------
+
+Every ``clk`` signal that crosses the link boundary leaves a flop on one side
+and enters a flop on the other, so each crossing has one whole cycle. Of the
+1,000 ps period, 30 ps go to setup uncertainty, and the remaining 970 ps are
+split so that the top's side (its flop, the wire across the channel or band
+and the link pin's load) takes 600 ps and the link keeps 370 ps from its pin to
+its flop or from its flop to its pin. The link's constraints therefore give
+every boundary input and output a maximum delay of 600 ps and a minimum of 0,
+counted from the mean clock arrival at the link's registers. A minimum of 0
+makes the link repair hold on its own short paths as if the top's side added
+no delay, so hold across the boundary does not depend on the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link ports
+     - budget outside the link (min, max)
+   * - ``lane_*``, ``sched_grant_*`` (inputs)
+     - 0, 600 ps
+   * - ``rd_*``, ``sched_push``, ``sched_bank_busy`` (outputs)
+     - 0, 600 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 0, 5,000 ps (half the ring period)
+   * - ``scan_in``, ``scan_out``
+     - 0, 500 ps
+
+At the top the lanes and ``car_ready`` arrive from the PHY and the DFE, whose
+clocks are 595 ps down the same root. Their port delays count from the block's
+mean arrival, so the difference between 595 ps and that mean is added to the
+maximum input delays and taken as a negative minimum output delay on the
+carrier outputs. With ideal clocks the planned mean of 410 ps gives 185 ps.
+The DFE's and the PHY's trees scale with ours between corners, so the offset is
+taken as 0.45 times the block's mean arrival at each corner, about 115 ps at
+the fast corner, where a fixed 185 ps would have asked for about 145 ps of hold
+delay on each of the 520 carrier outputs.
 
 Hold
 ----
