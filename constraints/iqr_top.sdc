@@ -73,9 +73,16 @@ for {set chain 0} {$chain < 20} {incr chain} {
     lappend clk_scan_outputs "scan_out\[$chain\]"
   }
 }
+# The tester's 500 ps apply while shifting at 100 MHz. At the functional period the
+# scan outputs carry no data, and 100 ps outside keep them settling within the cycle.
+if {$clk_period >= 10000} {
+  set scan_output_budget 500
+} else {
+  set scan_output_budget 100
+}
 set_input_delay {*}$clk_outside -max 500 [get_ports $clk_scan_inputs]
 set_input_delay {*}$clk_outside -min 0 [get_ports $clk_scan_inputs]
-set_output_delay {*}$clk_outside -max 500 [get_ports $clk_scan_outputs]
+set_output_delay {*}$clk_outside -max $scan_output_budget [get_ports $clk_scan_outputs]
 set_output_delay {*}$clk_outside -min 0 [get_ports $clk_scan_outputs]
 set_input_delay {*}$ring_outside -max 5000 [get_ports $ring_scan_inputs]
 set_input_delay {*}$ring_outside -min 0 [get_ports $ring_scan_inputs]

@@ -136,7 +136,10 @@ Ports of the top (``iqr_top``)
      - scan chains
 
 Top scan chains 4l+j (l = 0 to 3, j = 0 to 3) are link l's chain j. Chains 16
-to 18 are the top's own ``clk`` chains and chain 19 its ``ring_clk`` chain.
+to 18 are the top's own ``clk`` chains and chain 19 its ``ring_clk`` chain. The
+tester drives ``scan_in`` and samples ``scan_out`` with 500 ps outside the block
+while shifting at 100 MHz. In the functional mode the scan outputs carry no
+data.
 
 Ports of the link (``iqr_link``)
 ---------------------------------

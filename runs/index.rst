@@ -100,8 +100,8 @@ macros, taps or fill.
    * - top-08
      - top
      - placement and tree (real scheduler)
-     - -129.6 (scan outputs), -6.7 (functional)
-     - -820
+     - -6.7 (re-timed with the functional scan budget; -129.6 before)
+     - -6.7
      -
      - not run
      - not run

@@ -49,9 +49,20 @@ corners, while the DFE's own tree scales with ours. The offset is now 0.45
 times the block's mean arrival at each corner (185 ps with ideal clocks, about
 115 ps at FF), and the locked port limits still hold.
 
-Top-08 places the real scheduler. Its functional paths miss by at most 6.7 ps
-(``car_ready`` into a pop register), and the scan outputs by 129.6 ps, because
-the flow's combined constraints time them at 1 GHz. Its tree spreads the top's
+Top-08 places the real scheduler. Timed first with the tester's 500 ps on the
+scan outputs at the functional period, it missed by 129.6 ps on
+``scan_out[*]``, which carry no data in that mode. The functional mode now gives
+them 100 ps outside the block, and the shift mode keeps 500 ps. Re-timed on the
+same placed database (slow corner, placement parasitics, ideal clocks)::
+
+  worst slack max -6.70
+  tns max -6.70
+  g_carbuf[6].u_carbuf/pop$_SDFF_PN0_/D   928.41  935.10   -6.70 (VIOLATED)
+  g_carbuf[7].u_carbuf/fifo_count[2]$_SDFF_PN0_/D  946.83  902.56  44.27 (MET)
+  scan_out[15] (output, ring_clk)  4970.00  386.37  4583.63 (MET)
+
+The remaining miss is ``car_ready`` (685 ps of budget with the DFE offset)
+through the buffer's transfer logic into its pop register. Its tree spreads the top's
 own registers over 54 ps and its latest sink is 486 ps against the plan's
 460, so the tree's padding has to be redone before routing. The first stage
 after the tree showed -373.6 ps of setup, which is still being diagnosed. The

@@ -67,8 +67,16 @@ name = "scan_in"
 input_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 
+# In the functional mode the scan outputs carry no data and need only settle in the cycle
 [[timing.port]]
 name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+load_ff = 8
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
 output_ns = [0.0, 0.5]
 load_ff = 8
 

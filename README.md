@@ -29,7 +29,7 @@ come from commit `84195a2` or the runs recorded against it.
 | link placed size | planned 33,000 cells (corrected from 24,000) | 32,757 cells, 5,423 um2 | link-04 |
 | link utilization | 54%, near square | 53.8%, 129.1 by 129.1 um | link-04 |
 | link setup at SS, placed, ideal clock | within 5% of the period | WNS +11.0 ps | link-04 |
-| top setup at SS, placed, ideal clock | within 5% of the period | functional paths -6.7 ps; scan outputs -129.6 ps (see below) | top-08 |
+| top setup at SS, placed, ideal clock | within 5% of the period | WNS -6.7 ps, TNS -6.7 ps (re-timed with the functional scan budget) | top-08 |
 | top channels between links | at most 12 um | 10.0 um | top-08 |
 | SLVT share | at most 28% of cells | link 25.0%, top 24.2% | link-04, top-05 |
 | top clock tree, link clock pins matched | within 10 ps | 2.4 ps (231.8 to 234.3 ps) | top-08, tree stage |
@@ -39,10 +39,11 @@ come from commit `84195a2` or the runs recorded against it.
 | static IR drop | 3% per rail (1.0% link, 2.0% top) | not run | |
 | DRC, LVS, antennas | clean | not routed | |
 
-The top's worst setup paths at placement are the scan outputs (`scan_out[*]`),
-which the flow's combined constraints time against the 1 GHz clock although
-they only shift at 100 MHz. The worst functional path is `car_ready` into a
-carrier buffer's pop register (-6.7 ps).
+The top's placement was first timed with the tester's 500 ps on the scan
+outputs at the functional period too, which gave -129.6 ps on `scan_out[*]`.
+Scan outputs carry no data in the functional mode, so that mode now gives them
+100 ps outside the block and keeps 500 ps for shifting. Re-timed so, the worst
+path is `car_ready` into a carrier buffer's pop register (-6.7 ps).
 
 ## Status
 
