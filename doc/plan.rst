@@ -68,6 +68,13 @@ lane skew. The link is still about 33,000 placed cells, so the planned link size
 is corrected to 33,000 cells, and nothing is padded or cut. The per-unit counts
 are in ``runs/synth_cells.rst``.
 
+The top's own logic synthesizes to 23,300 cells, against the planned 16,000:
+the eight carrier buffers take 9,900 (each a 256-word counter set, a four-word
+FIFO and its output stage), the crossbar 5,300 (row and switch registers of
+eight 67-bit ports) and the scheduler 4,700. Its planned size is corrected to
+24,500 placed cells. The whole block is then about 4 x 33,000 + 24,500 =
+157,000 placed cells rather than 112,000.
+
 Link floorplan
 --------------
 
