@@ -53,7 +53,7 @@ macros, taps or fill.
      -
      -
      - ``link_cts_01.rst``
-   * - link-04
+   * - link-04, and CI of ``5f402d6``
      - link
      - placement (depth 8, staging RTL revised)
      - +11.0

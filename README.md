@@ -17,8 +17,11 @@ The top as placed in run top-08 (549 by 207 um): the four links in a row with
 
 The design is **not signed off**. Neither level is routed yet, so the timing,
 clock, power and layout targets below have figures from placement or the
-clock-tree stage only, each from the run named (`runs/index.rst`). All figures
-come from commit `84195a2` or the runs recorded against it.
+clock-tree stage only, each from the run named (`runs/index.rst`). The bench,
+mutant and link placement figures were reproduced by a clean CI run of commit
+`5f402d6` (29 minutes, all stages passed; the link placed to the same WNS,
+TNS and utilization as run link-04). The top's figures come from run top-08,
+made on the same RTL and re-timed with that commit's constraints.
 
 | target | limit | measured | run |
 |---|---|---|---|
