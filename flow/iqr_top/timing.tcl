@@ -67,10 +67,11 @@ foreach corner $::env(CORNERS) {
   set channel [open $report a]
   puts $channel "\n==== corner $corner"
   close $channel
-  report_worst_slack -max -corner $corner >> $report
-  report_tns -max -corner $corner >> $report
-  report_worst_slack -min -corner $corner >> $report
-  report_tns -min -corner $corner >> $report
+  # report_worst_slack and report_tns take no corner here, so a session should load one corner
+  report_worst_slack -max >> $report
+  report_tns -max >> $report
+  report_worst_slack -min >> $report
+  report_tns -min >> $report
   report_checks -path_delay max -corner $corner -group_path_count 30 -endpoint_path_count 1 \
     -format end >> $report
   report_checks -path_delay max -corner $corner -group_path_count 3 -endpoint_path_count 1 \
