@@ -64,6 +64,17 @@ macros, taps or fill.
      - 32,757
      - 5,423
      - ``link_place.rst``
+   * - link-05
+     - link
+     - finished (routed, filled, GDS)
+     - +2.6
+     - 0
+     - +20.2 (SS), +5.1 (FF)
+     - 0
+     - 0
+     - 39,690
+     - 6,167
+     - ``link_route_01.rst``
    * - top-05
      - top
      - placement (stand-in scheduler)

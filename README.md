@@ -15,9 +15,11 @@ The top as placed in run top-08 (549 by 207 um): the four links in a row with
 
 ## Targets and results
 
-The design is **not signed off**. Neither level is routed yet, so the timing,
-clock, power and layout targets below have figures from placement or the
-clock-tree stage only, each from the run named (`runs/index.rst`). The bench,
+The design is **not signed off**. The link has been routed once in the flow
+(run link-05), and the top is placed with its clock tree built, so the timing,
+clock, power and layout targets below have figures from the flow's own reports
+only, each from the run named (`runs/index.rst`). No sign-off run has been made
+on either level. The bench,
 mutant and link placement figures were reproduced by a clean CI run of commit
 `5f402d6` (29 minutes, all stages passed; the link placed to the same WNS,
 TNS and utilization as run link-04). The top's figures come from run top-08,
@@ -32,13 +34,15 @@ made on the same RTL and re-timed with that commit's constraints.
 | link placed size | planned 33,000 cells (corrected from 24,000) | 32,757 cells, 5,423 um2 | link-04 |
 | link utilization | 54%, near square | 53.8%, 129.1 by 129.1 um | link-04 |
 | link setup at SS, placed, ideal clock | within 5% of the period | WNS +11.0 ps | link-04 |
+| link after routing, flow report | setup and hold met at SS and FF | setup +2.6 ps, hold +20.2 ps (SS) and +5.1 ps (FF), 0 route violations | link-05 |
+| link clock tree | 180 to 230 ps, 30 ps spread | 178.5 to 207.7 ps, 29.2 ps spread | link-05 |
 | top setup at SS, placed, ideal clock | within 5% of the period | WNS -6.7 ps, TNS -6.7 ps (re-timed with the functional scan budget) | top-08 |
 | top channels between links | at most 12 um | 10.0 um | top-08 |
 | SLVT share | at most 28% of cells | link 25.0%, top 24.2% | link-04, top-05 |
 | top clock tree, link clock pins matched | within 10 ps | 2.4 ps (231.8 to 234.3 ps) | top-08, tree stage |
 | insertion delay, any sink | at most 595 ps (flat, SS, 5% derate) | not measured on a routed design; top's own sinks 431 to 486 ps nominal at the tree stage | top-08 |
 | skew over the block | at most 100 ps (flat, SS, derate) | not measured | |
-| hold buffers | under 10% of cell area | top 10.5% in run top-07, not yet measured after the fix of the DFE offset | top-07 |
+| hold buffers | under 10% of cell area | link 6.3% (link-05); top 10.5% in run top-07, not yet measured after the fix of the DFE offset | link-05, top-07 |
 | static IR drop | 3% per rail (1.0% link, 2.0% top) | not run | |
 | DRC, LVS, antennas | clean | not routed | |
 
@@ -58,11 +62,11 @@ levels placed on floorplans designed from the data flow.
 
 Open, with the figures above and the items in `signoff/pending`:
 
-- Clock trees. The link's first stock tree spread 200 ps against 30 ps
-  (`runs/link_cts_01.rst`); the top's hand-built tree meets its link-pin match
-  but its own sinks still spread 54 ps.
-- Routing, GDS, sign-off runs of both levels, flat timing across both levels,
-  the clock report, IR drop and the hand-off views.
+- Clock trees. The link's tree now spreads 29.2 ps, but its earliest sinks sit
+  1.5 ps under the 180 ps floor (`runs/link_route_01.rst`); the top's
+  hand-built tree meets its link-pin match but its own sinks still spread 54 ps.
+- The top's routing and GDS, the sign-off runs of both levels, flat timing
+  across both levels, the clock report, IR drop and the hand-off views.
 - The four-state simulation fails on the link netlist, where the commit
   counters' reset folds into logic that a four-state simulator cannot resolve.
 - Coverage in CI and RTL freeze.
