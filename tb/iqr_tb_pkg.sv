@@ -1,4 +1,4 @@
-// Types and helpers of the IQR testbench
+// Types and functions of the IQR testbench
 `timescale 1ns/1ps
 
 package iqr_tb_pkg;

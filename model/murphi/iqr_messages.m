@@ -69,7 +69,7 @@ var
   links: array[link_t] of link_state_t;
   carriers: array[carrier_t] of carrier_state_t;
 
--- helpers
+-- functions
 
 function next_bank(b: bank_t): bank_t;
 begin

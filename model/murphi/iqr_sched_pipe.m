@@ -113,7 +113,7 @@ var
   sched: array[link_t] of sched_link_t;
   carriers: array[carrier_t] of carrier_state_t;
 
--- helpers
+-- functions
 
 function next_bank(b: bank_t): bank_t;
 begin
