@@ -119,3 +119,14 @@ macros, taps or fill.
      -
      -
      - ``top_place_and_tree.rst``
+   * - top-09
+     - top
+     - finished (routed, filled, GDS), against the placed link's views
+     - -16.8 (func SS)
+     - -16.9
+     - -5.4 (SS), -14.4 (FF)
+     - 0
+     - 0
+     -
+     -
+     - ``top_route_01.rst``

@@ -65,7 +65,9 @@ Open, with the figures above and the items in `signoff/pending`:
 - Clock trees. The link's tree now spreads 29.2 ps, but its earliest sinks sit
   1.5 ps under the 180 ps floor (`runs/link_route_01.rst`); the top's
   hand-built tree meets its link-pin match but its own sinks still spread 54 ps.
-- The top's routing and GDS, the sign-off runs of both levels, flat timing
+- The top was routed once (run top-09, `runs/top_route_01.rst`) against the
+  placed link's views, missing setup by 16.8 ps and hold by 14.4 ps at FF; its
+  scripts are not landed yet. Sign-off runs of both levels, flat timing
   across both levels, the clock report, IR drop and the hand-off views.
 - The four-state simulation fails on the link netlist, where the commit
   counters' reset folds into logic that a four-state simulator cannot resolve.
