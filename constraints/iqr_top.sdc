@@ -20,34 +20,29 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# The PHY and the DFE hang off the same root, 595 ps down at the slow corner, where the block's
-# mean sink is planned at 410 ps. Inputs from them add the offset to their max delay, and the
-# carrier outputs take it as a negative min. Their tree is taken to scale with the block's own,
-# so the offset is 0.45 times the block's mean latency at each corner: 185 ps with ideal clocks,
-# about 190 ps at SS and 110 ps at FF on the built tree. A fixed 185 ps at FF would ask for
-# about five hold buffers on each of the 520 carrier outputs. A session with several corners
-# (the flow's) takes the slowest mean for the max delays and the fastest for the min ones.
-proc outside_offset {side} {
+# The PHY and the DFE hang off the same root, 595 ps down at the slow corner, 185 ps after the
+# planned mean sink of 410 ps. Inputs from them add the offset to their max delay, and the
+# carrier outputs take it as a negative min. The DFE's tree is taken to scale with the block's
+# own, so the min uses 185/410 of the block's mean latency at each corner: 185 ps with ideal
+# clocks, about 115 ps at FF on the built tree. A fixed 185 ps at FF asked for about five hold
+# buffers on each of the 520 carrier outputs. A session with several corners (the flow's) takes
+# the fastest corner's mean.
+proc dfe_hold_offset {} {
   if {[catch {mean_clock_arrival clk} mean]} {
-    set mean [tcl::mathfunc::$side {*}[lmap corner $::env(CORNERS) {mean_clock_arrival clk $corner}]]
+    set mean [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {mean_clock_arrival clk $corner}]]
   }
-  if {$mean == 0} {
-    return 185.0
-  }
-  return [expr {(595.0 / 410.0 - 1) * $mean}]
+  return [expr {$mean == 0 ? 185.0 : 185.0 / 410.0 * $mean}]
 }
-set late_offset [outside_offset max]
-set early_offset [outside_offset min]
 
 set lanes [get_ports {lane_data[*] lane_valid[*]}]
-set_input_delay {*}$clk_outside -max [expr {350 + $late_offset}] $lanes
+set_input_delay {*}$clk_outside -max 535 $lanes
 set_input_delay {*}$clk_outside -min 0 $lanes
 
 set carrier_outputs [get_ports {car_data[*] car_valid[*]}]
-set_input_delay {*}$clk_outside -max [expr {500 + $late_offset}] [get_ports {car_ready[*]}]
+set_input_delay {*}$clk_outside -max 685 [get_ports {car_ready[*]}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {car_ready[*]}]
 set_output_delay {*}$clk_outside -max 500 $carrier_outputs
-set_output_delay {*}$clk_outside -min [expr {-$early_offset}] $carrier_outputs
+set_output_delay {*}$clk_outside -min [expr {-[dfe_hold_offset]}] $carrier_outputs
 
 # Ring
 set ring_inputs [get_ports {ring_in_data[*] ring_in_valid}]

@@ -64,6 +64,9 @@ export POST_PDN_TCL = $(IQR_SCRIPTS)/link_post_pdn.tcl
 
 # Placement
 export PLACE_DENSITY ?= 0.62
+# The scan enable tree ended 0.5 ps over the FF slew limit at sign-off, where the flow's own
+# parasitics had it 0.75% under, so slews are repaired with 10% to spare.
+export SLEW_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(IQR_SCRIPTS)/link_post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(IQR_SCRIPTS)/link_post_detail_place.tcl
 

@@ -5,8 +5,9 @@
 # ITEMS are load pins as {x y iterm} in DBU. They are clustered into groups of at most the first
 # of SIZES, a buffer of the first of MASTERS stands at the centre of each group and drives it,
 # and the buffers are clustered again with the next size and master (the last ones repeat) until
-# one is left. Buffers and their nets are named PREFIX_LEVEL_INDEX. The result is the root's
-# input as an item, still unconnected.
+# one is left. Buffers are named PREFIX_LEVEL_INDEX and the nets they drive PREFIX_LEVEL_INDEX_net
+# (a net named like an instance reads back from SPEF as that instance's pins). The result is the
+# root's input as an item, still unconnected.
 
 namespace eval buffer_tree {}
 
@@ -31,7 +32,7 @@ proc buffer_tree::cluster {items count} {
 proc buffer_tree::drive {master name items} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   foreach iterm [$buffer getITerms] {
     if {[$iterm isOutputSignal]} {
       $iterm connect $net

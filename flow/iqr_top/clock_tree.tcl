@@ -16,14 +16,15 @@ proc clock_tree::box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A clock buffer at (x, y) in DBU, fed from INPUT, driving a new net of its own name
+# A clock buffer NAME at (x, y) in DBU, fed from INPUT, driving a new net NAME_net. A net named
+# like an instance reads back from SPEF as that instance's pins.
 proc clock_tree::buffer {name master x y input} {
   variable buffers
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
   lappend buffers $buffer

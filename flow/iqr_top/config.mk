@@ -72,10 +72,12 @@ export POST_GLOBAL_PLACE_TCL = $(IQR_TOP_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(IQR_SCRIPTS)/link_post_detail_place.tcl
 
 # Clock tree
-# The tree builder makes the register tree; the hooks add the SRAMs, the trunk, the H-tree to the
-# links and the delay chain that sets the registers the link's insertion (IQR_LINK_INSERTION, ps
-# at the slow corner) after the link pins. The port budgets follow the tree, so timing is
-# repaired in the hook after the SDC is read again.
+# The hooks build the trunk and the H-trees by hand (pre_cts.tcl); the tree builder makes only
+# the column register trees, the trees below the clock gates and the ring_clk register tree
+# (pre_cts.tcl adds -clk_nets to CTS_ARGS). post_cts.tcl pads the register groups and sets the
+# registers the link's insertion (IQR_LINK_INSERTION, ps at the slow corner) after the link
+# pins. The port budgets follow the tree, so timing is repaired there after the SDC is read
+# again. Hold repair takes the margin below and up to 40% of the instances in buffers.
 export PRE_CTS_TCL = $(IQR_TOP_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(IQR_TOP_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -61,13 +61,12 @@ foreach pin $::iqr_sram_clock_pins {
 # The links' ring_clk pins get an H-tree of their own straight from the port, 4 um south of the
 # clk trees, which clocks them no later than the top's ring registers, so that every ring
 # crossing between the levels holds.
-set ring_port [[$block findBTerm ring_clk] getBBox]
-set ring_x [expr {([$ring_port xMin] + [$ring_port xMax]) / 2}]
-set ring_port_y [expr {([$ring_port yMin] + [$ring_port yMax]) / 2}]
-set ring_root [lindex [[$block findInst clk_trunk_[expr {$::env(IQR_CLOCK_TRUNK_STAGES) - 1}]] getLocation] 0]
-set ring_y [expr {[lindex [[$block findInst clk_trunk_[expr {$::env(IQR_CLOCK_TRUNK_STAGES) - 1}]] getLocation] 1] - 4 * $dbu}]
-set net [clock_tree::buffer ring_clk_trunk_0 $clock_tree::tree_master $ring_x [expr {$ring_port_y - 2 * $dbu}] \
-  [[$block findBTerm ring_clk] getNet]]
+lassign [clock_tree::box_centre [[$block findBTerm ring_clk] getBBox]] ring_port_x ring_port_y
+set h_root [$block findInst clk_trunk_[expr {$::env(IQR_CLOCK_TRUNK_STAGES) - 1}]]
+lassign [$h_root getLocation] ring_root ring_y
+set ring_y [expr {$ring_y - 4 * $dbu}]
+set net [clock_tree::buffer ring_clk_trunk_0 $clock_tree::tree_master $ring_port_x \
+  [expr {$ring_port_y - 2 * $dbu}] [[$block findBTerm ring_clk] getNet]]
 set net [clock_tree::buffer ring_clk_trunk_1 $clock_tree::tree_master $ring_root $ring_y $net]
 set ring_pins [lsort -command {apply {{a b} {
   expr {[lindex [clock_tree::box_centre [$a getBBox]] 0] - [lindex [clock_tree::box_centre [$b getBBox]] 0]}
@@ -125,8 +124,9 @@ puts [format "clock tree: %d padding buffers, groups %.1f to %.1f ps" \
   [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 
 # Chain length
-# Equal chains ahead of the top's H-tree grow until the registers' mean latency reaches the link pins' mean
-# plus the link's insertion. If the registers are late already, the link pins get equal chains.
+# Equal chains ahead of the top's H-tree grow until the registers' mean latency reaches the link
+# pins' mean plus the link's insertion. If the registers are late already, the link pins get
+# equal chains instead.
 proc tree_error {} {
   set latency [clock_latency::measure]
   set links [lindex [dict get $latency links slow] 1]
@@ -186,7 +186,7 @@ create_ndr -name iqr_clock_trunk -spacing *2 -width {M6 *2 M7 *2}
 assign_ndr -ndr iqr_clock_trunk -net clk
 foreach buffer $clock_tree::buffers {
   set name [[[$buffer findITerm Y] getNet] getName]
-  if {[regexp {^clk_(trunk|link_h|top_h|top$)} $name]} {
+  if {[regexp {^(clk_(trunk|link_h|top_h)|ring_clk_)} $name]} {
     assign_ndr -ndr iqr_clock_trunk -net $name
   }
 }
@@ -199,9 +199,9 @@ clock_latency::report $::env(REPORTS_DIR)/4_clock_latency.rpt
 puts "clock tree: [llength $clock_tree::buffers] hand-placed buffers, latencies in 4_clock_latency.rpt"
 
 # Port budgets after the tree, then repair
-# Hold repair takes about 5,000 buffers here: the carrier outputs' -185 ps minimum output delay
-# (about five buffers on each of 520 outputs), the scan shift paths and the SRAM inputs. That is
-# above the resizer's default of 20% of the instances.
+# Hold repair takes about 4,800 buffers here, mostly on the carrier outputs (the DFE's hold
+# offset), the scan shift paths, the lane pins and the SRAM inputs. That is above the resizer's
+# default of 20% of the instances.
 set ::clock_tree_built 1
 read_sdc $::env(IQR_SDC)
 estimate_parasitics -placement

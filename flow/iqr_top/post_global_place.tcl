@@ -15,6 +15,20 @@ scan_stitch::check $chains
 unset_dont_touch [get_nets scan_en]
 scan_enable_tree scan_en
 
+# Each carrier buffer's pop register goes onto the gate that drives it, next to the car_ready
+# logic: car_ready arrives 685 ps into the cycle, while the register's output has a whole cycle
+# to reach the scheduler at the centre. Global placement puts it near the scheduler.
+foreach inst [$block getInsts] {
+  if {![string match {*u_carbuf/pop$*} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $inst setLocation {*}[[$iterm getInst] getLocation]
+    }
+  }
+}
+
 # The detailed placer takes a partial (max density) blockage for a full one, so the half-density
 # pin strips, which only steer global placement, are removed here.
 foreach blockage [$block getBlockages] {

@@ -117,7 +117,8 @@ foreach pin $gate_pins {
 
 set register_nets {}
 foreach column {0 1 2 3} node $column_nets x $pin_x {
-  set net [clock_tree::buffer "clk_column_${column}_registers" $clock_tree::tree_master $x [expr {$top_y + $dbu}] $node]
+  set net [clock_tree::buffer "clk_column_${column}_registers" $clock_tree::tree_master $x \
+    [expr {$top_y + $dbu}] $node]
   foreach pin [dict get $column_registers $column] {
     $pin connect $net
   }

@@ -67,11 +67,26 @@ foreach corner $::env(CORNERS) {
   set channel [open $report a]
   puts $channel "\n==== corner $corner"
   close $channel
-  # report_worst_slack and report_tns take no corner here, so a session should load one corner
-  report_worst_slack -max >> $report
-  report_tns -max >> $report
-  report_worst_slack -min >> $report
-  report_tns -min >> $report
+  # Worst and total negative slack at this corner (report_worst_slack takes no corner)
+  foreach side {max min} {
+    set worst ""
+    set total 0.0
+    set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 \
+      -endpoint_path_count 1]
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+    }
+    set channel [open $report a]
+    puts $channel [format "%s: worst slack %.2f ps, total negative slack %.2f ps, %d endpoints" \
+      [expr {$side eq "max" ? "setup" : "hold"}] $worst $total [llength $paths]]
+    close $channel
+  }
   report_checks -path_delay max -corner $corner -group_path_count 30 -endpoint_path_count 1 \
     -format end >> $report
   report_checks -path_delay max -corner $corner -group_path_count 3 -endpoint_path_count 1 \

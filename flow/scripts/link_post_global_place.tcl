@@ -196,7 +196,18 @@ foreach chain {0 1 2 3} {
     set members [concat [lreplace $members $index $index] [list $last]]
   }
 
-  [[lindex $members 0] findITerm SI] connect [scan_source_net $block "scan_in\[$chain\]"]
+  # Nothing read scan_in before stitching, so the port got no buffer: the chain starts with one.
+  set source [scan_source_net $block "scan_in\[$chain\]"]
+  if {[llength [$source getBTerms]]} {
+    set start_cell [odb::dbInst_create $block $buffer_master "scan_start_$chain"]
+    [lindex [signal_pins $start_cell input] 0] connect $source
+    lassign [[lindex [$source getBTerms] 0] getFirstPinLocation] found x y
+    set source [odb::dbNet_create $block "scan_in_$chain"]
+    [lindex [signal_pins $start_cell output] 0] connect $source
+    $start_cell setLocation $x $y
+    $start_cell setPlacementStatus PLACED
+  }
+  [[lindex $members 0] findITerm SI] connect $source
   for {set index 1} {$index < [llength $members]} {incr index} {
     set previous [lindex $members [expr {$index - 1}]]
     [[lindex $members $index] findITerm SI] connect [[$previous findITerm QN] getNet]
