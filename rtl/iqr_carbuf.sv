@@ -38,7 +38,8 @@ module iqr_carbuf (
   logic        fifo_pop;
   logic        fifo_has_room;
   logic        fifo_room_for_read;
-  logic        output_clk;
+  logic [2:0]  fifo_count_kept;
+  logic [2:0]  fifo_count_popped;
 
   // write, bypass and read decisions
   // A word is counted by the credit at least one cycle before it arrives, so it
@@ -81,15 +82,19 @@ module iqr_carbuf (
   assign fifo_in = read_pending ? sram_rdata : in_data;
   assign fifo_pop = (fifo_count != 3'd0) && (!car_valid || car_ready);
 
+  // car_ready arrives late, so the pop only selects between sums formed ahead of it
+  assign fifo_count_kept = fifo_count + {2'd0, fifo_push};
+  assign fifo_count_popped = fifo_count_kept - 3'd1;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fifo_count <= '0;
       fifo_write_ptr <= '0;
       fifo_read_ptr <= '0;
     end else begin
-      fifo_count <= fifo_count + {2'd0, fifo_push} - {2'd0, fifo_pop};
+      fifo_count <= fifo_pop ? fifo_count_popped : fifo_count_kept;
       fifo_write_ptr <= fifo_write_ptr + {1'b0, fifo_push};
-      fifo_read_ptr <= fifo_read_ptr + {1'b0, fifo_pop};
+      fifo_read_ptr <= fifo_pop ? fifo_read_ptr + 2'd1 : fifo_read_ptr;
     end
   end
 
@@ -119,15 +124,12 @@ module iqr_carbuf (
     end
   end
 
-  iqr_clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (fifo_pop),
-    .scan_en   (scan_en),
-    .gated_clk (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    car_data <= fifo_data[fifo_read_ptr];
+  // A plain enable rather than a clock gate: a gate's enable is due a setup time
+  // ahead of its early clock, which car_ready, arriving late, cannot meet.
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      car_data <= fifo_data[fifo_read_ptr];
+    end
   end
 
   // Registered here because car_ready arrives late and the scheduler sits at the centre
