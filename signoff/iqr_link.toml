@@ -1,5 +1,5 @@
 # IQR link partition, hardened and placed four times in the top
-include = "signoff/iqr_link.limits.toml"
+include = ["signoff/iqr_link.limits.toml", "signoff/iqr_link_crossings.toml"]
 design = "designs/iqr_link.json"
 patience = 4
 

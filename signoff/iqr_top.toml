@@ -1,5 +1,5 @@
 # IQR top level with its four hardened links
-include = "signoff/iqr_top.limits.toml"
+include = ["signoff/iqr_top.limits.toml", "signoff/iqr_top_crossings.toml"]
 design = "design.json"
 patience = 6
 
