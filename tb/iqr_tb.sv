@@ -301,8 +301,10 @@ module iqr_tb;
       end
     endtask
 
-    // Close the books: owed words, choice pairs, drops per link
+    // Close the books: owed words, choice pairs, drops per link. DROPS counts
+    // from the last rst_n, so only segments made since then add to it.
     longint lossy_skipped [4];
+    int     seg_reset_base = 0;
 
     function void sb_final();
       int missing;
@@ -323,7 +325,7 @@ module iqr_tb;
           fail($sformatf("carrier %0d: %0d words missing", c, missing));
       end
       foreach (seg_kind[s]) begin
-        if (seg_kind[s] == SEG_LOSSY)
+        if (seg_kind[s] == SEG_LOSSY && s >= seg_reset_base)
           lossy_skipped[seg_link[s]] += seg_skipped[s];
         if (seg_kind[s] == SEG_CHOICE && seg_partner[s] > s && !seg_flushed[s] && !seg_flushed[seg_partner[s]]) begin
           int p;
@@ -795,6 +797,17 @@ module iqr_tb;
         win_cycles++;
       end
       return {lane_valid_drive, lane_data_drive};
+    endfunction
+
+    // Lane words not yet sent are thrown away
+    function void lanes_stop(int l);
+      gen_on[l] = 0;
+      for (int n = 0; n < 4; n++) begin
+        lane_q[4 * l + n].delete();
+        tag_q[4 * l + n].delete();
+        gap_left[4 * l + n] = 0;
+      end
+      pushed_q[l].delete();
     endfunction
 
     task wait_lanes_idle(int l);
@@ -1368,6 +1381,7 @@ module iqr_tb;
     function void on_core_reset();
       sb_flush();
       counters_clear();
+      seg_reset_base = seg_kind.size();
       for (int l = 0; l < 4; l++) begin
         accept_from[l] = NEVER;
         last_frame[l] = null;
@@ -1752,7 +1766,113 @@ module iqr_tb;
       end
       final_checks(4'b0001);
       $display("FIGURE marker_latency_cycles %0d", figure);
+
+      // Carriers 21 link words apart at 12 bits. Slots 56c and 56c + 1 make a
+      // word alone, 20 edges after the marker plus 21c. Slot 56c + 25 then waits
+      // for slots 56c + 26 to 56c + 28, which finish two words in one cycle ten
+      // link words later, and the second of them is granted two cycles after the
+      // first. Three words a frame move each carrier's banks round in four frames.
+      note("each link at 12 bits: per carrier one word alone, then two words finished in one cycle");
+      for (int l = 0; l < 4; l++) begin
+        map_clear(l);
+        for (int c = 0; c < 8; c++) begin
+          map_set(l, 56 * c, c);
+          map_set(l, 56 * c + 1, c);
+          for (int k = 25; k <= 28; k++)
+            map_set(l, 56 * c + k, c);
+        end
+      end
+      link_off(0);
+      load_maps(4'b0001, page_model[0] ^ 1);
+      load_maps(4'b1110, 1);
+      for (int l = 0; l < 4; l++) begin
+        request_swap(l);
+        for (int c = 0; c < 8; c++) begin
+          rise_edge[c].delete();
+          rise_word[c].delete();
+        end
+        delivered_log[l].delete();
+        link_on(l, 1'b1);
+        run_frames(4'(1 << l), 5);
+        wait_cycles(100);
+        check_carrier_timing(l);
+        link_off(l);
+      end
+      final_checks(4'b1111);
+
+      // Carriers 2 to 4 start a word in link word 6 and finish it in link word 8,
+      // carriers 5 to 7 in link words 33 and 35, one word a frame each, so the
+      // three words of a link word share a bank. The first goes straight into the
+      // SRAM at edge E = marker + 7 + link word, the others wait in the bank's
+      // write queue and are written at E + 1 and E + 2. The bank is then busy in
+      // the scheduler's input register at E + 2 and E + 3, which holds both back
+      // to E + 6, where the round robin takes the second first. Grants at E + 3,
+      // E + 6 and E + 7 show on car_valid nine edges later.
+      note("each link at 12 bits: three words finished in one cycle and one bank, two of them queued");
+      for (int l = 0; l < 4; l++) begin
+        map_clear(l);
+        for (int j = 0; j < 3; j++) begin
+          map_set(l, 13 + j, 2 + j);
+          map_set(l, 18 + j, 2 + j);
+          map_set(l, 85 + j, 5 + j);
+          map_set(l, 90 + j, 5 + j);
+        end
+      end
+      load_maps(4'b0001, page_model[0] ^ 1);
+      load_maps(4'b1110, page_model[1] ^ 1);
+      for (int l = 0; l < 4; l++) begin
+        request_swap(l);
+        for (int c = 0; c < 8; c++) begin
+          rise_edge[c].delete();
+          rise_word[c].delete();
+        end
+        delivered_log[l].delete();
+        link_on(l, 1'b1);
+        run_frames(4'(1 << l), 5);
+        wait_cycles(100);
+        check_queued_timing(l);
+        link_off(l);
+      end
+      final_checks(4'b1111);
     endtask
+
+    // Rises of every carrier against the frames of link l, the first frame,
+    // which gains lock, aside
+    function void check_carrier_timing(int l);
+      int     n;
+      longint expected;
+      for (int c = 0; c < 8; c++) begin
+        if (rise_edge[c].size() != 3 * delivered_log[l].size())
+          fail($sformatf("link %0d: %0d frames gave %0d words on carrier %0d", l, delivered_log[l].size(),
+                         rise_edge[c].size(), c));
+        for (int i = 1; i < delivered_log[l].size(); i++)
+          for (int w = 0; w < 3; w++) begin
+            n = 3 * i + w;
+            expected = delivered_log[l][i].marker_edge + 20 + 21 * c + ((w == 0) ? 0 : 8 + 2 * w);
+            if (n < rise_edge[c].size() && rise_edge[c][n] != expected)
+              fail($sformatf("link %0d frame %0d carrier %0d word %0d: car_valid after edge %0d, expected %0d",
+                             l, i, c, w, rise_edge[c][n], expected));
+          end
+      end
+    endfunction
+
+    // Rises of carriers 2 to 7 against the frames of link l, again without the first
+    function void check_queued_timing(int l);
+      longint expected;
+      int     offsets [3];
+      offsets = '{12, 15, 16};
+      for (int c = 2; c < 8; c++) begin
+        if (rise_edge[c].size() != delivered_log[l].size())
+          fail($sformatf("link %0d: %0d frames gave %0d words on carrier %0d", l, delivered_log[l].size(),
+                         rise_edge[c].size(), c));
+        for (int i = 1; i < delivered_log[l].size() && i < rise_edge[c].size(); i++) begin
+          expected = delivered_log[l][i].marker_edge + 7 + ((c < 5) ? 8 : 35) + offsets[(c - 2) % 3];
+          if (rise_edge[c][i] != expected)
+            fail($sformatf("link %0d frame %0d carrier %0d: car_valid after edge %0d, expected %0d",
+                           l, i, c, rise_edge[c][i], expected));
+        end
+      end
+    endfunction
 
     // ---------------------------------------------------------------------
     // backpressure: credit limits, stalls, the carrier buffer's bypass
@@ -2129,7 +2249,7 @@ module iqr_tb;
       for (int l = 0; l < 4; l++) begin
         queue_config(l, control[l][0], control[l][1], 0, 1'b0);
         queue_read(l + 1, 8'h02, 64'h0, $sformatf("link %0d STATUS", l));
-        for (int a = 4; a <= 10; a++)
+        for (int a = 4; a <= 11; a++)
           queue_read(l + 1, 8'(a), 64'h0, $sformatf("link %0d counter %h", l, a));
       end
       queue_limits();
@@ -2526,6 +2646,35 @@ module iqr_tb;
       end
     endtask
 
+    // The ring half of a node's handshake leaves rst_n at the second ring_clk
+    // edge after the rise, and a node launches a read from the cycle in which
+    // the address byte sits in its input register. rst_n rises a few ns before
+    // the edge that takes that byte, or one ring cycle earlier when late is set.
+    task core_release_read(int node, int late);
+      Txn        t;
+      longint    address_edge;
+      bit [63:0] value;
+      string     what;
+      t = make_txn(node, 2'd1, 8'h00, 64'h0);
+      t.start_edge = ring_cyc + 12;
+      address_edge = t.start_edge + 1 + NODE_DELAY * node;
+      what = $sformatf("read of node %0d with its address byte at ring_clk edge %0d after rst_n rises", node, late + 1);
+      core_reset_assert();
+      ring_send(t);
+      core_reset_release_after(int'(ring_edge_clk(address_edge - late) - 3 - core_fall_edge));
+      ring_wait(t);
+      if (t.first_edge != t.start_edge)
+        fail("bench: a read did not start where planned");
+      check_resp(t, node, 2'd1, what);
+      if (t.status() != (late ? 8'h01 : 8'h02))
+        fail($sformatf("%s: status %h, expected %h", what, t.status(), late ? 8'h01 : 8'h02));
+      else if (late) begin
+        reg_read(node, 8'h00, value);
+        if (t.rdata() != value)
+          fail($sformatf("%s reads %h, then %h", what, t.rdata(), value));
+      end
+    endtask
+
     task test_reset_core();
       Frame f;
       bit [63:0] value;
@@ -2638,6 +2787,11 @@ module iqr_tb;
       core_reset_write_sweep(0, 8'h06, 64'd37, 64'd38, 50, 170, 1, "CREDIT_LIMIT6 write");
       core_reset_write_sweep(1, 8'h00, 64'h1, 64'h0, 170, 290, 2, "link 0 CONTROL write");
       core_reset_swap_sweep(1, 170, 290, 10);
+
+      note("a read whose address byte reaches its node as rst_n ends: refused at the first ring_clk edge, done at the second");
+      for (int node = 0; node < 5; node++)
+        for (int late = 0; late < 2; late++)
+          core_release_read(node, late);
 
       note("clean traffic at the end");
       reg_read(0, 8'h06, value);
@@ -2915,7 +3069,7 @@ module iqr_tb;
         // reset values everywhere, counters zero
         for (int l = 0; l < 2; l++) begin
           queue_config(l, 1'b0, 1'b0, 0, 1'b0);
-          for (int a = 2; a <= 10; a++)
+          for (int a = 2; a <= 11; a++)
             if (a != 3)
               queue_read(l + 1, 8'(a), 64'h0, $sformatf("link %0d register %h after both resets", l, a));
         end
@@ -3027,6 +3181,31 @@ module iqr_tb;
       if (peak == 0 || peak > 16)
         fail($sformatf("link 2 QUEUE_PEAK reads %0d after bank contention", peak));
 
+      // With slot s on carrier s mod 8 at 16 bits, link words 5 to 8 of a frame
+      // finish two words a cycle, all in the bank of the carriers' next word,
+      // and link words 13 to 16 do the same in the next bank. After rst_n every
+      // carrier starts at bank 0, and a frame moves it on by 32 words, so in the
+      // second frame the write queues of banks 0 and 1 hold words from edge 12
+      // after its marker to about edge 27, and those of banks 2 and 3 from edge
+      // 28 to about edge 43. rst_n falls in each window in turn.
+      note("rst_n while the write queues of two banks hold words: QUEUE_PEAK reads 0 after it");
+      core_reset_pulse(reset_ns());
+      for (int i = 0; i < 2; i++) begin
+        wait_cycles(20);
+        push_held(2, build_frame(2, 1'b0));
+        f = build_frame(2, 1'b0);
+        push_frame(f);
+        while (!f.started)
+          @(negedge clk);
+        while (cyc < f.marker_edge + 16 + 16 * i)
+          @(negedge clk);
+        lanes_stop(2);
+        core_reset_pulse(reset_ns());
+        wait_cycles(100);
+        queue_read(3, 8'h0B, 64'h0, $sformatf("link 2 QUEUE_PEAK after rst_n at edge %0d of a frame", 17 + 16 * i));
+        run_checks();
+      end
+
       // The hot bank: every link in turn, after the other links' maps are loaded
       note("each link at 12 bits, eight carriers each with half a word and staged words");
       note("in one bank, bursts of writes to that bank while reads hold it");
@@ -3098,6 +3277,113 @@ module iqr_tb;
         sb_drain();
         link_off(l);
       end
+      final_checks(4'b1111);
+
+      // The maps above give every carrier 32 words a frame at 16 bits, one a
+      // cycle. Nine frames fill each carrier buffer to its 261 words and leave
+      // the rest in staging. After each pop the buffer must take one more word
+      // from staging, which needs its FIFO refilled from the SRAM first.
+      note("link 0 at 16 bits: every carrier buffer full at 261 words, then a word popped at a time");
+      write_limits(261);
+      for (int c = 0; c < 8; c++)
+        ready_mode[c] = 1;
+      link_on(0, 1'b0);
+      run_frames(4'b0001, 9);
+      wait_cycles(300);
+      for (int c = 0; c < 8; c++)
+        queue_read(0, 8'h10 + 8'(c), 64'd261, $sformatf("OCCUPANCY%0d with the DSP stalled", c));
+      run_checks();
+      for (int round = 0; round < 3; round++) begin
+        for (int c = 0; c < 8; c++) begin
+          ready_quota[c] = 1;
+          ready_mode[c] = 3;
+        end
+        wait_cycles(60);
+        for (int c = 0; c < 8; c++) begin
+          if (ready_quota[c] != 0)
+            fail($sformatf("carrier %0d: no word to pop from a full buffer", c));
+          ready_mode[c] = 1;
+          queue_read(0, 8'h10 + 8'(c), 64'd261, $sformatf("OCCUPANCY%0d after pop %0d", c, round + 1));
+        end
+        queue_read(0, 8'h18, 64'd0, $sformatf("BUFFER_DROPS after pop %0d", round + 1));
+        run_checks();
+      end
+      for (int c = 0; c < 8; c++)
+        ready_mode[c] = 0;
+      sb_drain();
+      link_off(0);
+
+      // Each link in turn, with the maps above at 16 bits. First, staged words of
+      // eight carriers leave on both read ports of the link when the DSP starts,
+      // writes queue behind the reads, and rst_n falls in the middle of the run
+      // of carrier (2l + 3) mod 8 in a frame, while that carrier has a word
+      // accepted in every cycle. The lanes stop with it, so nothing may come out after it,
+      // and the counters, QUEUE_PEAK among them, read zero.
+      //
+      // Then limits of 3 with the DSP stalled, and five frames that bring 160
+      // words of each carrier: 3 granted, 128 staged and 29 dropped. The word
+      // after the one that fills a queue arrives in the next cycle, while the
+      // filling word is still in the just-accepted count, and every queue must
+      // hold its 128 words after the rst_n above.
+      note("each link in turn at 16 bits: rst_n while both read ports work, then eight staging queues filled and drained");
+      for (int l = 0; l < 4; l++) begin
+        Frame target;
+        write_limits(3);
+        for (int c = 0; c < 8; c++)
+          ready_mode[c] = 1;
+        link_on(l, 1'b0);
+        start_traffic(4'(1 << l));
+        wait_cycles(700);
+        for (int c = 0; c < 8; c++)
+          ready_mode[c] = 0;
+        target = null;
+        while (target == null) begin
+          @(negedge clk);
+          foreach (pushed_q[l][i])
+            if (target == null && !pushed_q[l][i].started)
+              target = pushed_q[l][i];
+        end
+        while (!target.started)
+          @(negedge clk);
+        while (cyc < target.marker_edge + 7 + 32 * ((2 * l + 3) % 8) + 16)
+          @(negedge clk);
+        lanes_stop(l);
+        core_reset_pulse(reset_ns());
+        wait_cycles(300);
+        for (int a = 4; a <= 11; a++)
+          queue_read(l + 1, 8'(a), 64'h0, $sformatf("link %0d register %h after rst_n", l, a));
+        for (int c = 0; c < 9; c++)
+          queue_read(0, 8'h10 + 8'(c), 64'h0, $sformatf("top counter %h after rst_n", 8'h10 + 8'(c)));
+        run_checks();
+
+        for (int c = 0; c < 8; c++)
+          ready_mode[c] = 1;
+        start_count = recv_count;
+        for (int i = 0; i < 5; i++) begin
+          f = build_frame(l, 1'b0);
+          f.lossy_mask = 8'hFF;
+          custom_q[l].push_back(f);
+        end
+        run_frames(4'(1 << l), 5);
+        wait_cycles(200);
+        queue_read(l + 1, 8'h0A, 64'd232, $sformatf("link %0d DROPS with eight full staging queues", l));
+        for (int c = 0; c < 8; c++)
+          queue_read(0, 8'h10 + 8'(c), 64'd3, $sformatf("OCCUPANCY%0d with a limit of 3", c));
+        run_checks();
+        write_limits(261);
+        for (int c = 0; c < 8; c++)
+          ready_mode[c] = 0;
+        wait_cycles(100);
+        sb_drain();
+        for (int c = 0; c < 8; c++)
+          if (recv_count[c] - start_count[c] != 131 || exp_data[c].size() != 29)
+            fail($sformatf("link %0d carrier %0d: %0d words delivered and %0d left owed, expected the first 131 and 29",
+                           l, c, recv_count[c] - start_count[c], exp_data[c].size()));
+        sb_final();
+        check_link_counters(l);
+        link_off(l);
+      end
+      write_limits(261);
       final_checks(4'b1111);
     endtask
 
@@ -3270,10 +3556,10 @@ module iqr_tb;
       init_bench();
       // watchdog in simulated time, about twice what each test needs
       case (test_name)
-        "latency":      limit_ns = 60.0e3;
+        "latency":      limit_ns = 260.0e3;
         "workload":     limit_ns = 150.0e3;
         "errors":       limit_ns = 200.0e3;
-        "staging":      limit_ns = 250.0e3;
+        "staging":      limit_ns = 550.0e3;
         "move":         limit_ns = 250.0e3;
         "vectors":      limit_ns = 250.0e3;
         "backpressure": limit_ns = 250.0e3;
