@@ -4,8 +4,9 @@
 #   scripts/scan_shift.sh link LINK_NETLIST
 #   scripts/scan_shift.sh top TOP_NETLIST LINK_NETLIST
 #
-# SCAN_OUT sets the build folder. The chains are traced in the netlist first, and the bench
-# then shifts a random pattern through each of them in the shift mode.
+# SCAN_OUT sets the build folder and SCAN_JOBS the build's threads (4). The chains are traced
+# in the netlist first, and the bench then shifts a random pattern through each of them in the
+# shift mode.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -59,8 +60,28 @@ done
 yosys -q -l "$out/cells.log" -p "${read_commands} write_verilog -noattr $out/cells.v" \
   || fail "cell models from Liberty"
 
+# The kit's Liberty gives clock gates as a state table, which read_liberty leaves out. Every
+# variant in a netlist takes our model of ICGx1_ASAP7_75t_R, once its table is seen to match.
+icg_model=$root/tests/xcheck/icg_asap7_model.sv
+icg_table() {
+  local vt
+  case $1 in
+    *_SL) vt=SLVT ;;
+    *_L) vt=LVT ;;
+    *_R) vt=RVT ;;
+    *) return 1 ;;
+  esac
+  awk -v cell="$1" '
+    /^ *cell *\(/ { inside = ($0 ~ "\\(" cell "\\)") }
+    inside && /statetable/ { table = 1 }
+    inside && table { print }
+    inside && table && /;/ { table = 0 }
+    inside && /state_function/ { print }' "$platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib" \
+    | tr -d ' \\\n'
+}
+
 # The SRAMs play no part in shifting, so they stand as empty shells with their ports.
-models=("$root/tests/xcheck/icg_asap7_model.sv" "$root/sim/fakeram7_128x64.sv")
+models=("$icg_model" "$root/sim/fakeram7_128x64.sv")
 sed -e '/^ *specify/,/^ *endspecify/d' "$platform/verilog/fakeram_256x64.v" >"$out/fakeram_256x64.v"
 models+=("$out/fakeram_256x64.v")
 
@@ -68,19 +89,26 @@ models+=("$out/fakeram_256x64.v")
 defined=$(cat "$out/cells.v" "${models[@]}" "${netlists[@]}" | sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' | sort -u)
 used=$(grep -ohE '^\s+[A-Za-z_][A-Za-z0-9_]*\s+[^ ]+\s*\(' "${netlists[@]}" | awk '{print $1}' | sort -u)
 : >"$out/physical_cells.v"
+: >"$out/icg_cells.v"
 for cell in $(comm -13 <(echo "$defined") <(echo "$used")); do
   case $cell in
     TAPCELL*|FILLER*|DECAP*) echo "module $cell; endmodule" >>"$out/physical_cells.v" ;;
+    ICG*)
+      table=$(icg_table "$cell" || true)
+      [ -n "$table" ] && [ "$table" = "$(icg_table ICGx1_ASAP7_75t_R)" ] \
+        || fail "clock gate $cell: no state table equal to that of ICGx1_ASAP7_75t_R"
+      sed -n '/^module/,$p' "$icg_model" | sed "1s/ICGx1_ASAP7_75t_R/$cell/" >>"$out/icg_cells.v"
+      ;;
     *) fail "no model for cell $cell" ;;
   esac
 done
 
 # Build and shift
 rm -rf "$out/obj"
-timeout 3600 verilator --binary --timing -j 4 --top-module iqr_scan_tb $level_define \
+timeout 3600 verilator --binary --timing -j "${SCAN_JOBS:-4}" --top-module iqr_scan_tb $level_define \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --x-initial unique \
   -CFLAGS -O1 -I"$out" --Mdir "$out/obj" -o scan_tb \
-  "$out/cells.v" "$out/physical_cells.v" "${models[@]}" "${netlists[@]}" "$root/tests/scan/iqr_scan_tb.sv" \
+  "$out/cells.v" "$out/physical_cells.v" "$out/icg_cells.v" "${models[@]}" "${netlists[@]}" "$root/tests/scan/iqr_scan_tb.sv" \
   >"$out/build.log" 2>&1 || { tail -20 "$out/build.log"; fail "build, see $out/build.log"; }
 
 status=0

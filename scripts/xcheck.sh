@@ -6,6 +6,8 @@
 # With netlists, the top's comes first and the link's after it. XCHECK_OUT sets the build
 # folder, XCHECK_DEFINES adds bench defines (the bad inputs XCHECK_BAD_RING_RESET,
 # XCHECK_BAD_NO_CORE_RESET and XCHECK_BAD_SHORT_RESET) and XCHECK_EXTRA adds source files.
+# XCHECK_BAD_X names a register variable below the bench (an RTL register, or a flop's
+# IQN in a netlist) into which the bench writes an unknown after bring-up, as a bad input.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -45,39 +47,67 @@ sed -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/'
 grep -q 'mem\[addr_in\] <= wd_in;' "$out/fakeram_256x64.v" || fail "fakeram_256x64.v: write not found"
 grep -q '| (mem' "$out/fakeram_256x64.v" && fail "fakeram_256x64.v: OR write left"
 
-models=("$out/fakeram_256x64.v" "$root/sim/fakeram7_128x64.sv" "$root/tests/xcheck/icg_asap7_model.sv")
+# The kit's Liberty gives clock gates as a state table, which read_liberty leaves out. Every
+# variant in a netlist takes our model of ICGx1_ASAP7_75t_R, once its table is seen to match.
+icg_model=$root/tests/xcheck/icg_asap7_model.sv
+icg_table() {
+  local vt
+  case $1 in
+    *_SL) vt=SLVT ;;
+    *_L) vt=LVT ;;
+    *_R) vt=RVT ;;
+    *) return 1 ;;
+  esac
+  awk -v cell="$1" '
+    /^ *cell *\(/ { inside = ($0 ~ "\\(" cell "\\)") }
+    inside && /statetable/ { table = 1 }
+    inside && table { print }
+    inside && table && /;/ { table = 0 }
+    inside && /state_function/ { print }' "$platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib" \
+    | tr -d ' \\\n'
+}
+
+models=("$out/fakeram_256x64.v" "$root/sim/fakeram7_128x64.sv" "$icg_model")
+
+# Cell models from the kit's Liberty, for netlists and for kit cells in RTL. Flops get a 1 ps
+# clock-to-output, so that a register behind a longer clock buffer chain never samples the
+# new value of an earlier one.
+liberty=()
+for vt in LVT RVT SLVT; do
+  for name in AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
+      OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib; do
+    liberty+=("$platform/lib/NLDM/asap7sc7p5t_$name")
+  done
+done
+read_commands=""
+for file in "${liberty[@]}"; do
+  read_commands+="read_liberty -ignore_miss_func $file; "
+done
+yosys -q -l "$out/cells.log" -p "${read_commands} write_verilog -noattr $out/cells_raw.v" \
+  || fail "cell models from Liberty"
+{ echo '`timescale 1ps / 1ps'; sed 's/\([A-Za-z0-9_]\) <= /\1 <= #1 /' "$out/cells_raw.v"; } >"$out/cells.v"
 
 if [ "$mode" = rtl ]; then
-  design=("$root"/rtl/*.sv)
+  design=("$out/cells.v" "$root"/rtl/*.sv)
 else
-  # Cell models from the kit's Liberty. Flops get a 1 ps clock-to-output, so that a
-  # register behind a longer clock buffer chain never samples the new value of an earlier one.
-  liberty=()
-  for vt in LVT RVT SLVT; do
-    for name in AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-        OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib; do
-      liberty+=("$platform/lib/NLDM/asap7sc7p5t_$name")
-    done
-  done
-  read_commands=""
-  for file in "${liberty[@]}"; do
-    read_commands+="read_liberty -ignore_miss_func $file; "
-  done
-  yosys -q -l "$out/cells.log" -p "${read_commands} write_verilog -noattr $out/cells_raw.v" \
-    || fail "cell models from Liberty"
-  { echo '`timescale 1ps / 1ps'; sed 's/\([A-Za-z0-9_]\) <= /\1 <= #1 /' "$out/cells_raw.v"; } >"$out/cells.v"
-
   # Physical-only cells (taps, fillers, decaps) have no Liberty function and no signal pins.
   defined=$(cat "$out/cells.v" "${models[@]}" "${netlists[@]}" | sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' | sort -u)
   used=$(grep -ohE '^\s+[A-Za-z_][A-Za-z0-9_]*\s+[^ ]+\s*\(' "${netlists[@]}" | awk '{print $1}' | sort -u)
   : >"$out/physical_cells.v"
+  : >"$out/icg_cells.v"
   for cell in $(comm -13 <(echo "$defined") <(echo "$used")); do
     case $cell in
       TAPCELL*|FILLER*|DECAP*) echo "module $cell; endmodule" >>"$out/physical_cells.v" ;;
+      ICG*)
+        table=$(icg_table "$cell" || true)
+        [ -n "$table" ] && [ "$table" = "$(icg_table ICGx1_ASAP7_75t_R)" ] \
+          || fail "clock gate $cell: no state table equal to that of ICGx1_ASAP7_75t_R"
+        sed -n '/^module/,$p' "$icg_model" | sed "1s/ICGx1_ASAP7_75t_R/$cell/" >>"$out/icg_cells.v"
+        ;;
       *) fail "no model for cell $cell" ;;
     esac
   done
-  design=("$out/cells.v" "$out/physical_cells.v" "${netlists[@]}")
+  design=("$out/cells.v" "$out/physical_cells.v" "$out/icg_cells.v" "${netlists[@]}")
 fi
 
 defines=($level_define)
@@ -85,6 +115,13 @@ for define in ${XCHECK_DEFINES:-}; do
   defines+=("-D$define")
 done
 extra=(${XCHECK_EXTRA:-})
+
+# An escaped name ends at white space, so the target is followed by a space.
+if [ -n "${XCHECK_BAD_X:-}" ]; then
+  printf '`define XCHECK_BAD_X_TARGET %s \n' "$XCHECK_BAD_X" >"$out/bad_x.svh"
+  defines+=(-DXCHECK_BAD_X "-I$out")
+  echo "bad input: unknown written into $XCHECK_BAD_X" >>"$log"
+fi
 
 echo "files: ${design[*]} ${extra[*]}" >>"$log"
 # Icarus warns that it makes some always_comb blocks sensitive to whole vectors, which only

@@ -352,6 +352,19 @@ module iqr_xcheck_tb;
   // Sequence
   int bring_up = 0;
 
+`ifdef XCHECK_BAD_X
+  `include "bad_x.svh"
+
+  // Bad input: an unknown is written into one register 100 cycles after bring-up.
+  initial begin
+    wait (bring_up != 0);
+    repeat (100) @(negedge clk);
+    force `XCHECK_BAD_X_TARGET = 'x;
+    @(negedge clk);
+    release `XCHECK_BAD_X_TARGET;
+  end
+`endif
+
   initial begin
 `ifdef XCHECK_BAD_SHORT_RESET
     // Bad input: rst_n is low for one clk cycle only.
