@@ -213,6 +213,18 @@ module iqr_sched (
   logic [7:0][3:0]       port_count;
   logic [7:0]            port_carriers;
 
+  // The checks wait for an edge with reset_n low, because a gate-level run can
+  // start with the synchronizer's output high and every register here random.
+  // The initial value is for simulation only, and synthesis removes the flag
+  // with the checks.
+  logic                  reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // grants at the ports, per carrier
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -251,11 +263,13 @@ module iqr_sched (
       new_request_d <= new_request;
 
       for (int c = 0; c < 8; c++) begin
-        // a grant never raises the outstanding count above the limit it was decided on
-        assert (!granted_any[c] || outstanding[c] < limit_d2[c]);
-        // at most one grant per carrier, never on two edges in a row
-        assert (port_count[c] <= 4'd1);
-        assert (!(port_carriers[c] && port_carriers_d[c]));
+        if (reset_applied) begin
+          // a grant never raises the outstanding count above the limit it was decided on
+          assert (!granted_any[c] || outstanding[c] < limit_d2[c]);
+          // at most one grant per carrier, never on two edges in a row
+          assert (port_count[c] <= 4'd1);
+          assert (!(port_carriers[c] && port_carriers_d[c]));
+        end
       end
     end
   end
@@ -330,7 +344,7 @@ module iqr_sched (
     assign bank[1] = oldest_bank[l][carrier[1]];
 
     always_ff @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_n && reset_applied) begin
         // two grants of a link on different banks, none on a bank busy in the input register then
         assert (sched_grant_valid[2*l +: 2] != 2'b11 || bank[0] != bank[1]);
         assert (!sched_grant_valid[2*l] || !busy_d2[l][bank[0]]);

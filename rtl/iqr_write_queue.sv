@@ -139,8 +139,18 @@ module iqr_write_queue (
     end
   end
 
+  // Checks wait for an edge with reset_n low, as in the scheduler. The initial
+  // value is for simulation only.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // The staging unit checks room before it queues a word.
-  assert property (@(posedge clk) disable iff (!reset_n) 6'(count) + 6'(enqueue_count) <= 6'd16);
-  assert property (@(posedge clk) disable iff (!reset_n) !dequeue || count != 5'd0);
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_applied) 6'(count) + 6'(enqueue_count) <= 6'd16);
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_applied) !dequeue || count != 5'd0);
 
 endmodule
