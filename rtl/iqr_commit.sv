@@ -21,6 +21,7 @@ module iqr_commit (
   logic [7:0] next_index;
   logic [7:0] unreported;
   logic [7:0] unreported_next;
+  logic [7:0] unreported_reset;
   logic       ahead;
   logic [1:0] open_bank;
   logic       direct_first;
@@ -86,10 +87,24 @@ module iqr_commit (
 
   assign bank_row = {written_row[3], written_row[2], written_row[1], written_row[0]};
 
+  // The count's reset is a kit cell in front of its flops. Folded into the count
+  // logic, it left D = QN & ~QN on some bits, which a four-state simulation never
+  // clears.
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_unreported_reset
+    AND2x2_ASAP7_75t_R u_reset_gate (
+      .A (unreported_next[bit_index]),
+      .B (reset_n),
+      .Y (unreported_reset[bit_index])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    unreported <= unreported_reset;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       commit_index <= 8'd0;
-      unreported <= 8'd0;
       ahead <= 1'b0;
       push <= 1'b0;
       for (int bank = 0; bank < 4; bank++) begin
@@ -99,7 +114,6 @@ module iqr_commit (
       if (written[0]) begin
         commit_index <= next_index;
       end
-      unreported <= unreported_next;
       ahead <= direct_first & ~pending;
       push <= pending | direct_first;
       for (int bank = 0; bank < 4; bank++) begin
@@ -108,7 +122,17 @@ module iqr_commit (
     end
   end
 
+  // Checks wait for an edge with reset_n low, as in the scheduler. The initial
+  // value is for simulation only.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // a push sent ahead is for the word at the commit index, now written
-  assert property (@(posedge clk) disable iff (!reset_n) !ahead || written[0]);
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_applied) !ahead || written[0]);
 
 endmodule

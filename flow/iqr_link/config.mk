@@ -39,6 +39,10 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+# Register arrays become flip-flops as the RTL is read, and flip-flops are named again just
+# before mapping, so that every register keeps its RTL name for the equivalence checks.
+export SYNTH_CANONICALIZE_TCL = $(IQR_SCRIPTS)/synth_map_arrays.tcl
+export SYNTH_SCRIPT = $(IQR_SCRIPTS)/synth_named.tcl
 
 # Floorplan: a square core at 54% utilization of the placed link (cells, taps and macros).
 # Scan flops, taps and buffers add 6 to 7% to the synthesized area (8,146 um2 synthesized,
