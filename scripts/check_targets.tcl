@@ -1,16 +1,4 @@
 # Targets of the specification that signoff does not measure, on both levels' final databases
-#
-#   openroad -no_init -no_splash -exit scripts/check_targets.tcl
-#
-# Environment: CHECK_LINK_ODB, CHECK_TOP_ODB, CHECK_OUT (reports) and optionally CHECK_SDC_DIR
-# (constraints/ by default). Where an SDC limits the
-# clock path slew, the flat design is timed for it at each corner and mode, from the inputs of
-# flat_timing.tcl (FLAT_TOP_NETLIST, FLAT_LINK_NETLIST, FLAT_TOP_SPEF, FLAT_LINK_SPEF).
-
-set root [file normalize [file join [file dirname [info script]] ..]]
-set out $::env(CHECK_OUT)
-file mkdir $out
-set constraints [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "$root/constraints"}]
 
 # The specification's limits
 set hold_area_limit 10.0
@@ -26,61 +14,34 @@ proc fail {message} {
   exit 1
 }
 
-proc input_file {name {corner ""}} {
-  if {![info exists ::env($name)]} {
-    fail "$name is not set"
-  }
-  set path [string map [list "{corner}" $corner] $::env($name)]
-  if {![file readable $path] || [file size $path] == 0} {
-    fail "$name: no file $path"
-  }
-  return $path
+source [file join [file dirname [info script]] load_flat.tcl]
+set constraints [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "$root/constraints"}]
+if {![info exists ::env(CHECK_OUT)]} {
+  fail "CHECK_OUT is not set"
 }
+set out $::env(CHECK_OUT)
+file mkdir $out
 
 if {[info exists ::env(CHECK_SLEW_CORNER)]} {
   # Slew session (sta): every pin of the clock network of the flat design at one corner and mode
   set corner $::env(CHECK_SLEW_CORNER)
   set mode $::env(CHECK_SLEW_MODE)
   set limit $::env(CHECK_SLEW_LIMIT)
-  set links {u_link0 u_link1 u_link2 u_link3}
-  set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-  foreach vt {LVT RVT SLVT} {
-    foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-        OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-        SEQ_${vt}_${corner}_nldm_220123.lib] {
-      if {![file readable $library/asap7sc7p5t_$name]} {
-        fail "no cell library asap7sc7p5t_$name"
-      }
-      read_liberty $library/asap7sc7p5t_$name
-    }
-  }
-  read_liberty $library/fakeram_256x64.lib
-  read_liberty $library/fakeram7_128x64.lib
-  read_verilog [input_file FLAT_LINK_NETLIST]
-  read_verilog [input_file FLAT_TOP_NETLIST]
-  link_design iqr_top
-  proc read_parasitics {} {
-    upvar #0 corner corner links links
-    read_spef [input_file FLAT_TOP_SPEF $corner]
-    foreach link $links {
-      read_spef -path $link [input_file FLAT_LINK_SPEF $corner]
-    }
-  }
-  read_parasitics
-  set ::clock_tree_built 1
-  source $constraints/iqr_top_$mode.sdc
-  read_parasitics
-  set_propagated_clock [all_clocks]
+  load_flat $corner $mode $out/libraries $constraints
+  check_annotation $out/annotation_${mode}_$corner.rpt
 
   # The clock network, from each clock port over every edge that stays on a clock pin
   set frontier {}
   foreach clock [all_clocks] {
     lappend frontier {*}[get_property $clock sources]
   }
+  if {![llength $frontier]} {
+    fail "no clock source"
+  }
   set visited {}
   set worst 0.0
   set worst_pin ""
-  set over 0
+  set over {}
   while {[llength $frontier]} {
     set frontier [lassign $frontier pin]
     set name [get_full_name $pin]
@@ -94,7 +55,7 @@ if {[info exists ::env(CHECK_SLEW_CORNER)]} {
       set worst_pin $name
     }
     if {$slew > $limit} {
-      incr over
+      lappend over [list $slew $name]
     }
     foreach vertex [$pin vertices] {
       set edges [$vertex out_edge_iterator]
@@ -107,8 +68,13 @@ if {[info exists ::env(CHECK_SLEW_CORNER)]} {
       $edges finish
     }
   }
+  set listing [open $out/clock_slew_${mode}_$corner.rpt w]
+  foreach entry [lsort -real -decreasing -index 0 $over] {
+    puts $listing [format "%8.1f %s" {*}$entry]
+  }
+  close $listing
   set summary [open $out/clock_slew_${mode}_$corner.txt w]
-  puts $summary [list [dict size $visited] $worst $over $worst_pin]
+  puts $summary [list [dict size $visited] $worst [llength $over] $worst_pin]
   close $summary
   exit 0
 }
@@ -116,7 +82,9 @@ if {[info exists ::env(CHECK_SLEW_CORNER)]} {
 # Figures of a database: cell count and area, hold buffers, SLVT cells, macros
 proc level_figures {odb} {
   set db [odb::dbDatabase_create]
-  odb::read_db $db $odb
+  if {[catch {odb::read_db $db $odb} message]} {
+    fail "$odb: $message"
+  }
   set block [[$db getChip] getBlock]
   set dbu [$block getDbUnitsPerMicron]
   set figures [dict create cells 0 area 0.0 hold_cells 0 hold_area 0.0 slvt 0 placed_area 0.0]
@@ -183,8 +151,13 @@ foreach {level figures} [list link $link top $top all $all] {
 }
 
 # Link outline: utilization of the core by cells, taps and macros, and a near-square die
-set utilization [expr {100.0 * [dict get $link placed_area] / [dict get $link core_area]}]
-row "utilization" link [format "%.2f%%" $utilization] "$utilization_target +-$utilization_tolerance%" \
+# The target sizes the core for the placed link, before the tree and hold repair; the routed
+# figure is reported beside it.
+set placed [level_figures [input_file CHECK_LINK_PLACED_ODB]]
+set utilization [expr {100.0 * [dict get $placed placed_area] / [dict get $placed core_area]}]
+set routed [expr {100.0 * [dict get $link placed_area] / [dict get $link core_area]}]
+row "utilization, placed" link [format "%.2f%% (routed %.2f%%)" $utilization $routed] \
+  "$utilization_target +-$utilization_tolerance%" \
   [expr {abs($utilization - $utilization_target) <= $utilization_tolerance ? "ok" : "MISS"}]
 lassign [dict get $link die] width height
 set aspect [expr {$width / $height}]
@@ -192,36 +165,46 @@ row "aspect" link [format "%.3f (%.2f x %.2f um)" $aspect $width $height] "1 +-$
   [expr {abs($aspect - 1.0) <= $aspect_tolerance ? "ok" : "MISS"}]
 
 # Channels between neighbouring links in the top's row
-set links {}
+set placed_links {}
 foreach entry [dict get $top blocks] {
   lassign $entry name master box
   if {$master eq "iqr_link"} {
-    lappend links [list [$box xMin] [$box xMax] $name]
+    lappend placed_links [list [$box xMin] [$box xMax] $name [$box yMin]]
   }
 }
-if {[llength $links] != $link_count} {
-  fail "the top holds [llength $links] links, expected $link_count"
+if {[llength $placed_links] != $link_count} {
+  fail "the top holds [llength $placed_links] links, expected $link_count"
 }
-set links [lsort -integer -index 0 $links]
+if {[llength [lsort -unique [lmap entry $placed_links {lindex $entry 3}]]] != 1} {
+  fail "the links do not stand in one row"
+}
+set placed_links [lsort -integer -index 0 $placed_links]
 for {set index 1} {$index < $link_count} {incr index} {
-  set west [lindex $links [expr {$index - 1}]]
-  set east [lindex $links $index]
+  set west [lindex $placed_links [expr {$index - 1}]]
+  set east [lindex $placed_links $index]
   set channel [expr {([lindex $east 0] - [lindex $west 1]) / double([dict get $top dbu])}]
   row "channel" "[lindex $west 2]-[lindex $east 2]" [format "%.2f um" $channel] "0 to $channel_limit um" \
     [expr {$channel >= 0 && $channel <= $channel_limit ? "ok" : "MISS"}]
 }
 
-# Clock path slew, where an SDC limits it: set_max_transition VALUE -clock_path ...
+# Clock path slew, where an SDC limits it on the clocks or on the whole design. A limit of
+# another form or with a computed value fails, to avoid passing a limit that was not read.
 set slew_limits {}
 foreach mode {func shift} {
   foreach level {link top} {
     foreach file [list $constraints/iqr_${level}_$mode.sdc $constraints/iqr_$level.sdc] {
+      if {![file readable $file]} {
+        fail "no constraints file $file"
+      }
       set channel [open $file]
       foreach line [split [read $channel] "\n"] {
-        if {![regexp {^\s*set_max_transition\s} $line] || ![string match "*-clock_path*" $line]} {
+        if {![regexp {^\s*set_max_transition\s} $line] || [string match "*-data_path*" $line]} {
           continue
         }
-        if {![regexp {\s(\d+(\.\d+)?)\s} "$line " -> value]} {
+        if {![string match "*-clock_path*" $line] && ![string match {*\[current_design\]*} $line]} {
+          fail "$file: slew limit not understood: $line"
+        }
+        if {![regexp {^\s*set_max_transition\s+(?:-\S+\s+)*?(\d+(?:\.\d+)?)\s} "$line " -> value]} {
           fail "$file: clock slew limit not understood: $line"
         }
         if {![dict exists $slew_limits $mode] || $value < [dict get $slew_limits $mode]} {
@@ -260,11 +243,11 @@ dict for {mode limit} $slew_limits {
 }
 
 set report [open $out/targets.rpt w]
-set header [format "%-17s %-18s %-40s %-14s %s" target level figure limit result]
+set header [format "%-17s %-18s %-60s %-14s %s" target level figure limit result]
 puts $report $header
 puts $header
 foreach entry $rows {
-  set text [format "%-17s %-18s %-40s %-14s %s" {*}$entry]
+  set text [format "%-17s %-18s %-60s %-14s %s" {*}$entry]
   puts $report $text
   puts $text
 }

@@ -16,6 +16,7 @@ TOP_SPEF ?= $(TOP_SIGNOFF_OUT)/parasitics/{corner}.spef
 
 # Final databases of the flow
 LINK_FINAL_ODB ?= $(IQR_ROOT)/build/flow/iqr_link/results/asap7/iqr_link/base/6_final.odb
+LINK_PLACED_ODB ?= $(IQR_ROOT)/build/flow/iqr_link/results/asap7/iqr_link/base/3_place.odb
 TOP_FINAL_ODB ?= $(IQR_ROOT)/build/topflow/results/asap7/iqr_top/base/6_final.odb
 
 FLAT_ENV = FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LINK_NETLIST=$(LINK_NETLIST) \
@@ -53,6 +54,6 @@ clock-report:
 
 # Hold buffer area, SLVT share, link outline, link channels and clock slew
 check-targets:
-	$(FLAT_ENV) CHECK_LINK_ODB=$(LINK_FINAL_ODB) CHECK_TOP_ODB=$(TOP_FINAL_ODB) \
+	$(FLAT_ENV) CHECK_LINK_ODB=$(LINK_FINAL_ODB) CHECK_LINK_PLACED_ODB=$(LINK_PLACED_ODB) CHECK_TOP_ODB=$(TOP_FINAL_ODB) \
 		CHECK_OUT=$(OWN_BUILD)/targets \
 		openroad -no_init -no_splash -threads 4 -exit $(IQR_ROOT)/scripts/check_targets.tcl

@@ -1,14 +1,4 @@
-# Clock report of the flat design: insertion delay and skew of clk at the slow corner (OpenSTA)
-#
-#   sta -no_init -no_splash -exit scripts/clock_report.tcl
-#
-# Environment as for flat_timing.tcl: FLAT_TOP_NETLIST, FLAT_LINK_NETLIST, FLAT_TOP_SPEF and
-# FLAT_LINK_SPEF (with {corner}), and CLOCK_REPORT, the report file.
-
-set root [file normalize [file join [file dirname [info script]] ..]]
-set report_file $::env(CLOCK_REPORT)
-file mkdir [file dirname $report_file]
-set report [open $report_file w]
+# Insertion delay and skew of clk on the flat design at SS, func mode (OpenSTA)
 
 # The specification's limits, in ps
 set insertion_limit 595.0
@@ -16,64 +6,36 @@ set skew_limit 100.0
 set sram_count 28
 
 proc fail {message} {
-  global report
-  puts $report "clock-report: FAIL $message"
-  close $report
+  if {[info exists ::report]} {
+    puts $::report "clock-report: FAIL $message"
+    close $::report
+  }
   puts "clock-report: FAIL $message"
   exit 1
 }
 
-proc input_file {name {corner ""}} {
-  if {![info exists ::env($name)]} {
-    fail "$name is not set"
-  }
-  set path [string map [list "{corner}" $corner] $::env($name)]
-  if {![file readable $path] || [file size $path] == 0} {
-    fail "$name: no file $path"
-  }
-  return $path
+source [file join [file dirname [info script]] load_flat.tcl]
+if {![info exists ::env(CLOCK_REPORT)]} {
+  fail "CLOCK_REPORT is not set"
 }
+set report_file $::env(CLOCK_REPORT)
+set scratch [file rootname $report_file]
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
 
 proc line {text} {
-  global report
-  puts $report $text
+  puts $::report $text
   puts $text
 }
 
-# Flat design at SS in the functional mode, with the SDC's derates
 set corner SS
-set links {u_link0 u_link1 u_link2 u_link3}
-set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-      OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-      SEQ_${vt}_${corner}_nldm_220123.lib] {
-    if {![file readable $library/asap7sc7p5t_$name]} {
-      fail "no cell library asap7sc7p5t_$name"
-    }
-    read_liberty $library/asap7sc7p5t_$name
-  }
-}
-read_liberty $library/fakeram_256x64.lib
-read_liberty $library/fakeram7_128x64.lib
-read_verilog [input_file FLAT_LINK_NETLIST]
-read_verilog [input_file FLAT_TOP_NETLIST]
-link_design iqr_top
+set start [clock seconds]
+load_flat $corner func $scratch
+check_annotation $scratch/annotation.rpt
+check_clocked
+puts "clock-report: design loaded in [expr {[clock seconds] - $start}] s"
 
-proc read_parasitics {} {
-  upvar #0 corner corner links links
-  read_spef [input_file FLAT_TOP_SPEF $corner]
-  foreach link $links {
-    read_spef -path $link [input_file FLAT_LINK_SPEF $corner]
-  }
-}
-read_parasitics
-set ::clock_tree_built 1
-source $root/constraints/iqr_top_func.sdc
-read_parasitics
-set_propagated_clock [all_clocks]
-
-# Sinks of clk: every flop and SRAM clock pin (clock gates are part of the tree)
+# Sinks of clk: every flop and SRAM clock pin, clock gates being part of the tree
 proc group_of {name} {
   foreach link $::links {
     if {[string match "$link/*" $name]} {
@@ -100,13 +62,17 @@ if {![llength $sinks]} {
   fail "clk reaches no register"
 }
 
-# Late and early arrival at each sink, with the derates and without
+# Late and early arrival of the rising edge at each sink
 proc arrivals {} {
-  global sinks
   set found {}
-  foreach sink $sinks {
+  foreach sink $::sinks {
     set pin [lindex $sink 0]
-    lappend found [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      fail "no clock arrival at [get_full_name $pin]"
+    }
+    lappend found [list $late $early]
   }
   return $found
 }
@@ -121,11 +87,12 @@ proc statistics {values} {
 }
 
 set derated [arrivals]
+set bounds {}
 
-line "Insertion delay of clk at $corner with the SDC's derates, late, in ps"
-line [format "%-10s %6s %8s %8s %8s %14s" group sinks min mean max "earliest early"]
-set groups [concat $links top all]
-foreach group $groups {
+# Insertion and skew by group, skew being the latest late less the earliest early arrival
+line "Clock arrival of clk at $corner with the SDC's derates, in ps"
+line [format "%-8s %6s %10s %10s %10s %12s %8s" group sinks "late min" "late mean" "late max" "early min" skew]
+foreach group [concat $links top all] {
   set late {}
   set early {}
   foreach sink $sinks arrival $derated {
@@ -138,22 +105,27 @@ foreach group $groups {
     fail "group $group has no sinks"
   }
   lassign [statistics $late] minimum mean maximum
-  line [format "%-10s %6d %8.1f %8.1f %8.1f %14.1f" $group [llength $late] $minimum $mean $maximum \
-    [tcl::mathfunc::min {*}$early]]
-  if {$group eq "all"} {
-    set latest $maximum
-    set earliest [tcl::mathfunc::min {*}$early]
-  }
+  set earliest [tcl::mathfunc::min {*}$early]
+  dict set bounds $group [list $maximum $earliest]
+  line [format "%-8s %6d %10.1f %10.1f %10.1f %12.1f %8.1f" $group [llength $late] $minimum $mean $maximum \
+    $earliest [expr {$maximum - $earliest}]]
 }
+lassign [dict get $bounds all] latest earliest
 
+# Each SRAM against the sinks of its own level or link
 line ""
-line "SRAM clock pins, late, in ps"
+line "SRAM clock pins, in ps (skew against the sinks of the same group)"
+line [format "%-52s %-8s %8s %8s %8s" instance group late early skew]
 set srams 0
 foreach sink $sinks arrival $derated {
-  if {[lindex $sink 3]} {
-    line [format "%-60s %8.1f" [lindex $sink 1] [lindex $arrival 0]]
-    incr srams
+  if {![lindex $sink 3]} {
+    continue
   }
+  lassign $arrival late early
+  lassign [dict get $bounds [lindex $sink 2]] group_latest group_earliest
+  set skew [expr {max($late - $group_earliest, $group_latest - $early)}]
+  line [format "%-52s %-8s %8.1f %8.1f %8.1f" [lindex $sink 1] [lindex $sink 2] $late $early $skew]
+  incr srams
 }
 
 set skew [expr {$latest - $earliest}]
@@ -171,7 +143,8 @@ if {$srams != $sram_count} {
   lappend failed "$srams SRAM clock pins, expected $sram_count"
 }
 
-# The plan's segment budgets, without derates, as information
+# The plan's segment budgets, without derates, for information. A hierarchical pin has no
+# arrival of its own, so a link's clock pin is read at the first buffer inside.
 unset_timing_derate
 set plain [arrivals]
 set link_pin {}
