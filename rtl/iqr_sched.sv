@@ -261,15 +261,17 @@ module iqr_sched (
       request_other_bank_d <= request_other_bank;
       last_d <= last;
       new_request_d <= new_request;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_applied) begin
       for (int c = 0; c < 8; c++) begin
-        if (reset_applied) begin
-          // a grant never raises the outstanding count above the limit it was decided on
-          assert (!granted_any[c] || outstanding[c] < limit_d2[c]);
-          // at most one grant per carrier, never on two edges in a row
-          assert (port_count[c] <= 4'd1);
-          assert (!(port_carriers[c] && port_carriers_d[c]));
-        end
+        // a grant never raises the outstanding count above the limit it was decided on
+        assert (!granted_any[c] || outstanding[c] < limit_d2[c]);
+        // at most one grant per carrier, never on two edges in a row
+        assert (port_count[c] <= 4'd1);
+        assert (!(port_carriers[c] && port_carriers_d[c]));
       end
     end
   end
