@@ -6,13 +6,13 @@ BUILD := $(IQR_ROOT)/build
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci test model model-check bench bench-link mutants early early-link early-top \
+.PHONY: ci test model model-check bench bench-link coverage mutants early early-link early-top \
 	signoff signoff-link signoff-top handoff clean
 
 # CI entry point, also the README's test command
 test: ci
 
-ci: model-check bench mutants link-gpl link-check-floorplan early
+ci: model-check bench coverage mutants link-gpl link-check-floorplan early
 	@echo "CI: all stages passed"
 
 # Reference model self-test
@@ -27,6 +27,11 @@ model:
 bench:
 	signoff run signoff/iqr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci-top-bench
 	signoff run signoff/iqr_link.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci-link-bench
+
+# Line and branch coverage of the bench's runs, at both levels (on since RTL freeze)
+coverage:
+	signoff run signoff/iqr_top.toml -j $(SIGNOFF_CORES) --only coverage --out $(BUILD)/signoff/ci-top-coverage
+	signoff run signoff/iqr_link.toml -j $(SIGNOFF_CORES) --only coverage --out $(BUILD)/signoff/ci-link-coverage
 
 mutants:
 	signoff run signoff/iqr_top.toml -j $(SIGNOFF_CORES) --only mutants --out $(BUILD)/signoff/ci-top-mutants
@@ -48,7 +53,11 @@ signoff: signoff-link signoff-top
 signoff-link: link-final
 	signoff run signoff/iqr_link.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/iqr_link
 
-signoff-top: top-final
+# The top's tree is built to the link's measured insertion. The latency report is written even
+# where the link misses its own budget, which that target then reports as an error.
+signoff-top: signoff-link
+	-$(MAKE) link-clock-latency
+	$(MAKE) top-eco
 	signoff run signoff/iqr_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/iqr_top
 
 clean:
