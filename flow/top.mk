@@ -16,12 +16,16 @@ TOP_LINK_ODB ?= $(lastword $(wildcard $(addprefix $(TOP_LINK_RESULTS)/,\
 TOP_LINK_SDC = $(IQR_ROOT)/constraints/iqr_link.sdc
 TOP_ABSTRACT ?= $(TOP_BUILD)/link_abstract
 
-# The link's insertion from its clk pin to its sinks, ps at the slow corner: the link's measured
-# mean once its tree is built, the budget's midpoint until then (plan: 180 to 230 ps). A link
+# The link's insertion from its clk pin to its sinks, ps at the slow corner: the mean of the link's
+# clock latency report (make link-clock-latency) once its tree is built, the budget's midpoint
+# until then (plan: 180 to 230 ps). A link
 # database without a tree gets it as an ideal latency in its views, and the clock pin load of a
 # tree root. The other corners scale as a BUFx12f does in the kit's tables: 0.60 at FF, which
 # the top's own tree matches, and 0.75 at TT (the view that sign-off's typical corner reads).
-TOP_LINK_INSERTION ?= 205
+TOP_LINK_LATENCY_REPORT ?= $(FLOW_BUILD)/iqr_link/reports/asap7/iqr_link/base/6_final_clock_latency.rpt
+TOP_LINK_MEASURED = $(shell awk 'NR > 1 {sum += $$1; count++} END {if (count) printf "%.1f", sum / count}' \
+	$(TOP_LINK_LATENCY_REPORT) 2>/dev/null)
+TOP_LINK_INSERTION ?= $(or $(TOP_LINK_MEASURED),205)
 TOP_LINK_LATENCY_slow ?= $(TOP_LINK_INSERTION)
 TOP_LINK_LATENCY_fast ?= 125
 TOP_LINK_LATENCY_typical ?= 155
@@ -94,11 +98,13 @@ top-final: $(TOP_ABSTRACT_FILES)
 # Timing in each mode at both corners, one session a mode: the placed database with placement
 # parasitics and ideal clocks (TOP_STAGE=3_place), or the final one with its extracted parasitics
 TOP_STAGE ?= 3_place
+TOP_VARIANT ?= base
 top-timing:
-	$(foreach mode,func shift,$(ORFS_TOP) run RUN_SCRIPT=$(IQR_ROOT)/flow/iqr_top/timing.tcl \
+	$(foreach mode,func shift,$(ORFS_TOP) run FLOW_VARIANT=$(TOP_VARIANT) \
+		RUN_SCRIPT=$(IQR_ROOT)/flow/iqr_top/timing.tcl \
 		RUN_LOG_NAME_STEM=$(TOP_STAGE)_timing_$(mode) IQR_MODE=$(mode) \
-		IQR_TIMING_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb \
-		IQR_TIMING_REPORT=$(TOP_REPORTS)/$(TOP_STAGE)_timing_$(mode).rpt &&) true
+		IQR_TIMING_ODB=$(TOP_BUILD)/results/asap7/iqr_top/$(TOP_VARIANT)/$(TOP_STAGE).odb \
+		IQR_TIMING_REPORT=$(TOP_BUILD)/reports/asap7/iqr_top/$(TOP_VARIANT)/$(TOP_STAGE)_timing_$(mode).rpt &&) true
 
 # Picture of the placed or the final top, without the power grid
 top-image:
@@ -109,3 +115,27 @@ top-image:
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects \
 		$(TOP_ABSTRACT) $(TOP_BUILD)/link_view
+
+# Timing ECO on the routed top (flow/scripts/eco_hold.tcl): base/6_final in, eco/6_final and its
+# GDS out. Repair before routing works on estimated wires, and a few routed paths came out some
+# ps short at one corner or the other. Threshold voltage swaps leave the wires as they are.
+TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/iqr_top/eco
+TOP_ECO_SETUP_MARGIN ?= 3
+TOP_ECO_HOLD_MARGIN ?= 3
+TOP_ECO_HOLD_GUARD ?= 10
+TOP_ECO_SCRIPT ?= $(IQR_ROOT)/flow/scripts/eco_hold.tcl
+
+.PHONY: top-eco top-eco-run
+top-eco: top-final
+	$(MAKE) top-eco-run
+
+top-eco-run:
+	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_in.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_in.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ECO_SCRIPT) \
+		RUN_LOG_NAME_STEM=6_0_eco IQR_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+		IQR_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) IQR_ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD) \
+		IQR_ECO_SDC=$(IQR_ROOT)/constraints/iqr_top_func.sdc
+	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds

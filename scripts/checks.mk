@@ -17,7 +17,7 @@ TOP_SPEF ?= $(TOP_SIGNOFF_OUT)/parasitics/{corner}.spef
 # Final databases of the flow
 LINK_FINAL_ODB ?= $(IQR_ROOT)/build/flow/iqr_link/results/asap7/iqr_link/base/6_final.odb
 LINK_PLACED_ODB ?= $(IQR_ROOT)/build/flow/iqr_link/results/asap7/iqr_link/base/3_place.odb
-TOP_FINAL_ODB ?= $(IQR_ROOT)/build/topflow/results/asap7/iqr_top/base/6_final.odb
+TOP_FINAL_ODB ?= $(IQR_ROOT)/build/topflow/results/asap7/iqr_top/eco/6_final.odb
 
 FLAT_ENV = FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LINK_NETLIST=$(LINK_NETLIST) \
 	FLAT_TOP_SPEF='$(TOP_SPEF)' FLAT_LINK_SPEF='$(LINK_SPEF)'

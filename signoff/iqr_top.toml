@@ -5,8 +5,8 @@ patience = 6
 
 [files]
 synth = "build/topflow/results/asap7/iqr_top/base/1_2_yosys.v"
-odb = "build/topflow/results/asap7/iqr_top/base/6_final.odb"
-gds = "build/topflow/results/asap7/iqr_top/base/6_final.gds"
+odb = "build/topflow/results/asap7/iqr_top/eco/6_final.odb"
+gds = "build/topflow/results/asap7/iqr_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,157 @@
+# Timing ECO on a routed, filled database, by threshold voltage swaps alone
+# Run through the ORFS make environment of a level with FLOW_VARIANT=eco. The routed database
+# comes in as eco_in.odb (a copy of base/6_final.odb) and leaves as 6_1_fill.odb, from which the
+# stock final report and GDS steps go on. The kit's flavours of a cell share its footprint and
+# pins, so a swap leaves every wire in place and needs only a new GDS.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/eco_in.odb
+
+# Extracted parasitics first and the functional mode's constraints after them, in the order
+# sign-off reads them, so that the port budgets follow the built tree. Shift mode meets hold with
+# margin on the routed top, and its setup has hundreds of ps to spare.
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco_in.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(IQR_ECO_SDC)
+set_propagated_clock [all_clocks]
+
+set setup_margin $::env(IQR_ECO_SETUP_MARGIN)
+set hold_margin $::env(IQR_ECO_HOLD_MARGIN)
+set hold_guard $::env(IQR_ECO_HOLD_GUARD)
+set slow [lindex $::env(CORNERS) 0]
+set fast [lindex $::env(CORNERS) end]
+
+# Faster and slower flavours of a master, where the library has them
+set faster {_R _L _L _SL}
+set slower {_SL _L _L _R}
+proc flavour {master order} {
+  foreach {from to} $order {
+    if {[string match "*$from" $master]} {
+      set name [string range $master 0 end-[string length $from]]$to
+      if {[llength [get_lib_cells -quiet */$name]]} {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+
+proc failing_paths {side corner margin} {
+  find_timing_paths -path_delay $side -corner $corner -slack_max $margin \
+    -group_path_count 100000 -endpoint_path_count 1
+}
+
+proc report_slack {label} {
+  foreach {side corner} [list max $::slow min $::slow max $::fast min $::fast] {
+    set paths [failing_paths $side $corner 0]
+    set worst 0.0
+    foreach path $paths {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    puts [format "eco: %s, %s %s: %d endpoints below zero, worst %.2f ps" $label \
+      [expr {$side eq "max" ? "setup" : "hold"}] $corner [llength $paths] $worst]
+    foreach path [lrange [lsort -command {apply {{a b} {
+        expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] 0 4] {
+      puts [format "eco:   %.2f ps at %s" [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
+# Cells on a path that may be swapped: registers, logic and buffers, not macros or clock gates
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    lappend cells $cell
+  }
+  return $cells
+}
+
+# Every cell on the failing paths, gathered before any swap, since a swap leaves the paths
+# found before it stale
+proc candidates {side corner margin} {
+  set names {}
+  foreach path [failing_paths $side $corner $margin] {
+    foreach cell [path_cells $path] {
+      dict set names [get_full_name $cell] 1
+    }
+  }
+  if {![dict size $names]} {
+    return {}
+  }
+  return [get_cells [dict keys $names]]
+}
+
+# Worst setup slack at any pin of a cell, inputs included, so that a register's own setup counts
+proc worst_setup_at {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+report_slack before
+set swaps 0
+
+# Setup: cells on late paths move to a faster flavour
+for {set round 1} {$round <= 4} {incr round} {
+  set changed 0
+  foreach cell [candidates max $slow $setup_margin] {
+    set name [flavour [get_property $cell ref_name] $faster]
+    if {$name ne ""} {
+      replace_cell $cell $name
+      incr changed
+    }
+  }
+  incr swaps $changed
+  puts "eco: setup round $round, $changed cells swapped"
+  if {!$changed} {
+    break
+  }
+}
+
+# Hold: cells on early paths move to a slower flavour where setup keeps its guard
+for {set round 1} {$round <= 6} {incr round} {
+  set changed 0
+  foreach cell [candidates min $fast $hold_margin] {
+    set name [flavour [get_property $cell ref_name] $slower]
+    if {$name eq "" || [worst_setup_at $cell] < $hold_guard} {
+      continue
+    }
+    replace_cell $cell $name
+    incr changed
+  }
+  incr swaps $changed
+  puts "eco: hold round $round, $changed cells swapped"
+  if {!$changed} {
+    break
+  }
+}
+
+report_slack after
+puts "eco: $swaps swaps in all"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
