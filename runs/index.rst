@@ -130,3 +130,69 @@ macros, taps or fill.
      -
      -
      - ``top_route_01.rst``
+   * - link-06
+     - link
+     - finished; whole sign-off run: FAIL (gatesim, rtl, crossings, electrical, record)
+     - +3.3 (sign-off)
+     - 0
+     - +21.1 (SS), +5.5 (FF)
+     - 0
+     - 0
+     - 39,792
+     - 6,175
+     - ``link_signoff_01.rst``
+   * - link-07
+     - link
+     - finished; sign-off under a scratch configuration: all but rtl and record pass
+     - +5.2
+     - 0
+     - +22.4 (SS), +4.7 (FF)
+     - 0
+     - 0
+     - 39,902
+     - 6,182
+     - ``link_route_02.rst``
+   * - link-08
+     - link
+     - finished; **SIGNOFF PASS**
+     - +9.0 (sign-off)
+     - 0
+     - +21.3 (SS), +6.7 (FF)
+     - 0
+     - 0 (sign-off)
+     - 39,131
+     - 6,100
+     - ``link_route_02.rst``
+   * - top-10
+     - top
+     - stopped in placement for the carrier buffer RTL change
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-11
+     - top
+     - finished against link-06's views; ECO stage; outline left behind by link-08
+     - -8.6 (func SS), -2.1 after the ECO
+     - -226, -13 after the ECO
+     - -4.6 (SS), -9.4 (FF) after the ECO
+     - 0
+     - 0
+     - 32,632
+     - 4,463
+     - ``top_route_02.rst``
+   * - top-12
+     - top
+     - in progress: rebuilt against link-08
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top_route_02.rst``

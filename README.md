@@ -15,70 +15,83 @@ The top as placed in run top-08 (549 by 207 um): the four links in a row with
 
 ## Targets and results
 
-The design is **not signed off**. The link has been routed once in the flow
-(run link-05), and the top is placed with its clock tree built, so the timing,
-clock, power and layout targets below have figures from the flow's own reports
-only, each from the run named (`runs/index.rst`). No sign-off run has been made
-on either level. The bench,
-mutant and link placement figures were reproduced by a clean CI run of commit
-`5f402d6` (29 minutes, all stages passed; the link placed to the same WNS,
-TNS and utilization as run link-04). The top's figures come from run top-08,
-made on the same RTL and re-timed with that commit's constraints.
+The design is **not signed off**. The link partition is: run link-08 gives
+SIGNOFF PASS with every check of `signoff run signoff/iqr_link.toml` (27
+passed, 7 not applicable), and the project's four-state and scan shift
+simulations pass on its final netlist. The top is being rebuilt against that
+link (run top-12): the earlier top runs were built for a link outline of
+129.1 um, and link-08's new synthesis gave 128.6 um, so top-11's routing no
+longer meets the link's pins. The top's figures below come from top-11 with
+link-06's views and are not sign-off figures.
+
+Figures name their run (`runs/index.rst`). Link-08 and its sign-off were made
+from commit `201bd83`, top-11 from `2a1b10f` (the RTL has changed since only in
+assertions and in the link's commit unit). The bench, coverage, mutant and link
+placement figures are reproduced by CI.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lane throughput (`bench_lane_gbps`) | at least 256 Gb/s | 256 | bench, `test=workload` |
 | marker to carrier valid (`bench_marker_latency_cycles`) | at most 24 cycles | 20 | bench, `test=latency` |
-| scheduler request to grant | 2 cycles, a new match every cycle | 2, checked by the assertions in `iqr_sched` in every bench run | bench, all runs |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | `signoff --only mutants` |
-| link placed size | planned 33,000 cells (corrected from 24,000) | 32,757 cells, 5,423 um2 | link-04 |
-| link utilization | 54%, near square | 53.8%, 129.1 by 129.1 um | link-04 |
-| link setup at SS, placed, ideal clock | within 5% of the period | WNS +11.0 ps | link-04 |
-| link after routing, flow report | setup and hold met at SS and FF | setup +2.6 ps, hold +20.2 ps (SS) and +5.1 ps (FF), 0 route violations | link-05 |
-| link clock tree | 180 to 230 ps, 30 ps spread | 178.5 to 207.7 ps, 29.2 ps spread | link-05 |
-| top setup at SS, placed, ideal clock | within 5% of the period | WNS -6.7 ps, TNS -6.7 ps (re-timed with the functional scan budget) | top-08 |
-| top channels between links | at most 12 um | 10.0 um | top-08 |
-| SLVT share | at most 28% of cells | link 25.0%, top 24.2% | link-04, top-05 |
-| top clock tree, link clock pins matched | within 10 ps | 2.4 ps (231.8 to 234.3 ps) | top-08, tree stage |
-| insertion delay, any sink | at most 595 ps (flat, SS, 5% derate) | not measured on a routed design; top's own sinks 431 to 486 ps nominal at the tree stage | top-08 |
-| skew over the block | at most 100 ps (flat, SS, derate) | not measured | |
-| hold buffers | under 10% of cell area | link 6.3% (link-05); top 10.5% in run top-07, not yet measured after the fix of the DFE offset | link-05, top-07 |
-| static IR drop | 3% per rail (1.0% link, 2.0% top) | not run | |
-| DRC, LVS, antennas | clean | not routed | |
-
-The top's placement was first timed with the tester's 500 ps on the scan
-outputs at the functional period too, which gave -129.6 ps on `scan_out[*]`.
-Scan outputs carry no data in the functional mode, so that mode now gives them
-100 ps outside the block and keeps 500 ps for shifting. Re-timed so, the worst
-path is `car_ready` into a carrier buffer's pop register (-6.7 ps).
+| coverage, lines / branches | 90% each | top 99.4% / 99.1%, link 99.2% / 99.2% | CI, sign-off of link-08 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | link draw 29 / 19, top draw 30 / 19 | sign-off of link-08, bench record |
+| link sign-off | SIGNOFF PASS | PASS, 27 checks | link-08 |
+| link setup / hold (sign-off, extracted, 5% derate) | met at SS, TT, FF | setup +9.0 ps (SS); hold +21.3 (SS), +13.8 (TT), +6.7 ps (FF) | link-08 |
+| link size | planned 33,000 cells | 33,467 synthesized, 39,131 placed and routed | link-08 |
+| link utilization and aspect | 54% placed, near square | 128.6 by 128.6 um; 58.5% after routing | link-08 |
+| link clock tree | 180 to 230 ps, 30 ps spread | 203.9 to 239.1 ps, spread 35.2 (missed, see open items) | link-08 |
+| link hold buffers, SLVT | under 10%, at most 28% | 6.4%, 25.5% | link-08 |
+| link IR drop, DRC, LVS | 1.0% of the 3% budget, clean | 0.59%, 0 judged violations, LVS pass | link-08 |
+| top setup / hold, flow report, func | met at SS and FF | setup -2.1 ps (SS); hold -4.6 (SS), -9.4 ps (FF), after the ECO | top-11 with link-08 views |
+| top clock tree, link clock pins matched | within 10 ps | 1.8 ps (232.7 to 234.5 ps) | top-11, tree stage |
+| top's own sinks against the link mean | within 15 ps | registers 437.3 ps, SRAMs 452.4 ps mean, against 440.2 | top-11, tree stage |
+| insertion delay, any sink | at most 595 ps (flat, SS, 5% derate) | 451.9 ps | top-09 with link-06 (`clock-report`) |
+| skew over the block | at most 100 ps (flat, SS, derate) | 128.3 ps (missed) | top-09 with link-06 (`clock-report`) |
+| top hold buffers | under 10% of cell area | 10.3% (missed) | top-11 (`check-targets`) |
+| top channels between links | at most 12 um | 10.0 um | top-11 |
+| SLVT share | at most 28% of cells | link 25.5%, top 20.0%, block 23.2% | link-08, top-11 |
 
 ## Status
 
+RTL freeze: the RTL of both levels is frozen at commit `5267f6b`. The last
+changes were made for reports of the routed runs: the carrier buffer's output
+register moved off its clock gate for a -16.8 ps setup miss (top-09), the
+commit unit's count reset became kit gates for the four-state check, and the
+assertions wait for reset for the gate-level runs. From here an RTL change
+needs a reason from a report, a review or a failing test.
+
 Closed: the specification and plan, the review table with its cases, the
-Murphi models of the grant and credit protocol, the Python reference model and
-its vector case, the RTL of both levels, the self-checking testbench (eleven
-runs, all passing), mutants in CI, the constraints of both levels, and both
-levels placed on floorplans designed from the data flow.
+Murphi models, the Python reference model, the RTL of both levels (frozen),
+the self-checking testbench (eleven runs), coverage and mutants in CI, the
+constraints of both levels with their crossing entries, and the link
+partition: routed, filled, streamed and signed off (link-08).
 
-Open, with the figures above and the items in `signoff/pending`:
+Open, with the items in `signoff/pending`:
 
-- Clock trees. The link's tree now spreads 29.2 ps, but its earliest sinks sit
-  1.5 ps under the 180 ps floor (`runs/link_route_01.rst`); the top's
-  hand-built tree meets its link-pin match but its own sinks still spread 54 ps.
-- The top was routed once (run top-09, `runs/top_route_01.rst`) against the
-  placed link's views, missing setup by 16.8 ps and hold by 14.4 ps at FF; its
-  scripts are not landed yet. Sign-off runs of both levels, flat timing
-  across both levels, the clock report, IR drop and the hand-off views.
-- The four-state simulation fails on the link netlist, where the commit
-  counters' reset folds into logic that a four-state simulator cannot resolve.
-- Coverage in CI and RTL freeze.
+- The top. Run top-12 rebuilds it from synthesis against link-08's views and
+  measured insertion (220.0 ps), then the ECO stage and `signoff run
+  signoff/iqr_top.toml`. Top-11 left setup at -2.1 ps on `car_ready` into the
+  carrier output registers and hold at -4.6 ps (SS) and -9.4 ps (FF) on two
+  input ports, which threshold voltage swaps cannot reach.
+- Flat timing and the clock report on the final data of both levels; the last
+  figures (top-09 with link-06) miss skew (128.3 ps) and FF hold (-14.4 ps).
+- Link-08's tree misses the plan's link budget (203.9 to 239.1 ps, spread
+  35.2 ps against 180 to 230 and 30), though the link passes sign-off's own
+  clock checks; its SRAM clock branch landed late with the new synthesis.
+- The top's hold buffers take 10.3% of its cell area (limit 10%), mostly on the
+  520 carrier outputs, which must hold 115 ps after the clock at FF for the DFE.
+  Clocking the carrier output registers later would cut them and also ease the
+  `car_ready` setup path.
 
-Weaknesses found and not yet answered by a test: three mutants survive in the
-"all" draw (a commit unit's direct-push bank select, the scheduler ignoring one
-bank's busy mark, and one link's queue-space term near full) and three in the
-control draw. A carrier above half a sample per cycle can lose words to
-bank-busy marks (review finding N3); the specification allows it and counts
-them, and no run drives it.
+Weaknesses found and not yet answered: two mutants survive because their
+change reaches no port of the top (the link's ring reset synchronizer stage
+without reset, node 0's inverted waiting flag). The new exact-latency checks of
+the bench pin the current pipeline. The held ring data is checked only
+structurally by `crossings`; no assertion checks that it stays stable. A
+carrier above half a sample per cycle can lose words to bank-busy marks
+(review finding N3); the specification allows it and counts them, and no run
+drives it. Register arrays are now mapped as the RTL is read, which takes them
+out of ORFS's memory size check.
 
 ## Using the repository
 
@@ -88,10 +101,11 @@ The test command, which CI runs through `.ci/run`:
 
 | target | what it does |
 |---|---|
-| `make test` | reference model self-test, bench on the RTL at both levels, mutants, the link flow through placement with the floorplan and scan check, top synthesis, and `signoff run --early` on both levels |
+| `make test` | reference model self-test, bench on the RTL at both levels, coverage at both levels, mutants, the link flow through placement with the floorplan and scan check, top synthesis, and `signoff run --early` on both levels |
 | `make model` | the Murphi models of the grant and credit protocol (needs the `rumur` package, outside CI) |
 | `make link-place`, `make top-place` | the flow of each level through placement |
-| `make signoff` | every level from a clean checkout to GDS, `signoff` on each, then the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS (the top through its ECO stage), `signoff` on each, then the project's own checks |
+| `make own-checks` | four-state and scan shift simulations, flat timing, the clock report and the targets that `signoff` does not measure, on the sign-off outputs |
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform
