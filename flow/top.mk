@@ -133,6 +133,7 @@ top-eco-run:
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_in.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_in.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/eco_in.spef
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ECO_SCRIPT) \
 		RUN_LOG_NAME_STEM=6_0_eco IQR_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \

@@ -9,16 +9,14 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/eco_in.odb
 
-# Extracted parasitics first and the functional mode's constraints after them, in the order
-# sign-off reads them, so that the port budgets follow the built tree. Shift mode meets hold with
-# margin on the routed top, and its setup has hundreds of ps to spare.
+# Parasitics first and the functional mode's constraints after them, in the order sign-off
+# reads them, so that the port budgets follow the built tree. Shift mode meets hold with margin
+# on the routed top, and its setup has hundreds of ps to spare. The parasitics are the final
+# report's (eco_in.spef): extract_parasitics in this session would drop the router's patches
+# from the database written below.
 source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/eco_in.spef
-write_spef $spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_in.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(IQR_ECO_SDC)
