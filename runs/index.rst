@@ -187,12 +187,12 @@ macros, taps or fill.
      - ``top_route_02.rst``
    * - top-12
      - top
-     - in progress: rebuilt against link-08
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - finished against link-08; ECO stage; whole sign-off run: OPEN items listed
+     - -0.3 (sign-off, func SS)
+     - -0.3
+     - -1.8 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off routing passes
+     - 32,720
+     - 4,469
      - ``top_route_02.rst``

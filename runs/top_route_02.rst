@@ -57,3 +57,47 @@ Top-11 was built for a link outline of 129.1 um. Link-08, synthesized anew,
 came out at 128.6 um, so top-11's wires no longer meet the link's pins, and
 the top is rebuilt as top-12 from synthesis against link-08's views and its
 measured insertion of 220.0 ps.
+
+Top-12
+------
+
+Top-12 rebuilt the top from synthesis against link-08's views (128.6 um
+outline, insertion 220.0 ps from the link's latency report). At the tree stage
+the link clock pins stood at 233.2 to 235.4 ps and the top's registers at a
+mean of 439.0 ps, 15.3 ps before the link's sinks (budget 15), since one more
+delay buffer would have overshot by 17.3 ps. Global route had no overflow, and
+detailed route ended with 0 violations after 42 minutes at 6 threads.
+
+The ECO stage swapped 148 cells. Its first version extracted parasitics in its
+own session, and ``extract_parasitics`` dropped the router's patches from the
+database it wrote. Sign-off then found 2,800 corner-spacing and end-of-line
+markers on M2 to M6 and six wires missing from the GDS. It now reads the final
+report's SPEF instead, and ``routing`` and ``lvs`` pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top-12, sign-off (top with the link's views)
+     - figure
+   * - setup, func SS
+     - -0.3 ps, one endpoint (``car_ready[3]`` into carrier buffer 3's output register)
+   * - hold, func and shift FF
+     - -1.8 ps, one endpoint (``scan_in[18]`` to a crossbar register's scan input)
+   * - clock slew at TT
+     - 113.7 ps on 17 ``ring_clk`` pins of the top's ring node (limit 60)
+   * - data slew at SS
+     - 28 pins over 0.32 ns, worst 360.6 ps
+   * - rtl
+     - 522 of 4,949 registers differ; the top's synthesis lacks the link's renaming
+   * - routing, DRC (0 judged), LVS, IR drop (1.68%), crossings, bench, coverage,
+       mutants (30 of 30, 19 of 20), gatesim, equiv, levels, sdc, constrained
+     - pass
+
+Flat, with both levels' sign-off SPEF (``make flat-timing``): SS setup +3.7 ps
+and hold +9.2 ps, FF hold -4.1 ps on carrier output ports, every boundary met
+(worst +0.4 ps into ``u_link2`` at FF). The clock report gives 440.2 ps of
+insertion and 118.6 ps of skew against 100; the routed H-tree puts
+``u_link2`` and ``u_link3`` 15.8 ps after ``u_link0`` and ``u_link1``, and the
+top's own sinks spread 62 ps.
+
+.. image:: top_routed.png

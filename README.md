@@ -8,48 +8,54 @@ up to eight component carriers by credit to eight 64-bit sample streams for the
 front-end DSP. A byte-wide register ring on its own clock loads slot maps,
 credit limits and link settings.
 
-![Placed top: the four links along the south edge, the carrier buffer pairs along the north edge](runs/top_placed.png)
-
-The top as placed in run top-08 (549 by 207 um): the four links in a row with
-10 um channels and the eight carrier buffers as mirrored pairs above them.
-
 ## Targets and results
 
 The design is **not signed off**. The link partition is: run link-08 gives
 SIGNOFF PASS with every check of `signoff run signoff/iqr_link.toml` (27
-passed, 7 not applicable), and the project's four-state and scan shift
-simulations pass on its final netlist. The top is being rebuilt against that
-link (run top-12): the earlier top runs were built for a link outline of
-129.1 um, and link-08's new synthesis gave 128.6 um, so top-11's routing no
-longer meets the link's pins. The top's figures below come from top-11 with
-link-06's views and are not sign-off figures.
+passed, 7 not applicable), and the four-state and scan shift simulations pass
+on its final netlist. The top (run top-12, routed against link-08 and finished
+through its ECO stage) was run through every check of `signoff run
+signoff/iqr_top.toml`; its misses are small and listed in `signoff/pending`:
+setup -0.3 ps and hold -1.8 ps on one endpoint each, `ring_clk` slew at the
+top's ring node, 28 data pins over the slew limit, and the `rtl` comparison.
+Flat timing meets every boundary, but misses FF hold by 4.1 ps on carrier
+outputs, and the block's skew is 118.6 ps against 100. That sign-off run
+ended FAIL only because the pending list it read still held rows for checks
+that then passed (gatesim, equiv, placement, routing, drc, lvs, ir, levels and
+others); those rows are gone, and each item that failed stands under one of
+the four rows left for the top. The run was not repeated with the new list.
+The four-state and scan shift simulations pass on both final netlists.
 
-Figures name their run (`runs/index.rst`). Link-08 and its sign-off were made
-from commit `201bd83`, top-11 from `2a1b10f` (the RTL has changed since only in
-assertions and in the link's commit unit). The bench, coverage, mutant and link
-placement figures are reproduced by CI.
+Figures name their run (`runs/index.rst`). Link-08 and its sign-off come
+from commit `201bd83`; top-12, its ECO, its sign-off and the project's own
+checks from the same code with the ECO stage reading the final report's SPEF
+(`flow/scripts/eco_hold.tcl` as landed). A clean CI run of `201bd83` passed
+every stage in 21.5 minutes.
+
+![Routed top, run top-12: the four links along the south edge, the carrier buffer pairs along the north edge](runs/top_routed.png)
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lane throughput (`bench_lane_gbps`) | at least 256 Gb/s | 256 | bench, `test=workload` |
 | marker to carrier valid (`bench_marker_latency_cycles`) | at most 24 cycles | 20 | bench, `test=latency` |
-| coverage, lines / branches | 90% each | top 99.4% / 99.1%, link 99.2% / 99.2% | CI, sign-off of link-08 |
+| coverage, lines / branches | 90% each | top 99.4% / 99.1%, link 99.2% / 99.2% | sign-off of top-12 and link-08, CI |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | link draw 29 / 19, top draw 30 / 19 | sign-off of link-08, bench record |
 | link sign-off | SIGNOFF PASS | PASS, 27 checks | link-08 |
 | link setup / hold (sign-off, extracted, 5% derate) | met at SS, TT, FF | setup +9.0 ps (SS); hold +21.3 (SS), +13.8 (TT), +6.7 ps (FF) | link-08 |
+| top setup / hold (sign-off, link as its views) | met at SS, TT, FF | setup -0.3 ps (func SS, 1 endpoint); hold -1.8 ps (FF, 1 endpoint) | top-12 |
+| flat setup / hold, both levels' SPEF | met at SS and FF, every boundary | SS +3.7 / +9.2 ps; FF hold -4.1 ps on carrier outputs; boundaries +0.4 ps at worst | top-12 with link-08 (`flat-timing`) |
+| insertion delay, any sink | at most 595 ps (flat, SS, 5% derate) | 440.2 ps | top-12 with link-08 (`clock-report`) |
+| skew over the block | at most 100 ps (flat, SS, derate) | 118.6 ps (missed) | top-12 with link-08 (`clock-report`) |
+| link clock tree | 180 to 230 ps, 30 ps spread | 203.9 to 239.1 ps, spread 35.2 (missed) | link-08 |
+| top tree, link clock pins matched | within 10 ps | 2.2 ps at the tree stage, 15.8 ps routed (missed) | top-12 |
+| top's own sinks against the link mean | within 15 ps | 15.3 ps at the tree stage, 0.5 ps routed (flat) | top-12 |
 | link size | planned 33,000 cells | 33,467 synthesized, 39,131 placed and routed | link-08 |
-| link utilization and aspect | 54% placed, near square | 128.6 by 128.6 um; 58.5% after routing | link-08 |
-| link clock tree | 180 to 230 ps, 30 ps spread | 203.9 to 239.1 ps, spread 35.2 (missed, see open items) | link-08 |
-| link hold buffers, SLVT | under 10%, at most 28% | 6.4%, 25.5% | link-08 |
+| link utilization and aspect | 54% placed, near square | 53.8% placed, 128.6 by 128.6 um (58.5% routed) | link-08 (`check-targets`) |
+| hold buffers | under 10% of cell area, per level and in all | link 6.5%, top 10.4% (missed), block 7.1% | top-12, link-08 (`check-targets`) |
+| SLVT share | at most 28% of cells | link 25.5%, top 20.2%, block 24.6% | top-12, link-08 (`check-targets`) |
+| top channels between links | at most 12 um | 10.0 um | top-12 |
 | link IR drop, DRC, LVS | 1.0% of the 3% budget, clean | 0.59%, 0 judged violations, LVS pass | link-08 |
-| top setup / hold, flow report, func | met at SS and FF | setup -2.1 ps (SS); hold -4.6 (SS), -9.4 ps (FF), after the ECO | top-11 with link-08 views |
-| top clock tree, link clock pins matched | within 10 ps | 1.8 ps (232.7 to 234.5 ps) | top-11, tree stage |
-| top's own sinks against the link mean | within 15 ps | registers 437.3 ps, SRAMs 452.4 ps mean, against 440.2 | top-11, tree stage |
-| insertion delay, any sink | at most 595 ps (flat, SS, 5% derate) | 451.9 ps | top-09 with link-06 (`clock-report`) |
-| skew over the block | at most 100 ps (flat, SS, derate) | 128.3 ps (missed) | top-09 with link-06 (`clock-report`) |
-| top hold buffers | under 10% of cell area | 10.3% (missed) | top-11 (`check-targets`) |
-| top channels between links | at most 12 um | 10.0 um | top-11 |
-| SLVT share | at most 28% of cells | link 25.5%, top 20.0%, block 23.2% | link-08, top-11 |
+| top routing, LVS | clean | pass | top-12 |
 
 ## Status
 
@@ -63,25 +69,27 @@ needs a reason from a report, a review or a failing test.
 Closed: the specification and plan, the review table with its cases, the
 Murphi models, the Python reference model, the RTL of both levels (frozen),
 the self-checking testbench (eleven runs), coverage and mutants in CI, the
-constraints of both levels with their crossing entries, and the link
-partition: routed, filled, streamed and signed off (link-08).
+constraints of both levels with their crossing entries, the link partition
+(routed, filled, streamed and signed off as link-08), and the top routed to
+GDS with every sign-off check run.
 
-Open, with the items in `signoff/pending`:
+Open, with their figures and causes in `signoff/pending`:
 
-- The top. Run top-12 rebuilds it from synthesis against link-08's views and
-  measured insertion (220.0 ps), then the ECO stage and `signoff run
-  signoff/iqr_top.toml`. Top-11 left setup at -2.1 ps on `car_ready` into the
-  carrier output registers and hold at -4.6 ps (SS) and -9.4 ps (FF) on two
-  input ports, which threshold voltage swaps cannot reach.
-- Flat timing and the clock report on the final data of both levels; the last
-  figures (top-09 with link-06) miss skew (128.3 ps) and FF hold (-14.4 ps).
-- Link-08's tree misses the plan's link budget (203.9 to 239.1 ps, spread
-  35.2 ps against 180 to 230 and 30), though the link passes sign-off's own
-  clock checks; its SRAM clock branch landed late with the new synthesis.
-- The top's hold buffers take 10.3% of its cell area (limit 10%), mostly on the
-  520 carrier outputs, which must hold 115 ps after the clock at FF for the DFE.
+- Block skew (118.6 ps against 100). The routed H-tree lands the east links
+  15.8 ps after the west ones, the top's own sinks spread 62 ps, and link-08's
+  tree spreads 35.2 ps (its SRAM branch came out late with the new synthesis).
+- The top's hold buffers (10.4% of its cell area). Most sit on the 520 carrier
+  outputs, which must hold about 115 ps after the clock at FF for the DFE.
   Clocking the carrier output registers later would cut them and also ease the
-  `car_ready` setup path.
+  `car_ready` setup path, which misses by 0.3 ps.
+- `ring_clk` slew at the top's ring node (113.7 ps at TT against 60), on two
+  leaf nets that the tree stage split with wire buffers across the die, and 28
+  data pins over the 0.32 ns slew limit.
+- Hold at FF: one scan input path in the top (-1.8 ps) and the carrier output
+  ports in flat timing (-4.1 ps). The ECO stage swaps flavours only, and these
+  paths have no cell left to slow.
+- The top's `rtl` check (522 of 4,949 registers): the top's synthesis needs the
+  link's early array mapping and renaming, which made the link's check pass.
 
 Weaknesses found and not yet answered: two mutants survive because their
 change reaches no port of the top (the link's ring reset synchronizer stage
