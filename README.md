@@ -90,6 +90,9 @@ Open, with their figures and causes in `signoff/pending`:
   paths have no cell left to slow.
 - The top's `rtl` check (522 of 4,949 registers): the top's synthesis needs the
   link's early array mapping and renaming, which made the link's check pass.
+- `make signoff` has not been run as one command from a clean checkout. Its
+  stages were run one at a time, as `runs/` records, with the link's views
+  and insertion taken from link-08 by the same make targets.
 
 Weaknesses found and not yet answered: two mutants survive because their
 change reaches no port of the top (the link's ring reset synchronizer stage
