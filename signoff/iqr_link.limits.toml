@@ -34,3 +34,9 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram7_128x64 = 1.2
+
+# Outline at 54% placed utilization, near square (about 129 by 129 um)
+[[goal]]
+figure = "die_area_um2"
+min = 16150
+max = 16850

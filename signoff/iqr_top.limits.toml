@@ -69,3 +69,8 @@ min = 256
 [[goal]]
 figure = "bench_marker_latency_cycles"
 max = 24
+
+# Outline: the link row with channels of at most 12 um, and the band to the north
+[[goal]]
+figure = "die_area_um2"
+max = 114500
