@@ -6,13 +6,13 @@ BUILD := $(IQR_ROOT)/build
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci test model model-check bench bench-link coverage mutants early early-link early-top \
+.PHONY: ci test model model-check bench bench-link ring-hold coverage mutants early early-link early-top \
 	signoff signoff-link signoff-top handoff clean
 
 # CI entry point, also the README's test command
 test: ci
 
-ci: model-check bench coverage mutants link-gpl link-check-floorplan early
+ci: model-check bench ring-hold coverage mutants link-gpl link-check-floorplan early
 	@echo "CI: all stages passed"
 
 # Reference model self-test
@@ -27,6 +27,31 @@ model:
 bench:
 	signoff run signoff/iqr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci-top-bench
 	signoff run signoff/iqr_link.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci-link-bench
+
+# The held ring data stays put while its request is up: an assertion bound into every ring
+# crossing, on the RTL, since the sign-off bench may not reach inside the design
+HOLD_OUT := $(BUILD)/ring-hold
+HOLD_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+HOLD_RUNS := ring reset_core reset_ring reset_both
+
+ring-hold:
+	rm -rf $(HOLD_OUT) && mkdir -p $(HOLD_OUT)
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
+		$(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v > $(HOLD_OUT)/fakeram_256x64.v
+	grep -q 'mem\[addr_in\] <= wd_in;' $(HOLD_OUT)/fakeram_256x64.v
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIGNOFF_CORES) \
+		--top-module iqr_tb --Mdir $(HOLD_OUT)/obj -o bench \
+		$(HOLD_OUT)/fakeram_256x64.v sim/fakeram7_128x64.sv tests/xcheck/icg_asap7_model.sv \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(HOLD_RTL) \
+		tb/iqr_tb_pkg.sv tb/iqr_tb.sv tb/iqr_ring_hold.sv > $(HOLD_OUT)/build.log 2>&1
+	for test in $(HOLD_RUNS); do \
+		$(HOLD_OUT)/obj/bench +test=$$test +period_ns=1.0 > $(HOLD_OUT)/$$test.log 2>&1 \
+			&& grep -qx 'BENCH PASS' $(HOLD_OUT)/$$test.log \
+			&& ! grep -q 'BENCH FAIL\|%Error' $(HOLD_OUT)/$$test.log \
+			&& [ $$(grep -c '^ring hold check in ' $(HOLD_OUT)/$$test.log) -eq 5 ] \
+			|| { echo "ring-hold: test=$$test failed, see $(HOLD_OUT)/$$test.log"; exit 1; }; \
+		echo "ring-hold: test=$$test passed"; \
+	done
 
 # Line and branch coverage of the bench's runs, at both levels (on since RTL freeze)
 coverage:

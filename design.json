@@ -75,7 +75,8 @@
       "+test=reset_both",
       "+test=staging",
       "+test=move",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=drops"
     ]
   },
   "spec": "doc/interface.rst",

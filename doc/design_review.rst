@@ -148,5 +148,34 @@ reading of the plan later added the cases N1 and N2, and the bench found N3.
      - medium
      - No design change. The specification guarantees delivery without drops
        up to half a sample per cycle (above the 0.49 of a 491.52 Msps carrier),
-       and words above that are dropped and counted.
-     - ``test=staging`` (contiguous runs of 96 slots)
+       and words above that are dropped and counted in ``DROPS``.
+     - ``test=drops``: this map on link 0 loses 70 words in six frames and
+       ``DROPS`` reads 70, and a carrier on 97 slots beside two on 192
+       arrives whole (bench on the frozen RTL, both levels).
+       ``test=staging`` (contiguous runs of 96 slots)
+   * - M1
+     - A mutant that survives the mutants check (survivor 15 of the link-08
+       sign-off run). The first stage of the link's ``ring_rst_n``
+       synchronizer (``u_ring_reset_sync.stage``) loses its reset, so after
+       every ``ring_rst_n`` but the first the link's ring node leaves reset
+       one ``ring_clk`` edge early.
+     - none
+     - No design change. The change cannot reach a port. The node ahead of
+       each link is reset by the same ``ring_rst_n``, and after it leaves
+       reset it keeps ``ring_out_valid`` low until it has seen
+       ``ring_in_valid`` low and a byte has passed its six registers. No byte
+       reaches the link within six edges of the release, and by then the
+       early and the normal link hold the same state.
+     - nothing at the ports
+   * - M2
+     - A mutant that survives the mutants check (survivor 106 of the top-12
+       sign-off run). The ``waiting`` flag of node 0's crossing
+       (``u_node.u_crossing``) leaves reset set instead of clear.
+     - none
+     - No design change. The flag only decides whether a ``cfg_ack`` that
+       comes without a ``cfg_req`` is taken. The top's register block raises
+       ``cfg_ack`` two cycles after each ``cfg_req`` and is cleared by the
+       same two resets as the crossing's ``clk`` half, so ``cfg_ack`` stays
+       low until the first request after a reset sets the flag in both
+       versions, and its acknowledge then clears it in both.
+     - nothing at the ports

@@ -168,6 +168,10 @@ module iqr_tb;
     longint    last_recv_edge = 0;
     bit        sb_ignore = 0;
 
+    // Lossy words skipped in mid-stream, and the stream index of the first
+    longint    lossy_lost [8];
+    longint    first_loss [8];
+
     function int new_seg(int kind, int link);
       seg_kind.push_back(kind);
       seg_link.push_back(link);
@@ -239,6 +243,9 @@ module iqr_tb;
             return;
           end
           SEG_LOSSY: begin
+            if (first_loss[c] < 0)
+              first_loss[c] = recv_count[c] - 1 + lossy_lost[c];
+            lossy_lost[c]++;
             seg_skipped[s]++;
             exp_pop(c);
           end
@@ -1538,6 +1545,8 @@ module iqr_tb;
         ready_quota[c] = 0;
         recv_count[c] = 0;
         limit_model[c] = 0;
+        lossy_lost[c] = 0;
+        first_loss[c] = -1;
       end
       counters_clear();
     endtask
@@ -2170,6 +2179,7 @@ module iqr_tb;
       bit [7:0]  link_unknown [$];
       bit [7:0]  link_read_only [$];
       int        step;
+      int        busy_nodes [2] = '{0, 2};
 
       note("Node identity: each link's CONTROL differs, limit 0 is 85");
       for (int l = 0; l < 4; l++) begin
@@ -2294,6 +2304,37 @@ module iqr_tb;
       end
       for (int l = 0; l < 4; l++)
         reg_write(l + 1, 8'h00, 64'h0);
+
+      // A read launches as soon as its address is in, so a run cut after the
+      // address leaves the crossing busy for about five ring cycles, and a run
+      // that starts one idle cycle later meets it still busy.
+      note("A transaction that meets a node still busy with a cut read is refused and has no effect");
+      foreach (busy_nodes[i])
+        for (int op = 0; op < 2; op++) begin
+          Txn    cut;
+          int    node;
+          string what;
+          node = busy_nodes[i];
+          what = $sformatf("node %0d write behind a cut read", node);
+          if (op == 1)
+            what = $sformatf("node %0d read behind a cut read", node);
+          cut = make_txn(node, 2'd1, 8'h01, 64'h0);
+          while (cut.bytes.size() > 2)
+            void'(cut.bytes.pop_back());
+          t = make_txn(node, 2'(op), 8'h00, 64'h2);
+          t.gap = 1;
+          ring_send(cut);
+          ring_send(t);
+          ring_wait(cut);
+          ring_wait(t);
+          if (!cut.done || cut.resp.size() != 2)
+            fail($sformatf("node %0d: cut read of 2 bytes gave %0d bytes", node, cut.resp.size()));
+          check_resp(t, node, 2'(op), what);
+          if (t.status() != 8'h02)
+            fail($sformatf("%s: status %h, expected refused", what, t.status()));
+        end
+      reg_expect(0, 8'h00, 64'(limit_model[0]), "CREDIT_LIMIT0 after a refused write behind a cut read");
+      reg_expect(2, 8'h00, 64'h0, "link 1 CONTROL after a refused write behind a cut read");
 
       note("Swap requests with the marker at every offset, links 0 and 1 locked (R4)");
       for (int l = 0; l < 4; l++)
@@ -3463,6 +3504,79 @@ module iqr_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // drops: carriers above half a sample per cycle, words lost and counted
+    // ---------------------------------------------------------------------
+
+    // Contiguous runs at the grant cap of one sample per cycle lose grant slots
+    // to bank-busy marks, so their staging queues fill and words are dropped.
+    // Every lost word must be counted in DROPS, and a carrier at half a sample
+    // per cycle beside them must still arrive whole.
+    task test_drops();
+      Frame      f;
+      bit [63:0] value;
+      int        sent [6];
+      longint    lost [6];
+      longint    link_lost;
+      longint    index;
+      bit [7:0]  lossy [2];
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+
+      // link 0, the map of N3: carriers 0 to 2 on runs of 192 slots
+      // link 1: carriers 3 and 4 on 192 slots each, carrier 5 on 97
+      for (int k = 0; k < 512; k++)
+        map_set(0, k, k / 192);
+      for (int k = 0; k < 481; k++)
+        map_set(1, k, (k < 384) ? 3 + k / 192 : 5);
+      lossy = '{8'b0000_0111, 8'b0001_1000};
+      bring_up(4'b0011, 4'b0011, 261);
+      for (int c = 0; c < 6; c++)
+        note(rate_text(c / 3, c));
+
+      for (int i = 0; i < 6; i++)
+        for (int l = 0; l < 2; l++) begin
+          f = build_frame(l, 1'b1);
+          f.lossy_mask = lossy[l];
+          custom_q[l].push_back(f);
+        end
+      run_frames(4'b0011, 6);
+      final_checks(4'b0011);
+
+      // words sent, from the maps, against words delivered and DROPS
+      for (int c = 0; c < 6; c++) begin
+        sent[c] = 0;
+        for (int k = 0; k < 512; k++)
+          if (map_next[c / 3][k][7] && map_next[c / 3][k][2:0] == 3'(c))
+            sent[c]++;
+        sent[c] = 6 * sent[c] / 2;
+        lost[c] = sent[c] - recv_count[c];
+        note($sformatf("carrier %0d on link %0d: %0d of %0d words delivered, %0d lost", c, c / 3, recv_count[c], sent[c], lost[c]));
+        if (lost[c] < 0)
+          fail($sformatf("carrier %0d: %0d more words delivered than sent", c, -lost[c]));
+      end
+      for (int l = 0; l < 2; l++) begin
+        link_lost = 0;
+        for (int c = 3 * l; c < 3 * l + 3; c++)
+          link_lost += lost[c];
+        reg_read(l + 1, 8'h0A, value);
+        note($sformatf("link %0d DROPS %0d", l, value));
+        if (value != 64'(link_lost))
+          fail($sformatf("link %0d DROPS reads %0d, but %0d words were lost", l, value, link_lost));
+        if (l == 0 && link_lost == 0)
+          fail("the map of N3 lost no words, so the case was not reached");
+      end
+
+      // a queue of 128 words cannot be full before its carrier's word 128
+      for (int c = 0; c < 6; c++)
+        if (lost[c] > 0) begin
+          index = (first_loss[c] >= 0) ? first_loss[c] : recv_count[c];
+          note($sformatf("carrier %0d lost its word %0d first", c, index));
+          if (index < 128)
+            fail($sformatf("carrier %0d lost its word %0d, before its staging queue could hold 128 words", c, index));
+        end
+    endtask
+
+    // ---------------------------------------------------------------------
     // vectors: lane words and expected carrier words from the reference model
     // ---------------------------------------------------------------------
 
@@ -3563,6 +3677,7 @@ module iqr_tb;
         "move":         limit_ns = 250.0e3;
         "vectors":      limit_ns = 250.0e3;
         "backpressure": limit_ns = 250.0e3;
+        "drops":        limit_ns = 60.0e3;
         default:        limit_ns = 500.0e3;
       endcase
       fork
@@ -3585,6 +3700,7 @@ module iqr_tb;
         "staging":      test_staging();
         "move":         test_move();
         "vectors":      test_vectors();
+        "drops":        test_drops();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       finish_test();
