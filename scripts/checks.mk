@@ -19,8 +19,15 @@ LINK_FINAL_ODB ?= $(IQR_ROOT)/build/flow/iqr_link/results/asap7/iqr_link/base/6_
 LINK_PLACED_ODB ?= $(IQR_ROOT)/build/flow/iqr_link/results/asap7/iqr_link/base/3_place.odb
 TOP_FINAL_ODB ?= $(IQR_ROOT)/build/topflow/results/asap7/iqr_top/eco/6_final.odb
 
+# Flat timing and the clock report write their text where these name, and FLAT_RUN (the run
+# names, such as top-12 with link-08) heads both files.
+FLAT_OUT ?= $(OWN_BUILD)/flat_timing
+FLAT_EXCERPT ?= $(FLAT_OUT)/excerpt.txt
+CLOCK_REPORT ?= $(OWN_BUILD)/clock_report.txt
+FLAT_RUN ?=
+
 FLAT_ENV = FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LINK_NETLIST=$(LINK_NETLIST) \
-	FLAT_TOP_SPEF='$(TOP_SPEF)' FLAT_LINK_SPEF='$(LINK_SPEF)'
+	FLAT_TOP_SPEF='$(TOP_SPEF)' FLAT_LINK_SPEF='$(LINK_SPEF)' FLAT_RUN='$(FLAT_RUN)'
 
 .PHONY: own-checks xcheck xcheck-rtl xcheck-netlist scan-shift flat-timing clock-report check-targets
 
@@ -42,14 +49,14 @@ scan-shift:
 	SCAN_OUT=$(OWN_BUILD)/scan/link $(IQR_ROOT)/scripts/scan_shift.sh link $(LINK_NETLIST)
 	SCAN_OUT=$(OWN_BUILD)/scan/top $(IQR_ROOT)/scripts/scan_shift.sh top $(TOP_NETLIST) $(LINK_NETLIST)
 
-# Setup and hold of the flat design, SS and FF, both modes
+# Setup and hold of the flat design, SS and FF, both modes, with the boundary classes' excerpt
 flat-timing:
-	$(FLAT_ENV) FLAT_OUT=$(OWN_BUILD)/flat_timing \
+	$(FLAT_ENV) FLAT_OUT=$(FLAT_OUT) FLAT_EXCERPT=$(FLAT_EXCERPT) \
 		sta -no_init -no_splash -threads 4 -exit $(IQR_ROOT)/scripts/flat_timing.tcl
 
-# Insertion delay and skew of clk on the flat design at SS
+# Insertion delay and skew of clk on the flat design at SS, by level, link, SRAM and top group
 clock-report:
-	$(FLAT_ENV) CLOCK_REPORT=$(OWN_BUILD)/clock_report.txt \
+	$(FLAT_ENV) CLOCK_REPORT=$(CLOCK_REPORT) \
 		sta -no_init -no_splash -threads 4 -exit $(IQR_ROOT)/scripts/clock_report.tcl
 
 # Hold buffer area, SLVT share, link outline, link channels and clock slew

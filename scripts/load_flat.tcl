@@ -87,8 +87,10 @@ proc load_flat {corner mode scratch {constraints ""}} {
     fail "read_spef: $message"
   }
 
-  # The SDC sets the port loads, which take effect once the SPEF is read again.
+  # The SDC sets the port loads, which take effect once the SPEF is read again. Its corner
+  # dependent figures (the DFE's hold offset) take the corner from SIGNOFF_CORNER.
   set ::clock_tree_built 1
+  set ::SIGNOFF_CORNER $corner
   if {[catch {uplevel #0 [list source $constraints/iqr_top_$mode.sdc]} message]} {
     fail "iqr_top_$mode.sdc: $message"
   }
