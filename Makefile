@@ -91,3 +91,4 @@ clean:
 include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
+include flow/handoff.mk
