@@ -78,6 +78,10 @@ export POST_DETAIL_PLACE_TCL = $(IQR_SCRIPTS)/link_post_detail_place.tcl
 # The tree's stages are lightly loaded (fanout 2 to 20), where BUFx24 is mostly intrinsic
 # delay, so the tree is built of BUFx16f in SLVT to meet the latency budget.
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
+# Clusters of at most 12 sinks within 25 um: the ungated tree's leaves then spread 21 ps at the
+# tree stage, against 24 with the default clusters.
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 25
 export PRE_CTS_TCL = $(IQR_SCRIPTS)/link_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IQR_SCRIPTS)/link_post_cts.tcl

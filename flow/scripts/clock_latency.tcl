@@ -85,6 +85,37 @@ set spread [expr {$maximum - $minimum}]
 set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
 puts [format "clock latency: %d sinks, %.1f to %.1f ps, mean %.1f, spread %.1f" \
   [llength $all] $minimum $maximum $mean $spread]
+# The same sinks with the pin driven as the top's H-tree leaf drives it (a BUFx12f, about 23 ps
+# of slew at SS) rather than through the port's driving cell, which the top's tree is built to
+set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports clk]
+set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+set port_arrival [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [get_nets [$port_net getName]] \
+  -filter "direction==input && is_hierarchical==0"] {get_property $pin arrival_max_rise}]]
+set from_pin {}
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set latency_ps {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
+        lappend latency_ps [expr {[$path arrival] * 1e12 - $port_arrival}]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $latency_ps]} {
+    lappend from_pin [expr {([tcl::mathfunc::min {*}$latency_ps] + [tcl::mathfunc::max {*}$latency_ps]) / 2}]
+  }
+}
+set pin_mean [expr {[tcl::mathop::+ {*}$from_pin] / [llength $from_pin]}]
+set channel [open $::env(REPORTS_DIR)/${stage}_clock_insertion.txt w]
+puts $channel [format "%.1f" $pin_mean]
+close $channel
+puts [format "clock latency from the pin, driven as by the top's tree: %.1f to %.1f ps, mean %.1f" \
+  [tcl::mathfunc::min {*}$from_pin] [tcl::mathfunc::max {*}$from_pin] $pin_mean]
+
 if {$minimum < $lowest || $maximum > $highest || $spread > $spread_limit} {
   error [format "clock latency: %.1f to %.1f ps (spread %.1f) is outside %.0f to %.0f ps with %.0f of spread" \
     $minimum $maximum $spread $lowest $highest $spread_limit]

@@ -95,3 +95,225 @@ proc attach_macro_clocks {clock_port} {
     incr index
   }
 }
+
+# Mean clk arrival (slow corner, as the session's derates give it) below each leaf driver: the
+# cells that drive register clock pins, and the SRAM buffers with their one pin
+proc leaf_arrivals {} {
+  set leaves {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in {iqr_link} ||
+        [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] \
+      -filter "direction==output && is_hierarchical==0"]
+    if {[llength $driver]} {
+      dict lappend leaves [sta::sta_to_db_inst [get_cells -of_objects $driver]] \
+        [get_property $pin arrival_max_rise]
+    }
+  }
+  return [dict map {name arrivals} $leaves {
+    expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+  }]
+}
+
+proc refresh_clock_timing {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+# The next slower threshold voltage flavour of a master, or ""
+proc slower_flavour {master} {
+  if {[regexp {^(.*)_SL$} $master -> base]} {
+    return ${base}_L
+  }
+  if {[regexp {^(.*)_L$} $master -> base]} {
+    return ${base}_R
+  }
+  return ""
+}
+
+# An SRAM buffer that comes more than 5 ps after the median leaf moves one level up, beside the
+# parent of its leaf buffer. Beside the leaf, the net that reaches out to a staging bank's pin
+# put it 15 to 20 ps after the registers; one level up it comes some 15 ps early, and the tree
+# padding brings it in.
+proc raise_macro_clocks {{pattern clkbuf_macro_*}} {
+  set block [ord::get_db_block]
+  refresh_clock_timing
+  set leaves [leaf_arrivals]
+  set means [lsort -real [dict values $leaves]]
+  set median [lindex $means [expr {[llength $means] / 2}]]
+  foreach buffer [$block getInsts] {
+    if {![string match $pattern [$buffer getName]] || ![dict exists $leaves $buffer]} {
+      continue
+    }
+    set arrival [dict get $leaves $buffer]
+    set leaf_net [[$buffer findITerm A] getNet]
+    set driver [$leaf_net getFirstOutput]
+    if {$arrival < $median + 5.0 || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      puts [format "clock tree: %s stays on %s, %.1f ps against the median leaf %.1f" \
+        [$buffer getName] [$leaf_net getName] $arrival $median]
+      continue
+    }
+    set parent_net [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent_net
+    puts [format "clock tree: %s moved from %s to %s, %.1f ps against the median leaf %.1f" \
+      [$buffer getName] [$leaf_net getName] [$parent_net getName] $arrival $median]
+  }
+}
+
+# LATE_OFFSET for a leaf below a cell that matches LATE_PATTERN, else 0
+proc leaf_offset {leaf late_pattern late_offset} {
+  if {$late_pattern eq ""} {
+    return 0.0
+  }
+  set inst $leaf
+  while {$inst ne "NULL"} {
+    if {[string match $late_pattern [$inst getName]]} {
+      return $late_offset
+    }
+    set driver [[[clock_input $inst] getNet] getFirstOutput]
+    set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  }
+  return 0.0
+}
+
+# Clock input of a tree cell: A of a buffer, CLK of a clock gate
+proc clock_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+# COUNT pad buffers in front of a tree cell, beside it
+proc pad_in_front {inst count} {
+  variable pad_count
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+  set input [clock_input $inst]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set source [$input getNet]
+    set pad [odb::dbInst_create $block $master clkpad_$pad_count]
+    set net [odb::dbNet_create $block clkpad_${pad_count}_net]
+    $net setSigType CLOCK
+    [$pad findITerm A] connect $source
+    $input disconnect
+    $input connect $net
+    [$pad findITerm Y] connect $net
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set input [$pad findITerm A]
+    incr pad_count
+  }
+}
+
+# Tree padding: every leaf driver (and SRAM buffer) is brought towards the arrival that 98% of
+# the leaves reach. Top down, each tree cell gets as many pad buffers in front as the earliest
+# leaf below it allows, less what its ancestors got, so one pad serves a whole early subtree.
+# Leaves left within a step then go to the next slower threshold voltage. A step is a pad's
+# delay, measured after the first round. Leaves below a cell whose name matches LATE_PATTERN aim
+# LATE_OFFSET ps after the target.
+proc pad_clock_tree {rounds {late_pattern ""} {late_offset 0.0}} {
+  variable pad_count
+  set pad_count 0
+  set block [ord::get_db_block]
+  set step 11.0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    refresh_clock_timing
+    set leaves [leaf_arrivals]
+    set means [lsort -real [dict values $leaves]]
+    if {$round == 1} {
+      set aims [lsort -real [dict values [dict map {leaf mean} $leaves {
+        expr {$mean - [leaf_offset $leaf $late_pattern $late_offset]}
+      }]]]
+      set target [lindex $aims [expr {int(0.98 * ([llength $aims] - 1))}]]
+    }
+
+    # Tree cells and their parents, from the leaves up
+    set parent {}
+    set below {}
+    dict for {leaf mean} $leaves {
+      set deficit [expr {$target + [leaf_offset $leaf $late_pattern $late_offset] - $mean}]
+      set inst $leaf
+      while {1} {
+        if {![dict exists $below $inst] || [dict get $below $inst] > $deficit} {
+          dict set below $inst $deficit
+        }
+        set driver [[[clock_input $inst] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        dict set parent $inst [$driver getInst]
+        set inst [$driver getInst]
+      }
+    }
+
+    # Top down: what each cell's ancestors gave it, and its own pads
+    set given {}
+    set padded 0
+    set cells [dict keys $below]
+    set depth {}
+    foreach inst $cells {
+      set level 0
+      set node $inst
+      while {[dict exists $parent $node]} {
+        set node [dict get $parent $node]
+        incr level
+      }
+      lappend depth [list $level $inst]
+    }
+    foreach entry [lsort -integer -index 0 $depth] {
+      set inst [lindex $entry 1]
+      set carried [expr {[dict exists $parent $inst] ? [dict get $given [dict get $parent $inst]] : 0.0}]
+      set count [expr {int(floor(([dict get $below $inst] - $carried + 1.0) / $step))}]
+      if {$count > 0 && [clock_input $inst] ne "NULL"} {
+        pad_in_front $inst $count
+        set carried [expr {$carried + $count * $step}]
+        incr padded $count
+      }
+      dict set given $inst $carried
+    }
+
+    # Leaves within a step: slower flavours
+    set swapped 0
+    if {$round == $rounds} {
+      foreach pass {1 2} {
+        refresh_clock_timing
+        dict for {leaf mean} [leaf_arrivals] {
+          if {$target + [leaf_offset $leaf $late_pattern $late_offset] - $mean < 3.0} {
+            continue
+          }
+          set slower [[ord::get_db] findMaster [slower_flavour [[$leaf getMaster] getName]]]
+          if {$slower ne "NULL"} {
+            $leaf swapMaster $slower
+            incr swapped
+          }
+        }
+      }
+    }
+    detailed_placement
+    puts [format "clock tree: padding round %d, leaves %.1f to %.1f ps, target %.1f, %d pads (step %.1f ps), %d slower" \
+      $round [lindex $means 0] [lindex $means end] $target $padded $step $swapped]
+    if {$round == 1} {
+      refresh_clock_timing
+      set after [leaf_arrivals]
+      set gains {}
+      dict for {leaf mean} $leaves {
+        set pads [expr {[dict get $given $leaf]}]
+        if {$pads > 0 && [dict exists $after $leaf]} {
+          lappend gains [expr {([dict get $after $leaf] - $mean) / ($pads / $step)}]
+        }
+      }
+      if {[llength $gains]} {
+        set step [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+      }
+    }
+  }
+  refresh_clock_timing
+  set means [lsort -real [dict values [leaf_arrivals]]]
+  puts [format "clock tree: %d pad buffers, leaves %.1f to %.1f ps" $pad_count [lindex $means 0] [lindex $means end]]
+}

@@ -4,14 +4,11 @@
 source $::env(IQR_SCRIPTS)/clock_tree.tcl
 attach_macro_clocks clk
 
-# The routed tree comes out about 13 ps faster than the placement estimate shows, which put
-# its earliest sinks under 180 ps. The two buffers on the port's net carry every sink, so they
-# go to RVT: every latency moves up by about 15 ps and the spread stays as built.
-set port_net [[[ord::get_db_block] findBTerm clk] getNet]
-foreach root [get_cells -of_objects [get_pins -of_objects [get_nets [$port_net getName]] \
-    -filter "direction==input && is_hierarchical==0"]] {
-  replace_cell $root [regsub {_SL$} [get_property $root ref_name] _R]
-}
+# The builder balances the trees below the clock gates against the ungated tree only coarsely,
+# which left link-08's sinks 35 ps apart (SRAMs latest). The late SRAM buffers move up a level,
+# and the early subtrees are padded.
+raise_macro_clocks
+pad_clock_tree 3
 detailed_placement
 
 # Latencies are measured with the clock wires estimated, before the SDC reads them.
