@@ -65,9 +65,14 @@ link-clock-latency:
 		RUN_SCRIPT=$(IQR_ROOT)/flow/scripts/clock_latency.tcl \
 		RUN_LOG_NAME_STEM=clock_latency_$(LINK_CLOCK_STAGE)
 
-link-image: link-final
-	$(PYTHON_EXE) $(IQR_ROOT)/flow/scripts/link_image.py $(LINK_RESULTS)/6_final.gds \
-		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(FLOW_BUILD)/iqr_link.png
+# Picture of a link database: SRAMs, placement density and the clock trees, without routing.
+# The database is a prerequisite, not link-final, so that pointing FLOW_BUILD at another run
+# folder never starts its flow.
+LINK_IMAGE_ODB ?= $(LINK_RESULTS)/6_final.odb
+link-image: $(LINK_IMAGE_ODB)
+	QT_QPA_PLATFORM=offscreen IQR_ROOT=$(IQR_ROOT) IQR_IMAGE_ODB=$(LINK_IMAGE_ODB) \
+		IQR_IMAGE=$(FLOW_BUILD)/iqr_link.png openroad -no_init -no_splash -threads $(FLOW_CORES) \
+		-exit $(IQR_ROOT)/flow/scripts/link_image.tcl
 
 # Floorplan and scan targets, held against the placed database
 link-check-floorplan: link-place
