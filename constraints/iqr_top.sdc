@@ -22,16 +22,23 @@ set ring_outside [at_mean_arrival ring_clk]
 
 # The PHY and the DFE hang off the same root, 595 ps down at the slow corner, 185 ps after the
 # planned mean sink of 410 ps. Inputs from them add the offset to their max delay, and the
-# carrier outputs take it as a negative min. The DFE's tree is taken to scale with the block's
-# own, so the min uses 185/410 of the block's mean latency at each corner: 185 ps with ideal
-# clocks, about 115 ps at FF on the built tree. A fixed 185 ps at FF asked for about five hold
-# buffers on each of the 520 carrier outputs. A session with several corners (the flow's) takes
-# the fastest corner's mean.
+# carrier outputs take it as a negative min. The DFE's tree scales with the block's own, 0.60 at
+# FF and 0.75 at TT as a BUFx12f does in the kit's tables, so the offset is fixed at each
+# corner. The level and the flat analysis then use the same figure. A session of the flow holds
+# several corners and repairs hold at the fast one, so it takes the FF figure.
+set dfe_hold_offsets {SS 185.0 TT 139.0 FF 111.0}
 proc dfe_hold_offset {} {
-  if {[catch {mean_clock_arrival clk} mean]} {
-    set mean [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {mean_clock_arrival clk $corner}]]
+  if {[info exists ::SIGNOFF_CORNER]} {
+    set corner $::SIGNOFF_CORNER
+  } elseif {[info exists ::env(SIGNOFF_CORNER)]} {
+    set corner $::env(SIGNOFF_CORNER)
+  } else {
+    set corner FF
   }
-  return [expr {$mean == 0 ? 185.0 : 185.0 / 410.0 * $mean}]
+  if {![dict exists $::dfe_hold_offsets $corner]} {
+    error "dfe_hold_offset: no DFE offset for corner $corner"
+  }
+  return [dict get $::dfe_hold_offsets $corner]
 }
 
 set lanes [get_ports {lane_data[*] lane_valid[*]}]

@@ -120,28 +120,38 @@ into the band and splits there into an H-tree to the four link clock pins,
 matched in length, and a branch for the top's own flops and SRAMs. SRAM clock
 pins hang on the register tree, not on a tree of their own.
 
+Skew is judged on the flat extracted design at the slow corner with the 5%
+derate, late at the latest sink and early at the earliest. The derate alone
+takes 0.05 x 2 x 440 = 44 ps at the 440 ps of insertion that top-12 reached,
+and the early analysis also propagates faster slews through the 15 or so
+stages of the path, which took another 15 ps there: the nominal spread of
+59.4 ps read as 118.6 ps of skew. That leaves about 40 ps of nominal spread
+over every sink of the block, shared among four parts.
+
 .. list-table::
    :header-rows: 1
 
-   * - segment (slow corner, no derate)
+   * - part of the nominal spread (slow corner, no derate)
      - budget
-   * - link clock pin to every link sink, SRAMs included
-     - 180 to 230 ps, 30 ps spread within the link
-   * - top clock port to each link clock pin
-     - 140 to 230 ps, matched within 10 ps
-   * - top clock port to the top's own sinks
-     - the mean link sink latency, within 15 ps
-   * - spread over every sink of the block
-     - 50 ps
-   * - any sink
-     - 460 ps at most
+     - what sets it
+   * - the link's own sinks, SRAMs included
+     - 20 ps, inside 180 to 230 ps from the link clock pin
+     - the link's tree, padded below the early clock gates and subtrees
+   * - the four link clock pins
+     - matched within 5 ps, 140 to 230 ps from the top clock port
+     - the H-tree, routed on M6 and M7 with double width and spacing
+   * - the top's own register groups and SRAMs
+     - within 5 ps of the mean link sink
+     - the group padding and the delay chain ahead of the top's H-tree
+   * - the carrier output stages
+     - 15 ps after the top's mean (``IQR_OUTPUT_OFFSET``)
+     - ``car_ready`` reaches their enable late in the cycle, and the DFE needs hold after them
 
-Skew is judged on the flat extracted design at the slow corner with the 5%
-derate, late at the latest sink and early at the earliest. At a mean insertion
-of about 410 ps the derate adds 0.05 x 2 x 410 = 41 ps, so 50 ps of nominal
-spread gives about 91 ps against the 100 ps limit. The latest sink at 460 ps
-becomes 483 ps with the late derate, and the port's driving cell adds about
-25 ps, which leaves about 85 ps under the 595 ps insertion limit.
+With the link's sinks 20 ps apart around their mean, the output stages end
+about 25 ps above the earliest link sink, and a pin mismatch of 5 ps brings the
+block to about 30 ps of nominal spread, or about 90 ps of skew. The latest
+sink stays under 460 ps, which the late derate and the port's driving cell
+take to about 510 ps against the 595 ps insertion limit.
 
 The PHY and the DFE are clocked 595 ps after the root, later than the block's
 mean sink. The port delays count from the block's mean arrival, so the lane and

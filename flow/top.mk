@@ -17,14 +17,19 @@ TOP_LINK_SDC = $(IQR_ROOT)/constraints/iqr_link.sdc
 TOP_ABSTRACT ?= $(TOP_BUILD)/link_abstract
 
 # The link's insertion from its clk pin to its sinks, ps at the slow corner: the mean of the link's
-# clock latency report (make link-clock-latency) once its tree is built, the budget's midpoint
-# until then (plan: 180 to 230 ps). A link
-# database without a tree gets it as an ideal latency in its views, and the clock pin load of a
-# tree root. The other corners scale as a BUFx12f does in the kit's tables: 0.60 at FF, which
-# the top's own tree matches, and 0.75 at TT (the view that sign-off's typical corner reads).
-TOP_LINK_LATENCY_REPORT ?= $(FLOW_BUILD)/iqr_link/reports/asap7/iqr_link/base/6_final_clock_latency.rpt
-TOP_LINK_MEASURED = $(shell awk 'NR > 1 {sum += $$1; count++} END {if (count) printf "%.1f", sum / count}' \
-	$(TOP_LINK_LATENCY_REPORT) 2>/dev/null)
+# clock latency report (make link-clock-latency) with the pin driven as the top's H-tree drives
+# it, once the link's tree is built; the budget's midpoint until then (plan: 180 to 230 ps). The
+# top's registers are built that far after the link pins, less TOP_LINK_ROUTED_OFFSET: routing
+# shortens the top's deeper register paths more than the H-tree's path to the link pins. top-12
+# was built 204.7 ps after the pins at the tree stage and met the flat mean link sink within
+# 0.5 ps, where link-08's insertion read 211.5 ps. A link database without a tree gets the
+# insertion as an ideal latency in its views, and the clock pin load of a tree root. The other
+# corners scale as a BUFx12f does in the kit's tables: 0.60 at FF, which the top's own tree
+# matches, and 0.75 at TT (the view that sign-off's typical corner reads).
+TOP_LINK_INSERTION_FILE ?= $(FLOW_BUILD)/iqr_link/reports/asap7/iqr_link/base/6_final_clock_insertion.txt
+TOP_LINK_ROUTED_OFFSET ?= 7
+TOP_LINK_MEASURED = $(shell awk -v offset=$(TOP_LINK_ROUTED_OFFSET) '{printf "%.1f", $$1 - offset}' \
+	$(TOP_LINK_INSERTION_FILE) 2>/dev/null)
 TOP_LINK_INSERTION ?= $(or $(TOP_LINK_MEASURED),205)
 TOP_LINK_LATENCY_slow ?= $(TOP_LINK_INSERTION)
 TOP_LINK_LATENCY_fast ?= 125
@@ -71,7 +76,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/iqr_top/base
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/iqr_top/base
 
-.PHONY: link-abstract top-synth top-floorplan top-place top-cts top-route top-final top-timing \
+.PHONY: link-abstract top-synth top-floorplan top-place top-cts top-grt top-grt-report top-route top-final top-timing \
 	top-image top-clean
 
 link-abstract: $(TOP_ABSTRACT_FILES)
@@ -87,6 +92,14 @@ top-place: $(TOP_ABSTRACT_FILES)
 
 top-cts: $(TOP_ABSTRACT_FILES)
 	$(ORFS_TOP) cts
+
+# Global route alone, to judge overflow, timing and the clock match before detailed route
+top-grt: $(TOP_ABSTRACT_FILES)
+	$(ORFS_TOP) grt
+
+# Clock latencies, functional timing and clock slews at global route (5_1_grt_judge.rpt)
+top-grt-report:
+	$(ORFS_TOP) run RUN_SCRIPT=$(IQR_ROOT)/flow/iqr_top/grt_report.tcl RUN_LOG_NAME_STEM=5_1_grt_judge
 
 top-route: $(TOP_ABSTRACT_FILES)
 	$(ORFS_TOP) route

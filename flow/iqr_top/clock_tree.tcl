@@ -25,6 +25,7 @@ proc clock_tree::buffer {name master x y input} {
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
   lappend buffers $buffer
@@ -124,4 +125,61 @@ proc clock_tree::h_tree {prefix source x y xs} {
     }
   }
   return $leaves
+}
+
+# Centre of a group of sinks {iterm x y}
+proc clock_tree::centre {group} {
+  return [list [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}] \
+    [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]]
+}
+
+# SINKS {iterm x y} in groups by location: k-means from k = 1 up, seeded farthest first, until
+# every sink lies within RADIUS (DBU, Manhattan) of its group's centre
+proc clock_tree::sink_groups {sinks radius} {
+  set seeds [list [lrange [lindex [lsort -integer -index 1 $sinks] 0] 1 2]]
+  for {set count 1} {$count <= 6} {incr count} {
+    # Each further seed is the sink farthest from the seeds so far.
+    while {[llength $seeds] < $count} {
+      set farthest {}
+      set distance -1
+      foreach sink $sinks {
+        set nearest [tcl::mathfunc::min {*}[lmap seed $seeds {
+          expr {abs([lindex $sink 1] - [lindex $seed 0]) + abs([lindex $sink 2] - [lindex $seed 1])}
+        }]]
+        if {$nearest > $distance} {
+          set distance $nearest
+          set farthest [lrange $sink 1 2]
+        }
+      }
+      lappend seeds $farthest
+    }
+    set centres $seeds
+    for {set round 0} {$round < 10} {incr round} {
+      set groups [lrepeat [llength $centres] {}]
+      foreach sink $sinks {
+        set best 0
+        set nearest inf
+        foreach centre $centres index [lsearch -all $centres *] {
+          set distance [expr {abs([lindex $sink 1] - [lindex $centre 0]) + abs([lindex $sink 2] - [lindex $centre 1])}]
+          if {$distance < $nearest} {
+            set nearest $distance
+            set best $index
+          }
+        }
+        lset groups $best [concat [lindex $groups $best] [list $sink]]
+      }
+      set groups [lsearch -all -inline -not -exact $groups {}]
+      set centres [lmap group $groups {centre $group}]
+    }
+    set widest 0
+    foreach group $groups centre $centres {
+      foreach sink $group {
+        set widest [expr {max($widest, abs([lindex $sink 1] - [lindex $centre 0]) + abs([lindex $sink 2] - [lindex $centre 1]))}]
+      }
+    }
+    if {$widest <= $radius} {
+      break
+    }
+  }
+  return $groups
 }

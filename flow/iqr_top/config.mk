@@ -45,6 +45,10 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+# Register arrays mapped as the RTL is read, and flip-flops named again before mapping, as in
+# the link, so that every register keeps its RTL name for the equivalence checks
+export SYNTH_CANONICALIZE_TCL = $(IQR_SCRIPTS)/synth_map_arrays.tcl
+export SYNTH_SCRIPT = $(IQR_SCRIPTS)/synth_named.tcl
 
 # Floorplan: the link row along the south edge and a 70 um band above it. DIE_AREA, CORE_AREA,
 # IQR_LINK_CHANNEL and IQR_LINK_SOUTH follow the link's size and come from outline.py on make's
@@ -65,6 +69,9 @@ export POST_PDN_TCL = $(IQR_SCRIPTS)/link_post_pdn.tcl
 
 # Placement
 export PLACE_DENSITY ?= 0.60
+# Sign-off found 28 data pins over the slew limit after scan stitching, where the flow's own
+# parasitics had them under it. Slews are repaired with 10% to spare, as in the link.
+export SLEW_MARGIN = 10
 export PRE_GLOBAL_PLACE_TCL = $(IQR_TOP_SCRIPTS)/pre_global_place.tcl
 # Scan chains 16 to 19, the scan enable tree and the constraint check
 export POST_GLOBAL_PLACE_TCL = $(IQR_TOP_SCRIPTS)/post_global_place.tcl
@@ -85,13 +92,21 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L
 export IQR_CLOCK_TRUNK_STAGES = 3
 export IQR_LINK_INSERTION ?= 205
-export IQR_OUTPUT_OFFSET = 25
-export HOLD_SLACK_MARGIN = 5
+export IQR_OUTPUT_OFFSET = 15
+# The planned mean sink at SS, from which the SDC's PHY and DFE offsets count, and what the tree
+# stage's estimate reads above global routing
+export IQR_BLOCK_MEAN = 410
+export IQR_ESTIMATE_BIAS = 19
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Routing: signals on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The trunk, the H-trees and the other clock nets above the leaves route on M6 and M7. On M2 to
+# M5 the H-tree's east branches took longer detours than the west ones and clocked u_link2 and
+# u_link3 15.8 ps later.
+export MIN_CLK_ROUTING_LAYER = M6
 export PRE_FINAL_REPORT_TCL = $(IQR_TOP_SCRIPTS)/pre_final_report.tcl
 
 # Stream: the links' layout once the link is routed; until then their cells stay empty.

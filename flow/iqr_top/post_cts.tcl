@@ -81,8 +81,7 @@ foreach pin $ring_pins leaf [clock_tree::h_tree ring_clk_h $net $ring_root $ring
 # then on. Then, in three rounds on a legal placement, each group is brought to the latest
 # group's mean. Each group's step per buffer is measured once its count has changed (25 ps until
 # then), and a count only changes where that gains more than half a step. The carrier output
-# stages aim IQR_OUTPUT_OFFSET later: their clock gate's enable comes from car_ready, late in
-# the cycle, and the gate is clocked a subtree ahead of its registers.
+# registers aim IQR_OUTPUT_OFFSET later: car_ready reaches their enable late in the cycle.
 set groups [dict keys [clock_tree::group_means]]
 set padding {}
 foreach group $groups {
@@ -100,7 +99,7 @@ for {set round 1} {$round <= 3} {incr round} {
   puts [format "clock tree: padding round %d, groups %.1f to %.1f ps, target %.1f ps" $round \
     [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target]
   dict for {group mean} $means {
-    set goal [expr {[string match "*u_output_gate*" $group] ? $target + $::env(IQR_OUTPUT_OFFSET) : $target}]
+    set goal [expr {[string match "clk_column_*_outputs" $group] ? $target + $::env(IQR_OUTPUT_OFFSET) : $target}]
     set count [dict get $padding $group]
     if {[dict exists $last $group]} {
       lassign [dict get $last $group] last_count last_mean
@@ -122,6 +121,16 @@ set means [clock_tree::group_means]
 puts [format "clock tree: %d padding buffers, groups %.1f to %.1f ps" \
   [tcl::mathop::+ {*}[dict values $padding]] \
   [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+
+# Fine balance
+# The padding above moves whole groups in steps of about 25 ps, and the carrier buffer SRAMs hang
+# beside the nearest leaf, up to 27 ps after the registers (top-12). Late SRAM buffers move up a
+# level, and the early subtrees and leaves are padded in steps of about 12 ps, the output stages
+# aiming IQR_OUTPUT_OFFSET later.
+source $::env(IQR_SCRIPTS)/clock_tree.tcl
+raise_macro_clocks clk_sram_*
+pad_clock_tree 3 clk_column_*_outputs $::env(IQR_OUTPUT_OFFSET)
+detailed_placement
 
 # Chain length
 # Equal chains ahead of the top's H-tree grow until the registers' mean latency reaches the link
@@ -180,6 +189,95 @@ if {$error > 0} {
 }
 detailed_placement
 
+# Trim
+# A chain buffer is about 25 ps, so the registers can still be half of that from their target.
+# The top's H-tree and column drivers go one level at a time to the next faster or slower
+# threshold voltage flavour while that brings them nearer.
+set block [ord::get_db_block]
+set levels {}
+foreach pattern {clk_top_h_*_0 clk_top_h_*_1 clk_top_h_[0-9] clk_column_*} {
+  set level {}
+  foreach buffer $clock_tree::buffers {
+    if {[string match $pattern [$buffer getName]]} {
+      lappend level $buffer
+    }
+  }
+  lappend levels $level
+}
+set error [tree_error]
+foreach level $levels {
+  if {abs($error) < 2.0} {
+    break
+  }
+  set swaps {}
+  foreach buffer $level {
+    set master [[$buffer getMaster] getName]
+    set flavour [expr {$error > 0 ? [regsub {_L$} $master _R] : [regsub {_L$} $master _SL]}]
+    if {$flavour ne $master} {
+      dict set swaps $buffer [list $master $flavour]
+      $buffer swapMaster [[ord::get_db] findMaster $flavour]
+    }
+  }
+  set next [tree_error]
+  if {abs($next) >= abs($error)} {
+    dict for {buffer masters} $swaps {
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $masters 0]]
+    }
+    break
+  }
+  puts [format "clock tree: %d buffers of the top's tree to %s, registers %.1f ps from their target" \
+    [dict size $swaps] [expr {$error > 0 ? "RVT" : "SLVT"}] $next]
+  set error $next
+}
+
+# Block mean
+# The SDC's PHY and DFE offsets count from the planned mean sink of IQR_BLOCK_MEAN at SS. Delay
+# buffers ahead of the H-trees' root bring the registers' mean there; the tree stage reads about
+# IQR_ESTIMATE_BIAS ps more than global routing does (top-13: 430.5 against 411.9).
+proc block_error {} {
+  set latency [clock_latency::measure]
+  set registers [lindex [dict get $latency registers slow] 1]
+  return [expr {$::env(IQR_BLOCK_MEAN) + $::env(IQR_ESTIMATE_BIAS) - $registers}]
+}
+
+proc trunk_chain {count} {
+  set root [[ord::get_db_block] findInst clk_trunk_[expr {$::env(IQR_CLOCK_TRUNK_STAGES) - 1}]]
+  set source [[[ord::get_db_block] findInst clk_trunk_[expr {$::env(IQR_CLOCK_TRUNK_STAGES) - 2}]] findITerm Y]
+  lassign [$root getLocation] x y
+  clock_tree::delay_chain clk_trunk_delay $count [$source getNet] [list [$root findITerm A]] \
+    $x [expr {$y + 2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+set error [block_error]
+set count 0
+while {$error > 0 && $count < 6} {
+  trunk_chain [expr {$count + 1}]
+  set next [block_error]
+  if {abs($next) > abs($error)} {
+    trunk_chain $count
+    break
+  }
+  incr count
+  set error $next
+}
+
+# Then the trunk's buffers go to RVT, the root's first, while that brings the mean nearer.
+set error [block_error]
+for {set stage [expr {$::env(IQR_CLOCK_TRUNK_STAGES) - 1}]} {$stage >= 0 && $error >= 2.0} {incr stage -1} {
+  set buffer [$block findInst clk_trunk_$stage]
+  set master [[$buffer getMaster] getName]
+  $buffer swapMaster [[ord::get_db] findMaster [regsub {_L$} $master _R]]
+  set next [block_error]
+  if {abs($next) >= abs($error)} {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    break
+  }
+  set error $next
+}
+puts [format "clock tree: %d delay buffers on the trunk, mean register %.1f ps from its target" \
+  $count $error]
+detailed_placement
+
 # Double spacing on the trunks and the H-trees, and double width on M6 and M7. Double width on
 # M4 and M5 left 55 Rect Only markers that the router could not clear.
 create_ndr -name iqr_clock_trunk -spacing *2 -width {M6 *2 M7 *2}
@@ -202,10 +300,41 @@ puts "clock tree: [llength $clock_tree::buffers] hand-placed buffers, latencies 
 # Hold repair takes about 4,800 buffers here, mostly on the carrier outputs (the DFE's hold
 # offset), the scan shift paths, the lane pins and the SRAM inputs. That is above the resizer's
 # default of 20% of the instances.
+# The hold buffers' cells: the kit's hold buffers HB1xp67 to HB4xp67 in RVT give 330 to 450 ps
+# of FF delay per um2, against 230 for BUFx2 in RVT, and the carrier outputs each need about
+# 85 ps. The platform bars every *xp* cell, so these are freed here, for repair only.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+
 set ::clock_tree_built 1
 read_sdc $::env(IQR_SDC)
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 40
+
+# Hold repair uses one cell throughout, HB4xp67, where most scan shift paths need a fraction of
+# its 46 ps. Each hold buffer goes down to the smallest of HB3xp67 to HB1xp67 that keeps its
+# paths' hold slack at the margin, at both corners. A smaller one is also faster for setup.
+set hold_sizes {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set index [lsearch -exact $hold_sizes [[$inst getMaster] getName]]
+  if {$index < 0} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/Y]
+  set kept [$inst getMaster]
+  foreach smaller [lrange $hold_sizes [expr {$index + 1}] end] {
+    $inst swapMaster [[ord::get_db] findMaster $smaller]
+    if {[get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {
+      $inst swapMaster $kept
+      break
+    }
+    set kept [$inst getMaster]
+  }
+  if {[$kept getName] ne [lindex $hold_sizes $index]} {
+    incr resized
+  }
+}
+puts "hold buffers: $resized made smaller"
 detailed_placement
 set violations [check_placement -verbose]
 if {$violations > 0} {

@@ -11,6 +11,42 @@ set chains {clk {16 17 18} ring_clk 19}
 scan_stitch $chains scan_in scan_out $::env(REPORTS_DIR)/scan_chains.rpt
 scan_stitch::check $chains
 
+# The chains reach their scan inputs after buffer_ports has run, so a scan input that feeds the
+# top's own flops directly gets its buffer here, beside the port.
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![[$iterm getInst] isBlock]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads] || ([llength $loads] == 1 &&
+      [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+    continue
+  }
+  set name "scan_input_[regsub -all {\W+} [$bterm getName] _]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set buffered [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan: [$bterm getName] buffered by $name"
+}
+
 # scan_en was held out of timing-driven placement (pre_global_place.tcl) and now gets its tree.
 unset_dont_touch [get_nets scan_en]
 scan_enable_tree scan_en

@@ -115,14 +115,26 @@ foreach pin $gate_pins {
   dict lappend column_gates [column_of [lindex [[$pin getInst] getLocation] 0] $bounds] $pin
 }
 
+# The carrier output registers of each column get a tree of their own, so that they can be
+# clocked later than the rest: car_ready reaches their enable late in the cycle, and the DFE's
+# hold asks for delay after them.
 set register_nets {}
 foreach column {0 1 2 3} node $column_nets x $pin_x {
   set net [clock_tree::buffer "clk_column_${column}_registers" $clock_tree::tree_master $x \
     [expr {$top_y + $dbu}] $node]
+  set outputs [clock_tree::buffer "clk_column_${column}_outputs" $clock_tree::tree_master $x \
+    [expr {$top_y + 3 * $dbu}] $node]
   foreach pin [dict get $column_registers $column] {
-    $pin connect $net
+    if {[regexp {u_carbuf/car_(data|valid)} [[$pin getInst] getName]]} {
+      $pin connect $outputs
+    } else {
+      $pin connect $net
+    }
   }
   lappend register_nets $net
+  if {[llength [$outputs getITerms]] > 1} {
+    lappend register_nets $outputs
+  }
   set gates [dict get $column_gates $column]
   set net [clock_tree::buffer "clk_column_${column}_gates" $clock_tree::tree_master $x \
     [expr {$top_y + 2 * $dbu}] $node]
@@ -133,7 +145,37 @@ foreach column {0 1 2 3} node $column_nets x $pin_x {
     [llength $gates] clock gates"
 }
 
-# The builder makes the trees of the column registers, below each clock gate and for ring_clk.
-set clock_nets [concat $register_nets [list [[$block findBTerm ring_clk] getNet]] \
+# ring_clk registers
+# The builder grew the ring registers' tree from the port, and repair then split two leaf nets
+# with wire buffers across the die (113.7 ps of clock slew at TT in top-12). The ring node's
+# registers sit together, but the ring output registers stand by the ring ports on the east
+# edge and the ring reset synchronizer between. The sinks are split by location (k-means, k
+# growing until every sink is within 60 um of its group's centre), each group gets one buffer
+# at its centre, and the builder makes the tree below each.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_sinks {}
+foreach iterm [$ring_net getITerms] {
+  lappend ring_sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+}
+set groups [clock_tree::sink_groups $ring_sinks [expr {60 * $dbu}]]
+set centres [lmap group $groups {clock_tree::centre $group}]
+set ring_nets {}
+foreach group $groups centre $centres {
+  set index [llength $ring_nets]
+  foreach sink $group {
+    [lindex $sink 0] disconnect
+  }
+  set net [clock_tree::buffer ring_clk_registers_$index $clock_tree::tree_master {*}$centre $ring_net]
+  foreach sink $group {
+    [lindex $sink 0] connect $net
+  }
+  lappend ring_nets $net
+  puts [format "clock tree: %d ring_clk sinks below ring_clk_registers_%d at (%.1f, %.1f)" \
+    [llength $group] $index {*}[lmap value $centre {expr {$value / double($dbu)}}]]
+}
+
+# The builder makes the trees of the column registers, below each clock gate and of the ring
+# registers.
+set clock_nets [concat $register_nets $ring_nets \
   [lmap pin $gate_pins {[[$pin getInst] findITerm GCLK] getNet}]]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join [lmap net $clock_nets {$net getName}]]]]

@@ -117,6 +117,23 @@ proc leaf_arrivals {} {
   }]
 }
 
+# Worst slew at the register clock pins below each leaf driver
+proc leaf_slews {} {
+  set slews {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] \
+      -filter "direction==output && is_hierarchical==0"]
+    if {[llength $driver]} {
+      set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set slew [get_property $pin slew_max_rise]
+      if {![dict exists $slews $leaf] || [dict get $slews $leaf] < $slew} {
+        dict set slews $leaf $slew
+      }
+    }
+  }
+  return $slews
+}
+
 proc refresh_clock_timing {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -214,9 +231,11 @@ proc pad_in_front {inst count} {
 # Tree padding: every leaf driver (and SRAM buffer) is brought towards the arrival that 98% of
 # the leaves reach. Top down, each tree cell gets as many pad buffers in front as the earliest
 # leaf below it allows, less what its ancestors got, so one pad serves a whole early subtree.
-# Leaves left within a step then go to the next slower threshold voltage. A step is a pad's
-# delay, measured after the first round. Leaves below a cell whose name matches LATE_PATTERN aim
+# Leaves left within a step then go to the next slower threshold voltage, unless the slew at
+# their clock pins is already over 45 ps at the slow corner, which a weaker flavour would take
+# past the 60 ps limit at TT. A step is a pad's delay, measured after the first round. Leaves below a cell whose name matches LATE_PATTERN aim
 # LATE_OFFSET ps after the target.
+set ::clock_tree_slew_limit 45.0
 proc pad_clock_tree {rounds {late_pattern ""} {late_offset 0.0}} {
   variable pad_count
   set pad_count 0
@@ -281,18 +300,30 @@ proc pad_clock_tree {rounds {late_pattern ""} {late_offset 0.0}} {
     # Leaves within a step: slower flavours
     set swapped 0
     if {$round == $rounds} {
+      set previous {}
       foreach pass {1 2} {
         refresh_clock_timing
+        set slews [leaf_slews]
         dict for {leaf mean} [leaf_arrivals] {
-          if {$target + [leaf_offset $leaf $late_pattern $late_offset] - $mean < 3.0} {
+          if {$target + [leaf_offset $leaf $late_pattern $late_offset] - $mean < 3.0 ||
+              ([dict exists $slews $leaf] && [dict get $slews $leaf] > $::clock_tree_slew_limit)} {
             continue
           }
           set slower [[ord::get_db] findMaster [slower_flavour [[$leaf getMaster] getName]]]
           if {$slower ne "NULL"} {
+            dict set previous $leaf [$leaf getMaster]
             $leaf swapMaster $slower
             incr swapped
           }
         }
+        refresh_clock_timing
+        dict for {leaf slew} [leaf_slews] {
+          if {$slew > $::clock_tree_slew_limit && [dict exists $previous $leaf]} {
+            $leaf swapMaster [dict get $previous $leaf]
+            incr swapped -1
+          }
+        }
+        set previous {}
       }
     }
     detailed_placement
