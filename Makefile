@@ -75,7 +75,7 @@ early-top: top-synth
 signoff: signoff-link signoff-top
 	$(MAKE) own-checks
 
-signoff-link: link-final
+signoff-link: link-eco
 	signoff run signoff/iqr_link.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/iqr_link
 
 # The top's tree is built to the link's measured insertion. The latency report is written even

@@ -58,6 +58,30 @@ link-route:
 link-final:
 	$(ORFS_LINK) finish
 
+# Timing ECO on the routed link (flow/scripts/eco_hold.tcl), as on the top: base/6_final in,
+# eco/6_final and its GDS out. Link-09's SRAMs are clocked one tree level earlier than
+# link-08's, and its write data paths into the banks came out 6 ps short at SS.
+LINK_ECO_RESULTS = $(FLOW_BUILD)/iqr_link/results/asap7/iqr_link/eco
+LINK_ECO_SETUP_MARGIN ?= 3
+LINK_ECO_HOLD_MARGIN ?= 3
+LINK_ECO_HOLD_GUARD ?= 10
+
+.PHONY: link-eco link-eco-run
+link-eco: link-final
+	$(MAKE) link-eco-run
+
+link-eco-run:
+	rm -rf $(LINK_ECO_RESULTS) && mkdir -p $(LINK_ECO_RESULTS)
+	cp $(LINK_RESULTS)/6_final.odb $(LINK_ECO_RESULTS)/eco_in.odb
+	cp $(LINK_RESULTS)/6_final.sdc $(LINK_ECO_RESULTS)/eco_in.sdc
+	cp $(LINK_RESULTS)/6_final.spef $(LINK_ECO_RESULTS)/eco_in.spef
+	cp $(LINK_RESULTS)/6_final.sdc $(LINK_ECO_RESULTS)/6_final.sdc
+	$(ORFS_LINK) FLOW_VARIANT=eco run RUN_SCRIPT=$(IQR_ROOT)/flow/scripts/eco_hold.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco IQR_ECO_SETUP_MARGIN=$(LINK_ECO_SETUP_MARGIN) \
+		IQR_ECO_HOLD_MARGIN=$(LINK_ECO_HOLD_MARGIN) IQR_ECO_HOLD_GUARD=$(LINK_ECO_HOLD_GUARD) \
+		IQR_ECO_SDC=$(IQR_ROOT)/constraints/iqr_link_func.sdc
+	$(ORFS_LINK) FLOW_VARIANT=eco do-6_report do-gds
+
 # Latency of every clk sink against the budget, at the slow corner without derate
 LINK_CLOCK_STAGE ?= 6_final
 link-clock-latency:

@@ -9,10 +9,11 @@ TOP_BUILD ?= $(IQR_ROOT)/build/topflow
 TOP_DONT_USE = $(LINK_DONT_USE)
 
 # Link abstract
-# Written from the link's latest database: the floorplan until a placed or later one exists.
+# Written from the link's latest database: the floorplan until a placed or later one exists, and
+# the ECO's database once it exists.
 TOP_LINK_RESULTS ?= $(LINK_RESULTS)
 TOP_LINK_ODB ?= $(lastword $(wildcard $(addprefix $(TOP_LINK_RESULTS)/,\
-	2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+	2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb ../eco/6_final.odb)))
 TOP_LINK_SDC = $(IQR_ROOT)/constraints/iqr_link.sdc
 TOP_ABSTRACT ?= $(TOP_BUILD)/link_abstract
 

@@ -15,7 +15,7 @@ LINK_SPEF ?= $(LINK_SIGNOFF_OUT)/parasitics/{corner}.spef
 TOP_SPEF ?= $(TOP_SIGNOFF_OUT)/parasitics/{corner}.spef
 
 # Final databases of the flow
-LINK_FINAL_ODB ?= $(IQR_ROOT)/build/flow/iqr_link/results/asap7/iqr_link/base/6_final.odb
+LINK_FINAL_ODB ?= $(IQR_ROOT)/build/flow/iqr_link/results/asap7/iqr_link/eco/6_final.odb
 LINK_PLACED_ODB ?= $(IQR_ROOT)/build/flow/iqr_link/results/asap7/iqr_link/base/3_place.odb
 TOP_FINAL_ODB ?= $(IQR_ROOT)/build/topflow/results/asap7/iqr_top/eco/6_final.odb
 

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/iqr_link/results/asap7/iqr_link/base/1_2_yosys.v"
-odb = "build/flow/iqr_link/results/asap7/iqr_link/base/6_final.odb"
-gds = "build/flow/iqr_link/results/asap7/iqr_link/base/6_final.gds"
+odb = "build/flow/iqr_link/results/asap7/iqr_link/eco/6_final.odb"
+gds = "build/flow/iqr_link/results/asap7/iqr_link/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -26,7 +26,7 @@ model = ["sim/fakeram7_128x64.sv"]
 [[macro]]
 name = "iqr_link"
 lef = "build/topflow/link_abstract/iqr_link.lef"
-gds = "build/flow/iqr_link/results/asap7/iqr_link/base/6_final.gds"
+gds = "build/flow/iqr_link/results/asap7/iqr_link/eco/6_final.gds"
 lib = { slow = "build/topflow/link_abstract/iqr_link_slow.lib", typical = "build/topflow/link_abstract/iqr_link_typical.lib", fast = "build/topflow/link_abstract/iqr_link_fast.lib" }
 
 [[inserted]]

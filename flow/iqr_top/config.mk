@@ -110,7 +110,7 @@ export MIN_CLK_ROUTING_LAYER = M6
 export PRE_FINAL_REPORT_TCL = $(IQR_TOP_SCRIPTS)/pre_final_report.tcl
 
 # Stream: the links' layout once the link is routed; until then their cells stay empty.
-IQR_LINK_GDS ?= $(IQR_ROOT)/build/flow/iqr_link/results/asap7/iqr_link/base/6_final.gds
+IQR_LINK_GDS ?= $(IQR_ROOT)/build/flow/iqr_link/results/asap7/iqr_link/eco/6_final.gds
 ifneq ($(wildcard $(IQR_LINK_GDS)),)
 export ADDITIONAL_GDS = $(IQR_LINK_GDS)
 else
