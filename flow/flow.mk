@@ -58,13 +58,16 @@ link-route:
 link-final:
 	$(ORFS_LINK) finish
 
-# Timing ECO on the routed link (flow/scripts/eco_hold.tcl), as on the top: base/6_final in,
-# eco/6_final and its GDS out. Link-09's SRAMs are clocked one tree level earlier than
-# link-08's, and its write data paths into the banks came out 6 ps short at SS.
+# Timing ECO on the routed link, as on the top: base/6_final in, eco/6_final and its GDS out.
+# Link-09's SRAMs are clocked one tree level earlier than link-08's, and its write data paths
+# into the banks came out 6 ps short at SS: threshold voltage swaps (eco_hold.tcl). Sign-off's
+# extraction then put a 64-load enable net 8% over the slew limit at FF, which needs a buffer:
+# new cells and the changed nets routed again (eco_route.tcl).
 LINK_ECO_RESULTS = $(FLOW_BUILD)/iqr_link/results/asap7/iqr_link/eco
 LINK_ECO_SETUP_MARGIN ?= 3
 LINK_ECO_HOLD_MARGIN ?= 3
 LINK_ECO_HOLD_GUARD ?= 10
+LINK_ECO_SLEW_MARGIN ?= 10
 
 .PHONY: link-eco link-eco-run
 link-eco: link-final
@@ -80,6 +83,13 @@ link-eco-run:
 		RUN_LOG_NAME_STEM=6_0_eco IQR_ECO_SETUP_MARGIN=$(LINK_ECO_SETUP_MARGIN) \
 		IQR_ECO_HOLD_MARGIN=$(LINK_ECO_HOLD_MARGIN) IQR_ECO_HOLD_GUARD=$(LINK_ECO_HOLD_GUARD) \
 		IQR_ECO_SDC=$(IQR_ROOT)/constraints/iqr_link_func.sdc
+	mv $(LINK_ECO_RESULTS)/6_1_fill.odb $(LINK_ECO_RESULTS)/eco_swap.odb
+	$(ORFS_LINK) FLOW_VARIANT=eco run RUN_SCRIPT=$(IQR_ROOT)/flow/scripts/eco_route.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_route IQR_ECO_SETUP_MARGIN=$(LINK_ECO_SETUP_MARGIN) \
+		IQR_ECO_HOLD_MARGIN=$(LINK_ECO_HOLD_MARGIN) IQR_ECO_HOLD_GUARD=$(LINK_ECO_HOLD_GUARD) \
+		IQR_ECO_SLEW_MARGIN=$(LINK_ECO_SLEW_MARGIN) IQR_ECO_BUFFER=BUFx2_ASAP7_75t_R \
+		IQR_ECO_SDC=$(IQR_ROOT)/constraints/iqr_link_func.sdc \
+		IQR_ECO_SHIFT_SDC=$(IQR_ROOT)/constraints/iqr_link_shift.sdc
 	$(ORFS_LINK) FLOW_VARIANT=eco do-6_report do-gds
 
 # Latency of every clk sink against the budget, at the slow corner without derate

@@ -130,14 +130,20 @@ top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects \
 		$(TOP_ABSTRACT) $(TOP_BUILD)/link_view
 
-# Timing ECO on the routed top (flow/scripts/eco_hold.tcl): base/6_final in, eco/6_final and its
-# GDS out. Repair before routing works on estimated wires, and a few routed paths came out some
-# ps short at one corner or the other. Threshold voltage swaps leave the wires as they are.
+# Timing ECO on the routed top: base/6_final in, eco/6_final and its GDS out. Repair before
+# routing works on estimated wires, and a few routed paths came out some ps short at one corner
+# or the other. The first session swaps threshold voltage flavours, which leaves the wires as
+# they are (flow/scripts/eco_hold.tcl). The second adds and resizes cells for what is left, and
+# routes the changed nets again (flow/scripts/eco_route.tcl). Its detailed route still passes
+# over every tile, so it takes most of the time of a full route.
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/iqr_top/eco
 TOP_ECO_SETUP_MARGIN ?= 3
 TOP_ECO_HOLD_MARGIN ?= 3
 TOP_ECO_HOLD_GUARD ?= 10
+TOP_ECO_SLEW_MARGIN ?= 5
+TOP_ECO_BUFFER ?= BUFx2_ASAP7_75t_R
 TOP_ECO_SCRIPT ?= $(IQR_ROOT)/flow/scripts/eco_hold.tcl
+TOP_ECO_ROUTE_SCRIPT ?= $(IQR_ROOT)/flow/scripts/eco_route.tcl
 
 .PHONY: top-eco top-eco-run
 top-eco: top-final
@@ -153,4 +159,11 @@ top-eco-run:
 		RUN_LOG_NAME_STEM=6_0_eco IQR_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 		IQR_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) IQR_ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD) \
 		IQR_ECO_SDC=$(IQR_ROOT)/constraints/iqr_top_func.sdc
+	mv $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/eco_swap.odb
+	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ECO_ROUTE_SCRIPT) \
+		RUN_LOG_NAME_STEM=6_0_eco_route IQR_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+		IQR_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) IQR_ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD) \
+		IQR_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) IQR_ECO_BUFFER=$(TOP_ECO_BUFFER) \
+		IQR_ECO_SDC=$(IQR_ROOT)/constraints/iqr_top_func.sdc \
+		IQR_ECO_SHIFT_SDC=$(IQR_ROOT)/constraints/iqr_top_shift.sdc
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds

@@ -113,6 +113,62 @@ proc worst_setup_at {cell} {
 report_slack before
 set swaps 0
 
+# Slew: the drivers of pins within 10% of the slew limit, and the cells that drive their
+# inputs, move to a faster flavour, whose stronger drive sharpens the edge. Sign-off's
+# extraction put link-09's slews up to 8% over this session's.
+proc slew_violators {} {
+  set report $::env(RESULTS_DIR)/eco_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return $pins
+}
+
+# The kit's Liberty allows 320 ps. The limit set here lives only in this session.
+set_max_transition 288 [current_design]
+for {set round 1} {$round <= 3} {incr round} {
+  set cells {}
+  foreach pin [slew_violators] {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] \
+      -filter "direction==output && is_hierarchical==0"]
+    if {![llength $driver]} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    dict set cells [get_full_name $cell] 1
+    foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+      set source [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] \
+        -filter "direction==output && is_hierarchical==0"]
+      if {[llength $source]} {
+        dict set cells [get_full_name [get_cells -of_objects $source]] 1
+      }
+    }
+  }
+  set changed 0
+  foreach name [dict keys $cells] {
+    set cell [get_cells $name]
+    if {[[sta::sta_to_db_inst $cell] isBlock] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set faster_name [flavour [get_property $cell ref_name] $faster]
+    if {$faster_name ne ""} {
+      replace_cell $cell $faster_name
+      incr changed
+    }
+  }
+  incr swaps $changed
+  puts "eco: slew round $round, [llength [slew_violators]] pins within 10% of the limit, $changed cells swapped"
+  if {!$changed} {
+    break
+  }
+}
+
 # Setup: cells on late paths move to a faster flavour
 for {set round 1} {$round <= 4} {incr round} {
   set changed 0

@@ -1,0 +1,367 @@
+# Timing ECO on the routed database with new and resized cells, after the swaps of eco_hold.tcl
+
+fconfigure stdout -buffering line
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/eco_swap.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set clock_start [clock seconds]
+
+proc step_done {name} {
+  set now [clock seconds]
+  puts [format "eco: %s took %d s" $name [expr {$now - $::step_start}]]
+  set ::step_start $now
+}
+set step_start $clock_start
+
+# Parasitics and constraints in sign-off's order, as in the swap session. The swaps kept every
+# wire, so the final report's SPEF still holds.
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_in.spef
+}
+set ::clock_tree_built 1
+
+# A mode's SDC is read over the other's. Shift mode sets clk_period, which the shared file keeps
+# unless it is cleared first.
+set sdc_files [dict create func $::env(IQR_ECO_SDC) shift $::env(IQR_ECO_SHIFT_SDC)]
+proc read_mode {mode} {
+  unset -nocomplain ::clk_period
+  read_sdc [dict get $::sdc_files $mode]
+  set_propagated_clock [all_clocks]
+  set ::mode $mode
+}
+
+set setup_margin $::env(IQR_ECO_SETUP_MARGIN)
+set hold_margin $::env(IQR_ECO_HOLD_MARGIN)
+set hold_guard $::env(IQR_ECO_HOLD_GUARD)
+set slew_margin $::env(IQR_ECO_SLEW_MARGIN)
+set buffer $::env(IQR_ECO_BUFFER)
+set slow [lindex $::env(CORNERS) 0]
+set fast [lindex $::env(CORNERS) end]
+
+proc failing_paths {side corner margin} {
+  find_timing_paths -path_delay $side -corner $corner -slack_max $margin \
+    -group_path_count 100000 -endpoint_path_count 1
+}
+
+proc by_slack {a b} {
+  expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}
+}
+
+# A search frees the path ends of the one before, so each is read before the next search.
+proc report_slack {label sides} {
+  foreach {side corner} $sides {
+    set worst [lindex [lsort -command by_slack [find_timing_paths -path_delay $side \
+      -corner $corner -group_path_count 1 -endpoint_path_count 1]] 0]
+    if {$worst eq ""} {
+      error "eco: $label, $::mode $side $corner: no timing path found"
+    }
+    set worst_slack [get_property $worst slack]
+    set worst_end [get_full_name [get_property $worst endpoint]]
+    set paths [lsort -command by_slack [failing_paths $side $corner 0]]
+    puts [format "eco: %s, %s %s %s: worst %.2f ps at %s, %d endpoints below zero" $label \
+      $::mode [expr {$side eq "max" ? "setup" : "hold"}] $corner $worst_slack $worst_end \
+      [llength $paths]]
+    foreach path [lrange $paths 1 4] {
+      puts [format "eco:   %.2f ps at %s" [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
+proc report_electrical {label} {
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts "eco: $label, $slews slew and $caps capacitance violations"
+  if {$slews + $caps} {
+    report_check_types -max_slew -max_capacitance -violators
+  } else {
+    report_check_types -max_slew -max_capacitance
+  }
+}
+
+# Inputs that reach a cell other than a buffer. Clock ports lead to the tree's own buffers.
+proc unbuffered_inputs {} {
+  set ports {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+proc report_all {label} {
+  read_mode func
+  report_slack $label [list max $::slow min $::slow max $::fast min $::fast]
+  report_electrical $label
+  read_mode shift
+  report_slack $label [list min $::slow min $::fast]
+  set ports [lmap bterm [unbuffered_inputs] {$bterm getName}]
+  puts "eco: $label, [llength $ports] inputs with no buffer: $ports"
+}
+
+report_all before
+step_done "reading and timing"
+
+# Placement and wiring as they stand, to find what the edits change
+proc snapshot {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+remove_fillers
+lassign [snapshot] cells_before nets_before
+global_route -start_incremental
+
+# New and changed nets get placement estimates, and the others keep the SPEF.
+est::set_parasitics_src placement
+
+# Input buffers, beside the port. A new net must not share its buffer's name, or the SPEF read
+# back loses its nodes.
+foreach bterm [unbuffered_inputs] {
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $buffer \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_input -net_name eco_input_net
+  puts "eco: buffer at input [$bterm getName]"
+}
+step_done "port buffers"
+
+# Slew and capacitance
+read_mode func
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+step_done "repair_design"
+
+# Setup at the slow corner, by sizing and threshold voltage only. A load split on the pop
+# enable looked clean on estimates, and once routed it missed by 5 ps at 11 endpoints.
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
+  -skip_pin_swap -skip_gate_cloning
+step_done "repair_timing -setup"
+
+# Hold: a buffer at each failing endpoint, in either mode and at either corner, where the
+# endpoint's setup slack in the functional mode leaves room for it. A BUFx2 and its wire cost
+# about 25 ps at the slow corner.
+proc hold_endpoints {margin} {
+  set endpoints {}
+  foreach corner [list $::slow $::fast] {
+    foreach path [failing_paths min $corner $margin] {
+      set name [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $endpoints $name] || [dict get $endpoints $name] > $slack} {
+        dict set endpoints $name $slack
+      }
+    }
+  }
+  return $endpoints
+}
+
+set hold_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set endpoints {}
+  foreach mode {shift func} {
+    read_mode $mode
+    foreach {name slack} [hold_endpoints $hold_margin] {
+      if {![dict exists $endpoints $name] || [dict get $endpoints $name] > $slack} {
+        dict set endpoints $name $slack
+      }
+    }
+  }
+  set added 0
+  foreach {name slack} $endpoints {
+    # Output ports are left out. With both corners in one session, shift mode's hold budget on
+    # them comes out about 12 ps tighter than sign-off's, which equals the functional mode's.
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts [format "eco: hold %.2f ps at port %s left" $slack $name]
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup < $hold_guard + 25} {
+      puts [format "eco: hold %.2f ps at %s left, setup slack %s ps" $slack $name $setup]
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    insert_buffer -load_pins $pin -buffer_cell $buffer -location $location \
+      -buffer_name eco_hold -net_name eco_hold_net
+    puts [format "eco: hold %.2f ps at %s, setup slack %.2f ps, buffer added" $slack $name $setup]
+    incr added
+  }
+  incr hold_buffers $added
+  puts "eco: hold round $round, $added buffers"
+  if {!$added} {
+    break
+  }
+  # The new nets get their estimates here
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+}
+step_done "hold buffers"
+
+report_all estimated
+
+# Legalise only the new and changed cells
+set locked {}
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed_cells $name
+    puts "eco: [expr {[dict exists $cells_before $name] ? "resized" : "new"}] $name\
+      [[$inst getMaster] getName]"
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+puts "eco: [llength $changed_cells] new or resized cells legalised"
+step_done "detailed_placement"
+
+# Nets to route again: new ones, those whose pins changed, and those of any cell that moved or
+# changed master
+lassign [snapshot] cells_after nets_after
+set moved {}
+dict for {name entry} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $entry} {
+    dict set moved $name 1
+  }
+}
+set reroute {}
+dict for {name pins} $nets_after {
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+  if {!$touched} {
+    foreach pin $pins {
+      set cell [file dirname $pin]
+      if {[dict exists $moved $cell]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    lappend reroute $name
+  }
+}
+foreach name $reroute {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "eco: [dict size $moved] cells new, resized or moved, [llength $reroute] nets changed,\
+  $unrouted nets without wires"
+global_route -end_incremental
+step_done "global_route -end_incremental"
+
+# Wires of unchanged nets, to count afterwards how many the router left alone
+proc wire_signature {wire} {
+  set entries {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend entries [$wire getOpcode $i] [$wire getData $i]
+  }
+  zlib crc32 [join $entries]
+}
+
+set wires_before {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    dict set wires_before [$net getName] [wire_signature $wire]
+  }
+}
+
+# Detailed route with the flow's own settings. Its first passes take every net's guide and
+# rework every tile, unchanged nets starting from their present wires, so the run takes most of
+# a full route's time. Extraction in this session before it rewrites every wire, and then left
+# over 300,000 violations at 20% of the first pass.
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 {*}$arguments
+set violations [drt::detailed_route_num_drvs]
+puts "eco: detailed route ended with $violations violations"
+step_done "detailed_route"
+if {$violations} {
+  orfs_write_db $::env(RESULTS_DIR)/6_eco_route-failed.odb
+  error "eco: $violations routing violations remain, see 6_eco_route_drc.rpt"
+}
+
+set kept 0
+dict for {name signature} $wires_before {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL" && [wire_signature $wire] == $signature} {
+    incr kept
+  }
+}
+puts "eco: $kept of [dict size $wires_before] unchanged nets kept their wires"
+check_antennas
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+step_done "fill and write"
+
+# Timing on the new wires. Extraction comes after the database is written, since it drops the
+# router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_route.spef
+}
+report_all after
+step_done "extraction and timing"
+puts "eco: $hold_buffers hold buffers, [llength $changed_cells] new or resized cells,\
+  $unrouted nets routed again, [expr {[clock seconds] - $clock_start}] s in all"
