@@ -196,3 +196,36 @@ macros, taps or fill.
      - 32,720
      - 4,469
      - ``top_route_02.rst``
+   * - top-13
+     - top
+     - global route, five trials of the tree stage on link-08's views
+     - -8.1 (func SS, ``car_ready``)
+     - -170
+     - +8.2 (flow, both corners)
+     - 0
+     - not run
+     -
+     -
+     - ``top_clock_01.rst``
+   * - link-09
+     - link
+     - finished and ECO (tree stage rebalanced; same netlist and placement as link-08)
+     - -6.1 (flow, SS), 0 after 17 swaps
+     - -31, 0 after the ECO
+     - +16.2 (SS), +1.3 (FF) (flow)
+     - 0
+     - 0 (router)
+     - 39,326
+     - 6,136
+     - ``link_clock_01.rst``
+   * - top-14
+     - top
+     - finished against link-09; swap ECO (19 swaps); sign-off run: slack and levels fail
+     - -6.1 (sign-off, func SS, ``car_ready``)
+     - -18
+     - met (sign-off, every corner and mode)
+     - 0
+     - 0 (router)
+     - 30,296
+     -
+     - ``top_route_03.rst``
