@@ -47,6 +47,29 @@ Sign-off
    * - IR drop
      - 1.68%
      - 1.08%
+   * - DRC
+     - 0 judged violations
+     - 38 of M6.W.3 and 10 of M7.W.3 on the clock trunk and H-tree
+   * - levels
+     - pass (link-08 PASS)
+     - fail: link-09's run is FAIL (electrical)
+
+Verdict: SIGNOFF FAIL on slack, drc, levels and record (the run was made with
+a copy of the configuration pointed at ``build/top14``, which has no row in
+``runs/signoff.csv``); 26 checks passed, among them electrical, clocks, rtl,
+hold at every corner, LVS, IR, gate-level simulation, mutants and coverage.
+
+The DRC markers are new: top-12 routed its trunk on M2 to M5, where the clock
+rule's double width on M6 and M7 never applied. Once the trunk moved to M6
+and M7, a width of twice the minimum broke the deck's rule against even
+multiples. The rule is spacing only from the next run on.
+
+Flat timing (``runs/flat_timing_excerpt.txt``) meets every link boundary
+(worst +9.5 ps, scan into ``u_link1`` at FF) but misses on the carrier ports:
+setup -8.6 ps at SS and hold -9.4 ps at FF, where the level's own run meets
+hold. Both analyses now take the same DFE offset, so what remains is the
+reference register that the port budgets count from, which differs between
+the level and the flat design.
 
 The ``car_ready`` path: the pop enable goes through two NOR2 gates and a
 BUFx6f to 31 loads, then an OA211x2 with 7 fF of wire to the register's

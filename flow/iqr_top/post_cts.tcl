@@ -278,9 +278,10 @@ puts [format "clock tree: %d delay buffers on the trunk, mean register %.1f ps f
   $count $error]
 detailed_placement
 
-# Double spacing on the trunks and the H-trees, and double width on M6 and M7. Double width on
-# M4 and M5 left 55 Rect Only markers that the router could not clear.
-create_ndr -name iqr_clock_trunk -spacing *2 -width {M6 *2 M7 *2}
+# Double spacing on the trunks and the H-trees. Double width on M4 and M5 left 55 Rect Only
+# markers that the router could not clear, and on M6 and M7, where these nets now run, it broke
+# the deck's M6.W.3 and M7.W.3 (no width an even multiple of the minimum; top-14, 48 markers).
+create_ndr -name iqr_clock_trunk -spacing *2
 assign_ndr -ndr iqr_clock_trunk -net clk
 foreach buffer $clock_tree::buffers {
   set name [[[$buffer findITerm Y] getNet] getName]

@@ -8,101 +8,92 @@ up to eight component carriers by credit to eight 64-bit sample streams for the
 front-end DSP. A byte-wide register ring on its own clock loads slot maps,
 credit limits and link settings.
 
+![Routed top, run top-14: the four links along the south edge, the carrier buffer pairs along the north edge](runs/top_routed.png)
+
 ## Targets and results
 
-The design is **not signed off**. The link partition is: run link-08 gives
-SIGNOFF PASS with every check of `signoff run signoff/iqr_link.toml` (27
-passed, 7 not applicable), and the four-state and scan shift simulations pass
-on its final netlist. The top (run top-12, routed against link-08 and finished
-through its ECO stage) was run through every check of `signoff run
-signoff/iqr_top.toml`; its misses are small and listed in `signoff/pending`:
-setup -0.3 ps and hold -1.8 ps on one endpoint each, `ring_clk` slew at the
-top's ring node, 28 data pins over the slew limit, and the `rtl` comparison.
-Flat timing meets every boundary, but misses FF hold by 4.1 ps on carrier
-outputs, and the block's skew is 118.6 ps against 100. That sign-off run
-ended FAIL only because the pending list it read still held rows for checks
-that then passed (gatesim, equiv, placement, routing, drc, lvs, ir, levels and
-others); those rows are gone, and each item that failed stands under one of
-the four rows left for the top. The run was not repeated with the new list.
-The four-state and scan shift simulations pass on both final netlists.
+The design is **not signed off**. Figures come from runs link-09 and top-14
+(`runs/index.rst`). Link-09 was built by the flow of commit `23e1c1c` and
+top-14 by that of `ead49ad`; their swap ECOs ran the ECO script as landed in
+`97f5e0c`, and both were signed off with the configuration of that commit
+pointed at their build folders. `make signoff`
+has not yet been run as one command from a clean checkout.
 
-Figures name their run (`runs/index.rst`). Link-08 and its sign-off come
-from commit `201bd83`; top-12, its ECO, its sign-off and the project's own
-checks from the same code with the ECO stage reading the final report's SPEF
-(`flow/scripts/eco_hold.tcl` as landed). A clean CI run of `201bd83` passed
-every stage in 21.5 minutes.
-
-![Routed top, run top-12: the four links along the south edge, the carrier buffer pairs along the north edge](runs/top_routed.png)
+Link-09 gives SIGNOFF FAIL on one check, electrical: one 64-load enable net
+is 8% over the slew limit at FF (0.3449 ns against 0.32). Every other check of
+`signoff run signoff/iqr_link.toml` passes (27 in all), among them setup,
+hold, DRC, LVS, IR, gate-level simulation, equivalence and the rtl check. Its
+predecessor link-08 passed every check and is kept in `runs/` as the last
+signed-off link. Top-14, built against link-09's views, fails on setup by
+6.1 ps on five `car_ready` paths, on DRC (48 width markers on the clock
+trunk, whose non-default rule doubled the width on M6 and M7 once the trunk
+moved there), and on `levels` because the link's run is not PASS; electrical, clocks, rtl, hold, routing, LVS, IR and gate-level
+simulation now pass. The block skew is 102.4 ps against 100. The remaining
+items, with figure and cause, are in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lane throughput (`bench_lane_gbps`) | at least 256 Gb/s | 256 | bench, `test=workload` |
-| marker to carrier valid (`bench_marker_latency_cycles`) | at most 24 cycles | 20 | bench, `test=latency` |
-| coverage, lines / branches | 90% each | top 99.4% / 99.1%, link 99.2% / 99.2% | sign-off of top-12 and link-08, CI |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | link draw 29 / 19, top draw 30 / 19 | sign-off of link-08, bench record |
-| link sign-off | SIGNOFF PASS | PASS, 27 checks | link-08 |
-| link setup / hold (sign-off, extracted, 5% derate) | met at SS, TT, FF | setup +9.0 ps (SS); hold +21.3 (SS), +13.8 (TT), +6.7 ps (FF) | link-08 |
-| top setup / hold (sign-off, link as its views) | met at SS, TT, FF | setup -0.3 ps (func SS, 1 endpoint); hold -1.8 ps (FF, 1 endpoint) | top-12 |
-| flat setup / hold, both levels' SPEF | met at SS and FF, every boundary | SS +3.7 / +9.2 ps; FF hold -4.1 ps on carrier outputs; boundaries +0.4 ps at worst | top-12 with link-08 (`flat-timing`) |
-| insertion delay, any sink | at most 595 ps (flat, SS, 5% derate) | 440.2 ps | top-12 with link-08 (`clock-report`) |
-| skew over the block | at most 100 ps (flat, SS, derate) | 118.6 ps (missed) | top-12 with link-08 (`clock-report`) |
-| link clock tree | 180 to 230 ps, 30 ps spread | 203.9 to 239.1 ps, spread 35.2 (missed) | link-08 |
-| top tree, link clock pins matched | within 10 ps | 2.2 ps at the tree stage, 15.8 ps routed (missed) | top-12 |
-| top's own sinks against the link mean | within 15 ps | 15.3 ps at the tree stage, 0.5 ps routed (flat) | top-12 |
-| link size | planned 33,000 cells | 33,467 synthesized, 39,131 placed and routed | link-08 |
-| link utilization and aspect | 54% placed, near square | 53.8% placed, 128.6 by 128.6 um (58.5% routed) | link-08 (`check-targets`) |
-| hold buffers | under 10% of cell area, per level and in all | link 6.5%, top 10.4% (missed), block 7.1% | top-12, link-08 (`check-targets`) |
-| SLVT share | at most 28% of cells | link 25.5%, top 20.2%, block 24.6% | top-12, link-08 (`check-targets`) |
-| top channels between links | at most 12 um | 10.0 um | top-12 |
-| link IR drop, DRC, LVS | 1.0% of the 3% budget, clean | 0.59%, 0 judged violations, LVS pass | link-08 |
-| top routing, LVS | clean | pass | top-12 |
+| lane throughput (`bench_lane_gbps`) | at least 256 Gb/s | 256 | sign-off of link-09 and top-14, `test=workload` |
+| marker to carrier valid (`bench_marker_latency_cycles`) | at most 24 cycles | 20 | same, `test=latency` |
+| coverage, lines / branches | 90% each | link 99.2% / 99.2% | sign-off of link-09 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | link 96.7% / 95% | sign-off of link-09 |
+| link sign-off | SIGNOFF PASS | FAIL on electrical only (slew 0.3449 ns at FF, limit 0.32) | link-09 |
+| link setup / hold | met at SS, TT, FF | setup +8.5 ps (SS); hold +18.8 (SS), +11.1 (TT), +4.3 ps (FF) | link-09 |
+| top setup / hold (link as its views) | met at SS, TT, FF | setup -6.1 ps (func SS, 5 endpoints, `car_ready`); hold met | top-14 |
+| flat setup / hold, both levels' SPEF | met at SS and FF | setup -8.6 ps (func SS) and hold -9.4 ps (FF), both on carrier ports; every link boundary met (worst +9.5 ps, scan into `u_link1` at FF) | top-14 with link-09 (`flat-timing`) |
+| insertion delay, any sink | at most 595 ps (flat, SS, 5% derate) | 446.1 ps | top-14 with link-09 (`clock-report`) |
+| skew over the block | at most 100 ps (flat, SS, derate) | 102.4 ps (missed; 118.6 in top-12) | top-14 with link-09 (`clock-report`) |
+| link clock tree, own sinks | 180 to 230 ps, spread 20 ps (plan) | 203.7 to 224.1 ps, spread 20.3 (35.2 in link-08) | link-09 |
+| link clock pins matched | within 5 ps (plan) | 4.5 ps routed (15.8 in top-12) | top-14 (`clock-report`) |
+| top's own sinks against the link mean | within 5 ps (plan) | 2.6 ps apart (flat, nominal) | top-14 (`clock-report`) |
+| hold buffers | under 10% of cell area, per level and in all | link 6.42%, top 5.94% (10.43% in top-12), all 6.35% | `check-targets` |
+| SLVT share | at most 28% of cells | link 25.15%, top 21.77%, all 24.60% | `check-targets` |
+| link outline | 16,150 to 16,850 um2, 54% placed | 16,536 um2, 53.8% placed, 128.6 by 128.6 um | link-09 |
+| top outline, channels | at most 114,500 um2, channels at most 12 um | 112,998 um2, 10.0 um | top-14 |
+| link IR drop, DRC, LVS | 1.0% budget, clean | 0.55%, 0 judged violations, pass | link-09 |
+| top IR, LVS, routing | 2.0% budget, clean | IR 1.08%, LVS and routing pass; DRC 48 markers (M6.W.3, M7.W.3) on the clock trunk | top-14 |
 
 ## Status
 
-RTL freeze: the RTL of both levels is frozen at commit `5267f6b`. The last
-changes were made for reports of the routed runs: the carrier buffer's output
-register moved off its clock gate for a -16.8 ps setup miss (top-09), the
-commit unit's count reset became kit gates for the four-state check, and the
-assertions wait for reset for the gate-level runs. From here an RTL change
-needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL of both levels is frozen at commit `5267f6b` and was not
+changed since.
 
-Closed: the specification and plan, the review table with its cases, the
-Murphi models, the Python reference model, the RTL of both levels (frozen),
-the self-checking testbench (eleven runs), coverage and mutants in CI, the
-constraints of both levels with their crossing entries, the link partition
-(routed, filled, streamed and signed off as link-08), and the top routed to
-GDS with every sign-off check run.
+Closed since the last landing: the link's tree spread (35.2 to 20.3 ps), the
+H-tree's match of the link pins (15.8 to 4.5 ps), the top's hold-buffer share
+(10.43% to 5.94%, with the kit's hold cells sized down after repair), the
+`ring_clk` slew at the ring node, the 28 slew pins and the unbuffered scan
+input, and the top's `rtl` check. The DFE's hold offset is fixed per corner
+in the constraints and the plan. The held ring data has an assertion
+(`make ring-hold`, in CI), and review finding N3 is driven by `test=drops`.
 
-Open, with their figures and causes in `signoff/pending`:
+Open, with figures and causes in `signoff/pending`:
 
-- Block skew (118.6 ps against 100). The routed H-tree lands the east links
-  15.8 ps after the west ones, the top's own sinks spread 62 ps, and link-08's
-  tree spreads 35.2 ps (its SRAM branch came out late with the new synthesis).
-- The top's hold buffers (10.4% of its cell area). Most sit on the 520 carrier
-  outputs, which must hold about 115 ps after the clock at FF for the DFE.
-  Clocking the carrier output registers later would cut them and also ease the
-  `car_ready` setup path, which misses by 0.3 ps.
-- `ring_clk` slew at the top's ring node (113.7 ps at TT against 60), on two
-  leaf nets that the tree stage split with wire buffers across the die, and 28
-  data pins over the 0.32 ns slew limit.
-- Hold at FF: one scan input path in the top (-1.8 ps) and the carrier output
-  ports in flat timing (-4.1 ps). The ECO stage swaps flavours only, and these
-  paths have no cell left to slow.
-- The top's `rtl` check (522 of 4,949 registers): the top's synthesis needs the
-  link's early array mapping and renaming, which made the link's check pass.
-- `make signoff` has not been run as one command from a clean checkout. Its
-  stages were run one at a time, as `runs/` records, with the link's views
-  and insertion taken from link-08 by the same make targets.
+- The link's slew on one enable net at FF (8% over). The ECO's route session,
+  which can add the buffer, did not converge on the link (`runs/eco_01.rst`).
+- Top setup, -6.1 ps on five `car_ready` paths into the carrier output
+  registers. The route session, which resizes, was killed for memory on
+  top-14 and not rerun.
+- Top DRC: the clock trunk's double width on M6 and M7 breaks M6.W.3 and
+  M7.W.3. The rule is spacing only from this landing on; no run has used it.
+- Flat timing: carrier ports miss FF hold by 9.4 ps and SS setup by 8.6 ps,
+  where the level meets hold; the two analyses take the port budgets from
+  different reference registers.
+- Block skew, 102.4 ps: the carrier output registers land up to 19 ps after
+  the top's mean, and the top's column registers on non-leaf nets are the
+  earliest sinks.
+- `make signoff` has not been run as one command from a clean checkout. This
+  session's runs were made stage by stage in `build/flow09` and `build/top14`
+  with the make targets of the commit named above, and signed off with the
+  configuration pointed at those folders.
+- The hand-off (`make handoff`) and `doc/integration.rst` still describe
+  link-08 and top-12; they have not been rebuilt from link-09 and top-14.
 
-Weaknesses found and not yet answered: two mutants survive because their
-change reaches no port of the top (the link's ring reset synchronizer stage
-without reset, node 0's inverted waiting flag). The new exact-latency checks of
-the bench pin the current pipeline. The held ring data is checked only
-structurally by `crossings`; no assertion checks that it stays stable. A
-carrier above half a sample per cycle can lose words to bank-busy marks
-(review finding N3); the specification allows it and counts them, and no run
-drives it. Register arrays are now mapped as the RTL is read, which takes them
-out of ORFS's memory size check.
+Weaknesses: two mutants survive because their change reaches no port of the
+top (the review table gives the reason for each). The exact-latency checks of
+the bench pin the current pipeline. Register arrays are mapped as the RTL is
+read, which takes them out of ORFS's memory size check. The top's insertion
+target takes 7 ps off the link's measured insertion, a figure drawn from one
+run (top-12).
 
 ## Using the repository
 
@@ -112,10 +103,12 @@ The test command, which CI runs through `.ci/run`:
 
 | target | what it does |
 |---|---|
-| `make test` | reference model self-test, bench on the RTL at both levels, coverage at both levels, mutants, the link flow through placement with the floorplan and scan check, top synthesis, and `signoff run --early` on both levels |
+| `make test` | reference model self-test, bench on the RTL at both levels, the held ring data assertion (`ring-hold`), coverage at both levels, mutants, the link flow through placement with the floorplan and scan check, top synthesis, and `signoff run --early` on both levels |
 | `make model` | the Murphi models of the grant and credit protocol (needs the `rumur` package, outside CI) |
 | `make link-place`, `make top-place` | the flow of each level through placement |
-| `make signoff` | every level from a clean checkout to GDS (the top through its ECO stage), `signoff` on each, then the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, each through its ECO stage, `signoff` on each, then the project's own checks |
+| `make top-grt`, `make top-grt-report` | the top through global route, and its clock latencies, timing and clock slews judged there |
+| `make handoff` | each level's views and a manifest in `build/handoff` from the final databases and sign-off runs |
 | `make own-checks` | four-state and scan shift simulations, flat timing, the clock report and the targets that `signoff` does not measure, on the sign-off outputs |
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only
