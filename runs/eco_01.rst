@@ -5,8 +5,19 @@ The ECO stage swapped threshold voltage flavours only, so paths with no cell
 left to swap stayed open (top-12: a scan input into a crossbar register, 28 pins
 over the slew limit, ``scan_in[19]`` with no buffer). An earlier attempt to add
 buffers had ended, on top-11, with 288,701 router violations 20% into the first
-pass, because the detailed router was given every net's guide after a global
-route of the whole design, not of the changed nets; it was stopped there.
+pass. Its log is gone, but top-09's buffer ECO log shows ``extract_parasitics``
+run in the ECO session before the edits, and that rewrites every wire of the
+database shorter. Extraction followed by a plain detailed route on the routed
+top-12 gave the same effect::
+
+  [INFO RCX-0045] Extract 33761 nets, 305907 rsegs, 305907 caps, 402694 ccs
+      Completing 20% with 313954 violations.
+
+The router also reads every net's guide even with no edit at all (313,978
+guides, as in the full route), and with the guides cleared on all but 5 nets
+its first passes still rework every tile (497 violations after 19 minutes).
+This build of the router has no incremental mode, so an ECO route costs most
+of a full route's time, whatever the edit.
 
 The stage now has a second session (``flow/scripts/eco_route.tcl``) after the
 swaps: buffers at inputs that reach logic directly, ``repair_design`` for slew
@@ -20,16 +31,23 @@ moves the drivers of pins within 10% of the slew limit to a faster flavour.
 Runs
 ----
 
-- A copy of top-12: 23 cells added or resized, 45 nets routed again, 0 router
-  violations, 51 minutes in all, most of it the detailed router's first pass,
-  which visits every tile even with 45 nets to route.
+- A copy of top-12 (link-08's views), swaps then the route session: 23 cells
+  added or resized (an input buffer at ``scan_in[19]``, 3 slew buffers, 2
+  resized buffers, 17 hold buffers) and 46 nets routed again. The router went
+  600, 406, 407, 6, 4, 4 and 0 violations over its passes (50 minutes at 4
+  threads, 17.0 GB); 33,495 of the 33,731 untouched nets kept their wires.
+  The ECO's own timing went from -0.51 ps of setup (SS) and -2.50 ps of hold
+  (FF) to +0.16 and +2.92 ps, with 0 slew violations (worst 300.7 ps) and no
+  unbuffered input. Sign-off's routing, drc and lvs checks passed on the
+  result; its timing checks were not run.
 - Link-09: the swap session cleared setup (17 swaps), but a 64-load enable
   net (``u_staging/net2916``, a BUFx10 behind an AND4x1 with 18 loads) stays
   over the slew limit at FF, 0.3449 ns against 0.32 at sign-off. The route
-  session added two buffers on it, but its detailed route stood at 873
+  session added two buffers on it, and its detailed route stood at 873
   violations after the first pass (18 minutes) and 792 after the second (24
-  minutes), and was stopped. The router's log was not read further; the cause
-  is open.
+  minutes), when it was stopped for time. On top-12 the second and third
+  passes also stayed near 400 before the fourth fell to 6, so the link's run
+  was most likely stopped before it would have converged.
 - Top-14: the route session was killed by the kernel for memory (three
   16 GB sessions at once on this machine). It was not run again, because a
   second pass would not have left time for sign-off in this session.

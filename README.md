@@ -69,7 +69,8 @@ in the constraints and the plan. The held ring data has an assertion
 Open, with figures and causes in `signoff/pending`:
 
 - The link's slew on one enable net at FF (8% over). The ECO's route session,
-  which can add the buffer, did not converge on the link (`runs/eco_01.rst`).
+  which can add the buffer, was stopped for time on the link after two
+  router passes (`runs/eco_01.rst`); on a copy of top-12 it needed six.
 - Top setup, -6.1 ps on five `car_ready` paths into the carrier output
   registers. The route session, which resizes, was killed for memory on
   top-14 and not rerun.
