@@ -70,19 +70,34 @@ early-link: link-gpl
 early-top: top-synth
 	signoff run signoff/iqr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early-top
 
-# Full sign-off of both levels, link first (the top's levels check reads the link's run),
-# then the project's own checks on the results
-signoff: signoff-link signoff-top
-	$(MAKE) own-checks
+# Full sign-off of both levels, link first (the top's levels check reads the link's run), then
+# the project's own checks on the results. Once the link's ECO has written its database, the
+# link's sign-off run and the top's flow go side by side (two jobs); each flow step keeps its
+# own thread count. The -run targets do one step with no prerequisites.
+.PHONY: signoff-link-run top-after-link-run signoff-top-run
+signoff:
+	$(MAKE) -j1 link-eco
+	$(MAKE) -j2 signoff-link-run top-after-link-run
+	$(MAKE) -j1 signoff-top-run
+	$(MAKE) -j1 own-checks
 
 signoff-link: link-eco
+	$(MAKE) -j1 signoff-link-run
+
+signoff-link-run:
 	signoff run signoff/iqr_link.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/iqr_link
 
 # The top's tree is built to the link's measured insertion. The latency report is written even
 # where the link misses its own budget, which that target then reports as an error.
+top-after-link-run:
+	-$(MAKE) -j1 link-clock-latency
+	$(MAKE) -j1 top-eco
+
 signoff-top: signoff-link
-	-$(MAKE) link-clock-latency
-	$(MAKE) top-eco
+	$(MAKE) -j1 top-after-link-run
+	$(MAKE) -j1 signoff-top-run
+
+signoff-top-run:
 	signoff run signoff/iqr_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/iqr_top
 
 clean:

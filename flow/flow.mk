@@ -2,7 +2,7 @@
 
 IQR_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES ?= 8
+FLOW_CORES ?= 12
 FLOW_BUILD ?= $(IQR_ROOT)/build/flow
 PYTHON_EXE ?= python3
 

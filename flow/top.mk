@@ -2,7 +2,7 @@
 
 IQR_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-TOP_CORES ?= 6
+TOP_CORES ?= 10
 TOP_BUILD ?= $(IQR_ROOT)/build/topflow
 
 # The link's list (flow.mk), so that both levels map and size alike

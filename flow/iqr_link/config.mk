@@ -69,8 +69,11 @@ export POST_PDN_TCL = $(IQR_SCRIPTS)/link_post_pdn.tcl
 # Placement
 export PLACE_DENSITY ?= 0.62
 # The scan enable tree ended 0.5 ps over the FF slew limit at sign-off, where the flow's own
-# parasitics had it 0.75% under, so slews are repaired with 10% to spare.
-export SLEW_MARGIN = 10
+# parasitics had it 0.75% under. With 10% to spare, link-09's 64-load enable net in the staging
+# unit still read 0.3135 ns at SS, 0.3222 at TT and 0.3449 at FF (limit 0.32) at sign-off: the
+# fast corner's slew on it is 10% above the slow corner's, on top of what routing adds to the
+# flow's estimate. Slews are now repaired with 20% to spare.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(IQR_SCRIPTS)/link_post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(IQR_SCRIPTS)/link_post_detail_place.tcl
 

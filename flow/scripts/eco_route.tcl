@@ -293,6 +293,14 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $moved] cells new, resized or moved, [llength $reroute] nets changed,\
   $unrouted nets without wires"
+# Nothing to route: the swap session's database stands, and the router is not started, since its
+# first passes take most of a full route's time even then.
+if {![dict size $moved] && ![llength $reroute]} {
+  file copy -force $::env(RESULTS_DIR)/eco_swap.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  puts "eco: no cell or net changed; eco_swap.odb is the result, detailed route not run"
+  exit 0
+}
 global_route -end_incremental
 step_done "global_route -end_incremental"
 
