@@ -73,7 +73,8 @@ early-top: top-synth
 # Full sign-off of both levels, link first (the top's levels check reads the link's run), then
 # the project's own checks on the results. Once the link's ECO has written its database, the
 # link's sign-off run and the top's flow go side by side (two jobs); each flow step keeps its
-# own thread count. The -run targets do one step with no prerequisites.
+# own thread count. The -run targets do one step with no prerequisites. Each sign-off run writes
+# its figures to runs/signoff.csv (--record), which is committed with the run's record.
 .PHONY: signoff-link-run top-after-link-run signoff-top-run
 signoff:
 	$(MAKE) -j1 link-eco
@@ -85,7 +86,7 @@ signoff-link: link-eco
 	$(MAKE) -j1 signoff-link-run
 
 signoff-link-run:
-	signoff run signoff/iqr_link.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/iqr_link
+	signoff run signoff/iqr_link.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/iqr_link
 
 # The top's tree is built to the link's measured insertion. The latency report is written even
 # where the link misses its own budget, which that target then reports as an error.
@@ -98,7 +99,7 @@ signoff-top: signoff-link
 	$(MAKE) -j1 signoff-top-run
 
 signoff-top-run:
-	signoff run signoff/iqr_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/iqr_top
+	signoff run signoff/iqr_top.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/iqr_top
 
 clean:
 	rm -rf $(BUILD)/*
