@@ -17,8 +17,17 @@ set_load 8 [all_outputs]
 
 # Port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
-set ring_outside [at_mean_arrival ring_clk]
+# The level's sign-off chooses the register nearest the mean from the top's own registers, since
+# the links are macros there. A flat analysis of the top with its links takes the same register
+# at each corner, named in ::iqr_reference_pins (clock to pin), so that the budgets that the level
+# met are the budgets that the flat run judges.
+foreach {clock name} {clk clk_outside ring_clk ring_outside} {
+  if {[info exists ::iqr_reference_pins] && [dict exists $::iqr_reference_pins $clock]} {
+    set $name [list -clock $clock -reference_pin [get_pins [dict get $::iqr_reference_pins $clock]]]
+  } else {
+    set $name [at_mean_arrival $clock]
+  }
+}
 
 # The PHY and the DFE hang off the same root, 595 ps down at the slow corner, 185 ps after the
 # planned mean sink of 410 ps. Inputs from them add the offset to their max delay, and the

@@ -27,6 +27,7 @@ CLOCK_REPORT ?= $(OWN_BUILD)/clock_report.txt
 FLAT_RUN ?=
 
 FLAT_ENV = FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LINK_NETLIST=$(LINK_NETLIST) \
+	FLAT_TOP_TIMING=$(TOP_SIGNOFF_OUT)/timing \
 	FLAT_TOP_SPEF='$(TOP_SPEF)' FLAT_LINK_SPEF='$(LINK_SPEF)' FLAT_RUN='$(FLAT_RUN)'
 
 .PHONY: own-checks xcheck xcheck-rtl xcheck-netlist scan-shift flat-timing clock-report check-targets

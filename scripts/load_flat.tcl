@@ -65,6 +65,32 @@ proc read_flat_parasitics {corner} {
   }
 }
 
+# The port budgets' reference register of each clock, as the top's own sign-off run chose it at
+# this corner and mode (its effective SDC under FLAT_TOP_TIMING): the register nearest the mean
+# of the top's registers, where a flat run would take the mean over the links' registers too.
+proc level_reference_pins {corner mode} {
+  set path [input_file FLAT_TOP_TIMING]/$mode/$corner/effective.sdc
+  if {![file readable $path]} {
+    fail "no effective SDC of the top's sign-off run at $path"
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach clock {clk ring_clk} {
+    set pattern [string map [list CLOCK $clock] \
+      {-clock \[get_clocks \{CLOCK\}\] [^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]}]
+    set found [regexp -all -inline -- $pattern $text]
+    set names [lsort -unique [lmap {match name} $found {set name}]]
+    if {[llength $names] != 1} {
+      fail "$path: [llength $names] reference registers for $clock, expected one"
+    }
+    dict set pins $clock [lindex $names 0]
+    puts "port budgets of $clock from [lindex $names 0], as the top's sign-off run at $corner $mode"
+  }
+  return $pins
+}
+
 proc load_flat {corner mode scratch {constraints ""}} {
   if {$constraints eq ""} {
     set constraints $::root/constraints
@@ -91,10 +117,16 @@ proc load_flat {corner mode scratch {constraints ""}} {
   # dependent figures (the DFE's hold offset) take the corner from SIGNOFF_CORNER.
   set ::clock_tree_built 1
   set ::SIGNOFF_CORNER $corner
+  set ::iqr_reference_pins [level_reference_pins $corner $mode]
   if {[catch {uplevel #0 [list source $constraints/iqr_top_$mode.sdc]} message]} {
     fail "iqr_top_$mode.sdc: $message"
   }
   set_propagated_clock [all_clocks]
+  # Timing is found once before the SPEF is read again: read twice with no timing between, the
+  # link's parasitics added up (a 64-load net of u_link0 read 69 fF in place of 51.5, and its
+  # path -224.9 ps in place of +17.7). The SDC's own search for the mean register used to do
+  # this, until the reference registers came from the level's run.
+  find_timing
   if {[catch {read_flat_parasitics $corner} message]} {
     fail "read_spef: $message"
   }
