@@ -83,7 +83,10 @@ proc report_electrical {label} {
   }
 }
 
-# Inputs that reach a cell other than a buffer. Clock ports lead to the tree's own buffers.
+# Inputs that reach a cell other than a buffer or a delay cell. Clock ports lead to the tree's own
+# buffers. Top-15's hold repair had put delay cells (HB*) straight behind 126 lane inputs, which
+# count as buffers at sign-off; matching BUF* alone gave each of them a needless buffer, and the
+# router a pass over every tile.
 proc unbuffered_inputs {} {
   set ports {}
   foreach bterm [$::block getBTerms] {
@@ -93,7 +96,8 @@ proc unbuffered_inputs {} {
     }
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+      if {![$master isBlock] && ![string match BUF* [$master getName]]
+          && ![string match HB* [$master getName]]} {
         lappend ports $bterm
         break
       }
