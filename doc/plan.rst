@@ -139,7 +139,7 @@ over every sink of the block, shared among four parts.
      - the link's tree, padded below the early clock gates and subtrees
    * - the four link clock pins
      - matched within 5 ps, 140 to 230 ps from the top clock port
-     - the H-tree, routed on M6 and M7 with double width and spacing
+     - the H-tree, routed on M6 and M7 with double spacing (a double width broke the M6 and M7 width rules of the deck)
    * - the top's own register groups and SRAMs
      - within 5 ps of the mean link sink
      - the group padding and the delay chain ahead of the top's H-tree
