@@ -56,3 +56,34 @@ Runs
   next search, and the report read them after one. It now reads them first.
 
 Links and top of record therefore carry the swap session's result only.
+
+In the sign-off run from a clean checkout
+------------------------------------------
+
+``make signoff`` of commit ``778181f`` (``runs/signoff_01.rst``) ran both
+sessions at both levels:
+
+- Link-10: the swap session made 17 swaps (two SRAM write data paths from
+  -2.5 ps to met). The route session then found no slew or capacitance
+  violation, but ``repair_design`` still put two wire buffers
+  (``u_staging/wire9565``, ``wire9566``, BUFx16f) on the staging unit, and the
+  router reworked every tile: 836, 761, 757, 2 and 0 violations over five
+  passes, 33 minutes in all at 12 threads. Timing after extraction: setup
+  +8.34 ps (SS), hold +4.27 ps (FF), no slew violation. Sign-off passed.
+- Top-15: the swap session made 61 swaps (setup at SS from -1.51 ps and hold
+  at FF from -3.45 ps to met on its extraction). The route session then put a
+  buffer in front of 126 lane inputs, which the flow's hold repair had
+  connected straight to delay cells (123 HB1xp67, 3 HB2xp67): the session
+  counted only BUF* cells as buffers, where sign-off counts the delay cells
+  too. The router started at 434 violations and stopped in its third pass
+  with ``[ERROR DRT-1231] Pin g_carbuf\[3\].u_carbuf/g_fifo_entry\[0\].word\[54\]$_DFF_P_/D
+  does not have access point``, on a net that the session had not touched,
+  which ended ``make signoff``. Commit ``2b8ba55`` counts delay cells as
+  buffers. With it, ``make top-eco-run`` ran the swap session again (the same
+  61 swaps) and the route session found no cell or net to change, so the swap
+  session's database became the result without a router pass.
+
+What is open: a pin without access point after an ECO needs the wires of the
+nets around it removed too (a known trap of this router), which the route
+session does not do yet; and ``repair_design`` in the route session adds wire
+buffers where no slew or capacitance limit is broken.

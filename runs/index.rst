@@ -229,3 +229,25 @@ macros, taps or fill.
      - 30,296
      -
      - ``top_route_03.rst``
+   * - link-10
+     - link
+     - make signoff from a clean checkout of ``778181f``: finished, ECO (17 swaps, 2 wire buffers), sign-off PASS
+     - +8.3 (sign-off, SS)
+     - 0
+     - +23.7 (SS), +4.3 (FF) (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 39,400
+     - 6,145
+     - ``signoff_01.rst``
+   * - top-15
+     - top
+     - the same run, against link-10's views: finished, ECO (61 swaps), sign-off PASS
+     - +3.7 (sign-off, func SS)
+     - 0
+     - +19.9 (SS), +3.3 (FF) (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 30,530
+     - 4,329
+     - ``signoff_01.rst``

@@ -16,16 +16,16 @@ iqr_link,timed_endpoints,31870
 iqr_link,wire_length_um,242070
 iqr_top,bench_lane_gbps,256
 iqr_top,bench_marker_latency_cycles,20
-iqr_top,cell_area_um2,4468.71
+iqr_top,cell_area_um2,4328.99
 iqr_top,core_area_um2,111287
 iqr_top,die_area_um2,112998
 iqr_top,excepted_endpoints,236
 iqr_top,exceptions,8
-iqr_top,hold_slack_ns,-0.001813
+iqr_top,hold_slack_ns,0.00333
 iqr_top,max_delays_ns,1
 iqr_top,period_ns,1
-iqr_top,power_mw,164.712
-iqr_top,setup_slack_ns,-0.000322
-iqr_top,synth_cells,23912
+iqr_top,power_mw,167.834
+iqr_top,setup_slack_ns,0.003675
+iqr_top,synth_cells,23985
 iqr_top,timed_endpoints,23142
-iqr_top,wire_length_um,355538
+iqr_top,wire_length_um,347707

@@ -3,7 +3,7 @@ make signoff from a clean checkout (link-10, top-15)
 
 ``make signoff`` ran once from a fresh clone of commit ``778181f`` with an
 empty ``build/`` (a link to an empty folder under ``/var/cache``), started at
-07:30 and @@end@@. It ran the link's flow, the link's ECO, then the link's
+07:30 and stopped at 11:01 in the top's ECO (below); the remaining steps were run by hand with the make targets named here, and the last of them ended at 12:10. It ran the link's flow, the link's ECO, then the link's
 sign-off beside the top's flow and ECO, then the top's sign-off and the own
 checks. Link-10 and top-15 are its builds. Flow threads: 12 for the link, 10
 for the top, 8 for each sign-off run.
@@ -31,19 +31,19 @@ Timeline
        39,205 unchanged nets kept their wires
    * - link sign-off
      - 09:25 to 09:45
-     - @@link_first@@
+     - every check passed; FAIL on two stale pending rows (below)
    * - top flow to GDS
-     - 09:25 to @@top_flow_end@@
-     - @@top_flow@@
+     - 09:25 to 10:33 (detailed route 37 min, 0 violations)
+     - setup -6.7 ps at global route (``car_ready``), -1.5 ps after routing on the ECO's extraction
    * - top ECO
-     - @@top_eco_time@@
-     - @@top_eco@@
+     - 10:33 to 11:01; again 11:16 to 11:23
+     - 61 swaps (setup -1.51 and FF hold -3.45 ps to met). The route session buffered 126 lane inputs that sit behind delay cells and stopped in the router's third pass with DRT-1231, which ended ``make signoff`` (``runs/eco_01.rst``). With commit ``2b8ba55`` (a delay cell counts as an input's buffer) ``make top-eco-run`` made the same 61 swaps, and its route session found nothing to change
    * - top sign-off
-     - @@top_signoff_time@@
-     - @@top_first@@
+     - 11:23 to 11:56 (``make signoff-top-run`` at commit ``ce45984``)
+     - SIGNOFF PASS, 29 checks passed
    * - own checks
-     - @@own_time@@
-     - @@own@@
+     - 11:33 to 12:11 (``make -j3 own-checks``; ``check-targets`` on its own after ``clock-report`` had stopped the parallel make)
+     - xcheck and scan shift pass at both levels; check-targets pass; clock-report fail (skew 101.8 ps); flat-timing fail (FF hold -1.5 ps on two link lane inputs)
 
 Pending rows
 ------------
@@ -64,13 +64,13 @@ flat timing script, and a branch in the top's SDC that only the flat timing
 takes (it names the reference registers when ``::iqr_reference_pins`` is set).
 The top's later flow steps and its ECO read that SDC, with the same result as
 before, since the flow never sets the variable.
-@@top_pending@@
+For the top, the rows of setup and DRC went before its sign-off run (commit ``ce45984``), since the ECO's swap session had met setup on its own extraction and the clock rule's width, the cause of the DRC markers, had been taken off since top-14; its run then passed every check.
 
 Link-10
 -------
 
 SIGNOFF PASS (sign-off run of 10:04, ``build/signoff/iqr_link``), and
-``signoff run --release``: @@link_release@@.
+``signoff run --release``: SIGNOFF PASS, 29 checks passed (``build/signoff/iqr_link-release``, 10:04 to 10:30).
 
 .. list-table::
    :header-rows: 1
@@ -114,9 +114,87 @@ higher at FF than at SS.
 Top-15
 ------
 
-@@top_section@@
+SIGNOFF PASS (``build/signoff/iqr_top``, commit ``ce45984``), and
+``signoff run --release``: SIGNOFF PASS, 30 checks passed (``build/signoff/iqr_top-release``, 11:23 to 12:05).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-15
+     - top-14
+   * - setup, SS / TT / FF
+     - +3.7 / +79.3 / +114.6 ps
+     - -6.1 ps at SS (``car_ready``)
+   * - hold, SS / TT / FF
+     - +19.9 / +10.2 / +3.3 ps
+     - met
+   * - DRC, LVS, routing, router violations
+     - 0, pass, pass, 0
+     - 48 width markers on the clock trunk
+   * - IR drop
+     - 1.71% (12.0 mV)
+     - 1.08%
+   * - placed cells, cell area
+     - 30,530, 4,329.0 um2
+     - 30,296
+   * - die, channels
+     - 112,998 um2 (547.1 by 206.6 um), 10.0 um
+     - the same
+   * - power (sign-off workload)
+     - 167.8 mW
+     - 164.7 mW (top-12)
+   * - coverage lines / branches, mutants all / control
+     - 99.4% / 99.1%, 100% / 95%
+     -
+
+Global route read -6.7 ps on the ``car_ready`` paths, as in top-14; the
+detailed route ended at -1.5 ps, and 61 threshold voltage swaps met it.
 
 Own checks
 ----------
 
-@@own_section@@
+Run at the clean checkout's commit ``2a02c78`` on the sign-off outputs of
+link-10 and top-15. The flat timing takes the top's reference registers from
+its sign-off run (commit ``e5da116``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``xcheck`` (four-state, RTL and final netlists)
+     - link RTL, link netlist, top RTL pass; top netlist pass (44,729 clk and 4,473 ring_clk cycles, no unknown)
+   * - ``scan-shift``
+     - pass at both levels: all 20 chains of the top (16 of them the links')
+       shift 512 bits through with none wrong
+   * - ``check-targets``
+     - pass: hold buffers link 6.42%, top 6.18%, all 6.38%; SLVT link
+       25.19%, top 21.99%, all 24.67%; link 53.81% placed, aspect 1.000;
+       channels 10.03 um
+   * - ``clock-report``
+     - FAIL: insertion 453.9 ps (limit 595), skew 101.8 ps (limit 100).
+       Link pins 224.5 to 228.2 ps (3.7 apart); inside each link 192.5 to
+       219.5 ps late (spread 26.7); the top's sinks 409.2 to 453.9 ps late,
+       earliest early 352.1 ps (``runs/clock_report.txt``)
+   * - ``flat-timing``
+     - FAIL: setup +3.7 ps (SS), hold -1.5 ps (FF) on ``lane_data`` into
+       ``u_link1`` and -0.8 ps into ``u_link2``; carrier ports +3.3 ps hold
+       at FF and +3.7 ps setup at SS; scan into the links +3.9 ps at FF
+       (``runs/flat_timing_excerpt.txt``)
+
+The skew has now missed three well-founded attempts (118.6, 102.4 and 101.8
+ps) and stays open with its figure. In top-15 the column 1 output registers
+got a fifth group pad, where the other columns' output stages got four, and
+landed 6 to 9 ps after them: the group padding moves in steps of about 25 ps,
+which the fine padding below it does not take back.
+
+Hand-off
+--------
+
+``make -j4 handoff`` in the clean checkout (commit ``2a02c78``, with
+``runs/signoff.csv`` as the top's sign-off run had rewritten it) wrote every
+view of both levels from link-10 and top-15 after checking each database,
+stream and link view against the inputs that the sign-off runs recorded. Every
+hand-off SDC read back alone gave the same worst slacks as the session that
+wrote it. The manifest is ``runs/handoff_manifest.txt``.

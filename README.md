@@ -12,18 +12,84 @@ credit limits and link settings.
 
 ## Targets and results
 
-@@status_intro@@
+**Both levels give SIGNOFF PASS.** The figures come from one `make signoff`
+run from a clean checkout of commit `778181f` with an empty `build/`, which
+built link-10 and top-15 (`runs/signoff_01.rst`). Two things in that run were
+done by hand and are recorded there: the pending rows that the run had closed
+were removed (which `signoff` requires; the top's setup and DRC rows before its
+sign-off run, on the ECO's own timing and the fixed clock rule) and the link's
+sign-off was run again on the same database; and the top's ECO, whose route session had stopped with
+a router error on needless input buffers, was run again with the fixed script
+of commit `2b8ba55` (`make top-eco-run`), which left the swap session's
+database as the result. The top was signed off at commit `ce45984`.
+
+The project's own checks miss two targets, both listed in `signoff/pending`:
+the block's clock skew is 101.8 ps against 100 (the third attempt, after 118.6
+and 102.4), and flat timing misses hold at FF by 1.5 ps on the lanes into
+`u_link1` (0.8 ps into `u_link2`), which the top's sign-off reads as met
+through the link's timing view.
 
 | target | limit | measured | run |
 |---|---|---|---|
-@@targets@@
+| lane throughput (`bench_lane_gbps`) | at least 256 Gb/s | 256 | sign-off of link-10 and top-15, `test=workload` |
+| marker to carrier valid (`bench_marker_latency_cycles`) | at most 24 cycles | 20 | same, `test=latency` |
+| coverage, lines / branches | 90% each | link 99.2% / 99.2%, top 99.4% / 99.1% | sign-off of link-10 and top-15 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | link 96.7% / 95%, top 100% / 95% | sign-off of link-10 and top-15 |
+| sign-off | SIGNOFF PASS | link PASS (28 checks), top PASS (29 checks); `--release`: link PASS (29 checks), top PASS (30 checks) | link-10, top-15 |
+| link setup / hold | met at SS, TT, FF | setup +8.3 ps (SS); hold +23.7 (SS), +12.9 (TT), +4.3 ps (FF) | link-10 |
+| top setup / hold (link as its views) | met at SS, TT, FF | setup +3.7 ps (SS); hold +19.9 (SS), +10.2 (TT), +3.3 ps (FF) | top-15 |
+| flat setup / hold, both levels' SPEF | met at SS and FF, both modes | setup +3.7 ps (SS); hold -1.5 ps (FF) on `lane_data` into `u_link1` (-0.8 into `u_link2`), every other class met (carrier ports +3.3 ps at FF) | top-15 with link-10 (`flat-timing`) |
+| insertion delay, any sink | at most 595 ps (flat, SS, 5% derate) | 453.9 ps | top-15 with link-10 (`clock-report`) |
+| skew over the block | at most 100 ps (flat, SS, derate) | 101.8 ps (missed; 118.6 in top-12, 102.4 in top-14) | top-15 with link-10 (`clock-report`) |
+| link clock tree, own sinks | 180 to 230 ps, spread 20 ps (plan) | 206.7 to 228.9 ps, spread 22.2 | link-10 |
+| link clock pins matched | within 5 ps (plan) | 3.7 ps (late, derated), 3.5 ps nominal | top-15 with link-10 (`clock-report`) |
+| top's own sinks against the link mean | within 5 ps (plan) | 1.6 ps apart (flat, nominal) | top-15 with link-10 (`clock-report`) |
+| hold buffers | under 10% of cell area, per level and in all | link 6.42%, top 6.18%, all 6.38% | `check-targets` on link-10 and top-15 |
+| SLVT share | at most 28% of cells | link 25.19%, top 21.99%, all 24.67% | `check-targets` |
+| link outline | 16,150 to 16,850 um2, 54% placed | 16,536 um2, 53.8% placed, 128.6 by 128.6 um | link-10 |
+| top outline, channels | at most 114,500 um2, channels at most 12 um | 112,998 um2, 10.0 um | top-15 |
+| IR drop | link 1.0%, top 2.0% | link 0.56%, top 1.71% | link-10, top-15 |
+| DRC, LVS, routing | clean | both levels: 0 judged DRC violations, LVS and routing pass, 0 router violations | link-10, top-15 |
+| scan shift, four-state | every chain shifts, no unknown control output | pass on both final netlists (top netlist four-state: pass) | `scan-shift`, `xcheck` |
 
 ## Status
 
 RTL freeze: the RTL of both levels is frozen at commit `5267f6b` and was not
 changed since.
 
-@@status@@
+Closed in the run of record (`runs/signoff_01.rst`):
+
+- Link slew: the flow repairs slews with 20% to spare, since the 64-load
+  enable net of the staging unit read 10% higher at FF than at SS; link-10's
+  electrical check passes without an ECO buffer.
+- Top setup on `car_ready`: +3.7 ps at SS after 61 threshold voltage swaps
+  (-6.1 ps in top-14).
+- Top DRC: 0 violations; the clock rule on the trunk and H-tree is spacing
+  only (a double width broke M6.W.3 and M7.W.3 in top-14).
+- Top levels and record: the link's run passes, and `make signoff` records
+  each level's figures.
+- Flat hold on the carrier ports at FF: +3.3 ps (-9.4 in top-14). The flat run
+  now takes the port budgets' reference register from the top's own sign-off
+  at each corner and mode, so the level and the flat analysis judge the same
+  budget.
+
+Open, with figures and causes in `signoff/pending`:
+
+- Block skew, 101.8 ps against 100, after three attempts. The latest sinks
+  are the carrier output registers of column 1, padded one step more than
+  the other columns (mean 448.8 ps, 20 ps after the top's mean where 15 was
+  aimed); the earliest are the registers under one FIFO entry gate of carrier
+  buffer 7 (early 352.1 ps).
+- Flat hold at FF on the lanes into `u_link1` and `u_link2` (-1.5 and
+  -0.8 ps). The top's sign-off reads them met through the link's timing
+  view, which asks 6 ps less hold at the link's inputs than the flat design.
+- The ECO's route session stops on a pin without access point when the
+  router reworks nets that it did not change (DRT-1231 on top-15's first
+  ECO), and its `repair_design` adds wire buffers with no limit broken.
+
+The hand-off (`make handoff`) was built from link-10 and top-15 in the clean
+checkout (`runs/handoff_manifest.txt`), and `doc/integration.rst` gives the
+port and clock-latency budgets with their measured figures.
 
 Weaknesses: two mutants survive because their change reaches no port of the
 top (the review table gives the reason for each). The exact-latency checks of
@@ -40,7 +106,17 @@ clock tree path by 3.7 ps, and the rest of the gap is not explained.
 
 ## Release 1.0
 
-@@release@@
+Release 1.0 is the commit tagged `v1.0`, which adds this section. Its
+design is the RTL frozen at `5267f6b`, built by `make signoff` from commit
+`778181f` with the two steps noted above, and signed off as link-10 and
+top-15: SIGNOFF PASS at both levels, and `signoff run --release`: SIGNOFF PASS at
+both levels. The hand-off is `build/handoff` as
+`make handoff` writes it (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF
+per corner and a resolved SDC per mode and corner for each level, with a
+manifest); `doc/integration.rst` is the chip lead's guide to it. The block
+misses two of the project's own targets (clock skew by 1.8 ps, flat FF hold on
+two link lane inputs by up to 1.5 ps), which the integration notes state with
+what the chip must allow for them.
 
 ## Using the repository
 
