@@ -3,9 +3,10 @@ make signoff from a clean checkout (link-10, top-15)
 
 ``make signoff`` ran once from a fresh clone of commit ``778181f`` with an
 empty ``build/`` (a link to an empty folder under ``/var/cache``), started at
-07:30 and stopped at 11:01 in the top's ECO (below); the remaining steps were run by hand with the make targets named here, and the last of them ended at 12:10. It ran the link's flow, the link's ECO, then the link's
-sign-off beside the top's flow and ECO, then the top's sign-off and the own
-checks. Link-10 and top-15 are its builds. Flow threads: 12 for the link, 10
+07:30 and stopped at 11:01 in the top's ECO (below). It had run the link's
+flow, the link's ECO, then the link's sign-off beside the top's flow. The
+remaining steps were run by hand with the make targets named here, and the
+last of them ended at 12:11. Link-10 and top-15 are its builds. Flow threads: 12 for the link, 10
 for the top, 8 for each sign-off run.
 
 Timeline
@@ -19,7 +20,7 @@ Timeline
      - result
    * - link flow to GDS
      - 07:30 to 08:43 (detailed route 43 min, 0 violations)
-     - setup +8.5 ps at SS before the ECO
+     - setup -2.5 ps at SS on two SRAM write data paths (the ECO's extraction)
    * - link ECO, swap session
      - 3 min
      - 17 threshold voltage swaps, 2 SRAM write data paths from -2.5 ps to met
@@ -58,7 +59,9 @@ row``). The two rows were removed (commit ``fe498ba``, together with the top's
 signoff-link-run`` signed off the same link database again: SIGNOFF PASS, 28
 checks passed, at 10:04. The top's ``levels`` row then went too (commit
 ``dec6019``), before the top's sign-off. The clean checkout was fast-forwarded
-to those commits at 09:46, while the top's flow was in global route. Besides
+to ``fe498ba`` at 09:46, while the top's flow was in global route, to
+``dec6019`` at 10:04, to ``ce45984`` at 11:15 and to ``2a02c78`` (the hand-off's
+runs of record) at 11:23. Besides
 ``signoff/pending`` and ``runs/signoff.csv`` they bring commit ``e5da116``: the
 flat timing script, and a branch in the top's SDC that only the flat timing
 takes (it names the reference registers when ``::iqr_reference_pins`` is set).
@@ -92,7 +95,7 @@ SIGNOFF PASS (sign-off run of 10:04, ``build/signoff/iqr_link``), and
        205.7) with the pin driven as the top's tree drives it
      - 203.7 to 224.1 ps, spread 20.3
    * - placed cells, cell area, utilisation
-     - 39,400, 6,144.8 um2, 58.8% of the core
+     - 39,400, 6,144.8 um2, 53.8% placed (58.8% routed)
      - 39,326
    * - die
      - 16,536 um2 (128.6 by 128.6 um)
