@@ -285,8 +285,8 @@ SRAMs
 
 Each SRAM clock pin hangs on the register tree beside it and takes the budget
 of its level. Every figure here rests on the SRAMs' typical-only view and is
-an estimate. Each instance is ``NAME/u_sram/u_ram`` (``NAME/u_ram`` in the
-links' staging banks).
+an estimate. Each SRAM instance is the row's name followed by ``/u_ram``, and
+by ``/u_sram/u_ram`` for the carrier buffers and the slot maps.
 
 .. list-table::
    :header-rows: 1
