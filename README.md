@@ -106,7 +106,8 @@ clock tree path by 3.7 ps, and the rest of the gap is not explained.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, which adds this section. Its
+Release 1.0 is the commit tagged `v1.0` (a local tag on the landing of this
+section; its hash is in the closing note of the landing). Its
 design is the RTL frozen at `5267f6b`, built by `make signoff` from commit
 `778181f` with the two steps noted above, and signed off as link-10 and
 top-15: SIGNOFF PASS at both levels, and `signoff run --release`: SIGNOFF PASS at
