@@ -80,7 +80,7 @@ signoff:
 	$(MAKE) -j1 link-eco
 	$(MAKE) -j2 signoff-link-run top-after-link-run
 	$(MAKE) -j1 signoff-top-run
-	$(MAKE) -j1 own-checks
+	$(MAKE) -j3 -k own-checks
 
 signoff-link: link-eco
 	$(MAKE) -j1 signoff-link-run

@@ -122,13 +122,14 @@ $(HANDOFF_TOP)/iqr_top.lef: $(TOP_FINAL_ODB) $(HANDOFF_SCRIPTS)/top_lef.tcl $(HA
 	$(call handoff_source,write_abstract_lef -bloat_occupied_layers on $(call handoff_path,$(TOP_FINAL_ODB)))
 
 $(HANDOFF_TOP)/iqr_top_%.lib: $(TOP_EXPORT_ODB) $(subst {corner},%,$(TOP_SPEF)) $(HANDOFF_LINK)/iqr_link_%.lib \
-		$(HANDOFF_SDC_HELPER) $(HANDOFF_SCRIPTS)/top_model.tcl $(HANDOFF_TCL) $(HANDOFF_WORK)/iqr_top/signoff.txt
+		$(HANDOFF_SDC_HELPER) $(HANDOFF_SCRIPTS)/top_model.tcl $(IQR_ROOT)/flow/scripts/view_derate.tcl \
+		$(HANDOFF_TCL) $(HANDOFF_WORK)/iqr_top/signoff.txt
 	$(call handoff_session,$(HANDOFF_WORK)/iqr_top/model_$*.log,HANDOFF_CORNER=$* \
 		HANDOFF_CONSTRAINTS=$(HANDOFF_WORK)/iqr_top/constraints \
 		HANDOFF_ODB=$(TOP_EXPORT_ODB) HANDOFF_SPEF=$(subst {corner},$*,$(TOP_SPEF)) \
 		HANDOFF_LINK_LIB=$(HANDOFF_LINK)/iqr_link_$*.lib HANDOFF_LIB=$@ \
 		HANDOFF_SCRATCH=$(HANDOFF_WORK)/iqr_top/model_$* $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/top_model.tcl)
-	$(call handoff_source,write_timing_model from constraints/iqr_top.sdc at $(HANDOFF_TOP_COMMIT) without drivers on \
+	$(call handoff_source,write_timing_model with the derates on its input constraints from constraints/iqr_top.sdc at $(HANDOFF_TOP_COMMIT) without drivers on \
 		$(call handoff_path,$(TOP_EXPORT_ODB)) with $(call handoff_path,$(subst {corner},$*,$(TOP_SPEF))))
 
 # Constraints by mode and corner, with the port budgets resolved

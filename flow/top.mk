@@ -51,7 +51,8 @@ ORFS_LINK_VIEW = $(MAKE) --no-print-directory -C $(FLOW_HOME) run \
 
 # The database is looked up when the view is wanted, after any link step of the same make run.
 .SECONDEXPANSION:
-$(TOP_ABSTRACT)/iqr_link_%.lib: $$(TOP_LINK_ODB) $(TOP_LINK_SDC) $(IQR_ROOT)/flow/iqr_top/link_abstract.tcl
+$(TOP_ABSTRACT)/iqr_link_%.lib: $$(TOP_LINK_ODB) $(TOP_LINK_SDC) $(IQR_ROOT)/flow/iqr_top/link_abstract.tcl \
+		$(IQR_ROOT)/flow/scripts/view_derate.tcl
 	@test -n "$(TOP_LINK_ODB)" || { echo "link-abstract: no link database in $(TOP_LINK_RESULTS)"; exit 1; }
 	$(ORFS_LINK_VIEW) CORNERS=$* RUN_LOG_NAME_STEM=link_view_$* IQR_LINK_LATENCY=$(TOP_LINK_LATENCY_$*)
 

@@ -30,9 +30,11 @@ FLAT_ENV = FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LINK_NETLIST=$(LINK_NETLIST) \
 	FLAT_TOP_TIMING=$(TOP_SIGNOFF_OUT)/timing \
 	FLAT_TOP_SPEF='$(TOP_SPEF)' FLAT_LINK_SPEF='$(LINK_SPEF)' FLAT_RUN='$(FLAT_RUN)'
 
-.PHONY: own-checks xcheck xcheck-rtl xcheck-netlist scan-shift flat-timing clock-report check-targets
+.PHONY: own-checks xcheck xcheck-rtl xcheck-netlist xcheck-netlist-link xcheck-netlist-top scan-shift flat-timing clock-report check-targets
 
-own-checks: xcheck scan-shift flat-timing clock-report check-targets
+# The top netlist's four-state run takes about half an hour; under make -j3 (make signoff) the
+# other checks run beside it. Each writes to its own folder.
+own-checks: xcheck-netlist-top xcheck-rtl xcheck-netlist-link scan-shift flat-timing clock-report check-targets
 
 # No control output unknown after reset: RTL and final netlists, each level
 xcheck: xcheck-rtl xcheck-netlist
@@ -41,8 +43,12 @@ xcheck-rtl:
 	XCHECK_OUT=$(OWN_BUILD)/xcheck/link_rtl $(IQR_ROOT)/scripts/xcheck.sh link
 	XCHECK_OUT=$(OWN_BUILD)/xcheck/top_rtl $(IQR_ROOT)/scripts/xcheck.sh top
 
-xcheck-netlist:
+xcheck-netlist: xcheck-netlist-link xcheck-netlist-top
+
+xcheck-netlist-link:
 	XCHECK_OUT=$(OWN_BUILD)/xcheck/link_netlist $(IQR_ROOT)/scripts/xcheck.sh link $(LINK_NETLIST)
+
+xcheck-netlist-top:
 	XCHECK_OUT=$(OWN_BUILD)/xcheck/top_netlist $(IQR_ROOT)/scripts/xcheck.sh top $(TOP_NETLIST) $(LINK_NETLIST)
 
 # Every chain shifts a pattern through, at both levels

@@ -27,6 +27,8 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 check_clocked
 
-write_timing_model -library_name iqr_top_$corner $output.part
+# The view carries the SDC's derates on its input constraints (view_derate.tcl).
+source [file join [file dirname [info script]] .. scripts view_derate.tcl]
+view_derate::write iqr_top_$corner $output.part
 file rename -force $output.part $output
 puts "handoff: $output"

@@ -43,8 +43,10 @@ if {$stage < 4} {
   set_clock_latency $::env(IQR_LINK_LATENCY) [get_clocks clk]
 }
 
+# The view carries the SDC's derates on its input constraints (view_derate.tcl).
 set view $out/iqr_link_$view_corner.lib
-write_timing_model -library_name iqr_link_$view_corner $view
+source $::env(IQR_ROOT)/flow/scripts/view_derate.tcl
+view_derate::write iqr_link_$view_corner $view
 
 # Before the link's tree is built, write_timing_model still counts the unbuffered clock gates
 # (about 600 ps) as the clock tree path, which the top would subtract from every arc: the view

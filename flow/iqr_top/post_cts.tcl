@@ -80,8 +80,9 @@ foreach pin $ring_pins leaf [clock_tree::h_tree ring_clk_h $net $ring_root $ring
 # Every group gets one delay buffer first, so that the net it hangs on keeps the same loads from
 # then on. Then, in three rounds on a legal placement, each group is brought to the latest
 # group's mean. Each group's step per buffer is measured once its count has changed (25 ps until
-# then), and a count only changes where that gains more than half a step. The carrier output
-# registers aim IQR_OUTPUT_OFFSET later: car_ready reaches their enable late in the cycle.
+# then). A count goes up where the group is three quarters of a step or more before its goal,
+# and down where it is more than a quarter step after it. The carrier output registers aim
+# IQR_OUTPUT_OFFSET later: car_ready reaches their enable late in the cycle.
 set groups [dict keys [clock_tree::group_means]]
 set padding {}
 foreach group $groups {
@@ -107,8 +108,12 @@ for {set round 1} {$round <= 3} {incr round} {
       dict unset last $group
     }
     set step [expr {[dict exists $steps $group] ? [dict get $steps $group] : 25.0}]
-    set change [expr {round(($goal - $mean) / $step)}]
-    if {$change == 0 || ($round > 1 && abs($goal - $mean) < 0.6 * $step)} {
+    # A group ends at most a quarter step after its goal, and the fine balance below, in steps
+    # of about 11 ps, lifts it the rest of the way. Rounded to the nearest count, top-15's
+    # column 1 output stage kept a fifth buffer 12 ps after its goal, which no later step could
+    # take back, and set the block's latest sinks (clock report: skew 101.8 ps).
+    set change [expr {int(floor(($goal - $mean) / $step + 0.25))}]
+    if {$change == 0} {
       continue
     }
     dict set last $group [list $count $mean]

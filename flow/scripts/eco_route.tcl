@@ -161,9 +161,17 @@ foreach bterm [unbuffered_inputs] {
 }
 step_done "port buffers"
 
-# Slew and capacitance
+# Slew and capacitance, only where a limit is broken: with nothing broken, repair_design still
+# split nets within its margin of a limit with wire buffers, each a net more for the router.
+proc repair_electrical {} {
+  set broken [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$broken} {
+    repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin
+  }
+  puts "eco: $broken slew and capacitance violations[expr {$broken ? ", repair_design run" : ", repair_design not run"}]"
+}
 read_mode func
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_electrical
 step_done "repair_design"
 
 # Setup at the slow corner, by sizing and threshold voltage only. A load split on the pop
@@ -226,8 +234,8 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$added} {
     break
   }
-  # The new nets get their estimates here
-  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  # The new nets have placement estimates, which may break a limit.
+  repair_electrical
 }
 step_done "hold buffers"
 
@@ -338,7 +346,60 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 {*}$arguments
+# The router can stop with DRT-1231, a pin without an access point, on a net that the edits did
+# not touch (top-15's clean run: a FIFO register's D pin, after 126 new input buffers). Such a
+# net's wires are destroyed too, and the router runs again, at most three times in all.
+proc route_attempt {arguments} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 {*}$arguments
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return {}
+  }
+  if {$message ne "DRT-1231"} {
+    error "eco: detailed route stopped: $message"
+  }
+  set pins [lsort -unique [lmap {match pin} \
+    [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]]
+  if {![llength $pins]} {
+    error "eco: DRT-1231 without a pin named in the router's log"
+  }
+  return $pins
+}
+
+proc pin_net {name} {
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set slash [string last / $candidate]
+    set inst [$::block findInst [string range $candidate 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $candidate [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  error "eco: router named pin $name, which is not in the database"
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  set pins [route_attempt $arguments]
+  if {![llength $pins]} {
+    break
+  }
+  if {$attempt == 3} {
+    error "eco: detailed route stopped with DRT-1231 three times, last on [join $pins {, }]"
+  }
+  foreach pin $pins {
+    set net [pin_net $pin]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend reroute [$net getName]
+      puts "eco: DRT-1231 at $pin, wires of [$net getName] destroyed, routing again"
+    }
+  }
+}
 set violations [drt::detailed_route_num_drvs]
 puts "eco: detailed route ended with $violations violations"
 step_done "detailed_route"
