@@ -39,8 +39,10 @@ sign-off run recorded, and fails on any difference.
        that the top was built and signed off against
    * - timing models
      - ``L_SS.lib``, ``L_TT.lib``, ``L_FF.lib``
-     - ``write_timing_model``, one session a corner; the link's are those the
-       top was built and signed off against
+     - ``write_timing_model``, one session a corner, each input's setup and
+       hold constraints then shifted by the SDC's derates on its worst path
+       (the tool writes nominal delays); the link's are those the top was
+       built and signed off against
    * - netlist
      - ``L.v``, ``L.pg.v`` (with supplies)
      - the sign-off run's netlists of the final database

@@ -207,6 +207,17 @@ against the 10% limit. The link SDC gives its boundary ports minimum delays as
 well as maximum delays, so hold across the boundary is repaired in the level
 that owns the short path.
 
+The top times the links through their timing views. ``write_timing_model``
+writes the link's nominal delays and leaves the SDC's derates out, and a
+setup or hold constraint is no delay that the top could derate again, so
+each input's constraints are shifted by what the derates change on its worst
+path inside the link (``flow/scripts/view_derate.tcl``). Without that, the
+FF view asked 9.4 ps less hold at ``lane_data[28]`` than the link's own
+derated timing, the top's sign-off read +8.9 ps on a path that flat timing
+read at -1.5 ps (``runs/view_derate_01.rst``). The view still leaves out the
+wire and slew at the link's clock pin, about 1 ps on that path, which the
+top's hold margin covers.
+
 Power
 -----
 
