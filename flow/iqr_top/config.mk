@@ -107,6 +107,8 @@ export MAX_ROUTING_LAYER = M7
 # M5 the H-tree's east branches took longer detours than the west ones and clocked u_link2 and
 # u_link3 15.8 ps later.
 export MIN_CLK_ROUTING_LAYER = M6
+# The clock's nets are routed first and the signals around them (pre_global_route.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(IQR_TOP_SCRIPTS)/pre_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(IQR_TOP_SCRIPTS)/pre_final_report.tcl
 
 # Stream: the links' layout once the link is routed; until then their cells stay empty.
