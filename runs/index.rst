@@ -251,3 +251,36 @@ macros, taps or fill.
      - 30,530
      - 4,329
      - ``signoff_01.rst``
+   * - link-11
+     - link
+     - make signoff from a clean checkout of ``13b18a9``: finished, ECO (swaps only, no route session), sign-off PASS; the same database again from ``6785be7`` (sign-off PASS, 28 checks)
+     - +8.4 (sign-off, SS)
+     - 0
+     - +23.7 (SS), +4.5 (FF) (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 39,398
+     - 6,144
+     - ``signoff_02.rst``
+   * - top (second clean run)
+     - top
+     - the same run, against link-11's views: stopped in detailed route after the judge at global route
+     - -70.5 (global route, func SS, ``car_ready``)
+     - -13,787
+     - -25.0 (global route)
+     - 0
+     - not run
+     -
+     -
+     - ``signoff_02.rst``, ``clock_route_01.rst``
+   * - top-16
+     - top
+     - development run against link-11's views, clock nets routed first (``4104b68``): routed, ECO swap session (41 setup and 40 hold swaps; the route session stopped by hand after two DRT-1231 retries), sign-off OPEN on ``slack``
+     - -13.5 (sign-off, func SS, ``car_ready``)
+     - -238
+     - +17.8 (SS), +1.9 (FF) (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 30,636
+     - 4,333
+     - ``clock_route_01.rst``, ``top_route_04.rst``

@@ -12,7 +12,9 @@ credit limits and link settings.
 
 ## Targets and results
 
-**Both levels give SIGNOFF PASS.** The figures come from one `make signoff`
+**The run of record gives SIGNOFF PASS at both levels** (release 1.0). The
+latest top built from the current scripts, top-16 in a development checkout,
+is SIGNOFF OPEN on setup (below). The table's figures come from one `make signoff`
 run from a clean checkout of commit `778181f` with an empty `build/`, which
 built link-10 and top-15 (`runs/signoff_01.rst`). Two things in that run were
 done by hand and are recorded there: the pending rows that the run had closed
@@ -23,11 +25,12 @@ a router error on needless input buffers, was run again with the fixed script
 of commit `2b8ba55` (`make top-eco-run`), which left the swap session's
 database as the result. The top was signed off at commit `ce45984`.
 
-The project's own checks miss two targets, both listed in `signoff/pending`:
+In that run the project's own checks missed two targets:
 the block's clock skew is 101.8 ps against 100 (the third attempt, after 118.6
 and 102.4), and flat timing misses hold at FF by 1.5 ps on the lanes into
 `u_link1` (0.8 ps into `u_link2`), which the top's sign-off reads as met
-through the link's timing view.
+through the link's timing view. `signoff/pending` now holds the latest run's
+figures (top-16 with link-11, below).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,6 +55,35 @@ through the link's timing view.
 | DRC, LVS, routing | clean | both levels: 0 judged DRC violations, LVS and routing pass, 0 router violations | link-10, top-15 |
 | scan shift, four-state | every chain shifts, no unknown control output | pass on both final netlists (top netlist four-state: pass) | `scan-shift`, `xcheck` |
 
+## Latest development run (top-16 with link-11)
+
+Not a clean run, and not the run of record: the table above stays as
+`runs/signoff_01.rst` gave it. A second `make signoff` from a clean checkout
+(commit `13b18a9`) signed off link-11 (SIGNOFF PASS, 28 checks) and was
+stopped in the top's detailed route, because the global router had sent the
+clock trunk's last net round the strip between the link row and the SRAMs
+(setup -70.5 ps, registers up to 517 ps at global route;
+`runs/signoff_02.rst`). The top's global route now routes the clock's nets
+first and the signals around them (`runs/clock_route_01.rst`). Top-16 was
+built with that fix against link-11's views in a development checkout and
+signed off there (`runs/top_route_04.rst`):
+
+| figure | top-16 with link-11 | run of record (top-15 with link-10) |
+|---|---|---|
+| top sign-off | SIGNOFF OPEN, 28 passed; open: `slack` | SIGNOFF PASS |
+| top setup, SS | -13.5 ps (`car_ready[1]` into carrier buffer 1's output registers, 50 endpoints) | +3.7 ps |
+| top hold, SS / TT / FF | +17.8 / +10.2 / +1.9 ps | +19.9 / +10.2 / +3.3 ps |
+| link pins at global route | 229.8 to 230.4 ps | not measured there |
+| DRC, router violations, IR drop | 0, 0, 1.71% | 0, 0, 1.71% |
+| flat timing, both levels' SPEF | setup -13.5 ps at SS (`car_ready`, as the top's sign-off); hold met at SS and FF in the functional mode, worst +1.9 ps at FF (top), lanes into the links +5.9 ps or more; shift mode met at SS and FF (hold +17.8 and +1.9 ps, setup +224.4 ps at SS) | setup +3.7 ps; hold -1.5 ps at FF on the lanes into `u_link1` |
+| clock report (flat, SS, derate) | insertion 447.8 ps; skew 103.1 ps (missed); link pins 209.5 to 218.7 ps at the H-tree's output | 453.9 ps; skew 101.8 ps |
+| four-state, scan shift, targets | link netlist four-state pass, top netlist four-state not finished when this landed (no result); scan shift pass at both levels; `check-targets` pass (hold buffers: link 6.42%, top 6.44%, all 6.42%) | pass |
+
+The derated link views (`runs/view_derate_01.rst`) close the flat FF hold on
+the lanes into the links that the run of record missed. The top's clock nets
+no longer go round at global route, and its clock pin slews stay under 63 ps
+there (215 ps in the stopped clean run).
+
 ## Status
 
 RTL freeze: the RTL of both levels is frozen at commit `5267f6b` and was not
@@ -73,19 +105,25 @@ Closed in the run of record (`runs/signoff_01.rst`):
   at each corner and mode, so the level and the flat analysis judge the same
   budget.
 
-Open, with figures and causes in `signoff/pending`:
+Open, with figures and causes in `signoff/pending` (figures of top-16 with
+link-11, the development run above, unless named otherwise):
 
-- Block skew, 101.8 ps against 100, after three attempts. The latest sinks
-  are the carrier output registers of column 1, padded one step more than
-  the other columns (mean 448.8 ps, 20 ps after the top's mean where 15 was
-  aimed); the earliest are the registers under one FIFO entry gate of carrier
-  buffer 7 (early 352.1 ps).
-- Flat hold at FF on the lanes into `u_link1` and `u_link2` (-1.5 and
-  -0.8 ps). The top's sign-off reads them met through the link's timing
-  view, which asks 6 ps less hold at the link's inputs than the flat design.
+- Block skew, 103.1 ps against 100 (`clock-report`), the fourth attempt
+  (101.8 in the run of record). The latest sinks are in `u_link1`: the four
+  link clock pins agreed within 0.6 ps at global route, but came 9.2 ps apart
+  once detailed routed (`u_link1` 218.7 ps, `u_link3` 209.5 ps at the H-tree's
+  output). The earliest are the registers under one FIFO entry gate of
+  carrier buffer 7 (early 344.7 ps). The links' own spread is 26.6 ps flat.
+- Top setup on `car_ready`, -13.5 ps at SS (`iqr_top:slack`; +3.7 ps in the
+  run of record). At global route the output stages of carrier buffer 6 were
+  clocked 2 ps after the port budget's reference register at SS and 34 ps
+  after it at FF (nominal), so the shared enable paths carry hold buffers for
+  FF that setup pays for at SS.
 - The ECO's route session stops on a pin without access point when the
-  router reworks nets that it did not change (DRT-1231 on top-15's first
-  ECO), and its `repair_design` adds wire buffers with no limit broken.
+  router reworks nets that it did not change: DRT-1231 twice in top-16's ECO,
+  each time on a net it had not touched. The script destroys that net's wires
+  and routes again, but each attempt costs about 15 minutes, and top-16's
+  third attempt was stopped by hand.
 
 The hand-off (`make handoff`) was built from link-10 and top-15 in the clean
 checkout (`runs/handoff_manifest.txt`), and `doc/integration.rst` gives the
@@ -98,11 +136,18 @@ read, which takes them out of ORFS's memory size check. The top's insertion
 target takes 7 ps off the link's measured insertion, a figure drawn from one
 run (top-12). The ECO's route session reroutes every tile of the level even
 for a few new cells (the router here has no incremental mode), so each use
-costs about 35 to 50 minutes. At FF the link's timing view asks 6.3 ps less
-hold at the scan inputs into the links than the flat design does, so the top
-meets hold there that flat timing misses. The view is written with no
-transition at the link's clock pin: a view written with 44 ps there moved its
-clock tree path by 3.7 ps, and the rest of the gap is not explained.
+costs about 35 to 50 minutes. The link's views were 6 to 9 ps
+optimistic at FF because `write_timing_model` leaves out the SDC's derates;
+they now carry them on their input constraints (`runs/view_derate_01.rst`),
+which the flat run of top-16 confirms (+5.9 ps on the lanes into `u_link1`),
+but the shift is measured per pin on the link alone, not against the flat
+design pin by pin. The clock-first global route routes the signals in the
+router's incremental mode, which prints no overflow figure of its own; top-16's
+detailed route (0 violations) is the only evidence that it left none. The link
+clock pins' match holds at global route (0.6 ps) but not through detailed
+routing (9.2 ps in top-16), and nothing in the flow measures it between the
+two. The car_ready paths need their clock windows at SS and at FF together,
+and the padding balances the groups at SS only.
 
 ## Release 1.0
 
