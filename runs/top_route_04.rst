@@ -116,7 +116,7 @@ checkout):
   ``runs/clock_report_top16.txt``.
 - ``check-targets``: PASS (hold buffers link 6.42%, top 6.44%, all 6.42%).
 - ``scan-shift``: PASS at both levels.
-- ``xcheck-netlist-top``: still running (42 minutes in) when this record landed: no result, neither pass nor fail.
+- ``xcheck-netlist-top``: PASS (52 minutes).
 
 What follows
 ------------

@@ -77,7 +77,7 @@ signed off there (`runs/top_route_04.rst`):
 | DRC, router violations, IR drop | 0, 0, 1.71% | 0, 0, 1.71% |
 | flat timing, both levels' SPEF | setup -13.5 ps at SS (`car_ready`, as the top's sign-off); hold met at SS and FF in the functional mode, worst +1.9 ps at FF (top), lanes into the links +5.9 ps or more; shift mode met at SS and FF (hold +17.8 and +1.9 ps, setup +224.4 ps at SS) | setup +3.7 ps; hold -1.5 ps at FF on the lanes into `u_link1` |
 | clock report (flat, SS, derate) | insertion 447.8 ps; skew 103.1 ps (missed); link pins 209.5 to 218.7 ps at the H-tree's output | 453.9 ps; skew 101.8 ps |
-| four-state, scan shift, targets | link netlist four-state pass, top netlist four-state not finished when this landed (no result); scan shift pass at both levels; `check-targets` pass (hold buffers: link 6.42%, top 6.44%, all 6.42%) | pass |
+| four-state, scan shift, targets | link netlist four-state pass, top netlist four-state pass; scan shift pass at both levels; `check-targets` pass (hold buffers: link 6.42%, top 6.44%, all 6.42%) | pass |
 
 The derated link views (`runs/view_derate_01.rst`) close the flat FF hold on
 the lanes into the links that the run of record missed. The top's clock nets
