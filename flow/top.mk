@@ -144,6 +144,15 @@ TOP_ECO_HOLD_GUARD ?= 10
 TOP_ECO_SLEW_MARGIN ?= 5
 TOP_ECO_BUFFER ?= BUFx2_ASAP7_75t_R
 TOP_ECO_SCRIPT ?= $(IQR_ROOT)/flow/scripts/eco_hold.tcl
+# The clock session ahead of the swaps (flow/scripts/eco_clock.tcl) matches the link pins, lifts
+# the top's registers that are more than the window early of its latest sink, and clocks output
+# stages with setup misses later while the block's estimated skew stays within its goal. The
+# link's latest sink after its pin is link-11's (clock report of top-16: u_link1, 447.8 ps
+# late, 225.8 ps at the pin in the top's own timing), at SS with the derates.
+TOP_ECO_CLOCK_SCRIPT ?= $(IQR_ROOT)/flow/scripts/eco_clock.tcl
+TOP_ECO_CLOCK_WINDOW ?= 92
+TOP_ECO_CLOCK_SKEW ?= 96
+TOP_ECO_LINK_LATE ?= 222
 TOP_ECO_ROUTE_SCRIPT ?= $(IQR_ROOT)/flow/scripts/eco_route.tcl
 
 .PHONY: top-eco top-eco-run
@@ -156,7 +165,11 @@ top-eco-run:
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_in.sdc
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/eco_in.spef
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ECO_SCRIPT) \
+	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ECO_CLOCK_SCRIPT) \
+		RUN_LOG_NAME_STEM=6_0_eco_clock CORNERS=slow IQR_ECO_CLOCK_WINDOW=$(TOP_ECO_CLOCK_WINDOW) \
+		IQR_ECO_CLOCK_SKEW=$(TOP_ECO_CLOCK_SKEW) IQR_ECO_LINK_LATE=$(TOP_ECO_LINK_LATE) \
+		IQR_ECO_SDC=$(IQR_ROOT)/constraints/iqr_top_func.sdc
+	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ECO_SCRIPT) IQR_ECO_INPUT=eco_clock.odb \
 		RUN_LOG_NAME_STEM=6_0_eco IQR_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 		IQR_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) IQR_ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD) \
 		IQR_ECO_SDC=$(IQR_ROOT)/constraints/iqr_top_func.sdc

@@ -7,7 +7,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/eco_in.odb
+# The top's clock session (eco_clock.tcl) hands on its database by IQR_ECO_INPUT.
+if {[info exists ::env(IQR_ECO_INPUT)] && $::env(IQR_ECO_INPUT) ne ""} {
+  read_db $::env(RESULTS_DIR)/$::env(IQR_ECO_INPUT)
+} else {
+  read_db $::env(RESULTS_DIR)/eco_in.odb
+}
 
 # Parasitics first and the functional mode's constraints after them, in the order sign-off
 # reads them, so that the port budgets follow the built tree. Shift mode meets hold with margin

@@ -348,7 +348,7 @@ append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # The router can stop with DRT-1231, a pin without an access point, on a net that the edits did
 # not touch (top-15's clean run: a FIFO register's D pin, after 126 new input buffers). Such a
-# net's wires are destroyed too, and the router runs again, at most three times in all.
+# net's wires are destroyed too, and the router runs again, at most twice in all.
 proc route_attempt {arguments} {
   utl::teeStringBegin
   set failed [catch {
@@ -388,8 +388,15 @@ for {set attempt 1} {1} {incr attempt} {
   if {![llength $pins]} {
     break
   }
-  if {$attempt == 3} {
-    error "eco: detailed route stopped with DRT-1231 three times, last on [join $pins {, }]"
+  # Top-16's session stopped so on two untouched nets in turn, each about 15 minutes in, and was
+  # stopped by hand in its third attempt. After the second stop the swap session's database,
+  # whose wires are all in place, is the result, and this session's changes are dropped.
+  if {$attempt == 2} {
+    puts "eco: detailed route stopped with DRT-1231 twice, last on [join $pins {, }];\
+      this session's [llength $changed_cells] new or resized cells are dropped, and eco_swap.odb is the result"
+    file copy -force $::env(RESULTS_DIR)/eco_swap.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(RESULTS_DIR)/eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit 0
   }
   foreach pin $pins {
     set net [pin_net $pin]
