@@ -124,11 +124,19 @@ module iqr_carbuf (
     end
   end
 
+  // The head word is selected by registers alone, a cycle ahead of car_ready, and kept as
+  // a net of its own, so that synthesis leaves only the pop's select beside each output
+  // register. Merged into the head word's multiplexer, the pop reached the register through
+  // a gate beside the FIFO entries, 30 um away (top-16 sign-off, SS: car_ready[1] into
+  // g_carbuf[1].u_carbuf/car_data[17], OA211x2 72.0 ps, -0.0135 slack (VIOLATED)).
+  (* keep *) logic [63:0] fifo_head;
+  assign fifo_head = fifo_data[fifo_read_ptr];
+
   // A plain enable rather than a clock gate: a gate's enable is due a setup time
   // ahead of its early clock, which car_ready, arriving late, cannot meet.
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      car_data <= fifo_data[fifo_read_ptr];
+      car_data <= fifo_head;
     end
   end
 
