@@ -138,7 +138,10 @@ top-clean:
 # routes the changed nets again (flow/scripts/eco_route.tcl). Its detailed route still passes
 # over every tile, so it takes most of the time of a full route.
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/iqr_top/eco
-TOP_ECO_SETUP_MARGIN ?= 3
+# The sessions time the flow's extraction, and sign-off extracts again with its own via
+# resistances: top-18's swap session read +3.1 ps on car_ready into carrier buffer 6 where
+# sign-off read -0.05 ps. Setup is repaired to 6 ps on the session's own timing.
+TOP_ECO_SETUP_MARGIN ?= 6
 TOP_ECO_HOLD_MARGIN ?= 3
 TOP_ECO_HOLD_GUARD ?= 10
 TOP_ECO_SLEW_MARGIN ?= 5

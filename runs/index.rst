@@ -284,3 +284,25 @@ macros, taps or fill.
      - 30,636
      - 4,333
      - ``clock_route_01.rst``, ``top_route_04.rst``
+   * - link-12
+     - link
+     - make signoff from a clean checkout of ``029888b``: finished, ECO (swaps only, no route session), sign-off PASS (28 checks); the same databases as link-11 (identical digests)
+     - +8.4 (sign-off, SS)
+     - 0
+     - +23.7 (SS), +4.5 (FF) (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 39,398
+     - 6,144
+     - ``signoff_03.rst``
+   * - top-18
+     - top
+     - development run of ``c9d578c`` (carrier buffer's head word kept, ECO clock session) against link-11's views, 4 and 5 flow threads: routed, ECO clock and swap sessions, sign-off FAIL (``electrical`` at FF, ``levels`` from the reused link sign-off; ``slack`` open)
+     - -0.047 (sign-off, func SS, ``car_ready``); -20.4 at global route
+     - -0.05
+     - +17.8 (SS), +3.5 (FF) (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     -
+     - 4,336
+     - ``top_route_05.rst``, ``eco_clock_01.rst``

@@ -1,0 +1,121 @@
+Top-18: the carrier buffer's head word kept, and the ECO's clock session (development run)
+=========================================================================================
+
+Run: top-18, a development checkout of commit ``c9d578c`` (``029888b`` and the
+carrier buffer's kept head word), built from synthesis to GDS against
+link-11's views (the same link database as link-12 of the clean run of
+``029888b``, identical digests), with 4 and 5 flow threads where the clean
+flow uses 10. Not a clean run: the figures below name the step that made
+them. Sign-off ran on the swap session's database (``signoff run
+signoff/iqr_top.toml``, 3 cores).
+
+Cause
+-----
+
+Top-16's sign-off missed setup at SS on ``car_ready`` (-13.5 ps). Its path
+went from the port through the pop's enable tree into a multiplexer gate that
+sat beside the FIFO entries, and from there 30 um back to the output register
+(top-16 sign-off, SS)::
+
+     1    6.6587    0.0434    0.0720    1.3124 v g_carbuf[1].u_carbuf/_1860_/Y (OA211x2_ASAP7_75t_SL)
+     1    0.6330    0.0339    0.0221    1.3345 ^ g_carbuf[1].u_carbuf/_1861_/Y (AOI21x1_ASAP7_75t_SL)
+                                       -0.0135   slack (VIOLATED)
+
+Synthesis had merged the pop into the head word's four-way multiplexer
+(``fifo_data[fifo_read_ptr]``), so the late signal entered at the far end of
+the register's input cone. Placement put ``_1860_`` at y = 172.8 um beside the
+FIFO entries' registers (171 to 172 um) and the output register at 203.0 um.
+
+Fix
+---
+
+``rtl/iqr_carbuf.sv``: the head word is a net of its own with ``(* keep *)``,
+so that it is formed from registers alone a cycle ahead of ``car_ready``, and
+only the pop's select is left beside each output register. The function is
+unchanged: the sign-off bench (16 of 16 items, both levels), ``ring-hold``,
+coverage (3 of 3, both levels) and mutants (``make coverage mutants``) pass on
+the new RTL. The top's synthesized carrier buffer grew from 187.2 to 191.7 um2
+(synthesis statistics).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-16 (``4104b68``)
+     - top-18 (``c9d578c``)
+   * - global route: setup WNS, TNS (func SS, judge)
+     - -36.9 ps, -6,092.5 ps
+     - -20.4 ps, -906.5 ps
+   * - global route: hold WNS
+     - +8.5 ps
+     - +5.7 ps
+   * - global route: link pins (nominal, SS)
+     - 229.8 to 230.4 ps
+     - 227.8 to 228.5 ps
+   * - global route: worst clock pin slew (SS)
+     - 62.3 ps
+     - 86.2 ps (``u_reset_sync_core``)
+   * - detailed route
+     - 0 violations
+     - 0 violations (1 h 37 min at 5 threads)
+   * - ECO clock session
+     - (not run)
+     - link pins 2.9 ps apart, no swap; 5 early chains to RVT; one output stage (column 3) to RVT; estimated block skew 92.8 ps
+   * - ECO swap session, setup SS
+     - -32.5 -> -13.1 ps
+     - -6.3 -> met (43 swaps)
+   * - ECO swap session, hold FF
+     - -8.4 ps -> met
+     - -2.2 ps -> met
+   * - sign-off verdict
+     - SIGNOFF OPEN, 28 passed; open: ``slack``
+     - SIGNOFF FAIL, 26 passed; failed: ``electrical``, ``levels``; open: ``slack``
+   * - sign-off ``slack``
+     - OPEN, setup -13.5 ps (50 endpoints)
+     - OPEN, setup -0.047 ps (1 of 11,014 endpoints, ``car_ready[6]`` into carrier buffer 6's ``car_data[40]``); setup +66.5 TT, +97.1 FF; hold +17.8 SS, +8.5 TT, +3.5 FF
+   * - sign-off ``electrical``
+     - pass
+     - FAIL: 30 pins over 0.32 ns at FF (worst 0.336 ns, ``u_regs/net6427``: a BUFx10 in SLVT driving 99 loads, 96 fF at FF, 0.314 ns at SS)
+   * - sign-off ``levels``
+     - pass
+     - FAIL: the link's sign-off (link-11's, reused here) says PASS but predates ``rtl/iqr_carbuf.sv``; a clean run signs the link off again on the same RTL
+   * - sign-off ``clocks`` (slew at TT at most 60 ps), ``drc``, ``lvs``, ``routing``, ``ir``, ``gatesim``, ``mutants``
+     - pass
+     - pass (DRC took 107 minutes on 3 cores)
+   * - cell area, power (sign-off)
+     - 4,333 um2, 167.8 mW
+     - 4,336.1 um2, 167.6 mW
+   * - flat clock report: skew, insertion
+     - 103.1 ps (missed), 447.8 ps
+     - 92.8 ps (met), 446.2 ps
+   * - flat timing
+     - setup -13.5 ps SS; hold +1.9 ps FF
+     - setup -0.0 ps SS (the same endpoint); hold met at SS and FF in both modes, worst +3.5 ps at FF
+
+The ECO sessions time the flow's extraction. On the swap session's database
+the route session read the same endpoint at +3.14 ps, sign-off at -0.047 ps:
+sign-off extracts again with its own via resistances. The ECO's setup margin
+is now 6 ps (was 3).
+
+Route session
+-------------
+
+The route session (``flow/scripts/eco_route.tcl``) found the 30 slew
+violations at FF, ran ``repair_design``, which split the net with one buffer
+(``u_regs/load_slew10947``, BUFx16f in RVT), and left setup alone at +3.14 ps
+on its own timing. Its detailed route was still running when this record was
+written; its result was not signed off.
+
+Open
+----
+
+- Setup, 0.047 ps at one endpoint, and the FF slew on one net of the register
+  file. Both are closed on the session's own timing by the route session, and
+  the margin above covers the setup; neither was signed off.
+- The clock pin slew at global route rose to 86.2 ps at SS on the two
+  reset synchroniser registers; sign-off's ``clocks`` check (TT) passes.
+- This run used 4 and 5 flow threads, so a clean run of the same commit at 10
+  threads will not reproduce its databases.

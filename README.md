@@ -13,8 +13,9 @@ credit limits and link settings.
 ## Targets and results
 
 **The run of record gives SIGNOFF PASS at both levels** (release 1.0). The
-latest top built from the current scripts, top-16 in a development checkout,
-is SIGNOFF OPEN on setup (below). The table's figures come from one `make signoff`
+latest top built from the current scripts and RTL, top-18 in a development
+checkout, misses setup by 0.047 ps at one endpoint and slew at FF on one net
+(below). The table's figures come from one `make signoff`
 run from a clean checkout of commit `778181f` with an empty `build/`, which
 built link-10 and top-15 (`runs/signoff_01.rst`). Two things in that run were
 done by hand and are recorded there: the pending rows that the run had closed
@@ -29,8 +30,8 @@ In that run the project's own checks missed two targets:
 the block's clock skew is 101.8 ps against 100 (the third attempt, after 118.6
 and 102.4), and flat timing misses hold at FF by 1.5 ps on the lanes into
 `u_link1` (0.8 ps into `u_link2`), which the top's sign-off reads as met
-through the link's timing view. `signoff/pending` now holds the latest run's
-figures (top-16 with link-11, below).
+through the link's timing view. `signoff/pending` now holds the latest runs'
+figures (top-16 and top-18 with link-11, below).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -55,39 +56,46 @@ figures (top-16 with link-11, below).
 | DRC, LVS, routing | clean | both levels: 0 judged DRC violations, LVS and routing pass, 0 router violations | link-10, top-15 |
 | scan shift, four-state | every chain shifts, no unknown control output | pass on both final netlists (top netlist four-state: pass) | `scan-shift`, `xcheck` |
 
-## Latest development run (top-16 with link-11)
+## Latest development runs (top-16 and top-18, with link-11)
 
-Not a clean run, and not the run of record: the table above stays as
+Not clean runs, and not the run of record: the table above stays as
 `runs/signoff_01.rst` gave it. A second `make signoff` from a clean checkout
 (commit `13b18a9`) signed off link-11 (SIGNOFF PASS, 28 checks) and was
 stopped in the top's detailed route, because the global router had sent the
 clock trunk's last net round the strip between the link row and the SRAMs
-(setup -70.5 ps, registers up to 517 ps at global route;
-`runs/signoff_02.rst`). The top's global route now routes the clock's nets
-first and the signals around them (`runs/clock_route_01.rst`). Top-16 was
-built with that fix against link-11's views in a development checkout and
-signed off there (`runs/top_route_04.rst`):
+(`runs/signoff_02.rst`). The top's global route now routes the clock's nets
+first and the signals around them (`runs/clock_route_01.rst`); top-16 was
+built with that fix (`runs/top_route_04.rst`). The ECO now starts with a
+clock session that balances the routed clock by threshold voltage swaps of
+clock buffers (`runs/eco_clock_01.rst`), and the carrier buffer's head word is
+a kept net, so that `car_ready` meets only the pop's select beside each output
+register (`runs/top_route_05.rst`). Top-18 was built with both against
+link-11's views in a development checkout, with 4 and 5 flow threads, and
+signed off there on its swap session's database. A third `make signoff` from a
+clean checkout of commit `029888b` (the clock session, without the head-word
+change) was running when this was written: it built link-12, identical to
+link-11, and signed it off (SIGNOFF PASS, 28 checks).
 
-| figure | top-16 with link-11 | run of record (top-15 with link-10) |
-|---|---|---|
-| top sign-off | SIGNOFF OPEN, 28 passed; open: `slack` | SIGNOFF PASS |
-| top setup, SS | -13.5 ps (`car_ready[1]` into carrier buffer 1's output registers, 50 endpoints) | +3.7 ps |
-| top hold, SS / TT / FF | +17.8 / +10.2 / +1.9 ps | +19.9 / +10.2 / +3.3 ps |
-| link pins at global route | 229.8 to 230.4 ps | not measured there |
-| DRC, router violations, IR drop | 0, 0, 1.71% | 0, 0, 1.71% |
-| flat timing, both levels' SPEF | setup -13.5 ps at SS (`car_ready`, as the top's sign-off); hold met at SS and FF in the functional mode, worst +1.9 ps at FF (top), lanes into the links +5.9 ps or more; shift mode met at SS and FF (hold +17.8 and +1.9 ps, setup +224.4 ps at SS) | setup +3.7 ps; hold -1.5 ps at FF on the lanes into `u_link1` |
-| clock report (flat, SS, derate) | insertion 447.8 ps; skew 103.1 ps (missed); link pins 209.5 to 218.7 ps at the H-tree's output | 453.9 ps; skew 101.8 ps |
-| four-state, scan shift, targets | link netlist four-state pass, top netlist four-state pass; scan shift pass at both levels; `check-targets` pass (hold buffers: link 6.42%, top 6.44%, all 6.42%) | pass |
+| figure | top-18 with link-11 | top-16 with link-11 | run of record (top-15 with link-10) |
+|---|---|---|---|
+| top sign-off | SIGNOFF FAIL, 26 passed; failed: `electrical`, `levels` (the reused link-11 sign-off predates the RTL change); open: `slack` | SIGNOFF OPEN, 28 passed; open: `slack` | SIGNOFF PASS |
+| top setup, SS; hold SS / TT / FF | -0.047 ps at one endpoint (`car_ready[6]` into carrier buffer 6's output register); +17.8 / +8.5 / +3.5 ps | -13.5 ps (`car_ready[1]`, 50 endpoints); +17.8 / +10.2 / +1.9 ps | +3.7 ps; +19.9 / +10.2 / +3.3 ps |
+| global route, setup and TNS (func SS) | -20.4 ps, -906.5 ps | -36.9 ps, -6,092.5 ps | not judged there |
+| electrical | 30 pins over 0.32 ns at FF on one register file net (0.336 ns) | pass | pass |
+| flat timing, both levels' SPEF | setup -0.0 ps at SS (the same endpoint); hold met at SS and FF in both modes, worst +3.5 ps at FF | setup -13.5 ps at SS; hold met, worst +1.9 ps at FF | setup +3.7 ps; hold -1.5 ps at FF on the lanes into `u_link1` |
+| clock report (flat, SS, derate) | skew 92.8 ps (met); insertion 446.2 ps | skew 103.1 ps (missed); insertion 447.8 ps | skew 101.8 ps; insertion 453.9 ps |
 
 The derated link views (`runs/view_derate_01.rst`) close the flat FF hold on
-the lanes into the links that the run of record missed. The top's clock nets
-no longer go round at global route, and its clock pin slews stay under 63 ps
-there (215 ps in the stopped clean run).
+the lanes into the links that the run of record missed; the clock session
+closes the block's skew in top-18's flat clock report.
 
 ## Status
 
-RTL freeze: the RTL of both levels is frozen at commit `5267f6b` and was not
-changed since.
+RTL freeze: the RTL of both levels was frozen at commit `5267f6b`. One change
+since, quoting the report line that called for it: commit `c9d578c` keeps the
+carrier buffer's head word as a net of its own (top-16's setup path on
+`car_ready`, `runs/top_route_05.rst`); the bench, the ring hold assertion,
+coverage and mutants pass on it.
 
 Closed in the run of record (`runs/signoff_01.rst`):
 
@@ -105,25 +113,29 @@ Closed in the run of record (`runs/signoff_01.rst`):
   at each corner and mode, so the level and the flat analysis judge the same
   budget.
 
-Open, with figures and causes in `signoff/pending` (figures of top-16 with
-link-11, the development run above, unless named otherwise):
+Open, with figures and causes in `signoff/pending` (figures of the
+development runs above, each named):
 
-- Block skew, 103.1 ps against 100 (`clock-report`), the fourth attempt
-  (101.8 in the run of record). The latest sinks are in `u_link1`: the four
-  link clock pins agreed within 0.6 ps at global route, but came 9.2 ps apart
-  once detailed routed (`u_link1` 218.7 ps, `u_link3` 209.5 ps at the H-tree's
-  output). The earliest are the registers under one FIFO entry gate of
-  carrier buffer 7 (early 344.7 ps). The links' own spread is 26.6 ps flat.
-- Top setup on `car_ready`, -13.5 ps at SS (`iqr_top:slack`; +3.7 ps in the
-  run of record). At global route the output stages of carrier buffer 6 were
-  clocked 2 ps after the port budget's reference register at SS and 34 ps
-  after it at FF (nominal), so the shared enable paths carry hold buffers for
-  FF that setup pays for at SS.
+- Block skew (`clock-report`): 92.8 ps in top-18 (met), 103.1 ps in top-16
+  and 101.8 ps in the run of record. After detailed routing the H-tree's west
+  branch reached `u_link0` and `u_link1` about 6 ps after the east (top-16:
+  `u_link1` 218.7 ps, `u_link3` 209.5 ps at the H-tree's output), and the
+  groups with one padding buffer kept registers 7 to 10 ps early. The ECO's
+  clock session now matches the link pins and lifts those groups by
+  threshold voltage swaps (top-16's database: pins 8.7 -> 2.5 ps apart). A
+  clean run has not yet shown it.
+- Top setup on `car_ready` (`iqr_top:slack`): -0.047 ps at one endpoint in
+  top-18 after the head-word change (-13.5 ps in top-16). The ECO's own timing
+  read that endpoint at +3.1 ps: sign-off extracts with its own via
+  resistances. The ECO's setup margin is now 6 ps.
+- Top slew at FF (`electrical`, top-18): 30 pins of one 99-load net of the
+  register file at 0.336 ns against 0.32 (0.314 ns at SS, the corner the flow
+  repairs). The ECO's route session splits it (one buffer); its result was not
+  signed off.
 - The ECO's route session stops on a pin without access point when the
   router reworks nets that it did not change: DRT-1231 twice in top-16's ECO,
-  each time on a net it had not touched. The script destroys that net's wires
-  and routes again, but each attempt costs about 15 minutes, and top-16's
-  third attempt was stopped by hand.
+  each time on a net it had not touched. After a second stop the session now
+  keeps the swap session's database and says so in its log.
 
 The hand-off (`make handoff`) was built from link-10 and top-15 in the clean
 checkout (`runs/handoff_manifest.txt`), and `doc/integration.rst` gives the
@@ -145,9 +157,12 @@ design pin by pin. The clock-first global route routes the signals in the
 router's incremental mode, which prints no overflow figure of its own; top-16's
 detailed route (0 violations) is the only evidence that it left none. The link
 clock pins' match holds at global route (0.6 ps) but not through detailed
-routing (9.2 ps in top-16), and nothing in the flow measures it between the
-two. The car_ready paths need their clock windows at SS and at FF together,
-and the padding balances the groups at SS only.
+routing (9.2 ps in top-16); the ECO's clock session measures and corrects it
+on the flow's extraction, and counts the links' latest sinks as their pin's
+arrival plus a fixed 222 ps taken from one run (link-11 in top-16's flat
+clock report). The padding balances the groups at SS only. The flow repairs
+slew at SS, and a net just under the limit there can break it at FF, where
+the input pins load it more (top-18).
 
 ## Release 1.0
 
