@@ -103,18 +103,38 @@ is now 6 ps (was 3).
 Route session
 -------------
 
-The route session (``flow/scripts/eco_route.tcl``) found the 30 slew
-violations at FF, ran ``repair_design``, which split the net with one buffer
-(``u_regs/load_slew10947``, BUFx16f in RVT), and left setup alone at +3.14 ps
-on its own timing. Its detailed route was still running when this record was
-written; its result was not signed off.
+The route session (``flow/scripts/eco_route.tcl``, 4 threads) found the 30
+slew violations at FF and ran ``repair_design``, which split the net with one
+buffer (``u_regs/load_slew10947``, BUFx16f in RVT); setup stood at +3.14 ps on
+its own timing, above its margin of 3 ps, so ``repair_timing`` changed
+nothing. Its detailed route ended with 0 violations and no DRT-1231 (82
+minutes at 4 threads); 31,750 of 32,026 unchanged nets kept their wires. Its
+own timing after the route: setup +1.22 ps at SS, hold +2.60 ps at FF, no slew
+or capacitance violation.
+
+``signoff run signoff/iqr_top.toml --only slack,electrical`` on that result
+(its own ``--out``)::
+
+  FAIL  electrical   13 of 14 items passed, 159 s
+          fail pending/*: nothing fails under the pending row iqr_top:electrical: remove the row
+  FAIL  slack        42 of 43 items passed, 159 s
+          fail pending/*: nothing fails under the pending row iqr_top:slack: remove the row
+  figures: period_ns=1 setup_slack_ns=0.002507 hold_slack_ns=0.003143
+
+Setup is +2.5 ps and hold +3.1 ps over every mode and corner, and no pin
+breaks a slew or capacitance limit: the two rows were closed by this run, and
+are removed from ``signoff/pending``. The other checks (DRC, LVS, routing,
+power, the bench and the rest) were not run on the route session's result;
+they passed on the swap session's database above, from which it differs by
+one buffer and the wires of 278 nets.
 
 Open
 ----
 
-- Setup, 0.047 ps at one endpoint, and the FF slew on one net of the register
-  file. Both are closed on the session's own timing by the route session, and
-  the margin above covers the setup; neither was signed off.
+- The full sign-off of the route session's result (DRC above all, since the
+  router rewired 278 nets) was not run; nor the link's sign-off on the new RTL,
+  which ``levels`` needs. A clean ``make signoff`` of the current commit does
+  both.
 - The clock pin slew at global route rose to 86.2 ps at SS on the two
   reset synchroniser registers; sign-off's ``clocks`` check (TT) passes.
 - This run used 4 and 5 flow threads, so a clean run of the same commit at 10

@@ -82,6 +82,7 @@ link-11, and signed it off (SIGNOFF PASS, 28 checks).
 | top setup, SS; hold SS / TT / FF | -0.047 ps at one endpoint (`car_ready[6]` into carrier buffer 6's output register); +17.8 / +8.5 / +3.5 ps | -13.5 ps (`car_ready[1]`, 50 endpoints); +17.8 / +10.2 / +1.9 ps | +3.7 ps; +19.9 / +10.2 / +3.3 ps |
 | global route, setup and TNS (func SS) | -20.4 ps, -906.5 ps | -36.9 ps, -6,092.5 ps | not judged there |
 | electrical | 30 pins over 0.32 ns at FF on one register file net (0.336 ns) | pass | pass |
+| after the ECO's route session (`signoff --only slack,electrical`) | setup +2.5 ps, hold +3.1 ps, electrical met; the rest of sign-off not run on it | route session stopped on DRT-1231, not used | no route session |
 | flat timing, both levels' SPEF | setup -0.0 ps at SS (the same endpoint); hold met at SS and FF in both modes, worst +3.5 ps at FF | setup -13.5 ps at SS; hold met, worst +1.9 ps at FF | setup +3.7 ps; hold -1.5 ps at FF on the lanes into `u_link1` |
 | clock report (flat, SS, derate) | skew 92.8 ps (met); insertion 446.2 ps | skew 103.1 ps (missed); insertion 447.8 ps | skew 101.8 ps; insertion 453.9 ps |
 
@@ -124,18 +125,18 @@ development runs above, each named):
   clock session now matches the link pins and lifts those groups by
   threshold voltage swaps (top-16's database: pins 8.7 -> 2.5 ps apart). A
   clean run has not yet shown it.
-- Top setup on `car_ready` (`iqr_top:slack`): -0.047 ps at one endpoint in
-  top-18 after the head-word change (-13.5 ps in top-16). The ECO's own timing
-  read that endpoint at +3.1 ps: sign-off extracts with its own via
-  resistances. The ECO's setup margin is now 6 ps.
-- Top slew at FF (`electrical`, top-18): 30 pins of one 99-load net of the
-  register file at 0.336 ns against 0.32 (0.314 ns at SS, the corner the flow
-  repairs). The ECO's route session splits it (one buffer); its result was not
-  signed off.
+- Top setup on `car_ready` and slew at FF: closed in top-18 by the kept head
+  word and the ECO's route session (`signoff --only slack,electrical` on its
+  result: setup +2.5 ps, hold +3.1 ps, no slew violation), but neither a full
+  sign-off of that database nor a clean run has shown it. On the swap
+  session's database sign-off read -0.047 ps at one endpoint, where the ECO's
+  own timing read +3.1 ps (sign-off extracts with its own via resistances);
+  the ECO's setup margin is now 6 ps.
 - The ECO's route session stops on a pin without access point when the
   router reworks nets that it did not change: DRT-1231 twice in top-16's ECO,
-  each time on a net it had not touched. After a second stop the session now
-  keeps the swap session's database and says so in its log.
+  each time on a net it had not touched; top-18's routed clean in one
+  attempt. After a second stop the session keeps the swap session's database
+  and says so in its log.
 
 The hand-off (`make handoff`) was built from link-10 and top-15 in the clean
 checkout (`runs/handoff_manifest.txt`), and `doc/integration.rst` gives the
