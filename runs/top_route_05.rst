@@ -123,7 +123,17 @@ or capacitance violation.
 
 Setup is +2.5 ps and hold +3.1 ps over every mode and corner, and no pin
 breaks a slew or capacitance limit: the two rows were closed by this run, and
-are removed from ``signoff/pending``. The other checks (DRC, LVS, routing,
+are removed from ``signoff/pending``.
+
+The own checks on that run's outputs (``runs/clock_report_top18.txt`` and
+``runs/flat_timing_excerpt_top18.txt`` are these; on the swap session's
+database the clock report read 92.8 ps and flat setup -0.0 ps):
+
+- ``clock-report``: skew 92.9 ps over every sink of the block (met),
+  insertion 446.2 ps.
+- ``flat-timing``: PASS. Setup +2.5 ps at SS (carrier ports), hold +3.1 ps at
+  FF, in both modes; the lanes into the links +10.7 ps or more at FF. The
+  ``flat-timing`` row is removed from ``signoff/pending``. The other checks (DRC, LVS, routing,
 power, the bench and the rest) were not run on the route session's result;
 they passed on the swap session's database above, from which it differs by
 one buffer and the wires of 278 nets.

@@ -83,6 +83,7 @@ link-11, and signed it off (SIGNOFF PASS, 28 checks).
 | global route, setup and TNS (func SS) | -20.4 ps, -906.5 ps | -36.9 ps, -6,092.5 ps | not judged there |
 | electrical | 30 pins over 0.32 ns at FF on one register file net (0.336 ns) | pass | pass |
 | after the ECO's route session (`signoff --only slack,electrical`) | setup +2.5 ps, hold +3.1 ps, electrical met; the rest of sign-off not run on it | route session stopped on DRT-1231, not used | no route session |
+| flat timing and clock report after the route session | flat timing PASS (setup +2.5 ps SS, hold +3.1 ps FF, both modes); skew 92.9 ps (met), insertion 446.2 ps | not run | not run |
 | flat timing, both levels' SPEF | setup -0.0 ps at SS (the same endpoint); hold met at SS and FF in both modes, worst +3.5 ps at FF | setup -13.5 ps at SS; hold met, worst +1.9 ps at FF | setup +3.7 ps; hold -1.5 ps at FF on the lanes into `u_link1` |
 | clock report (flat, SS, derate) | skew 92.8 ps (met); insertion 446.2 ps | skew 103.1 ps (missed); insertion 447.8 ps | skew 101.8 ps; insertion 453.9 ps |
 
@@ -114,8 +115,8 @@ Closed in the run of record (`runs/signoff_01.rst`):
   at each corner and mode, so the level and the flat analysis judge the same
   budget.
 
-Open, with figures and causes in `signoff/pending` (figures of the
-development runs above, each named):
+Open (`signoff/pending` is empty: top-18's last runs closed its rows; figures of
+the development runs above, each named):
 
 - Block skew (`clock-report`): 92.8 ps in top-18 (met), 103.1 ps in top-16
   and 101.8 ps in the run of record. After detailed routing the H-tree's west
