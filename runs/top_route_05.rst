@@ -133,7 +133,10 @@ database the clock report read 92.8 ps and flat setup -0.0 ps):
   insertion 446.2 ps.
 - ``flat-timing``: PASS. Setup +2.5 ps at SS (carrier ports), hold +3.1 ps at
   FF, in both modes; the lanes into the links +10.7 ps or more at FF. The
-  ``flat-timing`` row is removed from ``signoff/pending``. The other checks (DRC, LVS, routing,
+  ``flat-timing`` row is removed from ``signoff/pending``.
+- ``check-targets``: PASS. Hold buffers 6.42% of the link's cell area, 6.19%
+  of the top's, 6.38% in all; SLVT 25.19% of the link's cells, 22.49% of the
+  top's (30,997 cells), 24.75% in all. The other checks (DRC, LVS, routing,
 power, the bench and the rest) were not run on the route session's result;
 they passed on the swap session's database above, from which it differs by
 one buffer and the wires of 278 nets.

@@ -84,6 +84,7 @@ link-11, and signed it off (SIGNOFF PASS, 28 checks).
 | electrical | 30 pins over 0.32 ns at FF on one register file net (0.336 ns) | pass | pass |
 | after the ECO's route session (`signoff --only slack,electrical`) | setup +2.5 ps, hold +3.1 ps, electrical met; the rest of sign-off not run on it | route session stopped on DRT-1231, not used | no route session |
 | flat timing and clock report after the route session | flat timing PASS (setup +2.5 ps SS, hold +3.1 ps FF, both modes); skew 92.9 ps (met), insertion 446.2 ps | not run | not run |
+| `check-targets` after the route session | PASS: hold buffers link 6.42%, top 6.19%, all 6.38%; SLVT link 25.19%, top 22.49%, all 24.75% | PASS (top 6.44%, 21.82%) | PASS |
 | flat timing, both levels' SPEF | setup -0.0 ps at SS (the same endpoint); hold met at SS and FF in both modes, worst +3.5 ps at FF | setup -13.5 ps at SS; hold met, worst +1.9 ps at FF | setup +3.7 ps; hold -1.5 ps at FF on the lanes into `u_link1` |
 | clock report (flat, SS, derate) | skew 92.8 ps (met); insertion 446.2 ps | skew 103.1 ps (missed); insertion 447.8 ps | skew 101.8 ps; insertion 453.9 ps |
 
