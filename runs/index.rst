@@ -306,3 +306,14 @@ macros, taps or fill.
      -
      - 4,336
      - ``top_route_05.rst``, ``eco_clock_01.rst``
+   * - top-17
+     - top
+     - the same run, against link-12's views: finished, ECO clock session (9 swaps) and swap session, route session stopped twice on DRT-1231 and kept the swap session's database, sign-off OPEN on ``slack``
+     - -12.2 (sign-off, func SS, ``car_ready``)
+     -
+     - +15.3 (SS), +3.2 (FF) (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     -
+     - 4,333
+     - ``signoff_03.rst``

@@ -29,6 +29,50 @@ The top's flow up to the clock tree gave the same database as top-16
 Its ECO clock session printed the same lines as on top-16's database in
 ``runs/eco_clock_01.rst`` (link pins 8.7 -> 2.5 ps apart; estimated block
 skew 93.9 ps), and its swap session the same result (setup -14.98 ps at SS on
-the session's timing). The route session's detailed route, the top's
-sign-off and the own checks were still running when this record was first
-written; their results follow below once the run ends.
+the session's timing). The route session's detailed route stopped with
+DRT-1231 twice, on the same pins as in top-16's ECO (``u_xbar/g_switch[0]
+.word[10]/SE``, then ``g_carbuf[7]`` FIFO entry 2 ``word[28]/SI``), after
+which the session kept the swap session's database, as it now does::
+
+  eco: detailed route stopped with DRT-1231 twice, last on g_carbuf\[7\].u_carbuf/g_fifo_entry\[2\].word\[28\]$_DFF_P_/SI; this session's 14 new or resized cells are dropped, and eco_swap.odb is the result
+
+SIGNOFF OPEN, 28 passed; open: ``slack`` (``signoff run signoff/iqr_top.toml
+--record``)::
+
+  fail setup/func/SS: -0.012165 ns (at least 0), car_ready[1] to g_carbuf[1].u_carbuf/car_data[17]$_DFFE_PP_/D; 24 of 11014 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-17 (sign-off)
+   * - setup SS / TT / FF (func)
+     - -12.2 / +67.3 / +103.7 ps
+   * - hold SS / TT / FF (func)
+     - +15.3 / +10.7 / +3.2 ps
+   * - DRC, LVS, routing, IR, clocks, gatesim, mutants, levels
+     - pass
+   * - cell area, power
+     - 4,333.1 um2, 167.8 mW
+   * - clock latency, skew (sign-off's own figures, top only)
+     - 391.0 ps, 40.7 ps
+
+This commit lacks the carrier buffer's kept head word, so ``car_ready`` stays
+short by about as much as in top-16 (-13.5 ps); top-18 shows the change
+(``runs/top_route_05.rst``).
+
+Own checks
+----------
+
+The clock report was run by hand from the clean checkout on the run's
+sign-off outputs (``make clock-report`` with its own output file), while
+``make signoff`` went on with ``make -j3 -k own-checks``:
+
+- ``clock-report``: PASS. Skew over every sink of the block 93.9 ps (limit
+  100, met; 103.1 ps in top-16, 101.8 ps in the run of record), insertion
+  443.6 ps (limit 595). By level: links 83.9 to 84.3 ps each, the top's own
+  sinks 93.9 ps (349.6 ps earliest early, 443.6 ps latest late). The report is
+  ``runs/clock_report_top17.txt``.
+
+The run's own checks had not finished when this record was written: the
+session ended first. Their results are not claimed here.

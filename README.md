@@ -73,8 +73,12 @@ register (`runs/top_route_05.rst`). Top-18 was built with both against
 link-11's views in a development checkout, with 4 and 5 flow threads, and
 signed off there on its swap session's database. A third `make signoff` from a
 clean checkout of commit `029888b` (the clock session, without the head-word
-change) was running when this was written: it built link-12, identical to
-link-11, and signed it off (SIGNOFF PASS, 28 checks).
+change; `runs/signoff_03.rst`) built link-12, identical to link-11, and signed
+it off (SIGNOFF PASS, 28 checks), and top-17, identical to top-16 up to its
+ECO: SIGNOFF OPEN, 28 passed, open `slack` (setup -12.2 ps at SS on
+`car_ready`, 24 endpoints; hold +15.3 / +10.7 / +3.2 ps). Its flat clock report
+meets the skew for the first time in a clean run: 93.9 ps, insertion
+443.6 ps. Its other own checks had not finished when the session ended.
 
 | figure | top-18 with link-11 | top-16 with link-11 | run of record (top-15 with link-10) |
 |---|---|---|---|
@@ -125,8 +129,9 @@ the development runs above, each named):
   `u_link1` 218.7 ps, `u_link3` 209.5 ps at the H-tree's output), and the
   groups with one padding buffer kept registers 7 to 10 ps early. The ECO's
   clock session now matches the link pins and lifts those groups by
-  threshold voltage swaps (top-16's database: pins 8.7 -> 2.5 ps apart). A
-  clean run has not yet shown it.
+  threshold voltage swaps (top-16's database: pins 8.7 -> 2.5 ps apart). The
+  clean run of `029888b` met it too (top-17, 93.9 ps), so the clock-report
+  class is closed; the row stays off `signoff/pending`.
 - Top setup on `car_ready` and slew at FF: closed in top-18 by the kept head
   word and the ECO's route session (`signoff --only slack,electrical` on its
   result: setup +2.5 ps, hold +3.1 ps, no slew violation), but neither a full
