@@ -74,5 +74,18 @@ sign-off outputs (``make clock-report`` with its own output file), while
   sinks 93.9 ps (349.6 ps earliest early, 443.6 ps latest late). The report is
   ``runs/clock_report_top17.txt``.
 
-The run's own checks had not finished when this record was written: the
-session ended first. Their results are not claimed here.
+The run's own checks (``make -j3 -k own-checks``), as far as they had come
+when this record was written:
+
+- ``xcheck`` RTL (top) and link netlist: PASS. ``scan-shift``: PASS at both
+  levels.
+- ``clock-report``: PASS (the same figures as above).
+- ``check-targets``: PASS. Hold buffers 6.42% of the link's cell area, 6.44%
+  of the top's, 6.42% in all; SLVT 25.19% of the link's cells, 21.82% of the
+  top's, 24.65% in all.
+- ``flat-timing``: FAIL on setup only: -12.2 ps at SS in the functional mode
+  on the carrier ports (``car_ready``, as the top's sign-off); hold met at SS
+  and FF in both modes, worst +3.2 ps at FF; the lanes into the links +9.1 ps
+  or more at FF.
+- ``xcheck-netlist-top`` (the top netlist's four-state run, about 52 minutes)
+  was still running; its result is not claimed.

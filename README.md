@@ -78,7 +78,10 @@ it off (SIGNOFF PASS, 28 checks), and top-17, identical to top-16 up to its
 ECO: SIGNOFF OPEN, 28 passed, open `slack` (setup -12.2 ps at SS on
 `car_ready`, 24 endpoints; hold +15.3 / +10.7 / +3.2 ps). Its flat clock report
 meets the skew for the first time in a clean run: 93.9 ps, insertion
-443.6 ps. Its other own checks had not finished when the session ended.
+443.6 ps. Its own checks: flat timing fails on
+that setup only (hold met at SS and FF in both modes, worst +3.2 ps at FF);
+`check-targets`, scan shift and the RTL and link netlist four-state runs
+pass; the top netlist's four-state run had not finished.
 
 | figure | top-18 with link-11 | top-16 with link-11 | run of record (top-15 with link-10) |
 |---|---|---|---|
