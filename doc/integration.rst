@@ -453,8 +453,7 @@ each returned transaction and repeats a refused write. It keeps this order:
 2. A carrier is granted only once its credit limit (0 to 261, 0 after reset)
    is written.
 3. A carrier moves between links in two steps: maps that stop it on the old
-   link first, then, once ``PAGE`` shows that swap done and the carrier's
-   ``OCCUPANCY`` has stood below its limit for a frame, maps that start it on
+   link first, then, once ``PAGE`` shows that swap done, maps that start it on
    the new link.
 
 The interface specification gives the transaction format, the addressing and

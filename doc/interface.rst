@@ -262,9 +262,11 @@ cycle, lanes whose markers arrive up to ``LANE_DESKEW_DEPTH - 1`` cycles apart
 are aligned. A skew of ``LANE_DESKEW_DEPTH`` cycles or more overflows the
 earliest lane's FIFO and is counted as a deskew error, on each attempt.
 
-The sample width and the active page are taken at each position 0. A change of
-the width register therefore applies from the next frame, and both ends must
-change it at the same frame boundary, or the next marker check fails.
+The sample width and the active page are taken at each position 0 and hold to
+the frame's last slot, also when ``ring_rst_n`` clears the registers in mid
+frame. A change of the width register therefore applies from the next frame,
+and both ends must change it at the same frame boundary, or the next marker
+check fails.
 
 Slots
 -----
@@ -315,7 +317,9 @@ Carrier words
 The link pairs each carrier's samples in slot order: the first sample goes in
 bits 31:0 of a 64-bit word and the second in bits 63:32. Pairing continues
 across frames. A half word that is waiting for its second sample is discarded
-when the link leaves lock or is reset.
+when the link leaves lock or is reset. It is also discarded at the end of a
+frame that gives its carrier no slot (after a swap that took the carrier's
+slots away), and that sample is counted in ``DROPS``.
 
 A carrier is carried by one link. The scheduler grants a carrier at most one
 word every two cycles, which is one sample per cycle (256 slots of a 258-cycle
@@ -395,8 +399,9 @@ hold:
 
 Each cycle a link gets at most two grants, on different banks (port 0 first),
 and a carrier at most one over all links. Where a carrier has reported words on
-two links (during a move, see below), only the lower-numbered of them may be
-granted it, until it holds no reported word of that carrier. Within a link,
+two links (during a move, see below), only the link that began to hold them
+first is granted it, until that link holds no reported word of the carrier.
+Links that begin at the same edge go in link order. Within a link,
 carriers are chosen round robin, starting after the last carrier granted on that
 link. A request registered at edge t - 2 is granted at edge t at the earliest,
 and the scheduler makes a new match every cycle.
@@ -435,17 +440,22 @@ Moving a carrier between links
 ------------------------------
 
 While a slot map update moves carrier c from link a to link b, words of c can
-wait on both links for up to a frame, and the order of the two links' words at
-the output is then free. To keep the order, the ring master moves a carrier in
-two steps:
+wait on both links, for as long as the DSP holds the carrier back. The ring
+master moves a carrier in two steps:
 
 1. Swap in maps on link a that stop carrier c (its slots invalid or given to
-   another carrier) and wait until ``PAGE`` shows the swap done. Then wait until
-   ``OCCUPANCY`` of carrier c reads below its credit limit and has not changed
-   for a frame. Only then is link a's queue of c known to be empty, because a
-   carrier held at its limit by a stalled DSP keeps words on link a while its
-   occupancy stands still.
+   another carrier) and wait until ``PAGE`` shows the swap done.
 2. Swap in maps on link b that start carrier c.
+
+Link a reports its last word of c within the latency below of the position 0
+that took its swap, and link b its first word only after a ring write and a
+position 0 of its own, hundreds of cycles later. Link a therefore began to hold
+c's words first, and the scheduler serves c from link a until link a holds none
+(see Scheduler and credit), so the words keep their order under any
+``car_ready`` pattern. Meanwhile link b's queue of c fills and can drop words,
+which ``DROPS`` counts. A move loses one more sample where link a held a half
+word of c at its swap. That sample is discarded at the end of link a's first
+frame without c and counted in link a's ``DROPS``.
 
 Latency
 -------
@@ -630,7 +640,8 @@ stop at ``16'hFFFF``, and are cleared by ``rst_n``.
      - ``DROPS``
      - read
      - 0
-     - words dropped at staging
+     - words dropped at staging, and half words discarded at the end of a
+       frame that gives their carrier no slot
    * - ``8'h0B``
      - ``QUEUE_PEAK``
      - read

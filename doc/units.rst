@@ -87,7 +87,9 @@ Link units
        ``map_write_data[63:0]``
      - ``active_page``, ``swap_pending``, ``map_write_done`` (pulse). Edge 7:
        ``word_valid[2:0]``, ``word_carrier[8:0]`` (3 bits each),
-       ``word_data[191:0]`` (64 bits each), lane 0 the oldest in slot order
+       ``word_data[191:0]`` (64 bits each), lane 0 the oldest in slot order.
+       Edge 5 of each position 0: ``half_drop_count[3:0]`` (half words
+       discarded because the frame before gave their carrier no slot)
    * - ``iqr_staging``: per-carrier counts, write queues
        (``iqr_write_queue``), four banks, commit and push, grant and read
        port registers
@@ -99,7 +101,7 @@ Link units
        ``queue_peak[4:0]``
    * - ``iqr_link_regs``: configuration and counters of the link node
      - ``cfg_req``, ``cfg_op``, ``cfg_addr``, ``cfg_wdata``, ``locked``,
-       error pulses, ``drop_count``, ``queue_peak``, ``active_page``,
+       error pulses, ``drop_count``, ``half_drop_count``, ``queue_peak``, ``active_page``,
        ``swap_pending``, ``map_write_done``
      - ``cfg_ack``, ``cfg_refused``, ``cfg_rdata``, ``enable``, ``width``,
        ``swap_request``, ``map_write_*``
@@ -111,7 +113,10 @@ Link units
 
 ``swap_pending`` and ``active_page`` are configuration flops inside
 ``iqr_slot_map``. At a ``frame_start`` with ``swap_pending`` set, the page flips
-and ``swap_pending`` clears, and that frame already uses the new page.
+and ``swap_pending`` clears, and that frame already uses the new page. The
+frame's page and width are held in flops without a reset from its
+``frame_start``, so ``ring_rst_n`` does not change them for the words already
+read.
 
 Top units
 ---------

@@ -2,18 +2,21 @@
 // register for a sample waiting for its partner, and a cycle's samples pair with
 // it and with each other in slot order, so one cycle can finish up to three
 // words, two of them on one carrier. Finished words leave on the lowest lanes.
-// The half words are dropped while the link is out of lock.
+// The half words are dropped while the link is out of lock, and a carrier's
+// half word is dropped and counted at the end of a frame without its slots.
 module iqr_gather (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
+  input  logic         frame_start,
   input  logic         locked,
   input  logic [23:0]  sample_select,
   input  logic [8:0]   sample_carrier,
   input  logic [95:0]  sample_data,
   output logic [2:0]   word_valid,
   output logic [8:0]   word_carrier,
-  output logic [191:0] word_data
+  output logic [191:0] word_data,
+  output logic [3:0]   half_drop_count
 );
 
   logic [7:0]  select [3];
@@ -22,6 +25,11 @@ module iqr_gather (
   logic [1:0]  locked_delay;
   logic [7:0]  half_valid;
   logic [7:0]  held;
+  logic [1:0]  frame_delay;
+  logic        frame_end;
+  logic [7:0]  seen;
+  logic [7:0]  stale;
+  logic [3:0]  stale_count;
   logic [31:0] half_data [8];
   logic [7:0]  half_clk;
   logic [2:0]  hit;
@@ -52,6 +60,39 @@ module iqr_gather (
   end
 
   assign held = locked_delay[1] ? half_valid : 8'd0;
+
+  // frame boundary
+  // frame_start, two cycles late, falls between the last samples of one frame
+  // and the first of the next, which reach us four cycles after frame_start at
+  // the earliest. A half word whose carrier had no sample in the frame now
+  // ended has lost its partner, for example after a swap that moved the carrier.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      frame_delay <= 2'b00;
+      seen <= 8'd0;
+    end else begin
+      frame_delay <= {frame_delay[0], frame_start};
+      seen <= frame_end ? 8'd0 : (seen | select[0] | select[1] | select[2]);
+    end
+  end
+
+  assign frame_end = frame_delay[1];
+  assign stale = frame_end ? (held & ~seen) : 8'd0;
+
+  always_comb begin
+    stale_count = 4'd0;
+    for (int c = 0; c < 8; c++) begin
+      stale_count = stale_count + {3'd0, stale[c]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      half_drop_count <= 4'd0;
+    end else begin
+      half_drop_count <= stale_count;
+    end
+  end
 
   // partner lookup
   always_comb begin
@@ -89,7 +130,7 @@ module iqr_gather (
       if (!reset_n) begin
         half_valid[c] <= 1'b0;
       end else begin
-        half_valid[c] <= locked_delay[1] & (half_valid[c] ^ select[0][c] ^ select[1][c] ^ select[2][c]);
+        half_valid[c] <= locked_delay[1] & ~stale[c] & (half_valid[c] ^ select[0][c] ^ select[1][c] ^ select[2][c]);
       end
     end
 

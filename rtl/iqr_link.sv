@@ -56,6 +56,7 @@ module iqr_link #(
   logic [191:0] word_data;
 
   logic [1:0] drop_count;
+  logic [3:0] half_drop_count;
   logic [4:0] queue_peak;
 
   logic cfg_req;
@@ -138,7 +139,8 @@ module iqr_link #(
     .map_write_done  (map_write_done),
     .word_valid      (word_valid),
     .word_carrier    (word_carrier),
-    .word_data       (word_data)
+    .word_data       (word_data),
+    .half_drop_count (half_drop_count)
   );
 
   // Staging banks and read ports
@@ -197,6 +199,7 @@ module iqr_link #(
     .marker_error    (marker_error),
     .deskew_error    (deskew_error),
     .drop_count      (drop_count),
+    .half_drop_count (half_drop_count),
     .queue_peak      (queue_peak),
     .active_page     (active_page),
     .swap_pending    (swap_pending),

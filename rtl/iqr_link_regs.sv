@@ -20,6 +20,7 @@ module iqr_link_regs (
   input  logic        marker_error,
   input  logic        deskew_error,
   input  logic [1:0]  drop_count,
+  input  logic [3:0]  half_drop_count,
   input  logic [4:0]  queue_peak,
   input  logic        active_page,
   input  logic        swap_pending,
@@ -168,7 +169,7 @@ module iqr_link_regs (
     end
   end
 
-  assign drops_sum = {1'b0, drops} + {15'd0, drop_count};
+  assign drops_sum = {1'b0, drops} + {15'd0, drop_count} + {13'd0, half_drop_count};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

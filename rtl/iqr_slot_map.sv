@@ -3,6 +3,8 @@
 // at frame start and each further row at the last word of the row before, so a
 // word finds its row either on the SRAM output (the cycle after the read) or in
 // the row register. Ring writes take the SRAM in any cycle without a lookup.
+// The frame's page and width are held from frame start, because the ring reset
+// clears the active page while a frame's last words are still looked up.
 module iqr_slot_map (
   input  logic        clk,
   input  logic        reset_n,
@@ -25,6 +27,7 @@ module iqr_slot_map (
 );
 
   logic        frame_page;
+  logic        lookup_page;
   logic [5:0]  next_row;
   logic        row_end;
   logic        next_read;
@@ -71,6 +74,7 @@ module iqr_slot_map (
     if (frame_start) begin
       word_phase <= 2'd0;
       word_width <= frame_width;
+      lookup_page <= frame_page;
       next_row <= 6'd1;
     end else if (payload_valid) begin
       if (row_end) begin
@@ -87,7 +91,7 @@ module iqr_slot_map (
   // the last word of the frame reads nothing.
   assign next_read = payload_valid & row_end & (next_row != 6'd0);
   assign lookup_read = frame_start | next_read;
-  assign lookup_row = frame_start ? {frame_page, 6'd0} : {active_page, next_row};
+  assign lookup_row = frame_start ? {frame_page, 6'd0} : {lookup_page, next_row};
   assign write_issue = map_write_valid & ~write_taken & ~lookup_read;
 
   always_ff @(posedge clk) begin

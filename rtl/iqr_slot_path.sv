@@ -19,7 +19,8 @@ module iqr_slot_path (
   output logic         map_write_done,
   output logic [2:0]   word_valid,
   output logic [8:0]   word_carrier,
-  output logic [191:0] word_data
+  output logic [191:0] word_data,
+  output logic [3:0]   half_drop_count
 );
 
   logic [1:0]  word_phase;
@@ -74,13 +75,15 @@ module iqr_slot_path (
     .clk            (clk),
     .reset_n        (reset_n),
     .scan_en        (scan_en),
+    .frame_start    (frame_start),
     .locked         (locked),
     .sample_select  (sample_select),
     .sample_carrier (sample_carrier),
     .sample_data    (sample_data),
     .word_valid     (word_valid),
     .word_carrier   (word_carrier),
-    .word_data      (word_data)
+    .word_data      (word_data),
+    .half_drop_count (half_drop_count)
   );
 
 endmodule
