@@ -81,6 +81,7 @@ signoff:
 	$(MAKE) -j2 signoff-link-run top-after-link-run
 	$(MAKE) -j1 signoff-top-run
 	$(MAKE) -j3 -k own-checks
+	$(MAKE) -j1 link-clock-verdict
 
 signoff-link: link-eco
 	$(MAKE) -j1 signoff-link-run
@@ -89,10 +90,24 @@ signoff-link-run:
 	signoff run signoff/iqr_link.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/iqr_link
 
 # The top's tree is built to the link's measured insertion. The latency report is written even
-# where the link misses its own budget, which that target then reports as an error.
+# where the link misses its own budget, so the top goes on, and make signoff fails at its end
+# unless signoff/pending lists the miss under link-clock-latency with its figure.
+LINK_CLOCK_MISS := $(BUILD)/link-clock-latency.missed
+
 top-after-link-run:
-	-$(MAKE) -j1 link-clock-latency
+	rm -f $(LINK_CLOCK_MISS)
+	$(MAKE) -j1 link-clock-latency || touch $(LINK_CLOCK_MISS)
 	$(MAKE) -j1 top-eco
+
+.PHONY: link-clock-verdict
+link-clock-verdict:
+	@if [ -e $(LINK_CLOCK_MISS) ]; then \
+		if grep -q '^link-clock-latency ' signoff/pending; then \
+			echo "link-clock-latency: missed, listed in signoff/pending"; \
+		else \
+			echo "link-clock-latency: missed and not listed in signoff/pending"; exit 1; \
+		fi; \
+	fi
 
 signoff-top: signoff-link
 	$(MAKE) -j1 top-after-link-run

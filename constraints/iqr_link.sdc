@@ -10,7 +10,7 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Clock latency budget: 180 to 230 ps from the link clock pin to every sink, SRAMs included,
-# with 30 ps of spread, at SS without derate. With 140 to 230 ps in the top to the link pin, the
+# with 20 ps of spread, at SS without derate. With 140 to 230 ps in the top to the link pin, the
 # mean sink lands near 410 ps, and the top's own sinks are built to the latency measured here.
 
 # Drivers and loads

@@ -1,5 +1,5 @@
 # Link clock tree against its budget: every clk sink, SRAMs included, 180 to 230 ps with at
-# most 30 ps of spread, at the slow corner without derate (make link-clock-latency).
+# most 20 ps of spread, at the slow corner without derate (make link-clock-latency).
 # IQR_STAGE names the database: 4_cts (clock wires estimated on M5) or 6_final (its SPEF).
 # Latencies include the port's driving cell, as the SDC models it.
 
@@ -18,7 +18,7 @@ unset_timing_derate
 set clock clk
 set lowest 180.0
 set highest 230.0
-set spread_limit 30.0
+set spread_limit 20.0
 
 # The clock gate above a pin, or "ungated"
 proc gate_above {pin} {
