@@ -135,6 +135,7 @@ class LinkReceiver:
         self.crc_errors = [0] * LANES
         self.marker_errors = 0
         self.deskew_errors = 0
+        self.drops = 0
         self.fifos = [deque() for _ in range(LANES)]
         self.found = [False] * LANES
         self.locked = False
@@ -184,6 +185,7 @@ class LinkReceiver:
             self.slot_size = SLOT_BITS[self.frame_width]
             self.frame_bits = 0
             self.next_slot = 0
+            self.frame_carriers = set()
             self.crcs = [0xFFFF] * LANES
             for descrambler in self.descramblers:
                 descrambler.clear()
@@ -203,6 +205,11 @@ class LinkReceiver:
         for lane, word in enumerate(lane_words):
             if word != self.crcs[lane]:
                 self.crc_errors[lane] += 1
+
+        # a half word whose carrier had no slot in this frame has lost its partner
+        for carrier in [c for c in self.half if c not in self.frame_carriers]:
+            del self.half[carrier]
+            self.drops += 1
         self.position = 0
 
     def _slots(self, bits_read):
@@ -211,6 +218,7 @@ class LinkReceiver:
             k = self.next_slot
             valid, carrier = slot_entry(self.rows, self.frame_page, k)
             if valid:
+                self.frame_carriers.add(carrier)
                 slot = (self.frame_bits >> (k * size)) & ((1 << size) - 1)
                 sample = delivered_sample(slot, self.frame_width)
                 if carrier in self.half:

@@ -100,6 +100,24 @@ def test_round_trip_both_widths():
         assert rx.crc_errors == [0, 0, 0, 0] and rx.marker_errors == 0 and rx.deskew_errors == 0
 
 
+def test_half_word_of_a_stopped_carrier_is_dropped():
+    rng = random.Random(5)
+    rows = [0] * 128
+    for k in range(61):
+        rows[k // 8] |= (0x80 | 1) << (8 * (k % 8))
+    for k in range(64):
+        rows[64 + k // 8] |= (0x80 | 2) << (8 * (k % 8))
+    rx = m.LinkReceiver(rows, 16)
+    sent = {}
+    for name, page, slots in (("first", 0, range(61)), ("stopped", 1, range(64)), ("again", 0, range(61))):
+        rx.page = page
+        lanes, sent[name] = make_frames(16, 1, rng, set(slots))
+        run_link(rx, lanes)
+    assert rx.words[1] == pairs(sent["first"][:60]) + pairs(sent["again"][:60])
+    assert rx.words[2] == pairs(sent["stopped"])
+    assert rx.drops == 1 and rx.half == {1: sent["again"][60]}
+
+
 def test_corrupted_crc_is_counted():
     rng = random.Random(3)
     lanes, sent = make_frames(16, 2, rng, set(range(0, m.SLOTS, 3)))
