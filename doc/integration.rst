@@ -419,8 +419,11 @@ Clocks
 
 - ``clk``: 1.0 GHz in ``func``, 100 MHz in ``shift``. The root is shared
   with the PHY and the DFE, which are clocked 595 ps after it at SS. The
-  block's insertion from the port to any sink is at most 595 ps at SS with
-  derate (453.9 ps). The port is driven by a BUFx4 or stronger.
+  carrier outputs' hold budget assumes that the DFE is clocked at most 139 ps
+  (TT) and 111 ps (FF) after the block's reference register, which is what a
+  DFE tree that scales like a BUFx12f gives. The block's insertion from the
+  port to any sink is at most 595 ps at SS with derate (453.9 ps). The port is
+  driven by a BUFx4 or stronger.
 - ``ring_clk``: 100 MHz, asynchronous to ``clk``, driven by a BUFx4 or
   stronger.
 
@@ -446,7 +449,9 @@ The ring master is on the chip. It drives ``ring_in_*`` and samples
 bytes with ``ring_in_valid`` high on consecutive cycles, and ``ring_in_valid``
 stays low for at least four cycles between transactions. A byte leaves
 ``ring_out`` 31 cycles after it enters. The master reads the status byte of
-each returned transaction and repeats a refused write. It keeps this order:
+each returned transaction and repeats a refused write, except that a refused
+swap request is repeated only as the interface specification describes
+(section Status). It keeps this order:
 
 1. After ``ring_rst_n``, each link is brought up by writing page 1 of its slot
    map, requesting a swap in ``PAGE`` and then setting ``CONTROL.enable``.

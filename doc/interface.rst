@@ -57,9 +57,14 @@ on the second rising edge of the domain's clock after that. The first lane word
 that is accepted is the one sampled at the third rising ``clk`` edge after
 ``rst_n`` rises, and the first ring byte that a node can take is the one sampled
 at the third rising ``ring_clk`` edge after ``ring_rst_n`` rises. No port accepts
-a transfer while the logic behind it is in reset: lane words are ignored,
-``car_valid`` is low and ``car_ready`` is ignored during ``rst_n``, and
-``ring_out_valid`` is low and ring input is ignored during ``ring_rst_n``.
+a transfer while the logic behind it is in reset. Lane words are ignored during
+``rst_n``, and ring input is ignored during ``ring_rst_n``. The outputs come from
+flops with synchronous resets. ``car_valid`` keeps its value until the first
+rising ``clk`` edge after ``rst_n`` falls, and ``ring_out_valid`` until the first
+rising ``ring_clk`` edge after ``ring_rst_n`` falls. Both are low from that edge
+until the reset ends, and ``car_ready`` is ignored from that edge on. A word that
+the DSP takes at that edge is the buffer's next word, which the reset discards
+anyway.
 
 Modes
 -----
@@ -237,13 +242,12 @@ counter. The data is delivered all the same.
 Alignment and lock
 ------------------
 
-A link hunts while it is disabled, after ``rst_n``, and after any alignment
-error. While hunting, each lane discards words until a word equals the marker,
-and then writes that word and every later word into its deskew FIFO of
-``LANE_DESKEW_DEPTH`` words (8 in this build). Once all four FIFOs hold their
-marker at the head, the link reads one word from each FIFO in every cycle in
-which all four are non-empty. These four words form a link word, lane 0 in bits
-15:0.
+A link hunts after ``rst_n`` and after any alignment error. While hunting, each
+lane discards words until a word equals the marker, and then writes that word
+and every later word into its deskew FIFO of ``LANE_DESKEW_DEPTH`` words (8 in
+this build). Once all four FIFOs hold their marker at the head, the link reads
+one word from each FIFO in every cycle in which all four are non-empty. These
+four words form a link word, lane 0 in bits 15:0.
 
 The link counts its link words from the marker (position 0) to the CRC
 (position P + 1). At every position 0, all four words must equal the marker.
@@ -255,16 +259,22 @@ rises with it), until:
   (deskew error).
 
 Either error adds one to its counter, empties the FIFOs and returns the link to
-hunting. Payload already read stays delivered. The lane word sampled in the
-cycle of the error is dropped, and hunting starts with the next word. While the
-link is disabled it reads nothing and counts no error. With every lane valid in every
-cycle, lanes whose markers arrive up to ``LANE_DESKEW_DEPTH - 1`` cycles apart
-are aligned. A skew of ``LANE_DESKEW_DEPTH`` cycles or more overflows the
-earliest lane's FIFO and is counted as a deskew error, on each attempt.
+hunting. Payload already read stays delivered. The lane word that is in the lane
+input register when the error is found is dropped. The FIFOs are emptied at the
+next edge, and hunting starts with the word sampled at that edge. With every lane
+valid in every cycle, lanes whose markers arrive up to ``LANE_DESKEW_DEPTH - 1``
+cycles apart are aligned. A skew of ``LANE_DESKEW_DEPTH`` cycles or more
+overflows the earliest lane's FIFO and is counted as a deskew error, on each
+attempt. A skew of ``LANE_DESKEW_DEPTH + 1`` to ``2 x LANE_DESKEW_DEPTH`` cycles
+gives two deskew errors a frame, because the latest lane's marker arrives after
+the first error and its FIFO overflows in turn.
 
 The sample width and the active page are taken at each position 0. A change of
 the width register therefore applies from the next frame, and both ends must
 change it at the same frame boundary, or the next marker check fails.
+
+While the link is disabled its deskew FIFOs stay empty, it reads nothing and
+counts no error. Hunting starts when ``CONTROL.enable`` is set.
 
 Slots
 -----
@@ -301,7 +311,9 @@ and bits 2:0 give its carrier. Bits 6:3 are ignored. A slot whose valid bit is
 
 One page is active. A swap is requested through the ``PAGE`` register and takes
 effect at the next position 0 that the link reads while locked, including the
-position 0 that gains lock. That frame and all later frames use the new page.
+position 0 that gains lock. A position 0 that fails its marker check takes no
+swap. The swap waits for the position 0 that regains lock. That frame and all
+later frames use the new page.
 Every frame uses exactly one page. The SRAM keeps its contents through every
 reset.
 
@@ -335,17 +347,24 @@ Each link has four staging banks, each a 256 by 64 SRAM. Carrier c owns rows
 word of carrier c accepted since ``rst_n`` (k from 0) goes to bank k mod 4, row
 32c + (k/4) mod 32.
 
-A word is accepted when its carrier's queue holds fewer than 128 words and its
-bank's write queue has room. Otherwise it is dropped and counted in ``DROPS``.
-Each bank has a write queue of 16 entries that is filled in word order. In any
-cycle without a read, a bank writes the oldest waiting entry. Reads have
-priority over writes.
+A word queued for its bank at edge t (edge 7 of the latency table) is accepted
+when its carrier's queue holds fewer than 128 words and its bank's write queue
+has room. Otherwise it is dropped and counted in ``DROPS``. A grant sampled at
+edge t frees its word's place for words queued at edge t + 1 and later. A word
+queued at edge t still finds the queue full.
+
+Each bank has a write queue of 16 entries. A word queued at edge t is written at
+t + 1 when its bank is not read at t + 1 and has no older word to write, and
+then it never enters the write queue. Otherwise it waits in the queue from
+t + 1. Words wait in word order, and in any cycle without a read a bank writes
+the oldest waiting word. Reads have priority over writes.
 
 A word is committed once it and every earlier word of its carrier are in the
 SRAM. The link reports commits on ``sched_push``, at most one per carrier per
 cycle, in order, and counts any others until they can be reported.
-``sched_bank_busy[b]`` is high in the cycle after bank b's write queue holds an
-entry.
+``sched_bank_busy[b]`` after edge t + 1 shows whether a word waits in bank b's
+write queue after edge t. A word queued at edge t that has to wait therefore
+marks its bank after t + 2, and a word written at once never marks it.
 
 Grants and read ports
 ---------------------
@@ -369,7 +388,9 @@ queue's oldest word moves on by one.
    * - a read and a write on one bank in one cycle
      - the read is served, the write waits in its queue
 
-The scheduler never issues the first two cases.
+A word counts as committed for grants sampled after the edge of the SRAM write
+that commits it. For a grant sampled at that edge the outcome is free. The scheduler
+never issues such a grant, nor the first two cases.
 
 Scheduler and credit
 --------------------
@@ -558,7 +579,8 @@ The node that takes a transaction writes the status byte as it forwards it:
 is the register's value at one instant during the transaction. A node refuses:
 
 - while its ``clk`` side is in reset, or its handshake with the ``clk`` side is
-  still busy with an earlier transaction;
+  still busy with an earlier transaction (never in the ``func`` mode with
+  transactions at least four idle cycles apart);
 - a write to an unknown or read-only address, a read of an unknown address,
   or a slot map write whose row byte has bit 7 set;
 - a slot map write to the active page, or to any page while a swap is pending;
@@ -567,8 +589,10 @@ is the register's value at one instant during the transaction. A node refuses:
 
 A refused transaction has no effect, except when ``rst_n`` is asserted while
 its request is crossing: the write may then have reached the register or the
-SRAM before the reset. Every write is idempotent, so the ring master simply
-repeats a refused one.
+SRAM before the reset. Every write except a swap request is idempotent, so the
+ring master repeats a refused one. After a refused swap request it first reads
+``PAGE``, and repeats the request only while ``PAGE`` shows no swap pending and
+the old page still active.
 
 Transactions seen only in part
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -585,7 +609,8 @@ Registers of a link node
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 Configuration registers are reset by ``ring_rst_n`` only. Counters are 16-bit,
-stop at ``16'hFFFF``, and are cleared by ``rst_n``.
+stop at ``16'hFFFF``, and are cleared by ``rst_n``. Bits above a register's
+fields are ignored in a write and read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -635,10 +660,14 @@ stop at ``16'hFFFF``, and are cleared by ``rst_n``.
      - ``QUEUE_PEAK``
      - read
      - 0
-     - largest write queue occupancy seen in any bank
+     - largest number of words seen waiting in the write queue of one bank
 
 Registers of the top node
 ^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Bits above a register's fields are treated as in a link node, except that a
+credit limit is judged on all 64 data bits, so a write of ``64'h206`` or
+``64'h100000000`` is refused.
 
 .. list-table::
    :header-rows: 1
@@ -670,5 +699,5 @@ Throughput
 Every lane may be valid in every cycle, which is 256 Gb/s into the block, and
 no lane word is ever refused. Each link delivers at most 64 bits per cycle to
 its staging. Samples are lost only through the counted drops above, which a
-slot map that keeps each carrier at or below half a sample per cycle and a DSP
-that keeps up never cause.
+slot map that keeps each carrier at or below half a sample per cycle, a credit
+limit of at least 4 and a DSP that keeps up never cause.

@@ -191,10 +191,10 @@ clocks are 595 ps down the same root. Their port delays count from the block's
 mean arrival, so the difference between 595 ps and that mean is added to the
 maximum input delays and taken as a negative minimum output delay on the
 carrier outputs. With ideal clocks the planned mean of 410 ps gives 185 ps.
-The DFE's and the PHY's trees scale with ours between corners, so the offset is
-taken as 0.45 times the block's mean arrival at each corner, about 115 ps at
-the fast corner, where a fixed 185 ps would have asked for about 145 ps of hold
-delay on each of the 520 carrier outputs.
+The DFE's tree is taken to scale between corners as a BUFx12f does in the kit's
+tables (0.75 at TT, 0.60 at FF), so the hold offset on the carrier outputs is
+fixed at 185, 139 and 111 ps at SS, TT and FF. A fixed 185 ps would have asked
+for about 145 ps of hold delay on each of the 520 carrier outputs.
 
 Hold
 ----

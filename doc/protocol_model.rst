@@ -183,8 +183,9 @@ Smallest write queue depth and longest waits found by changing one constant:
      - within 6 edges
      - within 2 edges
 
-Six edges is exactly the lateness of the busy mark. A word queued at edge t
-shows on ``sched_bank_busy`` after t + 1 and in the input register after
+Six edges is exactly the lateness of the busy mark, counted from the edge at
+which a word starts to wait. A word that waits in its bank's write queue after
+edge t shows on ``sched_bank_busy`` after t + 1 and in the input register after
 t + 2, so the grants at t + 4 and later skip the bank. The grant at t + 3 still
 reads it at t + 6. With every read on one bank and one word arriving each edge,
 the queue reaches seven entries. At full size, six reads of one bank on
@@ -216,10 +217,16 @@ scheduler's RTL must too.
   is the port 1 carrier when two were granted. Port 0 takes the first winner.
 - The bank of a grant is the scheduler's own count of grants to that link and
   carrier, modulo 4. The link checks it against the oldest word.
-- ``sched_bank_busy[b]`` after edge t + 1 is the write queue of bank b holding
-  an entry after edge t. A word queued at edge t is written at t + 1 at the
-  earliest, and a queue has room for a word if it is not full after that
-  edge's write.
+- A word queued at edge t (edge 7) is written at t + 1 when its bank is not
+  read at t + 1 and has no older word to write, and then it never enters the
+  write queue. Otherwise it waits in the queue from t + 1. A queue has room for
+  a word queued at edge t if it is not full after that edge's write.
+  ``sched_bank_busy[b]`` after edge t + 1 shows whether a word waits in bank
+  b's queue after edge t, so a waiting word marks its bank after t + 2 and a
+  word written at once never marks it. The pipeline model differs here. It
+  holds every word in the write queue from edge 7 and marks its bank after
+  edge 8, even a word that is written at edge 8. Counted from the edge at which
+  a word starts to wait, the mark is equally late in the model and in the RTL.
 - A word commits and is reported in the edge of its SRAM write, one report per
   carrier and edge, with a count of the rest.
 - A read takes its bank in the edge where the SRAM samples the address
