@@ -337,9 +337,9 @@ A carrier is carried by one link. The scheduler grants a carrier at most one
 word every two cycles, which is one sample per cycle (256 slots of a 258-cycle
 frame at 16 bits, 192 of a 194-cycle frame at 12 bits), and a slot map that
 gives a carrier more is outside this specification. Bank-busy marks take some of
-those grant slots, so a carrier is delivered without drops up to half a sample
-per cycle averaged over a frame (128 slots of a 16-bit frame, 97 of a 12-bit
-frame). At 491.52 Msps a carrier needs 0.49 samples per cycle. Between half a
+those grant slots, so a carrier with a credit limit of at least 4 is delivered
+without drops up to half a sample per cycle averaged over a frame (128 slots of
+a 16-bit frame, 97 of a 12-bit frame). At 491.52 Msps a carrier needs 0.49 samples per cycle. Between half a
 sample and one sample per cycle a carrier's staging queue can fill, and the
 words that do not fit are dropped and counted in ``DROPS``.
 
@@ -401,8 +401,8 @@ Scheduler and credit
 
 The top's scheduler samples every link's ``sched_push`` and
 ``sched_bank_busy``, and every carrier buffer's pops, in an input register. A
-pop reaches that register two edges after the transfer, because the buffer
-registers it first. For
+pop reaches that register one edge after the transfer, because the buffer
+registers it at the transfer's edge. For
 each link l and carrier c it keeps the words reported and not yet granted,
 and the bank of the oldest of them. For each carrier it keeps the outstanding
 count: words granted minus words popped by the DSP.
@@ -435,6 +435,12 @@ so the grant registered in the edge right after a change may still use the old
 limit. Lowering the limit below the outstanding count stops grants until the
 count falls below the new limit. The outstanding count never exceeds the larger
 of the old and the new limit, and after that one edge never exceeds the limit.
+
+A grant's credit comes back 13 edges after it: grant at edge 11 of the latency
+table, transfer at edge 21, pop in the scheduler's input register at edge 22 and
+the next grant at edge 24. A limit of L therefore carries at most L words in
+13 cycles, and a carrier of 128 slots of a 16-bit frame needs a limit of at
+least 4 to run without drops.
 
 Crossbar
 --------
