@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. Each fault below was shown with a
 concrete failing case and has been fixed in the specification. The last column
 names the bench run (``test=NAME``) or the flow run that covers it. A second
-reading of the plan later added the cases N1 and N2, and the bench found N3.
+reading of the plan later added the cases N1, N2 and N4, the bench found N3,
+and N5 and N6 were found by reading the RTL against the specification.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +154,32 @@ reading of the plan later added the cases N1 and N2, and the bench found N3.
        ``DROPS`` reads 70, and a carrier on 97 slots beside two on 192
        arrives whole (bench on the frozen RTL, both levels).
        ``test=staging`` (contiguous runs of 96 slots)
+   * - N4
+     - A carrier with an odd number of slots left a link by a swap while a
+       sample waited in the gather register. The sample was never delivered
+       nor counted, and when the carrier came back it was paired with the
+       first new sample.
+     - medium
+     - A half word whose carrier has no slot in a frame is discarded at the
+       end of that frame and counted in ``DROPS`` (specification, Carrier
+       words). The move procedure names it as the one sample a move can lose.
+     - ``test=move_half_word``, reference model self-test
+   * - N5
+     - ``ring_rst_n`` in mid frame cleared the active page while the words
+       already read were still looked up, so the rows after it came from
+       page 0 and words reached carriers that the link does not carry.
+     - high
+     - The frame's page is held from position 0, as its width is.
+     - ``test=ring_reset_page``
+   * - N6
+     - Step 1 of the carrier move waited for ``OCCUPANCY`` to stand below the
+       limit for a frame. A DSP that pops in bursts just before each read
+       gives equal reads while the old link still holds its words, and a
+       lower-numbered new link then overtook it.
+     - high
+     - The scheduler serves a carrier from the link that began to hold its
+       reported words first, and step 1 waits only for ``PAGE``.
+     - ``test=move_backpressure``, Murphi models (protocol model notes)
    * - M1
      - A mutant that survives the mutants check (survivor 15 of the link-08
        sign-off run). The first stage of the link's ``ring_rst_n``
