@@ -76,7 +76,10 @@
       "+test=staging",
       "+test=move",
       "+test=vectors",
-      "+test=drops"
+      "+test=drops",
+      "+test=ring_reset_page",
+      "+test=move_half_word",
+      "+test=move_backpressure"
     ]
   },
   "spec": "doc/interface.rst",

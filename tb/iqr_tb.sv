@@ -172,6 +172,12 @@ module iqr_tb;
     longint    lossy_lost [8];
     longint    first_loss [8];
 
+    // Send order of each expected word, for tests that check it across links
+    bit        order_on = 0;
+    longint    order_sent [8];
+    longint    order_last [8];
+    longint    order_of [bit [66:0]];
+
     function int new_seg(int kind, int link);
       seg_kind.push_back(kind);
       seg_link.push_back(link);
@@ -184,6 +190,8 @@ module iqr_tb;
     endfunction
 
     function void exp_push(int c, bit [63:0] word, int seg);
+      if (order_on)
+        order_of[{3'(c), word}] = order_sent[c]++;
       exp_data[c].push_back(word);
       exp_seg[c].push_back(seg);
       seg_total[seg]++;
@@ -203,6 +211,13 @@ module iqr_tb;
         void'(recent[c].pop_front());
       if (sb_ignore)
         return;
+      if (order_on && order_of.exists({3'(c), word})) begin
+        if (order_of[{3'(c), word}] < order_last[c])
+          fail($sformatf("carrier %0d word %0d: %h was sent %0d words before the word delivered ahead of it",
+                         c, recv_count[c], word, order_last[c] - order_of[{3'(c), word}]));
+        else
+          order_last[c] = order_of[{3'(c), word}];
+      end
       forever begin
         if (exp_data[c].size() == 0) begin
           fail($sformatf("carrier %0d: unexpected word %h (word %0d)", c, word, recv_count[c]));
@@ -363,6 +378,8 @@ module iqr_tb;
     int        last_seg [4];
     bit        pb_have [4][8];
     bit [31:0] pb_value [4][8];
+    bit        pb_stale [4][8];
+    int        exp_half_drops [4];
     int        exp_crc [4][4];
     int        exp_marker [4];
     int        exp_deskew_low [4];
@@ -371,8 +388,10 @@ module iqr_tb;
     int        frames_delivered [4];
 
     function void pb_clear(int l);
-      for (int c = 0; c < 8; c++)
+      for (int c = 0; c < 8; c++) begin
         pb_have[l][c] = 0;
+        pb_stale[l][c] = 0;
+      end
     endfunction
 
     function void pb_push(int l, int c, bit [31:0] sample, int seg);
@@ -392,6 +411,7 @@ module iqr_tb;
         exp_marker[l] = 0;
         exp_deskew_low[l] = 0;
         exp_deskew_high[l] = 0;
+        exp_half_drops[l] = 0;
       end
     endfunction
 
@@ -489,6 +509,14 @@ module iqr_tb;
       if (trace_frames)
         $display("trace frame %0d link %0d: read at edge %0d with page %0d%s", f.id, l, read_edge, page_a,
                  choice ? " or the other" : "");
+
+      // a half word left by a frame without its carrier is dropped at this position 0
+      for (int c = 0; c < 8; c++)
+        if (pb_stale[l][c]) begin
+          exp_half_drops[l]++;
+          pb_stale[l][c] = 0;
+        end
+
       frame_samples(f, page_a, positions, 0);
       if (choice)
         frame_samples(f, page_b, positions, 1);
@@ -527,6 +555,12 @@ module iqr_tb;
             exp_push(c, {samples[1][c][i + 1], samples[1][c][i]}, seg_b);
         end
       end
+
+      for (int c = 0; c < 8; c++)
+        if (pb_have[l][c] && samples[0][c].size() == 0 && !(choice && samples[1][c].size() != 0)) begin
+          pb_have[l][c] = 0;
+          pb_stale[l][c] = 1;
+        end
 
       if (f.crc_read && positions == f.payload_words)
         for (int n = 0; n < 4; n++)
@@ -586,6 +620,7 @@ module iqr_tb;
     Frame      pushed_q [4][$];
     bit        gen_on [4];
     bit        gen_narrow [4];
+    bit [7:0]  gen_lossy [4];
     int        gen_left [4];
     longint    hold_until [4];
     longint    pause_at [4][$];
@@ -702,8 +737,10 @@ module iqr_tb;
         end
         if (custom_q[l].size() > 0)
           f = custom_q[l].pop_front();
-        else
+        else begin
           f = build_frame(l, gen_narrow[l]);
+          f.lossy_mask = gen_lossy[l];
+        end
         push_frame(f);
         if (gen_left[l] > 0)
           gen_left[l]--;
@@ -1262,12 +1299,15 @@ module iqr_tb;
     endtask
 
     // Swap request; the model learns its window of effect from the launch edge
-    task request_swap(int l);
+    task request_swap(int l, longint start_edge = 0);
       Txn t;
       t = make_txn(l + 1, 2'd0, 8'h01, 64'h1);
+      t.start_edge = start_edge;
       swap_req[l] = t;
       ring_send(t);
       ring_wait(t);
+      if (start_edge > 0 && t.first_edge != start_edge)
+        fail($sformatf("bench: link %0d swap request started at ring edge %0d, planned for %0d", l, t.first_edge, start_edge));
       check_resp(t, l + 1, 2'd0, "swap request");
       if (t.status() != 8'h01) begin
         fail($sformatf("link %0d swap request: status %h", l, t.status()));
@@ -1275,6 +1315,28 @@ module iqr_tb;
           swap_req[l] = null;
       end
     endtask
+
+    // First ring edge from which a swap request leaves no frame of link l with
+    // an uncertain page, for frames back to back from the last one read. The
+    // window is widened by a few cycles on each side so that no marker lands on its edge.
+    function longint swap_clear_edge(int l, longint from);
+      longint length;
+      longint t0;
+      longint t1;
+      longint read_edge;
+      length = gen_narrow[l] ? 194 : 258;
+      for (longint e = from; e < from + 100; e++) begin
+        t0 = ring_edge_clk(e + 9 + NODE_DELAY * (l + 1)) - 4;
+        t1 = ring_edge_clk(e + 10 + NODE_DELAY * (l + 2)) + 7;
+        read_edge = last_frame[l].marker_edge + 2;
+        while (read_edge < t0)
+          read_edge += length;
+        if (read_edge > t1)
+          return e;
+      end
+      fail($sformatf("bench: no ring edge leaves the frames of link %0d a certain page", l));
+      return from;
+    endfunction
 
     task wait_swap_done(int l);
       bit [63:0] value;
@@ -1335,8 +1397,8 @@ module iqr_tb;
       if (value < 64'(exp_deskew_low[l]) || value > 64'(exp_deskew_high[l]))
         fail($sformatf("link %0d DESKEW_ERRORS reads %0d, expected %0d to %0d", l, value, exp_deskew_low[l], exp_deskew_high[l]));
       value = list[6].rdata();
-      if (check_drops && value != 64'(lossy_skipped[l]))
-        fail($sformatf("link %0d DROPS reads %0d, expected %0d", l, value, lossy_skipped[l]));
+      if (check_drops && value != 64'(lossy_skipped[l] + exp_half_drops[l]))
+        fail($sformatf("link %0d DROPS reads %0d, expected %0d", l, value, lossy_skipped[l] + exp_half_drops[l]));
       value = list[7].rdata();
       if (value > 64'd16)
         fail($sformatf("link %0d QUEUE_PEAK reads %0d, above the 16 entries of a write queue", l, value));
@@ -1508,6 +1570,7 @@ module iqr_tb;
       for (int l = 0; l < 4; l++) begin
         gen_on[l] = 0;
         gen_narrow[l] = 0;
+        gen_lossy[l] = 0;
         gen_left[l] = -1;
         hold_until[l] = 0;
         pause_at[l].delete();
@@ -1547,6 +1610,8 @@ module iqr_tb;
         limit_model[c] = 0;
         lossy_lost[c] = 0;
         first_loss[c] = -1;
+        order_sent[c] = 0;
+        order_last[c] = -1;
       end
       counters_clear();
     endtask
@@ -3577,6 +3642,222 @@ module iqr_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // ring_reset_page: ring_rst_n in mid frame, the frame keeps its page
+    // ---------------------------------------------------------------------
+
+    // Page 1 gives carrier 2 one block of 128 slots and page 0 gives every slot
+    // to carrier 5, so a frame looked up in page 0 after the reset shows words
+    // of carrier 5. The lanes restart one cycle later in each round, which moves
+    // the reset through every phase of the four-word slot map rows.
+    task test_ring_reset_page();
+      int     carrier_a;
+      int     carrier_b;
+      int     block;
+      int     seen;
+      longint marker;
+      longint offset;
+      carrier_a = 2;
+      carrier_b = 5;
+      block = rnd(4);
+      map_clear(0);
+      for (int k = 128 * block; k < 128 * block + 128; k++)
+        map_set(0, k, carrier_a);
+      bring_up(4'b0001, 4'b0000, 261);
+      start_traffic(4'b0001);
+      wait_swap_done(0);
+      reg_expect(1, 8'h02, 64'h1, "link 0 STATUS");
+
+      for (int k = 0; k < 512; k++)
+        map_set(0, k, carrier_b);
+      load_maps(4'b0001, 0);
+
+      for (int round = 0; round < 12; round++) begin
+        seen = frames_delivered[0];
+        while (frames_delivered[0] == seen)
+          @(negedge clk);
+        marker = last_frame[0].marker_edge;
+
+        // ring_rst_n falls a quarter ring period after the ring edge
+        while (ring_edge_clk(ring_cyc + 1) + 2 < marker + 40 + 16 * round)
+          @(negedge ring_clk);
+        ring_reset_assert();
+        offset = cyc - marker;
+        ring_reset_release_after(cycles_of(RESET_NS, RING_PERIOD_NS));
+        note($sformatf("round %0d: ring_rst_n falls %0d edges after the last marker, at position %0d", round, offset, offset - 2));
+        wait_ring_cycles(4);
+        queue_config(0, 1'b0, 1'b0, 0, 1'b0);
+        run_checks();
+
+        // the ring master brings the link up again; page 1 still holds its map
+        stop_traffic(4'b0001);
+        request_swap(0);
+        link_on(0, 1'b0);
+        write_limits(261);
+        hold_until[0] = cyc + 20 + round;
+        start_traffic(4'b0001);
+        wait_swap_done(0);
+      end
+      stop_traffic(4'b0001);
+      final_checks(4'b0001);
+      if (recv_count[carrier_b] != 0)
+        fail($sformatf("carrier %0d delivered %0d words, though only the inactive page gives it slots",
+                       carrier_b, recv_count[carrier_b]));
+    endtask
+
+    // ---------------------------------------------------------------------
+    // move_half_word: a move that leaves a half word on the old link
+    // ---------------------------------------------------------------------
+
+    // The active map of link l without carrier c, into map_next
+    function void map_without(int l, int c);
+      map_from_model(l, page_model[l]);
+      for (int k = 0; k < 512; k++)
+        if (map_next[l][k][7] && map_next[l][k][2:0] == 3'(c))
+          map_next[l][k] = {1'b0, 7'(rnd32())};
+    endfunction
+
+    task map_drop_carrier(int l, int c);
+      map_without(l, c);
+      load_maps(4'b0001 << l, page_model[l] ^ 1);
+      request_swap(l);
+    endtask
+
+    task map_add_carrier(int l, int c, int slots);
+      map_from_model(l, page_model[l]);
+      map_spread(l, c, slots);
+      load_maps(4'b0001 << l, page_model[l] ^ 1);
+      request_swap(l);
+    endtask
+
+    // Carrier 3 has 61 slots a frame on link 0, so after three frames its last
+    // sample waits for a partner that never comes. It must be dropped at the
+    // end of link 0's first frame without the carrier and counted there.
+    task test_move_half_word();
+      int c;
+      c = 3;
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+      map_spread(0, c, 61);
+      map_spread(0, 0, 40);
+      map_spread(1, 1, 50);
+      bring_up(4'b0011, 4'b0000, 261);
+      run_frames(4'b0011, 3);
+      wait_swap_done(0);
+      wait_swap_done(1);
+      if (!pb_have[0][c])
+        fail($sformatf("bench: carrier %0d holds no half word on link 0", c));
+
+      note("link 0 to link 1, with a half word of carrier 3 on link 0");
+      map_drop_carrier(0, c);
+      run_frames(4'b0011, 2);
+      wait_swap_done(0);
+      wait_cycles(100);
+      reg_expect(0, 8'h10 + 8'(c), 64'd0, "OCCUPANCY3 after the swap that stops it on link 0");
+      reg_expect(1, 8'h0A, 64'd1, "link 0 DROPS after its half word of carrier 3");
+      map_add_carrier(1, c, 64);
+      run_frames(4'b0011, 4);
+      wait_swap_done(1);
+
+      note("back from link 1 to link 0");
+      map_drop_carrier(1, c);
+      run_frames(4'b0011, 2);
+      wait_swap_done(1);
+      wait_cycles(100);
+      reg_expect(0, 8'h10 + 8'(c), 64'd0, "OCCUPANCY3 after the swap that stops it on link 1");
+      map_add_carrier(0, c, 61);
+      run_frames(4'b0011, 4);
+      wait_swap_done(0);
+      final_checks(4'b0011);
+      reg_expect(2, 8'h0A, 64'd0, "link 1 DROPS");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // move_backpressure: a move while the DSP holds the carrier back
+    // ---------------------------------------------------------------------
+
+    // Ready for a number of transfers, from a given clk edge on
+    task ready_burst(int c, longint start, int count);
+      while (cyc < start)
+        @(negedge clk);
+      ready_quota[c] = count;
+      ready_mode[c] = 3;
+    endtask
+
+    // Carrier 3 moves from link 1 to link 0 while link 1's queue of it is
+    // full. Ready stays low until link 0 also holds words of it, so both links
+    // hold its words when the DSP takes them, and they must leave in order.
+    task test_move_backpressure();
+      int        c;
+      int        from;
+      int        to;
+      Txn        t;
+      bit [63:0] value;
+      bit [63:0] previous;
+      longint    capture;
+      c = 3;
+      from = 1;
+      to = 0;
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+      map_spread(from, c, 128);
+      gen_lossy[from] = 8'b1 << c;
+      gen_lossy[to] = 8'b1 << c;
+      order_on = 1;
+      bring_up(4'b0011, 4'b0000, 24);
+      start_traffic(4'b0011);
+      wait_swap_done(to);
+      wait_swap_done(from);
+
+      // both links' next maps wait in their other pages
+      map_without(from, c);
+      map_from_model(to, page_model[to]);
+      map_spread(to, c, 128);
+      load_maps(4'b0011, page_model[to] ^ 1);
+
+      note("carrier 3 held back for four frames");
+      ready_mode[c] = 1;
+      wait_cycles(4 * 258);
+      reg_expect(0, 8'h10 + 8'(c), 64'd24, "OCCUPANCY3 at its limit while the DSP stalls");
+
+      note("step 1: link 1 stops carrier 3");
+      request_swap(from, swap_clear_edge(from, ring_cyc + 3));
+      wait_swap_done(from);
+
+      // OCCUPANCY reads a frame apart, each inside a burst of 12 transfers. They
+      // can stand still below the limit while link 1 still holds the carrier's words.
+      previous = 64'hFFFF;
+      for (int i = 0; i < 8; i++) begin
+        t = make_txn(0, 2'd1, 8'h10 + 8'(c), 64'h0);
+        t.start_edge = ring_cyc + 4;
+        capture = ring_edge_clk(t.start_edge + 3);
+        fork
+          ready_burst(c, capture - 20, 12);
+        join_none
+        ring_send(t);
+        ring_wait(t);
+        check_resp(t, 0, 2'd1, "OCCUPANCY3 read");
+        value = t.rdata();
+        note($sformatf("OCCUPANCY3 reads %0d", value));
+        while (ready_quota[c] > 0)
+          @(negedge clk);
+        if (value == previous && value < 64'd24)
+          break;
+        previous = value;
+      end
+
+      note("step 2: link 0 starts carrier 3, ready from when link 0 holds its words");
+      request_swap(to, swap_clear_edge(to, ring_cyc + 3));
+      wait_swap_done(to);
+      wait_cycles(100);
+      ready_mode[c] = 0;
+      wait_cycles(6 * 258);
+      stop_traffic(4'b0011);
+      final_checks(4'b0011);
+      note($sformatf("carrier 3: %0d words delivered, %0d lost on link 1, %0d on link 0",
+                     recv_count[c], lossy_skipped[from], lossy_skipped[to]));
+    endtask
+
+    // ---------------------------------------------------------------------
     // vectors: lane words and expected carrier words from the reference model
     // ---------------------------------------------------------------------
 
@@ -3678,6 +3959,9 @@ module iqr_tb;
         "vectors":      limit_ns = 250.0e3;
         "backpressure": limit_ns = 250.0e3;
         "drops":        limit_ns = 60.0e3;
+        "ring_reset_page":   limit_ns = 150.0e3;
+        "move_half_word":    limit_ns = 150.0e3;
+        "move_backpressure": limit_ns = 110.0e3;
         default:        limit_ns = 500.0e3;
       endcase
       fork
@@ -3701,6 +3985,9 @@ module iqr_tb;
         "move":         test_move();
         "vectors":      test_vectors();
         "drops":        test_drops();
+        "ring_reset_page":   test_ring_reset_page();
+        "move_half_word":    test_move_half_word();
+        "move_backpressure": test_move_backpressure();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       finish_test();
