@@ -71,15 +71,12 @@
       "+test=ring",
       "+test=errors",
       "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_ring,ring_reset_page",
       "+test=reset_both",
       "+test=staging",
-      "+test=move",
+      "+test=move,move_half_word,move_backpressure",
       "+test=vectors",
-      "+test=drops",
-      "+test=ring_reset_page",
-      "+test=move_half_word",
-      "+test=move_backpressure"
+      "+test=drops"
     ]
   },
   "spec": "doc/interface.rst",

@@ -88,7 +88,8 @@ module iqr_tb;
   endfunction
 
   // The bench lives in a class, so that Verilator compiles its tasks as
-  // methods instead of inlining them into one process.
+  // methods instead of inlining them into one process. Each test of a run
+  // gets a bench of its own.
   class Bench;
     // Port values, driven by the module
     logic [255:0] lane_data_drive = '0;
@@ -99,6 +100,10 @@ module iqr_tb;
     logic         rst_n_drive = 1'b0;
     logic         ring_rst_n_drive = 1'b0;
     bit           resets_together = 1;
+
+    // ring_clk starts low, so at time 0 its first falling edge comes after a
+    // rising one. A later test of a run skips the falling edge before that.
+    longint       ring_side_from = 1;
 
     // ---------------------------------------------------------------------
     // Verdict
@@ -121,13 +126,12 @@ module iqr_tb;
       $display("[%0.1f ns] %s", $realtime, message);
     endfunction
 
-    task finish_test();
+    function void finish_test();
       if (fail_count == 0)
-        $display("BENCH PASS");
+        note($sformatf("test %s passed", test_name));
       else
         $display("BENCH FAIL: %0d failures in test %s", fail_count, test_name);
-      $finish;
-    endtask
+    endfunction
 
     // ---------------------------------------------------------------------
     // Random numbers (own generator, so runs repeat on every simulator)
@@ -1614,15 +1618,21 @@ module iqr_tb;
         order_last[c] = -1;
       end
       counters_clear();
+
+      // edges counted from this power-up
+      last_recv_edge = cyc;
+      ring_side_from = ring_cyc + 1;
     endtask
 
-    // Both resets from power-up, then outputs are judged
+    // Both resets from power-up, then outputs are judged. The 60 ns are
+    // counted in falling clk edges: a delay would end on one of them, and
+    // which side of it depends on where the test starts.
     task power_up();
       resets_together = 1;
       rst_n_drive = 1'b0;
       ring_rst_n_drive = 1'b0;
-      #(60.0);
-      @(negedge clk);
+      repeat (cycles_of(60.0, period_ns))
+        @(negedge clk);
       rst_n_drive = 1'b1;
       ring_rst_n_drive = 1'b1;
       @(posedge rst_n);
@@ -3937,9 +3947,27 @@ module iqr_tb;
     // Run
     // ---------------------------------------------------------------------
 
-    task run();
-      real limit_ns;
-      void'($value$plusargs("test=%s", test_name));
+    // Watchdog in simulated time, about twice what each test needs
+    static function real limit_ns(string name);
+      case (name)
+        "latency":           return 260.0e3;
+        "workload":          return 150.0e3;
+        "errors":            return 200.0e3;
+        "staging":           return 550.0e3;
+        "move":              return 250.0e3;
+        "vectors":           return 250.0e3;
+        "backpressure":      return 250.0e3;
+        "drops":             return 60.0e3;
+        "ring_reset_page":   return 150.0e3;
+        "move_half_word":    return 150.0e3;
+        "move_backpressure": return 110.0e3;
+        default:             return 500.0e3;
+      endcase
+    endfunction
+
+    // Options and a clean model, before the bench takes the ports
+    task setup(string name);
+      test_name = name;
       void'($value$plusargs("trace_carrier=%d", trace_carrier));
       void'($value$plusargs("trace_from=%d", trace_from));
       trace_frames = $test$plusargs("trace_frames");
@@ -3949,60 +3977,33 @@ module iqr_tb;
         lead_limit = deskew_depth - 4;
       void'($value$plusargs("lead_limit=%d", lead_limit));
       init_bench();
-      // watchdog in simulated time, about twice what each test needs
-      case (test_name)
-        "latency":      limit_ns = 260.0e3;
-        "workload":     limit_ns = 150.0e3;
-        "errors":       limit_ns = 200.0e3;
-        "staging":      limit_ns = 550.0e3;
-        "move":         limit_ns = 250.0e3;
-        "vectors":      limit_ns = 250.0e3;
-        "backpressure": limit_ns = 250.0e3;
-        "drops":        limit_ns = 60.0e3;
-        "ring_reset_page":   limit_ns = 150.0e3;
-        "move_half_word":    limit_ns = 150.0e3;
-        "move_backpressure": limit_ns = 110.0e3;
-        default:        limit_ns = 500.0e3;
-      endcase
-      fork
-        begin
-          #(limit_ns);
-          $display("BENCH FAIL: watchdog after %0.0f ns in test %s", limit_ns, test_name);
-          $finish;
-        end
-      join_none
+    endtask
+
+    task run();
       power_up();
       case (test_name)
-        "workload":     test_workload();
-        "latency":      test_latency();
-        "backpressure": test_backpressure();
-        "ring":         test_ring();
-        "errors":       test_errors();
-        "reset_core":   test_reset_core();
-        "reset_ring":   test_reset_ring();
-        "reset_both":   test_reset_both();
-        "staging":      test_staging();
-        "move":         test_move();
-        "vectors":      test_vectors();
-        "drops":        test_drops();
+        "workload":          test_workload();
+        "latency":           test_latency();
+        "backpressure":      test_backpressure();
+        "ring":              test_ring();
+        "errors":            test_errors();
+        "reset_core":        test_reset_core();
+        "reset_ring":        test_reset_ring();
+        "reset_both":        test_reset_both();
+        "staging":           test_staging();
+        "move":              test_move();
+        "vectors":           test_vectors();
+        "drops":             test_drops();
         "ring_reset_page":   test_ring_reset_page();
         "move_half_word":    test_move_half_word();
         "move_backpressure": test_move_backpressure();
-        default:        fail($sformatf("unknown test %s", test_name));
+        default:             fail($sformatf("unknown test %s", test_name));
       endcase
-      finish_test();
     endtask
 
   endclass
 
   Bench bench = null;
-
-  // A run with many failures stops early
-  always @(negedge clk)
-    if (bench != null && bench.fail_count >= bench.fail_limit) begin
-      $display("BENCH FAIL: stopped after %0d failures", bench.fail_count);
-      $finish;
-    end
 
   // Inputs change here, in module code, so that Verilator wakes the logic
   // behind them. Writes from class methods do not wake a clock gate's latch.
@@ -4015,7 +4016,7 @@ module iqr_tb;
     end
 
   always @(negedge ring_clk)
-    if (bench != null) begin
+    if (bench != null && ring_cyc >= bench.ring_side_from) begin
       bench.ring_side(ring_cyc);
       ring_in_data = bench.ring_in_data_drive;
       ring_in_valid = bench.ring_in_valid_drive;
@@ -4038,9 +4039,96 @@ module iqr_tb;
       ring_rst_n = bench.ring_rst_n_drive;
   end
 
+  // ---------------------------------------------------------------------
+  // Run: +test= names one test or a list, such as +test=move,move_half_word
+  // ---------------------------------------------------------------------
+
+  string test_list [$];
+
+  function automatic void split_tests(string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        test_list.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // A later test starts where the clocks stood at time 0: clk falling at a
+  // whole ring period. The pause of 1 ps leaves that edge to the bench of the
+  // test before. A clk period that never meets the ring period starts within
+  // 1000 cycles.
+  task automatic align_start();
+    longint ring_ps;
+    ring_ps = longint'(RING_PERIOD_NS * 1000.0);
+    for (int i = 0; i < 1000; i++) begin
+      @(negedge clk);
+      if (longint'($realtime * 1000.0) % ring_ps == 0)
+        break;
+    end
+    #(0.001);
+  endtask
+
   initial begin
-    bench = new();
-    bench.run();
+    string text;
+    string failed;
+    int    failed_count;
+    real   limit_ns;
+    Bench  next;
+    text = "workload";
+    void'($value$plusargs("test=%s", text));
+    split_tests(text);
+
+    // watchdog of the whole list
+    limit_ns = 0.0;
+    foreach (test_list[i])
+      limit_ns += Bench::limit_ns(test_list[i]);
+    fork
+      begin
+        #(limit_ns);
+        $display("BENCH FAIL: watchdog after %0.0f ns in test %s", limit_ns, bench.test_name);
+        $finish;
+      end
+    join_none
+
+    // each test from a fresh bench and power-up
+    failed = "";
+    failed_count = 0;
+    foreach (test_list[i]) begin
+      if (i > 0)
+        align_start();
+      next = new();
+      next.setup(test_list[i]);
+      bench = next;
+      fork
+        begin
+          // a test with many failures stops early, and the list goes on
+          fork
+            bench.run();
+            begin
+              while (bench.fail_count < bench.fail_limit)
+                @(negedge clk);
+              $display("BENCH FAIL: stopped after %0d failures in test %s", bench.fail_count, bench.test_name);
+            end
+          join_any
+
+          // what the test left running ends with it
+          disable fork;
+        end
+      join
+      bench.finish_test();
+      if (bench.fail_count > 0) begin
+        failed = (failed_count == 0) ? test_list[i] : {failed, ", ", test_list[i]};
+        failed_count++;
+      end
+    end
+
+    if (failed_count == 0)
+      $display("BENCH PASS");
+    else if (test_list.size() > 1)
+      $display("BENCH FAIL: %0d of %0d tests failed: %s", failed_count, test_list.size(), failed);
+    $finish;
   end
 
 endmodule
