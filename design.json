@@ -22,6 +22,7 @@
     "rtl/iqr_link_regs.sv",
     "rtl/iqr_link.sv",
     "rtl/iqr_sched_arbiter.sv",
+    "rtl/iqr_sched_order.sv",
     "rtl/iqr_sched_pick.sv",
     "rtl/iqr_sched.sv",
     "rtl/iqr_xbar.sv",

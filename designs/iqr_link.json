@@ -51,6 +51,7 @@
     "top": "iqr_tb",
     "files": [
       "rtl/iqr_sched_arbiter.sv",
+      "rtl/iqr_sched_order.sv",
       "rtl/iqr_sched_pick.sv",
       "rtl/iqr_sched.sv",
       "rtl/iqr_xbar.sv",

@@ -420,9 +420,13 @@ hold:
 
 Each cycle a link gets at most two grants, on different banks (port 0 first),
 and a carrier at most one over all links. Where a carrier has reported words on
-two links (during a move, see below), only the link that began to hold them
-first is granted it, until that link holds no reported word of the carrier.
-Links that begin at the same edge go in link order. Within a link,
+two or more links (during a move, see below), the scheduler keeps the order in
+which they were reported as runs, a run being the words that one link reported
+in a row, and grants the carrier only on the link of the oldest run. Words that
+two links report at the same edge go in link order. Four runs are kept for each
+carrier. A report that would open a fifth gives up the order until no link
+holds a reported word of the carrier, and meanwhile the lowest-numbered link
+that holds one is granted it. Within a link,
 carriers are chosen round robin, starting after the last carrier granted on that
 link. A request registered at edge t - 2 is granted at edge t at the earliest,
 and the scheduler makes a new match every cycle.
@@ -476,10 +480,12 @@ master moves a carrier in two steps:
 
 Link a reports its last word of c within the latency below of the position 0
 that took its swap, and link b its first word only after a ring write and a
-position 0 of its own, hundreds of cycles later. Link a therefore began to hold
-c's words first, and the scheduler serves c from link a until link a holds none
-(see Scheduler and credit), so the words keep their order under any
-``car_ready`` pattern. Meanwhile link b's queue of c fills and can drop words,
+position 0 of its own, hundreds of cycles later. Link a's words of c therefore
+form an older run than link b's, and the scheduler serves c from link a until
+that run is granted (see Scheduler and credit), so the words keep their order
+under any ``car_ready`` pattern. The same holds when c moves back to link a
+while link a still holds its old words, for up to three moves while c's oldest
+reported word waits. Meanwhile link b's queue of c fills and can drop words,
 which ``DROPS`` counts. A move loses one more sample where link a held a half
 word of c at its swap. That sample is discarded at the end of link a's first
 frame without c and counted in link a's ``DROPS``.

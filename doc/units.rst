@@ -127,7 +127,8 @@ Top units
    * - module
      - inputs
      - outputs
-   * - ``iqr_sched``: input registers, per-link counts, credit, two-stage
+   * - ``iqr_sched``: input registers, per-link counts, report order over
+       the links (``iqr_sched_order``, one per carrier), credit, two-stage
        match
      - every link's ``sched_push`` and ``sched_bank_busy``, ``pop[7:0]`` from
        the carrier buffers, ``credit_limit`` (9 bits per carrier)

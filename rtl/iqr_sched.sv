@@ -2,7 +2,7 @@
 // registers take every link's commits and busy banks and the buffers' pops.
 // Stage 1 registers, per link, the carriers it may serve (a reported word, the
 // outstanding count below the limit, the oldest word's bank free, no other link
-// holding older words of the carrier), and stage 2 grants up to two of them per link,
+// holding older reported words of the carrier), and stage 2 grants up to two of them per link,
 // round robin and on different banks. The tables take each grant one edge after
 // the grant register, so stage 1 subtracts the grant register itself.
 module iqr_sched (
@@ -33,10 +33,11 @@ module iqr_sched (
   logic [7:0][8:0]       outstanding_next;
   logic [7:0][8:0]       limit;
   logic [3:0][7:0]       holds;
-  logic [3:0][7:0]       starts;
-  logic [3:0][3:0][7:0]  first_held;
-  logic [3:0][3:0][7:0]  first_held_next;
-  logic [3:0][7:0]       older_holds;
+  logic [7:0][3:0]       carrier_push;
+  logic [7:0][3:0]       carrier_granted;
+  logic [7:0][3:0]       carrier_holds;
+  logic [7:0][3:0]       carrier_oldest;
+  logic [3:0][7:0]       oldest;
   logic [3:0][7:0]       bank_free;
   logic [7:0]            below_after_grant;
   logic [7:0]            below_after_pop;
@@ -98,7 +99,6 @@ module iqr_sched (
 
       // same as waiting_next != 0, without waiting for the adder
       assign holds[l][c] = push_in[l][c] || waiting[l][c] > 8'd1 || (waiting[l][c] == 8'd1 && !granted[l][c]);
-      assign starts[l][c] = push_in[l][c] && waiting[l][c] == 8'd0;
     end
   end
 
@@ -117,38 +117,27 @@ module iqr_sched (
                         : below_now[c];
   end
 
-  // stage 1: age of the links' words, credit and bank
-  // While a carrier moves, two links can hold its words. first_held[i][j]
-  // (i < j) says that link i began to hold words of the carrier before link j,
-  // and only the link that began first is served until it holds none, so the
-  // old link drains before the new one. Links that begin together go in link
-  // order. The bit is taken as it is after this edge, so a link that begins now
-  // is already the younger one.
-  for (genvar i = 0; i < 4; i++) begin : g_age_row
-    for (genvar j = 0; j < 4; j++) begin : g_age_column
-      if (i < j) begin : g_pair
-        assign first_held_next[i][j] = starts[j] | (~starts[i] & first_held[i][j]);
-      end else begin : g_mirror
-        assign first_held_next[i][j] = 8'd0;
-      end
+  // stage 1: report order over the links, credit and bank
+  for (genvar c = 0; c < 8; c++) begin : g_order
+    for (genvar l = 0; l < 4; l++) begin : g_link
+      assign carrier_push[c][l] = push_in[l][c];
+      assign carrier_granted[c][l] = granted[l][c];
+      assign carrier_holds[c][l] = holds[l][c];
+      assign oldest[l][c] = carrier_oldest[c][l];
     end
-  end
 
-  for (genvar l = 0; l < 4; l++) begin : g_older
-    always_comb begin
-      older_holds[l] = 8'd0;
-      for (int k = 0; k < 4; k++) begin
-        if (k < l) begin
-          older_holds[l] = older_holds[l] | (holds[k] & first_held_next[k][l]);
-        end else if (k > l) begin
-          older_holds[l] = older_holds[l] | (holds[k] & ~first_held_next[l][k]);
-        end
-      end
-    end
+    iqr_sched_order u_order (
+      .clk     (clk),
+      .reset_n (reset_n),
+      .push    (carrier_push[c]),
+      .granted (carrier_granted[c]),
+      .holds   (carrier_holds[c]),
+      .oldest  (carrier_oldest[c])
+    );
   end
 
   for (genvar l = 0; l < 4; l++) begin : g_eligible
-    assign eligible_next[l] = holds[l] & ~older_holds[l] & credit_ok & bank_free[l];
+    assign eligible_next[l] = holds[l] & oldest[l] & credit_ok & bank_free[l];
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
       for (genvar c = 0; c < 8; c++) begin : g_carrier
@@ -162,14 +151,12 @@ module iqr_sched (
       waiting <= '0;
       oldest_bank <= '0;
       outstanding <= '0;
-      first_held <= '0;
       eligible <= '0;
       other_bank <= '0;
     end else begin
       waiting <= waiting_next;
       oldest_bank <= bank_next;
       outstanding <= outstanding_next;
-      first_held <= first_held_next;
       eligible <= eligible_next;
       other_bank <= other_bank_next;
     end
