@@ -23,8 +23,10 @@ one message or one action of one unit:
 - the scheduler grants, the link reads the granted word, the crossbar delivers
   it, the DSP pops it and the pop reaches the scheduler,
 - the ring writes a credit limit (any value from 0 to the buffer capacity, so
-  both raising and lowering), and moves carrier 1 between the links with the
-  two-step procedure.
+  both raising and lowering), and moves carrier 1 between the links in two
+  steps. Step 1 stops the carrier on its link. Step 2 starts it on the other
+  link as soon as the old link has committed and reported every word of it,
+  which is the earliest that waiting for ``PAGE`` allows.
 
 Each link queue holds one word per carrier, the carrier buffer holds two words,
 and two grants can be in flight to a link. Words carry a tag that counts from
@@ -35,17 +37,25 @@ outstanding, a word for a full buffer, or a word out of order.
 
 The invariants are that the scheduler's count of each queue equals the link's
 committed words less the pushes and grants in flight, that the outstanding
-count equals the words in flight, in the buffer and in pop messages, and that a
-grant never raises the count above the limit. For deadlock we check that
-whenever a carrier has waiting words and credit, some step that does not depend
-on the environment is enabled, and that from every state all carriers can
-drain (rumur ``liveness``).
+count equals the words in flight, in the buffer and in pop messages, that a
+grant never raises the count above the limit, and that the scheduler's age
+ranks (see Age rule) belong to exactly the links that hold reported words. For
+deadlock we check that whenever a carrier has waiting words and credit, some
+step that does not depend on the environment is enabled, and that from every
+state all carriers can drain (rumur ``liveness``). The liveness pass over the
+ten million states of the model's own constants does not finish in five
+minutes. The configuration ``messages`` therefore checks everything except
+drain, and ``messages_drain`` checks drain with one word of credit per carrier
+(``BUFFER_WORDS`` 1).
 
 The model leaves out timing, the round robin, the write queue depth, resets and
 drops. Read data of one carrier is assumed to return in grant order, which the
 equal latency of all links gives. A queue of two words per carrier ran past
 five minutes, so the queue is one word deep, and only carrier 1 moves (carrier
-0 stays on link 0, where carrier 1 collides with it).
+0 stays on link 0, where carrier 1 collides with it). With two links, at most
+two links hold words of a carrier at once. With one-word queues, a carrier that
+returns to a link cannot meet its own older words there. ``cex_move_back`` uses
+two-word queues for that case (see Findings and bench tests).
 
 Pipeline model
 --------------
@@ -83,21 +93,24 @@ carrier buffer:
        register
 
 The scheduler keeps, per link and carrier, the reported words not yet granted
-and the bank of the oldest, and per carrier the outstanding count and the
-limit. Stage 2 applies only the rules that the specification states: the mask
-of every carrier in the grant register, bank busy from the input register, at
-most two grants per link on different banks with port 0 first, at most one
-grant per carrier over all links with the lower link first, and round robin per
-link. Words enter the write queues under a budget of 4/3 word per edge with up
-to two words of one carrier in one edge, which is what a 12-bit link delivers.
-The DSP may stall any carrier in any edge.
+and the bank of the oldest, and per carrier the outstanding count, the limit
+and the age ranks of the links. Stage 1 makes a carrier eligible only on the
+link that began first to hold reported words of it. Stage 2 applies only the
+rules that the specification states: the mask of every carrier in the grant
+register, bank busy from the input register, at most two grants per link on
+different banks with port 0 first, at most one grant per carrier over all
+links, and round robin per link. Words enter the write queues under a budget
+of 4/3 word per edge with up to two words of one carrier in one edge, which is
+what a 12-bit link delivers. The DSP may stall any carrier in any edge.
 
 Besides the link's own checks (a grant for an empty queue, a bank other than
 the oldest word's, two ports on one carrier or one bank), the model asserts the
 grant conditions of the specification at every grant, counts words into exactly
 one buffer per edge, and checks the same count and credit invariants as the
-messages model. Two bounded waits replace the liveness check, because rumur's
-liveness pass did not finish on this model. A queued write may wait for reads
+messages model. Where carrier 1 moves, every word carries a tag as in the
+messages model, and the carrier buffer checks that the words arrive in order.
+Two bounded waits replace the liveness check, because rumur's liveness pass did
+not finish on this model. A queued write may wait for reads
 at most six edges, and an eligible carrier that is not masked must be granted
 within two edges. A write queue that overflows stops the run.
 
@@ -112,8 +125,10 @@ The model runs in three configurations:
    * - ``pipe_grants``
      - 2 links, 2 carriers, 2 banks, one word per queue, write queue depth 2
      - grants and credit, carrier 0's limit written between 1 and 2 at any
-       edge, carrier 1 moved between the links at any edge (without the
-       procedure, so its words can wait on both links)
+       edge, carrier 1 moved between the links by the two-step procedure with
+       each step between any two edges, so its words can wait on both links.
+       Step 2 follows once the old link has committed every word of carrier 1
+       and sent every report on ``sched_push``.
    * - ``pipe_queue``
      - 1 link, 2 carriers, 2 banks, two words per queue, depth 2
      - write queues under 12-bit bursts and DSP stalls
@@ -135,7 +150,8 @@ Results
 Both models pass. ``make -C model/murphi run`` builds every configuration into
 ``build/murphi`` and runs it with 4 threads and a limit of five minutes, and
 ``make -C model/murphi cex`` runs the counterexamples below, each of which must
-fail. Times are wall clock on the shared machine.
+fail. Times are wall clock on the shared machine, which other jobs kept busy
+during these runs. ``pipe_grants`` used more than three quarters of the limit.
 
 .. list-table::
    :header-rows: 1
@@ -145,21 +161,69 @@ fail. Times are wall clock on the shared machine.
      - rules fired
      - time
    * - ``messages``
-     - 2,723,264
-     - 24,822,032
-     - 104 s
+     - 9,955,040
+     - 95,061,432
+     - 147 s
+   * - ``messages_drain``
+     - 421,888
+     - 2,814,048
+     - 11 s
    * - ``pipe_grants``
-     - 3,747,888
-     - 30,562,656
-     - 187 s
+     - 4,571,712
+     - 45,371,040
+     - 229 s
    * - ``pipe_queue``
      - 309,756
      - 2,553,568
-     - 14 s
+     - 11 s
    * - ``pipe_hot_bank``
      - 2,402,582
      - 23,252,472
-     - 123 s
+     - 101 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - constants changed
+     - error found
+     - states
+     - time
+   * - ``cex_move``
+     - messages, ``AGE_ORDER`` false
+     - word out of order, lost or repeated
+     - 13,275
+     - 0 s
+   * - ``cex_move_pipe``
+     - ``pipe_grants``, ``AGE_ORDER`` false
+     - word out of order, lost or repeated
+     - 2,519,294
+     - 106 s
+   * - ``cex_move_back``
+     - messages, ``STAGE_WORDS`` 2, ``TAGS`` 6
+     - word out of order, lost or repeated
+     - 808,693
+     - 8 s
+   * - ``cex_limit``
+     - ``pipe_grants``, ``LIMIT_AT_NEXT_EDGE`` true
+     - grant at or above the credit limit
+     - 29,420
+     - 1 s
+   * - ``cex_mask``
+     - ``pipe_queue``, ``MASK_GRANTED`` false
+     - grant without a reported word
+     - 124
+     - 0 s
+   * - ``cex_queue``
+     - ``pipe_hot_bank``, ``QUEUE_DEPTH`` 6
+     - write queue overflow
+     - 2,032,102
+     - 81 s
+   * - ``cex_write_wait``
+     - ``pipe_hot_bank``, ``WRITE_WAIT`` 5
+     - queued write waits too long for reads to stop
+     - 2,011,600
+     - 80 s
 
 Smallest write queue depth and longest waits found by changing one constant:
 
@@ -226,8 +290,13 @@ scheduler's RTL must too.
   register, two edges after the link grant register.
 - A pop reaches the scheduler's input register two edges after the transfer
   (pop flop, then input register).
-- The ring master starts a moved carrier on its new link only when the old
-  link's queue of that carrier is empty (see the first finding below).
+- A carrier with reported words on more than one link is granted only on the
+  link that began first to hold them, until that link holds none. Links that
+  begin in the same edge go in link order. Stage 1 takes the age after the
+  pushes of its input register, so a link that begins at an edge is already
+  the younger one in that edge's stage 1.
+- Step 2 of a move may follow as soon as the old link has committed and
+  reported every word of the carrier, so step 1 waits only for ``PAGE``.
 
 Findings and bench tests
 ------------------------
@@ -235,25 +304,57 @@ Findings and bench tests
 Every counterexample stays in ``make cex`` and needs a test in the top's
 testbench. The sequences are given in the block's own terms.
 
-**Carrier move while held by credit** (``cex_move``). Step 1 of the move
-procedure waits for ``PAGE``, then for ``OCCUPANCY`` to stop changing and one
-frame. If the DSP has stalled the carrier at its limit, ``OCCUPANCY`` stays at
-the limit while the old link still holds reported words. When the new link has
-the lower number, its words win every grant and overtake them. In the Murphi
-trace the old link's word is held by a late bank busy mark instead, with the
-same effect. Step 1 should wait until ``OCCUPANCY`` reads below the carrier's
-credit limit. Test sequence:
+**Carrier move while held by credit** (``cex_move``, ``cex_move_pipe``). A
+scheduler that grants a carrier on the lowest link holding reported words of
+it (``AGE_ORDER`` false) reorders a move onto a lower-numbered link. If the DSP
+holds the carrier at its limit across the move, the new link's words win the
+grants once credit returns and overtake the words the old link still holds.
+No wait on ``OCCUPANCY`` in step 1 prevents this, because a back-pressure
+pattern can keep two reads a frame apart equal while the old link still holds
+all its words. Both models find the overtaking with the lower-link rule and
+step 2 as early as the procedure allows. In the pipeline trace the DSP stalls
+carrier 1 with two words in its buffer and one reported on link 1, the carrier
+moves to link 0, and link 0's word takes the grant at the first pop. With the
+age rule link 1 keeps the grants until it holds none, and ``messages`` and
+``pipe_grants`` find no word out of order under any pop pattern. The bench's
+move test under back-pressure follows this sequence:
 
 1. Carrier 5 runs on link 1 with a limit of 8, and ``car_ready[5]`` is held
    low until ``OCCUPANCY5`` reads 8 and link 1 holds at least 16 more words of
    carrier 5.
 2. Link 1 swaps to maps without carrier 5. The test waits for ``PAGE`` to show
-   the swap done and one frame more.
-3. Link 0 swaps to maps that start carrier 5, and ``car_ready[5]`` rises once
-   link 0 has committed words of carrier 5.
-4. The samples carry sequence numbers. With step 1 as written the test expects
-   link 0's words to overtake. With the corrected step 1 (waiting for
-   ``OCCUPANCY5`` below 8 after ``car_ready[5]`` rises) every word arrives in
+   the swap done and nothing else.
+3. Link 0 swaps to maps that start carrier 5. ``car_ready[5]`` stays low until
+   link 0 has committed words of carrier 5, then lets one word a frame through
+   for several frames, so that ``OCCUPANCY5`` reads 8 at every frame while
+   link 1 still holds words, and then stays high. The hold ends before the
+   queue of carrier 5 on link 0 fills.
+4. The samples carry sequence numbers. Every word of carrier 5 arrives in
+   order, all of link 1's words before link 0's first, and ``DROPS`` stays 0
+   on both links.
+
+**Carrier moved back to a link that still holds its words**
+(``cex_move_back``). The age rule orders links, not words. Carrier 1 has a
+reported word on link 0, and the DSP holds the carrier at its limit. It moves
+to link 1, which reports a word, and moves back to link 0, which reports a
+third word while the first is still there. Link 0 has held words of the
+carrier throughout, so it stays the older link and both its words are granted
+ahead of link 1's. The messages model finds this in 20 steps with two words per
+queue. The main configurations cannot reach it, because a one-word queue has
+no room for the third word. The move procedure does not exclude the sequence.
+Either the ring master must keep a carrier off a link until that link holds
+none of its words, or the scheduler must age words rather than links. Test
+sequence:
+
+1. Carrier 5 runs on link 1 with a limit of 8, and ``car_ready[5]`` is held
+   low until ``OCCUPANCY5`` reads 8 and link 1 holds at least 16 more words of
+   carrier 5.
+2. Carrier 5 moves to link 0 by the procedure, and link 0 commits words of it.
+3. Carrier 5 moves back to link 1 by the procedure, and link 1 commits new
+   words of it. ``car_ready[5]`` stays low throughout steps 2 and 3.
+4. ``car_ready[5]`` rises. The samples carry sequence numbers. With the
+   scheduler as it stands, link 1's new words arrive ahead of link 0's. Once
+   the procedure or the scheduler excludes the case, every word arrives in
    order.
 
 **Limit lowered under a pending grant** (``cex_limit``). Carrier 0 has a limit
@@ -290,12 +391,26 @@ word ``16'h0000`` gives ``16'h1D0F``, not ``16'hE1F0``, which is the CRC of a
 single zero byte. The example of ``16'h1234``, ``16'h5678`` (``16'h30EC``) is
 right.
 
-Link priority
--------------
+Age rule
+--------
 
-Stage 1 of the pipeline model now makes a carrier eligible on a link only
-while no lower-numbered link holds a reported word of it, as the specification
-requires, so a carrier is never eligible on two links and stage 2 no longer
-hands a higher link a carrier that a lower link passed over. With this change
-``pipe_grants`` passes with 3,747,888 states in 192 s, and ``pipe_queue``,
-``pipe_hot_bank`` and the four pipeline counterexamples give the same results.
+Both models grant a carrier only on the link that began first to hold reported
+words of it, as the scheduler's RTL does with ``first_held``. Each carrier keeps
+a rank per link, 1 for the link that began first and 0 for a link that holds
+none. A link that begins to hold takes the next rank, links that begin in one
+edge take them in link order, and when a link holds none the links behind it
+move up. This is the order that ``first_held[i][j]`` gives for any number of
+links. In the messages model a link begins to hold when a push reaches the
+scheduler and stops when its last reported word is granted. In the pipeline
+model a link holds while its table or the input register has a reported word
+of the carrier, as stage 1 sees them. ``AGE_ORDER`` false restores the
+lower-link rule for ``cex_move`` and ``cex_move_pipe``.
+
+``LINKS`` is 2 in both models and only carrier 1 moves, so at most two links
+hold a carrier at once and the rank orders a single pair. With the age rule and
+step 2 as early as the procedure allows, ``messages`` and ``pipe_grants`` keep
+every word of carrier 1 in order under any pop pattern, and ``messages_drain``
+shows that the carriers still drain with one word of credit. Neither model
+checks three or four links holding one carrier, which needs a carrier moved on
+before its old links have drained. A carrier that returns to a link still
+holding its words is reached only by ``cex_move_back``.

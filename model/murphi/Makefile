@@ -11,8 +11,14 @@ RUMUR_FLAGS = --threads $(THREADS) --pack-state off --value-type int32_t \
 	--deadlock-detection off --colour off
 
 # Each configuration is a model file with some constants replaced.
+
+# every check but drain, whose liveness pass runs past the time limit
 messages_SOURCE = iqr_messages.m
-messages_SET =
+messages_SET = DRAIN_CHECK=false
+
+# drain, with one word of credit per carrier
+messages_drain_SOURCE = iqr_messages.m
+messages_drain_SET = BUFFER_WORDS=1
 
 # grants, credit and moves over two links (the model's own constants)
 pipe_grants_SOURCE = iqr_sched_pipe.m
@@ -28,11 +34,17 @@ pipe_hot_bank_SOURCE = iqr_sched_pipe.m
 pipe_hot_bank_SET = LINKS=1 MOVES=false LIMIT_WRITES=false BANKS=1 STAGE_WORDS=4 \
 	BUFFER_WORDS=3 QUEUE_DEPTH=7 BUDGET_MAX=3 BUDGET_GAIN=3 WORD_COST=3
 
-CONFIGS = messages pipe_grants pipe_queue pipe_hot_bank
+CONFIGS = messages messages_drain pipe_grants pipe_queue pipe_hot_bank
 
 # Counterexamples that the models must find
 cex_move_SOURCE = iqr_messages.m
-cex_move_SET = MOVE_WAITS_FOR_DRAIN=false
+cex_move_SET = AGE_ORDER=false
+
+cex_move_pipe_SOURCE = iqr_sched_pipe.m
+cex_move_pipe_SET = $(pipe_grants_SET) AGE_ORDER=false
+
+cex_move_back_SOURCE = iqr_messages.m
+cex_move_back_SET = STAGE_WORDS=2 TAGS=6
 
 cex_limit_SOURCE = iqr_sched_pipe.m
 cex_limit_SET = $(pipe_grants_SET) LIMIT_AT_NEXT_EDGE=true
@@ -46,7 +58,7 @@ cex_write_wait_SET = $(pipe_hot_bank_SET) WRITE_WAIT=5
 cex_mask_SOURCE = iqr_sched_pipe.m
 cex_mask_SET = $(pipe_queue_SET) MASK_GRANTED=false
 
-CEX = cex_move cex_limit cex_mask cex_queue cex_write_wait
+CEX = cex_move cex_move_pipe cex_move_back cex_limit cex_mask cex_queue cex_write_wait
 
 set_constants = sed -e '' $(foreach s,$(1),-e 's/^\(  $(word 1,$(subst =, ,$(s))):\).*/\1 $(word 2,$(subst =, ,$(s)));/')
 

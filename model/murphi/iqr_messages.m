@@ -9,10 +9,13 @@ const
   GRANT_SLOTS: 2;
   TAGS: 4;
 
-  -- The ring master starts a moved carrier on its new link only once the old
-  -- link's queue of that carrier is empty. False lets it start as soon as the
-  -- old link has committed and reported everything (one frame later).
-  MOVE_WAITS_FOR_DRAIN: true;
+  -- The scheduler serves a carrier from the link that began first to hold
+  -- reported words of it. False serves it from the lowest link that holds any.
+  AGE_ORDER: true;
+
+  -- False leaves out the drain check, whose liveness pass on the model's own
+  -- constants runs past five minutes.
+  DRAIN_CHECK: true;
 
 type
   link_t: 0..LINKS-1;
@@ -22,6 +25,7 @@ type
   stage_count_t: 0..STAGE_WORDS;
   credit_t: 0..BUFFER_WORDS;
   source_t: 0..LINKS;
+  rank_t: 0..LINKS;
   grant_count_t: 0..GRANT_SLOTS;
 
   grant_t: record
@@ -38,7 +42,7 @@ type
   staging_t: record
     pending: stage_count_t;
     committed: stage_count_t;
-    head_tag: tag_t;
+    tag: array[0..STAGE_WORDS-1] of tag_t;
     head_bank: bank_t;
     pushes: stage_count_t;
   end;
@@ -63,6 +67,7 @@ type
     flight: array[0..BUFFER_WORDS-1] of reservation_t;
     buffered: credit_t;
     pops: credit_t;
+    rank: array[link_t] of rank_t;
   end;
 
 var
@@ -92,9 +97,11 @@ procedure renumber(c: carrier_t);
 begin
   carriers[c].next_tag := prev_tag(carriers[c].next_tag);
   for l: link_t do
-    if !isundefined(links[l].queue[c].head_tag) then
-      links[l].queue[c].head_tag := prev_tag(links[l].queue[c].head_tag);
-    endif;
+    alias q: links[l].queue[c] do
+      for i := 0 to STAGE_WORDS - 1 do
+        if i < q.pending + q.committed then q.tag[i] := prev_tag(q.tag[i]); endif;
+      endfor;
+    endalias;
   endfor;
   for i := 0 to BUFFER_WORDS - 1 do
     if i < carriers[c].flight_count then
@@ -136,20 +143,42 @@ begin
   return n;
 end;
 
-function unfilled(c: carrier_t; l: link_t): boolean;
+-- Rank 1 is the link that began first to hold reported words of the
+-- carrier, 2 the next, and 0 a link that holds none.
+procedure starts_holding(l: link_t; c: carrier_t);
+var n: rank_t;
 begin
-  for i := 0 to BUFFER_WORDS - 1 do
-    if i < carriers[c].flight_count then
-      if carriers[c].flight[i].link = l & !carriers[c].flight[i].filled then return true; endif;
-    endif;
-  endfor;
-  return false;
+  if AGE_ORDER then
+    n := 0;
+    for k: link_t do
+      if carriers[c].rank[k] > 0 then n := n + 1; endif;
+    endfor;
+    carriers[c].rank[l] := n + 1;
+  endif;
 end;
 
-function lower_link_waiting(l: link_t; c: carrier_t): boolean;
+procedure stops_holding(l: link_t; c: carrier_t);
+begin
+  if AGE_ORDER then
+    for k: link_t do
+      if carriers[c].rank[k] > carriers[c].rank[l] then
+        carriers[c].rank[k] := carriers[c].rank[k] - 1;
+      endif;
+    endfor;
+    carriers[c].rank[l] := 0;
+  endif;
+end;
+
+function other_link_first(l: link_t; c: carrier_t): boolean;
 begin
   for k: link_t do
-    if k < l & links[k].reported[c] > 0 then return true; endif;
+    if AGE_ORDER then
+      if k != l & links[k].reported[c] > 0 & carriers[c].rank[k] < carriers[c].rank[l] then
+        return true;
+      endif;
+    else
+      if k < l & links[k].reported[c] > 0 then return true; endif;
+    endif;
   endfor;
   return false;
 end;
@@ -160,22 +189,13 @@ begin
        & carriers[c].outstanding < carriers[c].limit
        & !links[l].busy_seen[links[l].grant_bank[c]]
        & links[l].grant_count < GRANT_SLOTS
-       & !lower_link_waiting(l, c);
+       & !other_link_first(l, c);
 end;
 
-function drained(l: link_t; c: carrier_t): boolean;
+function all_reported(l: link_t; c: carrier_t): boolean;
 begin
-  if MOVE_WAITS_FOR_DRAIN then
-    return links[l].queue[c].pending = 0
-         & links[l].queue[c].committed = 0
-         & links[l].queue[c].pushes = 0
-         & links[l].reported[c] = 0
-         & grants_in_flight(l, c) = 0
-         & !unfilled(c, l);
-  else
-    return links[l].queue[c].pending = 0
-         & links[l].queue[c].pushes = 0;
-  endif;
+  return links[l].queue[c].pending = 0
+       & links[l].queue[c].pushes = 0;
 end;
 
 -- reset state
@@ -186,7 +206,7 @@ begin
     for c: carrier_t do
       links[l].queue[c].pending := 0;
       links[l].queue[c].committed := 0;
-      undefine links[l].queue[c].head_tag;
+      undefine links[l].queue[c].tag;
       links[l].queue[c].head_bank := 0;
       links[l].queue[c].pushes := 0;
       links[l].reported[c] := 0;
@@ -211,6 +231,9 @@ begin
     undefine carriers[c].flight;
     carriers[c].buffered := 0;
     carriers[c].pops := 0;
+    for l: link_t do
+      carriers[c].rank[l] := 0;
+    endfor;
   endfor;
 end;
 
@@ -223,9 +246,7 @@ ruleset c: carrier_t do
   ==>
   begin
     alias q: links[carriers[c].source].queue[c] do
-      if q.pending + q.committed = 0 then
-        q.head_tag := carriers[c].next_tag;
-      endif;
+      q.tag[q.pending + q.committed] := carriers[c].next_tag;
       q.pending := q.pending + 1;
     endalias;
     carriers[c].next_tag := next_tag(carriers[c].next_tag);
@@ -252,6 +273,7 @@ ruleset l: link_t; c: carrier_t do
     if links[l].reported[c] = STAGE_WORDS then
       error "push for a queue the scheduler already counts as full";
     endif;
+    if links[l].reported[c] = 0 then starts_holding(l, c); endif;
     links[l].reported[c] := links[l].reported[c] + 1;
   endrule;
 endruleset;
@@ -278,6 +300,7 @@ ruleset l: link_t; c: carrier_t do
     endalias;
     links[l].grant_count := links[l].grant_count + 1;
     links[l].reported[c] := links[l].reported[c] - 1;
+    if links[l].reported[c] = 0 then stops_holding(l, c); endif;
     links[l].grant_bank[c] := next_bank(links[l].grant_bank[c]);
     carriers[c].outstanding := carriers[c].outstanding + 1;
 
@@ -327,14 +350,16 @@ ruleset l: link_t do
       if q.head_bank != links[l].grants[0].bank then
         error "grant expects another bank than the oldest word's";
       endif;
-      tag := q.head_tag;
+      tag := q.tag[0];
+      for i := 0 to STAGE_WORDS - 1 do
+        if i + 1 < q.pending + q.committed then
+          q.tag[i] := q.tag[i + 1];
+        else
+          undefine q.tag[i];
+        endif;
+      endfor;
       q.committed := q.committed - 1;
       q.head_bank := next_bank(q.head_bank);
-      if q.pending + q.committed = 0 then
-        undefine q.head_tag;
-      else
-        q.head_tag := next_tag(q.head_tag);
-      endif;
     endalias;
 
     for i := 0 to GRANT_SLOTS - 1 do
@@ -410,7 +435,9 @@ ruleset c: carrier_t; v: credit_t do
   endrule;
 endruleset;
 
--- Only the last carrier moves. The others stay on link 0, where it collides with them.
+-- Only the last carrier moves. The others stay on link 0, where it collides
+-- with them. The new link may start the carrier once the old link has
+-- committed and reported all its words, which is what waiting for PAGE gives.
 ruleset c: carrier_t do
   rule "map swap stops carrier"
     c = CARRIERS - 1 & carriers[c].source < LINKS & carriers[c].draining = LINKS
@@ -426,7 +453,7 @@ ruleset c: carrier_t; l: link_t do
     carriers[c].source = LINKS
     & carriers[c].draining < LINKS
     & carriers[c].draining != l
-    & drained(carriers[c].draining, c)
+    & all_reported(carriers[c].draining, c)
   ==>
   begin
     carriers[c].source := l;
@@ -446,6 +473,15 @@ invariant "outstanding covers every word granted and not popped"
   forall c: carrier_t do
     carriers[c].outstanding = carriers[c].flight_count + carriers[c].buffered + carriers[c].pops
   endforall;
+
+invariant "age rank held by exactly the links that hold"
+  forall c: carrier_t do forall l: link_t do
+    !AGE_ORDER
+    | ((carriers[c].rank[l] > 0) = (links[l].reported[c] > 0)
+       & forall k: link_t do
+           k = l | carriers[c].rank[l] = 0 | carriers[c].rank[k] != carriers[c].rank[l]
+         endforall)
+  endforall endforall;
 
 invariant "credit never raised above the limit"
   forall c: carrier_t do
@@ -480,7 +516,8 @@ invariant "waiting words can always move"
   endforall;
 
 liveness "every carrier can drain"
-  forall c: carrier_t do
+  !DRAIN_CHECK
+  | forall c: carrier_t do
     carriers[c].outstanding = 0
     & forall l: link_t do
         links[l].queue[c].pending + links[l].queue[c].committed = 0

@@ -25,6 +25,10 @@ const
   -- eligibility it uses was registered before that grant.
   MASK_GRANTED: true;
 
+  -- Stage 1 serves a carrier from the link that began first to hold reported
+  -- words of it. False serves it from the lowest link that holds any.
+  AGE_ORDER: true;
+
   -- A queued write waits for reads at most this many edges, and an eligible
   -- carrier that is not masked is granted within this many edges.
   WRITE_WAIT: 6;
@@ -51,6 +55,9 @@ type
   budget_t: 0..BUDGET_MAX;
   burst_t: 0..BURST;
   input_t: 0..INPUTS-1;
+  home_t: 0..LINKS;
+  tag_t: 0..LINKS * STAGE_WORDS + BUFFER_WORDS;
+  rank_t: 0..LINKS;
 
   write_queue_t: record
     count: queue_count_t;
@@ -62,6 +69,7 @@ type
     unread: stage_count_t;
     read_bank: bank_t;
     unreported: stage_count_t;
+    tag: array[0..STAGE_WORDS-1] of tag_t;
   end;
 
   grant_reg_t: record
@@ -79,6 +87,7 @@ type
     busy_out: array[bank_t] of boolean;
     grant_reg: array[port_t] of grant_reg_t;
     address_reg: array[port_t] of grant_reg_t;
+    address_tag: array[port_t] of tag_t;
   end;
 
   table_t: record
@@ -97,13 +106,17 @@ type
 
   carrier_state_t: record
     grant_wait: 0..GRANT_WAIT;
-    home: link_t;
+    home: home_t;
+    left: home_t;
+    rank: array[link_t] of rank_t;
     limit: credit_t;
     limit_fresh: boolean;
     limit_before: credit_t;
     outstanding: credit_t;
     in_pop: boolean;
     data_valid: boolean;
+    data_tag: tag_t;
+    next_tag: tag_t;
     buffered: credit_t;
     pop_out: boolean;
   end;
@@ -225,6 +238,25 @@ begin
   return n;
 end;
 
+-- Where a carrier moves, its words carry tags that count from the word its
+-- buffer expects next, as in the messages model.
+procedure renumber(c: carrier_t);
+begin
+  carriers[c].next_tag := carriers[c].next_tag - 1;
+  for l: link_t do
+    alias s: links[l].staging[c] do
+      for i := 0 to STAGE_WORDS - 1 do
+        if i < s.unread + s.uncommitted then s.tag[i] := s.tag[i] - 1; endif;
+      endfor;
+    endalias;
+    for p: port_t do
+      if links[l].address_reg[p].valid & links[l].address_reg[p].carrier = c then
+        links[l].address_tag[p] := links[l].address_tag[p] - 1;
+      endif;
+    endfor;
+  endfor;
+end;
+
 -- one clk edge
 
 -- Every register is read before it is written, in this order: carrier
@@ -234,6 +266,9 @@ procedure clock_edge(input: input_t);
 var
   grant: array[link_t] of array[port_t] of grant_reg_t;
   eligible: array[link_t] of array[carrier_t] of boolean;
+  holds: array[link_t] of boolean;
+  rank: rank_t;
+  held: rank_t;
   granted: array[carrier_t] of boolean;
   masked: array[carrier_t] of boolean;
   used_bank: array[bank_t] of boolean;
@@ -256,6 +291,13 @@ begin
         endif;
         car.buffered := car.buffered + 1;
         car.data_valid := false;
+        if MOVES then
+          if car.data_tag != 0 then
+            error "word out of order, lost or repeated";
+          endif;
+          undefine car.data_tag;
+          renumber(k);
+        endif;
       endif;
       if popped[k] then car.buffered := car.buffered - 1; endif;
     endalias;
@@ -312,18 +354,46 @@ begin
     endif;
   endfor;
 
-  -- scheduler first stage, from the tables and the input register. A carrier
-  -- with reported words on a lower link is not eligible on a higher one.
-  for l: link_t do
-    for k: carrier_t do
+  -- scheduler first stage, from the tables and the input register
+  for k: carrier_t do
+    for l: link_t do
+      holds[l] := sched[l].table[k].reported > 0 | sched[l].table[k].in_push;
+    endfor;
+
+    -- Rank 1 is the link that began first to hold reported words of the
+    -- carrier. Links that begin in one edge join in link order.
+    if AGE_ORDER then
+      alias r: carriers[k].rank do
+        for l: link_t do
+          if !holds[l] & r[l] > 0 then
+            rank := r[l];
+            for m: link_t do
+              if r[m] > rank then r[m] := r[m] - 1; endif;
+            endfor;
+            r[l] := 0;
+          endif;
+        endfor;
+        for l: link_t do
+          if holds[l] & r[l] = 0 then
+            held := 0;
+            for m: link_t do
+              if r[m] > 0 then held := held + 1; endif;
+            endfor;
+            r[l] := held + 1;
+          endif;
+        endfor;
+      endalias;
+    endif;
+
+    for l: link_t do
       alias t: sched[l].table[k] do
         eligible[l][k] :=
-          (t.reported > 0 | t.in_push)
+          holds[l]
           & carriers[k].outstanding - (carriers[k].in_pop ? 1 : 0) < carriers[k].limit
           & !sched[l].in_busy[t.bank]
-          & forall m: link_t do
-              m >= l | (sched[m].table[k].reported = 0 & !sched[m].table[k].in_push)
-            endforall;
+          & (AGE_ORDER
+             ? carriers[k].rank[l] = 1
+             : forall m: link_t do m >= l | !holds[m] endforall);
       endalias;
     endfor;
   endfor;
@@ -379,12 +449,14 @@ begin
           error "two words reach one carrier buffer in one edge";
         endif;
         carriers[c].data_valid := true;
+        if MOVES then carriers[c].data_tag := link.address_tag[p]; endif;
       endif;
     endfor;
 
     -- staging address register takes the oldest committed word
     for p: port_t do
       undefine link.address_reg[p];
+      undefine link.address_tag[p];
       link.address_reg[p].valid := false;
       if link.grant_reg[p].valid then
         c := link.grant_reg[p].carrier;
@@ -406,6 +478,16 @@ begin
           link.address_reg[p].valid := true;
           link.address_reg[p].carrier := c;
           link.address_reg[p].bank := s.read_bank;
+          if MOVES then
+            link.address_tag[p] := s.tag[0];
+            for i := 0 to STAGE_WORDS - 1 do
+              if i + 1 < s.unread + s.uncommitted then
+                s.tag[i] := s.tag[i + 1];
+              else
+                undefine s.tag[i];
+              endif;
+            endfor;
+          endif;
           s.unread := s.unread - 1;
           s.read_bank := next_bank(s.read_bank);
         endalias;
@@ -453,6 +535,10 @@ begin
             words := words + 1;
             alias s: link.staging[k] do
               b := advance(s.read_bank, s.unread + s.uncommitted);
+              if MOVES then
+                s.tag[s.unread + s.uncommitted] := carriers[k].next_tag;
+                carriers[k].next_tag := carriers[k].next_tag + 1;
+              endif;
               s.uncommitted := s.uncommitted + 1;
             endalias;
             alias q: link.write_queue[b] do
@@ -512,12 +598,14 @@ begin
         k.staging[c].unread := 0;
         k.staging[c].read_bank := 0;
         k.staging[c].unreported := 0;
+        undefine k.staging[c].tag;
         k.push_out[c] := false;
       endfor;
       for p: port_t do
         undefine k.grant_reg[p];
         k.grant_reg[p].valid := false;
         undefine k.address_reg[p];
+        undefine k.address_tag[p];
         k.address_reg[p].valid := false;
       endfor;
     endalias;
@@ -540,12 +628,16 @@ begin
     alias k: carriers[c] do
       k.grant_wait := 0;
       k.home := 0;
+      k.left := LINKS;
+      for l: link_t do k.rank[l] := 0; endfor;
       k.limit := START_LIMIT;
       k.limit_fresh := false;
       undefine k.limit_before;
       k.outstanding := 0;
       k.in_pop := false;
       k.data_valid := false;
+      undefine k.data_tag;
+      k.next_tag := 0;
       k.buffered := 0;
       k.pop_out := false;
     endalias;
@@ -579,14 +671,29 @@ ruleset v: credit_t do
   endrule;
 endruleset;
 
--- The last carrier can be moved at any time, without the two-step
--- procedure, so its words may wait on both links.
+-- The last carrier moves by the two-step procedure, each step between any two
+-- edges. The new link may start it once the old link has committed every word
+-- of it and sent every report on sched_push.
 ruleset l: link_t do
-  rule "slot map moves carrier"
-    MOVES & carriers[CARRIERS - 1].home != l
+  rule "map swap stops carrier"
+    MOVES & carriers[CARRIERS - 1].home = l
+  ==>
+  begin
+    carriers[CARRIERS - 1].home := LINKS;
+    carriers[CARRIERS - 1].left := l;
+  endrule;
+
+  rule "map swap starts carrier on another link"
+    MOVES
+    & carriers[CARRIERS - 1].home = LINKS
+    & carriers[CARRIERS - 1].left != l
+    & links[carriers[CARRIERS - 1].left].staging[CARRIERS - 1].uncommitted = 0
+    & links[carriers[CARRIERS - 1].left].staging[CARRIERS - 1].unreported = 0
+    & !links[carriers[CARRIERS - 1].left].push_out[CARRIERS - 1]
   ==>
   begin
     carriers[CARRIERS - 1].home := l;
+    carriers[CARRIERS - 1].left := LINKS;
   endrule;
 endruleset;
 
