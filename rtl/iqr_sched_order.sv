@@ -3,9 +3,7 @@
 // words that one link reported in a row, oldest first, and only the link of the
 // oldest run may be granted. A link that gets the carrier back while its old
 // words still wait opens a new run behind the other link's.
-module iqr_sched_order #(
-  parameter int RUNS = 4
-) (
+module iqr_sched_order (
   input  logic       clk,
   input  logic       reset_n,
   input  logic [3:0] push,
@@ -14,60 +12,97 @@ module iqr_sched_order #(
   output logic [3:0] oldest
 );
 
-  logic [RUNS-1:0][1:0] run_link;
-  logic [RUNS-1:0][7:0] run_size;
-  logic [2:0]           runs;
-  logic                 unordered;
+  localparam int RUNS = 4;
 
-  logic [RUNS-1:0][1:0] link_next;
-  logic [RUNS-1:0][7:0] size_next;
-  logic [2:0]           runs_next;
-  logic                 overflow;
-  logic                 unordered_next;
-  logic [3:0]           lower_holds;
-  logic                 grant;
+  // runs as a ring of four entries, the oldest at head
+  logic [3:0][1:0] run_link;
+  logic [3:0][7:0] run_size;
+  logic [3:0]      run_single;
+  logic [1:0]      head;
+  logic [2:0]      runs;
+  logic            unordered;
+
+  logic [3:0][1:0] link_next;
+  logic [3:0][7:0] size_next;
+  logic [3:0]      single_next;
+  logic [1:0]      head_next;
+  logic [2:0]      runs_next;
+  logic            grant;
+  logic            popped;
+  logic [2:0]      runs_left;
+  logic [1:0]      tail;
+  logic [1:0]      base;
+  logic            extend;
+  logic [3:0]      new_runs;
+  logic [3:0][1:0] new_place;
+  logic [2:0]      new_count;
+  logic            overflow;
+  logic            unordered_next;
+  logic [3:0]      lower_holds;
+  logic [3:0]      first_push;
+  logic [1:0]      oldest_link;
 
   assign grant = |granted;
 
-  // A grant always takes the oldest run's link. Reports of one edge go in
-  // link order.
+  // The grant's word leaves the oldest run, which it empties if that run has
+  // one word left. Popping moves the head and never the tail, so the runs of
+  // this edge's reports start at head + runs either way.
+  assign popped = grant && runs != 3'd0 && run_single[head];
+  assign runs_left = runs - {2'd0, popped};
+  assign tail = head + runs[1:0] - 2'd1;
+  assign base = head + runs[1:0];
+
+  // Reports of one edge go in link order, so the newest run's link extends it
+  // only when no lower link reports at that edge. Each other report opens a
+  // run, placed by the number of lower links that open one.
+  always_comb begin
+    extend = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      first_push[l] = push[l] && (push & 4'((1 << l) - 1)) == 4'd0;
+      if (runs_left != 3'd0 && run_link[tail] == 2'(l) && first_push[l]) begin
+        extend = 1'b1;
+      end
+    end
+    new_runs = push & ~(extend ? 4'(1 << run_link[tail]) : 4'd0);
+    new_count = 3'd0;
+    for (int l = 0; l < 4; l++) begin
+      new_place[l] = base + new_count[1:0];
+      new_count = new_count + {2'd0, new_runs[l]};
+    end
+  end
+
+  assign overflow = ({1'b0, runs_left} + {1'b0, new_count}) > 4'(RUNS);
+  assign head_next = head + {1'b0, popped};
+  assign runs_next = overflow ? 3'(RUNS) : runs_left + new_count;
+
   always_comb begin
     link_next = run_link;
     size_next = run_size;
-    runs_next = runs;
-    overflow = 1'b0;
-
-    if (grant && runs != 3'd0) begin
-      if (run_size[0] == 8'd1) begin
-        for (int k = 0; k < RUNS - 1; k++) begin
-          link_next[k] = run_link[k+1];
-          size_next[k] = run_size[k+1];
-        end
-        link_next[RUNS-1] = 2'd0;
-        size_next[RUNS-1] = 8'd0;
-        runs_next = runs - 3'd1;
-      end else begin
-        size_next[0] = run_size[0] - 8'd1;
+    single_next = run_single;
+    for (int k = 0; k < 4; k++) begin
+      if (extend && 2'(k) == tail && grant && !popped && 2'(k) == head) begin
+        size_next[k] = run_size[k];
+      end else if (extend && 2'(k) == tail) begin
+        size_next[k] = run_size[k] + 8'd1;
+        single_next[k] = 1'b0;
+      end else if (grant && !popped && 2'(k) == head) begin
+        size_next[k] = run_size[k] - 8'd1;
+        single_next[k] = (run_size[k] == 8'd2);
       end
-    end
 
-    for (int l = 0; l < 4; l++) begin
-      if (push[l]) begin
-        if (runs_next != 3'd0 && link_next[runs_next - 3'd1] == 2'(l)) begin
-          size_next[runs_next - 3'd1] = size_next[runs_next - 3'd1] + 8'd1;
-        end else if (runs_next != 3'(RUNS)) begin
-          link_next[runs_next] = 2'(l);
-          size_next[runs_next] = 8'd1;
-          runs_next = runs_next + 3'd1;
-        end else begin
-          overflow = 1'b1;
+      for (int l = 0; l < 4; l++) begin
+        if (new_runs[l] && new_place[l] == 2'(k)) begin
+          link_next[k] = 2'(l);
+          size_next[k] = 8'd1;
+          single_next[k] = 1'b1;
         end
       end
     end
   end
 
   // More runs than we keep: the order between links is given up, and the
-  // lowest link that holds words is served, until no link holds any.
+  // lowest link that holds words is served, until no link holds any. At the
+  // edge of the overflow itself the head run is still the oldest.
   assign unordered_next = (unordered || overflow) && (holds != 4'd0);
 
   assign lower_holds[0] = 1'b0;
@@ -76,20 +111,27 @@ module iqr_sched_order #(
     assign lower_holds[l] = lower_holds[l-1] | holds[l-1];
   end
 
+  assign oldest_link = popped ? run_link[head + 2'd1] : run_link[head];
+
   for (genvar l = 0; l < 4; l++) begin : g_oldest
-    assign oldest[l] = unordered_next ? (holds[l] & ~lower_holds[l])
-                                      : (runs_next != 3'd0 && link_next[0] == 2'(l));
+    assign oldest[l] = unordered ? (holds[l] & ~lower_holds[l])
+                     : (runs_left != 3'd0) ? (oldest_link == 2'(l))
+                     : first_push[l];
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n || !unordered_next && holds == 4'd0) begin
       run_link <= '0;
       run_size <= '0;
+      run_single <= '0;
+      head <= 2'd0;
       runs <= 3'd0;
       unordered <= 1'b0;
     end else begin
       run_link <= link_next;
       run_size <= size_next;
+      run_single <= single_next;
+      head <= head_next;
       runs <= runs_next;
       unordered <= unordered_next;
     end
@@ -111,7 +153,7 @@ module iqr_sched_order #(
     in_runs = 4'd0;
     for (int k = 0; k < RUNS; k++) begin
       if (3'(k) < runs_next) begin
-        in_runs[link_next[k]] = 1'b1;
+        in_runs[link_next[head_next + 2'(k)]] = 1'b1;
       end
     end
   end
@@ -119,7 +161,7 @@ module iqr_sched_order #(
   always_ff @(posedge clk) begin
     if (reset_n && reset_applied && !unordered) begin
       // a grant takes the oldest run, and the runs name exactly the links that hold words
-      assert (!grant || (runs != 3'd0 && granted[run_link[0]]));
+      assert (!grant || (runs != 3'd0 && granted[run_link[head]]));
       assert (overflow || unordered_next || in_runs == holds);
     end
   end
