@@ -3868,6 +3868,143 @@ module iqr_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // move_back: a carrier moved back to a link that still holds its words
+    // ---------------------------------------------------------------------
+
+    // Words owed to carrier c that link l read
+    function int owed_on(int c, int l);
+      int count;
+      count = 0;
+      foreach (exp_seg[c][i])
+        if (seg_link[exp_seg[c][i]] == l)
+          count++;
+      return count;
+    endfunction
+
+    // Runs of the words owed to carrier c, oldest first: their links, and
+    // with sizes their word counts
+    function string owed_runs(int c, bit sizes);
+      string text;
+      int    link;
+      int    size;
+      text = "";
+      link = -1;
+      size = 0;
+      for (int i = 0; i <= exp_seg[c].size(); i++) begin
+        if (i == exp_seg[c].size() || seg_link[exp_seg[c][i]] != link) begin
+          if (size > 0)
+            text = {text, (text == "") ? "" : " ", sizes ? $sformatf("%0d:%0d", link, size) : $sformatf("%0d", link)};
+          if (i < exp_seg[c].size())
+            link = seg_link[exp_seg[c][i]];
+          size = 0;
+        end
+        size++;
+      end
+      return text;
+    endfunction
+
+    // Reported words of carrier c that link l holds: its owed words less the
+    // outstanding ones and the dropped ones the scoreboard has not yet skipped.
+    // Valid while only link l has had words of c granted and the link is quiet.
+    task held_on(int c, int l, output int held);
+      bit [63:0] occupancy;
+      bit [63:0] drops;
+      int        skipped;
+      reg_read(0, 8'h10 + 8'(c), occupancy);
+      reg_read(l + 1, 8'h0A, drops);
+      skipped = 0;
+      foreach (seg_kind[s])
+        if (seg_kind[s] == SEG_LOSSY && seg_link[s] == l)
+          skipped += seg_skipped[s];
+      held = owed_on(c, l) - int'(occupancy) - (int'(drops) - skipped);
+    endtask
+
+    // Carrier c held at its limit on path[0], then moved along the path by the
+    // two steps, and let go. A burst of transfers before each return to
+    // path[0] makes room in its queue, taking only words of its oldest run.
+    task held_moves(int c, int path [$]);
+      string expected;
+      int    held;
+      expected = "";
+      foreach (path[i])
+        expected = {expected, (i == 0) ? "" : " ", $sformatf("%0d", path[i])};
+
+      ready_mode[c] = 1;
+      wait_cycles(4 * 258);
+      for (int m = 1; m < path.size(); m++) begin
+        note($sformatf("step 1: link %0d stops carrier %0d", path[m - 1], c));
+        request_swap(path[m - 1], swap_clear_edge(path[m - 1], ring_cyc + 3));
+        wait_swap_done(path[m - 1]);
+
+        if (path[m] == path[0]) begin
+          ready_burst(c, cyc, 48);
+          while (ready_quota[c] > 0)
+            @(negedge clk);
+          wait_cycles(40);
+          held_on(c, path[0], held);
+          note($sformatf("link %0d holds %0d old words of carrier %0d", path[0], held, c));
+          if (held < 1)
+            fail($sformatf("bench: link %0d holds no old words of carrier %0d when it gets the carrier back", path[0], c));
+        end
+
+        note($sformatf("step 2: link %0d starts carrier %0d", path[m], c));
+        request_swap(path[m], swap_clear_edge(path[m], ring_cyc + 3));
+        wait_swap_done(path[m]);
+      end
+      wait_cycles(258);
+
+      note($sformatf("carrier %0d owed as runs of link:words %s, let go", c, owed_runs(c, 1)));
+      if (owed_runs(c, 0) != expected)
+        fail($sformatf("bench: carrier %0d owed words on links %s, planned %s", c, owed_runs(c, 0), expected));
+      ready_mode[c] = 0;
+      wait_cycles(6 * 258);
+    endtask
+
+    // Carrier 3 goes from link 1 to link 0 and back while the DSP holds it at
+    // its limit, then on a second hold three times, ending on link 0. Link 1
+    // holds words all along, so a scheduler that serves the link that began
+    // first, or the lower link, puts some words out of report order.
+    task test_move_back();
+      int c;
+      int a;
+      int b;
+      int path [$];
+      c = 3;
+      a = 1;
+      b = 0;
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+      map_spread(a, c, 64);
+      gen_lossy[a] = 8'b1 << c;
+      gen_lossy[b] = 8'b1 << c;
+      order_on = 1;
+      bring_up(4'b0011, 4'b0000, 24);
+      start_traffic(4'b0011);
+      wait_swap_done(b);
+      wait_swap_done(a);
+
+      // other pages: link 1 without the carrier, link 0 with it
+      map_without(a, c);
+      map_from_model(b, page_model[b]);
+      map_spread(b, c, 32);
+      load_maps(4'b0011, page_model[b] ^ 1);
+
+      note("two moves: link 1 to link 0 and back");
+      path = '{a, b, a};
+      held_moves(c, path);
+      if (owed_on(c, b) != 0)
+        fail($sformatf("carrier %0d: %0d words of link %0d still owed after the DSP took the carrier", c, owed_on(c, b), b));
+
+      note("three moves: link 1 to link 0, back, and to link 0 again");
+      path = '{a, b, a, b};
+      held_moves(c, path);
+      stop_traffic(4'b0011);
+      final_checks(4'b0011);
+      note($sformatf("carrier %0d: %0d words delivered, %0d lost on link 1, %0d on link 0",
+                     c, recv_count[c], lossy_skipped[a], lossy_skipped[b]));
+    endtask
+
+    // ---------------------------------------------------------------------
     // vectors: lane words and expected carrier words from the reference model
     // ---------------------------------------------------------------------
 
@@ -3961,6 +4098,7 @@ module iqr_tb;
         "ring_reset_page":   return 150.0e3;
         "move_half_word":    return 150.0e3;
         "move_backpressure": return 110.0e3;
+        "move_back":         return 130.0e3;
         default:             return 500.0e3;
       endcase
     endfunction
@@ -3997,6 +4135,7 @@ module iqr_tb;
         "ring_reset_page":   test_ring_reset_page();
         "move_half_word":    test_move_half_word();
         "move_backpressure": test_move_backpressure();
+        "move_back":         test_move_back();
         default:             fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
