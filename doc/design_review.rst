@@ -177,9 +177,12 @@ and N5 and N6 were found by reading the RTL against the specification.
        gives equal reads while the old link still holds its words, and a
        lower-numbered new link then overtook it.
      - high
-     - The scheduler serves a carrier from the link that began to hold its
-       reported words first, and step 1 waits only for ``PAGE``.
-     - ``test=move_backpressure``, Murphi models (protocol model notes)
+     - The scheduler keeps the order in which the links reported a carrier's
+       words, as runs, and grants only the oldest run's link, also after a
+       move back to a link that still holds old words. Step 1 waits only for
+       ``PAGE``.
+     - ``test=move_backpressure``, ``test=move_back``, Murphi models
+       (protocol model notes)
    * - M1
      - A mutant that survives the mutants check (survivor 15 of the link-08
        sign-off run). The first stage of the link's ``ring_rst_n``
