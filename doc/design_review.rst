@@ -209,3 +209,13 @@ and N5 and N6 were found by reading the RTL against the specification.
        low until the first request after a reset sets the flag in both
        versions, and its acknowledge then clears it in both.
      - nothing at the ports
+   * - M3
+     - A mutant that survives the mutants check (survivor 3 of a mutants run
+       on the scheduler's report order). In one carrier's
+       ``iqr_sched_order``, the grant that empties the oldest run also
+       decrements that run's size and clears its one-word flag.
+     - none
+     - No design change. The emptied entry leaves the ring at that edge, and
+       an entry is read again only after a new run has written its link, size
+       and flag, so the change reaches no output.
+     - nothing at the ports
