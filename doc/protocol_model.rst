@@ -6,8 +6,8 @@ reports each committed word on ``sched_push`` and marks banks with waiting
 writes on ``sched_bank_busy``. The scheduler grants read ports by credit, the
 link returns the word four cycles later, the crossbar steers it to its carrier
 buffer, and each pop returns one credit. This protocol decides order, loss and
-buffer overflow, so we model-checked it in Murphi (rumur) before the
-scheduler's RTL was written. There are two models in ``model/murphi``. The
+buffer overflow, so it is model-checked in Murphi (rumur). There are two
+models in ``model/murphi``. The
 messages model treats every signal as a message with an arbitrary delay, and
 the pipeline model steps the scheduler's two-stage pipeline and the link's
 staging edge by edge.
@@ -38,24 +38,26 @@ outstanding, a word for a full buffer, or a word out of order.
 The invariants are that the scheduler's count of each queue equals the link's
 committed words less the pushes and grants in flight, that the outstanding
 count equals the words in flight, in the buffer and in pop messages, that a
-grant never raises the count above the limit, and that the scheduler's age
-ranks (see Age rule) belong to exactly the links that hold reported words. For
-deadlock we check that whenever a carrier has waiting words and credit, some
-step that does not depend on the environment is enabled, and that from every
-state all carriers can drain (rumur ``liveness``). The liveness pass over the
-ten million states of the model's own constants does not finish in five
-minutes. The configuration ``messages`` therefore checks everything except
-drain, and ``messages_drain`` checks drain with one word of credit per carrier
+grant never raises the count above the limit, and that the scheduler's runs
+(see Run order) hold exactly the reported words. For deadlock we check that
+whenever a carrier has waiting words and credit, some step that does not
+depend on the environment is enabled, and that from every state all carriers
+can drain (rumur ``liveness``). The liveness pass over the ten million states
+of the model's own constants does not finish in five minutes. The
+configuration ``messages`` therefore checks everything except drain, and
+``messages_drain`` checks drain with one word of credit per carrier
 (``BUFFER_WORDS`` 1).
 
 The model leaves out timing, the round robin, the write queue depth, resets and
 drops. Read data of one carrier is assumed to return in grant order, which the
-equal latency of all links gives. A queue of two words per carrier ran past
-five minutes, so the queue is one word deep, and only carrier 1 moves (carrier
-0 stays on link 0, where carrier 1 collides with it). With two links, at most
-two links hold words of a carrier at once. With one-word queues, a carrier that
-returns to a link cannot meet its own older words there. ``cex_move_back`` uses
-two-word queues for that case (see Findings and bench tests).
+equal latency of all links gives. Only carrier 1 moves (carrier 0 stays on
+link 0, where carrier 1 collides with it), and it can move back and forth any
+number of times. With the model's own one-word queues, a carrier that returns
+to a link cannot meet its own older words there. ``messages_move_back`` gives
+each queue two words for that case and, to finish within five minutes, has one
+bank and one word of credit per carrier (``BANKS`` 1, ``BUFFER_WORDS`` 1). With
+two words per queue, the run does not finish in five minutes with two banks,
+nor with two words of credit.
 
 Pipeline model
 --------------
@@ -89,13 +91,13 @@ carrier buffer:
      - one data register in place of the read data, port, row and switch
        registers (edges 15 to 18)
    * - 16
-     - carrier buffer (edges 19 and 20), then the pop flop and the input
-       register
+     - carrier buffer (edges 19 and 20). The pop flop takes a pop at the edge
+       of the transfer, and the input register one edge later.
 
 The scheduler keeps, per link and carrier, the reported words not yet granted
 and the bank of the oldest, and per carrier the outstanding count, the limit
-and the age ranks of the links. Stage 1 makes a carrier eligible only on the
-link that began first to hold reported words of it. Stage 2 applies only the
+and the runs. Stage 1 makes a carrier eligible only on the link of its oldest
+run (see Run order). Stage 2 applies only the
 rules that the specification states: the mask of every carrier in the grant
 register, bank busy from the input register, at most two grants per link on
 different banks with port 0 first, at most one grant per carrier over all
@@ -106,8 +108,8 @@ what a 12-bit link delivers. The DSP may stall any carrier in any edge.
 Besides the link's own checks (a grant for an empty queue, a bank other than
 the oldest word's, two ports on one carrier or one bank), the model asserts the
 grant conditions of the specification at every grant, counts words into exactly
-one buffer per edge, and checks the same count and credit invariants as the
-messages model. Where carrier 1 moves, every word carries a tag as in the
+one buffer per edge, and checks the same count, credit and run invariants as
+the messages model. Where carrier 1 moves, every word carries a tag as in the
 messages model, and the carrier buffer checks that the words arrive in order.
 Two bounded waits replace the liveness check, because rumur's liveness pass did
 not finish on this model. A queued write may wait for reads
@@ -150,36 +152,54 @@ Results
 Both models pass. ``make -C model/murphi run`` builds every configuration into
 ``build/murphi`` and runs it with 4 threads and a limit of five minutes, and
 ``make -C model/murphi cex`` runs the counterexamples below, each of which must
-fail. Times are wall clock on the shared machine, which other jobs kept busy
-during these runs. ``pipe_grants`` used more than three quarters of the limit.
+fail. A run that reaches the limit fails. Times are wall clock on the shared
+machine, which other jobs kept busy during these runs. ``pipe_grants`` used
+273 s of its 300 s.
 
 .. list-table::
    :header-rows: 1
 
    * - run
+     - constants changed
      - states
      - rules fired
      - time
    * - ``messages``
+     - ``DRAIN_CHECK`` false
      - 9,955,040
      - 95,061,432
-     - 147 s
+     - 182 s
    * - ``messages_drain``
+     - ``BUFFER_WORDS`` 1
      - 421,888
      - 2,814,048
+     - 12 s
+   * - ``messages_drain_unordered``
+     - ``BUFFER_WORDS`` 1, ``RUNS`` 1, ``ORDER_CHECK`` false
+     - 447,488
+     - 2,997,856
      - 11 s
+   * - ``messages_move_back``
+     - ``DRAIN_CHECK`` false, ``STAGE_WORDS`` 2, ``TAGS`` 5, ``BUFFER_WORDS``
+       1, ``BANKS`` 1
+     - 699,568
+     - 5,085,240
+     - 10 s
    * - ``pipe_grants``
+     - none
      - 4,571,712
      - 45,371,040
-     - 229 s
+     - 273 s
    * - ``pipe_queue``
+     - see Pipeline model
      - 309,756
      - 2,553,568
-     - 11 s
+     - 15 s
    * - ``pipe_hot_bank``
+     - see Pipeline model
      - 2,402,582
      - 23,252,472
-     - 101 s
+     - 131 s
 
 .. list-table::
    :header-rows: 1
@@ -190,40 +210,53 @@ during these runs. ``pipe_grants`` used more than three quarters of the limit.
      - states
      - time
    * - ``cex_move``
-     - messages, ``AGE_ORDER`` false
+     - messages, ``ORDER`` ``LOWER_LINK``
      - word out of order, lost or repeated
-     - 13,275
+     - 14,892
      - 0 s
    * - ``cex_move_pipe``
-     - ``pipe_grants``, ``AGE_ORDER`` false
+     - ``pipe_grants``, ``ORDER`` ``LOWER_LINK``
      - word out of order, lost or repeated
-     - 2,519,294
-     - 106 s
+     - 2,639,059
+     - 112 s
    * - ``cex_move_back``
-     - messages, ``STAGE_WORDS`` 2, ``TAGS`` 6
+     - ``messages_move_back``, ``ORDER`` ``LINK_AGE``
      - word out of order, lost or repeated
-     - 808,693
-     - 8 s
+     - 171,223
+     - 1 s
+   * - ``cex_runs``
+     - messages, ``RUNS`` 1
+     - word out of order, lost or repeated
+     - 24,281
+     - 0 s
+   * - ``cex_runs_move_back``
+     - ``messages_move_back``, ``RUNS`` 3
+     - word out of order, lost or repeated
+     - 230,283
+     - 3 s
    * - ``cex_limit``
      - ``pipe_grants``, ``LIMIT_AT_NEXT_EDGE`` true
      - grant at or above the credit limit
-     - 29,420
-     - 1 s
+     - 25,020
+     - 0 s
    * - ``cex_mask``
      - ``pipe_queue``, ``MASK_GRANTED`` false
      - grant without a reported word
-     - 124
+     - 115
      - 0 s
    * - ``cex_queue``
      - ``pipe_hot_bank``, ``QUEUE_DEPTH`` 6
      - write queue overflow
-     - 2,032,102
-     - 81 s
+     - 2,060,391
+     - 88 s
    * - ``cex_write_wait``
      - ``pipe_hot_bank``, ``WRITE_WAIT`` 5
      - queued write waits too long for reads to stop
-     - 2,011,600
-     - 80 s
+     - 2,166,165
+     - 99 s
+
+The state counts of a counterexample depend on how the four threads share the
+search, so they differ from run to run.
 
 Smallest write queue depth and longest waits found by changing one constant:
 
@@ -295,13 +328,14 @@ scheduler's RTL must too.
   carrier and edge, with a count of the rest.
 - A read takes its bank in the edge where the SRAM samples the address
   register, two edges after the link grant register.
-- A pop reaches the scheduler's input register two edges after the transfer
-  (pop flop, then input register).
-- A carrier with reported words on more than one link is granted only on the
-  link that began first to hold them, until that link holds none. Links that
-  begin in the same edge go in link order. Stage 1 takes the age after the
-  pushes of its input register, so a link that begins at an edge is already
-  the younger one in that edge's stage 1.
+- The carrier buffer registers a pop at the edge of the transfer, and the
+  scheduler's input register takes it one edge later. The pipeline model has
+  the same single edge between its pop flop and its input register.
+- A carrier with reported words on more than one link is granted in the order
+  of its runs (see Run order). Reports of one edge go into the runs in link
+  order. Stage 1 takes the grants of the grant register off the oldest run and
+  then adds the pushes of its input register, so a run that opens at an edge
+  is already behind the others in that edge's stage 1.
 - Step 2 of a move may follow as soon as the old link has committed and
   reported every word of the carrier, so step 1 waits only for ``PAGE``.
 
@@ -313,18 +347,18 @@ testbench. The sequences are given in the block's own terms.
 
 **Carrier move while held by credit** (``cex_move``, ``cex_move_pipe``). A
 scheduler that grants a carrier on the lowest link holding reported words of
-it (``AGE_ORDER`` false) reorders a move onto a lower-numbered link. If the DSP
-holds the carrier at its limit across the move, the new link's words win the
-grants once credit returns and overtake the words the old link still holds.
-No wait on ``OCCUPANCY`` in step 1 prevents this, because a back-pressure
-pattern can keep two reads a frame apart equal while the old link still holds
-all its words. Both models find the overtaking with the lower-link rule and
-step 2 as early as the procedure allows. In the pipeline trace the DSP stalls
-carrier 1 with two words in its buffer and one reported on link 1, the carrier
-moves to link 0, and link 0's word takes the grant at the first pop. With the
-age rule link 1 keeps the grants until it holds none, and ``messages`` and
-``pipe_grants`` find no word out of order under any pop pattern. The bench's
-move test under back-pressure follows this sequence:
+it (``ORDER`` ``LOWER_LINK``) reorders a move onto a lower-numbered link. If
+the DSP holds the carrier at its limit across the move, the new link's words
+win the grants once credit returns and overtake the words the old link still
+holds. No wait on ``OCCUPANCY`` in step 1 prevents this, because a
+back-pressure pattern can keep two reads a frame apart equal while the old link
+still holds all its words. Both models find the overtaking with the lower-link
+rule and step 2 as early as the procedure allows. In the pipeline trace the
+DSP stalls carrier 1 with two words in its buffer and one reported on link 1,
+the carrier moves to link 0, and link 0's word takes the grant at the first
+pop. With the run order link 1 keeps the grants until its run is empty, and
+``messages`` and ``pipe_grants`` find no word out of order under any pop
+pattern. The bench's move test under back-pressure follows this sequence:
 
 1. Carrier 5 runs on link 1 with a limit of 8, and ``car_ready[5]`` is held
    low until ``OCCUPANCY5`` reads 8 and link 1 holds at least 16 more words of
@@ -341,17 +375,15 @@ move test under back-pressure follows this sequence:
    on both links.
 
 **Carrier moved back to a link that still holds its words**
-(``cex_move_back``). The age rule orders links, not words. Carrier 1 has a
-reported word on link 0, and the DSP holds the carrier at its limit. It moves
-to link 1, which reports a word, and moves back to link 0, which reports a
-third word while the first is still there. Link 0 has held words of the
-carrier throughout, so it stays the older link and both its words are granted
-ahead of link 1's. The messages model finds this in 20 steps with two words per
-queue. The main configurations cannot reach it, because a one-word queue has
-no room for the third word. The move procedure does not exclude the sequence.
-Either the ring master must keep a carrier off a link until that link holds
-none of its words, or the scheduler must age words rather than links. Test
-sequence:
+(``cex_move_back``). The link age rule (``ORDER`` ``LINK_AGE``) orders links,
+not words. Carrier 1 has a reported word on link 0, and the DSP holds the
+carrier at its limit. It moves to link 1, which reports a word, and moves back
+to link 0, which reports a third word while the first is still there. Link 0
+has held words of the carrier throughout, so it stays the older link and both
+its words are granted ahead of link 1's. The run order keeps the three words
+as three runs (link 0, link 1, link 0), and ``messages_move_back`` finds every
+word in order. The move procedure does not exclude the sequence. The bench's
+``move_back`` test in its move run follows it:
 
 1. Carrier 5 runs on link 1 with a limit of 8, and ``car_ready[5]`` is held
    low until ``OCCUPANCY5`` reads 8 and link 1 holds at least 16 more words of
@@ -359,10 +391,22 @@ sequence:
 2. Carrier 5 moves to link 0 by the procedure, and link 0 commits words of it.
 3. Carrier 5 moves back to link 1 by the procedure, and link 1 commits new
    words of it. ``car_ready[5]`` stays low throughout steps 2 and 3.
-4. ``car_ready[5]`` rises. The samples carry sequence numbers. With the
-   scheduler as it stands, link 1's new words arrive ahead of link 0's. Once
-   the procedure or the scheduler excludes the case, every word arrives in
-   order.
+4. ``car_ready[5]`` rises. The samples carry sequence numbers, and every word
+   of carrier 5 arrives in order, all of link 1's old words first, then link
+   0's, then link 1's new words.
+
+**Order given up past the kept runs** (``cex_runs``, ``cex_runs_move_back``).
+A report that would open one run more than ``RUNS`` gives up the order, and the
+lowest link that holds words is granted. In ``cex_runs`` one run is kept.
+Carrier 1 moves to link 1, which reports a word, and moves back to link 0,
+whose report would open a second run and so gives up the order. Link 0 is the
+lower link, and its newer word is granted ahead of link 1's older one. In
+``cex_runs_move_back`` three runs are kept, and a second move back opens a
+fourth run with the same result. With two links and two-word queues, four runs
+are the most that a carrier can have, which is the number the RTL keeps. With
+more links or deeper queues a carrier moved often enough while the DSP holds it
+passes the bound, and then its order can be lost. ``messages_drain_unordered`` shows that the carriers
+still drain once the order is given up.
 
 **Limit lowered under a pending grant** (``cex_limit``). Carrier 0 has a limit
 of 2 and one word in its buffer with ``car_ready[0]`` low. A second word is
@@ -398,26 +442,64 @@ word ``16'h0000`` gives ``16'h1D0F``, not ``16'hE1F0``, which is the CRC of a
 single zero byte. The example of ``16'h1234``, ``16'h5678`` (``16'h30EC``) is
 right.
 
-Age rule
---------
+Run order
+---------
 
-Both models grant a carrier only on the link that began first to hold reported
-words of it, as the scheduler's RTL does with ``first_held``. Each carrier keeps
-a rank per link, 1 for the link that began first and 0 for a link that holds
-none. A link that begins to hold takes the next rank, links that begin in one
-edge take them in link order, and when a link holds none the links behind it
-move up. This is the order that ``first_held[i][j]`` gives for any number of
-links. In the messages model a link begins to hold when a push reaches the
-scheduler and stops when its last reported word is granted. In the pipeline
-model a link holds while its table or the input register has a reported word
-of the carrier, as stage 1 sees them. ``AGE_ORDER`` false restores the
-lower-link rule for ``cex_move`` and ``cex_move_pipe``.
+Both models grant a carrier in the order in which its words were reported over
+the links, as the scheduler's RTL does. Each carrier keeps up to ``RUNS`` runs,
+oldest first. A run is the link and the number of words that one link reported
+in a row. A report from the link of the newest run adds a word to it, and a
+report from another link opens a run behind it. A grant takes one word of the
+oldest run, which goes when it is empty, and only the link of the oldest run is
+eligible. A report that would open one run more than ``RUNS`` gives up the
+order. Until no link holds a reported word of the carrier, the lowest link that
+holds one is granted, and then the runs start empty. While the order is given
+up, the models keep no runs, because the RTL clears its runs before they count
+again. In the messages model a push adds to the runs when it reaches the
+scheduler, and a grant takes from them. In the pipeline model stage 1 takes the
+grants of the grant register and then the pushes of the input register in link
+order.
 
-``LINKS`` is 2 in both models and only carrier 1 moves, so at most two links
-hold a carrier at once and the rank orders a single pair. With the age rule and
-step 2 as early as the procedure allows, ``messages`` and ``pipe_grants`` keep
-every word of carrier 1 in order under any pop pattern, and ``messages_drain``
-shows that the carriers still drain with one word of credit. Neither model
-checks three or four links holding one carrier, which needs a carrier moved on
-before its old links have drained. A carrier that returns to a link still
-holding its words is reached only by ``cex_move_back``.
+``ORDER`` selects the rule. ``REPORT_RUNS`` is the run order, ``LINK_AGE``
+grants on the link that began first to hold reported words of the carrier, and
+``LOWER_LINK`` on the lowest link that holds any. ``RUNS`` is 4, as in the RTL.
+Both models check that the runs hold exactly the reported words of each link,
+that no two neighbouring runs are on one link, and that every grant takes the
+oldest run's link. Cover properties (rumur ``cover``) fail a configuration that
+never reaches as many runs as its queues allow, or that never gives up the
+order where ``RUNS`` is below that number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - configuration
+     - what is checked
+   * - move
+     - ``messages``, ``pipe_grants``
+     - carrier 1 moves any number of times while the DSP holds it, and its
+       words wait on both links as two runs. Every word arrives in order.
+   * - move back
+     - ``messages_move_back``
+     - carrier 1 returns to a link that still holds its older words, up to
+       four runs (link 0, link 1, link 0, link 1). Every word arrives in order.
+   * - order given up
+     - ``messages_drain_unordered``
+     - one run kept, so a second link's report gives up the order. The
+       invariants hold and every carrier can drain. Words are not checked for
+       order.
+
+The models do not check the following.
+
+- Both models have two links, so a carrier's runs alternate between them, and
+  with queues of n words a carrier has at most 2n runs. Three or four links
+  holding one carrier, which needs a carrier moved on before its old links
+  have drained, are not checked.
+- With ``RUNS`` 4, no configuration that passes gives up the order, because
+  its queues allow four runs at most. The order given up is checked only with
+  ``RUNS`` 1, in the messages model and for drain.
+- The pipeline model has one-word queues. It reaches the move but not the move
+  back, which is checked only in the messages model, without timing, with one
+  bank and one word of credit.
+- The RTL's run sizes of eight bits and queues of 128 words are far beyond the
+  models' two words.

@@ -20,6 +20,14 @@ messages_SET = DRAIN_CHECK=false
 messages_drain_SOURCE = iqr_messages.m
 messages_drain_SET = BUFFER_WORDS=1
 
+# drain once the order is given up, with one run kept and no order check
+messages_drain_unordered_SOURCE = iqr_messages.m
+messages_drain_unordered_SET = BUFFER_WORDS=1 RUNS=1 ORDER_CHECK=false
+
+# a carrier moved back to a link that still holds its words
+messages_move_back_SOURCE = iqr_messages.m
+messages_move_back_SET = DRAIN_CHECK=false STAGE_WORDS=2 TAGS=5 BUFFER_WORDS=1 BANKS=1
+
 # grants, credit and moves over two links (the model's own constants)
 pipe_grants_SOURCE = iqr_sched_pipe.m
 pipe_grants_SET =
@@ -34,17 +42,26 @@ pipe_hot_bank_SOURCE = iqr_sched_pipe.m
 pipe_hot_bank_SET = LINKS=1 MOVES=false LIMIT_WRITES=false BANKS=1 STAGE_WORDS=4 \
 	BUFFER_WORDS=3 QUEUE_DEPTH=7 BUDGET_MAX=3 BUDGET_GAIN=3 WORD_COST=3
 
-CONFIGS = messages messages_drain pipe_grants pipe_queue pipe_hot_bank
+CONFIGS = messages messages_drain messages_drain_unordered messages_move_back \
+	pipe_grants pipe_queue pipe_hot_bank
 
 # Counterexamples that the models must find
 cex_move_SOURCE = iqr_messages.m
-cex_move_SET = AGE_ORDER=false
+cex_move_SET = ORDER=LOWER_LINK
 
 cex_move_pipe_SOURCE = iqr_sched_pipe.m
-cex_move_pipe_SET = $(pipe_grants_SET) AGE_ORDER=false
+cex_move_pipe_SET = $(pipe_grants_SET) ORDER=LOWER_LINK
 
 cex_move_back_SOURCE = iqr_messages.m
-cex_move_back_SET = STAGE_WORDS=2 TAGS=6
+cex_move_back_SET = $(messages_move_back_SET) ORDER=LINK_AGE
+
+# one run kept, so that a move opens a second
+cex_runs_SOURCE = iqr_messages.m
+cex_runs_SET = RUNS=1
+
+# three runs kept, so that a second move back opens a fourth
+cex_runs_move_back_SOURCE = iqr_messages.m
+cex_runs_move_back_SET = $(messages_move_back_SET) RUNS=3
 
 cex_limit_SOURCE = iqr_sched_pipe.m
 cex_limit_SET = $(pipe_grants_SET) LIMIT_AT_NEXT_EDGE=true
@@ -58,7 +75,7 @@ cex_write_wait_SET = $(pipe_hot_bank_SET) WRITE_WAIT=5
 cex_mask_SOURCE = iqr_sched_pipe.m
 cex_mask_SET = $(pipe_queue_SET) MASK_GRANTED=false
 
-CEX = cex_move cex_move_pipe cex_move_back cex_limit cex_mask cex_queue cex_write_wait
+CEX = cex_move cex_move_pipe cex_move_back cex_runs cex_runs_move_back cex_limit cex_mask cex_queue cex_write_wait
 
 set_constants = sed -e '' $(foreach s,$(1),-e 's/^\(  $(word 1,$(subst =, ,$(s))):\).*/\1 $(word 2,$(subst =, ,$(s)));/')
 

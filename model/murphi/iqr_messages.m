@@ -1,5 +1,8 @@
 -- IQR grant and credit protocol as messages between links, scheduler, crossbar and carrier buffers
 
+type
+  order_t: enum { REPORT_RUNS, LINK_AGE, LOWER_LINK };
+
 const
   LINKS: 2;
   CARRIERS: 2;
@@ -9,9 +12,17 @@ const
   GRANT_SLOTS: 2;
   TAGS: 4;
 
-  -- The scheduler serves a carrier from the link that began first to hold
-  -- reported words of it. False serves it from the lowest link that holds any.
-  AGE_ORDER: true;
+  -- Grant order of a carrier with reported words on more than one link.
+  -- REPORT_RUNS keeps up to RUNS runs (link, words) in report order and serves
+  -- the oldest run's link. Past RUNS runs it serves the lowest link that holds
+  -- words until no link holds any. LINK_AGE serves the link that began first
+  -- to hold reported words, and LOWER_LINK the lowest link that holds any.
+  ORDER: REPORT_RUNS;
+  RUNS: 4;
+
+  -- False leaves the words untagged, for a drain check past RUNS runs, where
+  -- the order is given up.
+  ORDER_CHECK: true;
 
   -- False leaves out the drain check, whose liveness pass on the model's own
   -- constants runs past five minutes.
@@ -27,6 +38,12 @@ type
   source_t: 0..LINKS;
   rank_t: 0..LINKS;
   grant_count_t: 0..GRANT_SLOTS;
+  run_count_t: 0..RUNS;
+
+  run_t: record
+    link: link_t;
+    size: 1..STAGE_WORDS;
+  end;
 
   grant_t: record
     carrier: carrier_t;
@@ -68,6 +85,9 @@ type
     buffered: credit_t;
     pops: credit_t;
     rank: array[link_t] of rank_t;
+    run_count: run_count_t;
+    runs: array[0..RUNS-1] of run_t;
+    unordered: boolean;
   end;
 
 var
@@ -95,6 +115,7 @@ end;
 -- tag 0. Renumbering after each delivery keeps equal histories in one state.
 procedure renumber(c: carrier_t);
 begin
+  if !ORDER_CHECK then return; endif;
   carriers[c].next_tag := prev_tag(carriers[c].next_tag);
   for l: link_t do
     alias q: links[l].queue[c] do
@@ -148,7 +169,7 @@ end;
 procedure starts_holding(l: link_t; c: carrier_t);
 var n: rank_t;
 begin
-  if AGE_ORDER then
+  if ORDER = LINK_AGE then
     n := 0;
     for k: link_t do
       if carriers[c].rank[k] > 0 then n := n + 1; endif;
@@ -159,7 +180,7 @@ end;
 
 procedure stops_holding(l: link_t; c: carrier_t);
 begin
-  if AGE_ORDER then
+  if ORDER = LINK_AGE then
     for k: link_t do
       if carriers[c].rank[k] > carriers[c].rank[l] then
         carriers[c].rank[k] := carriers[c].rank[k] - 1;
@@ -169,10 +190,65 @@ begin
   endif;
 end;
 
+-- Runs are kept only while the order holds, as the RTL's runs are cleared
+-- before they count again.
+procedure clear_runs(c: carrier_t);
+begin
+  carriers[c].run_count := 0;
+  undefine carriers[c].runs;
+end;
+
+procedure run_push(l: link_t; c: carrier_t);
+begin
+  if ORDER = REPORT_RUNS & !carriers[c].unordered then
+    alias car: carriers[c] do
+      if car.run_count > 0 & car.runs[car.run_count - 1].link = l then
+        car.runs[car.run_count - 1].size := car.runs[car.run_count - 1].size + 1;
+      elsif car.run_count < RUNS then
+        car.runs[car.run_count].link := l;
+        car.runs[car.run_count].size := 1;
+        car.run_count := car.run_count + 1;
+      else
+        car.unordered := true;
+        clear_runs(c);
+      endif;
+    endalias;
+  endif;
+end;
+
+procedure run_grant(l: link_t; c: carrier_t);
+begin
+  if ORDER = REPORT_RUNS then
+    alias car: carriers[c] do
+      if car.unordered then
+        if forall k: link_t do links[k].reported[c] = 0 endforall then
+          car.unordered := false;
+        endif;
+      else
+        if car.run_count = 0 | car.runs[0].link != l then
+          error "grant off the oldest run";
+        endif;
+        if car.runs[0].size = 1 then
+          for i := 0 to RUNS - 1 do
+            if i < RUNS - 1 then car.runs[i] := car.runs[i + 1]; endif;
+          endfor;
+          undefine car.runs[RUNS - 1];
+          car.run_count := car.run_count - 1;
+        else
+          car.runs[0].size := car.runs[0].size - 1;
+        endif;
+      endif;
+    endalias;
+  endif;
+end;
+
 function other_link_first(l: link_t; c: carrier_t): boolean;
 begin
+  if ORDER = REPORT_RUNS & !carriers[c].unordered then
+    return carriers[c].run_count = 0 | carriers[c].runs[0].link != l;
+  endif;
   for k: link_t do
-    if AGE_ORDER then
+    if ORDER = LINK_AGE then
       if k != l & links[k].reported[c] > 0 & carriers[c].rank[k] < carriers[c].rank[l] then
         return true;
       endif;
@@ -181,6 +257,19 @@ begin
     endif;
   endfor;
   return false;
+end;
+
+-- words of a link in the runs
+function run_words(l: link_t; c: carrier_t): 0..RUNS * STAGE_WORDS;
+var n: 0..RUNS * STAGE_WORDS;
+begin
+  n := 0;
+  for i := 0 to RUNS - 1 do
+    if i < carriers[c].run_count then
+      if carriers[c].runs[i].link = l then n := n + carriers[c].runs[i].size; endif;
+    endif;
+  endfor;
+  return n;
 end;
 
 function can_grant(l: link_t; c: carrier_t): boolean;
@@ -234,6 +323,8 @@ begin
     for l: link_t do
       carriers[c].rank[l] := 0;
     endfor;
+    clear_runs(c);
+    carriers[c].unordered := false;
   endfor;
 end;
 
@@ -246,10 +337,16 @@ ruleset c: carrier_t do
   ==>
   begin
     alias q: links[carriers[c].source].queue[c] do
-      q.tag[q.pending + q.committed] := carriers[c].next_tag;
+      if ORDER_CHECK then
+        q.tag[q.pending + q.committed] := carriers[c].next_tag;
+      else
+        q.tag[q.pending + q.committed] := 0;
+      endif;
       q.pending := q.pending + 1;
     endalias;
-    carriers[c].next_tag := next_tag(carriers[c].next_tag);
+    if ORDER_CHECK then
+      carriers[c].next_tag := next_tag(carriers[c].next_tag);
+    endif;
   endrule;
 endruleset;
 
@@ -275,6 +372,7 @@ ruleset l: link_t; c: carrier_t do
     endif;
     if links[l].reported[c] = 0 then starts_holding(l, c); endif;
     links[l].reported[c] := links[l].reported[c] + 1;
+    run_push(l, c);
   endrule;
 endruleset;
 
@@ -301,6 +399,7 @@ ruleset l: link_t; c: carrier_t do
     links[l].grant_count := links[l].grant_count + 1;
     links[l].reported[c] := links[l].reported[c] - 1;
     if links[l].reported[c] = 0 then stops_holding(l, c); endif;
+    run_grant(l, c);
     links[l].grant_bank[c] := next_bank(links[l].grant_bank[c]);
     carriers[c].outstanding := carriers[c].outstanding + 1;
 
@@ -396,7 +495,7 @@ ruleset c: carrier_t do
     if carriers[c].buffered = BUFFER_WORDS then
       error "carrier buffer overflow";
     endif;
-    if carriers[c].flight[0].tag != 0 then
+    if ORDER_CHECK & carriers[c].flight[0].tag != 0 then
       error "word out of order, lost or repeated";
     endif;
     carriers[c].buffered := carriers[c].buffered + 1;
@@ -476,12 +575,36 @@ invariant "outstanding covers every word granted and not popped"
 
 invariant "age rank held by exactly the links that hold"
   forall c: carrier_t do forall l: link_t do
-    !AGE_ORDER
+    ORDER != LINK_AGE
     | ((carriers[c].rank[l] > 0) = (links[l].reported[c] > 0)
        & forall k: link_t do
            k = l | carriers[c].rank[l] = 0 | carriers[c].rank[k] != carriers[c].rank[l]
          endforall)
   endforall endforall;
+
+invariant "runs hold exactly the reported words"
+  forall c: carrier_t do
+    ORDER != REPORT_RUNS
+    | (carriers[c].unordered
+       ? carriers[c].run_count = 0
+         & exists l: link_t do links[l].reported[c] > 0 endexists
+       : forall l: link_t do run_words(l, c) = links[l].reported[c] endforall
+         & forall i: 0..RUNS-1 do
+             i = 0 | i >= carriers[c].run_count
+             | carriers[c].runs[i].link != carriers[c].runs[i - 1].link
+           endforall)
+  endforall;
+
+-- With two links the runs alternate, so the queues allow LINKS * STAGE_WORDS.
+cover "as many runs as the queues allow"
+  ORDER != REPORT_RUNS
+  | exists c: carrier_t do
+      carriers[c].run_count = (RUNS < LINKS * STAGE_WORDS ? RUNS : LINKS * STAGE_WORDS)
+    endexists;
+
+cover "order given up past RUNS runs"
+  ORDER != REPORT_RUNS | RUNS >= LINKS * STAGE_WORDS
+  | exists c: carrier_t do carriers[c].unordered endexists;
 
 invariant "credit never raised above the limit"
   forall c: carrier_t do

@@ -1,5 +1,8 @@
 -- IQR scheduler pipeline, one rule firing per clk edge, with the link staging around it
 
+type
+  order_t: enum { REPORT_RUNS, LINK_AGE, LOWER_LINK };
+
 const
   LINKS: 2;
   CARRIERS: 2;
@@ -25,9 +28,11 @@ const
   -- eligibility it uses was registered before that grant.
   MASK_GRANTED: true;
 
-  -- Stage 1 serves a carrier from the link that began first to hold reported
-  -- words of it. False serves it from the lowest link that holds any.
-  AGE_ORDER: true;
+  -- Stage 1 order of a carrier with reported words on more than one link, as
+  -- in the messages model. REPORT_RUNS keeps RUNS runs in report order, LINK_AGE
+  -- serves the link that began first to hold words, LOWER_LINK the lowest.
+  ORDER: REPORT_RUNS;
+  RUNS: 4;
 
   -- A queued write waits for reads at most this many edges, and an eligible
   -- carrier that is not masked is granted within this many edges.
@@ -58,6 +63,12 @@ type
   home_t: 0..LINKS;
   tag_t: 0..LINKS * STAGE_WORDS + BUFFER_WORDS;
   rank_t: 0..LINKS;
+  run_count_t: 0..RUNS;
+
+  run_t: record
+    link: link_t;
+    size: 1..STAGE_WORDS;
+  end;
 
   write_queue_t: record
     count: queue_count_t;
@@ -109,6 +120,9 @@ type
     home: home_t;
     left: home_t;
     rank: array[link_t] of rank_t;
+    run_count: run_count_t;
+    runs: array[0..RUNS-1] of run_t;
+    unordered: boolean;
     limit: credit_t;
     limit_fresh: boolean;
     limit_before: credit_t;
@@ -257,6 +271,74 @@ begin
   endfor;
 end;
 
+-- Runs are kept only while the order holds, as the RTL's runs are cleared
+-- before they count again.
+procedure clear_runs(c: carrier_t);
+begin
+  carriers[c].run_count := 0;
+  undefine carriers[c].runs;
+end;
+
+-- words of a link in the runs
+function run_words(l: link_t; c: carrier_t): 0..RUNS * STAGE_WORDS;
+var n: 0..RUNS * STAGE_WORDS;
+begin
+  n := 0;
+  for i := 0 to RUNS - 1 do
+    if i < carriers[c].run_count then
+      if carriers[c].runs[i].link = l then n := n + carriers[c].runs[i].size; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- Stage 1 takes the grant register's grants off the oldest run, then the
+-- input register's pushes in link order.
+procedure update_runs(c: carrier_t; holds: array[link_t] of boolean);
+var overflow: boolean;
+begin
+  overflow := false;
+  alias car: carriers[c] do
+    if !car.unordered then
+      for l: link_t do
+        for p: port_t do
+          if sched[l].grant[p].valid & sched[l].grant[p].carrier = c then
+            if car.run_count = 0 | car.runs[0].link != l then
+              error "grant off the oldest run";
+            endif;
+            if car.runs[0].size = 1 then
+              for i := 0 to RUNS - 1 do
+                if i < RUNS - 1 then car.runs[i] := car.runs[i + 1]; endif;
+              endfor;
+              undefine car.runs[RUNS - 1];
+              car.run_count := car.run_count - 1;
+            else
+              car.runs[0].size := car.runs[0].size - 1;
+            endif;
+          endif;
+        endfor;
+      endfor;
+      for l: link_t do
+        if sched[l].table[c].in_push & !overflow then
+          if car.run_count > 0 & car.runs[car.run_count - 1].link = l then
+            car.runs[car.run_count - 1].size := car.runs[car.run_count - 1].size + 1;
+          elsif car.run_count < RUNS then
+            car.runs[car.run_count].link := l;
+            car.runs[car.run_count].size := 1;
+            car.run_count := car.run_count + 1;
+          else
+            overflow := true;
+          endif;
+        endif;
+      endfor;
+    endif;
+    car.unordered := (car.unordered | overflow) & exists l: link_t do holds[l] endexists;
+    if overflow | !car.unordered & !exists l: link_t do holds[l] endexists then
+      clear_runs(c);
+    endif;
+  endalias;
+end;
+
 -- one clk edge
 
 -- Every register is read before it is written, in this order: carrier
@@ -360,9 +442,11 @@ begin
       holds[l] := sched[l].table[k].reported > 0 | sched[l].table[k].in_push;
     endfor;
 
+    if ORDER = REPORT_RUNS then update_runs(k, holds); endif;
+
     -- Rank 1 is the link that began first to hold reported words of the
     -- carrier. Links that begin in one edge join in link order.
-    if AGE_ORDER then
+    if ORDER = LINK_AGE then
       alias r: carriers[k].rank do
         for l: link_t do
           if !holds[l] & r[l] > 0 then
@@ -391,9 +475,11 @@ begin
           holds[l]
           & carriers[k].outstanding - (carriers[k].in_pop ? 1 : 0) < carriers[k].limit
           & !sched[l].in_busy[t.bank]
-          & (AGE_ORDER
-             ? carriers[k].rank[l] = 1
-             : forall m: link_t do m >= l | !holds[m] endforall);
+          & (ORDER = REPORT_RUNS & !carriers[k].unordered
+             ? carriers[k].run_count > 0 & carriers[k].runs[0].link = l
+             : (ORDER = LINK_AGE
+                ? carriers[k].rank[l] = 1
+                : forall m: link_t do m >= l | !holds[m] endforall));
       endalias;
     endfor;
   endfor;
@@ -630,6 +716,9 @@ begin
       k.home := 0;
       k.left := LINKS;
       for l: link_t do k.rank[l] := 0; endfor;
+      k.run_count := 0;
+      undefine k.runs;
+      k.unordered := false;
       k.limit := START_LIMIT;
       k.limit_fresh := false;
       undefine k.limit_before;
@@ -713,3 +802,25 @@ invariant "outstanding covers every word granted and not popped"
       = words_granted(c) + carriers[c].buffered
         + (carriers[c].pop_out ? 1 : 0) + (carriers[c].in_pop ? 1 : 0)
   endforall;
+
+-- The runs lag the tables by the grant register.
+invariant "runs hold exactly the reported words"
+  forall c: carrier_t do
+    ORDER != REPORT_RUNS
+    | (carriers[c].unordered
+       ? carriers[c].run_count = 0
+       : forall l: link_t do
+           run_words(l, c)
+             = sched[l].table[c].reported
+               + (sched[l].grant[0].valid & sched[l].grant[0].carrier = c ? 1 : 0)
+               + (sched[l].grant[1].valid & sched[l].grant[1].carrier = c ? 1 : 0)
+         endforall
+         & forall i: 0..RUNS-1 do
+             i = 0 | i >= carriers[c].run_count
+             | carriers[c].runs[i].link != carriers[c].runs[i - 1].link
+           endforall)
+  endforall;
+
+cover "both links in the runs of a moving carrier"
+  ORDER != REPORT_RUNS | !MOVES
+  | carriers[CARRIERS - 1].run_count = (RUNS < LINKS * STAGE_WORDS ? RUNS : LINKS * STAGE_WORDS);
