@@ -360,19 +360,18 @@ pop. With the run order link 1 keeps the grants until its run is empty, and
 ``messages`` and ``pipe_grants`` find no word out of order under any pop
 pattern. The bench's move test under back-pressure follows this sequence:
 
-1. Carrier 5 runs on link 1 with a limit of 8, and ``car_ready[5]`` is held
-   low until ``OCCUPANCY5`` reads 8 and link 1 holds at least 16 more words of
-   carrier 5.
-2. Link 1 swaps to maps without carrier 5. The test waits for ``PAGE`` to show
-   the swap done and nothing else.
-3. Link 0 swaps to maps that start carrier 5. ``car_ready[5]`` stays low until
-   link 0 has committed words of carrier 5, then lets one word a frame through
-   for several frames, so that ``OCCUPANCY5`` reads 8 at every frame while
-   link 1 still holds words, and then stays high. The hold ends before the
-   queue of carrier 5 on link 0 fills.
-4. The samples carry sequence numbers. Every word of carrier 5 arrives in
-   order, all of link 1's words before link 0's first, and ``DROPS`` stays 0
-   on both links.
+1. Carrier 3 runs on link 1 in 128 slots of a 16-bit frame with a limit of
+   24, and ``car_ready[3]`` is held low for four frames, so ``OCCUPANCY3``
+   reads 24 and link 1's queue of carrier 3 fills.
+2. Link 1 swaps to maps without carrier 3, and the master reads ``PAGE`` until
+   the swap shows done. It then reads ``OCCUPANCY3`` a frame apart, each read
+   inside a burst of 12 transfers, and the reads agree below the limit while
+   link 1 still holds the carrier's words.
+3. Link 0 swaps to maps that start carrier 3. ``car_ready[3]`` stays low until
+   link 0 holds words of carrier 3, then stays high.
+4. The samples carry sequence numbers, and every word of carrier 3 arrives in
+   order, all of link 1's words before link 0's first. Words dropped from full
+   queues are counted in ``DROPS``.
 
 **Carrier moved back to a link that still holds its words**
 (``cex_move_back``). The link age rule (``ORDER`` ``LINK_AGE``) orders links,
@@ -385,15 +384,17 @@ as three runs (link 0, link 1, link 0), and ``messages_move_back`` finds every
 word in order. The move procedure does not exclude the sequence. The bench's
 ``move_back`` test in its move run follows it:
 
-1. Carrier 5 runs on link 1 with a limit of 8, and ``car_ready[5]`` is held
-   low until ``OCCUPANCY5`` reads 8 and link 1 holds at least 16 more words of
-   carrier 5.
-2. Carrier 5 moves to link 0 by the procedure, and link 0 commits words of it.
-3. Carrier 5 moves back to link 1 by the procedure, and link 1 commits new
-   words of it. ``car_ready[5]`` stays low throughout steps 2 and 3.
-4. ``car_ready[5]`` rises. The samples carry sequence numbers, and every word
-   of carrier 5 arrives in order, all of link 1's old words first, then link
-   0's, then link 1's new words.
+1. Carrier 3 runs on link 1 with a limit of 24, and ``car_ready[3]`` is held
+   low for four frames, so link 1's queue of it fills.
+2. Carrier 3 moves to link 0 by the procedure, and link 0 reports words of it.
+   The DSP then takes 48 words, all from link 1's old run, which leaves room
+   in link 1's queue while 80 old words still wait there.
+3. Carrier 3 moves back to link 1 by the procedure, and link 1 reports new
+   words behind its old ones.
+4. ``car_ready[3]`` rises. The samples carry sequence numbers, and every word
+   of carrier 3 arrives in order: link 1's old words, then link 0's, then link
+   1's new words. A second phase moves it once more (1, 0, 1, 0), which makes
+   the four runs that the scheduler keeps.
 
 **Order given up past the kept runs** (``cex_runs``, ``cex_runs_move_back``).
 A report that would open one run more than ``RUNS`` gives up the order, and the
