@@ -1231,7 +1231,7 @@ module iqr_tb;
     endfunction
 
     // Rows of map_next into one page of several links, repeating refused ones
-    task load_maps(bit [3:0] links, int page);
+    task load_maps(bit [3:0] links, int page, bit [63:0] rows = '1);
       Txn  list [$];
       int  list_link [$];
       int  list_row [$];
@@ -1246,7 +1246,7 @@ module iqr_tb;
         list_row.delete();
         for (int r = 0; r < 64; r++)
           for (int l = 0; l < 4; l++)
-            if (links[l] && !done_row[l][r]) begin
+            if (links[l] && rows[r] && !done_row[l][r]) begin
               list.push_back(make_txn(l + 1, 2'd2, {1'b0, 1'(page), 6'(r)}, map_row(l, r)));
               list_link.push_back(l);
               list_row.push_back(r);
@@ -1266,7 +1266,7 @@ module iqr_tb;
       more = 0;
       for (int l = 0; l < 4; l++)
         for (int r = 0; r < 64; r++)
-          if (links[l] && !done_row[l][r])
+          if (links[l] && rows[r] && !done_row[l][r])
             more = 1;
       if (more) begin
         bit [63:0] value;
@@ -3739,11 +3739,37 @@ module iqr_tb;
       request_swap(l);
     endtask
 
+    // Carrier c moved from link a, where it holds a half word, to link b, whose
+    // other page gives it an odd number of slots. One frame on link b leaves a
+    // half word there in turn. Link a's first frame without c ends when its
+    // next frame starts, and by then its DROPS must have risen by exactly one.
+    task move_with_half_word(int c, int a, int b);
+      bit [63:0] drops;
+      if (!pb_have[a][c])
+        fail($sformatf("bench: carrier %0d holds no half word on link %0d", c, a));
+      reg_read(a + 1, 8'h0A, drops);
+
+      note($sformatf("link %0d to link %0d, with a half word of carrier %0d on link %0d", a, b, c, a));
+      request_swap(a);
+      run_frames(4'b1111, 2);
+      wait_swap_done(a);
+      wait_cycles(100);
+      reg_expect(a + 1, 8'h0A, drops + 64'd1, $sformatf("link %0d DROPS after its half word of carrier %0d", a, c));
+
+      request_swap(b);
+      run_frames(4'b1111, 1);
+      wait_swap_done(b);
+    endtask
+
     // Carrier 3 has 61 slots a frame on link 0, so after three frames its last
     // sample waits for a partner that never comes. It must be dropped at the
-    // end of link 0's first frame without the carrier and counted there.
+    // end of link 0's first frame without the carrier and counted there. Then
+    // the carrier goes round all four links, leaving a half word on each.
     task test_move_half_word();
       int c;
+      int path [$];
+      int slots [$];
+      int slot;
       c = 3;
       for (int l = 0; l < 4; l++)
         map_clear(l);
@@ -3779,6 +3805,40 @@ module iqr_tb;
       wait_swap_done(0);
       final_checks(4'b0011);
       reg_expect(2, 8'h0A, 64'd0, "link 1 DROPS");
+
+      // Round the four links, an odd number of samples on each. Every link's
+      // other page is set up first, so that each move is two swaps. Link 0's
+      // still lacks the carrier, and link 1's gives it 64 slots, one of which
+      // is taken away.
+      note("carrier 3 round the four links, one frame on each");
+      map_clear(2);
+      map_clear(3);
+      bring_up(4'b1100, 4'b0000, 261);
+      run_frames(4'b1111, 1);
+      wait_swap_done(2);
+      wait_swap_done(3);
+
+      map_from_model(1, page_model[1] ^ 1);
+      slot = 0;
+      while (!(map_next[1][slot][7] && map_next[1][slot][2:0] == 3'(c)))
+        slot++;
+      map_next[1][slot] = {1'b0, 7'(rnd32())};
+      load_maps(4'b0010, page_model[1] ^ 1, 64'b1 << (slot / 8));
+      slots = '{59, 57};
+      for (int l = 2; l < 4; l++) begin
+        map_from_model(l, page_model[l]);
+        map_spread(l, c, slots[l - 2]);
+      end
+      load_maps(4'b1100, page_model[2] ^ 1);
+
+      path = '{0, 1, 2, 3, 0};
+      for (int m = 1; m < path.size(); m++)
+        move_with_half_word(c, path[m - 1], path[m]);
+      run_frames(4'b1111, 1);
+      final_checks(4'b1111);
+      reg_expect(1, 8'h0A, 64'd2, "link 0 DROPS after two half words");
+      for (int l = 1; l < 4; l++)
+        reg_expect(l + 1, 8'h0A, 64'd1, $sformatf("link %0d DROPS after one half word", l));
     endtask
 
     // ---------------------------------------------------------------------
@@ -3796,6 +3856,7 @@ module iqr_tb;
     // Carrier 3 moves from link 1 to link 0 while link 1's queue of it is
     // full. Ready stays low until link 0 also holds words of it, so both links
     // hold its words when the DSP takes them, and they must leave in order.
+    // Then all eight carriers make such a move together.
     task test_move_backpressure();
       int        c;
       int        from;
@@ -3865,6 +3926,59 @@ module iqr_tb;
       final_checks(4'b0011);
       note($sformatf("carrier 3: %0d words delivered, %0d lost on link 1, %0d on link 0",
                      recv_count[c], lossy_skipped[from], lossy_skipped[to]));
+      move_all_held(from, to);
+    endtask
+
+    // Every carrier held back on link a and moved to link b together. Link b
+    // reports all through the let-go, so each carrier's newer run grows while
+    // link a's words are granted to their last. Link a's map and link b's
+    // other page are empty on entry, and a swap on each leaves an empty page
+    // behind, so two map loads make the move.
+    task move_all_held(int a, int b);
+      bit [3:0] links;
+      links = (4'b0001 << a) | (4'b0001 << b);
+      gen_lossy[a] = 8'hFF;
+      gen_lossy[b] = 8'hFF;
+
+      map_clear(a);
+      for (int c = 0; c < 8; c++)
+        map_spread(a, c, 48);
+      load_maps(4'b0001 << a, page_model[a] ^ 1);
+      request_swap(a);
+      request_swap(b);
+      run_frames(links, 1);
+      wait_swap_done(a);
+      wait_swap_done(b);
+
+      map_clear(b);
+      for (int c = 0; c < 8; c++)
+        map_spread(b, c, 48);
+      load_maps(4'b0001 << b, page_model[b] ^ 1);
+      start_traffic(links);
+
+      note($sformatf("all eight carriers held back on link %0d for three frames", a));
+      for (int c = 0; c < 8; c++)
+        ready_mode[c] = 1;
+      wait_cycles(3 * 258);
+
+      note($sformatf("step 1: link %0d stops every carrier", a));
+      request_swap(a, swap_clear_edge(a, ring_cyc + 3));
+      wait_swap_done(a);
+
+      note($sformatf("step 2: link %0d starts them", b));
+      request_swap(b, swap_clear_edge(b, ring_cyc + 3));
+      wait_swap_done(b);
+      wait_cycles(100);
+      for (int c = 0; c < 8; c++) begin
+        if (owed_runs(c, 0) != $sformatf("%0d %0d", a, b))
+          fail($sformatf("bench: carrier %0d owed words on links %s, planned %0d %0d", c, owed_runs(c, 0), a, b));
+        ready_mode[c] = 0;
+      end
+      wait_cycles(4 * 258);
+      stop_traffic(links);
+      final_checks(links);
+      note($sformatf("eight carriers moved: %0d words lost on link %0d, %0d on link %0d",
+                     lossy_skipped[a], a, lossy_skipped[b], b));
     endtask
 
     // ---------------------------------------------------------------------
@@ -4096,8 +4210,8 @@ module iqr_tb;
         "backpressure":      return 250.0e3;
         "drops":             return 60.0e3;
         "ring_reset_page":   return 150.0e3;
-        "move_half_word":    return 150.0e3;
-        "move_backpressure": return 110.0e3;
+        "move_half_word":    return 330.0e3;
+        "move_backpressure": return 220.0e3;
         "move_back":         return 130.0e3;
         default:             return 500.0e3;
       endcase
