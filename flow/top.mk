@@ -150,12 +150,15 @@ TOP_ECO_SCRIPT ?= $(IQR_ROOT)/flow/scripts/eco_hold.tcl
 # The clock session ahead of the swaps (flow/scripts/eco_clock.tcl) matches the link pins, lifts
 # the top's registers that are more than the window early of its latest sink, and clocks output
 # stages with setup misses later while the block's estimated skew stays within its goal. The
-# link's latest sink after its pin is link-11's (clock report of top-16: u_link1, 447.8 ps
-# late, 225.8 ps at the pin in the top's own timing), at SS with the derates.
+# link's latest sink after its pin is the latest in the link's clock latency report, with the
+# pin driven as by the top's tree, plus 1 ps: link-10 read 218.9 ps there and 219.5 ps late
+# in top-15's flat clock report. 222 ps (link-11 in top-16's flat report) without a report.
 TOP_ECO_CLOCK_SCRIPT ?= $(IQR_ROOT)/flow/scripts/eco_clock.tcl
 TOP_ECO_CLOCK_WINDOW ?= 92
 TOP_ECO_CLOCK_SKEW ?= 96
-TOP_ECO_LINK_LATE ?= 222
+TOP_LINK_LATEST_FILE ?= $(FLOW_BUILD)/iqr_link/reports/asap7/iqr_link/base/6_final_clock_latest.txt
+TOP_LINK_LATEST = $(shell awk '{printf "%.1f", $$1 + 1}' $(TOP_LINK_LATEST_FILE) 2>/dev/null)
+TOP_ECO_LINK_LATE ?= $(or $(TOP_LINK_LATEST),222)
 TOP_ECO_ROUTE_SCRIPT ?= $(IQR_ROOT)/flow/scripts/eco_route.tcl
 
 .PHONY: top-eco top-eco-run

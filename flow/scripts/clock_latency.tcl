@@ -113,6 +113,9 @@ set pin_mean [expr {[tcl::mathop::+ {*}$from_pin] / [llength $from_pin]}]
 set channel [open $::env(REPORTS_DIR)/${stage}_clock_insertion.txt w]
 puts $channel [format "%.1f" $pin_mean]
 close $channel
+set channel [open $::env(REPORTS_DIR)/${stage}_clock_latest.txt w]
+puts $channel [format "%.1f" [tcl::mathfunc::max {*}$from_pin]]
+close $channel
 puts [format "clock latency from the pin, driven as by the top's tree: %.1f to %.1f ps, mean %.1f" \
   [tcl::mathfunc::min {*}$from_pin] [tcl::mathfunc::max {*}$from_pin] $pin_mean]
 
