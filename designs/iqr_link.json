@@ -73,10 +73,10 @@
       "+test=ring",
       "+test=errors",
       "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_ring,ring_reset_page",
       "+test=reset_both",
       "+test=staging",
-      "+test=move",
+      "+test=move,move_half_word,move_backpressure,move_back",
       "+test=vectors",
       "+test=drops"
     ]
