@@ -219,3 +219,16 @@ and N5 and N6 were found by reading the RTL against the specification.
        an entry is read again only after a new run has written its link, size
        and flag, so the change reaches no output.
      - nothing at the ports
+   * - M4
+     - A mutant that survives the link's mutants check (survivor 109). A slot
+       map write is acknowledged at once, as a register write is, and again
+       when the slot map has taken the row.
+     - none
+     - No design change. The ring crossing takes only the first
+       acknowledge, since it waits for one only after a request. The row is
+       in the SRAM a few ``clk`` cycles after the request, long before the
+       next transaction can reach the node (four idle ring cycles apart in
+       the ``func`` mode), so only the moment of the status byte can move, by
+       at most one ``ring_clk`` cycle, and the specification fixes no ring
+       latency.
+     - nothing in the bench's checks
