@@ -3856,7 +3856,7 @@ module iqr_tb;
     // Carrier 3 moves from link 1 to link 0 while link 1's queue of it is
     // full. Ready stays low until link 0 also holds words of it, so both links
     // hold its words when the DSP takes them, and they must leave in order.
-    // Then all eight carriers make such a move together.
+    // Then all eight carriers make such a move together, and then four in a row.
     task test_move_backpressure();
       int        c;
       int        from;
@@ -3927,6 +3927,27 @@ module iqr_tb;
       note($sformatf("carrier 3: %0d words delivered, %0d lost on link 1, %0d on link 0",
                      recv_count[c], lossy_skipped[from], lossy_skipped[to]));
       move_all_held(from, to);
+      move_all_four(to, from);
+    endtask
+
+    // Carrier c gets both slots of positions 16c + 1 to 16c + 16, so that
+    // link l reports a word of it at each of 16 edges in a row every frame
+    function void map_blocks(int l);
+      for (int k = 0; k < 256; k++)
+        map_set(l, k, k / 32);
+    endfunction
+
+    task stop_every_carrier(int l);
+      note($sformatf("step 1: link %0d stops every carrier", l));
+      request_swap(l, swap_clear_edge(l, ring_cyc + 3));
+      wait_swap_done(l);
+    endtask
+
+    task start_every_carrier(int l);
+      note($sformatf("step 2: link %0d starts them", l));
+      request_swap(l, swap_clear_edge(l, ring_cyc + 3));
+      wait_swap_done(l);
+      wait_cycles(100);
     endtask
 
     // Every carrier held back on link a and moved to link b together. Link b
@@ -3951,8 +3972,7 @@ module iqr_tb;
       wait_swap_done(b);
 
       map_clear(b);
-      for (int c = 0; c < 8; c++)
-        map_spread(b, c, 48);
+      map_blocks(b);
       load_maps(4'b0001 << b, page_model[b] ^ 1);
       start_traffic(links);
 
@@ -3961,14 +3981,8 @@ module iqr_tb;
         ready_mode[c] = 1;
       wait_cycles(3 * 258);
 
-      note($sformatf("step 1: link %0d stops every carrier", a));
-      request_swap(a, swap_clear_edge(a, ring_cyc + 3));
-      wait_swap_done(a);
-
-      note($sformatf("step 2: link %0d starts them", b));
-      request_swap(b, swap_clear_edge(b, ring_cyc + 3));
-      wait_swap_done(b);
-      wait_cycles(100);
+      stop_every_carrier(a);
+      start_every_carrier(b);
       for (int c = 0; c < 8; c++) begin
         if (owed_runs(c, 0) != $sformatf("%0d %0d", a, b))
           fail($sformatf("bench: carrier %0d owed words on links %s, planned %0d %0d", c, owed_runs(c, 0), a, b));
@@ -3978,6 +3992,131 @@ module iqr_tb;
       stop_traffic(links);
       final_checks(links);
       note($sformatf("eight carriers moved: %0d words lost on link %0d, %0d on link %0d",
+                     lossy_skipped[a], a, lossy_skipped[b], b));
+    endtask
+
+    // Words of the oldest run owed to carrier c
+    function int owed_oldest(int c);
+      int count;
+      count = 0;
+      while (count < exp_seg[c].size() && seg_link[exp_seg[c][count]] == seg_link[exp_seg[c][0]])
+        count++;
+      return count;
+    endfunction
+
+    // The DSP holds every carrier at its limit, so that each transfer lets one
+    // more word of the oldest run be granted, 3 edges later. Link b's words
+    // are taken one at a time down to two that are not yet granted, and the
+    // next transfer is timed so that the grant of the second-to-last falls in
+    // the middle of link a's block of the carrier, at an edge where link a
+    // reports a word of it.
+    task aim_last_grants(int a, int b);
+      bit [7:0] aimed;
+      longint   next_take [8];
+      longint   aim_edge [8];
+      int       ungranted;
+      aimed = '0;
+      for (int c = 0; c < 8; c++) begin
+        ready_quota[c] = 0;
+        ready_mode[c] = 3;
+        next_take[c] = cyc + 100;
+        aim_edge[c] = -1;
+      end
+      for (int i = 0; i < 4000 && aimed != 8'hFF; i++) begin
+        @(negedge clk);
+        for (int c = 0; c < 8; c++) begin
+          // grants catch up with the transfers
+          if (ready_quota[c] > 0)
+            next_take[c] = cyc + 100;
+          if (aimed[c] || cyc < next_take[c])
+            continue;
+          ungranted = owed_oldest(c) - limit_model[c];
+          if (seg_link[exp_seg[c][0]] != b || ungranted < 2) begin
+            fail($sformatf("bench: carrier %0d owes runs %s, with %0d words of the oldest not granted",
+                           c, owed_runs(c, 1), ungranted));
+            aimed[c] = 1;
+          end else if (ungranted > 2) begin
+            ready_quota[c] = ungranted - 2;
+          end else if (aim_edge[c] < 0) begin
+            // position 16c + 8 is reported 8 edges after it is sampled
+            aim_edge[c] = last_frame[a].marker_edge + 16 * c + 12;
+            while (aim_edge[c] < cyc + 2)
+              aim_edge[c] += gen_narrow[a] ? 194 : 258;
+            next_take[c] = aim_edge[c];
+          end else begin
+            ready_quota[c] = 1;
+            aimed[c] = 1;
+          end
+        end
+      end
+      if (aimed != 8'hFF)
+        fail($sformatf("carriers %b still wait for their last grants on link %0d after 4000 cycles", ~aimed, b));
+      for (int c = 0; c < 8; c++)
+        while (ready_quota[c] > 0)
+          @(negedge clk);
+    endtask
+
+    // While backlog_on is set, the DSP takes a word of a carrier whenever it
+    // owes more than limit + 48. Reported words of every carrier then wait all
+    // along, so that the scheduler keeps its runs from one move to the next,
+    // and no queue of it fills, so that every word it owes is held.
+    bit backlog_on = 0;
+
+    task hold_backlog();
+      backlog_on = 1;
+      while (backlog_on) begin
+        @(negedge clk);
+        for (int c = 0; c < 8; c++)
+          if (ready_quota[c] == 0 && exp_data[c].size() > limit_model[c] + 48) begin
+            ready_quota[c] = 1;
+            ready_mode[c] = 3;
+          end
+      end
+      for (int c = 0; c < 8; c++)
+        while (ready_quota[c] > 0)
+          @(negedge clk);
+    endtask
+
+    // Every carrier moved four times between links a and b, from link a,
+    // while the DSP holds a backlog of it. The runs of link b and of link a
+    // then stand in the last entry of each carrier's ring and the first, and
+    // the last grants of link b's words meet link a's reports. Link a's active
+    // page has every carrier in blocks, link b's other page has them too, and
+    // the other two pages are empty.
+    task move_all_four(int a, int b);
+      bit [3:0] links;
+      links = (4'b0001 << a) | (4'b0001 << b);
+      start_traffic(links);
+
+      note($sformatf("all eight carriers moved four times from link %0d with a backlog", a));
+      for (int c = 0; c < 8; c++) begin
+        ready_quota[c] = 0;
+        ready_mode[c] = 3;
+      end
+      fork
+        hold_backlog();
+      join_none
+      wait_cycles(258);
+      for (int m = 0; m < 3; m++) begin
+        stop_every_carrier((m % 2 == 0) ? a : b);
+        start_every_carrier((m % 2 == 0) ? b : a);
+      end
+      stop_every_carrier(b);
+      backlog_on = 0;
+      wait_cycles(40);
+
+      start_every_carrier(a);
+      for (int c = 0; c < 8; c++)
+        if (owed_runs(c, 0) != $sformatf("%0d %0d", b, a))
+          fail($sformatf("bench: carrier %0d owed words on links %s, planned %0d %0d", c, owed_runs(c, 0), b, a));
+
+      aim_last_grants(a, b);
+      for (int c = 0; c < 8; c++)
+        ready_mode[c] = 0;
+      wait_cycles(4 * 258);
+      stop_traffic(links);
+      final_checks(links);
+      note($sformatf("eight carriers moved four times: %0d words lost on link %0d, %0d on link %0d",
                      lossy_skipped[a], a, lossy_skipped[b], b));
     endtask
 
