@@ -317,3 +317,25 @@ macros, taps or fill.
      -
      - 4,333
      - ``signoff_03.rst``
+   * - link-13
+     - link
+     - make signoff from a clean checkout of ``0d88944`` (frame page held from position 0, half word dropped at a frame without its carrier): finished, ECO changed nothing, sign-off PASS (28 checks; 29 again with the full bench list of ``bbeaafe``); clock latency 213.7 to 235.3 ps, spread 21.6 ps (missed)
+     - +8.9 (sign-off, SS)
+     - 0
+     - +26.1 (SS), +6.6 (FF) (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 39,438
+     - 6,145
+     - ``signoff_04.rst``
+   * - top-19
+     - top
+     - the same run, against link-13's views (scheduler's report order by runs): tree stage finished; global route did not converge (the clock nets alone needed two clock rules removed, the signals' incremental route ran over an hour); stopped at the session's end
+     - -31.9 (after the tree, ``u_link0/scan_en``)
+     - -47.8
+     - -8.2 (after the tree)
+     - 336 after 3 congestion iterations (probe)
+     - not run
+     -
+     -
+     - ``signoff_04.rst``

@@ -1,0 +1,139 @@
+make signoff from a clean checkout, fourth attempt (link-13, top-19)
+===================================================================
+
+The RTL of this run has the frame's page held from position 0, the half word
+of a carrier without slots dropped and counted, and the scheduler's report
+order by runs. A fresh clone with an empty ``build/`` (a link to an empty
+folder under ``/var/cache``) ran ``make link-eco`` at commit ``0bc4214`` from
+14:12, which already held the link's RTL and constraints of the final commit.
+When the tests and the scheduler's last change had landed, the clone was
+fast-forwarded to commit ``0d88944`` (changes in ``rtl/iqr_sched*``, ``tb/``,
+``doc/``, ``model/``, ``design.json``, the bench list of
+``designs/iqr_link.json``, ``flow/top.mk`` and
+``flow/scripts/clock_latency.tcl``, none of them an input of the link's flow)
+and ``make signoff`` ran from 15:50 with the Makefile's thread counts (12 for
+the link's flow, 10 for the top's, 8 for each sign-off run). Make found the
+link's flow up to date except the GDS merge, which it ran again, and ran the
+link's ECO again, with the same result.
+
+Link-13
+-------
+
+The link's flow took 14:12 to 15:44, detailed route 0 violations. Its ECO
+changed nothing (``eco: no cell or net changed; eco_swap.odb is the result``).
+
+SIGNOFF PASS, 28 checks passed (``signoff run signoff/iqr_link.toml
+--record``), 16:16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - link-13
+     - link-12
+   * - setup SS / TT / FF (func)
+     - +8.9 / +226.5 / +264.6 ps
+     - +8.4 ps (SS)
+   * - hold SS / TT / FF (func)
+     - +26.1 / +14.5 / +6.6 ps
+     - +23.7 / +13.1 / +4.5 ps
+   * - cells (placed), cell area
+     - 39,438, 6,145.1 um2
+     - 39,398, 6,144.2 um2
+   * - outline
+     - 128.68 by 128.68 um, 16,558.5 um2
+     - 128.6 by 128.6 um, 16,536.2 um2
+   * - power, IR drop
+     - 30.7 mW, 0.60%
+     - 30.6 mW
+   * - mutants (all / control)
+     - 93.3% / 95% (survivors 1, 15, 109)
+     - 96.7% / 95%
+   * - coverage, lines / branches
+     - 99.25% / 99.25%
+     -
+
+``designs/iqr_link.json`` still listed the bench's twelve runs of before the
+new tests, so this sign-off ran neither ``ring_reset_page`` nor
+``move_half_word``, and its mutants check left the gather's ``seen`` flag of
+carrier 3 stuck at 1 (survivor 1). With the list made the top's (commit
+``bbeaafe``), the link's sign-off on the same database, from a clone of that
+commit with its own output folder (``build/signoff/iqr_link_bench12``): SIGNOFF
+PASS, 29 checks passed; mutants 96.7% / 95%, survivors 15 (the design review's
+M1) and 109 (M4); bench 16 of 16.
+
+Link clock tree
+^^^^^^^^^^^^^^^
+
+``make link-clock-latency`` misses the plan's budget, which the check now
+holds at 20 ps of spread::
+
+  clock latency: 7535 sinks, 213.7 to 235.3 ps, mean 225.3, spread 21.6
+  clock latency from the pin, driven as by the top's tree: 205.1 to 226.7 ps, mean 216.8
+  Error: clock_latency.tcl, 125 clock latency: 213.7 to 235.3 ps (spread 21.6) is outside 180 to 230 ps with 20 of spread
+
+Link-10 read 206.7 to 228.9 ps (spread 22.2). The tree step padded its leaves
+to 252.8 to 268.6 ps at the tree stage. The miss stands in
+``signoff/pending`` under ``link-clock-latency``. The top is built to the mean
+of the second line less 7 ps (209.8 ps), and its ECO's clock session now takes
+the latest (226.7 ps, plus 1) in place of a fixed 222 ps.
+
+Top-19
+------
+
+The top's flow ran beside the link's sign-off from 15:58. Synthesis,
+floorplan, placement and the tree stage finished (``4_cts.odb``; the tree
+stage's padding put the top's registers 4.5 ps from their target, the mean
+register 2.3 ps from it). Repair after the tree ended at setup -31.9 ps on
+three endpoints (``u_link0/scan_en``, TNS -47.8 ps) and hold -8.2 ps (a carrier
+output register of ``g_carbuf[3]``), from 3,368 hold misses and -50 ps on the
+carrier outputs before it.
+
+Global route did not converge. Its hook routes the clock nets alone first, and
+that pass, which took 18 s on top-16's database, needed extra iterations and
+two removed clock rules::
+
+  [INFO GRT-0101] Running extra iterations to remove overflow.
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_link_h_1_net
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_link_h_0_net
+
+It then ended with no overflow, and the signal nets' incremental route,
+which took seconds on top-16's, was still running on one thread after more
+than an hour, with no output since ``clock first: 36007 signal nets routed
+around the clock routes``. The clean run is therefore not complete: the top
+has no routed database, no sign-off and none of the own checks.
+
+Probes on copies of the tree-stage database, outside the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - result
+   * - the flow's single global route, without the hook (4 threads)
+     - the same rounds of extra iterations, and the clock rules of
+       ``clk_link_h_1_net`` and ``ring_clk_h_1_net`` removed; stopped after
+       12 minutes
+   * - three congestion iterations, congestion allowed
+     - overflow 336 (M6 213, M7 115), in 53 s. The report's cells lie in the
+       row just below the links' north edge (y 134.52 to 135.09 um), on the
+       link pin nets ``sched_push``, ``sched_bank_busy`` and
+       ``sched_grant_carrier``
+   * - the same with the link's obstructions 0.08 um lower (link-12's
+       outline edge)
+     - overflow 336, unchanged
+   * - the same with the routing grid's origin moved by 0.28 um
+     - overflow 336, unchanged
+
+So the link's 0.08 um larger outline is not shown to be the cause, and the
+cause is not found. The next step is to compare the strip between the link row
+and the carrier buffers (2,969 cells between y 133.5 and 141 um, 529 scan
+flops and 691 BUFx2 and BUFx3) and the tree's H-tree rows with top-18's, on a
+development build of top-18's commit against link-13's views.
+
+Not run
+-------
+
+Top-19's detailed route, ECO, sign-off and the own checks (flat timing, clock
+report, check-targets, scan shift and four-state runs of the final netlists)
+were not reached, and the hand-off was not rebuilt.
