@@ -42,7 +42,12 @@ sign-off run recorded, and fails on any difference.
      - ``write_timing_model``, one session a corner, each input's setup and
        hold constraints then shifted by the SDC's derates on its worst path
        (the tool writes nominal delays); the link's are those the top was
-       built and signed off against
+       built and signed off against. The hand-off of release 1.0 predates
+       that shift: its top models are ``write_timing_model`` output without
+       it, and its link models are link-10's views before it, whose FF view
+       asks up to 18.8 ps less on 368 constraints than the link's derated
+       timing (``lane_data[28]`` falling hold 81.26 ps, against 90.73 ps).
+       A chip timed against those files must add the shift
    * - netlist
      - ``L.v``, ``L.pg.v`` (with supplies)
      - the sign-off run's netlists of the final database
