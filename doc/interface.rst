@@ -339,9 +339,10 @@ frame at 16 bits, 192 of a 194-cycle frame at 12 bits), and a slot map that
 gives a carrier more is outside this specification. Bank-busy marks take some of
 those grant slots, so a carrier with a credit limit of at least 4 is delivered
 without drops up to half a sample per cycle averaged over a frame (128 slots of
-a 16-bit frame, 97 of a 12-bit frame). At 491.52 Msps a carrier needs 0.49 samples per cycle. Between half a
-sample and one sample per cycle a carrier's staging queue can fill, and the
-words that do not fit are dropped and counted in ``DROPS``.
+a 16-bit frame, 97 of a 12-bit frame). At 491.52 Msps a carrier needs 0.49
+samples per cycle. Between half a sample and one sample per cycle a carrier's
+staging queue can fill, and the words that do not fit are dropped and counted
+in ``DROPS``.
 
 Staging
 -------
