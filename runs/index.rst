@@ -330,7 +330,7 @@ macros, taps or fill.
      - ``signoff_04.rst``
    * - top-19
      - top
-     - the same run, against link-13's views (scheduler's report order by runs): tree stage finished; global route did not converge (the clock nets alone needed two clock rules removed, the signals' incremental route ran over an hour); stopped at the session's end
+     - the same run, against link-13's views (scheduler's report order by runs): tree stage finished; global route did not converge (the clock nets alone needed two clock rules removed, the signals' incremental route ran 85 minutes) and the run was stopped; cause, the H-tree's M6 rows under the first strap pair with link-13's taller outline
      - -31.9 (after the tree, ``u_link0/scan_en``)
      - -47.8
      - -8.2 (after the tree)

@@ -90,46 +90,69 @@ output register of ``g_carbuf[3]``), from 3,368 hold misses and -50 ps on the
 carrier outputs before it.
 
 Global route did not converge. Its hook routes the clock nets alone first, and
-that pass, which took 18 s on top-16's database, needed extra iterations and
-two removed clock rules::
+that pass, which took seconds on top-16's database, needed extra iterations
+and two removed clock rules::
 
   [INFO GRT-0101] Running extra iterations to remove overflow.
   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_link_h_1_net
   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_link_h_0_net
 
 It then ended with no overflow, and the signal nets' incremental route,
-which took seconds on top-16's, was still running on one thread after more
-than an hour, with no output since ``clock first: 36007 signal nets routed
-around the clock routes``. The clean run is therefore not complete: the top
-has no routed database, no sign-off and none of the own checks.
+which took seconds on top-16's, was still running on one thread after 85
+minutes, with no output since ``clock first: 36007 signal nets routed around
+the clock routes``. The run was stopped there at 17:44. The top has no routed
+database, no sign-off and none of the own checks.
 
-Probes on copies of the tree-stage database, outside the run:
+Cause
+^^^^^
+
+Probes on copies of the tree-stage database, each a global route of three
+congestion iterations with congestion allowed, outside the run:
 
 .. list-table::
    :header-rows: 1
 
    * - probe
-     - result
-   * - the flow's single global route, without the hook (4 threads)
-     - the same rounds of extra iterations, and the clock rules of
-       ``clk_link_h_1_net`` and ``ring_clk_h_1_net`` removed; stopped after
-       12 minutes
-   * - three congestion iterations, congestion allowed
-     - overflow 336 (M6 213, M7 115), in 53 s. The report's cells lie in the
-       row just below the links' north edge (y 134.52 to 135.09 um), on the
-       link pin nets ``sched_push``, ``sched_bank_busy`` and
-       ``sched_grant_carrier``
-   * - the same with the link's obstructions 0.08 um lower (link-12's
-       outline edge)
-     - overflow 336, unchanged
-   * - the same with the routing grid's origin moved by 0.28 um
-     - overflow 336, unchanged
+     - overflow (M6, M7)
+     - time
+   * - as built
+     - 336 (213, 115)
+     - 53 s
+   * - routing grid's origin moved by 0.07, 0.28 or 0.35 um
+     - 336 (213, 115)
+     - 59 s
+   * - link obstructions 0.08 um lower at the north edge
+     - 336 (213, 115)
+     - 50 s
+   * - no double spacing on any of the 148 clock nets that have it
+     - 0
+     - 15 s
+   * - no double spacing on the 24 H-tree nets (``clk_link_h_*``,
+       ``ring_clk_h_*``) only
+     - 0
+     - 28 s
+   * - the four links 0.08 um lower (north edge at 135.08 um, as link-10's)
+     - 0
+     - 17 s
+   * - the four links 0.27 um lower (one row)
+     - 0
+     - 18 s
 
-So the link's 0.08 um larger outline is not shown to be the cause, and the
-cause is not found. The next step is to compare the strip between the link row
-and the carrier buffers (2,969 cells between y 133.5 and 141 um, 529 scan
-flops and 691 BUFx2 and BUFx3) and the tree's H-tree rows with top-18's, on a
-development build of top-18's commit against link-13's views.
+The flow's own global route without the hook showed the same rounds of extra
+iterations and removed clock rules. The H-tree's rows to the link clock pins
+run on M6, double spaced, between the links' north edge and the band's first
+M6 strap pair (136.449 um). Link-13 is 0.08 um taller than link-10, so its
+edge at 135.16 um leaves 1.29 um there, against 1.37 um, and the rows no
+longer fit. The obstructions alone are not the cause (the third probe).
+
+Fix
+^^^
+
+``flow/iqr_top/outline.py`` now lowers the link row a row at a time until
+1.35 um are left under the straps (commit ``eb5fd99``). For link-13 the row
+stands 5.13 um above the core edge, and the die is 547.452 by 206.280 um;
+link-10's outline is unchanged. A development build of the top with it
+against link-13's views, top-20, started at 17:44 (``runs/index.rst``).
 
 Not run
 -------

@@ -73,15 +73,15 @@ unless `signoff/pending` lists the miss.
 
 Open:
 
-- Top-19's global route does not converge (`runs/signoff_04.rst`). The clock
-  nets routed alone needed two clock rules removed, and the signals'
-  incremental route did not end in over an hour. Three congestion iterations
-  leave 336 overflows on M6 and M7; the report's cells lie just inside the
-  links' north edge, on the link pin nets of the scheduler. Lowering the
-  link's obstructions to link-12's outline edge and moving the routing grid
-  changed nothing; the cause is not found. Until it is, the top of the
-  current RTL has no routed database, no sign-off, no flat timing or clock
-  report, and the hand-off is not rebuilt from it.
+- Top-19's global route did not converge (`runs/signoff_04.rst`), and the
+  run was stopped there. Link-13 is 0.08 um taller than link-10, which left
+  the H-tree's double-spaced rows to the link clock pins 1.29 um of M6 under
+  the band's first strap pair, against 1.37 um, and they no longer fit: 336
+  overflows after three iterations, none with the links 0.08 or 0.27 um
+  lower. The outline now lowers the link row a row at a time until 1.35 um
+  are left (commit `eb5fd99`), which no full run has shown yet. Until one
+  does, the top of the current RTL has no routed database, no sign-off, no
+  flat timing or clock report, and the hand-off is not rebuilt from it.
 - The link's own clock tree misses the plan's budget (`signoff/pending`):
   213.7 to 235.3 ps with 21.6 ps of spread in link-13, against 180 to 230 ps
   and 20 ps (link-10 spread 22.2 ps).
