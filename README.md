@@ -26,8 +26,8 @@ column has no top figures.
 |---|---|---|---|
 | lane throughput (`bench_lane_gbps`) | at least 256 Gb/s | 256 (`test=workload`) | 256 (link-13's sign-off) |
 | marker to carrier valid (`bench_marker_latency_cycles`) | at most 24 cycles | 20 (`test=latency`) | 20 (link-13's sign-off) |
-| coverage, lines / branches | 90% each | link 99.2% / 99.2%, top 99.4% / 99.1% | link 99.25% / 99.25% (link-13); top 99.47% / 99.17% (`--only coverage` on `5d96eca`, development) |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | link 96.7% / 95%, top 100% / 95% | link 96.7% / 95% (link-13, full bench list); top 96.7% / 95% (`--only mutants` on `ec8942e`, development) |
+| coverage, lines / branches | 90% each | link 99.2% / 99.2%, top 99.4% / 99.1% | link 99.25% / 99.25% (link-13); top 99.40% / 98.70% (`--only coverage`, RTL and bench of `ec8942e`, development) |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | link 96.7% / 95%, top 100% / 95% | link 96.7% / 95% (link-13, full bench list); top 96.7% / 95% (`--only mutants`, RTL and bench of `ec8942e`, development) |
 | sign-off | SIGNOFF PASS | link PASS (28 checks), top PASS (29 checks); `--release`: link PASS (29), top PASS (30) | link PASS (28 checks; 29 with the full bench list); top not reached |
 | link setup / hold | met at SS, TT, FF | setup +8.3 ps (SS); hold +23.7 / +12.9 / +4.3 ps | setup +8.9 ps (SS); hold +26.1 (SS), +14.5 (TT), +6.6 ps (FF) |
 | top setup / hold (link as its views) | met at SS, TT, FF | setup +3.7 ps (SS); hold +19.9 / +10.2 / +3.3 ps | not reached (after the tree: setup -31.9 ps, hold -8.2 ps) |
