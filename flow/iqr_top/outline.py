@@ -15,17 +15,6 @@ TRACK = 0.048
 SITE = 0.054
 ROW = 0.27
 
-# The H-tree's rows to the link clock pins run on M6, double spaced, between the links' north
-# edge and the band's first M6 strap pair (flow/iqr_top/pdn.tcl: 0.288 um wide, 5.4 um pitch,
-# 0.513 um offset, centres from the core's south edge). Link-13's edge 0.08 um higher than
-# link-10's left 1.29 um there, and the global router could not fit them (336 overflows after
-# three iterations, none with the links 0.08 or 0.27 um lower). The link row goes down a row at
-# a time until 1.35 um are left (link-10 had 1.37).
-STRAP_PITCH = 5.4
-STRAP_OFFSET = 0.513
-STRAP_WIDTH = 0.288
-STRAP_CLEARANCE = 1.35
-
 
 def up(value, grid):
     return math.ceil(round(value / grid, 6)) * grid
@@ -43,21 +32,10 @@ with open(sys.argv[1]) as lef:
 # The link pitch stays on the M5 tracks, so every link's pins lie on top tracks.
 channel = up(width + CHANNEL_MIN, TRACK) - width
 core_width = up(4 * width + 3 * channel, SITE)
-def strap_clearance(south):
-    edge = south + height
-    centre = STRAP_OFFSET + math.ceil((edge + STRAP_WIDTH / 2 - STRAP_OFFSET) / STRAP_PITCH) * STRAP_PITCH
-    return centre - STRAP_WIDTH / 2 - edge
-
-
-south = SOUTH_STRIP
-while strap_clearance(south) < STRAP_CLEARANCE:
-    south = round(south - ROW, 6)
-    if south < SOUTH_STRIP - 3 * ROW:
-        sys.exit(f"outline: no link row position leaves {STRAP_CLEARANCE} um below the M6 straps")
-core_height = up(south + height + BAND, ROW)
+core_height = up(SOUTH_STRIP + height + BAND, ROW)
 core = (MARGIN_X, MARGIN_Y, MARGIN_X + core_width, MARGIN_Y + core_height)
 die = (0, 0, core[2] + MARGIN_X, core[3] + MARGIN_Y)
 print("DIE_AREA='%s' CORE_AREA='%s' IQR_LINK_CHANNEL=%.3f IQR_LINK_SOUTH=%.3f" % (
     " ".join("%.3f" % value for value in die),
     " ".join("%.3f" % value for value in core),
-    channel, south))
+    channel, SOUTH_STRIP))
