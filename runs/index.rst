@@ -330,11 +330,33 @@ macros, taps or fill.
      - ``signoff_04.rst``
    * - top-19
      - top
-     - the same run, against link-13's views (scheduler's report order by runs): tree stage finished; global route did not converge (the clock nets alone needed two clock rules removed, the signals' incremental route ran 85 minutes) and the run was stopped; cause, the H-tree's M6 rows under the first strap pair with link-13's taller outline
+     - the same run, against link-13's views (scheduler's report order by runs): tree stage finished; global route did not converge (the clock nets alone needed two clock rules removed, the signals' incremental route ran 85 minutes) and the run was stopped; the double-spaced clock nets do not fit near link-13's north edge, 0.08 um higher than link-10's
      - -31.9 (after the tree, ``u_link0/scan_en``)
      - -47.8
      - -8.2 (after the tree)
      - 336 after 3 congestion iterations (probe)
+     - not run
+     -
+     -
+     - ``signoff_04.rst``
+   * - top-20
+     - top
+     - development build of ``eb5fd99`` against link-13's views (link row one row lower, south strip 5.13 um), 10 flow threads: global route failed, ``GRT-0232`` on congestion along the south strip
+     -
+     -
+     -
+     - GRT-0232 (319 congested cells, y 5 to 10 um)
+     - not run
+     -
+     -
+     - ``signoff_04.rst``
+   * - top-21
+     - top
+     - development build of ``a24a820`` against link-13's views (the band's M6 straps 0.108 um higher), 10 flow threads: the clock nets routed alone lost seven clock rules; stopped in the signals' route
+     -
+     -
+     -
+     - not reached
      - not run
      -
      -

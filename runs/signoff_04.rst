@@ -139,20 +139,43 @@ congestion iterations with congestion allowed, outside the run:
      - 18 s
 
 The flow's own global route without the hook showed the same rounds of extra
-iterations and removed clock rules. The H-tree's rows to the link clock pins
-run on M6, double spaced, between the links' north edge and the band's first
-M6 strap pair (136.449 um). Link-13 is 0.08 um taller than link-10, so its
-edge at 135.16 um leaves 1.29 um there, against 1.37 um, and the rows no
-longer fit. The obstructions alone are not the cause (the third probe).
+iterations and removed clock rules. What no longer fits are the double-spaced
+clock nets (the trunk and the H-tree rows, which run on M6 and M7), near the
+links' north edge: link-13 is 0.08 um taller than link-10, so its edge stands
+at 135.16 um, against 135.08 um. Moving the routing grid's origin and trimming
+the link's obstructions left every figure exactly as before, which suggests
+that neither change reached the router, so those two probes neither confirm
+nor exclude a routing cell cut by the link's edge.
 
-Fix
-^^^
+Fixes tried
+^^^^^^^^^^^
 
-``flow/iqr_top/outline.py`` now lowers the link row a row at a time until
-1.35 um are left under the straps (commit ``eb5fd99``). For link-13 the row
-stands 5.13 um above the core edge, and the die is 547.452 by 206.280 um;
-link-10's outline is unchanged. A development build of the top with it
-against link-13's views, top-20, started at 17:44 (``runs/index.rst``).
+Two fixes were tried in development builds of the top against link-13's views,
+each from the floorplan with 10 flow threads, and neither closed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - change
+     - global route
+   * - top-20
+     - the link row one row lower (south strip 5.13 um, die 547.452 by
+       206.280 um)
+     - the clock nets alone in 25 s, one clock rule removed (a crossbar row
+       clock); the signals then failed with ``GRT-0232`` (routing congestion
+       too high), 319 congested cells along the south strip (y 5 to 10 um),
+       whose rows hold the lane port buffers and had lost one row
+   * - top-21
+     - the band's M6 straps 0.108 um higher (offset 0.621)
+     - the clock nets alone in 88 s with seven clock rules removed
+       (``clk_link_h_3``, ``ring_clk_h_0``, ``_1`` and ``_3``, two carrier
+       buffer FIFO clocks and a crossbar row clock)
+
+Both changes were taken back (commits ``acbe779`` and ``faf0908``). The next
+step is a link outline held at link-10's 128.6 um, or the H-tree rows' double
+spacing taken off where they meet the link pins, each judged at global route
+before a full run.
 
 Not run
 -------

@@ -74,14 +74,15 @@ unless `signoff/pending` lists the miss.
 Open:
 
 - Top-19's global route did not converge (`runs/signoff_04.rst`), and the
-  run was stopped there. Link-13 is 0.08 um taller than link-10, which left
-  the H-tree's double-spaced rows to the link clock pins 1.29 um of M6 under
-  the band's first strap pair, against 1.37 um, and they no longer fit: 336
-  overflows after three iterations, none with the links 0.08 or 0.27 um
-  lower. The outline now lowers the link row a row at a time until 1.35 um
-  are left (commit `eb5fd99`), which no full run has shown yet. Until one
-  does, the top of the current RTL has no routed database, no sign-off, no
-  flat timing or clock report, and the hand-off is not rebuilt from it.
+  run was stopped there. The double-spaced clock nets no longer fit near the
+  links' north edge, which link-13, 0.08 um taller than link-10, puts at
+  135.16 um: 336 overflows after three iterations on its tree-stage database,
+  none with the links 0.08 or 0.27 um lower or without the H-tree rows'
+  double spacing. A link row one row lower (top-20) overflowed the lane
+  buffers' south strip, and the band's M6 straps 0.108 um higher (top-21) made
+  the clock routes worse; both are taken back. Until a fix holds, the top of
+  the current RTL has no routed database, no sign-off, no flat timing or
+  clock report, and the hand-off is not rebuilt from it.
 - The link's own clock tree misses the plan's budget (`signoff/pending`):
   213.7 to 235.3 ps with 21.6 ps of spread in link-13, against 180 to 230 ps
   and 20 ps (link-10 spread 22.2 ps).
