@@ -361,3 +361,14 @@ macros, taps or fill.
      -
      -
      - ``signoff_04.rst``
+   * - top-22
+     - top
+     - development build of ``e45c4e2`` against link-13's views (the H-tree rows to the link pins single spaced), 10 flow threads: the clock nets routed alone in 32 s; stopped after 11 minutes in the signals' incremental route
+     -
+     -
+     -
+     - not reached
+     - not run
+     -
+     -
+     - ``signoff_04.rst``

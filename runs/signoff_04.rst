@@ -150,8 +150,8 @@ nor exclude a routing cell cut by the link's edge.
 Fixes tried
 ^^^^^^^^^^^
 
-Two fixes were tried in development builds of the top against link-13's views,
-each from the floorplan with 10 flow threads, and neither closed it:
+Three fixes were tried in development builds of the top against link-13's
+views, each with 10 flow threads, and none closed it:
 
 .. list-table::
    :header-rows: 1
@@ -171,11 +171,21 @@ each from the floorplan with 10 flow threads, and neither closed it:
      - the clock nets alone in 88 s with seven clock rules removed
        (``clk_link_h_3``, ``ring_clk_h_0``, ``_1`` and ``_3``, two carrier
        buffer FIFO clocks and a crossbar row clock)
+   * - top-22
+     - the 24 H-tree rows to the link pins single spaced (the same placement
+       as top-19)
+     - the clock nets alone in 32 s, three clock tree root nets' rules
+       removed; the signals' incremental route had not ended after 11
+       minutes and was stopped
 
-Both changes were taken back (commits ``acbe779`` and ``faf0908``). The next
-step is a link outline held at link-10's 128.6 um, or the H-tree rows' double
-spacing taken off where they meet the link pins, each judged at global route
-before a full run.
+All three changes were taken back (commits ``acbe779``, ``faf0908`` and
+``d652192``). Top-22 shows that the clock nets are not the whole story: with
+them routed cleanly, the hook's incremental route of the signals still does
+not end, while the probes' single global route of every net, with the H-tree
+rows single spaced, ended without overflow in 28 s. The next step is to judge,
+at global route, the flow's single route (without the clock-first hook) with
+the H-tree rows single spaced, and the hook's signal pass with a limit on its
+congestion iterations, before a full run.
 
 Not run
 -------

@@ -79,8 +79,10 @@ Open:
   135.16 um: 336 overflows after three iterations on its tree-stage database,
   none with the links 0.08 or 0.27 um lower or without the H-tree rows'
   double spacing. A link row one row lower (top-20) overflowed the lane
-  buffers' south strip, and the band's M6 straps 0.108 um higher (top-21) made
-  the clock routes worse; both are taken back. Until a fix holds, the top of
+  buffers' south strip, the band's M6 straps 0.108 um higher (top-21) made the
+  clock routes worse, and with the H-tree rows single spaced (top-22) the
+  clock nets routed cleanly but the global route hook's incremental route of
+  the signals still did not end; all three are taken back. Until a fix holds, the top of
   the current RTL has no routed database, no sign-off, no flat timing or
   clock report, and the hand-off is not rebuilt from it.
 - The link's own clock tree misses the plan's budget (`signoff/pending`):
