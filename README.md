@@ -20,7 +20,7 @@ steps done by hand that the record gives; the top was signed off at commit
 of the current RTL, commit `0d88944` (`runs/signoff_04.rst`), signed off the
 link (link-13, SIGNOFF PASS) and stopped in the top's global route (top-19),
 so **the top of the current RTL is not signed off**, and the table's right
-column has no top figures.
+column has no top sign-off figures.
 
 | target | limit | release 1.0 (link-10, top-15) | current RTL (link-13, top-19) |
 |---|---|---|---|
