@@ -107,8 +107,13 @@ export MAX_ROUTING_LAYER = M7
 # M5 the H-tree's east branches took longer detours than the west ones and clocked u_link2 and
 # u_link3 15.8 ps later.
 export MIN_CLK_ROUTING_LAYER = M6
-# The clock's nets are routed first and the signals around them (pre_global_route.tcl).
-export PRE_GLOBAL_ROUTE_TCL = $(IQR_TOP_SCRIPTS)/pre_global_route.tcl
+# One global route over every net, as the flow has it. The router takes the clock nets first
+# within that call (GRT-0019: 1,095 clock nets), and on top-22's tree-stage database, with the
+# H-tree rows to the link pins single spaced, it ended without overflow in 16.6 minutes, every
+# hand-built clock net within 6% of its half perimeter (runs/top_route_06.rst). The earlier
+# hook that routed the clock nets alone and then the signals incrementally around them
+# (runs/clock_route_01.rst) did not end on link-13's outline: that incremental route of 36,007
+# nets ran 85 minutes on top-19 and over 11 on top-22.
 export PRE_FINAL_REPORT_TCL = $(IQR_TOP_SCRIPTS)/pre_final_report.tcl
 
 # Stream: the links' layout once the link is routed; until then their cells stay empty.

@@ -283,14 +283,16 @@ puts [format "clock tree: %d delay buffers on the trunk, mean register %.1f ps f
   $count $error]
 detailed_placement
 
-# Double spacing on the trunks and the H-trees. Double width on M4 and M5 left 55 Rect Only
+# Double spacing on the trunks and the top's H-tree. Double width on M4 and M5 left 55 Rect Only
 # markers that the router could not clear, and on M6 and M7, where these nets now run, it broke
 # the deck's M6.W.3 and M7.W.3 (no width an even multiple of the minimum; top-14, 48 markers).
+# The H-tree rows to the link clock pins keep the default rule: along link-13's north edge,
+# 0.08 um higher than link-10's, the global router could not fit them double spaced (top-19).
 create_ndr -name iqr_clock_trunk -spacing *2
 assign_ndr -ndr iqr_clock_trunk -net clk
 foreach buffer $clock_tree::buffers {
   set name [[[$buffer findITerm Y] getNet] getName]
-  if {[regexp {^(clk_(trunk|link_h|top_h)|ring_clk_)} $name]} {
+  if {[regexp {^(clk_(trunk|top_h)|ring_clk_trunk)} $name]} {
     assign_ndr -ndr iqr_clock_trunk -net $name
   }
 }
