@@ -372,3 +372,14 @@ macros, taps or fill.
      -
      -
      - ``signoff_04.rst``
+   * - top-23
+     - top
+     - probe on top-22's tree-stage database: the flow's first global route as one call over every net, without the clock-first hook, 6 threads, no repair: no overflow in 16.6 minutes (three tree-builder root rules removed), hand-built clock nets within 6% of their half perimeter, link pins 210.6 to 212.4 ps; on top-19's database (rows double spaced) the same call removed the rules of two H-tree rows and was stopped in its iterations
+     - -14.4 (global route, before repair, ``car_ready``)
+     - -846
+     - -4.9 (global route, before repair)
+     - 0
+     - not run
+     -
+     -
+     - ``top_route_06.rst``
