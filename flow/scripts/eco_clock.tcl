@@ -13,6 +13,11 @@
 # - The top's earliest groups. Registers whose early arrival lies more than IQR_ECO_CLOCK_WINDOW
 #   before the top's latest late arrival get their group's first padding buffer in RVT, which at
 #   SS is about 6 ps slower than LVT (top-16: g_carbuf[7]'s FIFO entry gates, 344.7 ps early).
+#   A swap that makes the top's latest late arrival later is taken back: one group can hold both
+#   early registers and the latest ones (top-24: clk_column_2_registers held early registers and
+#   the core reset synchronizer, whose clock pins see 121 ps of slew; three RVT buffers moved
+#   that synchronizer from under 432 to 455.9 ps and the estimated block skew from 97.8 to
+#   111.5 ps).
 # - The carrier output stages. car_ready's budget counts from the block's mean register, and its
 #   paths into the output registers missed setup at SS (top-16: -13.5 ps after the swaps). While
 #   an output stage has an endpoint below zero at SS, its padding chain takes one more RVT
@@ -214,6 +219,7 @@ puts [format "eco clock: top sinks %.1f ps latest late, %.1f ps earliest early, 
 # The groups' padding chains are named clk_pad_GROUP_0 onwards. A chain's first buffer that is
 # not yet RVT goes to RVT, once a round, for every chain above a register that is early.
 set pad_swaps 0
+set held {}
 for {set round 1} {$round <= 3} {incr round} {
   lassign [top_extremes] latest earliest
   set floor [expr {$latest - $window}]
@@ -231,20 +237,34 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   set changed 0
+  set kept 0
   foreach chain [dict keys $chains] {
+    if {[dict exists $held $chain]} {
+      continue
+    }
     for {set index 0} {[set cell [$block findInst ${chain}_$index]] ne "NULL"} {incr index} {
       set master [[$cell getMaster] getName]
       if {[string match *_L $master]} {
+        set before [lindex [top_extremes] 0]
         swap $cell [regsub {_L$} $master _R]
-        incr changed
+        set after [lindex [top_extremes] 0]
+        if {$after > $before + 0.1} {
+          swap $cell $master
+          dict set held $chain 1
+          incr kept
+          puts [format "eco clock: %s kept LVT, the top's latest late arrival would move %.1f -> %.1f ps" \
+            [$cell getName] $before $after]
+        } else {
+          incr changed
+        }
         break
       }
     }
   }
   incr pad_swaps $changed
   lassign [top_extremes] latest earliest
-  puts [format "eco clock: padding round %d, %d chains below %.1f ps, %d buffers to RVT; top sinks %.1f to %.1f ps" \
-    $round [dict size $chains] $floor $changed $earliest $latest]
+  puts [format "eco clock: padding round %d, %d chains below %.1f ps, %d buffers to RVT, %d kept; top sinks %.1f to %.1f ps" \
+    $round [dict size $chains] $floor $changed $kept $earliest $latest]
   if {!$changed} {
     break
   }
