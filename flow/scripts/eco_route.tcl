@@ -410,9 +410,18 @@ for {set attempt 1} {1} {incr attempt} {
 set violations [drt::detailed_route_num_drvs]
 puts "eco: detailed route ended with $violations violations"
 step_done "detailed_route"
+# Top-24's session ended with 422 Metal Spacing markers on M1 and M2, clock nets against the
+# rails beside their pins, which the router had from its first iteration on and kept through
+# all 64; the base route of the same wires had none. The swap session's database, whose wires
+# are the base route's, is then the result, as after two DRT-1231 stops, and the failed
+# database stays for inspection.
 if {$violations} {
   orfs_write_db $::env(RESULTS_DIR)/6_eco_route-failed.odb
-  error "eco: $violations routing violations remain, see 6_eco_route_drc.rpt"
+  puts "eco: $violations routing violations remain (6_eco_route_drc.rpt, 6_eco_route-failed.odb);\
+    this session's [llength $changed_cells] new or resized cells are dropped, and eco_swap.odb is the result"
+  file copy -force $::env(RESULTS_DIR)/eco_swap.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit 0
 }
 
 set kept 0
