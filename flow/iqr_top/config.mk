@@ -93,6 +93,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export IQR_CLOCK_TRUNK_STAGES = 3
 export IQR_LINK_INSERTION ?= 205
 export IQR_OUTPUT_OFFSET = 15
+# Registers farther than this from their clock buffer, in um, get a repeater (post_cts.tcl)
+export IQR_CLOCK_FAR = 80
 # The planned mean sink at SS, from which the SDC's PHY and DFE offsets count, and what the tree
 # stage's estimate reads above global routing
 export IQR_BLOCK_MEAN = 410

@@ -57,6 +57,66 @@ foreach pin $::iqr_sram_clock_pins {
   puts "clock tree: $sram beside [$nearest getName], fed from [$source getName]"
 }
 
+# Far sinks
+# The builder clusters sinks by location, but a leaf net can keep a register far from the rest:
+# top-24's core reset synchronizer sat 95 um from its leaf buffer, and its clock pins read 99.9 ps
+# of slew at TT in sign-off (limit 60), the only two pins over; the next farthest sinks, 50 to
+# 74 um out, stayed within it. Registers more than IQR_CLOCK_FAR um (Manhattan) from the buffer
+# that drives their clock get a repeater halfway, which drives them alone.
+set far_limit [expr {$::env(IQR_CLOCK_FAR) * $dbu}]
+set repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [$inst findITerm QN] eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {($driver_x + $sum_x / double([llength $far])) / 2}]
+  set y [expr {($driver_y + $sum_y / double([llength $far])) / 2}]
+  set name clk_far_$repeaters
+  incr repeaters
+  foreach iterm $far {
+    $iterm disconnect
+  }
+  set output [clock_tree::buffer $name $clock_tree::tree_master $x $y $net]
+  foreach iterm $far {
+    $iterm connect $output
+  }
+  puts [format "clock tree: %s at (%.1f, %.1f) um drives %d registers of %s: %s" $name \
+    [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $far] [$net getName] \
+    [join [lmap iterm $far {[$iterm getInst] getName}] {, }]]
+}
+puts "clock tree: $repeaters repeaters for registers more than $::env(IQR_CLOCK_FAR) um from their clock buffer"
+
 # ring_clk
 # The links' ring_clk pins get an H-tree of their own straight from the port, 4 um south of the
 # clk trees, which clocks them no later than the top's ring registers, so that every ring
