@@ -383,3 +383,14 @@ macros, taps or fill.
      -
      -
      - ``top_route_06.rst``
+   * - top-24
+     - top
+     - make signoff of ``6acdff5`` on the clean checkout's build (link-13 again, top from synthesis), ECO stage again at ``50d3160`` (padding kept from the latest sinks) and ``c272448`` (route session's 422 markers: the swap session's database kept): finished, sign-off FAIL on ``clocks`` (two reset synchronizer clock pins at 99.9 ps of slew, TT)
+     - +0.9 (sign-off, func SS)
+     -
+     - +17.8 (SS), +2.2 (FF) (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 36,202
+     - 4,994
+     - ``signoff_05.rst``

@@ -16,32 +16,43 @@ credit limits and link settings.
 signoff` from a clean checkout of commit `778181f` (`runs/signoff_01.rst`),
 built link-10 and top-15 and gave SIGNOFF PASS at both levels, with the two
 steps done by hand that the record gives; the top was signed off at commit
-`ce45984`. The RTL has changed since (Status, below). A clean `make signoff`
-of the current RTL, commit `0d88944` (`runs/signoff_04.rst`), signed off the
-link (link-13, SIGNOFF PASS) and stopped in the top's global route (top-19),
-so **the top of the current RTL is not signed off**, and the table's right
-column has no top sign-off figures.
+`ce45984`. The RTL has changed since (Status, below). For the current RTL,
+the link is signed off (link-13, SIGNOFF PASS), and the top is routed and
+signed off except for one check: top-24 (`runs/signoff_05.rst`) gave
+**SIGNOFF FAIL on `clocks` alone**, two clock pins of the core reset
+synchronizer at 99.9 ps of slew at TT against 60. Top-25, with a repeater for
+those pins (`f0d466b`), is the next run. So **the top of the current RTL is
+not signed off** and the hand-off is not rebuilt from it.
 
-| target | limit | release 1.0 (link-10, top-15) | current RTL (link-13, top-19) |
+Top-24 is the clean checkout's build of `runs/signoff_04.rst` carried on:
+fast-forwarded to `6acdff5`, the top's build emptied, `make signoff` again
+(link-13 signed off again, the top from synthesis), then its ECO stage run
+again at `50d3160` and `c272448`, the last step of which was done by hand
+(`runs/signoff_05.rst`). It is not one uninterrupted `make signoff`.
+
+| target | limit | release 1.0 (link-10, top-15) | current RTL (link-13, top-24) |
 |---|---|---|---|
-| lane throughput (`bench_lane_gbps`) | at least 256 Gb/s | 256 (`test=workload`) | 256 (link-13's sign-off) |
-| marker to carrier valid (`bench_marker_latency_cycles`) | at most 24 cycles | 20 (`test=latency`) | 20 (link-13's sign-off) |
-| coverage, lines / branches | 90% each | link 99.2% / 99.2%, top 99.4% / 99.1% | link 99.25% / 99.25% (link-13); top 99.40% / 98.70% (`--only coverage`, RTL and bench of `ec8942e`, development) |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | link 96.7% / 95%, top 100% / 95% | link 96.7% / 95% (link-13, full bench list); top 96.7% / 95% (`--only mutants`, RTL and bench of `ec8942e`, development) |
-| sign-off | SIGNOFF PASS | link PASS (28 checks), top PASS (29 checks); `--release`: link PASS (29), top PASS (30) | link PASS (28 checks; 29 with the full bench list); top not reached |
+| lane throughput (`bench_lane_gbps`) | at least 256 Gb/s | 256 (`test=workload`) | 256 (both sign-offs) |
+| marker to carrier valid (`bench_marker_latency_cycles`) | at most 24 cycles | 20 (`test=latency`) | 20 (both sign-offs) |
+| coverage, lines / branches | 90% each | link 99.2% / 99.2%, top 99.4% / 99.1% | link 99.25% / 99.25% (link-13); top: pass in top-24's sign-off; 99.40% / 98.70% (`--only coverage`, RTL and bench of `ec8942e`, development) |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | link 96.7% / 95%, top 100% / 95% | link 96.7% / 95% (link-13); top: pass in top-24's sign-off; 96.7% / 95% (`--only mutants`, `ec8942e`, development) |
+| sign-off | SIGNOFF PASS | link PASS (28 checks), top PASS (29 checks); `--release`: link PASS (29), top PASS (30) | link PASS (28 checks); top-24 FAIL: 28 passed, `clocks` failed |
 | link setup / hold | met at SS, TT, FF | setup +8.3 ps (SS); hold +23.7 / +12.9 / +4.3 ps | setup +8.9 ps (SS); hold +26.1 (SS), +14.5 (TT), +6.6 ps (FF) |
-| top setup / hold (link as its views) | met at SS, TT, FF | setup +3.7 ps (SS); hold +19.9 / +10.2 / +3.3 ps | not reached (after the tree: setup -31.9 ps, hold -8.2 ps) |
-| flat setup / hold, both levels' SPEF | met at SS and FF, both modes | setup +3.7 ps; hold -1.5 ps (FF) on `lane_data` into `u_link1` | not run |
-| insertion delay, any sink | at most 595 ps (flat, SS, 5% derate) | 453.9 ps | not run |
-| skew over the block | at most 100 ps (flat, SS, derate) | 101.8 ps (missed) | not run |
+| top setup / hold (link as its views) | met at SS, TT, FF | setup +3.7 ps (SS); hold +19.9 / +10.2 / +3.3 ps | setup +0.9 ps (SS); hold +17.8 / +9.5 / +2.2 ps (top-24) |
+| clock slew at the top's sinks | at most 60 ps (sign-off's `clocks`) | met | 99.9 ps at two pins at TT (top-24, missed) |
+| flat setup / hold, both levels' SPEF | met at SS and FF, both modes | setup +3.7 ps; hold -1.5 ps (FF) on `lane_data` into `u_link1` | setup +0.9 ps; hold +2.8 ps (FF, `lane_data` into `u_link1`) (top-24, `runs/flat_timing_excerpt_top24.txt`) |
+| insertion delay, any sink | at most 595 ps (flat, SS, 5% derate) | 453.9 ps | 433.5 ps (top-24, `runs/clock_report_top24.txt`) |
+| skew over the block | at most 100 ps (flat, SS, derate) | 101.8 ps (missed) | 94.5 ps (top-24, met) |
 | link clock tree, own sinks | 180 to 230 ps, spread 20 ps (plan) | 206.7 to 228.9 ps, spread 22.2 (missed) | 213.7 to 235.3 ps, spread 21.6 (missed, `signoff/pending`) |
-| hold buffers | under 10% of cell area, per level and in all | link 6.42%, top 6.18%, all 6.38% | link 6.6% (flow's figure); top not reached |
-| SLVT share | at most 28% of cells | link 25.19%, top 21.99%, all 24.67% | link 24.2% (flow's figure); top not reached |
-| link outline | 16,150 to 16,850 um2, 54% placed | 16,536 um2, 128.6 by 128.6 um | 16,558.5 um2, 128.68 by 128.68 um |
-| top outline, channels | at most 114,500 um2, channels at most 12 um | 112,998 um2, 10.0 um | 113,076 um2, 10.04 um (floorplan) |
-| IR drop | link 1.0%, top 2.0% | link 0.56%, top 1.71% | link 0.60%; top not reached |
-| DRC, LVS, routing | clean | both levels clean | link clean; top not reached |
-| scan shift, four-state | every chain shifts, no unknown control output | pass on both final netlists | not run |
+| hold buffers | under 10% of cell area, per level and in all | link 6.42%, top 6.18%, all 6.38% | link 6.64%, top 5.41%, all 6.43% (top-24) |
+| SLVT share | at most 28% of cells | link 25.19%, top 21.99%, all 24.67% | link 24.19%, top 23.86%, all 24.13% (top-24) |
+| link outline | 16,150 to 16,850 um2, 54% placed | 16,536 um2, 128.6 by 128.6 um | 16,558.5 um2, 128.68 by 128.68 um, 53.83% placed |
+| top outline, channels | at most 114,500 um2, channels at most 12 um | 112,998 um2, 10.0 um | 113,076 um2, 10.04 um |
+| IR drop | link 1.0%, top 2.0% | link 0.56%, top 1.71% | link 0.60%, top 1.71% (top-24) |
+| DRC, LVS, routing | clean | both levels clean | both levels clean (top-24) |
+| scan shift, four-state | every chain shifts, no unknown control output | pass on both final netlists | not run on top-24 |
+
+<img src="runs/top24_routed.png" width="640" alt="Routed top, run top-24: the four links along the south edge, the carrier buffer pairs along the north edge">
 
 ## Status
 
@@ -71,20 +82,29 @@ models check the report order, the move and the move back
 spread, and `make signoff` now fails at its end when the link misses it
 unless `signoff/pending` lists the miss.
 
+Flow changes for the current RTL's top, each judged on a run:
+
+- `6acdff5`: one global route over every net, without the clock-first hook,
+  and the H-tree rows to the link pins single spaced: no overflow (top-23
+  probe, `runs/top_route_06.rst`; top-24).
+- `50d3160`: the ECO clock session takes back a padding swap that makes the
+  top's latest sink later (estimated block skew 111.5 -> 94.5 ps; top-24's
+  flat clock report 94.5 ps).
+- `c272448`: an ECO route session that ends with routing violations keeps the
+  swap session's database, as two DRT-1231 stops already did.
+- `f0d466b`: registers more than 80 um from their clock buffer get a repeater
+  halfway (top-24's two slew misses); not yet through sign-off.
+
 Open:
 
-- Top-19's global route did not converge (`runs/signoff_04.rst`), and the
-  run was stopped there. The double-spaced clock nets no longer fit near the
-  links' north edge, which link-13, 0.08 um taller than link-10, puts at
-  135.16 um: 336 overflows after three iterations on its tree-stage database,
-  none with the links 0.08 or 0.27 um lower or without the H-tree rows'
-  double spacing. A link row one row lower (top-20) overflowed the lane
-  buffers' south strip, the band's M6 straps 0.108 um higher (top-21) made the
-  clock routes worse, and with the H-tree rows single spaced (top-22) the
-  clock nets routed cleanly but the global route hook's incremental route of
-  the signals still did not end; all three are taken back. Until a fix holds, the top of
-  the current RTL has no routed database, no sign-off, no flat timing or
-  clock report, and the hand-off is not rebuilt from it.
+- Top-24 misses sign-off's clock slew at two pins (above). Top-25 carries the
+  repeater; until it passes, the top of the current RTL has no sign-off, the
+  own checks' four-state and scan shift runs were not run on it, and the
+  hand-off is not rebuilt from it.
+- The ECO route session ended with 422 Metal Spacing markers (clock nets
+  against the rails on M1 and M2) that it had from its first iteration, where
+  the base route of the same wires had none; the cause is not found, and the
+  session now keeps the swap session's database.
 - The link's own clock tree misses the plan's budget (`signoff/pending`):
   213.7 to 235.3 ps with 21.6 ps of spread in link-13, against 180 to 230 ps
   and 20 ps (link-10 spread 22.2 ps).
@@ -104,10 +124,15 @@ them out of ORFS's memory size check. The top's insertion target takes 7 ps off
 the link's measured insertion, a figure drawn from one run (top-12), and the
 ECO's clock session adds 1 ps to the link's latest sink, from link-10 alone.
 The ECO's route session reroutes every tile of the level even for a few new
-cells, and can stop on DRT-1231 on untouched pins, after which it keeps the
-swap session's database. The padding balances the groups at SS only, and the
+cells (43 minutes on top-24), and can stop on DRT-1231 on untouched pins or
+end with violations, after which it keeps the swap session's database; the
+setup margin that it would add is then missing (top-24's sign-off: +0.9 ps
+at SS). The padding balances the groups at SS only, and the
 flow repairs slew at SS, so a net just under the limit there can break it at
-FF (top-18). The bench's twelve runs take 30 to 45 s together depending on the
+FF (top-18). The repeater rule for far clock sinks is a distance, 80 um, set
+between top-24's failing sinks (95 um) and its farthest passing ones (74 um).
+The project's own target check reads no clock slew limit from the SDC, so
+only sign-off's `clocks` check catches clock slew. The bench's twelve runs take 30 to 45 s together depending on the
 machine's load, around the sign-off command's 40 s guidance.
 
 ## Release 1.0
