@@ -394,3 +394,14 @@ macros, taps or fill.
      - 36,202
      - 4,994
      - ``signoff_05.rst``
+   * - top-25
+     - top
+     - development checkout of ``f0d466b`` from top-24's placement and link-13 (far-sink repeater): finished, ECO clock and swap sessions, route session stopped on top-24's course and its fallback done by hand, sign-off FAIL on ``slack`` (``car_ready[7]``), ``clocks`` passed
+     - -6.3 (sign-off, func SS, ``car_ready``)
+     -
+     - +14.9 (SS), +2.4 (FF) (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 36,224
+     - 4,996
+     - ``signoff_05.rst``

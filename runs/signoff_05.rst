@@ -100,3 +100,91 @@ registers at 410.7 to 412.1, 137.7 to 138.2 um). The next farthest clock
 sinks on the tree-stage database lie 50 to 74 um from their buffers, and
 passed. ``f0d466b`` gives registers more than 80 um from their clock buffer
 a repeater halfway (top-25).
+
+The route session's markers
+---------------------------
+
+Both databases written out as DEF (``write_def``) and compared on one marked
+net, ``clk_column_3_registers_net`` (rule ``CTS_NDR_54``): in the swap
+session's database, the base route's, the M1 and M2 segments at the register
+pins are ``TAPER``, so the rule's double spacing gives way at the pins; in the
+failed session's database the same pin's M2 segment has no ``TAPER``, and its
+M1 and M2 shapes stand at the rule's spacing from the rails, which the cell
+row does not leave. Why the session's route does not taper there is not
+found. Layer use over all nets is the same in both (M1 109,626 and 109,629
+segments, M2 373,087 and 373,011, M6 5,463 and 5,352).
+
+Top-25: the repeater
+--------------------
+
+A development checkout of ``f0d466b`` (``/work/dev25``, its own ``build/``)
+took copies of top-24's build up to placement and link-13's databases, views
+and sign-off folder (the copies' digests equal the originals', and the
+sources' dates were set back so that the flow reran nothing before the tree),
+and ran ``make top-after-link-run`` and ``make signoff-top-run`` from the
+tree stage: 10 flow threads, 8 for sign-off, beside top-24's own checks.
+
+- Tree: ``clock tree: clk_far_0 at (366.3, 140.4) um drives 2 registers of
+  clknet_4_6_0_clk_column_2_registers_net: u_reset_sync_core/stage$_DFF_PN0_,
+  u_reset_sync_core/reset_n$_DFF_PN0_``, no other repeater. 5 min 49 s.
+- Global route: no overflow, the same three root rules removed; 17 min 46 s
+  for the stage. Detailed route: no violation, 34 min 42 s.
+- ECO clock session: link pins 8.0 -> 3.5 ps apart; the two synchronizer
+  registers behind the repeater are now the top's latest sinks, 441.3 ps
+  (the next, carrier 3's output registers, 434.4 ps), so the block's
+  estimated skew is 103.9 ps (goal 96) and the output stages got no RVT
+  buffer: ``clk_pad_clk_column_3_outputs_0 kept LVT, skew would be 103.9 ps,
+  setup -19.60 -> -12.96 ps``. 44 padding buffers went to RVT, one chain
+  (``clk_pad_clk_column_2_registers``) was held.
+- Swap session: 135 swaps; 72 setup misses at SS before (worst -21.02 ps),
+  3 after: -3.56 ps at ``g_carbuf[7].u_carbuf/car_data[26]``, -1.48 ps at
+  ``car_data[25]`` and ``car_data[46]``; hold met at both corners.
+- Route session: 35 new or resized cells; its detailed route read 571
+  markers after the first iteration and 435 after the second, then stopped
+  on DRT-1231 at the same pin as top-24's (``u_xbar/g_switch[6].word[18]``
+  ``SE``) and started again. That is top-24's course, which ended in the
+  fallback after 64 iterations, so the session was stopped there and the
+  fallback that ``c272448`` scripts was done by hand (``eco_swap.odb`` to
+  ``6_1_fill.odb``), then ``do-6_report do-gds`` and the sign-off.
+
+Top-25: sign-off
+----------------
+
+``signoff run signoff/iqr_top.toml --record`` in the development checkout at
+``f0d466b``: SIGNOFF FAIL, 28 passed; failed: ``slack``::
+
+  fail setup/func/SS: -0.00631 ns (at least 0), car_ready[7] to g_carbuf[7].u_carbuf/car_data[26]$_DFFE_PP_/D; 10 of 11814 endpoints miss, by 0.02416 ns in all
+
+``clocks`` passed (worst clock slew 48.2 ps against 60).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-25 (sign-off)
+   * - setup SS / TT / FF (func)
+     - -6.3 / +64.6 / +102.0 ps
+   * - hold SS / TT / FF (both modes)
+     - +14.9 / +8.5 / +2.4 ps
+   * - clock latency, skew (sign-off's own figures, top only); clock slew
+     - 386.6 ps, 49.4 ps; 48.2 ps
+   * - DRC, LVS, routing, IR, gatesim, mutants, bench, coverage, levels
+     - pass; IR 1.71% (12.0 mV)
+   * - cells, cell area, power
+     - 36,224 placed, 4,996.3 um2, 168.7 mW
+
+The miss is the margin that the route session would have added (its 35 cells)
+and the output stage's delay buffer that the clock session held back for the
+skew estimate. The project's own checks were not run on top-25.
+
+Pin access in the route session (probe)
+---------------------------------------
+
+The flow's global route stage runs ``pin_access`` before routing; the route
+session did not, and left the access points of the base route, while cells
+had moved, been resized or been added. A copy of the session with
+``pin_access`` (default arguments, 151 s) after the edits and ahead of the
+incremental global route, run on top-25's ECO inputs in a scratch folder (6
+threads): the router's first iteration read 11,473 markers, as a fresh route
+does (the base route read 11,712 and ended with none), against 571 without
+it. Whether that route ends clean was not known when this record was written.

@@ -18,11 +18,13 @@ built link-10 and top-15 and gave SIGNOFF PASS at both levels, with the two
 steps done by hand that the record gives; the top was signed off at commit
 `ce45984`. The RTL has changed since (Status, below). For the current RTL,
 the link is signed off (link-13, SIGNOFF PASS), and the top is routed and
-signed off except for one check: top-24 (`runs/signoff_05.rst`) gave
-**SIGNOFF FAIL on `clocks` alone**, two clock pins of the core reset
-synchronizer at 99.9 ps of slew at TT against 60. Top-25, with a repeater for
-those pins (`f0d466b`), is the next run. So **the top of the current RTL is
-not signed off** and the hand-off is not rebuilt from it.
+signed off except for one check in each of two runs (`runs/signoff_05.rst`):
+top-24 gave **SIGNOFF FAIL on `clocks` alone**, two clock pins of the core
+reset synchronizer at 99.9 ps of slew at TT against 60; top-25, with a
+repeater for those pins (`f0d466b`), passed `clocks` and gave **SIGNOFF FAIL
+on `slack` alone**, -6.3 ps of setup at SS from `car_ready[7]` into carrier
+buffer 7's output registers. So **the top of the current RTL is not signed
+off** and the hand-off is not rebuilt from it.
 
 Top-24 is the clean checkout's build of `runs/signoff_04.rst` carried on:
 fast-forwarded to `6acdff5`, the top's build emptied, `make signoff` again
@@ -30,16 +32,16 @@ fast-forwarded to `6acdff5`, the top's build emptied, `make signoff` again
 again at `50d3160` and `c272448`, the last step of which was done by hand
 (`runs/signoff_05.rst`). It is not one uninterrupted `make signoff`.
 
-| target | limit | release 1.0 (link-10, top-15) | current RTL (link-13, top-24) |
+| target | limit | release 1.0 (link-10, top-15) | current RTL (link-13, top-24; top-25 where named) |
 |---|---|---|---|
 | lane throughput (`bench_lane_gbps`) | at least 256 Gb/s | 256 (`test=workload`) | 256 (both sign-offs) |
 | marker to carrier valid (`bench_marker_latency_cycles`) | at most 24 cycles | 20 (`test=latency`) | 20 (both sign-offs) |
 | coverage, lines / branches | 90% each | link 99.2% / 99.2%, top 99.4% / 99.1% | link 99.25% / 99.25% (link-13); top: pass in top-24's sign-off; 99.40% / 98.70% (`--only coverage`, RTL and bench of `ec8942e`, development) |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | link 96.7% / 95%, top 100% / 95% | link 96.7% / 95% (link-13); top: pass in top-24's sign-off; 96.7% / 95% (`--only mutants`, `ec8942e`, development) |
-| sign-off | SIGNOFF PASS | link PASS (28 checks), top PASS (29 checks); `--release`: link PASS (29), top PASS (30) | link PASS (28 checks); top-24 FAIL: 28 passed, `clocks` failed |
+| sign-off | SIGNOFF PASS | link PASS (28 checks), top PASS (29 checks); `--release`: link PASS (29), top PASS (30) | link PASS (28 checks); top-24 FAIL: 28 passed, `clocks` failed; top-25 FAIL: 28 passed, `slack` failed |
 | link setup / hold | met at SS, TT, FF | setup +8.3 ps (SS); hold +23.7 / +12.9 / +4.3 ps | setup +8.9 ps (SS); hold +26.1 (SS), +14.5 (TT), +6.6 ps (FF) |
-| top setup / hold (link as its views) | met at SS, TT, FF | setup +3.7 ps (SS); hold +19.9 / +10.2 / +3.3 ps | setup +0.9 ps (SS); hold +17.8 / +9.5 / +2.2 ps (top-24) |
-| clock slew at the top's sinks | at most 60 ps (sign-off's `clocks`) | met | 99.9 ps at two pins at TT (top-24, missed) |
+| top setup / hold (link as its views) | met at SS, TT, FF | setup +3.7 ps (SS); hold +19.9 / +10.2 / +3.3 ps | top-24: setup +0.9 ps (SS), hold +17.8 / +9.5 / +2.2 ps; top-25: setup -6.3 ps (SS, missed), hold +14.9 / +8.5 / +2.4 ps |
+| clock slew at the top's sinks | at most 60 ps (sign-off's `clocks`) | met | top-24: 99.9 ps at two pins at TT (missed); top-25: 48.2 ps (met) |
 | flat setup / hold, both levels' SPEF | met at SS and FF, both modes | setup +3.7 ps; hold -1.5 ps (FF) on `lane_data` into `u_link1` | setup +0.9 ps; hold +2.8 ps (FF, `lane_data` into `u_link1`) (top-24, `runs/flat_timing_excerpt_top24.txt`) |
 | insertion delay, any sink | at most 595 ps (flat, SS, 5% derate) | 453.9 ps | 433.5 ps (top-24, `runs/clock_report_top24.txt`) |
 | skew over the block | at most 100 ps (flat, SS, derate) | 101.8 ps (missed) | 94.5 ps (top-24, met) |
@@ -93,18 +95,34 @@ Flow changes for the current RTL's top, each judged on a run:
 - `c272448`: an ECO route session that ends with routing violations keeps the
   swap session's database, as two DRT-1231 stops already did.
 - `f0d466b`: registers more than 80 um from their clock buffer get a repeater
-  halfway (top-24's two slew misses); not yet through sign-off.
+  halfway (top-24's two slew misses); top-25's sign-off passed `clocks`, but
+  the two registers behind the repeater became the top's latest sinks
+  (441.3 ps against 434.4 ps next), which raised the ECO clock session's skew
+  estimate to 103.9 ps and kept the output stages' delay buffers out.
 
 Open:
 
-- Top-24 misses sign-off's clock slew at two pins (above). Top-25 carries the
-  repeater; until it passes, the top of the current RTL has no sign-off, the
-  own checks' four-state and scan shift runs were not run on it, and the
-  hand-off is not rebuilt from it.
-- The ECO route session ended with 422 Metal Spacing markers (clock nets
-  against the rails on M1 and M2) that it had from its first iteration, where
-  the base route of the same wires had none; the cause is not found, and the
-  session now keeps the swap session's database.
+- The top of the current RTL has no sign-off: top-24 misses clock slew at two
+  pins, top-25 setup by 6.3 ps at SS on `car_ready[7]` (10 endpoints of
+  carrier buffer 7). The own checks' four-state and scan shift runs were not
+  run on either, top-25's own checks not at all, and the hand-off is not
+  rebuilt; `make handoff` on top-24's outputs, as a trial, wrote every view in
+  31 minutes.
+- The ECO route session cannot finish on this top: on top-24 it ended with
+  422 Metal Spacing markers (clock nets against the rails on M1 and M2, from
+  its first iteration on, where the base route of the same wires had none),
+  and top-25's went the same way. Its result would be the setup margin that
+  top-25 lacks. The failed database's wires at the clock pins lack the
+  base route's `TAPER`, so the clock rule's double spacing applies there; why
+  is not found. The session keeps the swap session's database meanwhile.
+- Next: the ECO route session leaves the base route's pin access points in
+  place after its edits; with `pin_access` run first, a probe's router read
+  11,473 markers in its first iteration, as a fresh route does, against 571
+  without it (`runs/signoff_05.rst`), so judge that route to its end, or
+  route only the changed nets with the others held; feed far-sink repeaters at the leaf's
+  depth, or let the ECO clock session speed them up, so that they do not set
+  the top's latest sink; then one clean `make signoff`, the own checks and the
+  hand-off.
 - The link's own clock tree misses the plan's budget (`signoff/pending`):
   213.7 to 235.3 ps with 21.6 ps of spread in link-13, against 180 to 230 ps
   and 20 ps (link-10 spread 22.2 ps).
