@@ -187,4 +187,8 @@ had moved, been resized or been added. A copy of the session with
 incremental global route, run on top-25's ECO inputs in a scratch folder (6
 threads): the router's first iteration read 11,473 markers, as a fresh route
 does (the base route read 11,712 and ended with none), against 571 without
-it. Whether that route ends clean was not known when this record was written.
+it. The route then ended with no marker (3,026 s), every net routed again, and
+the session's own timing read setup +1.61 ps at SS (``car_data[38]`` of
+carrier buffer 6) and hold met at both corners, 7 hold buffers and 35 new or
+resized cells in all. That database was not signed off. The route session
+now runs ``pin_access`` first.

@@ -313,6 +313,17 @@ if {![dict size $moved] && ![llength $reroute]} {
   puts "eco: no cell or net changed; eco_swap.odb is the result, detailed route not run"
   exit 0
 }
+# Pin access again, as the flow's global route stage does before routing: the database keeps the
+# base route's access points, which no longer fit moved, resized or new cells. Without it, top-24's
+# and top-25's sessions read 462 and 571 markers in the router's first iteration and ended with
+# clock wires untapered at their pins (422 Metal Spacing markers on top-24); with it, top-25's
+# read 11,473, as a fresh route does, and ended with none (3,026 s at 6 threads).
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+step_done "pin_access"
 global_route -end_incremental
 step_done "global_route -end_incremental"
 

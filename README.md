@@ -118,8 +118,9 @@ Open:
 - Next: the ECO route session leaves the base route's pin access points in
   place after its edits; with `pin_access` run first, a probe's router read
   11,473 markers in its first iteration, as a fresh route does, against 571
-  without it (`runs/signoff_05.rst`), so judge that route to its end, or
-  route only the changed nets with the others held; feed far-sink repeaters at the leaf's
+  without it, and ended with none, setup +1.61 ps at SS on its own timing
+  (`runs/signoff_05.rst`); the session now runs `pin_access` first, not yet
+  in a signed-off run. Feed far-sink repeaters at the leaf's
   depth, or let the ECO clock session speed them up, so that they do not set
   the top's latest sink; then one clean `make signoff`, the own checks and the
   hand-off.
