@@ -425,9 +425,17 @@ two or more links (during a move, see below), the scheduler keeps the order in
 which they were reported as runs, a run being the words that one link reported
 in a row, and grants the carrier only on the link of the oldest run. Words that
 two links report at the same edge go in link order. Four runs are kept for each
-carrier. A report that would open a fifth gives up the order until no link
-holds a reported word of the carrier, and meanwhile the lowest-numbered link
-that holds one is granted it. Within a link,
+carrier. A report that would open a fifth starts a purge of the carrier, which
+lasts until an edge at which no link holds a reported word of it. During the
+purge the kept runs are granted in order as before, and no report joins them:
+the report that would have opened the fifth run and every report after it is a
+word whose order is unknown. Such a word is granted as soon as no kept run is
+on its link, without credit, and the top discards it as it arrives from the
+link and counts it in ``ORDER_DROPS``. A discard grant follows the other rules
+of a grant except the credit limit, and it does not change the outstanding
+count. A purge ends only at an edge at which no link holds a reported word of
+the carrier, so a link that reports the carrier on nearly every other cycle
+can keep it going. Within a link,
 carriers are chosen round robin, starting after the last carrier granted on that
 link. A request registered at edge t - 2 is granted at edge t at the earliest,
 and the scheduler makes a new match every cycle.
@@ -485,9 +493,12 @@ position 0 of its own, hundreds of cycles later. Link a's words of c therefore
 form an older run than link b's, and the scheduler serves c from link a until
 that run is granted (see Scheduler and credit), so the words keep their order
 under any ``car_ready`` pattern. The same holds when c moves back to link a
-while link a still holds its old words, for up to three moves while c's oldest
-reported word waits. Meanwhile link b's queue of c fills and can drop words,
-which ``DROPS`` counts. A move loses one more sample where link a held a half
+while link a still holds its old words, and for any number of moves: a move
+that leaves a fifth run of c waiting starts a purge, and the words of c
+reported from then on until no link holds one are discarded and counted in
+``ORDER_DROPS``, so the words that reach the DSP keep their order. Meanwhile
+link b's queue of c fills and can drop words, which ``DROPS`` counts. A move
+loses one more sample where link a held a half
 word of c at its swap. That sample is discarded at the end of link a's first
 frame without c and counted in link a's ``DROPS``.
 
@@ -716,6 +727,12 @@ credit limit is judged on all 64 data bits, so a write of ``64'h206`` or
      - read
      - 0
      - words that found a carrier buffer full (never, with legal limits)
+   * - ``8'h19``
+     - ``ORDER_DROPS``
+     - read
+     - 0
+     - words discarded by a purge (see Scheduler and credit), saturating at
+       ``16'hFFFF``
 
 Throughput
 ----------
