@@ -3,7 +3,7 @@
 BUILD ?= ../../build/murphi
 RUMUR ?= rumur
 CC ?= cc
-CFLAGS ?= -O2 -mcx16
+CFLAGS ?= -O3 -mcx16
 THREADS ?= 4
 TIME_LIMIT ?= 300
 
@@ -20,17 +20,25 @@ messages_SET = DRAIN_CHECK=false
 messages_drain_SOURCE = iqr_messages.m
 messages_drain_SET = BUFFER_WORDS=1
 
-# drain once the order is given up, with one run kept and no order check
-messages_drain_unordered_SOURCE = iqr_messages.m
-messages_drain_unordered_SET = BUFFER_WORDS=1 RUNS=1 ORDER_CHECK=false
+# order and drain through a purge, with one run kept
+messages_purge_SOURCE = iqr_messages.m
+messages_purge_SET = BUFFER_WORDS=1 RUNS=1
 
 # a carrier moved back to a link that still holds its words
 messages_move_back_SOURCE = iqr_messages.m
-messages_move_back_SET = DRAIN_CHECK=false STAGE_WORDS=2 TAGS=5 BUFFER_WORDS=1 BANKS=1
+messages_move_back_SET = DRAIN_CHECK=false STAGE_WORDS=2 BUFFER_WORDS=1 BANKS=1
+
+# a purge at the fourth run, with kept and discarded words on one link
+messages_purge_move_back_SOURCE = iqr_messages.m
+messages_purge_move_back_SET = $(messages_move_back_SET) RUNS=3
 
 # grants, credit and moves over two links (the model's own constants)
 pipe_grants_SOURCE = iqr_sched_pipe.m
 pipe_grants_SET =
+
+# a purge with one run kept, carrier 0's limit fixed
+pipe_purge_SOURCE = iqr_sched_pipe.m
+pipe_purge_SET = $(pipe_grants_SET) RUNS=1 LIMIT_WRITES=false
 
 # one link's write queues under 12-bit bursts and DSP stalls
 pipe_queue_SOURCE = iqr_sched_pipe.m
@@ -42,8 +50,8 @@ pipe_hot_bank_SOURCE = iqr_sched_pipe.m
 pipe_hot_bank_SET = LINKS=1 MOVES=false LIMIT_WRITES=false BANKS=1 STAGE_WORDS=4 \
 	BUFFER_WORDS=3 QUEUE_DEPTH=7 BUDGET_MAX=3 BUDGET_GAIN=3 WORD_COST=3
 
-CONFIGS = messages messages_drain messages_drain_unordered messages_move_back \
-	pipe_grants pipe_queue pipe_hot_bank
+CONFIGS = messages messages_drain messages_purge messages_move_back messages_purge_move_back \
+	pipe_grants pipe_purge pipe_queue pipe_hot_bank
 
 # Counterexamples that the models must find
 cex_move_SOURCE = iqr_messages.m
@@ -55,13 +63,17 @@ cex_move_pipe_SET = $(pipe_grants_SET) ORDER=LOWER_LINK
 cex_move_back_SOURCE = iqr_messages.m
 cex_move_back_SET = $(messages_move_back_SET) ORDER=LINK_AGE
 
-# one run kept, so that a move opens a second
+# one run kept, so that a move opens a second, and the order given up there
 cex_runs_SOURCE = iqr_messages.m
-cex_runs_SET = RUNS=1
+cex_runs_SET = RUNS=1 PURGE=false
 
-# three runs kept, so that a second move back opens a fourth
+# three runs kept, so that a second move back opens a fourth, and the order given up there
 cex_runs_move_back_SOURCE = iqr_messages.m
-cex_runs_move_back_SET = $(messages_move_back_SET) RUNS=3
+cex_runs_move_back_SET = $(messages_purge_move_back_SET) PURGE=false
+
+# a purge that delivers its words of unknown order
+cex_purge_SOURCE = iqr_messages.m
+cex_purge_SET = $(messages_purge_SET) DISCARD=false
 
 cex_limit_SOURCE = iqr_sched_pipe.m
 cex_limit_SET = $(pipe_grants_SET) LIMIT_AT_NEXT_EDGE=true
@@ -75,7 +87,8 @@ cex_write_wait_SET = $(pipe_hot_bank_SET) WRITE_WAIT=5
 cex_mask_SOURCE = iqr_sched_pipe.m
 cex_mask_SET = $(pipe_queue_SET) MASK_GRANTED=false
 
-CEX = cex_move cex_move_pipe cex_move_back cex_runs cex_runs_move_back cex_limit cex_mask cex_queue cex_write_wait
+CEX = cex_move cex_move_pipe cex_move_back cex_runs cex_runs_move_back cex_purge cex_limit cex_mask \
+	cex_queue cex_write_wait
 
 set_constants = sed -e '' $(foreach s,$(1),-e 's/^\(  $(word 1,$(subst =, ,$(s))):\).*/\1 $(word 2,$(subst =, ,$(s)));/')
 
@@ -111,10 +124,13 @@ run: all
 
 cex: all
 	@cd $(BUILD) && status=0; for m in $(CEX); do \
+	  start=$$(date +%s); \
 	  timeout $(TIME_LIMIT) ./$$m > $$m.log 2>&1; rc=$$?; \
+	  end=$$(date +%s); \
 	  what=$$(grep -A2 'error trace for the error' $$m.log | sed -n 3p | sed 's/^[[:space:]]*//'); \
+	  states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $$m.log); \
 	  if [ $$rc -eq 1 ] && [ -n "$$what" ]; then \
-	    echo "FOUND $$m: $$what"; \
+	    echo "FOUND $$m: $$what ($$states, $$((end - start)) s)"; \
 	  else \
 	    echo "MISSED $$m (exit $$rc, see $(BUILD)/$$m.log)"; status=1; \
 	  fi; \

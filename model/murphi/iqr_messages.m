@@ -10,19 +10,30 @@ const
   STAGE_WORDS: 1;
   BUFFER_WORDS: 2;
   GRANT_SLOTS: 2;
-  TAGS: 4;
 
   -- Grant order of a carrier with reported words on more than one link.
   -- REPORT_RUNS keeps up to RUNS runs (link, words) in report order and serves
-  -- the oldest run's link. Past RUNS runs it serves the lowest link that holds
-  -- words until no link holds any. LINK_AGE serves the link that began first
-  -- to hold reported words, and LOWER_LINK the lowest link that holds any.
+  -- the oldest run's link. LINK_AGE serves the link that began first to hold
+  -- reported words, and LOWER_LINK the lowest link that holds any.
   ORDER: REPORT_RUNS;
   RUNS: 4;
 
-  -- False leaves the words untagged, for a drain check past RUNS runs, where
-  -- the order is given up.
-  ORDER_CHECK: true;
+  -- A report past RUNS runs starts a purge. The kept runs are still served in
+  -- order, and every word reported until no link holds one is discarded. False
+  -- gives up the order there instead and serves the lowest link that holds
+  -- words until no link holds any.
+  PURGE: true;
+
+  -- False grants the words of unknown order with credit and delivers them,
+  -- in place of the discard.
+  DISCARD: true;
+
+  -- The crossbar may lag the grants by any delay, and discard grants take no
+  -- credit, so we bound the discards of one carrier in flight.
+  DISCARD_FLIGHT: 1;
+
+  -- words of one carrier that are neither delivered nor discarded, at most
+  TAGS: LINKS * STAGE_WORDS + BUFFER_WORDS + DISCARD_FLIGHT;
 
   -- False leaves out the drain check, whose liveness pass on the model's own
   -- constants runs past five minutes.
@@ -33,8 +44,10 @@ type
   carrier_t: 0..CARRIERS-1;
   bank_t: 0..BANKS-1;
   tag_t: 0..TAGS-1;
+  tag_count_t: 0..TAGS;
   stage_count_t: 0..STAGE_WORDS;
   credit_t: 0..BUFFER_WORDS;
+  flight_count_t: 0..BUFFER_WORDS + DISCARD_FLIGHT;
   source_t: 0..LINKS;
   rank_t: 0..LINKS;
   grant_count_t: 0..GRANT_SLOTS;
@@ -52,14 +65,17 @@ type
 
   reservation_t: record
     link: link_t;
+    discard: boolean;
     filled: boolean;
     tag: tag_t;
+    unknown: boolean;
   end;
 
   staging_t: record
     pending: stage_count_t;
     committed: stage_count_t;
     tag: array[0..STAGE_WORDS-1] of tag_t;
+    unknown: array[0..STAGE_WORDS-1] of boolean;
     head_bank: bank_t;
     pushes: stage_count_t;
   end;
@@ -76,18 +92,18 @@ type
   carrier_state_t: record
     source: source_t;
     draining: source_t;
-    next_tag: tag_t;
+    next_tag: tag_count_t;
     outstanding: credit_t;
     limit: credit_t;
     lowered: credit_t;
-    flight_count: credit_t;
-    flight: array[0..BUFFER_WORDS-1] of reservation_t;
+    flight_count: flight_count_t;
+    flight: array[0..BUFFER_WORDS + DISCARD_FLIGHT - 1] of reservation_t;
     buffered: credit_t;
     pops: credit_t;
     rank: array[link_t] of rank_t;
     run_count: run_count_t;
     runs: array[0..RUNS-1] of run_t;
-    unordered: boolean;
+    purging: boolean;
   end;
 
 var
@@ -101,36 +117,62 @@ begin
   if b = BANKS - 1 then return 0; else return b + 1; endif;
 end;
 
-function next_tag(t: tag_t): tag_t;
+-- Tags count from the oldest word that is neither delivered nor discarded,
+-- which is the word the carrier buffer must take next. A word that leaves
+-- takes its tag along and the newer words move down by one, so equal
+-- histories meet in one state.
+procedure retire(c: carrier_t; t: tag_t);
 begin
-  if t = TAGS - 1 then return 0; else return t + 1; endif;
-end;
-
-function prev_tag(t: tag_t): tag_t;
-begin
-  if t = 0 then return TAGS - 1; else return t - 1; endif;
-end;
-
--- Tags count from the word the carrier buffer expects next, which is always
--- tag 0. Renumbering after each delivery keeps equal histories in one state.
-procedure renumber(c: carrier_t);
-begin
-  if !ORDER_CHECK then return; endif;
-  carriers[c].next_tag := prev_tag(carriers[c].next_tag);
+  carriers[c].next_tag := carriers[c].next_tag - 1;
   for l: link_t do
     alias q: links[l].queue[c] do
       for i := 0 to STAGE_WORDS - 1 do
-        if i < q.pending + q.committed then q.tag[i] := prev_tag(q.tag[i]); endif;
+        if i < q.pending + q.committed then
+          if q.tag[i] > t then q.tag[i] := q.tag[i] - 1; endif;
+        endif;
       endfor;
     endalias;
   endfor;
-  for i := 0 to BUFFER_WORDS - 1 do
+  for i := 0 to BUFFER_WORDS + DISCARD_FLIGHT - 1 do
     if i < carriers[c].flight_count then
-      if carriers[c].flight[i].filled then
-        carriers[c].flight[i].tag := prev_tag(carriers[c].flight[i].tag);
+      if carriers[c].flight[i].filled & carriers[c].flight[i].tag > t then
+        carriers[c].flight[i].tag := carriers[c].flight[i].tag - 1;
       endif;
     endif;
   endfor;
+end;
+
+-- The words of a carrier in the link queues and in flight carry the tags
+-- below next_tag, each once.
+function tags_held_once(c: carrier_t): boolean;
+var seen: array[tag_t] of boolean;
+    n: tag_count_t;
+begin
+  for t: tag_t do seen[t] := false; endfor;
+  n := 0;
+  for l: link_t do
+    alias q: links[l].queue[c] do
+      for i := 0 to STAGE_WORDS - 1 do
+        if i < q.pending + q.committed then
+          if q.tag[i] >= carriers[c].next_tag | seen[q.tag[i]] then return false; endif;
+          seen[q.tag[i]] := true;
+          n := n + 1;
+        endif;
+      endfor;
+    endalias;
+  endfor;
+  for i := 0 to BUFFER_WORDS + DISCARD_FLIGHT - 1 do
+    if i < carriers[c].flight_count then
+      alias r: carriers[c].flight[i] do
+        if r.filled then
+          if r.tag >= carriers[c].next_tag | seen[r.tag] then return false; endif;
+          seen[r.tag] := true;
+          n := n + 1;
+        endif;
+      endalias;
+    endif;
+  endfor;
+  return n = carriers[c].next_tag;
 end;
 
 function bank_is_busy(l: link_t; b: bank_t): boolean;
@@ -150,6 +192,18 @@ begin
     endfor;
   endfor;
   return false;
+end;
+
+function discards_in_flight(c: carrier_t): flight_count_t;
+var n: flight_count_t;
+begin
+  n := 0;
+  for i := 0 to BUFFER_WORDS + DISCARD_FLIGHT - 1 do
+    if i < carriers[c].flight_count then
+      if carriers[c].flight[i].discard then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
 end;
 
 function grants_in_flight(l: link_t; c: carrier_t): grant_count_t;
@@ -190,73 +244,10 @@ begin
   endif;
 end;
 
--- Runs are kept only while the order holds, as the RTL's runs are cleared
--- before they count again.
 procedure clear_runs(c: carrier_t);
 begin
   carriers[c].run_count := 0;
   undefine carriers[c].runs;
-end;
-
-procedure run_push(l: link_t; c: carrier_t);
-begin
-  if ORDER = REPORT_RUNS & !carriers[c].unordered then
-    alias car: carriers[c] do
-      if car.run_count > 0 & car.runs[car.run_count - 1].link = l then
-        car.runs[car.run_count - 1].size := car.runs[car.run_count - 1].size + 1;
-      elsif car.run_count < RUNS then
-        car.runs[car.run_count].link := l;
-        car.runs[car.run_count].size := 1;
-        car.run_count := car.run_count + 1;
-      else
-        car.unordered := true;
-        clear_runs(c);
-      endif;
-    endalias;
-  endif;
-end;
-
-procedure run_grant(l: link_t; c: carrier_t);
-begin
-  if ORDER = REPORT_RUNS then
-    alias car: carriers[c] do
-      if car.unordered then
-        if forall k: link_t do links[k].reported[c] = 0 endforall then
-          car.unordered := false;
-        endif;
-      else
-        if car.run_count = 0 | car.runs[0].link != l then
-          error "grant off the oldest run";
-        endif;
-        if car.runs[0].size = 1 then
-          for i := 0 to RUNS - 1 do
-            if i < RUNS - 1 then car.runs[i] := car.runs[i + 1]; endif;
-          endfor;
-          undefine car.runs[RUNS - 1];
-          car.run_count := car.run_count - 1;
-        else
-          car.runs[0].size := car.runs[0].size - 1;
-        endif;
-      endif;
-    endalias;
-  endif;
-end;
-
-function other_link_first(l: link_t; c: carrier_t): boolean;
-begin
-  if ORDER = REPORT_RUNS & !carriers[c].unordered then
-    return carriers[c].run_count = 0 | carriers[c].runs[0].link != l;
-  endif;
-  for k: link_t do
-    if ORDER = LINK_AGE then
-      if k != l & links[k].reported[c] > 0 & carriers[c].rank[k] < carriers[c].rank[l] then
-        return true;
-      endif;
-    else
-      if k < l & links[k].reported[c] > 0 then return true; endif;
-    endif;
-  endfor;
-  return false;
 end;
 
 -- words of a link in the runs
@@ -272,13 +263,100 @@ begin
   return n;
 end;
 
+-- The word whose report reaches the scheduler is the first behind those
+-- granted and those reported. It is marked for the discard check only.
+procedure mark_unknown(l: link_t; c: carrier_t);
+begin
+  links[l].queue[c].unknown[grants_in_flight(l, c) + links[l].reported[c]] := true;
+end;
+
+-- A report joins the newest run or opens one behind it. The report that
+-- would open one run more than RUNS starts a purge, and in a purge no report
+-- joins the runs. With PURGE false the order is given up there instead, and
+-- the runs are dropped.
+procedure run_push(l: link_t; c: carrier_t);
+begin
+  if ORDER != REPORT_RUNS then return; endif;
+  alias car: carriers[c] do
+    if car.purging then
+      if PURGE then mark_unknown(l, c); endif;
+    elsif car.run_count > 0 & car.runs[car.run_count - 1].link = l then
+      car.runs[car.run_count - 1].size := car.runs[car.run_count - 1].size + 1;
+    elsif car.run_count < RUNS then
+      car.runs[car.run_count].link := l;
+      car.runs[car.run_count].size := 1;
+      car.run_count := car.run_count + 1;
+    else
+      car.purging := true;
+      if PURGE then mark_unknown(l, c); else clear_runs(c); endif;
+    endif;
+  endalias;
+end;
+
+-- An ordered grant takes a word of the oldest run. A purge, or the order
+-- given up, lasts until no link holds a reported word of the carrier.
+procedure run_grant(l: link_t; c: carrier_t; purge: boolean);
+begin
+  if ORDER != REPORT_RUNS then return; endif;
+  alias car: carriers[c] do
+    if purge then
+      if !car.purging | run_words(l, c) > 0 then
+        error "discard grant outside a purge or on a link with a kept run";
+      endif;
+    elsif PURGE | !car.purging then
+      if car.run_count = 0 | car.runs[0].link != l then
+        error "grant off the oldest run";
+      endif;
+      if car.runs[0].size = 1 then
+        for i := 0 to RUNS - 1 do
+          if i < RUNS - 1 then car.runs[i] := car.runs[i + 1]; endif;
+        endfor;
+        undefine car.runs[RUNS - 1];
+        car.run_count := car.run_count - 1;
+      else
+        car.runs[0].size := car.runs[0].size - 1;
+      endif;
+    endif;
+    if car.purging & forall k: link_t do links[k].reported[c] = 0 endforall then
+      car.purging := false;
+    endif;
+  endalias;
+end;
+
+function other_link_first(l: link_t; c: carrier_t): boolean;
+begin
+  if ORDER = REPORT_RUNS & (PURGE | !carriers[c].purging) then
+    return carriers[c].run_count = 0 | carriers[c].runs[0].link != l;
+  endif;
+  for k: link_t do
+    if ORDER = LINK_AGE then
+      if k != l & links[k].reported[c] > 0 & carriers[c].rank[k] < carriers[c].rank[l] then
+        return true;
+      endif;
+    else
+      if k < l & links[k].reported[c] > 0 then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- In a purge a link without a kept run is granted without credit, and the
+-- word is discarded.
+function purge_grant(l: link_t; c: carrier_t): boolean;
+begin
+  return ORDER = REPORT_RUNS & PURGE & carriers[c].purging & run_words(l, c) = 0;
+end;
+
 function can_grant(l: link_t; c: carrier_t): boolean;
 begin
   return links[l].reported[c] > 0
-       & carriers[c].outstanding < carriers[c].limit
        & !links[l].busy_seen[links[l].grant_bank[c]]
        & links[l].grant_count < GRANT_SLOTS
-       & !other_link_first(l, c);
+       & (purge_grant(l, c)
+          ? (DISCARD
+             ? discards_in_flight(c) < DISCARD_FLIGHT
+             : carriers[c].outstanding < carriers[c].limit)
+          : carriers[c].outstanding < carriers[c].limit & !other_link_first(l, c));
 end;
 
 function all_reported(l: link_t; c: carrier_t): boolean;
@@ -296,6 +374,7 @@ begin
       links[l].queue[c].pending := 0;
       links[l].queue[c].committed := 0;
       undefine links[l].queue[c].tag;
+      undefine links[l].queue[c].unknown;
       links[l].queue[c].head_bank := 0;
       links[l].queue[c].pushes := 0;
       links[l].reported[c] := 0;
@@ -324,7 +403,7 @@ begin
       carriers[c].rank[l] := 0;
     endfor;
     clear_runs(c);
-    carriers[c].unordered := false;
+    carriers[c].purging := false;
   endfor;
 end;
 
@@ -337,16 +416,11 @@ ruleset c: carrier_t do
   ==>
   begin
     alias q: links[carriers[c].source].queue[c] do
-      if ORDER_CHECK then
-        q.tag[q.pending + q.committed] := carriers[c].next_tag;
-      else
-        q.tag[q.pending + q.committed] := 0;
-      endif;
+      q.tag[q.pending + q.committed] := carriers[c].next_tag;
+      q.unknown[q.pending + q.committed] := false;
       q.pending := q.pending + 1;
     endalias;
-    if ORDER_CHECK then
-      carriers[c].next_tag := next_tag(carriers[c].next_tag);
-    endif;
+    carriers[c].next_tag := carriers[c].next_tag + 1;
   endrule;
 endruleset;
 
@@ -371,8 +445,8 @@ ruleset l: link_t; c: carrier_t do
       error "push for a queue the scheduler already counts as full";
     endif;
     if links[l].reported[c] = 0 then starts_holding(l, c); endif;
-    links[l].reported[c] := links[l].reported[c] + 1;
     run_push(l, c);
+    links[l].reported[c] := links[l].reported[c] + 1;
   endrule;
 endruleset;
 
@@ -391,7 +465,9 @@ ruleset l: link_t; c: carrier_t do
   rule "grant"
     can_grant(l, c)
   ==>
+  var purge: boolean;
   begin
+    purge := purge_grant(l, c);
     alias g: links[l].grants[links[l].grant_count] do
       g.carrier := c;
       g.bank := links[l].grant_bank[c];
@@ -399,16 +475,19 @@ ruleset l: link_t; c: carrier_t do
     links[l].grant_count := links[l].grant_count + 1;
     links[l].reported[c] := links[l].reported[c] - 1;
     if links[l].reported[c] = 0 then stops_holding(l, c); endif;
-    run_grant(l, c);
+    run_grant(l, c, purge);
     links[l].grant_bank[c] := next_bank(links[l].grant_bank[c]);
-    carriers[c].outstanding := carriers[c].outstanding + 1;
+    if !(purge & DISCARD) then
+      carriers[c].outstanding := carriers[c].outstanding + 1;
+      if carriers[c].flight_count - discards_in_flight(c) = BUFFER_WORDS then
+        error "more words in flight than the carrier buffer holds";
+      endif;
+    endif;
 
     -- read data returns in grant order because every link has the same latency
-    if carriers[c].flight_count = BUFFER_WORDS then
-      error "more words in flight than the carrier buffer holds";
-    endif;
     alias r: carriers[c].flight[carriers[c].flight_count] do
       r.link := l;
+      r.discard := purge & DISCARD;
       r.filled := false;
     endalias;
     carriers[c].flight_count := carriers[c].flight_count + 1;
@@ -439,7 +518,8 @@ ruleset l: link_t do
   ==>
   var c: carrier_t;
       tag: tag_t;
-      slot: 0..BUFFER_WORDS;
+      unknown: boolean;
+      slot: 0..BUFFER_WORDS + DISCARD_FLIGHT;
   begin
     c := links[l].grants[0].carrier;
     alias q: links[l].queue[c] do
@@ -450,11 +530,14 @@ ruleset l: link_t do
         error "grant expects another bank than the oldest word's";
       endif;
       tag := q.tag[0];
+      unknown := q.unknown[0];
       for i := 0 to STAGE_WORDS - 1 do
         if i + 1 < q.pending + q.committed then
           q.tag[i] := q.tag[i + 1];
+          q.unknown[i] := q.unknown[i + 1];
         else
           undefine q.tag[i];
+          undefine q.unknown[i];
         endif;
       endfor;
       q.committed := q.committed - 1;
@@ -469,44 +552,69 @@ ruleset l: link_t do
     undefine links[l].grants[GRANT_SLOTS - 1];
     links[l].grant_count := links[l].grant_count - 1;
 
-    slot := BUFFER_WORDS;
-    for i := BUFFER_WORDS - 1 to 0 by -1 do
+    slot := BUFFER_WORDS + DISCARD_FLIGHT;
+    for i := BUFFER_WORDS + DISCARD_FLIGHT - 1 to 0 by -1 do
       if i < carriers[c].flight_count then
         if carriers[c].flight[i].link = l & !carriers[c].flight[i].filled then
           slot := i;
         endif;
       endif;
     endfor;
-    if slot = BUFFER_WORDS then
+    if slot = BUFFER_WORDS + DISCARD_FLIGHT then
       error "read data without a grant";
     endif;
     carriers[c].flight[slot].filled := true;
     carriers[c].flight[slot].tag := tag;
+    carriers[c].flight[slot].unknown := unknown;
   endrule;
 endruleset;
 
 -- crossbar, carrier buffer and DSP
 
+procedure flight_out(c: carrier_t);
+begin
+  for i := 0 to BUFFER_WORDS + DISCARD_FLIGHT - 1 do
+    if i < BUFFER_WORDS + DISCARD_FLIGHT - 1 then
+      carriers[c].flight[i] := carriers[c].flight[i + 1];
+    endif;
+  endfor;
+  undefine carriers[c].flight[BUFFER_WORDS + DISCARD_FLIGHT - 1];
+  carriers[c].flight_count := carriers[c].flight_count - 1;
+end;
+
 ruleset c: carrier_t do
   rule "crossbar delivers word"
-    carriers[c].flight_count > 0 & carriers[c].flight[0].filled
+    carriers[c].flight_count > 0 & carriers[c].flight[0].filled & !carriers[c].flight[0].discard
   ==>
+  var tag: tag_t;
   begin
     if carriers[c].buffered = BUFFER_WORDS then
       error "carrier buffer overflow";
     endif;
-    if ORDER_CHECK & carriers[c].flight[0].tag != 0 then
+    if carriers[c].flight[0].tag != 0 then
       error "word out of order, lost or repeated";
     endif;
+    if carriers[c].flight[0].unknown then
+      error "word of unknown order reaches the DSP";
+    endif;
     carriers[c].buffered := carriers[c].buffered + 1;
-    for i := 0 to BUFFER_WORDS - 1 do
-      if i < BUFFER_WORDS - 1 then
-        carriers[c].flight[i] := carriers[c].flight[i + 1];
-      endif;
-    endfor;
-    undefine carriers[c].flight[BUFFER_WORDS - 1];
-    carriers[c].flight_count := carriers[c].flight_count - 1;
-    renumber(c);
+    tag := carriers[c].flight[0].tag;
+    flight_out(c);
+    retire(c, tag);
+  endrule;
+
+  -- This is where the top counts ORDER_DROPS.
+  rule "top discards word"
+    carriers[c].flight_count > 0 & carriers[c].flight[0].filled & carriers[c].flight[0].discard
+  ==>
+  var tag: tag_t;
+  begin
+    if !carriers[c].flight[0].unknown then
+      error "purge discards a word of known order";
+    endif;
+    tag := carriers[c].flight[0].tag;
+    flight_out(c);
+    retire(c, tag);
   endrule;
 
   rule "DSP pops"
@@ -570,8 +678,14 @@ invariant "scheduler count matches committed words"
 
 invariant "outstanding covers every word granted and not popped"
   forall c: carrier_t do
-    carriers[c].outstanding = carriers[c].flight_count + carriers[c].buffered + carriers[c].pops
+    carriers[c].outstanding
+      = carriers[c].flight_count - discards_in_flight(c) + carriers[c].buffered + carriers[c].pops
   endforall;
+
+-- With the check at delivery, every word reaches the DSP in order or is
+-- discarded, and none is lost or repeated.
+invariant "every word not delivered or discarded is held once"
+  forall c: carrier_t do tags_held_once(c) endforall;
 
 invariant "age rank held by exactly the links that hold"
   forall c: carrier_t do forall l: link_t do
@@ -582,17 +696,21 @@ invariant "age rank held by exactly the links that hold"
          endforall)
   endforall endforall;
 
-invariant "runs hold exactly the reported words"
+-- Outside a purge the runs hold exactly the reported words. In a purge the
+-- words past the kept ones are of unknown order.
+invariant "runs hold the reported words"
   forall c: carrier_t do
     ORDER != REPORT_RUNS
-    | (carriers[c].unordered
-       ? carriers[c].run_count = 0
-         & exists l: link_t do links[l].reported[c] > 0 endexists
-       : forall l: link_t do run_words(l, c) = links[l].reported[c] endforall
-         & forall i: 0..RUNS-1 do
-             i = 0 | i >= carriers[c].run_count
-             | carriers[c].runs[i].link != carriers[c].runs[i - 1].link
-           endforall)
+    | (carriers[c].purging
+       ? exists l: link_t do links[l].reported[c] > 0 endexists
+         & (PURGE
+            ? forall l: link_t do run_words(l, c) <= links[l].reported[c] endforall
+            : carriers[c].run_count = 0)
+       : forall l: link_t do run_words(l, c) = links[l].reported[c] endforall)
+      & forall i: 0..RUNS-1 do
+          i = 0 | i >= carriers[c].run_count
+          | carriers[c].runs[i].link != carriers[c].runs[i - 1].link
+        endforall
   endforall;
 
 -- With two links the runs alternate, so the queues allow LINKS * STAGE_WORDS.
@@ -602,9 +720,21 @@ cover "as many runs as the queues allow"
       carriers[c].run_count = (RUNS < LINKS * STAGE_WORDS ? RUNS : LINKS * STAGE_WORDS)
     endexists;
 
-cover "order given up past RUNS runs"
+cover "purge past RUNS runs"
   ORDER != REPORT_RUNS | RUNS >= LINKS * STAGE_WORDS
-  | exists c: carrier_t do carriers[c].unordered endexists;
+  | exists c: carrier_t do carriers[c].purging endexists;
+
+cover "discard while a kept run waits"
+  ORDER != REPORT_RUNS | !PURGE | !DISCARD | RUNS >= LINKS * STAGE_WORDS
+  | exists c: carrier_t do
+      carriers[c].purging & carriers[c].run_count > 0 & discards_in_flight(c) > 0
+    endexists;
+
+cover "kept and unknown words on one link"
+  ORDER != REPORT_RUNS | !PURGE | RUNS >= LINKS * STAGE_WORDS | STAGE_WORDS < 2
+  | exists c: carrier_t do exists l: link_t do
+      carriers[c].purging & run_words(l, c) > 0 & run_words(l, c) < links[l].reported[c]
+    endexists endexists;
 
 invariant "credit never raised above the limit"
   forall c: carrier_t do
@@ -642,6 +772,7 @@ liveness "every carrier can drain"
   !DRAIN_CHECK
   | forall c: carrier_t do
     carriers[c].outstanding = 0
+    & carriers[c].flight_count = 0
     & forall l: link_t do
         links[l].queue[c].pending + links[l].queue[c].committed = 0
       endforall

@@ -29,8 +29,9 @@ const
   MASK_GRANTED: true;
 
   -- Stage 1 order of a carrier with reported words on more than one link, as
-  -- in the messages model. REPORT_RUNS keeps RUNS runs in report order, LINK_AGE
-  -- serves the link that began first to hold words, LOWER_LINK the lowest.
+  -- in the messages model. REPORT_RUNS keeps RUNS runs in report order and
+  -- purges past them, LINK_AGE serves the link that began first to hold words,
+  -- LOWER_LINK the lowest.
   ORDER: REPORT_RUNS;
   RUNS: 4;
 
@@ -81,12 +82,14 @@ type
     read_bank: bank_t;
     unreported: stage_count_t;
     tag: array[0..STAGE_WORDS-1] of tag_t;
+    unknown: array[0..STAGE_WORDS-1] of boolean;
   end;
 
   grant_reg_t: record
     valid: boolean;
     carrier: carrier_t;
     bank: bank_t;
+    discard: boolean;
   end;
 
   link_state_t: record
@@ -99,6 +102,7 @@ type
     grant_reg: array[port_t] of grant_reg_t;
     address_reg: array[port_t] of grant_reg_t;
     address_tag: array[port_t] of tag_t;
+    address_unknown: array[port_t] of boolean;
   end;
 
   table_t: record
@@ -106,6 +110,7 @@ type
     reported: stage_count_t;
     bank: bank_t;
     eligible: boolean;
+    discard: boolean;
   end;
 
   sched_link_t: record
@@ -122,14 +127,16 @@ type
     rank: array[link_t] of rank_t;
     run_count: run_count_t;
     runs: array[0..RUNS-1] of run_t;
-    unordered: boolean;
+    purging: boolean;
     limit: credit_t;
     limit_fresh: boolean;
     limit_before: credit_t;
     outstanding: credit_t;
     in_pop: boolean;
     data_valid: boolean;
+    data_discard: boolean;
     data_tag: tag_t;
+    data_unknown: boolean;
     next_tag: tag_t;
     buffered: credit_t;
     pop_out: boolean;
@@ -184,7 +191,7 @@ end;
 -- A carrier's words go to consecutive banks and every bank queue keeps them
 -- in order, so the ones still queued are the newest of each bank. The
 -- written prefix of the uncommitted words is what commits.
-function written_prefix(link: link_state_t; c: carrier_t): stage_count_t;
+function written_prefix(var link: link_state_t; c: carrier_t): stage_count_t;
 var bank: bank_t;
     later: stage_count_t;
     queued: queue_count_t;
@@ -237,46 +244,87 @@ begin
   return n;
 end;
 
+-- words granted with credit and not yet in the carrier buffer
 function words_granted(c: carrier_t): 0..9;
 var n: 0..9;
 begin
   n := 0;
   for l: link_t do
     for p: port_t do
-      if sched[l].grant[p].valid & sched[l].grant[p].carrier = c then n := n + 1; endif;
-      if links[l].grant_reg[p].valid & links[l].grant_reg[p].carrier = c then n := n + 1; endif;
-      if links[l].address_reg[p].valid & links[l].address_reg[p].carrier = c then n := n + 1; endif;
+      alias g: sched[l].grant[p] do
+        if g.valid & g.carrier = c & !g.discard then n := n + 1; endif;
+      endalias;
+      alias g: links[l].grant_reg[p] do
+        if g.valid & g.carrier = c & !g.discard then n := n + 1; endif;
+      endalias;
+      alias g: links[l].address_reg[p] do
+        if g.valid & g.carrier = c & !g.discard then n := n + 1; endif;
+      endalias;
     endfor;
   endfor;
-  if carriers[c].data_valid then n := n + 1; endif;
+  if carriers[c].data_valid & !carriers[c].data_discard then n := n + 1; endif;
   return n;
 end;
 
--- Where a carrier moves, its words carry tags that count from the word its
--- buffer expects next, as in the messages model.
-procedure renumber(c: carrier_t);
+-- Where a carrier moves, its words carry tags that count from the oldest word
+-- neither delivered nor discarded, as in the messages model. A word that
+-- leaves takes its tag along and the newer words move down by one.
+procedure retire(c: carrier_t; t: tag_t);
 begin
   carriers[c].next_tag := carriers[c].next_tag - 1;
   for l: link_t do
     alias s: links[l].staging[c] do
       for i := 0 to STAGE_WORDS - 1 do
-        if i < s.unread + s.uncommitted then s.tag[i] := s.tag[i] - 1; endif;
+        if i < s.unread + s.uncommitted then
+          if s.tag[i] > t then s.tag[i] := s.tag[i] - 1; endif;
+        endif;
       endfor;
     endalias;
     for p: port_t do
       if links[l].address_reg[p].valid & links[l].address_reg[p].carrier = c then
-        links[l].address_tag[p] := links[l].address_tag[p] - 1;
+        if links[l].address_tag[p] > t then
+          links[l].address_tag[p] := links[l].address_tag[p] - 1;
+        endif;
       endif;
     endfor;
   endfor;
 end;
 
--- Runs are kept only while the order holds, as the RTL's runs are cleared
--- before they count again.
-procedure clear_runs(c: carrier_t);
+-- The words of a carrier held in staging, the address registers and its
+-- data register carry the tags below next_tag, each once.
+function tags_held_once(c: carrier_t): boolean;
+var seen: array[tag_t] of boolean;
+    n: tag_t;
 begin
-  carriers[c].run_count := 0;
-  undefine carriers[c].runs;
+  for t: tag_t do seen[t] := false; endfor;
+  n := 0;
+  for l: link_t do
+    alias s: links[l].staging[c] do
+      for i := 0 to STAGE_WORDS - 1 do
+        if i < s.unread + s.uncommitted then
+          if s.tag[i] >= carriers[c].next_tag | seen[s.tag[i]] then return false; endif;
+          seen[s.tag[i]] := true;
+          n := n + 1;
+        endif;
+      endfor;
+    endalias;
+    for p: port_t do
+      if links[l].address_reg[p].valid & links[l].address_reg[p].carrier = c then
+        if links[l].address_tag[p] >= carriers[c].next_tag | seen[links[l].address_tag[p]] then
+          return false;
+        endif;
+        seen[links[l].address_tag[p]] := true;
+        n := n + 1;
+      endif;
+    endfor;
+  endfor;
+  if carriers[c].data_valid then
+    if carriers[c].data_tag >= carriers[c].next_tag | seen[carriers[c].data_tag] then
+      return false;
+    endif;
+    n := n + 1;
+  endif;
+  return n = carriers[c].next_tag;
 end;
 
 -- words of a link in the runs
@@ -292,50 +340,50 @@ begin
   return n;
 end;
 
--- Stage 1 takes the grant register's grants off the oldest run, then the
--- input register's pushes in link order.
+-- Stage 1 takes the grant register's ordered grants off the oldest run, then
+-- the input register's pushes in link order. The push that would open one
+-- run more than RUNS starts a purge, and in a purge no push joins the runs.
+-- The pushed word is the first behind those granted and those reported, and
+-- it is marked for the discard check only.
 procedure update_runs(c: carrier_t; holds: array[link_t] of boolean);
-var overflow: boolean;
 begin
-  overflow := false;
   alias car: carriers[c] do
-    if !car.unordered then
-      for l: link_t do
-        for p: port_t do
-          if sched[l].grant[p].valid & sched[l].grant[p].carrier = c then
-            if car.run_count = 0 | car.runs[0].link != l then
-              error "grant off the oldest run";
-            endif;
-            if car.runs[0].size = 1 then
-              for i := 0 to RUNS - 1 do
-                if i < RUNS - 1 then car.runs[i] := car.runs[i + 1]; endif;
-              endfor;
-              undefine car.runs[RUNS - 1];
-              car.run_count := car.run_count - 1;
-            else
-              car.runs[0].size := car.runs[0].size - 1;
-            endif;
+    for l: link_t do
+      for p: port_t do
+        if sched[l].grant[p].valid & sched[l].grant[p].carrier = c & !sched[l].grant[p].discard then
+          if car.run_count = 0 | car.runs[0].link != l then
+            error "grant off the oldest run";
           endif;
-        endfor;
-      endfor;
-      for l: link_t do
-        if sched[l].table[c].in_push & !overflow then
-          if car.run_count > 0 & car.runs[car.run_count - 1].link = l then
-            car.runs[car.run_count - 1].size := car.runs[car.run_count - 1].size + 1;
-          elsif car.run_count < RUNS then
-            car.runs[car.run_count].link := l;
-            car.runs[car.run_count].size := 1;
-            car.run_count := car.run_count + 1;
+          if car.runs[0].size = 1 then
+            for i := 0 to RUNS - 1 do
+              if i < RUNS - 1 then car.runs[i] := car.runs[i + 1]; endif;
+            endfor;
+            undefine car.runs[RUNS - 1];
+            car.run_count := car.run_count - 1;
           else
-            overflow := true;
+            car.runs[0].size := car.runs[0].size - 1;
           endif;
         endif;
       endfor;
-    endif;
-    car.unordered := (car.unordered | overflow) & exists l: link_t do holds[l] endexists;
-    if overflow | !car.unordered & !exists l: link_t do holds[l] endexists then
-      clear_runs(c);
-    endif;
+    endfor;
+    for l: link_t do
+      if sched[l].table[c].in_push then
+        if !car.purging & car.run_count > 0 & car.runs[car.run_count - 1].link = l then
+          car.runs[car.run_count - 1].size := car.runs[car.run_count - 1].size + 1;
+        elsif !car.purging & car.run_count < RUNS then
+          car.runs[car.run_count].link := l;
+          car.runs[car.run_count].size := 1;
+          car.run_count := car.run_count + 1;
+        else
+          car.purging := true;
+          if MOVES then
+            links[l].staging[c].unknown[grants_pending(l, c) + sched[l].table[c].reported] := true;
+          endif;
+        endif;
+      endif;
+    endfor;
+    -- a purge ends at an edge at which no link holds a reported word
+    if !exists l: link_t do holds[l] endexists then car.purging := false; endif;
   endalias;
 end;
 
@@ -348,6 +396,7 @@ procedure clock_edge(input: input_t);
 var
   grant: array[link_t] of array[port_t] of grant_reg_t;
   eligible: array[link_t] of array[carrier_t] of boolean;
+  discard: array[link_t] of array[carrier_t] of boolean;
   holds: array[link_t] of boolean;
   rank: rank_t;
   held: rank_t;
@@ -367,19 +416,34 @@ begin
   for k: carrier_t do
     alias car: carriers[k] do
       popped[k] := ready_of(input, k) & car.buffered > 0;
-      if car.data_valid then
+      if car.data_valid & car.data_discard then
+        -- this is where the top counts ORDER_DROPS
+        if MOVES then
+          if !car.data_unknown then
+            error "purge discards a word of known order";
+          endif;
+          retire(k, car.data_tag);
+        endif;
+      elsif car.data_valid then
         if car.buffered = BUFFER_WORDS then
           error "carrier buffer overflow";
         endif;
         car.buffered := car.buffered + 1;
-        car.data_valid := false;
         if MOVES then
           if car.data_tag != 0 then
             error "word out of order, lost or repeated";
           endif;
-          undefine car.data_tag;
-          renumber(k);
+          if car.data_unknown then
+            error "word of unknown order reaches the DSP";
+          endif;
+          retire(k, car.data_tag);
         endif;
+      endif;
+      if car.data_valid then
+        car.data_valid := false;
+        undefine car.data_discard;
+        undefine car.data_tag;
+        undefine car.data_unknown;
       endif;
       if popped[k] then car.buffered := car.buffered - 1; endif;
     endalias;
@@ -408,7 +472,10 @@ begin
         if port < 2 & t.eligible & !(MASK_GRANTED & masked[c]) & !granted[c] & !used_bank[t.bank] then
           assert t.reported > 0 "grant without a reported word";
           credit := carriers[c].outstanding - (carriers[c].in_pop ? 1 : 0);
-          if LIMIT_AT_NEXT_EDGE | !carriers[c].limit_fresh then
+          if t.discard then
+            assert ORDER = REPORT_RUNS & carriers[c].purging & run_words(l, c) = 0
+              "discard grant outside a purge or on a link with a kept run";
+          elsif LIMIT_AT_NEXT_EDGE | !carriers[c].limit_fresh then
             assert credit < carriers[c].limit "grant at or above the credit limit";
           else
             assert credit < carriers[c].limit_before "grant above the limit of the edge before";
@@ -416,6 +483,7 @@ begin
           grant[l][port].valid := true;
           grant[l][port].carrier := c;
           grant[l][port].bank := t.bank;
+          grant[l][port].discard := t.discard;
           granted[c] := true;
           used_bank[t.bank] := true;
           port := port + 1;
@@ -469,17 +537,22 @@ begin
       endalias;
     endif;
 
+    -- In a purge a link without a kept run is eligible without credit, for a
+    -- discard grant.
     for l: link_t do
       alias t: sched[l].table[k] do
+        discard[l][k] := ORDER = REPORT_RUNS & carriers[k].purging & run_words(l, k) = 0;
         eligible[l][k] :=
           holds[l]
-          & carriers[k].outstanding - (carriers[k].in_pop ? 1 : 0) < carriers[k].limit
           & !sched[l].in_busy[t.bank]
-          & (ORDER = REPORT_RUNS & !carriers[k].unordered
-             ? carriers[k].run_count > 0 & carriers[k].runs[0].link = l
-             : (ORDER = LINK_AGE
-                ? carriers[k].rank[l] = 1
-                : forall m: link_t do m >= l | !holds[m] endforall));
+          & (discard[l][k]
+             | carriers[k].outstanding - (carriers[k].in_pop ? 1 : 0) < carriers[k].limit
+               & (ORDER = REPORT_RUNS
+                  ? carriers[k].run_count > 0 & carriers[k].runs[0].link = l
+                  : (ORDER = LINK_AGE
+                     ? carriers[k].rank[l] = 1
+                     : forall m: link_t do m >= l | !holds[m] endforall)));
+        discard[l][k] := discard[l][k] & eligible[l][k];
       endalias;
     endfor;
   endfor;
@@ -490,6 +563,7 @@ begin
       alias t: sched[l].table[k] do
         if t.in_push then t.reported := t.reported + 1; endif;
         t.eligible := eligible[l][k];
+        t.discard := discard[l][k];
         t.in_push := links[l].push_out[k];
       endalias;
     endfor;
@@ -499,7 +573,9 @@ begin
         sched[l].table[c].reported := sched[l].table[c].reported - 1;
         sched[l].table[c].bank := next_bank(sched[l].table[c].bank);
         sched[l].last := c;
-        carriers[c].outstanding := carriers[c].outstanding + 1;
+        if !grant[l][p].discard then
+          carriers[c].outstanding := carriers[c].outstanding + 1;
+        endif;
       endif;
     endfor;
     for b: bank_t do
@@ -535,7 +611,11 @@ begin
           error "two words reach one carrier buffer in one edge";
         endif;
         carriers[c].data_valid := true;
-        if MOVES then carriers[c].data_tag := link.address_tag[p]; endif;
+        carriers[c].data_discard := link.address_reg[p].discard;
+        if MOVES then
+          carriers[c].data_tag := link.address_tag[p];
+          carriers[c].data_unknown := link.address_unknown[p];
+        endif;
       endif;
     endfor;
 
@@ -543,6 +623,7 @@ begin
     for p: port_t do
       undefine link.address_reg[p];
       undefine link.address_tag[p];
+      undefine link.address_unknown[p];
       link.address_reg[p].valid := false;
       if link.grant_reg[p].valid then
         c := link.grant_reg[p].carrier;
@@ -564,13 +645,17 @@ begin
           link.address_reg[p].valid := true;
           link.address_reg[p].carrier := c;
           link.address_reg[p].bank := s.read_bank;
+          link.address_reg[p].discard := link.grant_reg[p].discard;
           if MOVES then
             link.address_tag[p] := s.tag[0];
+            link.address_unknown[p] := s.unknown[0];
             for i := 0 to STAGE_WORDS - 1 do
               if i + 1 < s.unread + s.uncommitted then
                 s.tag[i] := s.tag[i + 1];
+                s.unknown[i] := s.unknown[i + 1];
               else
                 undefine s.tag[i];
+                undefine s.unknown[i];
               endif;
             endfor;
           endif;
@@ -623,6 +708,7 @@ begin
               b := advance(s.read_bank, s.unread + s.uncommitted);
               if MOVES then
                 s.tag[s.unread + s.uncommitted] := carriers[k].next_tag;
+                s.unknown[s.unread + s.uncommitted] := false;
                 carriers[k].next_tag := carriers[k].next_tag + 1;
               endif;
               s.uncommitted := s.uncommitted + 1;
@@ -685,6 +771,7 @@ begin
         k.staging[c].read_bank := 0;
         k.staging[c].unreported := 0;
         undefine k.staging[c].tag;
+        undefine k.staging[c].unknown;
         k.push_out[c] := false;
       endfor;
       for p: port_t do
@@ -692,6 +779,7 @@ begin
         k.grant_reg[p].valid := false;
         undefine k.address_reg[p];
         undefine k.address_tag[p];
+        undefine k.address_unknown[p];
         k.address_reg[p].valid := false;
       endfor;
     endalias;
@@ -702,6 +790,7 @@ begin
         s.table[c].reported := 0;
         s.table[c].bank := 0;
         s.table[c].eligible := false;
+        s.table[c].discard := false;
       endfor;
       for p: port_t do
         undefine s.grant[p];
@@ -718,14 +807,16 @@ begin
       for l: link_t do k.rank[l] := 0; endfor;
       k.run_count := 0;
       undefine k.runs;
-      k.unordered := false;
+      k.purging := false;
       k.limit := START_LIMIT;
       k.limit_fresh := false;
       undefine k.limit_before;
       k.outstanding := 0;
       k.in_pop := false;
       k.data_valid := false;
+      undefine k.data_discard;
       undefine k.data_tag;
+      undefine k.data_unknown;
       k.next_tag := 0;
       k.buffered := 0;
       k.pop_out := false;
@@ -796,6 +887,11 @@ invariant "scheduler count matches committed words"
       = links[l].staging[c].unread
   endforall endforall;
 
+-- With the check at delivery, every word reaches the DSP in order or is
+-- discarded, and none is lost or repeated.
+invariant "every word not delivered or discarded is held once"
+  !MOVES | forall c: carrier_t do tags_held_once(c) endforall;
+
 invariant "outstanding covers every word granted and not popped"
   forall c: carrier_t do
     carriers[c].outstanding
@@ -803,24 +899,52 @@ invariant "outstanding covers every word granted and not popped"
         + (carriers[c].pop_out ? 1 : 0) + (carriers[c].in_pop ? 1 : 0)
   endforall;
 
--- The runs lag the tables by the grant register.
-invariant "runs hold exactly the reported words"
+function link_words(l: link_t; c: carrier_t): 0..STAGE_WORDS + 2;
+var n: 0..STAGE_WORDS + 2;
+begin
+  n := sched[l].table[c].reported;
+  for p: port_t do
+    alias g: sched[l].grant[p] do
+      if g.valid & g.carrier = c & !g.discard then n := n + 1; endif;
+    endalias;
+  endfor;
+  return n;
+end;
+
+-- The runs lag the tables by the grant register. Outside a purge they hold
+-- exactly the reported words, and in a purge the words past the kept ones
+-- are of unknown order.
+invariant "runs hold the reported words"
   forall c: carrier_t do
     ORDER != REPORT_RUNS
-    | (carriers[c].unordered
-       ? carriers[c].run_count = 0
-       : forall l: link_t do
-           run_words(l, c)
-             = sched[l].table[c].reported
-               + (sched[l].grant[0].valid & sched[l].grant[0].carrier = c ? 1 : 0)
-               + (sched[l].grant[1].valid & sched[l].grant[1].carrier = c ? 1 : 0)
-         endforall
-         & forall i: 0..RUNS-1 do
-             i = 0 | i >= carriers[c].run_count
-             | carriers[c].runs[i].link != carriers[c].runs[i - 1].link
-           endforall)
+    | (carriers[c].purging
+       ? forall l: link_t do run_words(l, c) <= link_words(l, c) endforall
+       : forall l: link_t do run_words(l, c) = link_words(l, c) endforall)
+      & forall i: 0..RUNS-1 do
+          i = 0 | i >= carriers[c].run_count
+          | carriers[c].runs[i].link != carriers[c].runs[i - 1].link
+        endforall
   endforall;
 
 cover "both links in the runs of a moving carrier"
   ORDER != REPORT_RUNS | !MOVES
   | carriers[CARRIERS - 1].run_count = (RUNS < LINKS * STAGE_WORDS ? RUNS : LINKS * STAGE_WORDS);
+
+function discards_pending(c: carrier_t): boolean;
+begin
+  return exists l: link_t do exists p: port_t do
+           sched[l].grant[p].valid & sched[l].grant[p].carrier = c & sched[l].grant[p].discard
+           | links[l].grant_reg[p].valid & links[l].grant_reg[p].carrier = c & links[l].grant_reg[p].discard
+           | links[l].address_reg[p].valid & links[l].address_reg[p].carrier = c & links[l].address_reg[p].discard
+         endexists endexists
+         | carriers[c].data_valid & carriers[c].data_discard;
+end;
+
+cover "purge past RUNS runs"
+  ORDER != REPORT_RUNS | !MOVES | RUNS >= LINKS * STAGE_WORDS
+  | carriers[CARRIERS - 1].purging;
+
+cover "discard while a kept run waits"
+  ORDER != REPORT_RUNS | !MOVES | RUNS >= LINKS * STAGE_WORDS
+  | carriers[CARRIERS - 1].purging & carriers[CARRIERS - 1].run_count > 0
+    & discards_pending(CARRIERS - 1);
