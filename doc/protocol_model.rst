@@ -30,34 +30,43 @@ one message or one action of one unit:
 
 Each link queue holds one word per carrier, the carrier buffer holds two words,
 and two grants can be in flight to a link. Words carry a tag that counts from
-the word the buffer expects next. A message that the receiving state does not
+the oldest word that is neither delivered nor discarded, so the word that the
+buffer takes must carry tag 0. A message that the receiving state does not
 expect stops the run: a grant for a carrier without a committed word, a grant
 that expects another bank than the oldest word's, a pop with nothing
-outstanding, a word for a full buffer, or a word out of order.
+outstanding, a word for a full buffer, a word out of order, a word of unknown
+order at the buffer, or a discarded word of known order (see Run order).
 
 The invariants are that the scheduler's count of each queue equals the link's
 committed words less the pushes and grants in flight, that the outstanding
-count equals the words in flight, in the buffer and in pop messages, that a
-grant never raises the count above the limit, and that the scheduler's runs
-(see Run order) hold exactly the reported words. For deadlock we check that
-whenever a carrier has waiting words and credit, some step that does not
-depend on the environment is enabled, and that from every state all carriers
-can drain (rumur ``liveness``). The liveness pass over the ten million states
-of the model's own constants does not finish in five minutes. The
+count equals the words granted with credit that are in flight, in the buffer
+or in pop messages, that a grant never raises the count above the limit, that
+every word neither delivered nor discarded is held exactly once, and that the
+scheduler's runs hold the reported words (see Run order). For deadlock we
+check that whenever a carrier has waiting words and credit, some step that
+does not depend on the environment is enabled, and that from every state all
+carriers can drain (rumur ``liveness``). The liveness pass over the ten
+million states of the model's own constants passes but takes longer than five
+minutes (416 s in one run beside two other runs of 4 threads). The
 configuration ``messages`` therefore checks everything except drain, and
 ``messages_drain`` checks drain with one word of credit per carrier
 (``BUFFER_WORDS`` 1).
 
-The model leaves out timing, the round robin, the write queue depth, resets and
-drops. Read data of one carrier is assumed to return in grant order, which the
-equal latency of all links gives. Only carrier 1 moves (carrier 0 stays on
-link 0, where carrier 1 collides with it), and it can move back and forth any
-number of times. With the model's own one-word queues, a carrier that returns
-to a link cannot meet its own older words there. ``messages_move_back`` gives
-each queue two words for that case and, to finish within five minutes, has one
-bank and one word of credit per carrier (``BANKS`` 1, ``BUFFER_WORDS`` 1). With
-two words per queue, the run does not finish in five minutes with two banks,
-nor with two words of credit.
+The model leaves out timing, the round robin, the write queue depth, resets,
+drops and the ``ORDER_DROPS`` counter. Read data of one carrier is assumed to
+return in grant order, which the equal latency of all links gives. A discard
+grant takes no credit, and the crossbar may lag the grants by any number of
+steps, so nothing would bound the discards in flight. We let one discard of a
+carrier be in flight at a time (``DISCARD_FLIGHT`` 1). Only carrier 1 moves
+(carrier 0 stays on link 0, where carrier 1 collides with it), and it can move
+back and forth any number of times. With the model's own one-word queues, a
+carrier that returns to a link cannot meet its own older words there.
+``messages_move_back`` gives each queue two words for that case and, to finish
+within five minutes, has one bank and one word of credit per carrier
+(``BANKS`` 1, ``BUFFER_WORDS`` 1). With two words per queue, the run does not
+finish in five minutes with two banks, nor with two words of credit. We tried
+both again with the purge and ``-O3``, beside two other runs, and each had
+passed 13 million states when it reached the limit.
 
 Pipeline model
 --------------
@@ -97,7 +106,8 @@ carrier buffer:
 The scheduler keeps, per link and carrier, the reported words not yet granted
 and the bank of the oldest, and per carrier the outstanding count, the limit
 and the runs. Stage 1 makes a carrier eligible only on the link of its oldest
-run (see Run order). Stage 2 applies only the
+run, or during a purge on a link without a kept run for a discard grant (see
+Run order). Stage 2 applies only the
 rules that the specification states: the mask of every carrier in the grant
 register, bank busy from the input register, at most two grants per link on
 different banks with port 0 first, at most one grant per carrier over all
@@ -105,18 +115,23 @@ links, and round robin per link. Words enter the write queues under a budget
 of 4/3 word per edge with up to two words of one carrier in one edge, which is
 what a 12-bit link delivers. The DSP may stall any carrier in any edge.
 
+A discard grant takes the same two stages as any other, without credit. The
+grant registers, the address register and the data register carry its mark,
+and the word is dropped where it would enter the carrier buffer, which stands
+for the top's discard.
+
 Besides the link's own checks (a grant for an empty queue, a bank other than
 the oldest word's, two ports on one carrier or one bank), the model asserts the
 grant conditions of the specification at every grant, counts words into exactly
-one buffer per edge, and checks the same count, credit and run invariants as
-the messages model. Where carrier 1 moves, every word carries a tag as in the
+one buffer per edge, and checks the same count, credit, run and word invariants
+as the messages model. Where carrier 1 moves, every word carries a tag as in the
 messages model, and the carrier buffer checks that the words arrive in order.
 Two bounded waits replace the liveness check, because rumur's liveness pass did
 not finish on this model. A queued write may wait for reads
 at most six edges, and an eligible carrier that is not masked must be granted
 within two edges. A write queue that overflows stops the run.
 
-The model runs in three configurations:
+The model runs in four configurations:
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +146,10 @@ The model runs in three configurations:
        each step between any two edges, so its words can wait on both links.
        Step 2 follows once the old link has committed every word of carrier 1
        and sent every report on ``sched_push``.
+   * - ``pipe_purge``
+     - as ``pipe_grants``
+     - one run kept (``RUNS`` 1), so that a move starts a purge, and carrier
+       0's limit fixed at 2 (``LIMIT_WRITES`` false)
    * - ``pipe_queue``
      - 1 link, 2 carriers, 2 banks, two words per queue, depth 2
      - write queues under 12-bit bursts and DSP stalls
@@ -139,10 +158,11 @@ The model runs in three configurations:
      - every read on the bank being written, one word an edge (16-bit rate)
 
 The path from the SRAM read to the carrier buffer is one register instead of
-five. The outstanding count covers every word in flight, so a longer path
-changes throughput but none of the checks. The carrier buffer is a plain FIFO
-(its SRAM bypass is tested in its own bench), slots and gather are replaced by
-the word budget, and the model has no reset and no drops. The staging queues
+five. The outstanding count covers every word in flight that was granted with
+credit, so a longer path changes throughput but none of the checks. The
+carrier buffer is a plain FIFO (its SRAM bypass is tested in its own bench),
+slots and gather are replaced by the word budget, and the model has no reset
+and no drops. The staging queues
 hold at most four words, far from 128, and the full size of eight carriers on
 four banks is out of reach.
 
@@ -152,9 +172,11 @@ Results
 Both models pass. ``make -C model/murphi run`` builds every configuration into
 ``build/murphi`` and runs it with 4 threads and a limit of five minutes, and
 ``make -C model/murphi cex`` runs the counterexamples below, each of which must
-fail. A run that reaches the limit fails. Times are wall clock on the shared
-machine, which other jobs kept busy during these runs. ``pipe_grants`` used
-273 s of its 300 s.
+fail. A run that reaches the limit fails. The verifiers are compiled with
+``-O3``. With ``-O2``, ``pipe_grants`` took 390 s in one run. The tables give
+one run of each target, one configuration at a time, on a machine that other
+jobs shared at times. ``pipe_grants`` used 229 s of its 300 s there, and 231 s
+and 254 s in two runs before, so a busier machine can push it past the limit.
 
 .. list-table::
    :header-rows: 1
@@ -173,33 +195,43 @@ machine, which other jobs kept busy during these runs. ``pipe_grants`` used
      - ``BUFFER_WORDS`` 1
      - 421,888
      - 2,814,048
-     - 12 s
-   * - ``messages_drain_unordered``
-     - ``BUFFER_WORDS`` 1, ``RUNS`` 1, ``ORDER_CHECK`` false
-     - 447,488
-     - 2,997,856
-     - 11 s
+     - 10 s
+   * - ``messages_purge``
+     - ``BUFFER_WORDS`` 1, ``RUNS`` 1
+     - 3,425,536
+     - 24,426,144
+     - 91 s
    * - ``messages_move_back``
-     - ``DRAIN_CHECK`` false, ``STAGE_WORDS`` 2, ``TAGS`` 5, ``BUFFER_WORDS``
-       1, ``BANKS`` 1
+     - ``DRAIN_CHECK`` false, ``STAGE_WORDS`` 2, ``BUFFER_WORDS`` 1,
+       ``BANKS`` 1
      - 699,568
      - 5,085,240
-     - 10 s
+     - 11 s
+   * - ``messages_purge_move_back``
+     - ``messages_move_back``, ``RUNS`` 3
+     - 8,868,016
+     - 68,565,564
+     - 137 s
    * - ``pipe_grants``
      - none
      - 4,571,712
      - 45,371,040
-     - 273 s
+     - 229 s
+   * - ``pipe_purge``
+     - ``RUNS`` 1, ``LIMIT_WRITES`` false
+     - 1,733,608
+     - 15,461,124
+     - 82 s
    * - ``pipe_queue``
      - see Pipeline model
      - 309,756
      - 2,553,568
-     - 15 s
+     - 9 s
    * - ``pipe_hot_bank``
      - see Pipeline model
      - 2,402,582
      - 23,252,472
-     - 131 s
+     - 84 s
 
 .. list-table::
    :header-rows: 1
@@ -212,51 +244,100 @@ machine, which other jobs kept busy during these runs. ``pipe_grants`` used
    * - ``cex_move``
      - messages, ``ORDER`` ``LOWER_LINK``
      - word out of order, lost or repeated
-     - 14,892
+     - 10,912
      - 0 s
    * - ``cex_move_pipe``
      - ``pipe_grants``, ``ORDER`` ``LOWER_LINK``
      - word out of order, lost or repeated
-     - 2,639,059
-     - 112 s
+     - 2,612,603
+     - 79 s
    * - ``cex_move_back``
      - ``messages_move_back``, ``ORDER`` ``LINK_AGE``
      - word out of order, lost or repeated
-     - 171,223
-     - 1 s
+     - 183,715
+     - 2 s
    * - ``cex_runs``
-     - messages, ``RUNS`` 1
+     - messages, ``RUNS`` 1, ``PURGE`` false
      - word out of order, lost or repeated
-     - 24,281
+     - 6,883
      - 0 s
    * - ``cex_runs_move_back``
-     - ``messages_move_back``, ``RUNS`` 3
+     - ``messages_purge_move_back``, ``PURGE`` false
      - word out of order, lost or repeated
-     - 230,283
-     - 3 s
+     - 235,359
+     - 2 s
+   * - ``cex_purge``
+     - ``messages_purge``, ``DISCARD`` false
+     - word out of order, lost or repeated
+     - 6,317
+     - 0 s
    * - ``cex_limit``
      - ``pipe_grants``, ``LIMIT_AT_NEXT_EDGE`` true
      - grant at or above the credit limit
-     - 25,020
-     - 0 s
+     - 28,638
+     - 1 s
    * - ``cex_mask``
      - ``pipe_queue``, ``MASK_GRANTED`` false
      - grant without a reported word
-     - 115
+     - 113
      - 0 s
    * - ``cex_queue``
      - ``pipe_hot_bank``, ``QUEUE_DEPTH`` 6
      - write queue overflow
-     - 2,060,391
-     - 88 s
+     - 1,903,567
+     - 50 s
    * - ``cex_write_wait``
      - ``pipe_hot_bank``, ``WRITE_WAIT`` 5
      - queued write waits too long for reads to stop
-     - 2,166,165
-     - 99 s
+     - 2,141,236
+     - 64 s
 
 The state counts of a counterexample depend on how the four threads share the
 search, so they differ from run to run.
+
+The checks of the purge were also seen to fail on changes made by hand, which
+are not kept as targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - configuration
+     - error found
+   * - discard grant on any link but the oldest run's
+     - ``messages_purge_move_back``
+     - discard grant outside a purge or on a link with a kept run
+   * - the same, without that check
+     - ``messages_purge_move_back``
+     - invariant "runs hold the reported words"
+   * - purge ends when no kept run is left
+     - ``messages_purge_move_back``
+     - invariant "runs hold the reported words"
+   * - no word marked as of unknown order
+     - ``messages_purge``
+     - purge discards a word of known order
+   * - discarded word left among the tags
+     - ``messages_purge``
+     - invariant "every word not delivered or discarded is held once"
+   * - carrier 1 never started on another link
+     - ``messages_purge``
+     - covers "purge past RUNS runs" and "discard while a kept run waits" not
+       hit
+   * - stage 1 eligible for a discard on any link during a purge
+     - ``pipe_purge``
+     - discard grant outside a purge or on a link with a kept run
+   * - no word marked as of unknown order
+     - ``pipe_purge``
+     - purge discards a word of known order
+   * - purge ends when no kept run is left
+     - ``pipe_purge``
+     - invariant "runs hold the reported words"
+   * - discard grants delivered to the carrier buffer
+     - ``pipe_purge``
+     - word of unknown order reaches the DSP
+   * - discarded word left among the tags
+     - ``pipe_purge``
+     - invariant "every word not delivered or discarded is held once"
 
 Smallest write queue depth and longest waits found by changing one constant:
 
@@ -333,9 +414,19 @@ scheduler's RTL must too.
   the same single edge between its pop flop and its input register.
 - A carrier with reported words on more than one link is granted in the order
   of its runs (see Run order). Reports of one edge go into the runs in link
-  order. Stage 1 takes the grants of the grant register off the oldest run and
-  then adds the pushes of its input register, so a run that opens at an edge
-  is already behind the others in that edge's stage 1.
+  order. Stage 1 takes the ordered grants of the grant register off the oldest
+  run and then adds the pushes of its input register, so a run that opens at
+  an edge is already behind the others in that edge's stage 1.
+- At an edge whose reports would open one run more than ``RUNS``, the reports
+  of lower links join the runs. The report that would open the extra run and
+  those of higher links are of unknown order.
+- A purge ends at an edge at which neither the tables nor the input register
+  hold a reported word of the carrier, so a push in the input register keeps
+  it going.
+- A discard grant passes both stages like any other grant, with the mask, bank
+  busy, two grants per link and the round robin, and without credit. Its mark
+  goes with the read, and the word is discarded where it would enter the
+  carrier buffer.
 - Step 2 of a move may follow as soon as the old link has committed and
   reported every word of the carrier, so step 1 waits only for ``PAGE``.
 
@@ -397,17 +488,37 @@ word in order. The move procedure does not exclude the sequence. The bench's
    the four runs that the scheduler keeps.
 
 **Order given up past the kept runs** (``cex_runs``, ``cex_runs_move_back``).
-A report that would open one run more than ``RUNS`` gives up the order, and the
-lowest link that holds words is granted. In ``cex_runs`` one run is kept.
-Carrier 1 moves to link 1, which reports a word, and moves back to link 0,
-whose report would open a second run and so gives up the order. Link 0 is the
-lower link, and its newer word is granted ahead of link 1's older one. In
-``cex_runs_move_back`` three runs are kept, and a second move back opens a
-fourth run with the same result. With two links and two-word queues, four runs
-are the most that a carrier can have, which is the number the RTL keeps. With
-more links or deeper queues a carrier moved often enough while the DSP holds it
-passes the bound, and then its order can be lost. ``messages_drain_unordered`` shows that the carriers
-still drain once the order is given up.
+The previous specification gave up the order at a report that would open one
+run more than ``RUNS``, and granted the lowest link that holds words until no
+link held any. The scheduler's RTL still does so. ``PURGE`` false puts that
+rule in the messages model. In ``cex_runs`` one run is kept. Carrier 1 moves to
+link 1, which reports a word, and moves back to link 0, whose report would open
+a second run and so gives up the order. Link 0 is the lower link, and its newer
+word is granted ahead of link 1's older one. In ``cex_runs_move_back`` three
+runs are kept, and a second move back opens a fourth run with the same result.
+With the purge the same configurations pass (``messages_purge`` with one run
+kept, ``messages_purge_move_back`` with three). With two links and two-word
+queues, four runs are the most that a carrier can have, which is the number the
+RTL keeps, so the models reach a purge only with fewer runs kept. With more
+links or deeper queues a carrier moved often enough while the DSP holds it
+passes the bound. The bench needs a test of that case once the RTL has the
+purge:
+
+1. Carrier 3 runs through the two phases of the ``move_back`` test, so that its
+   words wait on links 1 and 0 in four runs.
+2. While the four runs still wait, carrier 3 moves once more by the procedure,
+   back to link 1, and link 1 reports new words of it, which starts a purge.
+3. ``car_ready[3]`` rises. Every word of carrier 3 that arrives is in order,
+   ``ORDER_DROPS`` has grown, and every sample that does not arrive is counted
+   in ``DROPS`` or ``ORDER_DROPS``.
+
+**Purge that delivers its words** (``cex_purge``). ``DISCARD`` false grants the
+words of unknown order with credit and delivers them, in place of the discard.
+One run is kept. Carrier 1 has a word reported on link 0 and moves to link 1,
+whose report starts a purge. Link 1 holds no kept run, so its word is granted
+at once and reaches the DSP ahead of link 0's older word. With the discard
+(``messages_purge``) that word is discarded and counted, and every word that
+arrives is in order.
 
 **Limit lowered under a pending grant** (``cex_limit``). Carrier 0 has a limit
 of 2 and one word in its buffer with ``car_ready[0]`` low. A second word is
@@ -447,28 +558,54 @@ Run order
 ---------
 
 Both models grant a carrier in the order in which its words were reported over
-the links, as the scheduler's RTL does. Each carrier keeps up to ``RUNS`` runs,
+the links, as the specification asks. Each carrier keeps up to ``RUNS`` runs,
 oldest first. A run is the link and the number of words that one link reported
 in a row. A report from the link of the newest run adds a word to it, and a
-report from another link opens a run behind it. A grant takes one word of the
-oldest run, which goes when it is empty, and only the link of the oldest run is
-eligible. A report that would open one run more than ``RUNS`` gives up the
-order. Until no link holds a reported word of the carrier, the lowest link that
-holds one is granted, and then the runs start empty. While the order is given
-up, the models keep no runs, because the RTL clears its runs before they count
-again. In the messages model a push adds to the runs when it reaches the
-scheduler, and a grant takes from them. In the pipeline model stage 1 takes the
-grants of the grant register and then the pushes of the input register in link
-order.
+report from another link opens a run behind it. An ordered grant takes one word
+of the oldest run, which goes when it is empty, and only the link of the oldest
+run is eligible for one, within the credit limit.
 
-``ORDER`` selects the rule. ``REPORT_RUNS`` is the run order, ``LINK_AGE``
-grants on the link that began first to hold reported words of the carrier, and
-``LOWER_LINK`` on the lowest link that holds any. ``RUNS`` is 4, as in the RTL.
-Both models check that the runs hold exactly the reported words of each link,
-that no two neighbouring runs are on one link, and that every grant takes the
-oldest run's link. Cover properties (rumur ``cover``) fail a configuration that
-never reaches as many runs as its queues allow, or that never gives up the
-order where ``RUNS`` is below that number.
+A report that would open one run more than ``RUNS`` starts a purge. The kept
+runs are granted in order as before and no report joins them, so from that
+report on every word reported is of unknown order. A link with no kept run is
+eligible for a discard grant, without credit. The top discards that word when
+it arrives, and the outstanding count does not change. The purge ends when no
+link holds a reported word of the carrier, and then the runs start empty. In
+the messages model a push joins the runs or starts the purge when it reaches the
+scheduler, a grant takes from them, and the purge ends with the grant that
+leaves no reported word. In the pipeline model stage 1 takes the ordered grants
+of the grant register and then the pushes of the input register in link order,
+and the purge ends at an edge at which neither the tables nor the input
+register hold a word of the carrier.
+
+To check the discard, each word carries a mark that no register of the RTL
+has. The mark is set when the word's report reaches the scheduler during a
+purge. A word that reaches the carrier buffer must carry tag 0 and no mark, and
+a word that the top discards must carry the mark. Together with the invariant
+that every word neither delivered nor discarded is held exactly once, this
+checks that every word that reaches the DSP is in order and that every reported
+word is delivered once or discarded once.
+
+``ORDER`` selects the rule. ``REPORT_RUNS`` is the run order with the purge,
+``LINK_AGE`` grants on the link that began first to hold reported words of the
+carrier, and ``LOWER_LINK`` on the lowest link that holds any. ``RUNS`` is 4, as
+in the specification. For the counterexamples the messages model has two more
+switches. ``PURGE`` false gives up the order past ``RUNS`` runs, as the
+previous specification did, and ``DISCARD`` false delivers the words of unknown
+order with credit.
+
+Both models check that outside a purge the runs hold exactly the reported words
+of each link, that during a purge each kept run's link holds at least the words
+of its runs, that no two neighbouring runs are on one link, that every ordered
+grant takes the oldest run's link, and that a discard grant goes only to a link
+with no kept run, during a purge. Cover properties (rumur ``cover``) fail a
+configuration that never reaches as many runs as its queues allow. Where
+``RUNS`` is below that number, they also fail it if it never starts a purge or
+never has a discard in flight while a kept run waits. In the messages model
+with two-word queues, they fail it too if no link ever holds a kept run and
+words of unknown order at once. In ``messages_purge`` the drain property must
+hold from every state, so the carriers can drain after every purge that the
+cover shows reached.
 
 .. list-table::
    :header-rows: 1
@@ -484,11 +621,22 @@ order where ``RUNS`` is below that number.
      - ``messages_move_back``
      - carrier 1 returns to a link that still holds its older words, up to
        four runs (link 0, link 1, link 0, link 1). Every word arrives in order.
-   * - order given up
-     - ``messages_drain_unordered``
-     - one run kept, so a second link's report gives up the order. The
-       invariants hold and every carrier can drain. Words are not checked for
-       order.
+   * - purge
+     - ``messages_purge``
+     - one run kept, so a move starts a purge, and link 1's words are
+       discarded while link 0's kept run waits for credit. Every word that
+       arrives is in order, every other reported word is discarded once, and
+       every carrier can drain.
+   * - purge in a move back
+     - ``messages_purge_move_back``
+     - three runs kept, so a second move back starts a purge, and one link
+       holds a kept run with words of unknown order behind it. Every word that
+       arrives is in order and every other reported word is discarded once.
+   * - purge edge by edge
+     - ``pipe_purge``
+     - one run kept, with the stage 2 rules, the mask and bank busy applied to
+       the discard grants. Every word that arrives is in order and every other
+       reported word is discarded once.
 
 The models do not check the following.
 
@@ -496,11 +644,30 @@ The models do not check the following.
   with queues of n words a carrier has at most 2n runs. Three or four links
   holding one carrier, which needs a carrier moved on before its old links
   have drained, are not checked.
-- With ``RUNS`` 4, no configuration that passes gives up the order, because
-  its queues allow four runs at most. The order given up is checked only with
-  ``RUNS`` 1, in the messages model and for drain.
+- With ``RUNS`` 4, as in the specification, no configuration reaches a purge,
+  because queues of at most two words allow four runs. The purge is checked
+  only with ``RUNS`` 1 (``messages_purge``, ``pipe_purge``) and ``RUNS`` 3
+  (``messages_purge_move_back``).
+- Drain after a purge is checked only in ``messages_purge``, with one-word
+  queues and one word of credit. ``messages_purge_move_back`` and
+  ``pipe_purge`` do not check drain. No model checks that a purge ends while a
+  link keeps reporting the carrier, which the specification allows to go on.
+- Only ``messages_purge_move_back`` has a link that holds a kept run and words
+  of unknown order at once, without timing, with one bank and one word of
+  credit. The pipeline model's one-word queues cannot hold both.
+- ``pipe_purge`` keeps carrier 0's limit fixed. With the limit written as in
+  ``pipe_grants``, the run had passed 8.8 million states after eight minutes,
+  and we stopped it.
+- The messages model lets one discard of a carrier be in flight at a time,
+  while the RTL can have several.
+- ``ORDER_DROPS`` is not modelled. The models check that every discarded word
+  passes the one step where the top counts it, but not the count, its width or
+  its saturation.
 - The pipeline model has one-word queues. It reaches the move but not the move
   back, which is checked only in the messages model, without timing, with one
   bank and one word of credit.
 - The RTL's run sizes of eight bits and queues of 128 words are far beyond the
   models' two words.
+- The models follow the specification. The scheduler's RTL still gives up the
+  order past four runs, which ``cex_runs`` and ``cex_runs_move_back`` show can
+  lose it.
