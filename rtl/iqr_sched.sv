@@ -3,8 +3,10 @@
 // Stage 1 registers, per link, the carriers it may serve (a reported word, the
 // outstanding count below the limit, the oldest word's bank free, no other link
 // holding older reported words of the carrier), and stage 2 grants up to two of them per link,
-// round robin and on different banks. The tables take each grant one edge after
-// the grant register, so stage 1 subtracts the grant register itself.
+// round robin and on different banks. A word that a purge discards is granted
+// the same way without credit, and its grant is marked. The tables take each
+// grant one edge after the grant register, so stage 1 subtracts the grant
+// register itself.
 module iqr_sched (
   input  logic        clk,
   input  logic        reset_n,
@@ -14,6 +16,7 @@ module iqr_sched (
   input  logic [71:0] credit_limit,
   output logic [7:0]  sched_grant_valid,
   output logic [23:0] sched_grant_carrier,
+  output logic [7:0]  sched_grant_discard,
   output logic [71:0] occupancy
 );
 
@@ -37,7 +40,11 @@ module iqr_sched (
   logic [7:0][3:0]       carrier_granted;
   logic [7:0][3:0]       carrier_holds;
   logic [7:0][3:0]       carrier_oldest;
+  logic [7:0][3:0]       carrier_discard;
+  logic [7:0][3:0]       carrier_discarded;
   logic [3:0][7:0]       oldest;
+  logic [3:0][7:0]       discard;
+  logic [3:0][7:0]       discard_ok;
   logic [3:0][7:0]       bank_free;
   logic [7:0]            below_after_grant;
   logic [7:0]            below_after_pop;
@@ -57,11 +64,16 @@ module iqr_sched (
   logic [3:0]            second_valid;
   logic [3:0][7:0]       granted;
   logic [3:0][7:0]       granted_next;
+  logic [3:0][7:0]       granted_discard;
+  logic [3:0][7:0]       granted_discard_next;
+  logic [3:0][7:0]       granted_kept;
   logic [7:0]            granted_any;
+  logic [7:0]            granted_kept_any;
   logic [3:0][6:0]       last;
   logic [3:0][6:0]       last_next;
   logic [7:0]            grant_valid_next;
   logic [23:0]           grant_carrier_next;
+  logic [7:0]            grant_discard_next;
 
   function automatic logic [2:0] carrier_number(input logic [7:0] onehot);
     carrier_number = 3'd0;
@@ -86,7 +98,10 @@ module iqr_sched (
   end
 
   // next table values
+  // Discard grants take words from the tables but no credit.
   assign granted_any = granted[0] | granted[1] | granted[2] | granted[3];
+  assign granted_kept = granted & ~granted_discard;
+  assign granted_kept_any = granted_kept[0] | granted_kept[1] | granted_kept[2] | granted_kept[3];
   assign limit = credit_limit;
 
   for (genvar l = 0; l < 4; l++) begin : g_link_table
@@ -103,8 +118,8 @@ module iqr_sched (
   end
 
   for (genvar c = 0; c < 8; c++) begin : g_credit
-    assign outstanding_next[c] = (granted_any[c] && !pop_in[c]) ? outstanding[c] + 9'd1
-                               : (!granted_any[c] && pop_in[c]) ? outstanding[c] - 9'd1
+    assign outstanding_next[c] = (granted_kept_any[c] && !pop_in[c]) ? outstanding[c] + 9'd1
+                               : (!granted_kept_any[c] && pop_in[c]) ? outstanding[c] - 9'd1
                                : outstanding[c];
 
     // The three possible next counts are compared in parallel and then
@@ -112,8 +127,8 @@ module iqr_sched (
     assign below_after_grant[c] = (outstanding[c] + 9'd1 < limit[c]);
     assign below_after_pop[c] = (outstanding[c] <= limit[c]);
     assign below_now[c] = (outstanding[c] < limit[c]);
-    assign credit_ok[c] = (granted_any[c] && !pop_in[c]) ? below_after_grant[c]
-                        : (!granted_any[c] && pop_in[c]) ? below_after_pop[c]
+    assign credit_ok[c] = (granted_kept_any[c] && !pop_in[c]) ? below_after_grant[c]
+                        : (!granted_kept_any[c] && pop_in[c]) ? below_after_pop[c]
                         : below_now[c];
   end
 
@@ -121,23 +136,27 @@ module iqr_sched (
   for (genvar c = 0; c < 8; c++) begin : g_order
     for (genvar l = 0; l < 4; l++) begin : g_link
       assign carrier_push[c][l] = push_in[l][c];
-      assign carrier_granted[c][l] = granted[l][c];
+      assign carrier_granted[c][l] = granted_kept[l][c];
+      assign carrier_discarded[c][l] = granted_discard[l][c];
       assign carrier_holds[c][l] = holds[l][c];
       assign oldest[l][c] = carrier_oldest[c][l];
+      assign discard[l][c] = carrier_discard[c][l];
     end
 
     iqr_sched_order u_order (
-      .clk     (clk),
-      .reset_n (reset_n),
-      .push    (carrier_push[c]),
-      .granted (carrier_granted[c]),
-      .holds   (carrier_holds[c]),
-      .oldest  (carrier_oldest[c])
+      .clk       (clk),
+      .reset_n   (reset_n),
+      .push      (carrier_push[c]),
+      .granted   (carrier_granted[c]),
+      .holds     (carrier_holds[c]),
+      .discarded (carrier_discarded[c]),
+      .oldest    (carrier_oldest[c]),
+      .discard   (carrier_discard[c])
     );
   end
 
   for (genvar l = 0; l < 4; l++) begin : g_eligible
-    assign eligible_next[l] = holds[l] & oldest[l] & credit_ok & bank_free[l];
+    assign eligible_next[l] = holds[l] & (oldest[l] & credit_ok | discard[l]) & bank_free[l];
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
       for (genvar c = 0; c < 8; c++) begin : g_carrier
@@ -152,12 +171,14 @@ module iqr_sched (
       oldest_bank <= '0;
       outstanding <= '0;
       eligible <= '0;
+      discard_ok <= '0;
       other_bank <= '0;
     end else begin
       waiting <= waiting_next;
       oldest_bank <= bank_next;
       outstanding <= outstanding_next;
       eligible <= eligible_next;
+      discard_ok <= discard;
       other_bank <= other_bank_next;
     end
   end
@@ -186,24 +207,30 @@ module iqr_sched (
   // grant leaves it zero, which starts the next search at carrier 0 as well.
   for (genvar l = 0; l < 4; l++) begin : g_grant
     assign granted_next[l] = first[l] | second[l];
+    assign granted_discard_next[l] = granted_next[l] & discard_ok[l];
     assign last_next[l] = second_valid[l] ? second[l][6:0]
                         : first_valid[l] ? first[l][6:0]
                         : last[l];
     assign grant_valid_next[2*l +: 2] = {second_valid[l], first_valid[l]};
     assign grant_carrier_next[6*l +: 6] = {carrier_number(second[l]), carrier_number(first[l])};
+    assign grant_discard_next[2*l +: 2] = {|(second[l] & discard_ok[l]), |(first[l] & discard_ok[l])};
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       granted <= '0;
+      granted_discard <= '0;
       last <= '0;
       sched_grant_valid <= '0;
       sched_grant_carrier <= '0;
+      sched_grant_discard <= '0;
     end else begin
       granted <= granted_next;
+      granted_discard <= granted_discard_next;
       last <= last_next;
       sched_grant_valid <= grant_valid_next;
       sched_grant_carrier <= grant_carrier_next;
+      sched_grant_discard <= grant_discard_next;
     end
   end
 
@@ -284,7 +311,7 @@ module iqr_sched (
     if (reset_n && reset_applied) begin
       for (int c = 0; c < 8; c++) begin
         // a grant never raises the outstanding count above the limit it was decided on
-        assert (!granted_any[c] || outstanding[c] < limit_d2[c]);
+        assert (!granted_kept_any[c] || outstanding[c] < limit_d2[c]);
         // at most one grant per carrier, never on two edges in a row
         assert (port_count[c] <= 4'd1);
         assert (!(port_carriers[c] && port_carriers_d[c]));

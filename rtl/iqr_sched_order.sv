@@ -1,15 +1,18 @@
 // Report order of one carrier over the links. While a carrier moves, two or
 // more links can hold its reported words. We keep them as runs, a run being the
 // words that one link reported in a row, oldest first, and only the link of the
-// oldest run may be granted. A link that gets the carrier back while its old
-// words still wait opens a new run behind the other link's.
+// oldest run may be granted. A report past the kept runs starts a purge: the
+// kept runs drain in order, and every later word is discarded once no kept run
+// is on its link, until no link holds a word of the carrier.
 module iqr_sched_order (
   input  logic       clk,
   input  logic       reset_n,
   input  logic [3:0] push,
   input  logic [3:0] granted,
   input  logic [3:0] holds,
-  output logic [3:0] oldest
+  input  logic [3:0] discarded,
+  output logic [3:0] oldest,
+  output logic [3:0] discard
 );
 
   localparam int RUNS = 4;
@@ -20,7 +23,7 @@ module iqr_sched_order (
   logic [3:0]      run_single;
   logic [1:0]      head;
   logic [2:0]      runs;
-  logic            unordered;
+  logic            purge;
 
   logic [3:0][1:0] link_next;
   logic [3:0][7:0] size_next;
@@ -34,11 +37,13 @@ module iqr_sched_order (
   logic [1:0]      base;
   logic            extend;
   logic [3:0]      new_runs;
+  logic [3:0]      kept_runs;
   logic [3:0][1:0] new_place;
   logic [2:0]      new_count;
+  logic [2:0]      kept_count;
   logic            overflow;
-  logic            unordered_next;
-  logic [3:0]      lower_holds;
+  logic            purge_next;
+  logic [3:0]      named;
   logic [3:0]      first_push;
   logic [1:0]      oldest_link;
 
@@ -54,26 +59,30 @@ module iqr_sched_order (
 
   // Reports of one edge go in link order, so the newest run's link extends it
   // only when no lower link reports at that edge. Each other report opens a
-  // run, placed by the number of lower links that open one.
+  // run, placed by the number of lower links that open one. Runs past the
+  // fourth are not kept, and during a purge no report joins the runs.
   always_comb begin
     extend = 1'b0;
     for (int l = 0; l < 4; l++) begin
       first_push[l] = push[l] && (push & 4'((1 << l) - 1)) == 4'd0;
-      if (runs_left != 3'd0 && run_link[tail] == 2'(l) && first_push[l]) begin
+      if (!purge && runs_left != 3'd0 && run_link[tail] == 2'(l) && first_push[l]) begin
         extend = 1'b1;
       end
     end
-    new_runs = push & ~(extend ? 4'(1 << run_link[tail]) : 4'd0);
+    new_runs = purge ? 4'd0 : push & ~(extend ? 4'(1 << run_link[tail]) : 4'd0);
     new_count = 3'd0;
+    kept_runs = 4'd0;
     for (int l = 0; l < 4; l++) begin
       new_place[l] = base + new_count[1:0];
+      kept_runs[l] = new_runs[l] && ({1'b0, runs_left} + {1'b0, new_count}) < 4'(RUNS);
       new_count = new_count + {2'd0, new_runs[l]};
     end
+    kept_count = overflow ? 3'(RUNS) - runs_left : new_count;
   end
 
   assign overflow = ({1'b0, runs_left} + {1'b0, new_count}) > 4'(RUNS);
   assign head_next = head + {1'b0, popped};
-  assign runs_next = overflow ? 3'(RUNS) : runs_left + new_count;
+  assign runs_next = runs_left + kept_count;
 
   always_comb begin
     link_next = run_link;
@@ -91,7 +100,7 @@ module iqr_sched_order (
       end
 
       for (int l = 0; l < 4; l++) begin
-        if (new_runs[l] && new_place[l] == 2'(k)) begin
+        if (kept_runs[l] && new_place[l] == 2'(k)) begin
           link_next[k] = 2'(l);
           size_next[k] = 8'd1;
           single_next[k] = 1'b1;
@@ -100,40 +109,45 @@ module iqr_sched_order (
     end
   end
 
-  // More runs than we keep: the order between links is given up, and the
-  // lowest link that holds words is served, until no link holds any. At the
-  // edge of the overflow itself the head run is still the oldest.
-  assign unordered_next = (unordered || overflow) && (holds != 4'd0);
+  // purge
+  // The links named by the registered runs are a superset of those named after
+  // this edge, because a purge only drains runs, so a discard waits an edge at
+  // most.
+  assign purge_next = (purge || overflow) && (holds != 4'd0);
 
-  assign lower_holds[0] = 1'b0;
-
-  for (genvar l = 1; l < 4; l++) begin : g_lower
-    assign lower_holds[l] = lower_holds[l-1] | holds[l-1];
+  always_comb begin
+    named = 4'd0;
+    for (int k = 0; k < RUNS; k++) begin
+      if (3'(k) < runs) begin
+        named[run_link[head + 2'(k)]] = 1'b1;
+      end
+    end
   end
+
+  assign discard = purge ? holds & ~named : 4'd0;
 
   assign oldest_link = popped ? run_link[head + 2'd1] : run_link[head];
 
   for (genvar l = 0; l < 4; l++) begin : g_oldest
-    assign oldest[l] = unordered ? (holds[l] & ~lower_holds[l])
-                     : (runs_left != 3'd0) ? (oldest_link == 2'(l))
-                     : first_push[l];
+    assign oldest[l] = (runs_left != 3'd0) ? (oldest_link == 2'(l))
+                     : !purge && first_push[l];
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n || !unordered_next && holds == 4'd0) begin
+    if (!reset_n || !purge_next && holds == 4'd0) begin
       run_link <= '0;
       run_size <= '0;
       run_single <= '0;
       head <= 2'd0;
       runs <= 3'd0;
-      unordered <= 1'b0;
+      purge <= 1'b0;
     end else begin
       run_link <= link_next;
       run_size <= size_next;
       run_single <= single_next;
       head <= head_next;
       runs <= runs_next;
-      unordered <= unordered_next;
+      purge <= purge_next;
     end
   end
 
@@ -159,10 +173,16 @@ module iqr_sched_order (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n && reset_applied && !unordered) begin
-      // a grant takes the oldest run, and the runs name exactly the links that hold words
+    if (reset_n && reset_applied) begin
+      // a grant takes the oldest run, and the runs name exactly the links that
+      // hold words, or during a purge only links that hold words
       assert (!grant || (runs != 3'd0 && granted[run_link[head]]));
-      assert (overflow || unordered_next || in_runs == holds);
+      assert (overflow || purge_next || in_runs == holds);
+      assert ((in_runs & ~holds) == 4'd0);
+
+      // a discard grant only during a purge, on a link without a kept run
+      assert (discarded == 4'd0 || purge);
+      assert ((discarded & named) == 4'd0);
     end
   end
 

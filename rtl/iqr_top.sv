@@ -43,6 +43,9 @@ module iqr_top (
   logic [15:0]  sched_bank_busy;
   logic [7:0]   sched_grant_valid;
   logic [23:0]  sched_grant_carrier;
+  logic [7:0]   sched_grant_discard;
+  logic [4:0][7:0] discard_pipe;
+  logic [7:0]   rd_discard;
 
   logic [7:0]   xbar_valid;
   logic [511:0] xbar_data;
@@ -110,6 +113,7 @@ module iqr_top (
     .cfg_rdata      (cfg_rdata),
     .occupancy      (occupancy),
     .overflow       (overflow),
+    .discarded      (rd_discard),
     .credit_limit   (credit_limit)
   );
 
@@ -230,14 +234,28 @@ module iqr_top (
     .credit_limit        (credit_limit),
     .sched_grant_valid   (sched_grant_valid),
     .sched_grant_carrier (sched_grant_carrier),
+    .sched_grant_discard (sched_grant_discard),
     .occupancy           (occupancy)
   );
+
+  // A discard mark follows its grant through the link's read, so that it
+  // meets the word's rd_valid five edges after the grant register.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      discard_pipe <= '0;
+    end else begin
+      discard_pipe <= {discard_pipe[3:0], sched_grant_discard};
+    end
+  end
+
+  assign rd_discard = discard_pipe[4];
 
   iqr_xbar u_xbar (
     .clk        (clk),
     .reset_n    (reset_n),
     .scan_en    (scan_en),
     .rd_valid   (rd_valid),
+    .rd_discard (rd_discard),
     .rd_carrier (rd_carrier),
     .rd_data    (rd_data),
     .xbar_valid (xbar_valid),

@@ -1,4 +1,4 @@
-// Registers of ring node 0: credit limits, occupancy and the buffer drop counter.
+// Registers of ring node 0: credit limits, occupancy and the drop counters.
 // A request from the node is captured, decoded in the next cycle and answered
 // with a one-cycle cfg_ack two cycles after cfg_req, when a write also takes
 // effect. The credit limits are configuration flops and keep their value
@@ -16,6 +16,7 @@ module iqr_top_regs (
   output logic [63:0] cfg_rdata,
   input  logic [71:0] occupancy,
   input  logic [7:0]  overflow,
+  input  logic [7:0]  discarded,
   output logic [71:0] credit_limit
 );
 
@@ -32,6 +33,7 @@ module iqr_top_regs (
   logic        is_limit;
   logic        is_occupancy;
   logic        is_drops;
+  logic        is_order_drops;
   logic        write_ok;
   logic        read_ok;
   logic        limit_write;
@@ -41,6 +43,11 @@ module iqr_top_regs (
   logic [3:0]  drop_add;
   logic [15:0] buffer_drops;
   logic [16:0] drops_sum;
+  logic [7:0]  discarded_q;
+  logic [3:0]  discarded_total;
+  logic [3:0]  order_add;
+  logic [15:0] order_drops;
+  logic [16:0] order_sum;
 
   // request capture
   always_ff @(posedge clk) begin
@@ -66,8 +73,9 @@ module iqr_top_regs (
   assign is_limit = (request_addr[7:3] == 5'b00000);
   assign is_occupancy = (request_addr[7:3] == 5'b00010);
   assign is_drops = (request_addr == 8'h18);
+  assign is_order_drops = (request_addr == 8'h19);
   assign write_ok = is_limit && !request_value_high && (request_value <= CAPACITY);
-  assign read_ok = is_limit || is_occupancy || is_drops;
+  assign read_ok = is_limit || is_occupancy || is_drops || is_order_drops;
   assign limit_write = request_valid && (request_op == OP_WRITE) && write_ok;
 
   always_comb begin
@@ -78,6 +86,8 @@ module iqr_top_regs (
       read_value = {7'd0, occupancy[9*request_index +: 9]};
     end else if (is_drops) begin
       read_value = buffer_drops;
+    end else if (is_order_drops) begin
+      read_value = order_drops;
     end
   end
 
@@ -132,6 +142,28 @@ module iqr_top_regs (
       overflow_q <= overflow;
       drop_add <= overflow_total;
       buffer_drops <= drops_sum[16] ? 16'hFFFF : drops_sum[15:0];
+    end
+  end
+
+  // purge discard counter, saturating
+  always_comb begin
+    discarded_total = '0;
+    for (int r = 0; r < 8; r++) begin
+      discarded_total = discarded_total + {3'd0, discarded_q[r]};
+    end
+  end
+
+  assign order_sum = {1'b0, order_drops} + {13'd0, order_add};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      discarded_q <= '0;
+      order_add <= '0;
+      order_drops <= '0;
+    end else begin
+      discarded_q <= discarded;
+      order_add <= discarded_total;
+      order_drops <= order_sum[16] ? 16'hFFFF : order_sum[15:0];
     end
   end
 

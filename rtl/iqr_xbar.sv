@@ -2,12 +2,14 @@
 // Each read port (row r = 2l + p) is registered at the top's edge of the link
 // row, with its carrier already decoded to a one-hot select, and each carrier's
 // switch register then takes the AND-OR of the eight rows. The scheduler grants a
-// carrier at most once per cycle, so at most one row selects a carrier.
+// carrier at most once per cycle, so at most one row selects a carrier. A word
+// marked for discard selects no carrier.
 module iqr_xbar (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
   input  logic [7:0]   rd_valid,
+  input  logic [7:0]   rd_discard,
   input  logic [23:0]  rd_carrier,
   input  logic [511:0] rd_data,
   output logic [7:0]   xbar_valid,
@@ -27,7 +29,7 @@ module iqr_xbar (
       if (!reset_n) begin
         row_select[r] <= '0;
       end else begin
-        row_select[r] <= rd_valid[r] ? (8'd1 << rd_carrier[3*r +: 3]) : 8'd0;
+        row_select[r] <= (rd_valid[r] && !rd_discard[r]) ? (8'd1 << rd_carrier[3*r +: 3]) : 8'd0;
       end
     end
 
@@ -85,6 +87,24 @@ module iqr_xbar (
     end
 
     assign xbar_data[64*c +: 64] = word;
+  end
+
+  // assertions
+  // The flag waits for an edge with reset_n low, as a gate-level run can start
+  // with every register random. Synthesis removes it with the check.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  // a discard mark meets the word that its grant read
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_applied) begin
+      assert ((rd_discard & ~rd_valid) == 8'd0);
+    end
   end
 
 endmodule
