@@ -62,7 +62,9 @@ foreach pin $::iqr_sram_clock_pins {
 # top-24's core reset synchronizer sat 95 um from its leaf buffer, and its clock pins read 99.9 ps
 # of slew at TT in sign-off (limit 60), the only two pins over; the next farthest sinks, 50 to
 # 74 um out, stayed within it. Registers more than IQR_CLOCK_FAR um (Manhattan) from the buffer
-# that drives their clock get a repeater halfway, which drives them alone.
+# that drives their clock get a repeater halfway, which drives them alone. The repeater hangs on
+# the buffer's input net, beside it: fed from its output, top-25's two synchronizer registers
+# came one buffer later than every other sink of the top and set the block's skew.
 set far_limit [expr {$::env(IQR_CLOCK_FAR) * $dbu}]
 set repeaters 0
 foreach net [$block getNets] {
@@ -107,7 +109,7 @@ foreach net [$block getNets] {
   foreach iterm $far {
     $iterm disconnect
   }
-  set output [clock_tree::buffer $name $clock_tree::tree_master $x $y $net]
+  set output [clock_tree::buffer $name $clock_tree::tree_master $x $y [[$driver findITerm A] getNet]]
   foreach iterm $far {
     $iterm connect $output
   }
