@@ -532,7 +532,7 @@ specification's 2.0 mW (256 by 64) and 1.2 mW (128 by 64): 0.56% (3.9 mV) in the
 Open items
 ----------
 
-Both levels give SIGNOFF PASS. The project's own checks miss two targets
+Both levels give SIGNOFF PASS. The project's own checks miss three targets
 (``signoff/pending``):
 
 .. list-table::
@@ -553,6 +553,11 @@ Both levels give SIGNOFF PASS. The project's own checks miss two targets
      - -1.5 and -0.8 ps, where the top's own sign-off reads these paths met
        through the link's timing view; the view asks about 6 ps less hold at
        the link's inputs than the flat design does
+   * - spread of a link's own ``clk`` sinks after its pin, nominal, SS
+     - 20 ps within 180 to 230 ps
+     - 22.2 ps (206.7 to 228.9 ps, link-10). The block's skew above is taken
+       flat over every sink, the links' included, so it includes this spread. A
+       chip that times a link from its pin must allow 22.2 ps
 
 Until the second item is closed, the chip should keep 2 ps of hold margin on
 the lane inputs of ``u_link1`` and ``u_link2`` at FF, or time them flat with
