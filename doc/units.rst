@@ -133,9 +133,11 @@ Top units
      - every link's ``sched_push`` and ``sched_bank_busy``, ``pop[7:0]`` from
        the carrier buffers, ``credit_limit`` (9 bits per carrier)
      - every link's ``sched_grant_valid`` and ``sched_grant_carrier`` (from
-       flops), ``occupancy`` (9 bits per carrier)
+       flops), ``sched_grant_discard[7:0]`` (a purge's grants, one per read
+       port), ``occupancy`` (9 bits per carrier)
    * - ``iqr_xbar``: row registers and switch registers
-     - every link's ``rd_*``
+     - every link's ``rd_*``, ``rd_discard[7:0]`` (``sched_grant_discard``
+       five edges later, with the word's ``rd_valid``)
      - ``xbar_valid[7:0]``, ``xbar_data[511:0]`` (edge 18)
    * - ``iqr_carbuf`` (eight copies): SRAM, bypass, FIFO, output register
      - ``xbar_valid[c]``, ``xbar_data``, ``car_ready[c]``
@@ -143,9 +145,10 @@ Top units
        buffer and again in the scheduler's input register),
        ``overflow`` (pulse)
    * - ``iqr_top_regs``: credit limits and top counters
-     - ``cfg_*`` from node 0, ``occupancy``, ``overflow``
+     - ``cfg_*`` from node 0, ``occupancy``, ``overflow``, ``rd_discard``
      - ``credit_limit``, ``cfg_ack``, ``cfg_refused``, ``cfg_rdata``
    * - ``iqr_top``
      - the top's ports
      - the top's ports. Holds the reset synchronizers, node 0, the four links,
-       the ring output register and the units above
+       the ring output register, the discard marks' five registers and the
+       units above
