@@ -429,9 +429,10 @@ carrier. A report that would open a fifth starts a purge of the carrier, which
 lasts until an edge at which no link holds a reported word of it. During the
 purge the kept runs are granted in order as before, and no report joins them:
 the report that would have opened the fifth run and every report after it is a
-word whose order is unknown. Such a word is granted as soon as no kept run is
-on its link, without credit, and the top discards it as it arrives from the
-link and counts it in ``ORDER_DROPS``. A discard grant follows the other rules
+word whose order is unknown. Once the kept runs are granted, such words are
+granted without credit, from the lowest-numbered link that holds one, and the
+top discards each as it arrives from the link and counts it in
+``ORDER_DROPS``. A discard grant follows the other rules
 of a grant except the credit limit, and it does not change the outstanding
 count. A purge ends only at an edge at which no link holds a reported word of
 the carrier, so a link that reports the carrier on nearly every other cycle

@@ -2,8 +2,8 @@
 // more links can hold its reported words. We keep them as runs, a run being the
 // words that one link reported in a row, oldest first, and only the link of the
 // oldest run may be granted. A report past the kept runs starts a purge: the
-// kept runs drain in order, and every later word is discarded once no kept run
-// is on its link, until no link holds a word of the carrier.
+// kept runs drain in order, and then every later word is discarded, lowest link
+// first, until no link holds a word of the carrier.
 module iqr_sched_order (
   input  logic       clk,
   input  logic       reset_n,
@@ -43,7 +43,7 @@ module iqr_sched_order (
   logic [2:0]      kept_count;
   logic            overflow;
   logic            purge_next;
-  logic [3:0]      named;
+  logic [3:0]      lower_holds;
   logic [3:0]      first_push;
   logic [1:0]      oldest_link;
 
@@ -110,21 +110,17 @@ module iqr_sched_order (
   end
 
   // purge
-  // The links named by the registered runs are a superset of those named after
-  // this edge, because a purge only drains runs, so a discard waits an edge at
-  // most.
+  // Discards wait for the kept runs to drain and take one link at a time, so a
+  // carrier still gets one grant at most over the links.
   assign purge_next = (purge || overflow) && (holds != 4'd0);
 
-  always_comb begin
-    named = 4'd0;
-    for (int k = 0; k < RUNS; k++) begin
-      if (3'(k) < runs) begin
-        named[run_link[head + 2'(k)]] = 1'b1;
-      end
-    end
+  assign lower_holds[0] = 1'b0;
+
+  for (genvar l = 1; l < 4; l++) begin : g_lower
+    assign lower_holds[l] = lower_holds[l-1] | holds[l-1];
   end
 
-  assign discard = purge ? holds & ~named : 4'd0;
+  assign discard = (purge && runs == 3'd0) ? holds & ~lower_holds : 4'd0;
 
   assign oldest_link = popped ? run_link[head + 2'd1] : run_link[head];
 
@@ -180,9 +176,11 @@ module iqr_sched_order (
       assert (overflow || purge_next || in_runs == holds);
       assert ((in_runs & ~holds) == 4'd0);
 
-      // a discard grant only during a purge, on a link without a kept run
-      assert (discarded == 4'd0 || purge);
-      assert ((discarded & named) == 4'd0);
+      // a discard grant only during a purge, once the kept runs are granted,
+      // and never beside another grant
+      assert (discarded == 4'd0 || purge && runs == 3'd0);
+      assert ((discarded & (discarded - 4'd1)) == 4'd0);
+      assert (discarded == 4'd0 || granted == 4'd0);
     end
   end
 
