@@ -384,6 +384,7 @@ module iqr_tb;
     bit [31:0] pb_value [4][8];
     bit        pb_stale [4][8];
     int        exp_half_drops [4];
+    longint    exp_order_drops = 0;
     int        exp_crc [4][4];
     int        exp_marker [4];
     int        exp_deskew_low [4];
@@ -417,6 +418,7 @@ module iqr_tb;
         exp_deskew_high[l] = 0;
         exp_half_drops[l] = 0;
       end
+      exp_order_drops = 0;
     endfunction
 
     // Samples of a frame read with the map of one page, in slot order per carrier
@@ -1413,11 +1415,12 @@ module iqr_tb;
       for (int c = 0; c < 8; c++)
         list.push_back(make_txn(0, 2'd1, 8'h10 + 8'(c), 64'h0));
       list.push_back(make_txn(0, 2'd1, 8'h18, 64'h0));
+      list.push_back(make_txn(0, 2'd1, 8'h19, 64'h0));
       ring_batch(list);
       foreach (list[i]) begin
         check_resp(list[i], 0, 2'd1, "top counter read");
         if (list[i].status() != 8'h01)
-          fail($sformatf("top register %0d read: status %h", i, list[i].status()));
+          fail($sformatf("top register %h read: status %h", list[i].bytes[1], list[i].status()));
       end
       if (occupancy_zero)
         for (int c = 0; c < 8; c++)
@@ -1425,6 +1428,8 @@ module iqr_tb;
             fail($sformatf("OCCUPANCY%0d reads %0d after every word was taken", c, list[c].rdata()));
       if (list[8].rdata() != 0)
         fail($sformatf("BUFFER_DROPS reads %0d", list[8].rdata()));
+      if (list[9].status() == 8'h01 && list[9].rdata() != 64'(exp_order_drops))
+        fail($sformatf("ORDER_DROPS reads %0d, expected %0d", list[9].rdata(), exp_order_drops));
     endtask
 
     task check_config(int l, bit enable, bit narrow);
@@ -2299,12 +2304,12 @@ module iqr_tb;
       queue_refused(0, 2'd0, 8'h06, 64'd512, "CREDIT_LIMIT6 write of 512");
       queue_refused(0, 2'd0, 8'h07, 64'h0000_0001_0000_0005, "CREDIT_LIMIT7 write of 2^32 + 5");
       queue_refused(0, 2'd0, 8'h02, 64'h8000_0000_0000_0010, "CREDIT_LIMIT2 write of 2^63 + 16");
-      top_unknown = '{8'h08, 8'h0F, 8'h19, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hFF};
+      top_unknown = '{8'h08, 8'h0F, 8'h1A, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hFF};
       foreach (top_unknown[i]) begin
         queue_refused(0, 2'd1, top_unknown[i], 64'h0, $sformatf("top read of unknown address %h", top_unknown[i]));
         queue_refused(0, 2'd0, top_unknown[i], 64'h1, $sformatf("top write of unknown address %h", top_unknown[i]));
       end
-      for (int a = 8'h10; a <= 8'h18; a++)
+      for (int a = 8'h10; a <= 8'h19; a++)
         queue_refused(0, 2'd0, 8'(a), 64'h1, $sformatf("top write of read-only address %h", a));
       link_unknown = '{8'h03, 8'h0C, 8'h0F, 8'h10, 8'h40, 8'h80, 8'hFF};
       link_read_only = '{8'h02, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A, 8'h0B};
@@ -2338,7 +2343,7 @@ module iqr_tb;
           queue_read(l + 1, 8'(a), 64'h0, $sformatf("link %0d counter %h", l, a));
       end
       queue_limits();
-      for (int c = 0; c < 9; c++)
+      for (int c = 0; c < 10; c++)
         queue_read(0, 8'h10 + 8'(c), 64'h0, $sformatf("top counter %h", 8'h10 + 8'(c)));
       run_checks();
 
