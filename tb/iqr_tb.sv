@@ -182,6 +182,10 @@ module iqr_tb;
     longint    order_last [8];
     longint    order_of [bit [66:0]];
 
+    // Words delivered while the order is checked, and words a purge must discard
+    bit        delivered_once [bit [66:0]];
+    bit        purged [bit [66:0]];
+
     function int new_seg(int kind, int link);
       seg_kind.push_back(kind);
       seg_link.push_back(link);
@@ -215,6 +219,16 @@ module iqr_tb;
         void'(recent[c].pop_front());
       if (sb_ignore)
         return;
+      if (order_on) begin
+        if (delivered_once.exists({3'(c), word}))
+          fail($sformatf("carrier %0d word %0d: %h delivered a second time", c, recv_count[c], word));
+        delivered_once[{3'(c), word}] = 1;
+      end
+      if (purged.exists({3'(c), word})) begin
+        fail($sformatf("carrier %0d word %0d: %h of a run past the four kept ones reached the DSP",
+                       c, recv_count[c], word));
+        return;
+      end
       if (order_on && order_of.exists({3'(c), word})) begin
         if (order_of[{3'(c), word}] < order_last[c])
           fail($sformatf("carrier %0d word %0d: %h was sent %0d words before the word delivered ahead of it",
@@ -4263,6 +4277,135 @@ module iqr_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // move_purge: four moves while the DSP holds the carrier, a fifth run
+    // ---------------------------------------------------------------------
+
+    // Carrier 6 goes from link 2 to link 1 and back twice while the DSP holds
+    // it at a limit of 11, every lane of both links valid in every cycle. Its
+    // words wait as five runs, 2 1 2 1 2, and the scheduler keeps four, so the
+    // last run's first report starts a purge. The four kept runs must reach the
+    // DSP whole and in order, and the fifth must be discarded and counted in
+    // ORDER_DROPS. Carrier 0 shares link 2 with a DSP that keeps up, and must
+    // lose nothing to the discards.
+    task test_move_purge();
+      int        c;
+      int        other;
+      int        a;
+      int        b;
+      int        limit;
+      int        path [$];
+      string     expected;
+      bit [3:0]  links;
+      int        kept;
+      int        cut;
+      longint    lost;
+      longint    half_drops;
+      bit [63:0] order_drops;
+      bit [63:0] drops [2];
+      Txn        books [$];
+      c = 6;
+      other = 0;
+      a = 2;
+      b = 1;
+      limit = 11;
+      links = (4'b0001 << a) | (4'b0001 << b);
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+      map_spread(a, c, 6);
+      map_spread(a, other, 48);
+      order_on = 1;
+      ready_mode[other] = 2;
+      ready_pct[other] = 80;
+      bring_up(links, 4'b0000, limit);
+      start_traffic(links);
+      wait_swap_done(a);
+      wait_swap_done(b);
+
+      // other pages: link 2 without the carrier, link 1 with 4 slots of it
+      map_without(a, c);
+      map_from_model(b, page_model[b]);
+      map_spread(b, c, 4);
+      load_maps(links, page_model[a] ^ 1);
+
+      // We hold the carrier only once the other pages are in. Their load takes
+      // about 20 us, in which link 2's queue of it would fill and drop words.
+      note($sformatf("carrier %0d held at its limit of %0d on link %0d", c, limit, a));
+      ready_mode[c] = 1;
+      wait_cycles(6 * 258);
+      reg_expect(0, 8'h10 + 8'(c), 64'(limit), $sformatf("OCCUPANCY%0d at its limit while the DSP stalls", c));
+      if (owed_on(c, a) <= limit)
+        fail($sformatf("bench: link %0d holds no words of carrier %0d beyond the %0d in its buffer", a, c, limit));
+
+      // Each step is one swap request, as the other pages were written up front
+      path = '{a, b, a, b, a};
+      expected = "";
+      foreach (path[i])
+        expected = {expected, (i == 0) ? "" : " ", $sformatf("%0d", path[i])};
+      for (int m = 1; m < path.size(); m++) begin
+        note($sformatf("move %0d, step 1: link %0d stops carrier %0d", m, path[m - 1], c));
+        request_swap(path[m - 1], swap_clear_edge(path[m - 1], ring_cyc + 3));
+        wait_swap_done(path[m - 1]);
+
+        note($sformatf("move %0d, step 2: link %0d starts carrier %0d", m, path[m], c));
+        request_swap(path[m], swap_clear_edge(path[m], ring_cyc + 3));
+        wait_swap_done(path[m]);
+        wait_cycles(3 * 258);
+      end
+
+      // lanes stop
+      stop_traffic(links);
+      wait_cycles(100);
+      note($sformatf("carrier %0d owed as runs of link:words %s", c, owed_runs(c, 1)));
+      if (owed_runs(c, 0) != expected)
+        fail($sformatf("bench: carrier %0d owed words on links %s, planned %s", c, owed_runs(c, 0), expected));
+      reg_expect(0, 8'h10 + 8'(c), 64'(limit), $sformatf("OCCUPANCY%0d before the DSP takes the carrier", c));
+
+      // The fifth run leaves the books: none of its words may reach the DSP,
+      // and ORDER_DROPS counts them all.
+      cut = 0;
+      while (exp_seg[c].size() > 0 && seg_link[exp_seg[c][exp_seg[c].size() - 1]] == a) begin
+        purged[{3'(c), exp_data[c][exp_data[c].size() - 1]}] = 1;
+        void'(exp_data[c].pop_back());
+        void'(exp_seg[c].pop_back());
+        cut++;
+      end
+      kept = exp_data[c].size() + int'(recv_count[c]);
+      exp_order_drops = cut;
+
+      note($sformatf("carrier %0d let go: %0d words of four kept runs owed, %0d of the fifth to be discarded", c, kept, cut));
+      ready_mode[c] = 0;
+      ready_mode[other] = 0;
+      final_checks(links);
+
+      // books of the lost words
+      books.push_back(make_txn(0, 2'd1, 8'h19, 64'h0));
+      books.push_back(make_txn(b + 1, 2'd1, 8'h0A, 64'h0));
+      books.push_back(make_txn(a + 1, 2'd1, 8'h0A, 64'h0));
+      ring_batch(books);
+      foreach (books[i])
+        if (!books[i].done || books[i].status() != 8'h01) begin
+          fail($sformatf("node %0d address %h read for the books of lost words: status %h", books[i].bytes[0][7:5],
+                         books[i].bytes[1], books[i].status()));
+          return;
+        end
+      order_drops = books[0].rdata();
+      drops[0] = books[1].rdata();
+      drops[1] = books[2].rdata();
+      lost = order_sent[c] - recv_count[c] + order_sent[other] - recv_count[other];
+      half_drops = exp_half_drops[a] + exp_half_drops[b];
+      note($sformatf("carrier %0d: %0d words sent, %0d delivered; ORDER_DROPS %0d, DROPS %0d on link %0d and %0d on link %0d",
+                     c, order_sent[c], recv_count[c], order_drops, drops[0], b, drops[1], a));
+      if (order_drops == 0)
+        fail("ORDER_DROPS reads 0 after a fifth run of the carrier: no purge was made");
+      if (64'(lost) != order_drops + drops[0] + drops[1] - 64'(half_drops))
+        fail($sformatf("%0d words lost, but ORDER_DROPS %0d and DROPS %0d (of which %0d half words) count %0d",
+                       lost, order_drops, drops[0] + drops[1], half_drops,
+                       order_drops + drops[0] + drops[1] - 64'(half_drops)));
+      if (recv_count[c] != longint'(kept))
+        fail($sformatf("carrier %0d: %0d words delivered, the four kept runs hold %0d", c, recv_count[c], kept));
+    endtask
+
+    // ---------------------------------------------------------------------
     // vectors: lane words and expected carrier words from the reference model
     // ---------------------------------------------------------------------
 
@@ -4357,6 +4500,7 @@ module iqr_tb;
         "move_half_word":    return 330.0e3;
         "move_backpressure": return 220.0e3;
         "move_back":         return 130.0e3;
+        "move_purge":        return 130.0e3;
         default:             return 500.0e3;
       endcase
     endfunction
@@ -4394,6 +4538,7 @@ module iqr_tb;
         "move_half_word":    test_move_half_word();
         "move_backpressure": test_move_backpressure();
         "move_back":         test_move_back();
+        "move_purge":        test_move_purge();
         default:             fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
