@@ -65,6 +65,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each carrier's switch registers are pulled back to within 15 um of their clock gate, which
+# global placement leaves beside the row registers. It can stretch a carrier's 64 registers
+# toward its carrier buffer, carrier 7's over 188 um in one run, and their gate's tree then
+# comes out some 40 ps after every other group, which the padding follows.
+set reach [expr {15 * $dbu}]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_xbar/g_switch\\\[([0-7])\\\]\.word} [$inst getName] -> carrier]} {
+    continue
+  }
+  set gate [$block findInst "u_xbar/g_switch\\\[$carrier\\\].u_switch_gate/u_icg"]
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [$inst getLocation] x y
+  set x [expr {min(max($x, $gate_x - $reach), $gate_x + $reach)}]
+  set y [expr {min(max($y, $gate_y - $reach), $gate_y + $reach)}]
+  $inst setLocation $x $y
+}
+
 # The detailed placer takes a partial (max density) blockage for a full one, so the half-density
 # pin strips, which only steer global placement, are removed here.
 foreach blockage [$block getBlockages] {
