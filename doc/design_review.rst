@@ -183,6 +183,17 @@ and N5 and N6 were found by reading the RTL against the specification.
        ``PAGE``.
      - ``test=move_backpressure``, ``test=move_back``, Murphi models
        (protocol model notes)
+   * - N7
+     - The scheduler kept four runs of a carrier and gave the order up at a
+       fifth, granting the lowest link first. A carrier moved four times
+       while the DSP held it reached the DSP out of order, with no counter
+       showing it.
+     - high
+     - A report past the four kept runs starts a purge. The kept runs are
+       granted in order, and every later word of the carrier is granted
+       without credit, discarded at the crossbar and counted in
+       ``ORDER_DROPS`` until no link holds a word of it.
+     - ``test=move_purge``, Murphi models (protocol model notes)
    * - M1
      - A mutant that survives the mutants check (survivor 15 of the link-08
        sign-off run). The first stage of the link's ``ring_rst_n``
