@@ -75,6 +75,10 @@ cex_runs_move_back_SET = $(messages_purge_move_back_SET) PURGE=false
 cex_purge_SOURCE = iqr_messages.m
 cex_purge_SET = $(messages_purge_SET) DISCARD=false
 
+# discards that start while a kept run waits on another link
+cex_early_discard_SOURCE = iqr_sched_pipe.m
+cex_early_discard_SET = $(pipe_purge_SET) EARLY_DISCARD=true
+
 cex_limit_SOURCE = iqr_sched_pipe.m
 cex_limit_SET = $(pipe_grants_SET) LIMIT_AT_NEXT_EDGE=true
 
@@ -87,7 +91,7 @@ cex_write_wait_SET = $(pipe_hot_bank_SET) WRITE_WAIT=5
 cex_mask_SOURCE = iqr_sched_pipe.m
 cex_mask_SET = $(pipe_queue_SET) MASK_GRANTED=false
 
-CEX = cex_move cex_move_pipe cex_move_back cex_runs cex_runs_move_back cex_purge cex_limit cex_mask \
+CEX = cex_move cex_move_pipe cex_move_back cex_runs cex_runs_move_back cex_purge cex_early_discard cex_limit cex_mask \
 	cex_queue cex_write_wait
 
 set_constants = sed -e '' $(foreach s,$(1),-e 's/^\(  $(word 1,$(subst =, ,$(s))):\).*/\1 $(word 2,$(subst =, ,$(s)));/')

@@ -19,9 +19,9 @@ const
   RUNS: 4;
 
   -- A report past RUNS runs starts a purge. The kept runs are still served in
-  -- order, and every word reported until no link holds one is discarded. False
-  -- gives up the order there instead and serves the lowest link that holds
-  -- words until no link holds any.
+  -- order, and then every word reported until no link holds one is discarded,
+  -- lowest link first. False gives up the order there instead and serves the
+  -- lowest link that holds words until no link holds any.
   PURGE: true;
 
   -- False grants the words of unknown order with credit and delivers them,
@@ -293,6 +293,11 @@ begin
   endalias;
 end;
 
+function lower_link_holds(l: link_t; c: carrier_t): boolean;
+begin
+  return exists k: link_t do k < l & links[k].reported[c] > 0 endexists;
+end;
+
 -- An ordered grant takes a word of the oldest run. A purge, or the order
 -- given up, lasts until no link holds a reported word of the carrier.
 procedure run_grant(l: link_t; c: carrier_t; purge: boolean);
@@ -300,8 +305,8 @@ begin
   if ORDER != REPORT_RUNS then return; endif;
   alias car: carriers[c] do
     if purge then
-      if !car.purging | run_words(l, c) > 0 then
-        error "discard grant outside a purge or on a link with a kept run";
+      if !car.purging | car.run_count > 0 | lower_link_holds(l, c) then
+        error "discard grant outside a purge, with a kept run left or above the lowest link that holds a word";
       endif;
     elsif PURGE | !car.purging then
       if car.run_count = 0 | car.runs[0].link != l then
@@ -340,11 +345,12 @@ begin
   return false;
 end;
 
--- In a purge a link without a kept run is granted without credit, and the
--- word is discarded.
+-- Once a purge's kept runs are granted, the lowest link that holds a word is
+-- granted without credit, and the word is discarded.
 function purge_grant(l: link_t; c: carrier_t): boolean;
 begin
-  return ORDER = REPORT_RUNS & PURGE & carriers[c].purging & run_words(l, c) = 0;
+  return ORDER = REPORT_RUNS & PURGE & carriers[c].purging & carriers[c].run_count = 0
+       & !lower_link_holds(l, c);
 end;
 
 function can_grant(l: link_t; c: carrier_t): boolean;
@@ -724,10 +730,21 @@ cover "purge past RUNS runs"
   ORDER != REPORT_RUNS | RUNS >= LINKS * STAGE_WORDS
   | exists c: carrier_t do carriers[c].purging endexists;
 
-cover "discard while a kept run waits"
+cover "discard after the kept runs"
+  ORDER != REPORT_RUNS | !PURGE | !DISCARD | RUNS >= LINKS * STAGE_WORDS
+  | exists c: carrier_t do carriers[c].purging & discards_in_flight(c) > 0 endexists;
+
+-- The grant that leaves no reported word ends the purge, and with the discard
+-- that grant is always a discard grant.
+cover "purge ends"
+  ORDER != REPORT_RUNS | !PURGE | !DISCARD | RUNS >= LINKS * STAGE_WORDS
+  | exists c: carrier_t do !carriers[c].purging & discards_in_flight(c) > 0 endexists;
+
+cover "words of unknown order on every link after the kept runs"
   ORDER != REPORT_RUNS | !PURGE | !DISCARD | RUNS >= LINKS * STAGE_WORDS
   | exists c: carrier_t do
-      carriers[c].purging & carriers[c].run_count > 0 & discards_in_flight(c) > 0
+      carriers[c].purging & carriers[c].run_count = 0
+      & forall l: link_t do links[l].reported[c] > 0 endforall
     endexists;
 
 cover "kept and unknown words on one link"

@@ -35,6 +35,10 @@ const
   ORDER: REPORT_RUNS;
   RUNS: 4;
 
+  -- True lets a link without a kept run take discard grants while kept runs
+  -- still wait on other links, as an earlier draft of the purge did.
+  EARLY_DISCARD: false;
+
   -- A queued write waits for reads at most this many edges, and an eligible
   -- carrier that is not masked is granted within this many edges.
   WRITE_WAIT: 6;
@@ -469,12 +473,17 @@ begin
     for i := 1 to CARRIERS do
       c := (sched[l].last + i) % CARRIERS;
       alias t: sched[l].table[c] do
-        if port < 2 & t.eligible & !(MASK_GRANTED & masked[c]) & !granted[c] & !used_bank[t.bank] then
+        if port < 2 & t.eligible & !(MASK_GRANTED & masked[c]) & !used_bank[t.bank] then
           assert t.reported > 0 "grant without a reported word";
+          assert !granted[c] "one carrier granted on two links in one edge";
           credit := carriers[c].outstanding - (carriers[c].in_pop ? 1 : 0);
           if t.discard then
-            assert ORDER = REPORT_RUNS & carriers[c].purging & run_words(l, c) = 0
-              "discard grant outside a purge or on a link with a kept run";
+            -- An unmasked carrier had no grant at the edge before, so a lower
+            -- link's table now holds words exactly if that link held words
+            -- in the stage 1 that made this grant eligible.
+            assert ORDER = REPORT_RUNS & carriers[c].purging & carriers[c].run_count = 0
+                   & forall m: link_t do m >= l | sched[m].table[c].reported = 0 endforall
+              "discard grant outside a purge, with a kept run left or above the lowest link that holds a word";
           elsif LIMIT_AT_NEXT_EDGE | !carriers[c].limit_fresh then
             assert credit < carriers[c].limit "grant at or above the credit limit";
           else
@@ -537,11 +546,15 @@ begin
       endalias;
     endif;
 
-    -- In a purge a link without a kept run is eligible without credit, for a
-    -- discard grant.
+    -- Once a purge's kept runs are granted, the lowest link that holds a word
+    -- is eligible without credit, for a discard grant.
     for l: link_t do
       alias t: sched[l].table[k] do
-        discard[l][k] := ORDER = REPORT_RUNS & carriers[k].purging & run_words(l, k) = 0;
+        discard[l][k] :=
+          ORDER = REPORT_RUNS & carriers[k].purging
+          & (EARLY_DISCARD
+             ? run_words(l, k) = 0
+             : carriers[k].run_count = 0 & forall m: link_t do m >= l | !holds[m] endforall);
         eligible[l][k] :=
           holds[l]
           & !sched[l].in_busy[t.bank]
@@ -944,7 +957,12 @@ cover "purge past RUNS runs"
   ORDER != REPORT_RUNS | !MOVES | RUNS >= LINKS * STAGE_WORDS
   | carriers[CARRIERS - 1].purging;
 
-cover "discard while a kept run waits"
+cover "discard after the kept runs"
   ORDER != REPORT_RUNS | !MOVES | RUNS >= LINKS * STAGE_WORDS
-  | carriers[CARRIERS - 1].purging & carriers[CARRIERS - 1].run_count > 0
-    & discards_pending(CARRIERS - 1);
+  | carriers[CARRIERS - 1].purging & discards_pending(CARRIERS - 1);
+
+-- Stage 1 ends the purge once the last discard grant has left the tables,
+-- while that grant is still on its way to the top.
+cover "purge ends"
+  ORDER != REPORT_RUNS | !MOVES | RUNS >= LINKS * STAGE_WORDS
+  | !carriers[CARRIERS - 1].purging & discards_pending(CARRIERS - 1);
