@@ -45,9 +45,9 @@ every word neither delivered nor discarded is held exactly once, and that the
 scheduler's runs hold the reported words (see Run order). For deadlock we
 check that whenever a carrier has waiting words and credit, some step that
 does not depend on the environment is enabled, and that from every state all
-carriers can drain (rumur ``liveness``). The liveness pass over the ten
-million states of the model's own constants passes but takes longer than five
-minutes (416 s in one run beside two other runs of 4 threads). The
+carriers can drain (rumur ``liveness``). With the model's own constants the
+search of its ten million states took 181 s in our run, and when the five
+minutes were up the liveness pass had settled about 400,000 of them. The
 configuration ``messages`` therefore checks everything except drain, and
 ``messages_drain`` checks drain with one word of credit per carrier
 (``BUFFER_WORDS`` 1).
@@ -63,10 +63,9 @@ back and forth any number of times. With the model's own one-word queues, a
 carrier that returns to a link cannot meet its own older words there.
 ``messages_move_back`` gives each queue two words for that case and, to finish
 within five minutes, has one bank and one word of credit per carrier
-(``BANKS`` 1, ``BUFFER_WORDS`` 1). With two words per queue, the run does not
-finish in five minutes with two banks, nor with two words of credit. We tried
-both again with the purge and ``-O3``, beside two other runs, and each had
-passed 13 million states when it reached the limit.
+(``BANKS`` 1, ``BUFFER_WORDS`` 1). Two words per queue with two banks, or with
+two words of credit, are not among the configurations, and we have not run
+them with the present rule.
 
 Pipeline model
 --------------
@@ -106,14 +105,15 @@ carrier buffer:
 The scheduler keeps, per link and carrier, the reported words not yet granted
 and the bank of the oldest, and per carrier the outstanding count, the limit
 and the runs. Stage 1 makes a carrier eligible only on the link of its oldest
-run, or during a purge on a link without a kept run for a discard grant (see
-Run order). Stage 2 applies only the
-rules that the specification states: the mask of every carrier in the grant
-register, bank busy from the input register, at most two grants per link on
-different banks with port 0 first, at most one grant per carrier over all
-links, and round robin per link. Words enter the write queues under a budget
-of 4/3 word per edge with up to two words of one carrier in one edge, which is
-what a 12-bit link delivers. The DSP may stall any carrier in any edge.
+run or, in a purge with no kept run left, on the lowest link that holds a word
+of it, for a discard grant (see Run order). Stage 2 applies only the rules that
+the specification states: the mask of every carrier in the grant register,
+bank busy from the input register, at most two grants per link on different
+banks with port 0 first, and round robin per link. As in the scheduler's RTL,
+each link's grants are picked on their own, so the rule of one grant per
+carrier over all links is checked rather than applied. Words enter the write
+queues under a budget of 4/3 word per edge with up to two words of one carrier
+in one edge, which is what a 12-bit link delivers. The DSP may stall any carrier in any edge.
 
 A discard grant takes the same two stages as any other, without credit. The
 grant registers, the address register and the data register carry its mark,
@@ -122,9 +122,10 @@ for the top's discard.
 
 Besides the link's own checks (a grant for an empty queue, a bank other than
 the oldest word's, two ports on one carrier or one bank), the model asserts the
-grant conditions of the specification at every grant, counts words into exactly
-one buffer per edge, and checks the same count, credit, run and word invariants
-as the messages model. Where carrier 1 moves, every word carries a tag as in the
+grant conditions of the specification at every grant and that no carrier is
+granted on two links in one edge, counts words into exactly one buffer per
+edge, and checks the same count, credit, run and word invariants as the
+messages model. Where carrier 1 moves, every word carries a tag as in the
 messages model, and the carrier buffer checks that the words arrive in order.
 Two bounded waits replace the liveness check, because rumur's liveness pass did
 not finish on this model. A queued write may wait for reads
@@ -172,11 +173,13 @@ Results
 Both models pass. ``make -C model/murphi run`` builds every configuration into
 ``build/murphi`` and runs it with 4 threads and a limit of five minutes, and
 ``make -C model/murphi cex`` runs the counterexamples below, each of which must
-fail. A run that reaches the limit fails. The verifiers are compiled with
-``-O3``. With ``-O2``, ``pipe_grants`` took 390 s in one run. The tables give
-one run of each target, one configuration at a time, on a machine that other
-jobs shared at times. ``pipe_grants`` used 229 s of its 300 s there, and 231 s
-and 254 s in two runs before, so a busier machine can push it past the limit.
+fail. A run that reaches the limit fails, and so does a configuration with a
+cover that is never hit. The verifiers are compiled with ``-O3``. The tables
+give one run of each target, one configuration at a time, on a machine that
+other jobs shared (load averages from 2 to 13 on 15 cores, our own four
+threads included). ``pipe_grants`` used 209 s of its 300 s there, and 224 s in an
+earlier run of the same models, so a busier machine can push it past the
+limit.
 
 .. list-table::
    :header-rows: 1
@@ -190,48 +193,48 @@ and 254 s in two runs before, so a busier machine can push it past the limit.
      - ``DRAIN_CHECK`` false
      - 9,955,040
      - 95,061,432
-     - 182 s
+     - 180 s
    * - ``messages_drain``
      - ``BUFFER_WORDS`` 1
      - 421,888
      - 2,814,048
-     - 10 s
+     - 11 s
    * - ``messages_purge``
      - ``BUFFER_WORDS`` 1, ``RUNS`` 1
-     - 3,425,536
-     - 24,426,144
-     - 91 s
+     - 2,356,480
+     - 16,697,984
+     - 55 s
    * - ``messages_move_back``
      - ``DRAIN_CHECK`` false, ``STAGE_WORDS`` 2, ``BUFFER_WORDS`` 1,
        ``BANKS`` 1
      - 699,568
      - 5,085,240
-     - 11 s
+     - 9 s
    * - ``messages_purge_move_back``
      - ``messages_move_back``, ``RUNS`` 3
-     - 8,868,016
-     - 68,565,564
-     - 137 s
+     - 5,156,272
+     - 39,686,792
+     - 78 s
    * - ``pipe_grants``
      - none
      - 4,571,712
      - 45,371,040
-     - 229 s
+     - 209 s
    * - ``pipe_purge``
      - ``RUNS`` 1, ``LIMIT_WRITES`` false
-     - 1,733,608
-     - 15,461,124
-     - 82 s
+     - 960,200
+     - 8,605,012
+     - 41 s
    * - ``pipe_queue``
      - see Pipeline model
      - 309,756
      - 2,553,568
-     - 9 s
+     - 8 s
    * - ``pipe_hot_bank``
      - see Pipeline model
      - 2,402,582
      - 23,252,472
-     - 84 s
+     - 81 s
 
 .. list-table::
    :header-rows: 1
@@ -244,100 +247,111 @@ and 254 s in two runs before, so a busier machine can push it past the limit.
    * - ``cex_move``
      - messages, ``ORDER`` ``LOWER_LINK``
      - word out of order, lost or repeated
-     - 10,912
+     - 20,033
      - 0 s
    * - ``cex_move_pipe``
      - ``pipe_grants``, ``ORDER`` ``LOWER_LINK``
      - word out of order, lost or repeated
-     - 2,612,603
-     - 79 s
+     - 2,908,120
+     - 94 s
    * - ``cex_move_back``
      - ``messages_move_back``, ``ORDER`` ``LINK_AGE``
      - word out of order, lost or repeated
-     - 183,715
-     - 2 s
+     - 176,992
+     - 1 s
    * - ``cex_runs``
      - messages, ``RUNS`` 1, ``PURGE`` false
      - word out of order, lost or repeated
-     - 6,883
+     - 20,734
      - 0 s
    * - ``cex_runs_move_back``
      - ``messages_purge_move_back``, ``PURGE`` false
      - word out of order, lost or repeated
-     - 235,359
-     - 2 s
+     - 260,543
+     - 3 s
    * - ``cex_purge``
      - ``messages_purge``, ``DISCARD`` false
-     - word out of order, lost or repeated
-     - 6,317
+     - word of unknown order reaches the DSP
+     - 24,317
      - 0 s
+   * - ``cex_early_discard``
+     - ``pipe_purge``, ``EARLY_DISCARD`` true
+     - discard grant outside a purge, with a kept run left or above the lowest
+       link that holds a word
+     - 114,615
+     - 3 s
    * - ``cex_limit``
      - ``pipe_grants``, ``LIMIT_AT_NEXT_EDGE`` true
      - grant at or above the credit limit
-     - 28,638
+     - 17,992
      - 1 s
    * - ``cex_mask``
      - ``pipe_queue``, ``MASK_GRANTED`` false
      - grant without a reported word
-     - 113
+     - 122
      - 0 s
    * - ``cex_queue``
      - ``pipe_hot_bank``, ``QUEUE_DEPTH`` 6
      - write queue overflow
-     - 1,903,567
-     - 50 s
+     - 1,914,028
+     - 52 s
    * - ``cex_write_wait``
      - ``pipe_hot_bank``, ``WRITE_WAIT`` 5
      - queued write waits too long for reads to stop
-     - 2,141,236
-     - 64 s
+     - 1,794,452
+     - 47 s
 
 The state counts of a counterexample depend on how the four threads share the
 search, so they differ from run to run.
 
-The checks of the purge were also seen to fail on changes made by hand, which
-are not kept as targets:
+We also made changes by hand to the configurations built by ``make``, one at a
+time, to see that the checks of the purge catch them. They are not kept as
+targets.
 
 .. list-table::
    :header-rows: 1
 
    * - change
      - configuration
-     - error found
-   * - discard grant on any link but the oldest run's
-     - ``messages_purge_move_back``
-     - discard grant outside a purge or on a link with a kept run
-   * - the same, without that check
-     - ``messages_purge_move_back``
-     - invariant "runs hold the reported words"
-   * - purge ends when no kept run is left
-     - ``messages_purge_move_back``
-     - invariant "runs hold the reported words"
+     - result
+   * - discard grants on a link without a kept run while kept runs wait, as in
+       the earlier draft
+     - ``messages_purge``
+     - discard grant outside a purge, with a kept run left or above the lowest
+       link that holds a word
+   * - discard grants on any link once the kept runs are granted
+     - ``messages_purge``
+     - the same error
    * - no word marked as of unknown order
      - ``messages_purge``
      - purge discards a word of known order
-   * - discarded word left among the tags
+   * - purge ends when no kept run is left
      - ``messages_purge``
-     - invariant "every word not delivered or discarded is held once"
-   * - carrier 1 never started on another link
+     - invariant "runs hold the reported words"
+   * - carrier 1 never moves
      - ``messages_purge``
-     - covers "purge past RUNS runs" and "discard while a kept run waits" not
-       hit
-   * - stage 1 eligible for a discard on any link during a purge
+     - covers "purge past RUNS runs", "discard after the kept runs", "purge
+       ends" and "words of unknown order on every link after the kept runs"
+       not hit
+   * - mark check at the carrier buffer taken out
+     - ``cex_purge``
+     - word out of order, lost or repeated
+   * - stage 1 eligible for a discard on any link once the kept runs are
+       granted
      - ``pipe_purge``
-     - discard grant outside a purge or on a link with a kept run
+     - passes, with the same 960,200 states
    * - no word marked as of unknown order
      - ``pipe_purge``
      - purge discards a word of known order
-   * - purge ends when no kept run is left
-     - ``pipe_purge``
-     - invariant "runs hold the reported words"
    * - discard grants delivered to the carrier buffer
      - ``pipe_purge``
-     - word of unknown order reaches the DSP
-   * - discarded word left among the tags
+     - invariant "outstanding covers every word granted and not popped"
+   * - purge ends when no kept run is left
      - ``pipe_purge``
-     - invariant "every word not delivered or discarded is held once"
+     - invariant "runs hold the reported words"
+   * - the discard check of the earlier draft in place of the new one
+     - ``cex_early_discard``
+     - one carrier granted on two links in one edge
 
 Smallest write queue depth and longest waits found by changing one constant:
 
@@ -427,6 +441,9 @@ scheduler's RTL must too.
   busy, two grants per link and the round robin, and without credit. Its mark
   goes with the read, and the word is discarded where it would enter the
   carrier buffer.
+- A carrier in a purge is eligible for a discard grant from the stage 1 that
+  takes its last kept grant off the runs, and only on the lowest link whose
+  table or input register holds a word of it.
 - Step 2 of a move may follow as soon as the old link has committed and
   reported every word of the carrier, so step 1 waits only for ``PAGE``.
 
@@ -490,10 +507,10 @@ word in order. The move procedure does not exclude the sequence. The bench's
 **Order given up past the kept runs** (``cex_runs``, ``cex_runs_move_back``).
 The previous specification gave up the order at a report that would open one
 run more than ``RUNS``, and granted the lowest link that holds words until no
-link held any. The scheduler's RTL still does so. ``PURGE`` false puts that
-rule in the messages model. In ``cex_runs`` one run is kept. Carrier 1 moves to
-link 1, which reports a word, and moves back to link 0, whose report would open
-a second run and so gives up the order. Link 0 is the lower link, and its newer
+link held any. ``PURGE`` false puts that rule in the messages model. In
+``cex_runs`` one run is kept. Carrier 1 moves to link 1, which reports a word,
+and moves back to link 0, whose report would open a second run and so gives up
+the order. Link 0 is the lower link, and its newer
 word is granted ahead of link 1's older one. In ``cex_runs_move_back`` three
 runs are kept, and a second move back opens a fourth run with the same result.
 With the purge the same configurations pass (``messages_purge`` with one run
@@ -501,24 +518,41 @@ kept, ``messages_purge_move_back`` with three). With two links and two-word
 queues, four runs are the most that a carrier can have, which is the number the
 RTL keeps, so the models reach a purge only with fewer runs kept. With more
 links or deeper queues a carrier moved often enough while the DSP holds it
-passes the bound. The bench needs a test of that case once the RTL has the
-purge:
-
-1. Carrier 3 runs through the two phases of the ``move_back`` test, so that its
-   words wait on links 1 and 0 in four runs.
-2. While the four runs still wait, carrier 3 moves once more by the procedure,
-   back to link 1, and link 1 reports new words of it, which starts a purge.
-3. ``car_ready[3]`` rises. Every word of carrier 3 that arrives is in order,
-   ``ORDER_DROPS`` has grown, and every sample that does not arrive is counted
-   in ``DROPS`` or ``ORDER_DROPS``.
+passes the bound. The scheduler's RTL now has the purge, and the bench's
+``move_purge`` test covers this case. Carrier 6 moves from link 2 to link 1 and
+back twice while the DSP holds it, so its words wait as five runs, and the
+first report of the fifth starts a purge. The test expects the four kept runs
+to reach the DSP whole and in order, the fifth to be discarded and counted in
+``ORDER_DROPS``, and every sample that does not arrive to be counted in
+``DROPS`` or ``ORDER_DROPS``.
 
 **Purge that delivers its words** (``cex_purge``). ``DISCARD`` false grants the
 words of unknown order with credit and delivers them, in place of the discard.
 One run is kept. Carrier 1 has a word reported on link 0 and moves to link 1,
-whose report starts a purge. Link 1 holds no kept run, so its word is granted
-at once and reaches the DSP ahead of link 0's older word. With the discard
-(``messages_purge``) that word is discarded and counted, and every word that
-arrives is in order.
+whose report starts a purge. Link 0's kept word is granted and popped, and then
+link 1's word is granted and reaches the DSP. It arrives in order, and only its
+mark shows that the scheduler could not know that. With the mark check taken
+out by hand, the same configuration finds a word out of order, as the table of
+changes by hand above shows. With the discard (``messages_purge``) every word
+of unknown order is discarded and counted, and every word that arrives is in
+order.
+
+**Discards while a kept run waits** (``cex_early_discard``). ``EARLY_DISCARD``
+true in ``pipe_purge`` brings back the earlier draft of the purge, in which a
+link without a kept run took discard grants at once. Carrier 1 has two words in
+its buffer, a limit of 2 and the DSP stalled, and a third word reported on link
+0 as the kept run. It moves to link 1, whose report starts a purge, and link
+1's word is granted for a discard while link 0's kept run waits for credit. The
+discard check fails, because a kept run is left and link 0, the lower link,
+holds a word. With the check of the earlier draft in its place, the same switch
+finds a trace in which a pop returns credit, both links become eligible in one
+stage 1, and link 0's kept word and link 1's discard are granted in the same
+edge. The check of one grant per carrier over the links then fails. The
+current rule cannot do that, since discards start only once no kept run is
+left. In the RTL the order unit's assertions check that a discard grant comes
+only in a purge with no kept run left and never beside another grant. The
+bench's ``move_purge`` test holds the kept runs at the credit limit while
+words of the fifth run wait, so it reaches this case.
 
 **Limit lowered under a pending grant** (``cex_limit``). Carrier 0 has a limit
 of 2 and one word in its buffer with ``car_ready[0]`` low. A second word is
@@ -567,16 +601,20 @@ run is eligible for one, within the credit limit.
 
 A report that would open one run more than ``RUNS`` starts a purge. The kept
 runs are granted in order as before and no report joins them, so from that
-report on every word reported is of unknown order. A link with no kept run is
-eligible for a discard grant, without credit. The top discards that word when
-it arrives, and the outstanding count does not change. The purge ends when no
-link holds a reported word of the carrier, and then the runs start empty. In
-the messages model a push joins the runs or starts the purge when it reaches the
-scheduler, a grant takes from them, and the purge ends with the grant that
-leaves no reported word. In the pipeline model stage 1 takes the ordered grants
-of the grant register and then the pushes of the input register in link order,
-and the purge ends at an edge at which neither the tables nor the input
-register hold a word of the carrier.
+report on every word reported is of unknown order. These words wait until the
+kept runs are granted. Then the lowest link that holds a reported word of the
+carrier is eligible for a discard grant, without credit, and no other link is.
+The top discards that word when it arrives, and the outstanding count does not
+change. The purge ends when no link holds a reported word of the carrier, and
+then the runs start empty. In the messages model a push joins the runs or
+starts the purge when it reaches the scheduler, a grant takes from them, and
+the purge ends with the grant that leaves no reported word. In the pipeline
+model stage 1 takes the ordered grants of the grant register and then the
+pushes of the input register in link order, and the purge ends at an edge at
+which neither the tables nor the input register hold a word of the carrier. A
+discard becomes eligible in the stage 1 that takes the last kept grant off the
+runs. The scheduler's RTL waits one edge more, because it looks at the run
+count before that grant. The specification allows both.
 
 To check the discard, each word carries a mark that no register of the RTL
 has. The mark is set when the word's report reaches the scheduler during a
@@ -592,20 +630,30 @@ carrier, and ``LOWER_LINK`` on the lowest link that holds any. ``RUNS`` is 4, as
 in the specification. For the counterexamples the messages model has two more
 switches. ``PURGE`` false gives up the order past ``RUNS`` runs, as the
 previous specification did, and ``DISCARD`` false delivers the words of unknown
-order with credit.
+order with credit. The pipeline model has one more, ``EARLY_DISCARD``. True
+makes a link without a kept run eligible for discard grants while kept runs
+still wait on other links, which an earlier draft of the purge allowed.
 
 Both models check that outside a purge the runs hold exactly the reported words
 of each link, that during a purge each kept run's link holds at least the words
-of its runs, that no two neighbouring runs are on one link, that every ordered
-grant takes the oldest run's link, and that a discard grant goes only to a link
-with no kept run, during a purge. Cover properties (rumur ``cover``) fail a
-configuration that never reaches as many runs as its queues allow. Where
-``RUNS`` is below that number, they also fail it if it never starts a purge or
-never has a discard in flight while a kept run waits. In the messages model
-with two-word queues, they fail it too if no link ever holds a kept run and
-words of unknown order at once. In ``messages_purge`` the drain property must
-hold from every state, so the carriers can drain after every purge that the
-cover shows reached.
+of its runs, that no two neighbouring runs are on one link, and that every
+ordered grant takes the oldest run's link. At every discard grant they check
+that the carrier is in a purge, that it has no kept run left, and that no lower
+link holds a reported word of it. The pipeline model also checks that no
+carrier is granted on two links in one edge, discard grants included. The mask
+keeps a carrier from being granted on two edges in a row, and no separate check
+covers that. The messages model has no edges, so it checks neither of these two
+rules.
+
+Cover properties (rumur ``cover``) fail a configuration that never reaches as
+many runs as its queues allow. Where ``RUNS`` is below that number, they also
+fail it if it never starts a purge, never has a discard grant under way after
+the kept runs, or never ends a purge. In the messages model they fail it too if
+no purge ever has words of unknown order on both links once its kept runs are
+granted, which is where the lowest link must be chosen, and, with two-word
+queues, if no link ever holds a kept run and words of unknown order at once. In
+``messages_purge`` the drain property must hold from every state, so the
+carriers can drain after every purge that the covers show reached.
 
 .. list-table::
    :header-rows: 1
@@ -623,10 +671,11 @@ cover shows reached.
        four runs (link 0, link 1, link 0, link 1). Every word arrives in order.
    * - purge
      - ``messages_purge``
-     - one run kept, so a move starts a purge, and link 1's words are
-       discarded while link 0's kept run waits for credit. Every word that
-       arrives is in order, every other reported word is discarded once, and
-       every carrier can drain.
+     - one run kept, so a move starts a purge, and the words of unknown order
+       wait while the kept run waits for credit. Once it is granted, both
+       links can hold words of unknown order, and the lower link's go first.
+       Every word that arrives is in order, every other reported word is
+       discarded once, and every carrier can drain.
    * - purge in a move back
      - ``messages_purge_move_back``
      - three runs kept, so a second move back starts a purge, and one link
@@ -635,39 +684,67 @@ cover shows reached.
    * - purge edge by edge
      - ``pipe_purge``
      - one run kept, with the stage 2 rules, the mask and bank busy applied to
-       the discard grants. Every word that arrives is in order and every other
-       reported word is discarded once.
+       the discard grants. No carrier is granted on two links in one edge,
+       every word that arrives is in order, and every other reported word is
+       discarded once.
 
 The models do not check the following.
 
 - Both models have two links, so a carrier's runs alternate between them, and
   with queues of n words a carrier has at most 2n runs. Three or four links
   holding one carrier, which needs a carrier moved on before its old links
-  have drained, are not checked.
+  have drained, are not checked. With two links the lowest link that holds a
+  word is link 0 whenever it holds one, so the choice among three or four
+  links is not checked either.
 - With ``RUNS`` 4, as in the specification, no configuration reaches a purge,
   because queues of at most two words allow four runs. The purge is checked
   only with ``RUNS`` 1 (``messages_purge``, ``pipe_purge``) and ``RUNS`` 3
   (``messages_purge_move_back``).
+- The lowest-link rule is only exercised in the messages model, without
+  timing. In ``pipe_purge`` words of unknown order never wait on both links
+  once the kept runs are granted. A link's one queue word is its kept word
+  until that word is read, and by the time the link reports a new word of the
+  carrier, the other link's word has been discarded. We tried a cover of that
+  state there and it was not hit, and with stage 1 changed by hand to make
+  every link eligible for a discard once the kept runs are granted,
+  ``pipe_purge`` still passes.
+- The rule of one grant per carrier over all links, discard grants included,
+  is checked only in the pipeline model, and there only with one-word queues
+  and one run kept. That a carrier is never granted on two edges in a row
+  follows from the mask, and no check of its own covers it. The messages model
+  has no edges and checks neither.
+- ``cex_early_discard`` fails on the discard check, which is the rule that its
+  switch breaks. The failure of the one-grant check under the earlier draft
+  was found only with a change by hand, which is not kept as a target.
+- The pipeline model makes a carrier eligible for a discard one edge earlier
+  than the RTL does (see Run order). The RTL's own timing of the discard is not
+  model-checked.
 - Drain after a purge is checked only in ``messages_purge``, with one-word
   queues and one word of credit. ``messages_purge_move_back`` and
-  ``pipe_purge`` do not check drain. No model checks that a purge ends while a
-  link keeps reporting the carrier, which the specification allows to go on.
+  ``pipe_purge`` show by a cover that a purge can end, not that every state
+  can drain. No model checks that a purge ends while a link keeps reporting the
+  carrier, which the specification allows to go on.
 - Only ``messages_purge_move_back`` has a link that holds a kept run and words
   of unknown order at once, without timing, with one bank and one word of
   credit. The pipeline model's one-word queues cannot hold both.
 - ``pipe_purge`` keeps carrier 0's limit fixed. With the limit written as in
-  ``pipe_grants``, the run had passed 8.8 million states after eight minutes,
-  and we stopped it.
+  ``pipe_grants`` (``RUNS`` 1 alone), one run by hand passed with 5,631,264
+  states in 255 s, too close to the five minutes to be made a configuration,
+  so ``make run`` does not check it.
 - The messages model lets one discard of a carrier be in flight at a time,
   while the RTL can have several.
 - ``ORDER_DROPS`` is not modelled. The models check that every discarded word
   passes the one step where the top counts it, but not the count, its width or
   its saturation.
+- In ``cex_purge`` the shortest trace delivers a word of unknown order in
+  order, and only the model's mark, which no RTL register has, tells it apart.
 - The pipeline model has one-word queues. It reaches the move but not the move
   back, which is checked only in the messages model, without timing, with one
-  bank and one word of credit.
+  bank and one word of credit. A move back with two banks, or with two words
+  of credit, is not checked.
 - The RTL's run sizes of eight bits and queues of 128 words are far beyond the
   models' two words.
-- The models follow the specification. The scheduler's RTL still gives up the
-  order past four runs, which ``cex_runs`` and ``cex_runs_move_back`` show can
-  lose it.
+- The models follow the specification, not the RTL. The RTL's assertions
+  check that a discard grant comes in a purge with no kept run left and never
+  beside another grant, but not that it takes the lowest link that holds a
+  word.
