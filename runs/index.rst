@@ -405,3 +405,47 @@ macros, taps or fill.
      - 36,224
      - 4,996
      - ``signoff_05.rst``
+   * - top-26
+     - top
+     - development checkout of ``34c9436`` (the purge) against link-13, from synthesis: tree stage finished, switch registers of four carriers stretched by global placement, every group and the link pins about 25 ps later than top-24's; stopped in global route
+     -
+     -
+     -
+     - not run
+     - not run
+     -
+     -
+     - ``signoff_06.rst``
+   * - top-27
+     - top
+     - probe on top-26's global placement with the switch registers pulled to their gates (``e74b0a1``): tree stage finished, groups and link pins as top-24's; stopped before global route
+     -
+     -
+     -
+     - not run
+     - not run
+     -
+     -
+     - ``signoff_06.rst``
+   * - link-14
+     - link
+     - make signoff from a fresh clone of ``34c9436``, fast-forwarded to ``e74b0a1`` before the top's flow (a top placement script only): the same database as link-13 (ECO: 9 swaps, route session changed nothing), sign-off PASS (28 checks)
+     - +8.9 (sign-off, SS)
+     - 0
+     - +26.1 (SS), +6.6 (FF) (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 39,438
+     - 6,145
+     - ``signoff_06.rst``
+   * - top-28
+     - top
+     - make signoff from a fresh clone of ``34c9436``, fast-forwarded to ``e74b0a1`` before the top's flow (switch registers pulled to their gates): finished, ECO route session clean after ``pin_access`` (1,902 s), sign-off PASS (29 checks); flat insertion 445.2 ps, skew 95.8 ps
+     - +0.1 (sign-off, func SS, ``car_ready[6]``)
+     - 0
+     - +18.0 (SS), +2.7 (FF) (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 37,253
+     - 5,156
+     - ``signoff_06.rst``

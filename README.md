@@ -8,53 +8,53 @@ up to eight component carriers by credit to eight 64-bit sample streams for the
 front-end DSP. A byte-wide register ring on its own clock loads slot maps,
 credit limits and link settings.
 
-<img src="runs/top_routed.png" width="640" alt="Routed top, run top-15: the four links along the south edge, the carrier buffer pairs along the north edge">
+<img src="runs/top28_routed.png" width="640" alt="Routed top, run top-28: the four links along the south edge, the carrier buffer pairs along the north edge">
 
 ## Targets and results
 
-**The signed-off design is still release 1.0.** Its run of record, one `make
-signoff` from a clean checkout of commit `778181f` (`runs/signoff_01.rst`),
-built link-10 and top-15 and gave SIGNOFF PASS at both levels, with the two
-steps done by hand that the record gives; the top was signed off at commit
-`ce45984`. The RTL has changed since (Status, below). For the current RTL,
-the link is signed off (link-13, SIGNOFF PASS), and the top is routed and
-signed off except for one check in each of two runs (`runs/signoff_05.rst`):
-top-24 gave **SIGNOFF FAIL on `clocks` alone**, two clock pins of the core
-reset synchronizer at 99.9 ps of slew at TT against 60; top-25, with a
-repeater for those pins (`f0d466b`), passed `clocks` and gave **SIGNOFF FAIL
-on `slack` alone**, -6.3 ps of setup at SS from `car_ready[7]` into carrier
-buffer 7's output registers. So **the top of the current RTL is not signed
-off** and the hand-off is not rebuilt from it.
+**The current RTL is signed off at both levels.** One `make signoff` from a
+fresh clone with an empty `build/` (`runs/signoff_06.rst`) built link-14 and
+top-28 and gave **SIGNOFF PASS** at both levels (link 28 checks, top 29). It
+started at commit `34c9436` and was fast-forwarded to `e74b0a1` during the
+link's detailed route, before the top's flow began; the one file that differs
+is the top's global placement hook, which the link's flow does not read. The
+figures below come from that run, at `e74b0a1`. The hand-off is not yet
+rebuilt from it (Status), so the hand-off of record is still release 1.0's.
 
-Top-24 is the clean checkout's build of `runs/signoff_04.rst` carried on:
-fast-forwarded to `6acdff5`, the top's build emptied, `make signoff` again
-(link-13 signed off again, the top from synthesis), then its ECO stage run
-again at `50d3160` and `c272448`, the last step of which was done by hand
-(`runs/signoff_05.rst`). It is not one uninterrupted `make signoff`.
+The project's own checks ran on the same outputs (`make -j3 -k own-checks`,
+part of `make signoff`): the flat clock report meets 595 ps and 100 ps, flat
+timing with both levels' SPEF meets setup and hold at SS and FF in both modes,
+and the targets, the scan shift at both levels and the four-state runs of the
+link pass. **One own check fails**: the four-state run of the top's RTL
+(`xcheck-rtl`) does not compile under Icarus Verilog, which rejects a loop
+index into a two-dimensional packed array in an assertion-only block of
+`rtl/iqr_sched.sv` (line 327, unchanged since `ae342a2`), so `make signoff`
+ends with an error before its link clock verdict step. The four-state run of the top's final netlist passes.
 
-| target | limit | release 1.0 (link-10, top-15) | current RTL (link-13, top-24; top-25 where named) |
+| target | limit | release 1.0 (link-10, top-15) | current RTL (link-14, top-28) |
 |---|---|---|---|
 | lane throughput (`bench_lane_gbps`) | at least 256 Gb/s | 256 (`test=workload`) | 256 (both sign-offs) |
 | marker to carrier valid (`bench_marker_latency_cycles`) | at most 24 cycles | 20 (`test=latency`) | 20 (both sign-offs) |
-| coverage, lines / branches | 90% each | link 99.2% / 99.2%, top 99.4% / 99.1% | link 99.25% / 99.25% (link-13); top: pass in top-24's sign-off; 99.40% / 98.70% (`--only coverage`, RTL and bench of `ec8942e`, development) |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | link 96.7% / 95%, top 100% / 95% | link 96.7% / 95% (link-13); top: pass in top-24's sign-off; 96.7% / 95% (`--only mutants`, `ec8942e`, development) |
-| sign-off | SIGNOFF PASS | link PASS (28 checks), top PASS (29 checks); `--release`: link PASS (29), top PASS (30) | link PASS (28 checks); top-24 FAIL: 28 passed, `clocks` failed; top-25 FAIL: 28 passed, `slack` failed |
+| coverage, lines / branches | 90% each | link 99.2% / 99.2%, top 99.4% / 99.1% | link 99.25% / 99.25%, top 99.52% / 98.99% |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | link 96.7% / 95%, top 100% / 95% | link 96.7% / 95%, top 96.7% / 95% |
+| sign-off | SIGNOFF PASS | link PASS (28 checks), top PASS (29 checks); `--release`: link PASS (29), top PASS (30) | link PASS (28 checks), top PASS (29 checks); `--release` not run |
 | link setup / hold | met at SS, TT, FF | setup +8.3 ps (SS); hold +23.7 / +12.9 / +4.3 ps | setup +8.9 ps (SS); hold +26.1 (SS), +14.5 (TT), +6.6 ps (FF) |
-| top setup / hold (link as its views) | met at SS, TT, FF | setup +3.7 ps (SS); hold +19.9 / +10.2 / +3.3 ps | top-24: setup +0.9 ps (SS), hold +17.8 / +9.5 / +2.2 ps; top-25: setup -6.3 ps (SS, missed), hold +14.9 / +8.5 / +2.4 ps |
-| clock slew at the top's sinks | at most 60 ps (sign-off's `clocks`) | met | top-24: 99.9 ps at two pins at TT (missed); top-25: 48.2 ps (met) |
-| flat setup / hold, both levels' SPEF | met at SS and FF, both modes | setup +3.7 ps; hold -1.5 ps (FF) on `lane_data` into `u_link1` | setup +0.9 ps; hold +2.8 ps (FF, `lane_data` into `u_link1`) (top-24, `runs/flat_timing_excerpt_top24.txt`) |
-| insertion delay, any sink | at most 595 ps (flat, SS, 5% derate) | 453.9 ps | 433.5 ps (top-24, `runs/clock_report_top24.txt`) |
-| skew over the block | at most 100 ps (flat, SS, derate) | 101.8 ps (missed) | 94.5 ps (top-24, met) |
+| top setup / hold (link as its views) | met at SS, TT, FF | setup +3.7 ps (SS); hold +19.9 / +10.2 / +3.3 ps | setup +0.1 ps (SS, `car_ready[6]`); hold +18.0 / +10.5 / +2.7 ps |
+| clock slew at the top's sinks | at most 60 ps (sign-off's `clocks`) | met | 41.8 ps (TT) |
+| flat setup / hold, both levels' SPEF | met at SS and FF, both modes | setup +3.7 ps; hold -1.5 ps (FF) on `lane_data` into `u_link1` | setup +0.1 ps (SS); hold +18.0 ps (SS), +2.7 ps (FF, func; top into `u_link2` +3.2 ps); met in func and shift at SS and FF (`runs/flat_timing_excerpt_top28.txt`) |
+| insertion delay, any sink | at most 595 ps (flat, SS, 5% derate) | 453.9 ps | 445.2 ps (`runs/clock_report_top28.txt`) |
+| skew over the block | at most 100 ps (flat, SS, derate) | 101.8 ps (missed) | 95.8 ps (met) |
 | link clock tree, own sinks | 180 to 230 ps, spread 20 ps (plan) | 206.7 to 228.9 ps, spread 22.2 (missed) | 213.7 to 235.3 ps, spread 21.6 (missed, `signoff/pending`) |
-| hold buffers | under 10% of cell area, per level and in all | link 6.42%, top 6.18%, all 6.38% | link 6.64%, top 5.41%, all 6.43% (top-24) |
-| SLVT share | at most 28% of cells | link 25.19%, top 21.99%, all 24.67% | link 24.19%, top 23.86%, all 24.13% (top-24) |
+| hold buffers | under 10% of cell area, per level and in all | link 6.42%, top 6.18%, all 6.38% | link 6.64%, top 5.51%, all 6.45% |
+| SLVT share | at most 28% of cells | link 25.19%, top 21.99%, all 24.67% | link 24.19%, top 21.80%, all 23.74% |
 | link outline | 16,150 to 16,850 um2, 54% placed | 16,536 um2, 128.6 by 128.6 um | 16,558.5 um2, 128.68 by 128.68 um, 53.83% placed |
 | top outline, channels | at most 114,500 um2, channels at most 12 um | 112,998 um2, 10.0 um | 113,076 um2, 10.04 um |
-| IR drop | link 1.0%, top 2.0% | link 0.56%, top 1.71% | link 0.60%, top 1.71% (top-24) |
-| DRC, LVS, routing | clean | both levels clean | both levels clean (top-24) |
-| scan shift, four-state | every chain shifts, no unknown control output | pass on both final netlists | not run on top-24 |
+| IR drop | link 1.0%, top 2.0% | link 0.56%, top 1.71% | link 0.60%, top 1.71% |
+| DRC, LVS, routing | clean | both levels clean | both levels clean |
+| scan shift, four-state | every chain shifts, no unknown control output | pass on both final netlists | scan shift pass at both levels; four-state: link RTL and netlist pass, top netlist pass, top RTL fails to compile (missed) |
 
-<img src="runs/top24_routed.png" width="640" alt="Routed top, run top-24: the four links along the south edge, the carrier buffer pairs along the north edge">
+Top-28: 37,253 placed cells, 5,155.8 um2 of cells, 169.1 mW. Link-14 is
+link-13's database again (the same digest).
 
 ## Status
 
@@ -77,82 +77,80 @@ report line on the RTL before it:
   3 word 5338: cb59b13ae164d0f0 was sent 681 words before the word delivered
   ahead of it`, the tests `move_backpressure` and `move_back`). Step 1 of the
   move waits only for `PAGE`.
+- `a2f1d60`, `82e8761`: a report past the four kept runs starts a purge in
+  place of giving the order up. The kept runs are granted in order, and every
+  later word of the carrier is granted without credit once they are, lowest
+  link first, discarded at the crossbar and counted in the new top register
+  `ORDER_DROPS` (`8'h19`) until no link holds a word of the carrier (`carrier
+  6 word 274: a310f87e6a36cae0 was sent 60 words before the word delivered
+  ahead of it`, the test `move_purge`).
 
 The bench has the new tests in its twelve runs at both levels, and the Murphi
-models check the report order, the move and the move back
+models check the report order, the move, the move back and the purge
 (`doc/protocol_model.rst`). The link clock check holds the plan's 20 ps of
-spread, and `make signoff` now fails at its end when the link misses it
-unless `signoff/pending` lists the miss.
+spread, and `make signoff` fails at its end when the link misses it unless
+`signoff/pending` lists the miss.
 
 Flow changes for the current RTL's top, each judged on a run:
 
-- `6acdff5`: one global route over every net, without the clock-first hook,
-  and the H-tree rows to the link pins single spaced: no overflow (top-23
-  probe, `runs/top_route_06.rst`; top-24).
+- `6acdff5`: one global route over every net, and the H-tree rows to the link
+  pins single spaced: no overflow (`runs/top_route_06.rst`).
 - `50d3160`: the ECO clock session takes back a padding swap that makes the
-  top's latest sink later (estimated block skew 111.5 -> 94.5 ps; top-24's
-  flat clock report 94.5 ps).
+  top's latest sink later.
 - `c272448`: an ECO route session that ends with routing violations keeps the
-  swap session's database, as two DRT-1231 stops already did.
-- `f0d466b`: registers more than 80 um from their clock buffer get a repeater
-  halfway (top-24's two slew misses); top-25's sign-off passed `clocks`, but
-  the two registers behind the repeater became the top's latest sinks
-  (441.3 ps against 434.4 ps next), which raised the ECO clock session's skew
-  estimate to 103.9 ps and kept the output stages' delay buffers out.
+  swap session's database.
+- `f0d466b`, `d3653ca`: registers more than 80 um from their clock buffer get
+  a repeater halfway, hung on the buffer's input net so that it adds no stage
+  (top-24's slew misses, top-25's late sinks; top-28 needed none).
+- `b07bac4`: the ECO route session runs `pin_access` after its edits. Top-28's
+  session is the first on this top to end with no violation (1,902 s).
+- `e74b0a1`: each carrier's switch registers are pulled to within 15 um of
+  their clock gate after global placement. Top-26 had them stretched over up
+  to 212 um and its tree 25 ps late throughout (link pins 241 ps against the
+  plan's 230); with the pull the tree matches top-24's (`runs/signoff_06.rst`).
 
 Open:
 
-- The top of the current RTL has no sign-off: top-24 misses clock slew at two
-  pins, top-25 setup by 6.3 ps at SS on `car_ready[7]` (10 endpoints of
-  carrier buffer 7). The own checks' four-state and scan shift runs were not
-  run on either, top-25's own checks not at all, and the hand-off is not
-  rebuilt; `make handoff` on top-24's outputs, as a trial, wrote every view in
-  31 minutes.
-- The ECO route session cannot finish on this top: on top-24 it ended with
-  422 Metal Spacing markers (clock nets against the rails on M1 and M2, from
-  its first iteration on, where the base route of the same wires had none),
-  and top-25's went the same way. Its result would be the setup margin that
-  top-25 lacks. The failed database's wires at the clock pins lack the
-  base route's `TAPER`, so the clock rule's double spacing applies there; why
-  is not found. The session keeps the swap session's database meanwhile.
-- Next: the ECO route session leaves the base route's pin access points in
-  place after its edits; with `pin_access` run first, a probe's router read
-  11,473 markers in its first iteration, as a fresh route does, against 571
-  without it, and ended with none, setup +1.61 ps at SS on its own timing
-  (`runs/signoff_05.rst`); the session now runs `pin_access` first, not yet
-  in a signed-off run. Feed far-sink repeaters at the leaf's
-  depth, or let the ECO clock session speed them up, so that they do not set
-  the top's latest sink; then one clean `make signoff`, the own checks and the
-  hand-off.
+- The hand-off of record is still release 1.0's. `make handoff` with
+  `HANDOFF_*` set to link-14 and top-28 ran without error in the run's build,
+  but its manifest (`runs/handoff_manifest.txt`), `handoff.mk`'s defaults and
+  the integration notes' figures still describe release 1.0 (link-10,
+  top-15).
+- The top's RTL four-state run does not compile (Targets and results). The
+  assertion-only loop in `iqr_sched.sv` must be written without a variable
+  index into `waiting` and `push_seen`, then the RTL checks run again.
+- `signoff run --release` not run on link-14 or top-28.
 - The link's own clock tree misses the plan's budget (`signoff/pending`):
-  213.7 to 235.3 ps with 21.6 ps of spread in link-13, against 180 to 230 ps
-  and 20 ps (link-10 spread 22.2 ps).
-- The hand-off of record is still release 1.0's, whose timing models were
-  written before the derate shift that the integration notes describe
-  (`runs/view_derate_01.rst`); the current scripts write the shifted models,
-  and the hand-off is to be built again from the next signed-off top.
+  213.7 to 235.3 ps with 21.6 ps of spread in link-14 (link-13's database),
+  against 180 to 230 ps and 20 ps (link-10 spread 22.2 ps).
 
-Weaknesses: the report order keeps four runs a carrier, and a fifth (four
-moves while the carrier's oldest word waits) gives up the order until no link
-holds its words. The Murphi models have two links and, for the move back, one
-bank and one word of credit; the pipeline model does not check the move back.
-Two top mutants survive with no port effect (M2, M3 in the review table), and
-two link mutants (M1, M4). The exact-latency checks of the bench pin the
-current pipeline. Register arrays are mapped as the RTL is read, which takes
-them out of ORFS's memory size check. The top's insertion target takes 7 ps off
-the link's measured insertion, a figure drawn from one run (top-12), and the
-ECO's clock session adds 1 ps to the link's latest sink, from link-10 alone.
-The ECO's route session reroutes every tile of the level even for a few new
-cells (43 minutes on top-24), and can stop on DRT-1231 on untouched pins or
-end with violations, after which it keeps the swap session's database; the
-setup margin that it would add is then missing (top-24's sign-off: +0.9 ps
-at SS). The padding balances the groups at SS only, and the
-flow repairs slew at SS, so a net just under the limit there can break it at
-FF (top-18). The repeater rule for far clock sinks is a distance, 80 um, set
-between top-24's failing sinks (95 um) and its farthest passing ones (74 um).
-The project's own target check reads no clock slew limit from the SDC, so
-only sign-off's `clocks` check catches clock slew. The bench's twelve runs take 30 to 45 s together depending on the
-machine's load, around the sign-off command's 40 s guidance.
+Weaknesses: top-28 meets setup at SS by 0.1 ps (`car_ready[6]` into carrier
+buffer 6's output registers), on the ECO's repair to 6 ps on its own timing;
+the ECO session read +0.09 ps itself, and its shift-mode FF hold read 11
+`car_data` outputs up to 1.4 ps short, which sign-off's own figures pass. A
+purge ends only at an edge at which no link holds a word of the carrier, so a
+link that reports the carrier on nearly every other cycle can keep it going,
+and its words are discarded meanwhile; the bench's `move_purge` stops the
+lanes before the release and so never checks that case, nor do the models.
+The Murphi models reach a purge only with one or three runs kept (the RTL
+keeps four), two links and queues of at most two words, and check the
+lowest-link rule only in the messages model without timing; they have, for
+the move back, one bank and one word of credit. Two top mutants survive with
+no port effect (M2, M3 in the review table), and two link mutants (M1, M4).
+The exact-latency checks of the bench pin the current pipeline. Register
+arrays are mapped as the RTL is read, which takes them out of ORFS's memory
+size check. The top's insertion target takes 7 ps off the link's measured
+insertion, a figure drawn from one run (top-12), and the ECO's clock session
+adds 1 ps to the link's latest sink, from link-10 alone. The ECO's route
+session reroutes every tile of the level even for a few new cells (32 minutes
+on top-28). The padding balances the groups at SS only, and the flow repairs
+slew at SS, so a net just under the limit there can break it at FF (top-18).
+The repeater rule for far clock sinks is a distance, 80 um, set between
+top-24's failing sinks (95 um) and its farthest passing ones (74 um). The
+switch register pull is 15 um, judged on one placement. The project's own
+target check reads no clock slew limit from the SDC, so only sign-off's
+`clocks` check catches clock slew. The bench's twelve runs take about 46 s
+together, over the sign-off command's 40 s guidance.
 
 ## Release 1.0
 
