@@ -319,16 +319,19 @@ module iqr_sched (
     end
   end
 
+  // links that have reported or still hold a word of each carrier, and whether any link other
+  // than l does (constant indices only, so that every simulator takes it)
+  logic [7:0][3:0]       link_holds;
+
+  for (genvar c = 0; c < 8; c++) begin : g_link_holds
+    for (genvar k = 0; k < 4; k++) begin : g_link
+      assign link_holds[c][k] = push_seen[k][c] || waiting[k][c] != 8'd0;
+    end
+  end
+
   for (genvar l = 0; l < 4; l++) begin : g_others_quiet
-    always_comb begin
-      for (int c = 0; c < 8; c++) begin
-        others_quiet[l][c] = 1'b1;
-        for (int k = 0; k < 4; k++) begin
-          if (k != l && (push_seen[k][c] || waiting[k][c] != 8'd0)) begin
-            others_quiet[l][c] = 1'b0;
-          end
-        end
-      end
+    for (genvar c = 0; c < 8; c++) begin : g_carrier
+      assign others_quiet[l][c] = (link_holds[c] & ~(4'b0001 << l)) == 4'b0000;
     end
   end
 
