@@ -484,6 +484,11 @@ foreach link $links {
     {get_property $load arrival_max_rise}]]
 }
 
+# A segment over its budget is marked, but only the limits above decide the verdict.
+proc over {missed} {
+  return [expr {$missed ? ", over" : ""}]
+}
+
 heading "The plan's segment budgets at SS without derates (information)"
 set link_sinks {}
 foreach link $links {
@@ -495,13 +500,16 @@ foreach link $links {
     }
   }
   lassign [statistics $offsets] minimum mean maximum
-  line [format "%s clk pin to its sinks: %.1f to %.1f, spread %.1f (budget 180 to 230, spread 30)" \
-    $link $minimum $maximum [expr {$maximum - $minimum}]]
+  line [format "%s clk pin to its sinks: %.1f to %.1f, spread %.1f (budget 180 to 230, spread 20)%s" \
+    $link $minimum $maximum [expr {$maximum - $minimum}] \
+    [over [expr {$minimum < 180.0 || $maximum > 230.0 || $maximum - $minimum > 20.0}]]]
 }
 set pins [dict values $pin_arrivals]
-line [format "clk port to the link clk pins: %s, matched within %.1f (budget 140 to 230, within 10)" \
-  [join [lmap value $pins {format %.1f $value}] ", "] \
-  [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+set pin_first [tcl::mathfunc::min {*}$pins]
+set pin_last [tcl::mathfunc::max {*}$pins]
+line [format "clk port to the link clk pins: %s, matched within %.1f (budget 140 to 230, within 5)%s" \
+  [join [lmap value $pins {format %.1f $value}] ", "] [expr {$pin_last - $pin_first}] \
+  [over [expr {$pin_first < 140.0 || $pin_last > 230.0 || $pin_last - $pin_first > 5.0}]]]
 set top_sinks {}
 set all_sinks {}
 foreach sink $sinks arrival $plain {
@@ -514,11 +522,12 @@ lassign [statistics $top_sinks] top_minimum top_mean top_maximum
 set link_mean [lindex [statistics $link_sinks] 1]
 line [format "The top's own sinks: %.1f to %.1f, spread %.1f" $top_minimum $top_maximum \
   [expr {$top_maximum - $top_minimum}]]
-line [format "The top's own sinks, mean %.1f against the mean link sink %.1f, %.1f apart (budget 15)" \
-  $top_mean $link_mean [expr {abs($top_mean - $link_mean)}]]
+line [format "The top's own sinks, mean %.1f against the mean link sink %.1f, %.1f apart (budget 5)%s" \
+  $top_mean $link_mean [expr {abs($top_mean - $link_mean)}] [over [expr {abs($top_mean - $link_mean) > 5.0}]]]
 lassign [statistics $all_sinks] minimum mean maximum
-line [format "Spread over every sink %.1f (budget 50), latest sink %.1f (budget 460)" \
-  [expr {$maximum - $minimum}] $maximum]
+line [format "Spread over every sink %.1f (budget 40)%s, latest sink %.1f (budget 460)%s" \
+  [expr {$maximum - $minimum}] [over [expr {$maximum - $minimum > 40.0}]] \
+  $maximum [over [expr {$maximum > 460.0}]]]
 
 if {[llength $failed]} {
   fail [join $failed ", "]
