@@ -8,11 +8,15 @@ The link's own views come along because the top was built and signed off
 against them, and because flat timing across both levels needs the link's
 netlist, SPEF and SDC.
 
-Every figure on this page comes from one ``make signoff`` run from a clean
-checkout of commit ``778181f``, which built link-10 and top-15 and signed
-them off (``runs/signoff_01.rst``): link-10 gives SIGNOFF PASS and top-15
-SIGNOFF PASS. `Open items`_ lists what is not met. Times are at the slow
-corner (SS) unless a table says otherwise.
+Every figure on this page comes from one ``make signoff`` run from a fresh
+clone with an empty ``build/``, which built link-14 and top-28 and signed
+them off (``runs/signoff_06.rst``): link-14 gives SIGNOFF PASS and top-28
+SIGNOFF PASS. The make started at commit ``34c9436`` and was fast-forwarded to
+``e74b0a1`` during the link's detailed route, before the top's flow began. The
+one file that differs between the two commits is the top's global placement
+hook, which the link's flow does not read, and both levels were signed off at
+``e74b0a1``. `Open items`_ lists what is not met. Times are at the slow corner
+(SS) unless a table says otherwise.
 
 Hand-off views
 --------------
@@ -21,7 +25,12 @@ Hand-off views
 ``build/handoff/iqr_link`` with a manifest (``build/handoff/MANIFEST.txt``)
 that gives each file's size, sha256, run, commit and source. It first checks
 every database, stream and link view against the inputs that the level's
-sign-off run recorded, and fails on any difference.
+sign-off run recorded, and fails on any difference. A database does not record
+its run, so the manifest takes each level's run and commit from the
+``HANDOFF_*`` settings of ``flow/handoff.mk``. Their defaults still name
+release 1.0's runs, and the views described here were written with
+``HANDOFF_LINK_RUN=link-14``, ``HANDOFF_TOP_RUN=top-28`` and both commits set
+to ``e74b0a1``. A rebuild of these views must set them the same way.
 
 .. list-table::
    :header-rows: 1
@@ -32,42 +41,51 @@ sign-off run recorded, and fails on any difference.
      - made from
    * - layout
      - ``L.gds``
-     - the final database's stream; the top's holds the link's
+     - a copy of the final database's stream (ECO stage); the top's holds the
+       link's
    * - abstract
      - ``L.lef``
-     - top: ``write_abstract_lef`` on its final database; link: the abstract
-       that the top was built and signed off against
+     - top: ``write_abstract_lef -bloat_occupied_layers`` on its final
+       database; link: a copy of the abstract that the top was built and
+       signed off against
    * - timing models
      - ``L_SS.lib``, ``L_TT.lib``, ``L_FF.lib``
-     - ``write_timing_model``, one session a corner, each input's setup and
-       hold constraints then shifted by the SDC's derates on its worst path
-       (the tool writes nominal delays); the link's are those the top was
-       built and signed off against. The hand-off of release 1.0 predates
-       that shift: its top models are ``write_timing_model`` output without
-       it, and its link models are link-10's views before it, whose FF view
-       asks up to 18.8 ps less on 368 constraints than the link's derated
-       timing (``lane_data[28]`` falling hold 81.26 ps, against 90.73 ps).
-       A chip timed against those files must add the shift
+     - top: ``write_timing_model``, one session a corner, on the sign-off
+       run's copy of the final database with that corner's sign-off SPEF and
+       the constraints that both modes share (``iqr_top.sdc``, which leaves
+       ``scan_en`` free) without drivers; link: a copy of the views that the
+       top was built and signed off against (the kit's ``slow``, ``typical``
+       and ``fast``), written the same way by the top's flow. Both levels'
+       models carry the derates on their input constraints. The tool writes
+       nominal delays, so each input's setup and hold constraints are then
+       shifted by what the SDC's derates change on its worst path: 1,248
+       constraints of each top model, by at most 31.1 ps (SS), 23.6 ps (TT)
+       and 19.3 ps (FF), and 368 of each link model, by at most 24.0, 18.5 and
+       16.8 ps
    * - netlist
      - ``L.v``, ``L.pg.v`` (with supplies)
-     - the sign-off run's netlists of the final database
+     - copies of the sign-off run's netlists of the final database
    * - parasitics
      - ``L_SS.spef``, ``L_TT.spef``, ``L_FF.spef``
-     - the sign-off run's extraction
+     - copies of the sign-off run's extraction
    * - constraints
      - ``L_MODE_CORNER.sdc``, modes ``func`` and ``shift``
-     - the level's constraints read on the final database at that corner and
-       written with ``write_sdc``, every value resolved
+     - ``write_sdc`` from the level's mode constraints at ``e74b0a1``, read on
+       the sign-off run's copy of the final database with that corner's
+       sign-off SPEF, every value resolved
    * - SDC check
      - ``sdc_readback.txt``
-     - each SDC read back alone in a fresh session
+     - each SDC read back alone in a fresh session on the hand-off netlist and
+       SPEF, without the sign-off helper: every worst slack the same as its
+       writer's within 0.1 ps, at both levels
 
 The streams name the SRAM macros (``fakeram_256x64``, ``fakeram7_128x64``)
 and hold no layout for them, since the kit has only their abstracts. The
 corners are the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at
 0.77 V and 0 C, with one RC set, so a level's three SPEF files are the same
-extraction. The models are written without ``set_driving_cell`` on the clock
-port, since ``write_timing_model`` would count the driver into every arc.
+extraction. The models are written without the constraints' driving cells,
+since ``write_timing_model`` would count the clock port's driver into every
+arc.
 
 The constraints count port budgets from a register clock pin near the mean
 clock arrival at the level's registers, which sign-off picks on the built tree
@@ -84,8 +102,11 @@ Port budgets
 Both clocks carry 30 ps of setup and 8 ps of hold uncertainty. Every input is
 driven by a BUFx4 in the constraints, and every output sees 4 fF at the link
 and 8 fF at the top. The measured columns are the worst slack over the
-group's paths in the flat design of top-15 with link-10 and both levels' SPEF
-(``make flat-timing``, ``runs/flat_timing_excerpt.txt``), in ps, over both modes.
+group's paths in the flat design of top-28 with link-14 and both levels' SPEF
+(``make flat-timing``, ``runs/flat_timing_excerpt_top28.txt``), in ps, over both
+modes. Every group meets setup and hold. The lane inputs, which missed hold at
+FF by 1.5 ps in release 1.0, now hold with at least 3.2 ps (``lane_data`` into
+``u_link2``).
 
 Link ports
 ^^^^^^^^^^
@@ -107,33 +128,33 @@ makes the link close hold as if the top added no delay.
    * - ``lane_data``, ``lane_valid`` (in)
      - ``clk``
      - 0, 600 ps
-     - +157.5
-     - -1.5
+     - +137.9
+     - +3.2
    * - ``rd_data``, ``rd_valid``, ``rd_carrier`` (out)
      - ``clk``
      - 0, 600 ps
-     - +489.9
-     - +13.9
+     - +477.4
+     - +18.8
    * - ``sched_push``, ``sched_bank_busy`` (out), ``sched_grant_valid``,
        ``sched_grant_carrier`` (in)
      - ``clk``
      - 0, 600 ps
-     - +421.1
-     - +16.1
+     - +509.3
+     - +26.9
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 0, 5,000 ps
-     - +9361.2
-     - +64.3
+     - +9410.0
+     - +52.9
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - ``clk`` (chains 0 to 2), ``ring_clk`` (chain 3)
      - 0, 500 ps (``clk``), 0, 5,000 ps (``ring_clk``), ``scan_en`` 0, 100 ps
-     - +182.6
-     - +3.9
+     - +183.7
+     - +4.5
    * - ``rst_n``, ``ring_rst_n``
      - none
      - asynchronous, 1,000 ps to the synchronizers, no hold check
-     - +189.7
+     - +262.1
      - no check
 
 Top ports
@@ -166,30 +187,30 @@ alike.
      - 350 ps
      - 535 ps
      - 0
-     - +157.5
-     - -1.5
+     - +137.9
+     - +3.2
    * - ``car_ready``; ``car_data``, ``car_valid``
      - in; out
      - 500 ps
      - 685 ps; 500 ps
      - 0; -185, -139, -111 ps at SS, TT, FF
-     - +3.7
+     - +0.1
      - +3.3
    * - ``ring_in_*``, ``ring_out_*``
      - in, out
      - 5,000 ps
      - 5,000 ps
      - 0
-     - +4651.5
-     - +18.0
+     - +4656.9
+     - +32.7
    * - ``scan_in``, ``scan_out`` on ``clk``; chains 3, 7, 11, 15, 19 on
        ``ring_clk``
      - in, out
      - 500 ps; 5,000 ps
      - 500 ps (``scan_out`` 100 ps in ``func``); 5,000 ps
      - 0
-     - +182.6
-     - +3.9
+     - +148.8
+     - +4.5
    * - ``scan_en``
      - in
      - none
@@ -202,13 +223,20 @@ alike.
      - asynchronous
      - 1,000 ps to the synchronizers
      - no hold check
-     - +189.7
+     - +262.1
      - no check
 
-The register that each corner takes as the reference of ``clk`` (top-15's
-sign-off, and the hand-off SDC) is ``g_carbuf[1].u_carbuf/g_fifo_entry[3].word[31]$_DFF_P_/CLK`` at SS, ``u_regs/credit_limit[61]$_SDFFE_PN0P_/CLK`` at TT and ``g_carbuf[3].u_carbuf/g_fifo_entry[3].word[36]$_DFF_P_/CLK`` at FF. The flat run takes the
-same register as the top's own sign-off at each corner and mode, where a flat
-search for the mean would take the links' registers too.
+The carrier group meets setup at SS by 0.1 ps, on ``car_ready[6]`` into
+carrier buffer 6's output registers (the same path as in top-28's own
+sign-off), so ``car_ready`` must keep to its 500 ps with nothing to spare.
+
+The register that each corner takes as the reference of ``clk`` (top-28's
+sign-off, and the hand-off SDC) is
+``u_sched/g_order[7].u_order/run_size[8]$_SDFFE_PP0P_/CLK`` at SS,
+``u_reset_sync_core/stage$_DFF_PN0_/CLK`` at TT and
+``u_sched/occupancy[47]$_SDFFE_PN0P_/CLK`` at FF, in both modes. The flat
+run takes the same register as the top's own sign-off at each corner and mode,
+where a flat search for the mean would take the links' registers too.
 
 Clock-latency budgets
 ---------------------
@@ -218,10 +246,12 @@ an H-tree to the four link clock pins and column trees, padded to the link's
 insertion, to the top's own registers and SRAMs. The budgets are those of the
 implementation plan (section Clocking). The measured figures come from the
 clock report of the flat design with both levels' SPEF at SS
-(``make clock-report``, ``runs/clock_report.txt``): late arrivals with the 5%
-derate (10% on SRAMs), skew as the latest late less the earliest early
-arrival. The link's own latency report gives the insertion from its pin,
-driven as the top's H-tree drives it, without derate: 206.7 to 228.9 ps (mean 215.7, spread 22.2) with a BUFx4 at the pin, and 196.7 to 218.9 ps (mean 205.7) driven as the top's tree drives it (link-10).
+(``make clock-report``, ``runs/clock_report_top28.txt``): late arrivals with
+the 5% derate (10% on SRAMs), skew as the latest late less the earliest early
+arrival. The link's own latency report gives the insertion from its pin
+without derate: 213.7 to 235.3 ps (mean 225.3, spread 21.6) with a BUFx4 at
+the pin, and 205.1 to 226.7 ps (mean 216.8) with the pin driven as the top's
+H-tree drives it (link-14).
 
 Link instances
 ^^^^^^^^^^^^^^
@@ -244,25 +274,25 @@ the pin counts to the top.
      - 595 ps
      - 100 ps over the block
    * - ``u_link0``
-     - 224.5 ps
-     - 192.5, 203.9, 219.2 ps (26.7)
-     - 443.7 ps
-     - 84.5 ps
+     - 214.0 ps
+     - 202.6, 215.9, 227.0 ps (24.3)
+     - 441.0 ps
+     - 83.7 ps
    * - ``u_link1``
-     - 227.8 ps
-     - 192.8, 204.3, 219.5 ps (26.7)
-     - 447.3 ps
-     - 84.8 ps
+     - 215.3 ps
+     - 202.4, 215.6, 226.7 ps (24.3)
+     - 442.0 ps
+     - 83.5 ps
    * - ``u_link2``
-     - 228.2 ps
-     - 192.4, 203.8, 219.1 ps (26.7)
-     - 447.3 ps
-     - 84.9 ps
+     - 216.9 ps
+     - 202.0, 215.2, 226.3 ps (24.3)
+     - 443.2 ps
+     - 82.9 ps
    * - ``u_link3``
-     - 225.6 ps
-     - 192.2, 203.7, 219.0 ps (26.8)
-     - 444.6 ps
-     - 84.6 ps
+     - 213.9 ps
+     - 202.4, 215.7, 226.8 ps (24.3)
+     - 440.7 ps
+     - 82.9 ps
 
 The top's own sinks and the block
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -276,16 +306,24 @@ The top's own sinks and the block
      - measured
    * - the top's own sinks: late min, mean, max; earliest early
      - mean within 5 ps of the link mean (nominal)
-     - late 409.2, 428.7, 453.9 ps; earliest early 352.1 ps; nominal mean 408.3 ps against the link mean 410.0 ps, 1.6 apart
+     - late 409.4, 424.2, 445.2 ps; earliest early 349.3 ps; nominal mean
+       404.0 ps against the link mean 410.1 ps, 6.2 apart (over the plan's
+       5 ps, which the clock report gives for information only)
    * - earliest and latest groups of the top
      - within the block's skew
-     - earliest: the SRAM of carrier buffer 6 (late 413.4 ps) and the registers under ``g_carbuf[7].u_carbuf/g_fifo_entry[3]``'s gate (early 352.1 ps, the block's earliest); latest: ``clk_column_1_outputs``, the carrier output registers of column 1 (mean 448.8 ps, up to 453.9 ps, 20 ps after the top's mean where 15 was aimed)
+     - earliest: the row registers of crossbar row 6, under
+       ``u_xbar/g_row[6].u_row_gate/u_icg`` (mean 412.7 ps), and carrier 4's
+       switch registers, under ``u_xbar/g_switch[4].u_switch_gate/u_icg``
+       (early 349.3 ps, the block's earliest); latest:
+       ``clk_column_3_outputs``, the carrier output registers of column 3
+       (mean 442.5 ps, up to 445.2 ps, 18 ps after the top's mean where 15
+       was aimed)
    * - every sink of the block, latest late (insertion)
      - 595 ps
-     - 453.9 ps (met)
+     - 445.2 ps (met)
    * - skew over every sink of the block
      - 100 ps
-     - 101.8 ps (missed by 1.8 ps)
+     - 95.8 ps (met)
 
 SRAMs
 ^^^^^
@@ -305,116 +343,116 @@ by ``/u_sram/u_ram`` for the carrier buffers and the slot maps.
      - early
    * - ``g_carbuf[0].u_carbuf``
      - top
-     - 420.1 ps
-     - 367.0 ps
+     - 414.1 ps
+     - 361.2 ps
    * - ``g_carbuf[1].u_carbuf``
      - top
-     - 436.2 ps
-     - 381.4 ps
+     - 413.8 ps
+     - 360.9 ps
    * - ``g_carbuf[2].u_carbuf``
      - top
-     - 441.4 ps
-     - 385.2 ps
+     - 420.7 ps
+     - 367.2 ps
    * - ``g_carbuf[3].u_carbuf``
      - top
-     - 441.5 ps
-     - 385.3 ps
+     - 420.7 ps
+     - 367.2 ps
    * - ``g_carbuf[4].u_carbuf``
      - top
-     - 427.1 ps
-     - 371.8 ps
+     - 431.0 ps
+     - 376.5 ps
    * - ``g_carbuf[5].u_carbuf``
      - top
-     - 427.3 ps
-     - 371.9 ps
+     - 431.2 ps
+     - 376.7 ps
    * - ``g_carbuf[6].u_carbuf``
      - top
-     - 413.4 ps
-     - 360.1 ps
+     - 414.5 ps
+     - 361.3 ps
    * - ``g_carbuf[7].u_carbuf``
      - top
-     - 413.8 ps
-     - 360.4 ps
+     - 414.9 ps
+     - 361.6 ps
    * - ``u_link0/u_slot_path/u_slot_map``
      - u_link0
-     - 419.6 ps
-     - 362.8 ps
+     - 425.7 ps
+     - 368.6 ps
    * - ``u_link0/u_staging/g_bank[0].u_sram``
      - u_link0
-     - 421.9 ps
-     - 366.8 ps
+     - 431.4 ps
+     - 373.8 ps
    * - ``u_link0/u_staging/g_bank[1].u_sram``
      - u_link0
-     - 419.8 ps
-     - 365.0 ps
+     - 433.5 ps
+     - 376.3 ps
    * - ``u_link0/u_staging/g_bank[2].u_sram``
      - u_link0
-     - 429.1 ps
-     - 373.1 ps
+     - 423.2 ps
+     - 367.3 ps
    * - ``u_link0/u_staging/g_bank[3].u_sram``
      - u_link0
-     - 420.8 ps
-     - 365.8 ps
+     - 424.8 ps
+     - 368.6 ps
    * - ``u_link1/u_slot_path/u_slot_map``
      - u_link1
-     - 423.3 ps
-     - 366.3 ps
+     - 426.5 ps
+     - 369.6 ps
    * - ``u_link1/u_staging/g_bank[0].u_sram``
      - u_link1
-     - 425.6 ps
-     - 370.3 ps
+     - 432.2 ps
+     - 374.9 ps
    * - ``u_link1/u_staging/g_bank[1].u_sram``
      - u_link1
-     - 423.5 ps
-     - 368.4 ps
+     - 434.3 ps
+     - 377.4 ps
    * - ``u_link1/u_staging/g_bank[2].u_sram``
      - u_link1
-     - 432.8 ps
-     - 376.5 ps
+     - 424.0 ps
+     - 368.3 ps
    * - ``u_link1/u_staging/g_bank[3].u_sram``
      - u_link1
-     - 424.5 ps
-     - 369.2 ps
+     - 425.6 ps
+     - 369.6 ps
    * - ``u_link2/u_slot_path/u_slot_map``
      - u_link2
-     - 423.2 ps
-     - 366.1 ps
+     - 427.8 ps
+     - 371.6 ps
    * - ``u_link2/u_staging/g_bank[0].u_sram``
      - u_link2
-     - 425.5 ps
-     - 370.1 ps
+     - 433.5 ps
+     - 376.8 ps
    * - ``u_link2/u_staging/g_bank[1].u_sram``
      - u_link2
-     - 423.4 ps
-     - 368.3 ps
+     - 435.5 ps
+     - 379.3 ps
    * - ``u_link2/u_staging/g_bank[2].u_sram``
      - u_link2
-     - 432.7 ps
-     - 376.4 ps
+     - 425.3 ps
+     - 370.3 ps
    * - ``u_link2/u_staging/g_bank[3].u_sram``
      - u_link2
-     - 424.4 ps
-     - 369.1 ps
+     - 426.9 ps
+     - 371.6 ps
    * - ``u_link3/u_slot_path/u_slot_map``
      - u_link3
-     - 420.5 ps
-     - 363.7 ps
+     - 425.3 ps
+     - 369.0 ps
    * - ``u_link3/u_staging/g_bank[0].u_sram``
      - u_link3
-     - 422.9 ps
-     - 367.7 ps
+     - 431.0 ps
+     - 374.3 ps
    * - ``u_link3/u_staging/g_bank[1].u_sram``
      - u_link3
-     - 420.8 ps
-     - 365.9 ps
+     - 433.1 ps
+     - 376.8 ps
    * - ``u_link3/u_staging/g_bank[2].u_sram``
      - u_link3
-     - 430.0 ps
-     - 374.0 ps
+     - 422.8 ps
+     - 367.7 ps
    * - ``u_link3/u_staging/g_bank[3].u_sram``
      - u_link3
-     - 421.7 ps
-     - 366.6 ps
+     - 424.4 ps
+     - 369.0 ps
 
 What the chip provides
 ----------------------
@@ -427,8 +465,8 @@ Clocks
   carrier outputs' hold budget assumes that the DFE is clocked at most 139 ps
   (TT) and 111 ps (FF) after the block's reference register, which is what a
   DFE tree that scales like a BUFx12f gives. The block's insertion from the
-  port to any sink is at most 595 ps at SS with derate (453.9 ps). The port is
-  driven by a BUFx4 or stronger.
+  port to any sink is at most 595 ps at SS with derate (445.2 ps, top-28).
+  The port is driven by a BUFx4 or stronger.
 - ``ring_clk``: 100 MHz, asynchronous to ``clk``, driven by a BUFx4 or
   stronger.
 
@@ -489,15 +527,15 @@ netlists (``make scan-shift``), which shifted every chain through.
    * - 0, 4, 8, 12
      - chain 0 of ``u_link0`` to ``u_link3``
      - ``clk``
-     - 2,504
+     - 2,509
    * - 1, 5, 9, 13
      - chain 1 of each link
      - ``clk``
-     - 2,504
+     - 2,509
    * - 2, 6, 10, 14
      - chain 2 of each link
      - ``clk``
-     - 2,503
+     - 2,508
    * - 3, 7, 11, 15
      - chain 3 of each link
      - ``ring_clk``
@@ -505,18 +543,18 @@ netlists (``make scan-shift``), which shifted every chain through.
    * - 16
      - top
      - ``clk``
-     - 1,616
+     - 1,796
    * - 17, 18
      - top
      - ``clk``
-     - 1,615
+     - 1,795
    * - 19
      - top
      - ``ring_clk``
      - 157
 
-A full load of the longest chain takes 2,504 cycles, 25.0 us at 100 MHz
-(top-15 and link-10 netlists, every chain shifted 512 bits through with none
+A full load of the longest chain takes 2,509 cycles, 25.1 us at 100 MHz
+(top-28 and link-14 netlists, every chain shifted 512 bits through with none
 wrong).
 
 Power
@@ -527,12 +565,13 @@ power only. The top's M7 straps join the links' M6 straps, which are the
 link's supply pins. The static drop limit of 3% per rail is shared as 1.0% in
 the link and 2.0% in the top, counted from the top's M9 pins, so the chip's
 grid brings the supply to those pins. The drops take the SRAMs at the
-specification's 2.0 mW (256 by 64) and 1.2 mW (128 by 64): 0.56% (3.9 mV) in the link (link-10) and 1.71% (12.0 mV) in the top (top-15).
+specification's 2.0 mW (256 by 64) and 1.2 mW (128 by 64): 0.60% (4.2 mV) in
+the link (link-14) and 1.71% (12.0 mV) in the top (top-28).
 
 Open items
 ----------
 
-Both levels give SIGNOFF PASS. The project's own checks miss three targets
+Both levels give SIGNOFF PASS. The project's own checks miss one target
 (``signoff/pending``):
 
 .. list-table::
@@ -541,27 +580,15 @@ Both levels give SIGNOFF PASS. The project's own checks miss three targets
 
    * - item
      - limit
-     - measured (top-15 with link-10)
-   * - skew over every ``clk`` sink of the block, flat, SS, derated
-     - 100 ps
-     - 101.8 ps: the carrier output registers of column 1 land 20 ps after
-       the top's mean (aimed 15), and the registers under one FIFO entry gate
-       of carrier buffer 7 are the earliest
-   * - hold at FF, flat with both levels' SPEF, ``lane_data`` into
-       ``u_link1`` and ``u_link2``
-     - 0
-     - -1.5 and -0.8 ps, where the top's own sign-off reads these paths met
-       through the link's timing view; the view asks about 6 ps less hold at
-       the link's inputs than the flat design does
+     - measured (link-14)
    * - spread of a link's own ``clk`` sinks after its pin, nominal, SS
      - 20 ps within 180 to 230 ps
-     - 22.2 ps (206.7 to 228.9 ps, link-10). The block's skew above is taken
-       flat over every sink, the links' included, so it includes this spread. A
-       chip that times a link from its pin must allow 22.2 ps
-
-Until the second item is closed, the chip should keep 2 ps of hold margin on
-the lane inputs of ``u_link1`` and ``u_link2`` at FF, or time them flat with
-the hand-off netlists and SPEF.
+     - 21.6 ps, and the latest sink 5.3 ps past 230 ps (213.7 to 235.3 ps
+       with a BUFx4 at the pin, and 205.1 to 226.7 ps with the pin driven as
+       the top's H-tree drives it). The
+       block's skew is taken flat over every sink, the links' included, so it
+       includes this spread. A chip that times a link from its pin must allow
+       21.6 ps
 
 Not run
 ^^^^^^^
@@ -570,6 +597,12 @@ Not run
   not compared with its netlist, nor its abstract with its stream.
 - The link's timing models are written from the flow's own extraction of the
   link's final database, not from the sign-off SPEF.
+- ``signoff run --release`` on link-14 or top-28.
+- The four-state run of the top's RTL, which did not compile under Icarus
+  Verilog in this make (a loop index into a packed array in an assertion-only
+  block of the scheduler). The four-state run of top-28's netlist passes.
+  Because that own check failed, ``make signoff`` stopped before its last
+  step, the link clock verdict.
 - Dynamic IR drop and electromigration.
 
 Estimates from the SRAMs' view
