@@ -9,14 +9,10 @@ against them, and because flat timing across both levels needs the link's
 netlist, SPEF and SDC.
 
 Every figure on this page comes from one ``make signoff`` run from a fresh
-clone with an empty ``build/``, which built link-14 and top-28 and signed
-them off (``runs/signoff_06.rst``): link-14 gives SIGNOFF PASS and top-28
-SIGNOFF PASS. The make started at commit ``34c9436`` and was fast-forwarded to
-``e74b0a1`` during the link's detailed route, before the top's flow began. The
-one file that differs between the two commits is the top's global placement
-hook, which the link's flow does not read, and both levels were signed off at
-``e74b0a1``. `Open items`_ lists what is not met. Times are at the slow corner
-(SS) unless a table says otherwise.
+clone of commit ``8c416c4`` with an empty ``build/``, which built link-15 and
+top-29 (``runs/signoff_07.rst``). Link-15 gives SIGNOFF PASS. Top-29 fails
+one sign-off check, clock slew on five register clock pins, and so is not
+signed off. `Open items`_ lists what is not met. Times are at the slow corner (SS) unless a table says otherwise.
 
 Hand-off views
 --------------
@@ -27,10 +23,8 @@ that gives each file's size, sha256, run, commit and source. It first checks
 every database, stream and link view against the inputs that the level's
 sign-off run recorded, and fails on any difference. A database does not record
 its run, so the manifest takes each level's run and commit from the
-``HANDOFF_*`` settings of ``flow/handoff.mk``. Their defaults still name
-release 1.0's runs, and the views described here were written with
-``HANDOFF_LINK_RUN=link-14``, ``HANDOFF_TOP_RUN=top-28`` and both commits set
-to ``e74b0a1``. A rebuild of these views must set them the same way.
+``HANDOFF_*`` settings of ``flow/handoff.mk``, whose defaults name link-15,
+top-29 and ``8c416c4``.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +53,8 @@ to ``e74b0a1``. A rebuild of these views must set them the same way.
        models carry the derates on their input constraints. The tool writes
        nominal delays, so each input's setup and hold constraints are then
        shifted by what the SDC's derates change on its worst path: 1,248
-       constraints of each top model, by at most 31.1 ps (SS), 23.6 ps (TT)
-       and 19.3 ps (FF), and 368 of each link model, by at most 24.0, 18.5 and
+       constraints of each top model, by at most 29.4 ps (SS), 22.7 ps (TT)
+       and 18.6 ps (FF), and 368 of each link model, by at most 24.0, 18.5 and
        16.8 ps
    * - netlist
      - ``L.v``, ``L.pg.v`` (with supplies)
@@ -70,7 +64,7 @@ to ``e74b0a1``. A rebuild of these views must set them the same way.
      - copies of the sign-off run's extraction
    * - constraints
      - ``L_MODE_CORNER.sdc``, modes ``func`` and ``shift``
-     - ``write_sdc`` from the level's mode constraints at ``e74b0a1``, read on
+     - ``write_sdc`` from the level's mode constraints at ``8c416c4``, read on
        the sign-off run's copy of the final database with that corner's
        sign-off SPEF, every value resolved
    * - SDC check
@@ -102,11 +96,9 @@ Port budgets
 Both clocks carry 30 ps of setup and 8 ps of hold uncertainty. Every input is
 driven by a BUFx4 in the constraints, and every output sees 4 fF at the link
 and 8 fF at the top. The measured columns are the worst slack over the
-group's paths in the flat design of top-28 with link-14 and both levels' SPEF
-(``make flat-timing``, ``runs/flat_timing_excerpt_top28.txt``), in ps, over both
-modes. Every group meets setup and hold. The lane inputs, which missed hold at
-FF by 1.5 ps in release 1.0, now hold with at least 3.2 ps (``lane_data`` into
-``u_link2``).
+group's paths in the flat design of top-29 with link-15 and both levels' SPEF
+(``make flat-timing``, ``runs/flat_timing_excerpt_top29.txt``), in ps, over both
+modes. Every group meets setup and hold.
 
 Link ports
 ^^^^^^^^^^
@@ -128,33 +120,33 @@ makes the link close hold as if the top added no delay.
    * - ``lane_data``, ``lane_valid`` (in)
      - ``clk``
      - 0, 600 ps
-     - +137.9
-     - +3.2
+     - +141.7
+     - +1.8
    * - ``rd_data``, ``rd_valid``, ``rd_carrier`` (out)
      - ``clk``
      - 0, 600 ps
-     - +477.4
-     - +18.8
+     - +471.4
+     - +20.8
    * - ``sched_push``, ``sched_bank_busy`` (out), ``sched_grant_valid``,
        ``sched_grant_carrier`` (in)
      - ``clk``
      - 0, 600 ps
-     - +509.3
-     - +26.9
+     - +439.9
+     - +27.6
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 0, 5,000 ps
-     - +9410.0
-     - +52.9
+     - +9399.5
+     - +89.8
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - ``clk`` (chains 0 to 2), ``ring_clk`` (chain 3)
      - 0, 500 ps (``clk``), 0, 5,000 ps (``ring_clk``), ``scan_en`` 0, 100 ps
-     - +183.7
-     - +4.5
+     - +155.3
+     - +3.5
    * - ``rst_n``, ``ring_rst_n``
      - none
      - asynchronous, 1,000 ps to the synchronizers, no hold check
-     - +262.1
+     - +263.7
      - no check
 
 Top ports
@@ -187,30 +179,30 @@ alike.
      - 350 ps
      - 535 ps
      - 0
-     - +137.9
-     - +3.2
+     - +141.7
+     - +1.8
    * - ``car_ready``; ``car_data``, ``car_valid``
      - in; out
      - 500 ps
      - 685 ps; 500 ps
      - 0; -185, -139, -111 ps at SS, TT, FF
-     - +0.1
-     - +3.3
+     - +3.0
+     - +2.6
    * - ``ring_in_*``, ``ring_out_*``
      - in, out
      - 5,000 ps
      - 5,000 ps
      - 0
-     - +4656.9
-     - +32.7
+     - +4660.7
+     - +35.6
    * - ``scan_in``, ``scan_out`` on ``clk``; chains 3, 7, 11, 15, 19 on
        ``ring_clk``
      - in, out
      - 500 ps; 5,000 ps
      - 500 ps (``scan_out`` 100 ps in ``func``); 5,000 ps
      - 0
-     - +148.8
-     - +4.5
+     - +155.3
+     - +3.5
    * - ``scan_en``
      - in
      - none
@@ -223,18 +215,19 @@ alike.
      - asynchronous
      - 1,000 ps to the synchronizers
      - no hold check
-     - +262.1
+     - +263.7
      - no check
 
-The carrier group meets setup at SS by 0.1 ps, on ``car_ready[6]`` into
-carrier buffer 6's output registers (the same path as in top-28's own
-sign-off), so ``car_ready`` must keep to its 500 ps with nothing to spare.
+The carrier group meets setup at SS by 3.0 ps, on ``car_ready[3]`` into
+carrier buffer 3's output registers (the same path as in top-29's own
+sign-off), so ``car_ready`` must keep to its 500 ps with almost nothing to
+spare.
 
-The register that each corner takes as the reference of ``clk`` (top-28's
+The register that each corner takes as the reference of ``clk`` (top-29's
 sign-off, and the hand-off SDC) is
-``u_sched/g_order[7].u_order/run_size[8]$_SDFFE_PP0P_/CLK`` at SS,
-``u_reset_sync_core/stage$_DFF_PN0_/CLK`` at TT and
-``u_sched/occupancy[47]$_SDFFE_PN0P_/CLK`` at FF, in both modes. The flat
+``u_xbar/g_row[1].word[44]$_DFF_P_/CLK`` at SS,
+``u_sched/granted[15]$_SDFF_PN0_/CLK`` at TT and
+``u_xbar/g_row[2].word[20]$_DFF_P_/CLK`` at FF, in both modes. The flat
 run takes the same register as the top's own sign-off at each corner and mode,
 where a flat search for the mean would take the links' registers too.
 
@@ -246,12 +239,12 @@ an H-tree to the four link clock pins and column trees, padded to the link's
 insertion, to the top's own registers and SRAMs. The budgets are those of the
 implementation plan (section Clocking). The measured figures come from the
 clock report of the flat design with both levels' SPEF at SS
-(``make clock-report``, ``runs/clock_report_top28.txt``): late arrivals with
+(``make clock-report``, ``runs/clock_report_top29.txt``): late arrivals with
 the 5% derate (10% on SRAMs), skew as the latest late less the earliest early
 arrival. The link's own latency report gives the insertion from its pin
 without derate: 213.7 to 235.3 ps (mean 225.3, spread 21.6) with a BUFx4 at
 the pin, and 205.1 to 226.7 ps (mean 216.8) with the pin driven as the top's
-H-tree drives it (link-14).
+H-tree drives it (link-15).
 
 Link instances
 ^^^^^^^^^^^^^^
@@ -274,25 +267,25 @@ the pin counts to the top.
      - 595 ps
      - 100 ps over the block
    * - ``u_link0``
-     - 214.0 ps
-     - 202.6, 215.9, 227.0 ps (24.3)
-     - 441.0 ps
-     - 83.7 ps
+     - 212.5 ps
+     - 202.6, 215.9, 226.9 ps (24.3)
+     - 439.5 ps
+     - 83.1 ps
    * - ``u_link1``
-     - 215.3 ps
-     - 202.4, 215.6, 226.7 ps (24.3)
-     - 442.0 ps
-     - 83.5 ps
+     - 210.6 ps
+     - 201.9, 215.1, 226.2 ps (24.3)
+     - 436.8 ps
+     - 82.4 ps
    * - ``u_link2``
-     - 216.9 ps
-     - 202.0, 215.2, 226.3 ps (24.3)
-     - 443.2 ps
-     - 82.9 ps
+     - 211.9 ps
+     - 202.2, 215.5, 226.6 ps (24.3)
+     - 438.4 ps
+     - 82.5 ps
    * - ``u_link3``
-     - 213.9 ps
-     - 202.4, 215.7, 226.8 ps (24.3)
-     - 440.7 ps
-     - 82.9 ps
+     - 209.8 ps
+     - 202.1, 215.3, 226.4 ps (24.3)
+     - 436.3 ps
+     - 82.5 ps
 
 The top's own sinks and the block
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -306,24 +299,24 @@ The top's own sinks and the block
      - measured
    * - the top's own sinks: late min, mean, max; earliest early
      - mean within 5 ps of the link mean (nominal)
-     - late 409.4, 424.2, 445.2 ps; earliest early 349.3 ps; nominal mean
-       404.0 ps against the link mean 410.1 ps, 6.2 apart (over the plan's
+     - late 401.7, 418.4, 444.4 ps; earliest early 346.4 ps; nominal mean
+       398.5 ps against the link mean 406.3 ps, 7.8 apart (over the plan's
        5 ps, which the clock report gives for information only)
    * - earliest and latest groups of the top
      - within the block's skew
-     - earliest: the row registers of crossbar row 6, under
-       ``u_xbar/g_row[6].u_row_gate/u_icg`` (mean 412.7 ps), and carrier 4's
-       switch registers, under ``u_xbar/g_switch[4].u_switch_gate/u_icg``
-       (early 349.3 ps, the block's earliest); latest:
-       ``clk_column_3_outputs``, the carrier output registers of column 3
-       (mean 442.5 ps, up to 445.2 ps, 18 ps after the top's mean where 15
-       was aimed)
+     - earliest: the SRAMs of carrier buffers 0 and 1 (408.4 and 408.5
+       ps), the registers on column 0's driver (from 401.7 ps, the top's
+       earliest late arrival), and carrier 1's switch registers, under
+       ``u_xbar/g_switch[1].u_switch_gate/u_icg`` (early 346.4 ps, the
+       block's earliest); latest: ``clk_column_0_outputs``, the carrier
+       output registers of column 0 (mean 436.3 ps, up to 444.4 ps, 18 ps
+       after the top's mean where 15 was aimed)
    * - every sink of the block, latest late (insertion)
      - 595 ps
-     - 445.2 ps (met)
+     - 444.4 ps (met)
    * - skew over every sink of the block
      - 100 ps
-     - 95.8 ps (met)
+     - 98.0 ps (met)
 
 SRAMs
 ^^^^^
@@ -343,116 +336,116 @@ by ``/u_sram/u_ram`` for the carrier buffers and the slot maps.
      - early
    * - ``g_carbuf[0].u_carbuf``
      - top
-     - 414.1 ps
-     - 361.2 ps
+     - 408.5 ps
+     - 356.1 ps
    * - ``g_carbuf[1].u_carbuf``
      - top
-     - 413.8 ps
-     - 360.9 ps
+     - 408.4 ps
+     - 356.0 ps
    * - ``g_carbuf[2].u_carbuf``
      - top
-     - 420.7 ps
-     - 367.2 ps
+     - 410.9 ps
+     - 356.7 ps
    * - ``g_carbuf[3].u_carbuf``
      - top
-     - 420.7 ps
-     - 367.2 ps
+     - 410.0 ps
+     - 355.9 ps
    * - ``g_carbuf[4].u_carbuf``
      - top
-     - 431.0 ps
-     - 376.5 ps
+     - 418.1 ps
+     - 364.7 ps
    * - ``g_carbuf[5].u_carbuf``
      - top
-     - 431.2 ps
-     - 376.7 ps
+     - 418.1 ps
+     - 364.8 ps
    * - ``g_carbuf[6].u_carbuf``
      - top
-     - 414.5 ps
-     - 361.3 ps
+     - 418.5 ps
+     - 365.0 ps
    * - ``g_carbuf[7].u_carbuf``
      - top
-     - 414.9 ps
-     - 361.6 ps
+     - 418.9 ps
+     - 365.3 ps
    * - ``u_link0/u_slot_path/u_slot_map``
      - u_link0
-     - 425.7 ps
-     - 368.6 ps
+     - 424.1 ps
+     - 367.6 ps
    * - ``u_link0/u_staging/g_bank[0].u_sram``
      - u_link0
-     - 431.4 ps
-     - 373.8 ps
+     - 429.8 ps
+     - 372.9 ps
    * - ``u_link0/u_staging/g_bank[1].u_sram``
      - u_link0
-     - 433.5 ps
-     - 376.3 ps
+     - 431.9 ps
+     - 375.4 ps
    * - ``u_link0/u_staging/g_bank[2].u_sram``
      - u_link0
-     - 423.2 ps
-     - 367.3 ps
+     - 421.7 ps
+     - 366.4 ps
    * - ``u_link0/u_staging/g_bank[3].u_sram``
      - u_link0
-     - 424.8 ps
-     - 368.6 ps
+     - 423.2 ps
+     - 367.7 ps
    * - ``u_link1/u_slot_path/u_slot_map``
      - u_link1
-     - 426.5 ps
-     - 369.6 ps
+     - 421.2 ps
+     - 365.6 ps
    * - ``u_link1/u_staging/g_bank[0].u_sram``
      - u_link1
-     - 432.2 ps
-     - 374.9 ps
+     - 427.0 ps
+     - 370.8 ps
    * - ``u_link1/u_staging/g_bank[1].u_sram``
      - u_link1
-     - 434.3 ps
-     - 377.4 ps
+     - 429.0 ps
+     - 373.3 ps
    * - ``u_link1/u_staging/g_bank[2].u_sram``
      - u_link1
-     - 424.0 ps
-     - 368.3 ps
+     - 418.8 ps
+     - 364.3 ps
    * - ``u_link1/u_staging/g_bank[3].u_sram``
      - u_link1
-     - 425.6 ps
-     - 369.6 ps
+     - 420.4 ps
+     - 365.6 ps
    * - ``u_link2/u_slot_path/u_slot_map``
      - u_link2
-     - 427.8 ps
-     - 371.6 ps
+     - 423.0 ps
+     - 367.1 ps
    * - ``u_link2/u_staging/g_bank[0].u_sram``
      - u_link2
-     - 433.5 ps
-     - 376.8 ps
+     - 428.7 ps
+     - 372.3 ps
    * - ``u_link2/u_staging/g_bank[1].u_sram``
      - u_link2
-     - 435.5 ps
-     - 379.3 ps
+     - 430.8 ps
+     - 374.9 ps
    * - ``u_link2/u_staging/g_bank[2].u_sram``
      - u_link2
-     - 425.3 ps
-     - 370.3 ps
+     - 420.6 ps
+     - 365.8 ps
    * - ``u_link2/u_staging/g_bank[3].u_sram``
      - u_link2
-     - 426.9 ps
-     - 371.6 ps
+     - 422.1 ps
+     - 367.1 ps
    * - ``u_link3/u_slot_path/u_slot_map``
      - u_link3
-     - 425.3 ps
-     - 369.0 ps
+     - 420.6 ps
+     - 364.8 ps
    * - ``u_link3/u_staging/g_bank[0].u_sram``
      - u_link3
-     - 431.0 ps
-     - 374.3 ps
+     - 426.4 ps
+     - 370.0 ps
    * - ``u_link3/u_staging/g_bank[1].u_sram``
      - u_link3
-     - 433.1 ps
-     - 376.8 ps
+     - 428.4 ps
+     - 372.5 ps
    * - ``u_link3/u_staging/g_bank[2].u_sram``
      - u_link3
-     - 422.8 ps
-     - 367.7 ps
+     - 418.2 ps
+     - 363.5 ps
    * - ``u_link3/u_staging/g_bank[3].u_sram``
      - u_link3
-     - 424.4 ps
-     - 369.0 ps
+     - 419.8 ps
+     - 364.8 ps
 
 What the chip provides
 ----------------------
@@ -465,7 +458,7 @@ Clocks
   carrier outputs' hold budget assumes that the DFE is clocked at most 139 ps
   (TT) and 111 ps (FF) after the block's reference register, which is what a
   DFE tree that scales like a BUFx12f gives. The block's insertion from the
-  port to any sink is at most 595 ps at SS with derate (445.2 ps, top-28).
+  port to any sink is at most 595 ps at SS with derate (444.4 ps, top-29).
   The port is driven by a BUFx4 or stronger.
 - ``ring_clk``: 100 MHz, asynchronous to ``clk``, driven by a BUFx4 or
   stronger.
@@ -554,7 +547,7 @@ netlists (``make scan-shift``), which shifted every chain through.
      - 157
 
 A full load of the longest chain takes 2,509 cycles, 25.1 us at 100 MHz
-(top-28 and link-14 netlists, every chain shifted 512 bits through with none
+(top-29 and link-15 netlists, every chain shifted 512 bits through with none
 wrong).
 
 Power
@@ -566,13 +559,13 @@ link's supply pins. The static drop limit of 3% per rail is shared as 1.0% in
 the link and 2.0% in the top, counted from the top's M9 pins, so the chip's
 grid brings the supply to those pins. The drops take the SRAMs at the
 specification's 2.0 mW (256 by 64) and 1.2 mW (128 by 64): 0.60% (4.2 mV) in
-the link (link-14) and 1.71% (12.0 mV) in the top (top-28).
+the link (link-15) and 1.71% (12.0 mV) in the top (top-29).
 
 Open items
 ----------
 
-Both levels give SIGNOFF PASS. The project's own checks miss one target
-(``signoff/pending``):
+The link gives SIGNOFF PASS and the top SIGNOFF FAIL. The top's miss and one
+miss of the project's own checks stand in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -580,15 +573,20 @@ Both levels give SIGNOFF PASS. The project's own checks miss one target
 
    * - item
      - limit
-     - measured (link-14)
+     - measured
+   * - clock slew at the top's register clock pins, TT (sign-off's
+       ``clocks``)
+     - 60 ps
+     - 60.7 ps on 5 of 5,551 pins (top-29), the SRAM address registers of
+       carrier buffer 7, whose leaf clock buffer stands 28 to 42 um from
+       them. Every timing figure on this page includes its effect
    * - spread of a link's own ``clk`` sinks after its pin, nominal, SS
      - 20 ps within 180 to 230 ps
      - 21.6 ps, and the latest sink 5.3 ps past 230 ps (213.7 to 235.3 ps
        with a BUFx4 at the pin, and 205.1 to 226.7 ps with the pin driven as
-       the top's H-tree drives it). The
-       block's skew is taken flat over every sink, the links' included, so it
-       includes this spread. A chip that times a link from its pin must allow
-       21.6 ps
+       the top's H-tree drives it, link-15). The block's skew is taken flat
+       over every sink, the links' included, so it includes this spread. A
+       chip that times a link from its pin must allow 21.6 ps
 
 Not run
 ^^^^^^^
@@ -597,12 +595,7 @@ Not run
   not compared with its netlist, nor its abstract with its stream.
 - The link's timing models are written from the flow's own extraction of the
   link's final database, not from the sign-off SPEF.
-- ``signoff run --release`` on link-14 or top-28.
-- The four-state run of the top's RTL, which did not compile under Icarus
-  Verilog in this make (a loop index into a packed array in an assertion-only
-  block of the scheduler). The four-state run of top-28's netlist passes.
-  Because that own check failed, ``make signoff`` stopped before its last
-  step, the link clock verdict.
+- ``signoff run --release`` on top-29, since its sign-off fails.
 - Dynamic IR drop and electromigration.
 
 Estimates from the SRAMs' view

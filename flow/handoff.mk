@@ -10,12 +10,12 @@ HANDOFF_MODES = func shift
 
 # A database does not record the run that made it, so the manifest takes the runs of record
 # from here.
-# Both come from one make signoff from a clean checkout of 778181f (runs/signoff_01.rst); each
+# Both come from one make signoff from a clean checkout of 8c416c4 (runs/signoff_07.rst); each
 # commit here is the one at which the level's sign-off run of record read its constraints.
-HANDOFF_LINK_RUN ?= link-10
-HANDOFF_LINK_COMMIT ?= fe498ba
-HANDOFF_TOP_RUN ?= top-15
-HANDOFF_TOP_COMMIT ?= ce45984
+HANDOFF_LINK_RUN ?= link-15
+HANDOFF_LINK_COMMIT ?= 8c416c4
+HANDOFF_TOP_RUN ?= top-29
+HANDOFF_TOP_COMMIT ?= 8c416c4
 
 # The constraints take their port budgets from the sign-off install's helper.
 HANDOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
