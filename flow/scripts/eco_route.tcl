@@ -161,6 +161,57 @@ foreach bterm [unbuffered_inputs] {
 }
 step_done "port buffers"
 
+# Clock leaf buffers far from their sinks. A leaf net whose sink slew at the slow corner passes
+# IQR_ECO_CLOCK_SLEW has its buffer moved to the middle of its sinks, and legalised there with
+# the new cells. Top-29's tree left a leaf of carrier buffer 7 below its SRAM pair, 28 to 42 um
+# from its sinks in the channel between the macros, at 63 ps (sign-off allows 60 ps at TT).
+proc far_clock_buffers {limit} {
+  set worst {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set name [$net getName]
+    if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+      dict set worst $name $slew
+    }
+  }
+  return $worst
+}
+
+if {[info exists ::env(IQR_ECO_CLOCK_SLEW)]} {
+  read_mode func
+  dict for {name slew} [far_clock_buffers $::env(IQR_ECO_CLOCK_SLEW)] {
+    set net [$block findNet $name]
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts [format "eco: clock slew %.1f ps on %s, no buffer drives it, left" $slew $name]
+      continue
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$driver getLocation] old_x old_y
+    $driver setLocation $x $y
+    puts [format "eco: clock slew %.1f ps on %s, %s moved from (%.2f, %.2f) to (%.2f, %.2f) um" \
+      $slew $name [$driver getName] [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  step_done "clock leaf buffers"
+}
+
 # Slew and capacitance, only where a limit is broken: with nothing broken, repair_design still
 # split nets within its margin of a limit with wire buffers, each a net more for the router.
 proc repair_electrical {} {
@@ -247,15 +298,17 @@ set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      && [lrange [dict get $cells_before $name] 0 1] eq [list [[$inst getMaster] getName] \
+        [$inst getLocation]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   } else {
     lappend changed_cells $name
-    puts "eco: [expr {[dict exists $cells_before $name] ? "resized" : "new"}] $name\
-      [[$inst getMaster] getName]"
+    set kind [expr {![dict exists $cells_before $name] ? "new" : [lindex [dict get \
+      $cells_before $name] 0] ne [[$inst getMaster] getName] ? "resized" : "moved"}]
+    puts "eco: $kind $name [[$inst getMaster] getName]"
   }
 }
 detailed_placement
@@ -263,7 +316,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
-puts "eco: [llength $changed_cells] new or resized cells legalised"
+puts "eco: [llength $changed_cells] new, resized or moved cells legalised"
 step_done "detailed_placement"
 
 # Nets to route again: new ones, those whose pins changed, and those of any cell that moved or
