@@ -449,3 +449,36 @@ macros, taps or fill.
      - 37,253
      - 5,156
      - ``signoff_06.rst``
+   * - link-15
+     - link
+     - make signoff from a fresh clone of ``8c416c4``: the same database as link-13, sign-off PASS (28 checks), ``--release`` PASS (29 checks)
+     - +8.9 (sign-off, SS)
+     - 0
+     - +26.1 (SS), +6.6 (FF) (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 39,438
+     - 6,145
+     - ``signoff_07.rst``
+   * - top-29
+     - top
+     - make signoff from a fresh clone of ``8c416c4``: a new netlist and layout, ECO route session clean (2,262 s), sign-off FAIL on clock slew (60.7 ps at TT on 5 pins of carrier buffer 7, limit 60); flat insertion 444.4 ps, skew 98.0 ps
+     - +3.0 (sign-off, func SS, ``car_ready[3]``)
+     - 0
+     - +18.8 (SS), +2.6 (FF) (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 36,988
+     - 5,140
+     - ``signoff_07.rst``
+   * - top-30
+     - top
+     - probe: top-29's swap database through the route session with the clock leaf step (two leaf buffers moved to their sinks), ``signoff --only clocks,slack``: clock slew met (50.9 ps), hold FF -1.0 ps on one scan path from carrier buffer 7 into carrier buffer 6
+     - +6.8 (sign-off, func SS)
+     - 0
+     - +7.5 (SS), -1.0 (FF) (sign-off)
+     - 0
+     - 0 (router)
+     -
+     -
+     - ``signoff_07.rst``

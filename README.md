@@ -8,52 +8,44 @@ up to eight component carriers by credit to eight 64-bit sample streams for the
 front-end DSP. A byte-wide register ring on its own clock loads slot maps,
 credit limits and link settings.
 
-<img src="runs/top28_routed.png" width="640" alt="Routed top, run top-28: the four links along the south edge, the carrier buffer pairs along the north edge">
+<img src="runs/top29_routed.png" width="640" alt="Routed top, run top-29: the four links along the south edge, the carrier buffer pairs along the north edge">
 
 ## Targets and results
 
-**The current RTL is signed off at both levels.** One `make signoff` from a
-fresh clone with an empty `build/` (`runs/signoff_06.rst`) built link-14 and
-top-28 and gave **SIGNOFF PASS** at both levels (link 28 checks, top 29). It
-started at commit `34c9436` and was fast-forwarded to `e74b0a1` during the
-link's detailed route, before the top's flow began; the one file that differs
-is the top's global placement hook, which the link's flow does not read. The
-figures below come from that run, at `e74b0a1`. The hand-off is not yet
-rebuilt from it (Status), so the hand-off of record is still release 1.0's.
+**The current RTL is not signed off.** One `make signoff` from a fresh clone
+of commit `8c416c4` with an empty `build/` (`runs/signoff_07.rst`) built
+link-15 and top-29. The link gives **SIGNOFF PASS** (28 checks, and 29 with
+`--release`). The top gives **SIGNOFF FAIL** on one check: clock slew at TT is
+60.7 ps against 60 on 5 of its 5,551 clock pins, the SRAM address registers of
+carrier buffer 7, whose leaf clock buffer stands 28 to 42 um from them
+(`signoff/pending`). Every other top check passes. The project's own checks
+ran on the same outputs, and every figure below comes from that run. The
+hand-off in `build/handoff` was rebuilt from link-15 and top-29, so it
+carries the slew miss too.
 
-The project's own checks ran on the same outputs (`make -j3 -k own-checks`,
-part of `make signoff`): the flat clock report meets 595 ps and 100 ps, flat
-timing with both levels' SPEF meets setup and hold at SS and FF in both modes,
-and the targets, the scan shift at both levels and the four-state runs of the
-link pass. **One own check fails**: the four-state run of the top's RTL
-(`xcheck-rtl`) does not compile under Icarus Verilog, which rejects a loop
-index into a two-dimensional packed array in an assertion-only block of
-`rtl/iqr_sched.sv` (line 327, unchanged since `ae342a2`), so `make signoff`
-ends with an error before its link clock verdict step. The four-state run of the top's final netlist passes.
-
-| target | limit | release 1.0 (link-10, top-15) | current RTL (link-14, top-28) |
+| target | limit | release 1.0 (link-10, top-15) | current (link-15, top-29) |
 |---|---|---|---|
-| lane throughput (`bench_lane_gbps`) | at least 256 Gb/s | 256 (`test=workload`) | 256 (both sign-offs) |
-| marker to carrier valid (`bench_marker_latency_cycles`) | at most 24 cycles | 20 (`test=latency`) | 20 (both sign-offs) |
-| coverage, lines / branches | 90% each | link 99.2% / 99.2%, top 99.4% / 99.1% | link 99.25% / 99.25%, top 99.52% / 98.99% |
+| lane throughput (`bench_lane_gbps`) | at least 256 Gb/s | 256 | 256 (both levels) |
+| marker to carrier valid (`bench_marker_latency_cycles`) | at most 24 cycles | 20 | 20 (both levels) |
+| coverage, lines / branches | 90% each | link 99.2% / 99.2%, top 99.4% / 99.1% | link 99.25% / 99.25%, top 99.51% / 98.99% |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | link 96.7% / 95%, top 100% / 95% | link 96.7% / 95%, top 96.7% / 95% |
-| sign-off | SIGNOFF PASS | link PASS (28 checks), top PASS (29 checks); `--release`: link PASS (29), top PASS (30) | link PASS (28 checks), top PASS (29 checks); `--release` not run |
+| sign-off | SIGNOFF PASS | PASS at both levels, `--release` too | link PASS (28 checks), `--release` PASS (29); top FAIL (`clocks`, 28 checks passed), `--release` not run |
 | link setup / hold | met at SS, TT, FF | setup +8.3 ps (SS); hold +23.7 / +12.9 / +4.3 ps | setup +8.9 ps (SS); hold +26.1 (SS), +14.5 (TT), +6.6 ps (FF) |
-| top setup / hold (link as its views) | met at SS, TT, FF | setup +3.7 ps (SS); hold +19.9 / +10.2 / +3.3 ps | setup +0.1 ps (SS, `car_ready[6]`); hold +18.0 / +10.5 / +2.7 ps |
-| clock slew at the top's sinks | at most 60 ps (sign-off's `clocks`) | met | 41.8 ps (TT) |
-| flat setup / hold, both levels' SPEF | met at SS and FF, both modes | setup +3.7 ps; hold -1.5 ps (FF) on `lane_data` into `u_link1` | setup +0.1 ps (SS); hold +18.0 ps (SS), +2.7 ps (FF, func; top into `u_link2` +3.2 ps); met in func and shift at SS and FF (`runs/flat_timing_excerpt_top28.txt`) |
-| insertion delay, any sink | at most 595 ps (flat, SS, 5% derate) | 453.9 ps | 445.2 ps (`runs/clock_report_top28.txt`) |
-| skew over the block | at most 100 ps (flat, SS, derate) | 101.8 ps (missed) | 95.8 ps (met) |
+| top setup / hold (link as its views) | met at SS, TT, FF | setup +3.7 ps (SS); hold +19.9 / +10.2 / +3.3 ps | setup +3.0 ps (SS, `car_ready[3]`); hold +18.8 (SS), +11.4 (TT), +2.6 ps (FF) |
+| clock slew at the top's sinks | at most 60 ps (sign-off's `clocks`) | met | 60.7 ps at TT on 5 pins (missed, `signoff/pending`) |
+| flat setup / hold, both levels' SPEF | met at SS and FF, both modes | setup +3.7 ps; hold -1.5 ps (FF) on `lane_data` into `u_link1` | setup +3.0 ps (SS); hold +18.8 ps (SS), +1.8 ps (FF, top into `u_link2`); met in func and shift at SS and FF (`runs/flat_timing_excerpt_top29.txt`) |
+| insertion delay, any sink | at most 595 ps (flat, SS, 5% derate) | 453.9 ps | 444.4 ps (`runs/clock_report_top29.txt`) |
+| skew over the block | at most 100 ps (flat, SS, derate) | 101.8 ps (missed) | 98.0 ps (met) |
 | link clock tree, own sinks | 180 to 230 ps, spread 20 ps (plan) | 206.7 to 228.9 ps, spread 22.2 (missed) | 213.7 to 235.3 ps, spread 21.6 (missed, `signoff/pending`) |
-| hold buffers | under 10% of cell area, per level and in all | link 6.42%, top 6.18%, all 6.38% | link 6.64%, top 5.51%, all 6.45% |
-| SLVT share | at most 28% of cells | link 25.19%, top 21.99%, all 24.67% | link 24.19%, top 21.80%, all 23.74% |
+| hold buffers | under 10% of cell area, per level and in all | link 6.42%, top 6.18%, all 6.38% | link 6.64%, top 5.33%, all 6.42% |
+| SLVT share | at most 28% of cells | link 25.19%, top 21.99%, all 24.67% | link 24.19%, top 20.76%, all 23.54% |
 | link outline | 16,150 to 16,850 um2, 54% placed | 16,536 um2, 128.6 by 128.6 um | 16,558.5 um2, 128.68 by 128.68 um, 53.83% placed |
 | top outline, channels | at most 114,500 um2, channels at most 12 um | 112,998 um2, 10.0 um | 113,076 um2, 10.04 um |
 | IR drop | link 1.0%, top 2.0% | link 0.56%, top 1.71% | link 0.60%, top 1.71% |
 | DRC, LVS, routing | clean | both levels clean | both levels clean |
-| scan shift, four-state | every chain shifts, no unknown control output | pass on both final netlists | scan shift pass at both levels; four-state: link RTL and netlist pass, top netlist pass, top RTL fails to compile (missed) |
+| scan shift, four-state | every chain shifts, no unknown control output | pass on both final netlists | scan shift pass at both levels; four-state pass on the RTL and the final netlist of both levels |
 
-Top-28: 37,253 placed cells, 5,155.8 um2 of cells, 169.1 mW. Link-14 is
+Top-29: 36,988 placed cells, 5,140.1 um2 of cells, 169.2 mW. Link-15 is
 link-13's database again (the same digest).
 
 ## Status
@@ -61,8 +53,8 @@ link-13's database again (the same digest).
 RTL freeze was at commit `5267f6b`. Changes since, each with the bench's
 report line on the RTL before it:
 
-- `c9d578c`: the carrier buffer's head word is a kept net, for top-16's setup
-  path on `car_ready` (`runs/top_route_05.rst`).
+- `c9d578c`: the carrier buffer's head word is a kept net, for a setup path
+  on `car_ready` (`runs/top_route_05.rst`).
 - `ae342a2`: the slot map holds the frame's page from position 0, so a
   `ring_rst_n` in mid frame no longer looks the frame's last rows up in page
   0 (`carrier 5: unexpected word e85a6b026b9c785f (word 1)`, the test
@@ -84,73 +76,61 @@ report line on the RTL before it:
   `ORDER_DROPS` (`8'h19`) until no link holds a word of the carrier (`carrier
   6 word 274: a310f87e6a36cae0 was sent 60 words before the word delivered
   ahead of it`, the test `move_purge`).
+- `adc9f0d`: the scheduler's assertion-only helper that tells whether another
+  link holds a carrier's words is written with constant indices, so that
+  Icarus Verilog compiles the top's RTL for the four-state run
+  (`Array index expressions must be constant here`). No port behaviour
+  changes.
 
-The bench has the new tests in its twelve runs at both levels, and the Murphi
+The bench has these tests in its twelve runs at both levels, and the Murphi
 models check the report order, the move, the move back and the purge
 (`doc/protocol_model.rst`). The link clock check holds the plan's 20 ps of
 spread, and `make signoff` fails at its end when the link misses it unless
-`signoff/pending` lists the miss.
-
-Flow changes for the current RTL's top, each judged on a run:
-
-- `6acdff5`: one global route over every net, and the H-tree rows to the link
-  pins single spaced: no overflow (`runs/top_route_06.rst`).
-- `50d3160`: the ECO clock session takes back a padding swap that makes the
-  top's latest sink later.
-- `c272448`: an ECO route session that ends with routing violations keeps the
-  swap session's database.
-- `f0d466b`, `d3653ca`: registers more than 80 um from their clock buffer get
-  a repeater halfway, hung on the buffer's input net so that it adds no stage
-  (top-24's slew misses, top-25's late sinks; top-28 needed none).
-- `b07bac4`: the ECO route session runs `pin_access` after its edits. Top-28's
-  session is the first on this top to end with no violation (1,902 s).
-- `e74b0a1`: each carrier's switch registers are pulled to within 15 um of
-  their clock gate after global placement. Top-26 had them stretched over up
-  to 212 um and its tree 25 ps late throughout (link pins 241 ps against the
-  plan's 230); with the pull the tree matches top-24's (`runs/signoff_06.rst`).
+`signoff/pending` lists the miss. The hand-off's timing models carry the
+SDC's derates on their input constraints, and its manifest
+(`runs/handoff_manifest.txt`) names link-15, top-29 and `8c416c4`.
 
 Open:
 
-- The hand-off of record is still release 1.0's. `make handoff` with
-  `HANDOFF_*` set to link-14 and top-28 ran without error in the run's build,
-  but its manifest (`runs/handoff_manifest.txt`), `handoff.mk`'s defaults and
-  the integration notes' figures still describe release 1.0 (link-10,
-  top-15).
-- The top's RTL four-state run does not compile (Targets and results). The
-  assertion-only loop in `iqr_sched.sv` must be written without a variable
-  index into `waiting` and `push_seen`, then the RTL checks run again.
-- `signoff run --release` not run on link-14 or top-28.
+- Top-29 misses the sign-off's clock slew limit (`signoff/pending`): 60.7 ps
+  at TT against 60 on 5 pins, carrier buffer 7's SRAM address registers in
+  the channel between two SRAMs, which the tree stage left 28 to 42 um from
+  their leaf buffer. The route session of the ECO now moves such a leaf
+  buffer to its sinks (`TOP_ECO_CLOCK_SLEW`, 55 ps at SS). On a probe
+  (top-30, top-29's swap database) the slew is met (50.9 ps), but the moved
+  leaf costs a scan hold path from carrier buffer 7 into carrier buffer 6
+  1.0 ps at FF, because the session's hold repair reads the moved clock nets
+  with their old parasitics. That must be mended before a `make signoff`
+  with the step, which is the next run of record, followed by
+  `signoff run --release` on the top. At the current commit, `make signoff`
+  runs the step as the probe did.
 - The link's own clock tree misses the plan's budget (`signoff/pending`):
-  213.7 to 235.3 ps with 21.6 ps of spread in link-14 (link-13's database),
+  213.7 to 235.3 ps with 21.6 ps of spread in link-15 (link-13's database),
   against 180 to 230 ps and 20 ps (link-10 spread 22.2 ps).
 
-Weaknesses: top-28 meets setup at SS by 0.1 ps (`car_ready[6]` into carrier
-buffer 6's output registers), on the ECO's repair to 6 ps on its own timing;
-the ECO session read +0.09 ps itself, and its shift-mode FF hold read 11
-`car_data` outputs up to 1.4 ps short, which sign-off's own figures pass. A
-purge ends only at an edge at which no link holds a word of the carrier, so a
+Weaknesses: top-29 meets setup at SS by 3.0 ps (`car_ready[3]` into carrier buffer 3's output registers), and its ECO route session read 2 `car_data` outputs up to 0.5 ps short on shift-mode FF hold, which sign-off's own figures pass (+4.6 ps). A purge ends only at an edge at which no link holds a word of the carrier, so a
 link that reports the carrier on nearly every other cycle can keep it going,
 and its words are discarded meanwhile; the bench's `move_purge` stops the
 lanes before the release and so never checks that case, nor do the models.
 The Murphi models reach a purge only with one or three runs kept (the RTL
 keeps four), two links and queues of at most two words, and check the
 lowest-link rule only in the messages model without timing; they have, for
-the move back, one bank and one word of credit. Two top mutants survive with
-no port effect (M2, M3 in the review table), and two link mutants (M1, M4).
-The exact-latency checks of the bench pin the current pipeline. Register
+the move back, one bank and one word of credit. Two top mutants survive with no port effect (M2, M3 in the review table), and two link mutants (M1, M4). The exact-latency checks of the bench pin the current pipeline. Register
 arrays are mapped as the RTL is read, which takes them out of ORFS's memory
 size check. The top's insertion target takes 7 ps off the link's measured
 insertion, a figure drawn from one run (top-12), and the ECO's clock session
-adds 1 ps to the link's latest sink, from link-10 alone. The ECO's route
-session reroutes every tile of the level even for a few new cells (32 minutes
-on top-28). The padding balances the groups at SS only, and the flow repairs
-slew at SS, so a net just under the limit there can break it at FF (top-18).
-The repeater rule for far clock sinks is a distance, 80 um, set between
-top-24's failing sinks (95 um) and its farthest passing ones (74 um). The
-switch register pull is 15 um, judged on one placement. The project's own
-target check reads no clock slew limit from the SDC, so only sign-off's
-`clocks` check catches clock slew. The bench's twelve runs take about 46 s
-together, over the sign-off command's 40 s guidance.
+adds 1 ps to the link's latest sink, from link-10 alone. The clock report gives the plan's segment budgets for information, and top-29 misses three of them: the top's mean sink 7.8 ps from the links' (budget 5), its sinks spread over 40.7 ps (budget 40), and each link's sinks over 23.2 ps after its pin with the derate (budget 20). The ECO's route
+session reroutes every tile of the level even for a few new cells
+(38 minutes on top-29). The padding balances the groups at SS only,
+and the flow repairs slew at SS, so a net just under the limit there can
+break it at FF (top-18). The repeater rule for far clock sinks is a distance,
+80 um, set between top-24's failing sinks (95 um) and its farthest passing
+ones (74 um). The switch register pull is 15 um, judged on one placement. The
+project's own target check reads no clock slew limit from the SDC, so only
+sign-off's `clocks` check catches clock slew. The bench's twelve runs take
+about 46 s together, over the sign-off command's 40 s guidance. A change of
+assertion-only RTL changes the top's synthesized netlist and so its whole
+layout: top-29 is a new placement and tree, not top-28 again.
 
 ## Release 1.0
 
