@@ -425,18 +425,24 @@ two or more links (during a move, see below), the scheduler keeps the order in
 which they were reported as runs, a run being the words that one link reported
 in a row, and grants the carrier only on the link of the oldest run. Words that
 two links report at the same edge go in link order. Four runs are kept for each
-carrier. A report that would open a fifth starts a purge of the carrier, which
-lasts until an edge at which no link holds a reported word of it. During the
-purge the kept runs are granted in order as before, and no report joins them:
-the report that would have opened the fifth run and every report after it is a
-word whose order is unknown. Once the kept runs are granted, such words are
-granted without credit, from the lowest-numbered link that holds one, and the
-top discards each as it arrives from the link and counts it in
-``ORDER_DROPS``. A discard grant follows the other rules
-of a grant except the credit limit, and it does not change the outstanding
-count. A purge ends only at an edge at which no link holds a reported word of
-the carrier, so a link that reports the carrier on nearly every other cycle
-can keep it going. Within a link,
+carrier. A report that would open a fifth starts a purge of the carrier.
+During the purge the kept runs are granted in order as before, and no report
+joins them: the report that would have opened the fifth run and every report
+after it is a word whose order is unknown while another link also holds words
+of the carrier. Once the kept runs are granted, and while two or more links
+hold reported words of the carrier, such words are granted without credit,
+from the links that hold one in turn (the first after the link of the last
+discard grant, in link order), and the top discards each as it
+arrives from the link and counts it in ``ORDER_DROPS``. A discard grant
+follows the other rules of a grant except the credit limit, and it does not
+change the outstanding count. The purge ends at the first edge at which the
+kept runs are granted, at most one link holds reported words of the carrier,
+and no discard was decided at the edge before, so that no discard grant is
+still on its way. That link's words then form the carrier's oldest run and
+are granted with credit in report order: every word of the carrier that
+reached the DSP was reported before them, and no other link holds one. A link
+that reports the carrier at any rate therefore ends a purge once the other
+links have no words of it left. Within a link,
 carriers are chosen round robin, starting after the last carrier granted on that
 link. A request registered at edge t - 2 is granted at edge t at the earliest,
 and the scheduler makes a new match every cycle.
@@ -496,8 +502,10 @@ that run is granted (see Scheduler and credit), so the words keep their order
 under any ``car_ready`` pattern. The same holds when c moves back to link a
 while link a still holds its old words, and for any number of moves: a move
 that leaves a fifth run of c waiting starts a purge, and the words of c
-reported from then on until no link holds one are discarded and counted in
-``ORDER_DROPS``, so the words that reach the DSP keep their order. Meanwhile
+reported from then on are discarded and counted in ``ORDER_DROPS`` while two
+or more links hold words of c once the kept runs are granted, so the words
+that reach the DSP keep their order. The purge ends when one link is left
+with words of c, and that link's words reach the DSP in order. Meanwhile
 link b's queue of c fills and can drop words, which ``DROPS`` counts. A move
 loses one more sample where link a held a half
 word of c at its swap. That sample is discarded at the end of link a's first

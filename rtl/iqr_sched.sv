@@ -42,6 +42,7 @@ module iqr_sched (
   logic [7:0][3:0]       carrier_oldest;
   logic [7:0][3:0]       carrier_discard;
   logic [7:0][3:0]       carrier_discarded;
+  logic [7:0][3:0][7:0]  carrier_waiting_next;
   logic [3:0][7:0]       oldest;
   logic [3:0][7:0]       discard;
   logic [3:0][7:0]       discard_ok;
@@ -139,6 +140,7 @@ module iqr_sched (
       assign carrier_granted[c][l] = granted_kept[l][c];
       assign carrier_discarded[c][l] = granted_discard[l][c];
       assign carrier_holds[c][l] = holds[l][c];
+      assign carrier_waiting_next[c][l] = waiting_next[l][c];
       assign oldest[l][c] = carrier_oldest[c][l];
       assign discard[l][c] = carrier_discard[c][l];
     end
@@ -150,6 +152,7 @@ module iqr_sched (
       .granted   (carrier_granted[c]),
       .holds     (carrier_holds[c]),
       .discarded (carrier_discarded[c]),
+      .waiting_next (carrier_waiting_next[c]),
       .oldest    (carrier_oldest[c]),
       .discard   (carrier_discard[c])
     );

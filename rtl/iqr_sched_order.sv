@@ -2,8 +2,10 @@
 // more links can hold its reported words. We keep them as runs, a run being the
 // words that one link reported in a row, oldest first, and only the link of the
 // oldest run may be granted. A report past the kept runs starts a purge: the
-// kept runs drain in order, and then every later word is discarded, lowest link
-// first, until no link holds a word of the carrier.
+// kept runs drain in order, and then words are discarded, from the holding
+// links in turn, while two or more links hold words of the carrier. The purge ends once at
+// most one link holds words and no discard grant is in flight, and that link's
+// words, counted by waiting_next, become the oldest run.
 module iqr_sched_order (
   input  logic       clk,
   input  logic       reset_n,
@@ -11,6 +13,7 @@ module iqr_sched_order (
   input  logic [3:0] granted,
   input  logic [3:0] holds,
   input  logic [3:0] discarded,
+  input  logic [3:0][7:0] waiting_next,
   output logic [3:0] oldest,
   output logic [3:0] discard
 );
@@ -43,9 +46,15 @@ module iqr_sched_order (
   logic [2:0]      kept_count;
   logic            overflow;
   logic            purge_next;
-  logic [3:0]      lower_holds;
   logic [3:0]      first_push;
   logic [1:0]      oldest_link;
+  logic            one_holder;
+  logic            discard_last;
+  logic            release_run;
+  logic [1:0]      holder;
+  logic [1:0]      discard_turn;
+  logic [1:0]      turn_next;
+  logic [3:0]      turn_link;
 
   assign grant = |granted;
 
@@ -82,7 +91,7 @@ module iqr_sched_order (
 
   assign overflow = ({1'b0, runs_left} + {1'b0, new_count}) > 4'(RUNS);
   assign head_next = head + {1'b0, popped};
-  assign runs_next = runs_left + kept_count;
+  assign runs_next = release_run ? 3'd1 : runs_left + kept_count;
 
   always_comb begin
     link_next = run_link;
@@ -107,20 +116,54 @@ module iqr_sched_order (
         end
       end
     end
+
+    // the one link left holds the oldest words; no run is kept, so the head is free
+    if (release_run) begin
+      link_next[head] = holder;
+      size_next[head] = waiting_next[holder];
+      single_next[head] = (waiting_next[holder] == 8'd1);
+    end
   end
 
   // purge
   // Discards wait for the kept runs to drain and take one link at a time, so a
-  // carrier still gets one grant at most over the links.
-  assign purge_next = (purge || overflow) && (holds != 4'd0);
+  // carrier still gets one grant at most over the links. A discard decided at
+  // an edge is granted two edges later at the earliest, so the purge ends only
+  // one edge after the last discard was decided: no discard grant then reaches
+  // the words of the link that is left.
+  assign one_holder = (holds & (holds - 4'd1)) == 4'd0;
+  assign release_run = purge && runs == 3'd0 && one_holder && !discard_last && holds != 4'd0;
+  assign purge_next = (purge || overflow) && (holds != 4'd0) && !release_run;
 
-  assign lower_holds[0] = 1'b0;
-
-  for (genvar l = 1; l < 4; l++) begin : g_lower
-    assign lower_holds[l] = lower_holds[l-1] | holds[l-1];
+  always_comb begin
+    holder = 2'd0;
+    for (int l = 0; l < 4; l++) begin
+      if (holds[l]) begin
+        holder = 2'(l);
+      end
+    end
   end
 
-  assign discard = (purge && runs == 3'd0) ? holds & ~lower_holds : 4'd0;
+  // The links take turns: the first holding link after the one whose discard
+  // was granted last. A link that keeps reporting the carrier then cannot hold
+  // the discards away from a link whose words no longer grow, so that link
+  // empties and the purge ends.
+  always_comb begin
+    turn_link = 4'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (holds[2'(discard_turn + 2'(k) + 2'd1)]) begin
+        turn_link = 4'(1 << (2'(discard_turn + 2'(k) + 2'd1)));
+      end
+    end
+    turn_next = discard_turn;
+    for (int l = 0; l < 4; l++) begin
+      if (discarded[l]) begin
+        turn_next = 2'(l);
+      end
+    end
+  end
+
+  assign discard = (purge && runs == 3'd0 && !one_holder) ? turn_link : 4'd0;
 
   assign oldest_link = popped ? run_link[head + 2'd1] : run_link[head];
 
@@ -147,11 +190,22 @@ module iqr_sched_order (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      discard_last <= 1'b0;
+      discard_turn <= 2'd0;
+    end else begin
+      discard_last <= (discard != 4'd0);
+      discard_turn <= turn_next;
+    end
+  end
+
   // assertions
   // The flag waits for an edge with reset_n low, as a gate-level run can start
   // with every register random. Synthesis removes it with the checks.
   logic       reset_applied = 1'b0;
   logic [3:0] in_runs;
+  logic [3:0][8:0] run_words;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -161,9 +215,12 @@ module iqr_sched_order (
 
   always_comb begin
     in_runs = 4'd0;
+    run_words = '0;
     for (int k = 0; k < RUNS; k++) begin
       if (3'(k) < runs_next) begin
         in_runs[link_next[head_next + 2'(k)]] = 1'b1;
+        run_words[link_next[head_next + 2'(k)]] = run_words[link_next[head_next + 2'(k)]]
+                                                 + {1'b0, size_next[head_next + 2'(k)]};
       end
     end
   end
@@ -176,8 +233,13 @@ module iqr_sched_order (
       assert (overflow || purge_next || in_runs == holds);
       assert ((in_runs & ~holds) == 4'd0);
 
+      // outside a purge the runs of each link count exactly the words it holds
+      for (int l = 0; l < 4; l++) begin
+        assert (overflow || purge_next || run_words[l] == {1'b0, waiting_next[l]});
+      end
+
       // a discard grant only during a purge, once the kept runs are granted,
-      // and never beside another grant
+      // never beside another grant, and never to a link left alone with words
       assert (discarded == 4'd0 || purge && runs == 3'd0);
       assert ((discarded & (discarded - 4'd1)) == 4'd0);
       assert (discarded == 4'd0 || granted == 4'd0);
