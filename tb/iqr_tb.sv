@@ -248,11 +248,16 @@ module iqr_tb;
           return;
         end
         case (seg_kind[s])
-          SEG_FIXED: begin
+          SEG_FIXED, SEG_SUFFIX: begin
             // report once, then fall back in step: skip to a matching owed
             // word, or leave the owed words alone for an extra word
             int ahead;
             int back;
+            if (seg_kind[s] == SEG_SUFFIX && seg_got[s] == 0) begin
+              seg_skipped[s]++;
+              exp_pop(c);
+              continue;
+            end
             ahead = -1;
             back = -1;
             foreach (exp_data[c][i])
@@ -4277,16 +4282,77 @@ module iqr_tb;
     endtask
 
     // ---------------------------------------------------------------------
-    // move_purge: four moves while the DSP holds the carrier, a fifth run
+    // move_purge: five moves while the DSP holds the carrier, runs past the kept ones
     // ---------------------------------------------------------------------
 
-    // Carrier 6 goes from link 2 to link 1 and back twice while the DSP holds
-    // it at a limit of 11, every lane of both links valid in every cycle. Its
-    // words wait as five runs, 2 1 2 1 2, and the scheduler keeps four, so the
-    // last run's first report starts a purge. The four kept runs must reach the
-    // DSP whole and in order, and the fifth must be discarded and counted in
-    // ORDER_DROPS. Carrier 0 shares link 2 with a DSP that keeps up, and must
-    // lose nothing to the discards.
+    // Books of lost words over the given carriers: words sent less words
+    // delivered against ORDER_DROPS and the DROPS of links a and b, less the
+    // half words those count
+    task lost_books(bit [7:0] carriers, int a, int b, output bit [63:0] order_drops);
+      bit [63:0] drops [2];
+      longint    sent;
+      longint    lost;
+      longint    half_drops;
+      Txn        books [$];
+      order_drops = 0;
+      books.push_back(make_txn(0, 2'd1, 8'h19, 64'h0));
+      books.push_back(make_txn(b + 1, 2'd1, 8'h0A, 64'h0));
+      books.push_back(make_txn(a + 1, 2'd1, 8'h0A, 64'h0));
+      ring_batch(books);
+      foreach (books[i])
+        if (!books[i].done || books[i].status() != 8'h01) begin
+          fail($sformatf("node %0d address %h read for the books of lost words: status %h", books[i].bytes[0][7:5],
+                         books[i].bytes[1], books[i].status()));
+          return;
+        end
+      order_drops = books[0].rdata();
+      drops[0] = books[1].rdata();
+      drops[1] = books[2].rdata();
+      sent = 0;
+      lost = 0;
+      for (int c = 0; c < 8; c++)
+        if (carriers[c]) begin
+          sent += order_sent[c];
+          lost += order_sent[c] - recv_count[c];
+        end
+      half_drops = exp_half_drops[a] + exp_half_drops[b];
+      note($sformatf("carriers %b: %0d words sent, %0d lost; ORDER_DROPS %0d, DROPS %0d on link %0d and %0d on link %0d",
+                     carriers, sent, lost, order_drops, drops[0], b, drops[1], a));
+      if (64'(lost) != order_drops + drops[0] + drops[1] - 64'(half_drops))
+        fail($sformatf("%0d words lost, but ORDER_DROPS %0d and DROPS %0d (of which %0d half words) count %0d",
+                       lost, order_drops, drops[0] + drops[1], half_drops,
+                       order_drops + drops[0] + drops[1] - 64'(half_drops)));
+    endtask
+
+    // The last run of words owed to carrier c, ahead of the last skip words,
+    // goes into one new segment of the given kind. Returns the segment and
+    // the run's size.
+    function int run_segment(int c, int kind, int skip, output int size);
+      int seg;
+      int link;
+      int i;
+      link = seg_link[exp_seg[c][exp_seg[c].size() - 1 - skip]];
+      seg = new_seg(kind, link);
+      size = 0;
+      for (i = exp_seg[c].size() - 1 - skip; i >= 0 && seg_link[exp_seg[c][i]] == link; i--) begin
+        seg_total[exp_seg[c][i]]--;
+        exp_seg[c][i] = seg;
+        seg_total[seg]++;
+        size++;
+      end
+      return seg;
+    endfunction
+
+    // Carrier 6 goes from link 2 to link 1 and back twice and then to link 1
+    // again while the DSP holds it at a limit of 11, every lane of both links
+    // valid in every cycle. Its words wait as six runs, 2 1 2 1 2 1, and the
+    // scheduler keeps four, so the fifth run's first report starts a purge.
+    // The four kept runs must reach the DSP whole and in order. Then both
+    // links hold words of the purge, and the discards take them in turn: the
+    // smaller of the last two runs is discarded whole and the other loses as
+    // many words, give or take one, from its start. Its remaining words must
+    // reach the DSP in order, and ORDER_DROPS must count the discards.
+    // Carrier 0 shares link 2 with a DSP that keeps up, and must lose nothing.
     task test_move_purge();
       int        c;
       int        other;
@@ -4297,12 +4363,11 @@ module iqr_tb;
       string     expected;
       bit [3:0]  links;
       int        kept;
-      int        cut;
-      longint    lost;
-      longint    half_drops;
+      int        seg [2];
+      int        size [2];
+      int        discarded [2];
+      int        delivered [2];
       bit [63:0] order_drops;
-      bit [63:0] drops [2];
-      Txn        books [$];
       c = 6;
       other = 0;
       a = 2;
@@ -4337,7 +4402,7 @@ module iqr_tb;
         fail($sformatf("bench: link %0d holds no words of carrier %0d beyond the %0d in its buffer", a, c, limit));
 
       // Each step is one swap request, as the other pages were written up front
-      path = '{a, b, a, b, a};
+      path = '{a, b, a, b, a, b};
       expected = "";
       foreach (path[i])
         expected = {expected, (i == 0) ? "" : " ", $sformatf("%0d", path[i])};
@@ -4360,49 +4425,53 @@ module iqr_tb;
         fail($sformatf("bench: carrier %0d owed words on links %s, planned %s", c, owed_runs(c, 0), expected));
       reg_expect(0, 8'h10 + 8'(c), 64'(limit), $sformatf("OCCUPANCY%0d before the DSP takes the carrier", c));
 
-      // The fifth run leaves the books: none of its words may reach the DSP,
-      // and ORDER_DROPS counts them all.
-      cut = 0;
-      while (exp_seg[c].size() > 0 && seg_link[exp_seg[c][exp_seg[c].size() - 1]] == a) begin
-        purged[{3'(c), exp_data[c][exp_data[c].size() - 1]}] = 1;
-        void'(exp_data[c].pop_back());
-        void'(exp_seg[c].pop_back());
-        cut++;
-      end
-      kept = exp_data[c].size() + int'(recv_count[c]);
-      exp_order_drops = cut;
+      // The fifth and sixth runs each become one suffix segment, which may
+      // lose words from its start only
+      seg[1] = run_segment(c, SEG_SUFFIX, 0, size[1]);
+      seg[0] = run_segment(c, SEG_SUFFIX, size[1], size[0]);
+      kept = exp_data[c].size() + int'(recv_count[c]) - size[0] - size[1];
 
-      note($sformatf("carrier %0d let go: %0d words of four kept runs owed, %0d of the fifth to be discarded", c, kept, cut));
+      // sizes a word apart could leave either run over
+      if (size[0] - size[1] < 2 && size[1] - size[0] < 2) begin
+        fail($sformatf("bench: the fifth and sixth runs of carrier %0d hold %0d and %0d words, less than two apart",
+                       c, size[0], size[1]));
+        return;
+      end
+
+      note($sformatf("carrier %0d let go: %0d words of four kept runs owed, then %0d on link %0d and %0d on link %0d",
+                     c, kept, size[0], a, size[1], b));
       ready_mode[c] = 0;
       ready_mode[other] = 0;
+      sb_drain();
+
+      // Nothing more comes, so the words of the last two runs that did not
+      // arrive were discarded
+      for (int i = 0; i < 2; i++) begin
+        delivered[i] = seg_got[seg[i]];
+        discarded[i] = size[i] - delivered[i];
+      end
+      note($sformatf("run 5 on link %0d: %0d words discarded, %0d delivered; run 6 on link %0d: %0d discarded, %0d delivered",
+                     a, discarded[0], delivered[0], b, discarded[1], delivered[1]));
+      if (delivered[0] > 0 && delivered[1] > 0)
+        fail("words of both runs past the kept ones reached the DSP");
+      if (discarded[0] - discarded[1] > 1 || discarded[1] - discarded[0] > 1)
+        fail($sformatf("the discards did not take the links in turn: %0d from link %0d, %0d from link %0d",
+                       discarded[0], a, discarded[1], b));
+      if (delivered[size[0] > size[1] ? 1 : 0] != 0)
+        fail($sformatf("the smaller of the last two runs (link %0d) was not discarded whole", size[0] > size[1] ? b : a));
+      if (delivered[size[0] > size[1] ? 0 : 1] == 0)
+        fail($sformatf("the larger of the last two runs (link %0d) was discarded whole, so the purge did not end once one link held words",
+                       size[0] > size[1] ? a : b));
+      exp_order_drops = discarded[0] + discarded[1];
       final_checks(links);
 
       // books of the lost words
-      books.push_back(make_txn(0, 2'd1, 8'h19, 64'h0));
-      books.push_back(make_txn(b + 1, 2'd1, 8'h0A, 64'h0));
-      books.push_back(make_txn(a + 1, 2'd1, 8'h0A, 64'h0));
-      ring_batch(books);
-      foreach (books[i])
-        if (!books[i].done || books[i].status() != 8'h01) begin
-          fail($sformatf("node %0d address %h read for the books of lost words: status %h", books[i].bytes[0][7:5],
-                         books[i].bytes[1], books[i].status()));
-          return;
-        end
-      order_drops = books[0].rdata();
-      drops[0] = books[1].rdata();
-      drops[1] = books[2].rdata();
-      lost = order_sent[c] - recv_count[c] + order_sent[other] - recv_count[other];
-      half_drops = exp_half_drops[a] + exp_half_drops[b];
-      note($sformatf("carrier %0d: %0d words sent, %0d delivered; ORDER_DROPS %0d, DROPS %0d on link %0d and %0d on link %0d",
-                     c, order_sent[c], recv_count[c], order_drops, drops[0], b, drops[1], a));
+      lost_books((8'b1 << c) | (8'b1 << other), a, b, order_drops);
       if (order_drops == 0)
-        fail("ORDER_DROPS reads 0 after a fifth run of the carrier: no purge was made");
-      if (64'(lost) != order_drops + drops[0] + drops[1] - 64'(half_drops))
-        fail($sformatf("%0d words lost, but ORDER_DROPS %0d and DROPS %0d (of which %0d half words) count %0d",
-                       lost, order_drops, drops[0] + drops[1], half_drops,
-                       order_drops + drops[0] + drops[1] - 64'(half_drops)));
-      if (recv_count[c] != longint'(kept))
-        fail($sformatf("carrier %0d: %0d words delivered, the four kept runs hold %0d", c, recv_count[c], kept));
+        fail("ORDER_DROPS reads 0 after a sixth run of the carrier: no purge was made");
+      if (recv_count[c] != longint'(kept + delivered[0] + delivered[1]))
+        fail($sformatf("carrier %0d: %0d words delivered, the four kept runs and the words left after the discards hold %0d",
+                       c, recv_count[c], kept + delivered[0] + delivered[1]));
     endtask
 
     // ---------------------------------------------------------------------

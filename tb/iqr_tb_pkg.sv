@@ -10,10 +10,12 @@ package iqr_tb_pkg;
   // Scoreboard segment kinds. A fixed segment must arrive whole. A prefix
   // segment may stop early and then send nothing more. Of a pair of choice
   // segments exactly one arrives, whole. A lossy segment may miss single words.
+  // A suffix segment may miss its first words and then arrives whole.
   localparam int SEG_FIXED  = 0;
   localparam int SEG_PREFIX = 1;
   localparam int SEG_CHOICE = 2;
   localparam int SEG_LOSSY  = 3;
+  localparam int SEG_SUFFIX = 4;
 
   // What the link does with a frame
   localparam int FATE_AUTO    = 0;
