@@ -186,6 +186,13 @@ module iqr_tb;
     bit        delivered_once [bit [66:0]];
     bit        purged [bit [66:0]];
 
+    // Words of one carrier read by one link while watched, and how many arrived
+    bit        watch_on = 0;
+    int        watch_carrier = -1;
+    int        watch_link = -1;
+    bit        watched [bit [66:0]];
+    int        watched_got = 0;
+
     function int new_seg(int kind, int link);
       seg_kind.push_back(kind);
       seg_link.push_back(link);
@@ -200,6 +207,8 @@ module iqr_tb;
     function void exp_push(int c, bit [63:0] word, int seg);
       if (order_on)
         order_of[{3'(c), word}] = order_sent[c]++;
+      if (watch_on && c == watch_carrier && seg_link[seg] == watch_link)
+        watched[{3'(c), word}] = 1;
       exp_data[c].push_back(word);
       exp_seg[c].push_back(seg);
       seg_total[seg]++;
@@ -229,6 +238,8 @@ module iqr_tb;
                        c, recv_count[c], word));
         return;
       end
+      if (watched.exists({3'(c), word}))
+        watched_got++;
       if (order_on && order_of.exists({3'(c), word})) begin
         if (order_of[{3'(c), word}] < order_last[c])
           fail($sformatf("carrier %0d word %0d: %h was sent %0d words before the word delivered ahead of it",
@@ -4475,6 +4486,221 @@ module iqr_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // purge_full_link, purge_lower_link: a purge while one link runs full
+    // ---------------------------------------------------------------------
+
+    // Every slot of link l, carriers c to c + 3 in turn, so that c gets every
+    // fourth slot, 0.49 samples a cycle
+    function void map_full(int l, int c);
+      for (int k = 0; k < 512; k++)
+        map_set(l, k, (c + k % 4) % 8);
+    endfunction
+
+    task move_step(int c, int l, bit start);
+      string action;
+      action = start ? "starts" : "stops";
+      note($sformatf("step %0d: link %0d %s carrier %0d", start ? 2 : 1, l, action, c));
+      request_swap(l, swap_clear_edge(l, ring_cyc + 3));
+      wait_swap_done(l);
+    endtask
+
+    // Carrier c is let go while link l runs full with it. Words that link l
+    // reads from 8 frames after the let-go on are owed whole, and those read
+    // from 10 to 20 frames after it are watched to the DSP. ORDER_DROPS is
+    // read at both ends of that window and must not move.
+    task let_go_full(int c, int l, output bit [63:0] order_drops);
+      longint    let_go;
+      bit [63:0] later;
+      let_go = cyc;
+      note($sformatf("carrier %0d let go, owed as runs of link:words %s", c, owed_runs(c, 1)));
+      ready_mode[c] = 0;
+      wait_cycles(8 * 258);
+      gen_lossy[l] &= ~(8'b1 << c);
+
+      while (cyc < let_go + 10 * 258)
+        @(negedge clk);
+      watch_carrier = c;
+      watch_link = l;
+      watched.delete();
+      watched_got = 0;
+      watch_on = 1;
+      reg_read(0, 8'h19, order_drops);
+      note($sformatf("ORDER_DROPS reads %0d ten frames after the let-go", order_drops));
+
+      while (cyc < let_go + 20 * 258)
+        @(negedge clk);
+      watch_on = 0;
+      reg_read(0, 8'h19, later);
+      note($sformatf("ORDER_DROPS reads %0d twenty frames after the let-go", later));
+      if (later != order_drops)
+        fail($sformatf("ORDER_DROPS rose from %0d to %0d between 10 and 20 frames after the let-go, while link %0d runs full",
+                       order_drops, later, l));
+    endtask
+
+    // The watched words have had time to drain
+    function void watched_final(int c, int l);
+      note($sformatf("carrier %0d: %0d of the %0d words that link %0d read 10 to 20 frames after the let-go reached the DSP",
+                     c, watched_got, watched.size(), l));
+      if (watched.size() == 0)
+        fail($sformatf("bench: link %0d read no word of carrier %0d in the watched frames", l, c));
+      else if (watched_got != watched.size())
+        fail($sformatf("carrier %0d: %0d of the %0d words that link %0d read after the purge never reached the DSP",
+                       c, watched.size() - watched_got, watched.size(), l));
+    endfunction
+
+    // Carrier 0 at a limit of 10 goes from link 1 to link 0 and back twice
+    // while the DSP holds it, every lane valid in every cycle. The fourth move
+    // leaves a fifth run on link 1, which starts a purge, and link 1 then
+    // gets a full map with the carrier at 491.52 Msps. Two frames later the
+    // DSP takes the carrier again. Link 0's words all lie in the kept runs,
+    // so once those are granted only link 1 holds words: the purge must end
+    // without a discard, and every later word must reach the DSP in order.
+    task test_purge_full_link();
+      int        c;
+      int        a;
+      int        b;
+      int        path [$];
+      bit [3:0]  links;
+      bit [63:0] order_drops;
+      bit [63:0] books_drops;
+      c = 0;
+      a = 1;
+      b = 0;
+      links = (4'b0001 << a) | (4'b0001 << b);
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+      map_spread(a, c, 5);
+      order_on = 1;
+      bring_up(links, 4'b0000, 10);
+      start_traffic(links);
+      wait_swap_done(a);
+      wait_swap_done(b);
+
+      // other pages: link 1 without the carrier, link 0 with 4 slots of it
+      map_without(a, c);
+      map_from_model(b, page_model[b]);
+      map_spread(b, c, 4);
+      load_maps(links, page_model[a] ^ 1);
+
+      note($sformatf("carrier %0d held on link %0d", c, a));
+      ready_mode[c] = 1;
+      wait_cycles(3 * 258);
+      path = '{a, b, a, b, a};
+      for (int m = 1; m < path.size(); m++) begin
+        move_step(c, path[m - 1], 0);
+        move_step(c, path[m], 1);
+        wait_cycles(3 * 258);
+      end
+
+      // link 1 full, where its queue of the carrier fills and drops words
+      gen_lossy[a] = 8'b1 << c;
+      map_full(a, c);
+      load_maps(4'b0001 << a, page_model[a] ^ 1);
+      request_swap(a, swap_clear_edge(a, ring_cyc + 3));
+      wait_swap_done(a);
+      note(rate_text(a, c));
+      wait_cycles(2 * 258);
+      if (owed_runs(c, 0) != "1 0 1 0 1")
+        fail($sformatf("bench: carrier %0d owed words on links %s, planned 1 0 1 0 1", c, owed_runs(c, 0)));
+
+      let_go_full(c, a, order_drops);
+      stop_traffic(links);
+      exp_order_drops = 0;
+      final_checks(links);
+      watched_final(c, a);
+      lost_books(8'b1111 << c, a, b, books_drops);
+    endtask
+
+    // The mirror case: carrier 0 ends its moves on link 0, which runs full
+    // with it, while link 1 still holds the fifth run. Link 0 keeps words of
+    // the carrier all along, so only discards in turn empty link 1: its fifth
+    // run must be discarded whole, link 0 loses as many words give or take
+    // one, and then link 0's words must reach the DSP in order.
+    task test_purge_lower_link();
+      int        c;
+      int        a;
+      int        b;
+      int        path [$];
+      bit [3:0]  links;
+      int        cut;
+      bit [63:0] order_drops;
+      bit [63:0] books_drops;
+      c = 0;
+      a = 1;
+      b = 0;
+      links = (4'b0001 << a) | (4'b0001 << b);
+      for (int l = 0; l < 4; l++)
+        map_clear(l);
+      map_spread(a, c, 5);
+      order_on = 1;
+      bring_up(links, 4'b0000, 10);
+      start_traffic(links);
+      wait_swap_done(a);
+      wait_swap_done(b);
+
+      // other pages: link 1 without the carrier, link 0 with 4 slots of it
+      map_without(a, c);
+      map_from_model(b, page_model[b]);
+      map_spread(b, c, 4);
+      load_maps(links, page_model[a] ^ 1);
+
+      note($sformatf("carrier %0d held on link %0d", c, a));
+      ready_mode[c] = 1;
+      wait_cycles(3 * 258);
+      path = '{a, b, a, b};
+      for (int m = 1; m < path.size(); m++) begin
+        move_step(c, path[m - 1], 0);
+        move_step(c, path[m], 1);
+        wait_cycles(3 * 258);
+      end
+
+      // Link 0's page with the carrier is free between the steps of the
+      // fourth move, so the full map goes in there, ahead of the fifth run.
+      // Link 0's queue of the carrier fills once it runs full.
+      move_step(c, b, 0);
+      gen_lossy[b] = 8'b1 << c;
+      map_full(b, c);
+      load_maps(4'b0001 << b, page_model[b] ^ 1);
+      move_step(c, a, 1);
+      wait_cycles(3 * 258);
+
+      // the fifth run leaves the books
+      move_step(c, a, 0);
+      cut = 0;
+      while (exp_seg[c].size() > 0 && seg_link[exp_seg[c][exp_seg[c].size() - 1]] == a) begin
+        purged[{3'(c), exp_data[c][exp_data[c].size() - 1]}] = 1;
+        void'(exp_data[c].pop_back());
+        void'(exp_seg[c].pop_back());
+        cut++;
+      end
+      move_step(c, b, 1);
+      note(rate_text(b, c));
+      wait_cycles(2 * 258);
+
+      // the sixth run joins the fourth in the books
+      if (owed_runs(c, 0) != "1 0 1 0")
+        fail($sformatf("bench: carrier %0d owed words on links %s, planned 1 0 1 0", c, owed_runs(c, 0)));
+      note($sformatf("link %0d holds %0d words of the fifth run, all to be discarded", a, cut));
+
+      let_go_full(c, b, order_drops);
+      if (order_drops < 64'(2 * cut - 1) || order_drops > 64'(2 * cut + 1))
+        fail($sformatf("ORDER_DROPS reads %0d after a fifth run of %0d words beside a full link, expected %0d to %0d: the discards did not take the links in turn",
+                       order_drops, cut, 2 * cut - 1, 2 * cut + 1));
+      stop_traffic(links);
+      exp_order_drops = order_drops;
+
+      // The scoreboard takes the discarded words of link 0 for lossy ones,
+      // so link 0's DROPS is checked in the books instead
+      sb_drain();
+      sb_final();
+      check_link_counters(a);
+      check_link_counters(b, 0);
+      check_top_counters();
+      watched_final(c, b);
+      lost_books(8'b1111 << c, a, b, books_drops);
+    endtask
+
+    // ---------------------------------------------------------------------
     // vectors: lane words and expected carrier words from the reference model
     // ---------------------------------------------------------------------
 
@@ -4570,6 +4796,8 @@ module iqr_tb;
         "move_backpressure": return 220.0e3;
         "move_back":         return 130.0e3;
         "move_purge":        return 130.0e3;
+        "purge_full_link":   return 160.0e3;
+        "purge_lower_link":  return 160.0e3;
         default:             return 500.0e3;
       endcase
     endfunction
@@ -4608,6 +4836,8 @@ module iqr_tb;
         "move_backpressure": test_move_backpressure();
         "move_back":         test_move_back();
         "move_purge":        test_move_purge();
+        "purge_full_link":   test_purge_full_link();
+        "purge_lower_link":  test_purge_lower_link();
         default:             fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
