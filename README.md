@@ -142,10 +142,20 @@ top-15: SIGNOFF PASS at both levels, and `signoff run --release`: SIGNOFF PASS a
 both levels. The hand-off is `build/handoff` as
 `make handoff` writes it (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF
 per corner and a resolved SDC per mode and corner for each level, with a
-manifest); `doc/integration.rst` is the chip lead's guide to it. The block
-misses two of the project's own targets (clock skew by 1.8 ps, flat FF hold on
-two link lane inputs by up to 1.5 ps), which the integration notes state with
-what the chip must allow for them.
+manifest). The integration notes describe a later hand-off, not this one.
+
+A chip that uses release 1.0 must allow for the following, which the
+project's own checks of that build report (runs/signoff_01.rst and
+runs/view_derate_01.rst).
+
+| Item | Release 1.0 | Target | What the chip must allow |
+|---|---|---|---|
+| Clock skew over the block, flat | 101.8 ps | 100 ps | 1.8 ps more skew in the chip's clock budget for the block's sinks |
+| Flat hold at FF, `lane_data` into `u_link1` | -1.5 ps | 0 ps | 2 ps of hold margin on those inputs at the PHY side, or flat timing of the inputs with the block's netlists and SPEF |
+| Flat hold at FF, `lane_data` into `u_link2` | -0.8 ps | 0 ps | as for `u_link1` |
+| Link clock spread after the pin (link-10) | 22.2 ps | 20 ps | nothing further: the flat skew above includes it |
+| Top timing models (Liberty) | `write_timing_model` output, no derate shift | input constraints shifted by the SDC's derates | the derate shift added to each input's setup and hold constraint, or timing with the netlists and SPEF |
+| Link timing models (Liberty) | link-10's views from before the derate shift | as above | the shift added. On the FF view it is up to 18.8 ps on 368 constraints, for example `lane_data[28]` falling hold 81.26 ps against 90.73 ps of derated timing |
 
 ## Using the repository
 
