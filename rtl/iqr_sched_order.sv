@@ -149,16 +149,18 @@ module iqr_sched_order (
   // the discards away from a link whose words no longer grow, so that link
   // empties and the purge ends.
   always_comb begin
-    turn_link = 4'd0;
-    for (int k = 3; k >= 0; k--) begin
-      if (holds[2'(discard_turn + 2'(k) + 2'd1)]) begin
-        turn_link = 4'(1 << (2'(discard_turn + 2'(k) + 2'd1)));
-      end
-    end
     turn_next = discard_turn;
     for (int l = 0; l < 4; l++) begin
       if (discarded[l]) begin
         turn_next = 2'(l);
+      end
+    end
+
+    // the grant register's own discard counts, or the next pick repeats its link
+    turn_link = 4'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (holds[2'(turn_next + 2'(k) + 2'd1)]) begin
+        turn_link = 4'(1 << (2'(turn_next + 2'(k) + 2'd1)));
       end
     end
   end
