@@ -147,20 +147,6 @@ global_route -start_incremental
 # New and changed nets get placement estimates, and the others keep the SPEF.
 est::set_parasitics_src placement
 
-# Input buffers, beside the port. A new net must not share its buffer's name, or the SPEF read
-# back loses its nodes.
-foreach bterm [unbuffered_inputs] {
-  set box [$bterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
-  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
-  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $buffer \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_input -net_name eco_input_net
-  puts "eco: buffer at input [$bterm getName]"
-}
-step_done "port buffers"
-
 # Clock leaf buffers far from their sinks. A leaf net whose sink slew at the slow corner passes
 # IQR_ECO_CLOCK_SLEW has its buffer moved to the middle of its sinks, and legalised there with
 # the new cells. Top-29's tree left a leaf of carrier buffer 7 below its SRAM pair, 28 to 42 um
@@ -181,9 +167,23 @@ proc far_clock_buffers {limit} {
   return $worst
 }
 
+# The SPEF keeps a moved buffer's old leaf wire, which made the repairs below read a hold path
+# between two moved leaves of top-29 at +8.7 ps where sign-off read -1.0 ps once routed. The
+# leaf nets are estimated again after the move, which reads -9.3 ps there. est's single-net
+# estimate needs the estimator set up by one full estimate, and the SPEF is then read again.
+# The buffer's input net keeps its SPEF, since a placement estimate of the root net moves every
+# leaf's arrival.
 if {[info exists ::env(IQR_ECO_CLOCK_SLEW)]} {
   read_mode func
-  dict for {name slew} [far_clock_buffers $::env(IQR_ECO_CLOCK_SLEW)] {
+  set far_leaves [far_clock_buffers $::env(IQR_ECO_CLOCK_SLEW)]
+  if {[dict size $far_leaves]} {
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/eco_in.spef
+    }
+  }
+  set moved_leaves {}
+  dict for {name slew} $far_leaves {
     set net [$block findNet $name]
     set driver ""
     set xs {}
@@ -208,9 +208,30 @@ if {[info exists ::env(IQR_ECO_CLOCK_SLEW)]} {
     puts [format "eco: clock slew %.1f ps on %s, %s moved from (%.2f, %.2f) to (%.2f, %.2f) um" \
       $slew $name [$driver getName] [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] \
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    lappend moved_leaves $name
+  }
+  foreach name $moved_leaves {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  if {[llength $moved_leaves]} {
+    report_all "leaves moved"
   }
   step_done "clock leaf buffers"
 }
+
+# Input buffers, beside the port. A new net must not share its buffer's name, or the SPEF read
+# back loses its nodes.
+foreach bterm [unbuffered_inputs] {
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $buffer \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_input -net_name eco_input_net
+  puts "eco: buffer at input [$bterm getName]"
+}
+step_done "port buffers"
 
 # Slew and capacitance, only where a limit is broken: with nothing broken, repair_design still
 # split nets within its margin of a limit with wire buffers, each a net more for the router.
