@@ -6,7 +6,8 @@ were given only the requirements and the plan. Each fault below was shown with a
 concrete failing case and has been fixed in the specification. The last column
 names the bench run (``test=NAME``) or the flow run that covers it. A second
 reading of the plan later added the cases N1, N2 and N4, the bench found N3,
-and N5 and N6 were found by reading the RTL against the specification.
+and N5 and N6 were found by reading the RTL against the specification. N8
+was found by a simulation of the top at the highest carrier rate.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +195,19 @@ and N5 and N6 were found by reading the RTL against the specification.
        without credit, discarded at the crossbar and counted in
        ``ORDER_DROPS`` until no link holds a word of it.
      - ``test=move_purge``, Murphi models (protocol model notes)
+   * - N8
+     - The purge of N7 ended only at an edge at which no link held a word of
+       the carrier. A carrier moved four times under back-pressure and then
+       given every fourth slot of a full link (491.52 Msps) kept a backlog on
+       that link, so the purge never ended and every later word was
+       discarded, ``ORDER_DROPS`` rising by 64 words a frame.
+     - high
+     - Once the kept runs are granted, words are discarded only while two or
+       more links hold words of the carrier, the links taking turns. The
+       purge ends when one link is left, and that link's words become the
+       oldest run and are delivered.
+     - ``test=purge_full_link``, ``test=purge_lower_link``,
+       ``test=move_purge``, Murphi models (protocol model notes)
    * - M1
      - A mutant that survives the mutants check (survivor 15 of the link-08
        sign-off run). The first stage of the link's ``ring_rst_n``

@@ -75,12 +75,22 @@ report line on the RTL before it:
   link first, discarded at the crossbar and counted in the new top register
   `ORDER_DROPS` (`8'h19`) until no link holds a word of the carrier (`carrier
   6 word 274: a310f87e6a36cae0 was sent 60 words before the word delivered
-  ahead of it`, the test `move_purge`).
+  ahead of it`, the test `move_purge`). `82ce9db` below changed how a purge
+  ends.
 - `adc9f0d`: the scheduler's assertion-only helper that tells whether another
   link holds a carrier's words is written with constant indices, so that
   Icarus Verilog compiles the top's RTL for the four-state run
   (`Array index expressions must be constant here`). No port behaviour
   changes.
+- `82ce9db`, `cca1fdc`: a purge ends once the kept runs are granted and at
+  most one link holds words of the carrier, and that link's words are then
+  delivered in order. While two or more links hold words, the discards take
+  the holding links in turn (`ORDER_DROPS rose from 621 to 1261 between 10
+  and 20 frames after the let-go, while link 1 runs full`, the test
+  `purge_full_link`; `ORDER_DROPS reads 32 after a fifth run of 17 words
+  beside a full link, expected 33 to 35`, the test `purge_lower_link`). The
+  test `move_purge` now makes six moves, so that two links hold words once
+  the kept runs are granted.
 
 The bench has these tests in its twelve runs at both levels, and the Murphi
 models check the report order, the move, the move back and the purge
