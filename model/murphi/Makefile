@@ -32,6 +32,10 @@ messages_move_back_SET = DRAIN_CHECK=false STAGE_WORDS=2 BUFFER_WORDS=1 BANKS=1
 messages_purge_move_back_SOURCE = iqr_messages.m
 messages_purge_move_back_SET = $(messages_move_back_SET) RUNS=3
 
+# a purge at the second run on two-word queues, which a link can keep refilling
+messages_purge_end_SOURCE = iqr_messages.m
+messages_purge_end_SET = $(messages_move_back_SET) RUNS=1
+
 # grants, credit and moves over two links (the model's own constants)
 pipe_grants_SOURCE = iqr_sched_pipe.m
 pipe_grants_SET =
@@ -39,6 +43,14 @@ pipe_grants_SET =
 # a purge with one run kept, carrier 0's limit fixed
 pipe_purge_SOURCE = iqr_sched_pipe.m
 pipe_purge_SET = $(pipe_grants_SET) RUNS=1 LIMIT_WRITES=false
+
+# a purge on two-word queues, the moving carrier alone
+pipe_purge_end_SOURCE = iqr_sched_pipe.m
+pipe_purge_end_SET = $(pipe_purge_SET) STAGE_WORDS=2 CARRIERS=1 INPUTS=4
+
+# as pipe_purge_end, the discard turn moved in the stage 1 that sees the grant
+pipe_purge_end_turn_SOURCE = iqr_sched_pipe.m
+pipe_purge_end_turn_SET = $(pipe_purge_end_SET) TURN_LAGS=false
 
 # one link's write queues under 12-bit bursts and DSP stalls
 pipe_queue_SOURCE = iqr_sched_pipe.m
@@ -51,7 +63,8 @@ pipe_hot_bank_SET = LINKS=1 MOVES=false LIMIT_WRITES=false BANKS=1 STAGE_WORDS=4
 	BUFFER_WORDS=3 QUEUE_DEPTH=7 BUDGET_MAX=3 BUDGET_GAIN=3 WORD_COST=3
 
 CONFIGS = messages messages_drain messages_purge messages_move_back messages_purge_move_back \
-	pipe_grants pipe_purge pipe_queue pipe_hot_bank
+	messages_purge_end \
+	pipe_grants pipe_purge pipe_purge_end pipe_purge_end_turn pipe_queue pipe_hot_bank
 
 # Counterexamples that the models must find
 cex_move_SOURCE = iqr_messages.m
@@ -73,11 +86,19 @@ cex_runs_move_back_SET = $(messages_purge_move_back_SET) PURGE=false
 
 # a purge that delivers its words of unknown order
 cex_purge_SOURCE = iqr_messages.m
-cex_purge_SET = $(messages_purge_SET) DISCARD=false
+cex_purge_SET = $(messages_purge_end_SET) DISCARD=false
+
+# the earlier purge end, which a link that keeps reporting holds off
+cex_purge_end_SOURCE = iqr_messages.m
+cex_purge_end_SET = $(messages_purge_end_SET) PURGE_END=EMPTY
 
 # discards that start while a kept run waits on another link
 cex_early_discard_SOURCE = iqr_sched_pipe.m
 cex_early_discard_SET = $(pipe_purge_SET) EARLY_DISCARD=true
+
+# the earlier purge end, which discards the words that the one link left reports
+cex_purge_end_pipe_SOURCE = iqr_sched_pipe.m
+cex_purge_end_pipe_SET = $(pipe_purge_end_SET) PURGE_END=EMPTY PURGE_WAIT=5
 
 cex_limit_SOURCE = iqr_sched_pipe.m
 cex_limit_SET = $(pipe_grants_SET) LIMIT_AT_NEXT_EDGE=true
@@ -91,7 +112,8 @@ cex_write_wait_SET = $(pipe_hot_bank_SET) WRITE_WAIT=5
 cex_mask_SOURCE = iqr_sched_pipe.m
 cex_mask_SET = $(pipe_queue_SET) MASK_GRANTED=false
 
-CEX = cex_move cex_move_pipe cex_move_back cex_runs cex_runs_move_back cex_purge cex_early_discard cex_limit cex_mask \
+CEX = cex_move cex_move_pipe cex_move_back cex_runs cex_runs_move_back cex_purge cex_purge_end \
+	cex_purge_end_pipe cex_early_discard cex_limit cex_mask \
 	cex_queue cex_write_wait
 
 set_constants = sed -e '' $(foreach s,$(1),-e 's/^\(  $(word 1,$(subst =, ,$(s))):\).*/\1 $(word 2,$(subst =, ,$(s)));/')

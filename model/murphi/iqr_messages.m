@@ -2,6 +2,7 @@
 
 type
   order_t: enum { REPORT_RUNS, LINK_AGE, LOWER_LINK };
+  purge_end_t: enum { EMPTY, ONE_LINK };
 
 const
   LINKS: 2;
@@ -19,10 +20,20 @@ const
   RUNS: 4;
 
   -- A report past RUNS runs starts a purge. The kept runs are still served in
-  -- order, and then every word reported until no link holds one is discarded,
-  -- lowest link first. False gives up the order there instead and serves the
-  -- lowest link that holds words until no link holds any.
+  -- order, and then words of unknown order are discarded. False gives up the
+  -- order there instead and serves the lowest link that holds words until no
+  -- link holds any.
   PURGE: true;
+
+  -- ONE_LINK discards only while two or more links hold words, the holding
+  -- links in turn, and ends the purge once one link is left, whose words
+  -- become the oldest run. EMPTY discards from the lowest link that holds a
+  -- word until no link holds one, the scheduler's earlier rule.
+  PURGE_END: ONE_LINK;
+
+  -- Reports that one purge may take from a link while no other link holds a
+  -- word of the carrier, in place of a liveness check of the purge's end.
+  PURGE_WAIT: STAGE_WORDS;
 
   -- False grants the words of unknown order with credit and delivers them,
   -- in place of the discard.
@@ -104,6 +115,9 @@ type
     run_count: run_count_t;
     runs: array[0..RUNS-1] of run_t;
     purging: boolean;
+    discard_turn: link_t;
+    lone_reports: 0..PURGE_WAIT;
+    lone_link: link_t;
   end;
 
 var
@@ -270,6 +284,34 @@ begin
   links[l].queue[c].unknown[grants_in_flight(l, c) + links[l].reported[c]] := true;
 end;
 
+function other_link_holds(l: link_t; c: carrier_t): boolean;
+begin
+  return exists k: link_t do k != l & links[k].reported[c] > 0 endexists;
+end;
+
+function holding_links(c: carrier_t): 0..LINKS;
+var n: 0..LINKS;
+begin
+  n := 0;
+  for k: link_t do
+    if links[k].reported[c] > 0 then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- The first link after the last discard's link that holds a word, link l
+-- counted as holding. The last discard's link itself comes last.
+function discard_turn_link(l: link_t; c: carrier_t): link_t;
+var k: link_t;
+begin
+  k := carriers[c].discard_turn;
+  for i := 1 to LINKS do
+    if k = LINKS - 1 then k := 0; else k := k + 1; endif;
+    if k = l | links[k].reported[c] > 0 then return k; endif;
+  endfor;
+  return l;
+end;
+
 -- A report joins the newest run or opens one behind it. The report that
 -- would open one run more than RUNS starts a purge, and in a purge no report
 -- joins the runs. With PURGE false the order is given up there instead, and
@@ -279,7 +321,19 @@ begin
   if ORDER != REPORT_RUNS then return; endif;
   alias car: carriers[c] do
     if car.purging then
-      if PURGE then mark_unknown(l, c); endif;
+      if PURGE then
+        mark_unknown(l, c);
+        if car.run_count = 0 & !other_link_holds(l, c) then
+          if car.lone_reports > 0 & car.lone_link != l then
+            car.lone_reports := 0;
+          endif;
+          if car.lone_reports = PURGE_WAIT then
+            error "purge goes on while one link alone reports the carrier";
+          endif;
+          car.lone_reports := car.lone_reports + 1;
+          car.lone_link := l;
+        endif;
+      endif;
     elsif car.run_count > 0 & car.runs[car.run_count - 1].link = l then
       car.runs[car.run_count - 1].size := car.runs[car.run_count - 1].size + 1;
     elsif car.run_count < RUNS then
@@ -298,15 +352,58 @@ begin
   return exists k: link_t do k < l & links[k].reported[c] > 0 endexists;
 end;
 
--- An ordered grant takes a word of the oldest run. A purge, or the order
--- given up, lasts until no link holds a reported word of the carrier.
+-- The link left holding words of a purged carrier holds them in report order
+-- behind every word granted so far, so they become the oldest run and lose
+-- their mark.
+procedure end_purge(c: carrier_t);
+var held: stage_count_t;
+begin
+  alias car: carriers[c] do
+    car.purging := false;
+    car.lone_reports := 0;
+    car.lone_link := 0;
+    for l: link_t do
+      alias q: links[l].queue[c] do
+        if links[l].reported[c] > 0 then
+          car.runs[0].link := l;
+          car.runs[0].size := links[l].reported[c];
+          car.run_count := 1;
+          held := q.committed - q.pushes - grants_in_flight(l, c);
+          if car.runs[0].size != held then
+            error "run at the purge's end differs from the link's words";
+          endif;
+          for i := 0 to STAGE_WORDS - 1 do
+            if i >= grants_in_flight(l, c) & i < q.committed then
+              q.unknown[i] := false;
+            endif;
+          endfor;
+        endif;
+      endalias;
+    endfor;
+  endalias;
+end;
+
+-- An ordered grant takes a word of the oldest run. The grant's word has
+-- already left links[l].reported.
 procedure run_grant(l: link_t; c: carrier_t; purge: boolean);
 begin
   if ORDER != REPORT_RUNS then return; endif;
   alias car: carriers[c] do
     if purge then
-      if !car.purging | car.run_count > 0 | lower_link_holds(l, c) then
-        error "discard grant outside a purge, with a kept run left or above the lowest link that holds a word";
+      if !car.purging | car.run_count > 0 then
+        error "discard grant outside a purge or with a kept run left";
+      endif;
+      if PURGE_END = EMPTY & lower_link_holds(l, c) then
+        error "discard grant above the lowest link that holds a word";
+      endif;
+      if PURGE_END = ONE_LINK then
+        if !other_link_holds(l, c) then
+          error "discard grant while one link alone holds words";
+        endif;
+        if discard_turn_link(l, c) != l then
+          error "discard grant off the holding links' turn";
+        endif;
+        car.discard_turn := l;
       endif;
     elsif PURGE | !car.purging then
       if car.run_count = 0 | car.runs[0].link != l then
@@ -322,8 +419,14 @@ begin
         car.runs[0].size := car.runs[0].size - 1;
       endif;
     endif;
-    if car.purging & forall k: link_t do links[k].reported[c] = 0 endforall then
+
+    -- end of a purge, or of the order given up
+    if car.purging & holding_links(c) = 0 then
       car.purging := false;
+      car.lone_reports := 0;
+      car.lone_link := 0;
+    elsif car.purging & PURGE & PURGE_END = ONE_LINK & car.run_count = 0 & holding_links(c) = 1 then
+      end_purge(c);
     endif;
   endalias;
 end;
@@ -345,12 +448,14 @@ begin
   return false;
 end;
 
--- Once a purge's kept runs are granted, the lowest link that holds a word is
--- granted without credit, and the word is discarded.
+-- Once a purge's kept runs are granted, a word is granted without credit and
+-- discarded, from the holding links in turn or from the lowest.
 function purge_grant(l: link_t; c: carrier_t): boolean;
 begin
   return ORDER = REPORT_RUNS & PURGE & carriers[c].purging & carriers[c].run_count = 0
-       & !lower_link_holds(l, c);
+       & (PURGE_END = EMPTY
+          ? !lower_link_holds(l, c)
+          : other_link_holds(l, c) & discard_turn_link(l, c) = l);
 end;
 
 function can_grant(l: link_t; c: carrier_t): boolean;
@@ -410,6 +515,9 @@ begin
     endfor;
     clear_runs(c);
     carriers[c].purging := false;
+    carriers[c].discard_turn := 0;
+    carriers[c].lone_reports := 0;
+    carriers[c].lone_link := 0;
   endfor;
 end;
 
@@ -730,18 +838,29 @@ cover "purge past RUNS runs"
   ORDER != REPORT_RUNS | RUNS >= LINKS * STAGE_WORDS
   | exists c: carrier_t do carriers[c].purging endexists;
 
+-- With one-word queues the last kept grant leaves one link with words, so
+-- no discard follows it.
 cover "discard after the kept runs"
   ORDER != REPORT_RUNS | !PURGE | !DISCARD | RUNS >= LINKS * STAGE_WORDS
+  | PURGE_END = ONE_LINK & STAGE_WORDS < 2
   | exists c: carrier_t do carriers[c].purging & discards_in_flight(c) > 0 endexists;
 
--- The grant that leaves no reported word ends the purge, and with the discard
--- that grant is always a discard grant.
+-- A discard grant can end the purge while its word is still in flight.
 cover "purge ends"
   ORDER != REPORT_RUNS | !PURGE | !DISCARD | RUNS >= LINKS * STAGE_WORDS
+  | PURGE_END = ONE_LINK & STAGE_WORDS < 2
   | exists c: carrier_t do !carriers[c].purging & discards_in_flight(c) > 0 endexists;
+
+cover "purge ends with one link's words as the oldest run"
+  ORDER != REPORT_RUNS | !PURGE | !DISCARD | PURGE_END != ONE_LINK | RUNS >= LINKS * STAGE_WORDS
+  | PURGE_END = ONE_LINK & STAGE_WORDS < 2
+  | exists c: carrier_t do
+      !carriers[c].purging & discards_in_flight(c) > 0 & carriers[c].run_count > 0
+    endexists;
 
 cover "words of unknown order on every link after the kept runs"
   ORDER != REPORT_RUNS | !PURGE | !DISCARD | RUNS >= LINKS * STAGE_WORDS
+  | PURGE_END = ONE_LINK & STAGE_WORDS < 2
   | exists c: carrier_t do
       carriers[c].purging & carriers[c].run_count = 0
       & forall l: link_t do links[l].reported[c] > 0 endforall

@@ -2,6 +2,7 @@
 
 type
   order_t: enum { REPORT_RUNS, LINK_AGE, LOWER_LINK };
+  purge_end_t: enum { EMPTY, ONE_LINK };
 
 const
   LINKS: 2;
@@ -38,6 +39,20 @@ const
   -- True lets a link without a kept run take discard grants while kept runs
   -- still wait on other links, as an earlier draft of the purge did.
   EARLY_DISCARD: false;
+
+  -- End of a purge, as in the messages model. ONE_LINK discards while two or
+  -- more links hold words, the holding links in turn, and ends the purge one
+  -- edge after the last discard decision once one link is left. EMPTY
+  -- discards from the lowest link until no link holds a word.
+  PURGE_END: ONE_LINK;
+
+  -- edges that a purge may go on with its kept runs granted and one link left
+  PURGE_WAIT: 1;
+
+  -- True moves the discard turn one edge after the grant register takes a
+  -- discard grant, as the scheduler's RTL does. False moves it in the stage 1
+  -- that sees the grant, ahead of that stage's discard decision.
+  TURN_LAGS: true;
 
   -- A queued write waits for reads at most this many edges, and an eligible
   -- carrier that is not masked is granted within this many edges.
@@ -132,6 +147,10 @@ type
     run_count: run_count_t;
     runs: array[0..RUNS-1] of run_t;
     purging: boolean;
+    discard_turn: link_t;
+    discard_last: boolean;
+    lone_edges: 0..PURGE_WAIT;
+    lone_link: link_t;
     limit: credit_t;
     limit_fresh: boolean;
     limit_before: credit_t;
@@ -391,6 +410,61 @@ begin
   endalias;
 end;
 
+-- The one link left in a purge holds its words in report order behind every
+-- word granted with credit, so they become the oldest run and lose the mark.
+procedure end_purge(c: carrier_t; holds: array[link_t] of boolean);
+var words: stage_count_t;
+begin
+  alias car: carriers[c] do
+    car.purging := false;
+    for l: link_t do
+      if holds[l] then
+        alias s: links[l].staging[c] do
+          car.runs[0].link := l;
+          car.runs[0].size := sched[l].table[c].reported + (sched[l].table[c].in_push ? 1 : 0);
+          car.run_count := 1;
+          words := s.unread - s.unreported - (links[l].push_out[c] ? 1 : 0) - grants_pending(l, c);
+          if car.runs[0].size != words then
+            error "run at the purge's end differs from the link's words";
+          endif;
+          if MOVES then
+            for i := 0 to STAGE_WORDS - 1 do
+              if i >= grants_pending(l, c) & i < s.unread + s.uncommitted then
+                s.unknown[i] := false;
+              endif;
+            endfor;
+          endif;
+        endalias;
+      endif;
+    endfor;
+  endalias;
+end;
+
+-- first link after the last discard's link whose table holds words, the last
+-- discard's link coming last
+function turn_link(c: carrier_t; holds: array[link_t] of boolean): link_t;
+var k: link_t;
+begin
+  k := carriers[c].discard_turn;
+  for i := 1 to LINKS do
+    if k = LINKS - 1 then k := 0; else k := k + 1; endif;
+    if holds[k] then return k; endif;
+  endfor;
+  return carriers[c].discard_turn;
+end;
+
+-- The turn moves to the link of the grant register's discard grant.
+procedure take_discard_turn(c: carrier_t);
+begin
+  for l: link_t do
+    for p: port_t do
+      if sched[l].grant[p].valid & sched[l].grant[p].carrier = c & sched[l].grant[p].discard then
+        carriers[c].discard_turn := l;
+      endif;
+    endfor;
+  endfor;
+end;
+
 -- one clk edge
 
 -- Every register is read before it is written, in this order: carrier
@@ -402,6 +476,12 @@ var
   eligible: array[link_t] of array[carrier_t] of boolean;
   discard: array[link_t] of array[carrier_t] of boolean;
   holds: array[link_t] of boolean;
+  table_holds: array[link_t] of boolean;
+  holders: 0..LINKS;
+  purge_before: boolean;
+  runs_before: run_count_t;
+  released: boolean;
+  decided: boolean;
   rank: rank_t;
   held: rank_t;
   granted: array[carrier_t] of boolean;
@@ -478,12 +558,24 @@ begin
           assert !granted[c] "one carrier granted on two links in one edge";
           credit := carriers[c].outstanding - (carriers[c].in_pop ? 1 : 0);
           if t.discard then
-            -- An unmasked carrier had no grant at the edge before, so a lower
-            -- link's table now holds words exactly if that link held words
-            -- in the stage 1 that made this grant eligible.
+            -- An unmasked carrier had no grant at the edge before, so the
+            -- tables now hold words exactly where they did in the stage 1 that
+            -- made this grant eligible, and the turn has taken every earlier
+            -- discard grant.
+            for m: link_t do
+              table_holds[m] := sched[m].table[c].reported > 0;
+            endfor;
             assert ORDER = REPORT_RUNS & carriers[c].purging & carriers[c].run_count = 0
-                   & forall m: link_t do m >= l | sched[m].table[c].reported = 0 endforall
-              "discard grant outside a purge, with a kept run left or above the lowest link that holds a word";
+              "discard grant outside a purge or with a kept run left";
+            if PURGE_END = EMPTY then
+              assert forall m: link_t do m >= l | !table_holds[m] endforall
+                "discard grant above the lowest link that holds a word";
+            else
+              assert exists m: link_t do m != l & table_holds[m] endexists
+                "discard grant while one link alone holds words";
+              assert turn_link(c, table_holds) = l
+                "discard grant off the holding links' turn";
+            endif;
           elsif LIMIT_AT_NEXT_EDGE | !carriers[c].limit_fresh then
             assert credit < carriers[c].limit "grant at or above the credit limit";
           else
@@ -515,11 +607,39 @@ begin
 
   -- scheduler first stage, from the tables and the input register
   for k: carrier_t do
+    holders := 0;
     for l: link_t do
       holds[l] := sched[l].table[k].reported > 0 | sched[l].table[k].in_push;
+      if holds[l] then holders := holders + 1; endif;
     endfor;
 
+    -- Purge and discards look at the purge flag and run count of the edge
+    -- before, as the RTL's registers do.
+    purge_before := carriers[k].purging;
+    runs_before := carriers[k].run_count;
+
     if ORDER = REPORT_RUNS then update_runs(k, holds); endif;
+
+    -- Purge end with one link left. As in the RTL, the run made here is
+    -- eligible from the next edge's stage 1.
+    released := ORDER = REPORT_RUNS & PURGE_END = ONE_LINK & purge_before & runs_before = 0
+              & holders = 1 & !carriers[k].discard_last;
+    if released then end_purge(k, holds); endif;
+
+    -- edges of one purge with one and the same link left
+    if ORDER = REPORT_RUNS & carriers[k].purging & purge_before & runs_before = 0 & holders = 1 then
+      for l: link_t do
+        if holds[l] & carriers[k].lone_link != l then carriers[k].lone_edges := 0; endif;
+        if holds[l] then carriers[k].lone_link := l; endif;
+      endfor;
+      if carriers[k].lone_edges = PURGE_WAIT then
+        error "purge goes on with one link left holding words";
+      endif;
+      carriers[k].lone_edges := carriers[k].lone_edges + 1;
+    else
+      carriers[k].lone_edges := 0;
+      carriers[k].lone_link := 0;
+    endif;
 
     -- Rank 1 is the link that began first to hold reported words of the
     -- carrier. Links that begin in one edge join in link order.
@@ -546,28 +666,39 @@ begin
       endalias;
     endif;
 
-    -- Once a purge's kept runs are granted, the lowest link that holds a word
-    -- is eligible without credit, for a discard grant.
+    if !TURN_LAGS then take_discard_turn(k); endif;
+
+    -- Once a purge's kept runs are granted, a link is eligible without credit,
+    -- for a discard grant, by turn or lowest first.
+    decided := false;
     for l: link_t do
       alias t: sched[l].table[k] do
         discard[l][k] :=
-          ORDER = REPORT_RUNS & carriers[k].purging
+          ORDER = REPORT_RUNS
           & (EARLY_DISCARD
-             ? run_words(l, k) = 0
-             : carriers[k].run_count = 0 & forall m: link_t do m >= l | !holds[m] endforall);
+             ? carriers[k].purging & run_words(l, k) = 0
+             : purge_before & runs_before = 0
+               & (PURGE_END = EMPTY
+                  ? holds[l] & forall m: link_t do m >= l | !holds[m] endforall
+                  : holders >= 2 & turn_link(k, holds) = l));
+        if discard[l][k] then decided := true; endif;
         eligible[l][k] :=
           holds[l]
           & !sched[l].in_busy[t.bank]
           & (discard[l][k]
              | carriers[k].outstanding - (carriers[k].in_pop ? 1 : 0) < carriers[k].limit
                & (ORDER = REPORT_RUNS
-                  ? carriers[k].run_count > 0 & carriers[k].runs[0].link = l
+                  ? !released & carriers[k].run_count > 0 & carriers[k].runs[0].link = l
                   : (ORDER = LINK_AGE
                      ? carriers[k].rank[l] = 1
                      : forall m: link_t do m >= l | !holds[m] endforall)));
         discard[l][k] := discard[l][k] & eligible[l][k];
       endalias;
     endfor;
+
+    -- the release waits one edge after any discard decision
+    carriers[k].discard_last := decided;
+    if TURN_LAGS then take_discard_turn(k); endif;
   endfor;
 
   -- tables take this edge's grants and the input register
@@ -821,6 +952,10 @@ begin
       k.run_count := 0;
       undefine k.runs;
       k.purging := false;
+      k.discard_turn := 0;
+      k.discard_last := false;
+      k.lone_edges := 0;
+      k.lone_link := 0;
       k.limit := START_LIMIT;
       k.limit_fresh := false;
       undefine k.limit_before;
@@ -957,12 +1092,22 @@ cover "purge past RUNS runs"
   ORDER != REPORT_RUNS | !MOVES | RUNS >= LINKS * STAGE_WORDS
   | carriers[CARRIERS - 1].purging;
 
+-- With one-word queues the last kept grant leaves one link with words, so
+-- no discard follows it.
 cover "discard after the kept runs"
   ORDER != REPORT_RUNS | !MOVES | RUNS >= LINKS * STAGE_WORDS
+  | PURGE_END = ONE_LINK & STAGE_WORDS < 2
   | carriers[CARRIERS - 1].purging & discards_pending(CARRIERS - 1);
 
--- Stage 1 ends the purge once the last discard grant has left the tables,
--- while that grant is still on its way to the top.
+-- Stage 1 ends the purge while the last discard grant is still on its way to
+-- the top.
 cover "purge ends"
   ORDER != REPORT_RUNS | !MOVES | RUNS >= LINKS * STAGE_WORDS
+  | PURGE_END = ONE_LINK & STAGE_WORDS < 2
   | !carriers[CARRIERS - 1].purging & discards_pending(CARRIERS - 1);
+
+cover "purge ends with one link's words as the oldest run"
+  ORDER != REPORT_RUNS | !MOVES | PURGE_END != ONE_LINK | RUNS >= LINKS * STAGE_WORDS
+  | PURGE_END = ONE_LINK & STAGE_WORDS < 2
+  | !carriers[CARRIERS - 1].purging & discards_pending(CARRIERS - 1)
+    & carriers[CARRIERS - 1].run_count > 0;
