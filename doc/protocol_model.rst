@@ -63,9 +63,11 @@ back and forth any number of times. With the model's own one-word queues, a
 carrier that returns to a link cannot meet its own older words there.
 ``messages_move_back`` gives each queue two words for that case and, to finish
 within five minutes, has one bank and one word of credit per carrier
-(``BANKS`` 1, ``BUFFER_WORDS`` 1). Two words per queue with two banks, or with
-two words of credit, are not among the configurations, and we have not run
-them with the present rule.
+(``BANKS`` 1, ``BUFFER_WORDS`` 1). ``messages_purge_end`` keeps one run on
+the same queues, which is the smallest case in which both links hold words
+after the kept runs (see Run order). Two words per queue with two banks, or
+with two words of credit, are not among the configurations, and we have not
+run them with the present rule.
 
 Pipeline model
 --------------
@@ -105,9 +107,9 @@ carrier buffer:
 The scheduler keeps, per link and carrier, the reported words not yet granted
 and the bank of the oldest, and per carrier the outstanding count, the limit
 and the runs. Stage 1 makes a carrier eligible only on the link of its oldest
-run or, in a purge with no kept run left, on the lowest link that holds a word
-of it, for a discard grant (see Run order). Stage 2 applies only the rules that
-the specification states: the mask of every carrier in the grant register,
+run or, in a purge with no kept run left and words on two or more links, on
+the link whose turn it is, for a discard grant (see Run order). Stage 2
+applies only the rules that the specification states: the mask of every carrier in the grant register,
 bank busy from the input register, at most two grants per link on different
 banks with port 0 first, and round robin per link. As in the scheduler's RTL,
 each link's grants are picked on their own, so the rule of one grant per
@@ -132,7 +134,7 @@ not finish on this model. A queued write may wait for reads
 at most six edges, and an eligible carrier that is not masked must be granted
 within two edges. A write queue that overflows stops the run.
 
-The model runs in four configurations:
+The model runs in six configurations:
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +153,15 @@ The model runs in four configurations:
      - as ``pipe_grants``
      - one run kept (``RUNS`` 1), so that a move starts a purge, and carrier
        0's limit fixed at 2 (``LIMIT_WRITES`` false)
+   * - ``pipe_purge_end``
+     - 2 links, 1 carrier (the moving one), 2 banks, two words per queue,
+       depth 2
+     - ``pipe_purge`` on two-word queues, so that both links can hold words
+       after the kept run, with the RTL's discard turn
+   * - ``pipe_purge_end_turn``
+     - as ``pipe_purge_end``
+     - the turn moved in the stage 1 that sees the discard grant
+       (``TURN_LAGS`` false)
    * - ``pipe_queue``
      - 1 link, 2 carriers, 2 banks, two words per queue, depth 2
      - write queues under 12-bit bursts and DSP stalls
@@ -170,16 +181,20 @@ four banks is out of reach.
 Results
 -------
 
-Both models pass. ``make -C model/murphi run`` builds every configuration into
-``build/murphi`` and runs it with 4 threads and a limit of five minutes, and
-``make -C model/murphi cex`` runs the counterexamples below, each of which must
-fail. A run that reaches the limit fails, and so does a configuration with a
-cover that is never hit. The verifiers are compiled with ``-O3``. The tables
-give one run of each target, one configuration at a time, on a machine that
-other jobs shared (load averages from 2 to 13 on 15 cores, our own four
-threads included). ``pipe_grants`` used 209 s of its 300 s there, and 224 s in an
-earlier run of the same models, so a busier machine can push it past the
-limit.
+``make -C model/murphi run`` builds every configuration into ``build/murphi``
+and runs it with ``THREADS`` threads (4 by default) and a limit of five
+minutes, and ``make -C model/murphi cex`` runs the counterexamples below, each
+of which must fail. A run that reaches the limit fails, and so does a
+configuration with a cover that is never hit. The verifiers are compiled with
+``-O3``. The tables give one run of each target with 3 threads, one
+configuration at a time, on a machine that other jobs shared (load average
+about 5 on 15 cores, our own threads included).
+
+Two configurations fail. ``pipe_grants`` reaches the limit with 3 threads.
+Run by hand with a limit of 900 s, it passes with 4,571,712 states and
+45,371,040 rules fired in 345 s. ``pipe_purge_end`` fails the turn check,
+which is a finding against the RTL (see Findings and bench tests). Every other
+configuration passes, and every counterexample is found.
 
 .. list-table::
    :header-rows: 1
@@ -193,48 +208,63 @@ limit.
      - ``DRAIN_CHECK`` false
      - 9,955,040
      - 95,061,432
-     - 180 s
+     - 282 s
    * - ``messages_drain``
      - ``BUFFER_WORDS`` 1
      - 421,888
      - 2,814,048
-     - 11 s
+     - 16 s
    * - ``messages_purge``
      - ``BUFFER_WORDS`` 1, ``RUNS`` 1
-     - 2,356,480
-     - 16,697,984
-     - 55 s
+     - 421,888
+     - 2,814,048
+     - 16 s
    * - ``messages_move_back``
      - ``DRAIN_CHECK`` false, ``STAGE_WORDS`` 2, ``BUFFER_WORDS`` 1,
        ``BANKS`` 1
      - 699,568
      - 5,085,240
-     - 9 s
+     - 15 s
    * - ``messages_purge_move_back``
      - ``messages_move_back``, ``RUNS`` 3
-     - 5,156,272
-     - 39,686,792
-     - 78 s
+     - 5,849,424
+     - 43,989,540
+     - 143 s
+   * - ``messages_purge_end``
+     - ``messages_move_back``, ``RUNS`` 1
+     - 5,647,200
+     - 42,798,248
+     - 134 s
    * - ``pipe_grants``
      - none
-     - 4,571,712
-     - 45,371,040
-     - 209 s
+     - stopped at the limit, about 4,060,000 searched
+     - stopped
+     - 300 s
    * - ``pipe_purge``
      - ``RUNS`` 1, ``LIMIT_WRITES`` false
-     - 960,200
-     - 8,605,012
-     - 41 s
+     - 787,048
+     - 6,981,548
+     - 56 s
+   * - ``pipe_purge_end``
+     - ``pipe_purge``, ``STAGE_WORDS`` 2, ``CARRIERS`` 1, ``INPUTS`` 4
+     - fails the turn check at 12,699
+     - 44,516
+     - 0 s
+   * - ``pipe_purge_end_turn``
+     - ``pipe_purge_end``, ``TURN_LAGS`` false
+     - 72,800
+     - 308,336
+     - 2 s
    * - ``pipe_queue``
      - see Pipeline model
      - 309,756
      - 2,553,568
-     - 8 s
+     - 15 s
    * - ``pipe_hot_bank``
      - see Pipeline model
      - 2,402,582
      - 23,252,472
-     - 81 s
+     - 142 s
 
 .. list-table::
    :header-rows: 1
@@ -247,62 +277,74 @@ limit.
    * - ``cex_move``
      - messages, ``ORDER`` ``LOWER_LINK``
      - word out of order, lost or repeated
-     - 20,033
-     - 0 s
+     - 25,000
+     - 1 s
    * - ``cex_move_pipe``
      - ``pipe_grants``, ``ORDER`` ``LOWER_LINK``
      - word out of order, lost or repeated
-     - 2,908,120
-     - 94 s
+     - 2,722,515
+     - 165 s
    * - ``cex_move_back``
      - ``messages_move_back``, ``ORDER`` ``LINK_AGE``
      - word out of order, lost or repeated
-     - 176,992
-     - 1 s
+     - 187,400
+     - 3 s
    * - ``cex_runs``
      - messages, ``RUNS`` 1, ``PURGE`` false
      - word out of order, lost or repeated
-     - 20,734
+     - 24,887
      - 0 s
    * - ``cex_runs_move_back``
      - ``messages_purge_move_back``, ``PURGE`` false
      - word out of order, lost or repeated
-     - 260,543
-     - 3 s
+     - 230,984
+     - 4 s
    * - ``cex_purge``
-     - ``messages_purge``, ``DISCARD`` false
+     - ``messages_purge_end``, ``DISCARD`` false
      - word of unknown order reaches the DSP
-     - 24,317
+     - 169,422
+     - 3 s
+   * - ``cex_purge_end``
+     - ``messages_purge_end``, ``PURGE_END`` ``EMPTY``
+     - purge goes on while one link alone reports the carrier
+     - 799,266
+     - 14 s
+   * - ``cex_purge_end_pipe``
+     - ``pipe_purge_end``, ``PURGE_END`` ``EMPTY``,
+       ``PURGE_WAIT`` 5
+     - purge goes on with one link left holding words
+     - 17,114
      - 0 s
    * - ``cex_early_discard``
      - ``pipe_purge``, ``EARLY_DISCARD`` true
-     - discard grant outside a purge, with a kept run left or above the lowest
-       link that holds a word
-     - 114,615
-     - 3 s
+     - discard grant while one link alone holds words
+     - 190
+     - 0 s
    * - ``cex_limit``
      - ``pipe_grants``, ``LIMIT_AT_NEXT_EDGE`` true
      - grant at or above the credit limit
-     - 17,992
+     - 18,341
      - 1 s
    * - ``cex_mask``
      - ``pipe_queue``, ``MASK_GRANTED`` false
      - grant without a reported word
-     - 122
+     - 94
      - 0 s
    * - ``cex_queue``
      - ``pipe_hot_bank``, ``QUEUE_DEPTH`` 6
      - write queue overflow
-     - 1,914,028
-     - 52 s
+     - 2,013,751
+     - 100 s
    * - ``cex_write_wait``
      - ``pipe_hot_bank``, ``WRITE_WAIT`` 5
      - queued write waits too long for reads to stop
-     - 1,794,452
-     - 47 s
+     - 1,983,151
+     - 98 s
 
-The state counts of a counterexample depend on how the four threads share the
-search, so they differ from run to run.
+The state counts of a counterexample depend on how the threads share the
+search, so they differ from run to run. ``messages_purge`` explores exactly the
+states of ``messages_drain``. With one-word queues the purge with one run kept
+never discards, and its states map one to one onto those of two kept runs.
 
 We also made changes by hand to the configurations built by ``make``, one at a
 time, to see that the checks of the purge catch them. They are not kept as
@@ -314,44 +356,45 @@ targets.
    * - change
      - configuration
      - result
-   * - discard grants on a link without a kept run while kept runs wait, as in
-       the earlier draft
-     - ``messages_purge``
-     - discard grant outside a purge, with a kept run left or above the lowest
-       link that holds a word
-   * - discard grants on any link once the kept runs are granted
-     - ``messages_purge``
-     - the same error
-   * - no word marked as of unknown order
-     - ``messages_purge``
-     - purge discards a word of known order
-   * - purge ends when no kept run is left
-     - ``messages_purge``
+   * - discards from the lowest link that holds a word while two or more do
+     - ``messages_purge_end``
+     - discard grant off the holding links' turn
+   * - discards while one link alone holds words, and no purge end with one link left
+     - ``messages_purge_end``
+     - discard grant while one link alone holds words
+   * - run at the purge's end of one word
+     - ``messages_purge_end``
+     - run at the purge's end differs from the link's words
+   * - marks left on the words of the link that is left
+     - ``messages_purge_end``
+     - word of unknown order reaches the DSP
+   * - purge ends while two links hold words
+     - ``messages_purge_end``
      - invariant "runs hold the reported words"
-   * - carrier 1 never moves
-     - ``messages_purge``
-     - covers "purge past RUNS runs", "discard after the kept runs", "purge
-       ends" and "words of unknown order on every link after the kept runs"
-       not hit
-   * - mark check at the carrier buffer taken out
-     - ``cex_purge``
-     - word out of order, lost or repeated
-   * - stage 1 eligible for a discard on any link once the kept runs are
-       granted
-     - ``pipe_purge``
-     - passes, with the same 960,200 states
-   * - no word marked as of unknown order
-     - ``pipe_purge``
-     - purge discards a word of known order
-   * - discard grants delivered to the carrier buffer
-     - ``pipe_purge``
-     - invariant "outstanding covers every word granted and not popped"
-   * - purge ends when no kept run is left
-     - ``pipe_purge``
-     - invariant "runs hold the reported words"
-   * - the discard check of the earlier draft in place of the new one
+   * - discards from the lowest link that holds a word while two or more do
+     - ``pipe_purge_end_turn``
+     - discard grant off the holding links' turn
+   * - discards while one link alone holds words, and no purge end with one link left
+     - ``pipe_purge_end_turn``
+     - discard grant while one link alone holds words
+   * - run at the purge's end of one word
+     - ``pipe_purge_end_turn``
+     - run at the purge's end differs from the link's words
+   * - marks left on the words of the link that is left
+     - ``pipe_purge_end_turn``
+     - word of unknown order reaches the DSP
+   * - no wait after the last discard decision
+     - ``pipe_purge_end_turn``
+     - passes, with 72,992 states
+   * - ``PURGE_END`` ``EMPTY``, ``PURGE_WAIT`` 5 and 6
+     - ``pipe_purge_end_turn``
+     - 5 fails on the wait, 6 passes
+   * - check of a discard with one link alone taken out
      - ``cex_early_discard``
-     - one carrier granted on two links in one edge
+     - discard grant outside a purge or with a kept run left
+   * - cover "discard after the kept runs" applied to one-word queues
+     - ``messages_purge``, ``pipe_purge``
+     - cover not hit
 
 Smallest write queue depth and longest waits found by changing one constant:
 
@@ -434,16 +477,20 @@ scheduler's RTL must too.
 - At an edge whose reports would open one run more than ``RUNS``, the reports
   of lower links join the runs. The report that would open the extra run and
   those of higher links are of unknown order.
-- A purge ends at an edge at which neither the tables nor the input register
-  hold a reported word of the carrier, so a push in the input register keeps
-  it going.
+- A link holds a word of a carrier in a purge if its table or the input
+  register has one. The purge ends at the first edge at which the registered
+  run count is 0, at most one link holds words and no discard was decided at
+  the edge before. The run made there counts the link's words after that
+  edge's push and grant.
 - A discard grant passes both stages like any other grant, with the mask, bank
   busy, two grants per link and the round robin, and without credit. Its mark
   goes with the read, and the word is discarded where it would enter the
   carrier buffer.
-- A carrier in a purge is eligible for a discard grant from the stage 1 that
-  takes its last kept grant off the runs, and only on the lowest link whose
-  table or input register holds a word of it.
+- A carrier in a purge is eligible for a discard grant from the stage 1 after
+  the one that takes its last kept grant off the runs, while two or more links
+  hold words of it, and only on the first of them after the turn. The turn is
+  the link of the last discard grant, taken from the grant register one edge
+  after the grant.
 - Step 2 of a move may follow as soon as the old link has committed and
   reported every word of the carrier, so step 1 waits only for ``PAGE``.
 
@@ -518,41 +565,86 @@ kept, ``messages_purge_move_back`` with three). With two links and two-word
 queues, four runs are the most that a carrier can have, which is the number the
 RTL keeps, so the models reach a purge only with fewer runs kept. With more
 links or deeper queues a carrier moved often enough while the DSP holds it
-passes the bound. The scheduler's RTL now has the purge, and the bench's
+passes the bound. The scheduler's RTL has the purge, and the bench's
 ``move_purge`` test covers this case. Carrier 6 moves from link 2 to link 1 and
 back twice while the DSP holds it, so its words wait as five runs, and the
 first report of the fifth starts a purge. The test expects the four kept runs
 to reach the DSP whole and in order, the fifth to be discarded and counted in
 ``ORDER_DROPS``, and every sample that does not arrive to be counted in
-``DROPS`` or ``ORDER_DROPS``.
+``DROPS`` or ``ORDER_DROPS``. That is the earlier purge end. Under the present
+rule the fifth run's words are discarded only while another link still holds
+words of carrier 6, and the words of the one link left reach the DSP in order,
+so the test's expectations must follow.
 
 **Purge that delivers its words** (``cex_purge``). ``DISCARD`` false grants the
 words of unknown order with credit and delivers them, in place of the discard.
-One run is kept. Carrier 1 has a word reported on link 0 and moves to link 1,
-whose report starts a purge. Link 0's kept word is granted and popped, and then
-link 1's word is granted and reaches the DSP. It arrives in order, and only its
-mark shows that the scheduler could not know that. With the mark check taken
-out by hand, the same configuration finds a word out of order, as the table of
-changes by hand above shows. With the discard (``messages_purge``) every word
-of unknown order is discarded and counted, and every word that arrives is in
-order.
+One run is kept on two-word queues. Carrier 1 has a word reported on link 0 and
+moves to link 1, whose report starts a purge, and back to link 0, which
+reports a new word. Link 0's kept word is granted and popped, so both links
+hold words of unknown order, and the turn gives link 1's word a grant, which
+reaches the DSP. It arrives in order, and only its mark shows that the
+scheduler could not know that. With one-word queues no word of unknown order
+is granted this way, because the purge ends at the last kept grant. With the
+discard (``messages_purge_end``) every word of unknown order is discarded and
+counted, and every word that arrives is in order.
+
+**Purge held by a link that keeps reporting** (``cex_purge_end``,
+``cex_purge_end_pipe``). ``PURGE_END`` ``EMPTY`` puts back the earlier end of
+the purge, at an edge at which no link holds a word of the carrier.
+In the messages trace one run is kept. Carrier 1 has a word on link 0, the
+kept run, and moves to link 1, which takes two words and whose first report
+starts the purge. Link 0's word is granted, and from then on link 1 alone
+holds words of the carrier. Link 1 keeps taking words and reporting them, and
+each is discarded in turn, until its third report in the purge fails the
+bounded wait. Under the present rule the purge ends with the grant of link
+0's word, and link 1's words reach the DSP. In the pipeline trace (two-word
+queues, ``PURGE_WAIT`` 5) the purge goes on for six edges with link 1 alone,
+and the words that link 1 reports in that time are discarded too. Within the
+pipeline model's queues a discard takes a word faster than the link can
+report the next, so the earlier rule held a purge with one link for at most
+six edges there (``PURGE_WAIT`` 6 passes). A full 12-bit or 16-bit link of the
+RTL, with 128-word queues, can hold it for good. The bench's ``move_purge``
+test stops the lanes before the release, so it should add a
+phase in which the carrier keeps arriving on one link and check that its words
+reach the DSP in order once the other links are empty.
 
 **Discards while a kept run waits** (``cex_early_discard``). ``EARLY_DISCARD``
 true in ``pipe_purge`` brings back the earlier draft of the purge, in which a
-link without a kept run took discard grants at once. Carrier 1 has two words in
-its buffer, a limit of 2 and the DSP stalled, and a third word reported on link
-0 as the kept run. It moves to link 1, whose report starts a purge, and link
-1's word is granted for a discard while link 0's kept run waits for credit. The
-discard check fails, because a kept run is left and link 0, the lower link,
-holds a word. With the check of the earlier draft in its place, the same switch
-finds a trace in which a pop returns credit, both links become eligible in one
-stage 1, and link 0's kept word and link 1's discard are granted in the same
-edge. The check of one grant per carrier over the links then fails. The
-current rule cannot do that, since discards start only once no kept run is
-left. In the RTL the order unit's assertions check that a discard grant comes
-only in a purge with no kept run left and never beside another grant. The
+link without a kept run took discard grants at once. In the shortest trace
+carrier 1's kept word on link 0 is granted at the edge at which link 1's
+report starts the purge. The early rule makes link 1 eligible for a discard
+in the next stage 1, and the grant fails the check that another link holds
+words, because under the present rule link 1's word would become the oldest
+run. With that check taken out by hand, the switch finds the trace of the
+earlier draft. Carrier 1 has two words in its buffer, a limit of 2 and the DSP
+stalled, and a third word reported on link 0 as the kept run. It moves to link
+1, whose report starts a purge, and link 1's word is granted for a discard
+while link 0's kept run waits for credit, which fails the check of a discard
+with a kept run left. The present rule cannot grant a kept word and a discard
+in one edge, since discards start only once no kept run is left. In the RTL the order unit's assertions check that a discard
+grant comes only in a purge with no kept run left and never beside another
+grant. The
 bench's ``move_purge`` test holds the kept runs at the credit limit while
 words of the fifth run wait, so it reaches this case.
+
+**Discard turn one edge late** (``pipe_purge_end``). The RTL takes the turn
+from the grant register, so a discard grant moves it one edge after the grant
+register holds it, and the discard decided in that edge still sees the old
+turn. In the trace, the carrier (carrier 0, the only one in this
+configuration) has two words of unknown order on link 1 when its kept word on
+link 0 is granted, and link 0 then reports a new word. Both
+links hold words, and the turn (link 0 after reset) gives the discard to link
+1, which is granted at edge t. Stage 1 at t and t + 1 still sees the old turn
+and picks link 1 again. The mask drops the first of these, but the second is
+granted at t + 2 while link 0 holds a word, and the turn check fails. The
+specification asks for link 0 there. A link whose words no longer grow still
+gets discards, in pairs, so the purge ends, and ``pipe_purge_end_turn``, in
+which the turn takes the grant register's discard in the stage 1 that sees it,
+passes every check. In the RTL that would mean deriving the order unit's
+``turn_link`` from ``turn_next`` in place of ``discard_turn``. Either the RTL or the
+sentence of the specification must change, and the bench should check the
+order of discard grants over the links when two links each hold two or more
+words of a purged carrier.
 
 **Limit lowered under a pending grant** (``cex_limit``). Carrier 0 has a limit
 of 2 and one word in its buffer with ``car_ready[0]`` low. A second word is
@@ -601,59 +693,110 @@ run is eligible for one, within the credit limit.
 
 A report that would open one run more than ``RUNS`` starts a purge. The kept
 runs are granted in order as before and no report joins them, so from that
-report on every word reported is of unknown order. These words wait until the
-kept runs are granted. Then the lowest link that holds a reported word of the
-carrier is eligible for a discard grant, without credit, and no other link is.
-The top discards that word when it arrives, and the outstanding count does not
-change. The purge ends when no link holds a reported word of the carrier, and
-then the runs start empty. In the messages model a push joins the runs or
-starts the purge when it reaches the scheduler, a grant takes from them, and
-the purge ends with the grant that leaves no reported word. In the pipeline
-model stage 1 takes the ordered grants of the grant register and then the
-pushes of the input register in link order, and the purge ends at an edge at
-which neither the tables nor the input register hold a word of the carrier. A
-discard becomes eligible in the stage 1 that takes the last kept grant off the
-runs. The scheduler's RTL waits one edge more, because it looks at the run
-count before that grant. The specification allows both.
+report on the words reported are of unknown order while another link also
+holds words of the carrier. These words wait until the kept runs are granted.
+Then, while two or more links hold reported words of the carrier, one of them
+is eligible for a discard grant, without credit. The links take turns, and
+the discard goes to the first link after the link of the last discard grant,
+in link order, that holds a word. The top discards that word when it arrives, and
+the outstanding count does not change. The purge ends as soon as the kept runs
+are granted and at most one link holds words. That link's words become the
+oldest run, its size being the number of words the link holds, and they are
+granted with credit in report order. Every word that reached the DSP was
+reported before them, so their order is known again. When no link holds a
+word, the runs start empty.
+
+Take ``messages_purge_end``, with one run kept and two-word queues. Carrier 1
+has a word on link 0, which is the kept run, and moves to link 1,
+whose first report starts a purge. If the kept word is granted while link 1
+alone holds words, the purge ends at that grant and link 1's words become the
+oldest run. If the carrier has moved back to link 0 by then and link 0 has
+reported a new word, both links hold words of unknown order, and they are
+discarded from link 1 and link 0 in turn until one link is left.
+
+In the messages model a push joins the runs or starts the purge when it
+reaches the scheduler, a grant takes from them, and the purge ends with the
+grant that leaves the kept runs granted and one link or none with words. In
+the pipeline model stage 1 takes the ordered grants of the grant register and
+then the pushes of the input register in link order, and holding a word means
+a word in the table or in the input register. As in the RTL, the discard
+decision and the purge's end look at the purge flag and run count of the edge
+before, so a discard becomes eligible one edge after the stage 1 that takes
+the last kept grant off the runs. The purge ends at the first edge at which,
+in addition, at most one link holds words and no discard was decided at the
+edge before. A discard decided at edge t is granted at t + 1 at the earliest,
+and the wait keeps the purge from ending while that grant can still take a
+word of the link that is left. The run made at the end is eligible from the
+next edge's stage 1. The turn moves to a link one edge after the grant
+register takes that link's discard grant, as in the RTL.
 
 To check the discard, each word carries a mark that no register of the RTL
 has. The mark is set when the word's report reaches the scheduler during a
-purge. A word that reaches the carrier buffer must carry tag 0 and no mark, and
-a word that the top discards must carry the mark. Together with the invariant
-that every word neither delivered nor discarded is held exactly once, this
-checks that every word that reaches the DSP is in order and that every reported
-word is delivered once or discarded once.
+purge, and the purge's end clears it on the words of the link that is left. A
+word that reaches the carrier buffer must carry tag 0 and no mark, and a word
+that the top discards must carry the mark. Together with the invariant that
+every word neither delivered nor discarded is held exactly once, this checks
+that every word that reaches the DSP is in order, those delivered after a
+purge included, and that every reported word is delivered once or discarded
+once.
 
 ``ORDER`` selects the rule. ``REPORT_RUNS`` is the run order with the purge,
 ``LINK_AGE`` grants on the link that began first to hold reported words of the
 carrier, and ``LOWER_LINK`` on the lowest link that holds any. ``RUNS`` is 4, as
-in the specification. For the counterexamples the messages model has two more
-switches. ``PURGE`` false gives up the order past ``RUNS`` runs, as the
-previous specification did, and ``DISCARD`` false delivers the words of unknown
-order with credit. The pipeline model has one more, ``EARLY_DISCARD``. True
-makes a link without a kept run eligible for discard grants while kept runs
-still wait on other links, which an earlier draft of the purge allowed.
+in the specification. ``PURGE_END`` selects the end of the purge. ``ONE_LINK``
+is the rule above, and ``EMPTY`` the scheduler's earlier rule, under which
+every word after the kept runs is discarded, from the lowest link that holds
+one, until no link holds a word. For the counterexamples the messages model has
+two more switches. ``PURGE`` false gives up the order past ``RUNS`` runs, as
+the previous specification did, and ``DISCARD`` false delivers the words of
+unknown order with credit. The pipeline model has two more. ``EARLY_DISCARD``
+true makes a link without a kept run eligible for discard grants while kept
+runs still wait on other links, which an earlier draft of the purge allowed.
+``TURN_LAGS`` false moves the turn in the stage 1 that sees the discard grant
+in the grant register, ahead of that stage's decision, in place of one edge
+later.
 
 Both models check that outside a purge the runs hold exactly the reported words
 of each link, that during a purge each kept run's link holds at least the words
 of its runs, that no two neighbouring runs are on one link, and that every
 ordered grant takes the oldest run's link. At every discard grant they check
-that the carrier is in a purge, that it has no kept run left, and that no lower
-link holds a reported word of it. The pipeline model also checks that no
-carrier is granted on two links in one edge, discard grants included. The mask
-keeps a carrier from being granted on two edges in a row, and no separate check
-covers that. The messages model has no edges, so it checks neither of these two
-rules.
+that the carrier is in a purge with no kept run left, that another link holds
+words of it too, and that the grant's link is the first link after the link of
+the last discard grant that holds a word (with ``EMPTY``, that no lower link
+holds one). The pipeline model reads these from the tables in stage 2. At the
+end of a purge both models check that the run it makes counts exactly the
+words that the link holds by the link's own count, which is its committed
+words less the reports and grants still on their way. The pipeline model also
+checks that no carrier is granted on two links in one edge, discard grants
+included. The mask keeps a carrier from being granted on two edges in a row,
+and no separate check covers that. The messages model has no edges, so it
+checks neither of these two rules.
+
+A bounded wait stands in for a liveness check of the purge's end. The messages
+model counts the reports that one purge takes from one link while no other
+link holds a word of the carrier, and fails past ``PURGE_WAIT`` of them (the
+queue depth). With ``ONE_LINK`` the count stays at 0, since the purge ends at
+the grant that leaves one link with words. The pipeline model counts the edges
+that a purge goes on with its kept runs granted and one and the same link
+holding words, and fails past ``PURGE_WAIT`` edges (1, the wait after the last
+discard decision).
 
 Cover properties (rumur ``cover``) fail a configuration that never reaches as
 many runs as its queues allow. Where ``RUNS`` is below that number, they also
-fail it if it never starts a purge, never has a discard grant under way after
-the kept runs, or never ends a purge. In the messages model they fail it too if
+fail it if it never starts a purge. With two-word queues, or with ``EMPTY``,
+they fail it too if it never has a discard grant under way after the kept
+runs or never ends a purge while one is under way, and with ``ONE_LINK`` if no
+purge ever ends with a link's words made the oldest run while a discard is
+under way. In the messages model, under the same condition, they fail it if
 no purge ever has words of unknown order on both links once its kept runs are
-granted, which is where the lowest link must be chosen, and, with two-word
-queues, if no link ever holds a kept run and words of unknown order at once. In
-``messages_purge`` the drain property must hold from every state, so the
-carriers can drain after every purge that the covers show reached.
+granted, which is where the
+turn must be taken, and, with two-word queues, if no link ever holds a kept
+run and words of unknown order at once. With one-word queues and ``ONE_LINK``
+no discard follows the kept runs. The link of the last kept run cannot report
+a new word before that word is granted, so the last kept grant always leaves
+one link with words and ends the purge. In ``messages_purge`` the drain
+property must hold from every state, so the carriers can drain after every
+purge.
 
 .. list-table::
    :header-rows: 1
@@ -672,79 +815,86 @@ carriers can drain after every purge that the covers show reached.
    * - purge
      - ``messages_purge``
      - one run kept, so a move starts a purge, and the words of unknown order
-       wait while the kept run waits for credit. Once it is granted, both
-       links can hold words of unknown order, and the lower link's go first.
-       Every word that arrives is in order, every other reported word is
-       discarded once, and every carrier can drain.
+       wait while the kept run waits for credit. The last kept grant ends the
+       purge, and the other link's words are granted as the oldest run. Every
+       word arrives in order, and every carrier can drain.
    * - purge in a move back
      - ``messages_purge_move_back``
      - three runs kept, so a second move back starts a purge, and one link
        holds a kept run with words of unknown order behind it. Every word that
        arrives is in order and every other reported word is discarded once.
+   * - purge end
+     - ``messages_purge_end``
+     - one run kept on two-word queues. After the kept run, both links hold
+       words of unknown order and take turns for the discards, the purge ends
+       when one link is left, and that link's words arrive in order. A link
+       that keeps reporting the carrier does not hold the purge.
    * - purge edge by edge
      - ``pipe_purge``
-     - one run kept, with the stage 2 rules, the mask and bank busy applied to
-       the discard grants. No carrier is granted on two links in one edge,
-       every word that arrives is in order, and every other reported word is
-       discarded once.
+     - one run kept on one-word queues, with the stage 2 rules, the mask and
+       bank busy. The purge ends in the stage 1 after the one that takes the
+       last kept grant off the runs, and the other link's words arrive in
+       order.
+   * - purge end edge by edge
+     - ``pipe_purge_end``, ``pipe_purge_end_turn``
+     - one run kept on two-word queues, the moving carrier alone. Discards in turn
+       with their two-edge lag, the wait after the last discard decision and
+       the run made at the end. ``pipe_purge_end`` has the RTL's turn and
+       fails (see Findings and bench tests).
 
 The models do not check the following.
 
 - Both models have two links, so a carrier's runs alternate between them, and
   with queues of n words a carrier has at most 2n runs. Three or four links
   holding one carrier, which needs a carrier moved on before its old links
-  have drained, are not checked. With two links the lowest link that holds a
-  word is link 0 whenever it holds one, so the choice among three or four
-  links is not checked either.
+  have drained, are not checked. With two links both links hold words at
+  every discard, so the turn rule asks for the other link each time, and a
+  turn that skips a link holding nothing is not checked.
 - With ``RUNS`` 4, as in the specification, no configuration reaches a purge,
   because queues of at most two words allow four runs. The purge is checked
-  only with ``RUNS`` 1 (``messages_purge``, ``pipe_purge``) and ``RUNS`` 3
+  only with ``RUNS`` 1 (``messages_purge``, ``messages_purge_end``,
+  ``pipe_purge``, ``pipe_purge_end``) and ``RUNS`` 3
   (``messages_purge_move_back``).
-- The lowest-link rule is only exercised in the messages model, without
-  timing. In ``pipe_purge`` words of unknown order never wait on both links
-  once the kept runs are granted. A link's one queue word is its kept word
-  until that word is read, and by the time the link reports a new word of the
-  carrier, the other link's word has been discarded. We tried a cover of that
-  state there and it was not hit, and with stage 1 changed by hand to make
-  every link eligible for a discard once the kept runs are granted,
-  ``pipe_purge`` still passes.
-- The rule of one grant per carrier over all links, discard grants included,
-  is checked only in the pipeline model, and there only with one-word queues
-  and one run kept. That a carrier is never granted on two edges in a row
-  follows from the mask, and no check of its own covers it. The messages model
-  has no edges and checks neither.
-- ``cex_early_discard`` fails on the discard check, which is the rule that its
-  switch breaks. The failure of the one-grant check under the earlier draft
-  was found only with a change by hand, which is not kept as a target.
-- The pipeline model makes a carrier eligible for a discard one edge earlier
-  than the RTL does (see Run order). The RTL's own timing of the discard is not
-  model-checked.
+- Discards after the kept runs need two-word queues. In the pipeline model
+  that is ``pipe_purge_end`` alone, with the moving carrier as the only
+  carrier, so no other carrier competes for its banks and grants during a
+  purge.
+  ``pipe_purge_end`` stops at the turn, so the rest of its checks pass only
+  with ``TURN_LAGS`` false (``pipe_purge_end_turn``), which is not the RTL.
+- The wait after the last discard decision is never needed in the pipeline
+  model. The holders can drop to one only by a grant of the carrier, and the
+  mask then drops the discard decided at the edge before. With the wait taken
+  out, ``pipe_purge_end_turn`` still passes with the same checks.
+- A link that keeps reporting the carrier can hold a purge under ``EMPTY`` in
+  the messages model, which has no timing. In the pipeline model, with
+  two-word queues, one link alone held it for at most six edges
+  (``PURGE_WAIT`` 5 fails, 6 passes), because a discard takes its word faster
+  than the link can report the next one. The 491.52 Msps link that holds a
+  purge of the RTL for good is out of reach.
 - Drain after a purge is checked only in ``messages_purge``, with one-word
-  queues and one word of credit. ``messages_purge_move_back`` and
-  ``pipe_purge`` show by a cover that a purge can end, not that every state
-  can drain. No model checks that a purge ends while a link keeps reporting the
-  carrier, which the specification allows to go on.
-- Only ``messages_purge_move_back`` has a link that holds a kept run and words
-  of unknown order at once, without timing, with one bank and one word of
-  credit. The pipeline model's one-word queues cannot hold both.
-- ``pipe_purge`` keeps carrier 0's limit fixed. With the limit written as in
-  ``pipe_grants`` (``RUNS`` 1 alone), one run by hand passed with 5,631,264
-  states in 255 s, too close to the five minutes to be made a configuration,
-  so ``make run`` does not check it.
+  queues, one word of credit and no discard after the kept runs. The other
+  purge configurations show by covers that a purge can end, not that every
+  state can drain.
+- The rule of one grant per carrier over all links, discard grants included,
+  is checked only in the pipeline model. That a carrier is never granted on
+  two edges in a row follows from the mask, and no check of its own covers
+  it. The messages model has no edges and checks neither.
 - The messages model lets one discard of a carrier be in flight at a time,
   while the RTL can have several.
 - ``ORDER_DROPS`` is not modelled. The models check that every discarded word
   passes the one step where the top counts it, but not the count, its width or
   its saturation.
-- In ``cex_purge`` the shortest trace delivers a word of unknown order in
-  order, and only the model's mark, which no RTL register has, tells it apart.
-- The pipeline model has one-word queues. It reaches the move but not the move
-  back, which is checked only in the messages model, without timing, with one
-  bank and one word of credit. A move back with two banks, or with two words
-  of credit, is not checked.
+- ``pipe_purge`` keeps carrier 0's limit fixed. With the limit written as in
+  ``pipe_grants`` (``RUNS`` 1 alone) it has not been run with the present
+  rule.
+- The pipeline model has one-word queues except in ``pipe_purge_end``. It
+  reaches the move but not the move back, which is checked only in the
+  messages model, without timing, with one bank and one word of credit. A
+  move back with two banks, or with two words of credit, is not checked.
 - The RTL's run sizes of eight bits and queues of 128 words are far beyond the
   models' two words.
-- The models follow the specification, not the RTL. The RTL's assertions
-  check that a discard grant comes in a purge with no kept run left and never
-  beside another grant, but not that it takes the lowest link that holds a
-  word.
+- The models follow the specification and, where they have the timing, the
+  RTL. The RTL's assertions check that a discard grant comes in a purge with
+  no kept run left and never beside another grant, and that outside a purge
+  the runs of each link count exactly the words it holds, but not that a
+  discard takes the turn or that two links hold words.
