@@ -88,7 +88,7 @@ cex_runs_move_back_SET = $(messages_purge_move_back_SET) PURGE=false
 cex_purge_SOURCE = iqr_messages.m
 cex_purge_SET = $(messages_purge_end_SET) DISCARD=false
 
-# the earlier purge end, which a link that keeps reporting holds off
+# the earlier purge end, which a link that keeps reporting keeps away
 cex_purge_end_SOURCE = iqr_messages.m
 cex_purge_end_SET = $(messages_purge_end_SET) PURGE_END=EMPTY
 
