@@ -158,10 +158,6 @@ The model runs in six configurations:
        depth 2
      - ``pipe_purge`` on two-word queues, so that both links can hold words
        after the kept run, with the RTL's discard turn
-   * - ``pipe_purge_end_turn``
-     - as ``pipe_purge_end``
-     - the turn moved in the stage 1 that sees the discard grant
-       (``TURN_LAGS`` false)
    * - ``pipe_queue``
      - 1 link, 2 carriers, 2 banks, two words per queue, depth 2
      - write queues under 12-bit bursts and DSP stalls
@@ -190,11 +186,11 @@ configuration with a cover that is never hit. The verifiers are compiled with
 configuration at a time, on a machine that other jobs shared (load average
 about 5 on 15 cores, our own threads included).
 
-Two configurations fail. ``pipe_grants`` reaches the limit with 3 threads.
-Run by hand with a limit of 900 s, it passes with 4,571,712 states and
-45,371,040 rules fired in 345 s. ``pipe_purge_end`` fails the turn check,
-which is a finding against the RTL (see Findings and bench tests). Every other
-configuration passes, and every counterexample is found.
+``pipe_grants`` reaches the limit with 3 threads. Run by hand with a limit of
+900 s, it passes with 4,571,712 states and 45,371,040 rules fired in 345 s.
+Every other configuration passes, and every counterexample is found.
+``pipe_purge_end`` and ``cex_turn_lag`` were run again alone with 2 threads
+after the turn's default changed.
 
 .. list-table::
    :header-rows: 1
@@ -247,11 +243,6 @@ configuration passes, and every counterexample is found.
      - 56 s
    * - ``pipe_purge_end``
      - ``pipe_purge``, ``STAGE_WORDS`` 2, ``CARRIERS`` 1, ``INPUTS`` 4
-     - fails the turn check at 12,699
-     - 44,516
-     - 0 s
-   * - ``pipe_purge_end_turn``
-     - ``pipe_purge_end``, ``TURN_LAGS`` false
      - 72,800
      - 308,336
      - 2 s
@@ -315,6 +306,11 @@ configuration passes, and every counterexample is found.
      - purge goes on with one link left holding words
      - 17,114
      - 0 s
+   * - ``cex_turn_lag``
+     - ``pipe_purge_end``, ``TURN_LAGS`` true
+     - discard grant off the holding links' turn
+     - 17,154
+     - 0 s
    * - ``cex_early_discard``
      - ``pipe_purge``, ``EARLY_DISCARD`` true
      - discard grant while one link alone holds words
@@ -372,22 +368,22 @@ targets.
      - ``messages_purge_end``
      - invariant "runs hold the reported words"
    * - discards from the lowest link that holds a word while two or more do
-     - ``pipe_purge_end_turn``
+     - ``pipe_purge_end``
      - discard grant off the holding links' turn
    * - discards while one link alone holds words, and no purge end with one link left
-     - ``pipe_purge_end_turn``
+     - ``pipe_purge_end``
      - discard grant while one link alone holds words
    * - run at the purge's end of one word
-     - ``pipe_purge_end_turn``
+     - ``pipe_purge_end``
      - run at the purge's end differs from the link's words
    * - marks left on the words of the link that is left
-     - ``pipe_purge_end_turn``
+     - ``pipe_purge_end``
      - word of unknown order reaches the DSP
    * - no wait after the last discard decision
-     - ``pipe_purge_end_turn``
+     - ``pipe_purge_end``
      - passes, with 72,992 states
    * - ``PURGE_END`` ``EMPTY``, ``PURGE_WAIT`` 5 and 6
-     - ``pipe_purge_end_turn``
+     - ``pipe_purge_end``
      - 5 fails on the wait, 6 passes
    * - check of a discard with one link alone taken out
      - ``cex_early_discard``
@@ -627,24 +623,20 @@ grant. The
 bench's ``move_purge`` test holds the kept runs at the credit limit while
 words of the fifth run wait, so it reaches this case.
 
-**Discard turn one edge late** (``pipe_purge_end``). The RTL takes the turn
-from the grant register, so a discard grant moves it one edge after the grant
-register holds it, and the discard decided in that edge still sees the old
-turn. In the trace, the carrier (carrier 0, the only one in this
-configuration) has two words of unknown order on link 1 when its kept word on
-link 0 is granted, and link 0 then reports a new word. Both
-links hold words, and the turn (link 0 after reset) gives the discard to link
-1, which is granted at edge t. Stage 1 at t and t + 1 still sees the old turn
-and picks link 1 again. The mask drops the first of these, but the second is
-granted at t + 2 while link 0 holds a word, and the turn check fails. The
-specification asks for link 0 there. A link whose words no longer grow still
-gets discards, in pairs, so the purge ends, and ``pipe_purge_end_turn``, in
-which the turn takes the grant register's discard in the stage 1 that sees it,
-passes every check. In the RTL that would mean deriving the order unit's
-``turn_link`` from ``turn_next`` in place of ``discard_turn``. Either the RTL or the
-sentence of the specification must change, and the bench should check the
-order of discard grants over the links when two links each hold two or more
-words of a purged carrier.
+**Discard turn one edge late** (``cex_turn_lag``). ``TURN_LAGS`` true moves
+the turn one edge after the grant register holds a discard grant, so the
+discard decided in that edge still sees the old turn. In the trace, the
+carrier (carrier 0, the only one in this configuration) has two words of
+unknown order on link 1 when its kept word on link 0 is granted, and link 0
+then reports a new word. Both links hold words, and the turn (link 0 after
+reset) gives the discard to link 1, which is granted at edge t. Stage 1 at t
+and t + 1 still sees the old turn and picks link 1 again. The mask drops the
+first of these, but the second is granted at t + 2 while link 0 holds a word,
+and the turn check fails. A link whose words no longer grow still gets
+discards, in pairs, so the purge ends. The scheduler's RTL takes the grant
+register's own discard in the stage 1 that sees it, as ``pipe_purge_end``
+does, and the bench's ``purge_lower_link`` and ``move_purge`` check that
+discards alternate between two links that both hold words.
 
 **Limit lowered under a pending grant** (``cex_limit``). Carrier 0 has a limit
 of 2 and one word in its buffer with ``car_ready[0]`` low. A second word is
@@ -752,9 +744,9 @@ the previous specification did, and ``DISCARD`` false delivers the words of
 unknown order with credit. The pipeline model has two more. ``EARLY_DISCARD``
 true makes a link without a kept run eligible for discard grants while kept
 runs still wait on other links, which an earlier draft of the purge allowed.
-``TURN_LAGS`` false moves the turn in the stage 1 that sees the discard grant
-in the grant register, ahead of that stage's decision, in place of one edge
-later.
+``TURN_LAGS`` true moves the turn one edge after the grant register holds the
+discard grant, in place of in the stage 1 that sees it, ahead of that stage's
+decision.
 
 Both models check that outside a purge the runs hold exactly the reported words
 of each link, that during a purge each kept run's link holds at least the words
@@ -836,11 +828,10 @@ purge.
        last kept grant off the runs, and the other link's words arrive in
        order.
    * - purge end edge by edge
-     - ``pipe_purge_end``, ``pipe_purge_end_turn``
+     - ``pipe_purge_end``
      - one run kept on two-word queues, the moving carrier alone. Discards in turn
        with their two-edge lag, the wait after the last discard decision and
-       the run made at the end. ``pipe_purge_end`` has the RTL's turn and
-       fails (see Findings and bench tests).
+       the run made at the end.
 
 The models do not check the following.
 
@@ -859,12 +850,10 @@ The models do not check the following.
   that is ``pipe_purge_end`` alone, with the moving carrier as the only
   carrier, so no other carrier competes for its banks and grants during a
   purge.
-  ``pipe_purge_end`` stops at the turn, so the rest of its checks pass only
-  with ``TURN_LAGS`` false (``pipe_purge_end_turn``), which is not the RTL.
 - The wait after the last discard decision is never needed in the pipeline
   model. The holders can drop to one only by a grant of the carrier, and the
   mask then drops the discard decided at the edge before. With the wait taken
-  out, ``pipe_purge_end_turn`` still passes with the same checks.
+  out, ``pipe_purge_end`` still passes with the same checks.
 - A link that keeps reporting the carrier can hold a purge under ``EMPTY`` in
   the messages model, which has no timing. In the pipeline model, with
   two-word queues, one link alone held it for at most six edges

@@ -48,10 +48,6 @@ pipe_purge_SET = $(pipe_grants_SET) RUNS=1 LIMIT_WRITES=false
 pipe_purge_end_SOURCE = iqr_sched_pipe.m
 pipe_purge_end_SET = $(pipe_purge_SET) STAGE_WORDS=2 CARRIERS=1 INPUTS=4
 
-# as pipe_purge_end, the discard turn moved in the stage 1 that sees the grant
-pipe_purge_end_turn_SOURCE = iqr_sched_pipe.m
-pipe_purge_end_turn_SET = $(pipe_purge_end_SET) TURN_LAGS=false
-
 # one link's write queues under 12-bit bursts and DSP stalls
 pipe_queue_SOURCE = iqr_sched_pipe.m
 pipe_queue_SET = LINKS=1 MOVES=false LIMIT_WRITES=false STAGE_WORDS=2 \
@@ -64,7 +60,7 @@ pipe_hot_bank_SET = LINKS=1 MOVES=false LIMIT_WRITES=false BANKS=1 STAGE_WORDS=4
 
 CONFIGS = messages messages_drain messages_purge messages_move_back messages_purge_move_back \
 	messages_purge_end \
-	pipe_grants pipe_purge pipe_purge_end pipe_purge_end_turn pipe_queue pipe_hot_bank
+	pipe_grants pipe_purge pipe_purge_end pipe_queue pipe_hot_bank
 
 # Counterexamples that the models must find
 cex_move_SOURCE = iqr_messages.m
@@ -100,6 +96,10 @@ cex_early_discard_SET = $(pipe_purge_SET) EARLY_DISCARD=true
 cex_purge_end_pipe_SOURCE = iqr_sched_pipe.m
 cex_purge_end_pipe_SET = $(pipe_purge_end_SET) PURGE_END=EMPTY PURGE_WAIT=5
 
+# the discard turn moved one edge after the grant register holds the discard
+cex_turn_lag_SOURCE = iqr_sched_pipe.m
+cex_turn_lag_SET = $(pipe_purge_end_SET) TURN_LAGS=true
+
 cex_limit_SOURCE = iqr_sched_pipe.m
 cex_limit_SET = $(pipe_grants_SET) LIMIT_AT_NEXT_EDGE=true
 
@@ -113,7 +113,7 @@ cex_mask_SOURCE = iqr_sched_pipe.m
 cex_mask_SET = $(pipe_queue_SET) MASK_GRANTED=false
 
 CEX = cex_move cex_move_pipe cex_move_back cex_runs cex_runs_move_back cex_purge cex_purge_end \
-	cex_purge_end_pipe cex_early_discard cex_limit cex_mask \
+	cex_purge_end_pipe cex_turn_lag cex_early_discard cex_limit cex_mask \
 	cex_queue cex_write_wait
 
 set_constants = sed -e '' $(foreach s,$(1),-e 's/^\(  $(word 1,$(subst =, ,$(s))):\).*/\1 $(word 2,$(subst =, ,$(s)));/')

@@ -52,7 +52,7 @@ const
   -- True moves the discard turn one edge after the grant register takes a
   -- discard grant, as the scheduler's RTL does. False moves it in the stage 1
   -- that sees the grant, ahead of that stage's discard decision.
-  TURN_LAGS: true;
+  TURN_LAGS: false;
 
   -- A queued write waits for reads at most this many edges, and an eligible
   -- carrier that is not masked is granted within this many edges.
