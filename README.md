@@ -118,17 +118,14 @@ Open:
   213.7 to 235.3 ps with 21.6 ps of spread in link-15 (link-13's database),
   against 180 to 230 ps and 20 ps (link-10 spread 22.2 ps).
 
-Weaknesses: top-29 meets setup at SS by 3.0 ps (`car_ready[3]` into carrier buffer 3's output registers), and its ECO route session read 2 `car_data` outputs up to 0.5 ps short on shift-mode FF hold, which sign-off's own figures pass (+4.6 ps). A purge ends once its kept runs are granted and one link is left with words
-of the carrier. The bench's `move_purge` still expects the earlier rule and
-stops the lanes before the release, so it never checks a link that keeps
-reporting the carrier. The Murphi models reach a purge only with one or three
-runs kept (the RTL keeps four), two links and queues of at most two words;
-they have, for the move back, one bank and one word of credit. The pipeline
-model finds that the RTL's discard turn moves one edge late, so a link can
-take two discards in a row while another holds words, against the turn of
-the interface specification (Scheduler and credit), and `pipe_grants` runs
-past the five-minute limit with 3 threads (Grant and credit protocol models,
-Results). Two top mutants survive with no port effect (M2, M3 in the review table), and two link mutants (M1, M4). The exact-latency checks of the bench pin the current pipeline. Register
+Weaknesses: top-29 meets setup at SS by 3.0 ps (`car_ready[3]` into carrier buffer 3's output registers), and its ECO route session read 2 `car_data` outputs up to 0.5 ps short on shift-mode FF hold, which sign-off's own figures pass (+4.6 ps). A purge goes on while two or more links hold words of the carrier, so a
+carrier mapped on two links at once, against the move procedure, with both
+reporting faster than their discards, keeps it going. The Murphi models reach
+a purge only with one or three runs kept (the RTL keeps four), two links and
+queues of at most two words, so they never skip an empty link in the discard
+turn; they have, for the move back, one bank and one word of credit, and
+`pipe_grants` runs past the five-minute limit with 3 threads (protocol model
+notes, Results). Two top mutants survive with no port effect (M2, M3 in the review table), and two link mutants (M1, M4). The exact-latency checks of the bench pin the current pipeline. Register
 arrays are mapped as the RTL is read, which takes them out of ORFS's memory
 size check. The top's insertion target takes 7 ps off the link's measured
 insertion, a figure drawn from one run (top-12), and the ECO's clock session
