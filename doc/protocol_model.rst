@@ -190,7 +190,11 @@ about 5 on 15 cores, our own threads included).
 900 s, it passes with 4,571,712 states and 45,371,040 rules fired in 345 s.
 Every other configuration passes, and every counterexample is found.
 ``pipe_purge_end`` and ``cex_turn_lag`` were run again alone with 2 threads
-after the turn's default changed.
+after the turn's default changed. A full ``make model`` and ``make cex`` at
+``bc95730`` with 4 threads and a 900 s limit then passed every configuration
+(``pipe_grants`` in 271 s) and found every counterexample, with state counts
+of the counterexamples that differ from the table's by the threads' search
+order.
 
 .. list-table::
    :header-rows: 1
