@@ -163,6 +163,7 @@ TOP_ECO_ROUTE_SCRIPT ?= $(IQR_ROOT)/flow/scripts/eco_route.tcl
 # A clock leaf whose sinks pass this slew at SS, in ps, gets its buffer moved to them in the route
 # session. Sign-off allows 60 ps at TT, and this top's slews read about 2 ps higher at SS.
 TOP_ECO_CLOCK_SLEW ?= 55
+TOP_ECO_CLOCK_MOVE ?= 1.0
 
 .PHONY: top-eco top-eco-run
 top-eco: top-final
@@ -187,7 +188,7 @@ top-eco-run:
 		RUN_LOG_NAME_STEM=6_0_eco_route IQR_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 		IQR_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) IQR_ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD) \
 		IQR_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) IQR_ECO_BUFFER=$(TOP_ECO_BUFFER) \
-		IQR_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
+		IQR_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) IQR_ECO_CLOCK_MOVE=$(TOP_ECO_CLOCK_MOVE) IQR_ECO_HOLD_BRANCH=1 \
 		IQR_ECO_SDC=$(IQR_ROOT)/constraints/iqr_top_func.sdc \
 		IQR_ECO_SHIFT_SDC=$(IQR_ROOT)/constraints/iqr_top_shift.sdc
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds

@@ -148,8 +148,8 @@ global_route -start_incremental
 est::set_parasitics_src placement
 
 # Clock leaf buffers far from their sinks. A leaf net whose sink slew at the slow corner passes
-# IQR_ECO_CLOCK_SLEW has its buffer moved to the middle of its sinks, and legalised there with
-# the new cells. Top-29's tree left a leaf of carrier buffer 7 below its SRAM pair, 28 to 42 um
+# IQR_ECO_CLOCK_SLEW has its buffer moved the fraction IQR_ECO_CLOCK_MOVE of the way to the middle
+# of its sinks, and legalised there with the new cells. Top-29's tree left a leaf of carrier buffer 7 below its SRAM pair, 28 to 42 um
 # from its sinks in the channel between the macros, at 63 ps (sign-off allows 60 ps at TT).
 proc far_clock_buffers {limit} {
   set worst {}
@@ -204,6 +204,8 @@ if {[info exists ::env(IQR_ECO_CLOCK_SLEW)]} {
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     lassign [$driver getLocation] old_x old_y
+    set x [expr {round($old_x + $::env(IQR_ECO_CLOCK_MOVE) * ($x - $old_x))}]
+    set y [expr {round($old_y + $::env(IQR_ECO_CLOCK_MOVE) * ($y - $old_y))}]
     $driver setLocation $x $y
     puts [format "eco: clock slew %.1f ps on %s, %s moved from (%.2f, %.2f) to (%.2f, %.2f) um" \
       $slew $name [$driver getName] [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] \
@@ -269,9 +271,45 @@ proc hold_endpoints {margin} {
   return $endpoints
 }
 
+# An endpoint whose own setup slack leaves no room for a buffer can still take one on the short
+# branch of its hold path, where that branch joins the long one. Top-31's output stage of carrier
+# buffer 3 read -10 ps of hold at FF from car_ready[3] through an OR2 straight into the D pin's
+# OA21, while the setup path took a buffer and a NAND2 more into the same OA21 (+25.6 ps at SS).
+# The path is walked back from the endpoint to the first cell input whose own setup slack has the
+# room. Both corners are searched, as in hold_endpoints. The top's session sets
+# IQR_ECO_HOLD_BRANCH; the link's does without.
+proc hold_branch {endpoint} {
+  set worst_slack ""
+  set worst_pins {}
+  foreach corner [list $::slow $::fast] {
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -to $endpoint \
+      -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$worst_slack eq "" || $slack < $worst_slack} {
+      set worst_slack $slack
+      set worst_pins [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
+    }
+  }
+  foreach name [lreverse [lrange $worst_pins 0 end-1]] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup >= $::hold_guard + 25} {
+      return $pin
+    }
+  }
+  return ""
+}
+
 set hold_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
   set endpoints {}
+  set branched {}
   foreach mode {shift func} {
     read_mode $mode
     foreach {name slack} [hold_endpoints $hold_margin] {
@@ -282,17 +320,48 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set added 0
   foreach {name slack} $endpoints {
-    # Output ports are left out. With both corners in one session, shift mode's hold budget on
-    # them comes out about 12 ps tighter than sign-off's, which equals the functional mode's.
+    # Output ports are judged in the functional mode alone. With both corners in one session,
+    # shift mode's hold budget on them comes out about 12 ps tighter than sign-off's, which
+    # equals the functional mode's. Where the top's session allows branches, a port's buffer goes
+    # on its path ahead of the port.
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      puts [format "eco: hold %.2f ps at port %s left" $slack $name]
-      continue
+      set port [get_ports -quiet $name]
+      set path [lindex [find_timing_paths -path_delay min -corner $fast -to $port \
+        -group_path_count 1 -endpoint_path_count 1] 0]
+      set func_slack [expr {$path eq "" ? "" : [get_property $path slack]}]
+      if {![info exists ::env(IQR_ECO_HOLD_BRANCH)] || $func_slack eq ""
+          || $func_slack >= $hold_margin} {
+        puts [format "eco: hold %.2f ps at port %s left, %s ps in the functional mode" $slack \
+          $name $func_slack]
+        continue
+      }
+      set branch [hold_branch $port]
+      if {$branch eq "" || [dict exists $branched [get_full_name $branch]]} {
+        puts [format "eco: hold %.2f ps at port %s left, no branch with setup room" $func_slack $name]
+        continue
+      }
+      dict set branched [get_full_name $branch] 1
+      set pin $branch
+      set slack $func_slack
+      puts [format "eco: hold %.2f ps at port %s, buffer on its path at %s" $slack $name \
+        [get_full_name $branch]]
     }
     set setup [get_property $pin slack_max]
     if {![string is double -strict $setup] || $setup < $hold_guard + 25} {
-      puts [format "eco: hold %.2f ps at %s left, setup slack %s ps" $slack $name $setup]
-      continue
+      set branch [expr {[info exists ::env(IQR_ECO_HOLD_BRANCH)] ? [hold_branch $pin] : ""}]
+      if {$branch ne "" && [dict exists $branched [get_full_name $branch]]} {
+        continue
+      }
+      if {$branch eq ""} {
+        puts [format "eco: hold %.2f ps at %s left, setup slack %s ps" $slack $name $setup]
+        continue
+      }
+      puts [format "eco: hold %.2f ps at %s, setup slack %.2f ps there, buffer on the branch at %s" \
+        $slack $name $setup [get_full_name $branch]]
+      dict set branched [get_full_name $branch] 1
+      set pin $branch
+      set setup [get_property $pin slack_max]
     }
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
