@@ -482,3 +482,14 @@ macros, taps or fill.
      -
      -
      - ``signoff_07.rst``
+   * - top-31
+     - top
+     - the purge change: top from synthesis in the build of the clean run of ``8c416c4`` at ``a765feb`` (32,586 synthesized cells), ECO route session clean with one clock leaf moved, sign-off FAIL on hold (FF -8.7 ps at ``car_data[59]`` of carrier buffer 3, output hold -2.3 ps on 8 ``car_data`` ports) and on two stale pending rows; clock slew met
+     - -24.1 (final report, before the ECO)
+     - -498 (final report)
+     - -8.7 (FF, sign-off)
+     - 0
+     - 0 (router)
+     -
+     -
+     - ``signoff_08.rst``

@@ -12,18 +12,20 @@ credit limits and link settings.
 
 ## Targets and results
 
-**The current RTL is not signed off.** One `make signoff` from a fresh clone
-of commit `8c416c4` with an empty `build/` (`runs/signoff_07.rst`) built
-link-15 and top-29. The link gives **SIGNOFF PASS** (28 checks, and 29 with
-`--release`). The top gives **SIGNOFF FAIL** on one check: clock slew at TT is
-60.7 ps against 60 on 5 of its 5,551 clock pins, the SRAM address registers of
-carrier buffer 7, whose leaf clock buffer stands 28 to 42 um from them
-(`signoff/pending`). Every other top check passes. The project's own checks
-ran on the same outputs, and every figure below comes from that run. The
-hand-off in `build/handoff` was rebuilt from link-15 and top-29, so it
-carries the slew miss too.
+**The current RTL is not signed off.** The last layout that finished is of
+commit `8c416c4`: link-15 and top-29, from one `make signoff` from a fresh
+clone with an empty `build/` (`runs/signoff_07.rst`). Link-15 gives
+**SIGNOFF PASS** (28 checks, and 29 with `--release`). Top-29 gives
+**SIGNOFF FAIL** on one check: clock slew at TT is 60.7 ps against 60 on 5 of
+its 5,551 clock pins, the SRAM address registers of carrier buffer 7, whose
+leaf clock buffer stands 28 to 42 um from them (`signoff/pending`). Top-29 was
+built before the purge's end (`82ce9db`, `cca1fdc`), so it lacks that repair
+(see Repairs below). The project's own checks ran on the same outputs, and
+every figure in the current column comes from that run. The hand-off in
+`build/handoff` is of link-15 and top-29 (`runs/handoff_manifest.txt`), so
+it carries the slew miss too.
 
-| target | limit | release 1.0 (link-10, top-15) | current (link-15, top-29) |
+| target | limit | release 1.0 (link-10, top-15) | last finished layout (link-15, top-29, `8c416c4`) |
 |---|---|---|---|
 | lane throughput (`bench_lane_gbps`) | at least 256 Gb/s | 256 | 256 (both levels) |
 | marker to carrier valid (`bench_marker_latency_cycles`) | at most 24 cycles | 20 | 20 (both levels) |
@@ -48,106 +50,100 @@ carries the slew miss too.
 Top-29: 36,988 placed cells, 5,140.1 um2 of cells, 169.2 mW. Link-15 is
 link-13's database again (the same digest).
 
-## Status
+### Repairs since the RTL freeze
 
-RTL freeze was at commit `5267f6b`. Changes since, each with the bench's
-report line on the RTL before it:
+RTL freeze was at commit `5267f6b`. Each repair below passes its tests on the
+RTL at the current commit; the bench runs them at both levels, and sign-off's
+`gatesim` runs the same bench on the final netlists. The last column says
+which finished layout holds the repair.
 
-- `c9d578c`: the carrier buffer's head word is a kept net, for a setup path
-  on `car_ready` (`runs/top_route_05.rst`).
-- `ae342a2`: the slot map holds the frame's page from position 0, so a
-  `ring_rst_n` in mid frame no longer looks the frame's last rows up in page
-  0 (`carrier 5: unexpected word e85a6b026b9c785f (word 1)`, the test
-  `ring_reset_page`).
-- `ae342a2`: a carrier's half word is dropped and counted in `DROPS` at the
-  end of a frame that gives the carrier no slot (`link 0 DROPS after its half
-  word of carrier 3 ... reads 0000000000000000, expected 0000000000000001`,
-  the test `move_half_word`).
-- `ae342a2`, `f0273ab`, `edda18b`: the scheduler keeps each carrier's report
-  order over the links as runs and grants only the oldest run's link, so a
-  carrier moved under back-pressure, and moved back, keeps its order (`carrier
-  3 word 5338: cb59b13ae164d0f0 was sent 681 words before the word delivered
-  ahead of it`, the tests `move_backpressure` and `move_back`). Step 1 of the
-  move waits only for `PAGE`.
-- `a2f1d60`, `82e8761`: a report past the four kept runs starts a purge in
-  place of giving the order up. The kept runs are granted in order, and every
-  later word of the carrier is granted without credit once they are, lowest
-  link first, discarded at the crossbar and counted in the new top register
-  `ORDER_DROPS` (`8'h19`) until no link holds a word of the carrier (`carrier
-  6 word 274: a310f87e6a36cae0 was sent 60 words before the word delivered
-  ahead of it`, the test `move_purge`). `82ce9db` below changed how a purge
-  ends.
-- `adc9f0d`: the scheduler's assertion-only helper that tells whether another
-  link holds a carrier's words is written with constant indices, so that
-  Icarus Verilog compiles the top's RTL for the four-state run
-  (`Array index expressions must be constant here`). No port behaviour
-  changes.
-- `82ce9db`, `cca1fdc`: a purge ends once the kept runs are granted and at
-  most one link holds words of the carrier, and that link's words are then
-  delivered in order. While two or more links hold words, the discards take
-  the holding links in turn (`ORDER_DROPS rose from 621 to 1261 between 10
-  and 20 frames after the let-go, while link 1 runs full`, the test
-  `purge_full_link`; `ORDER_DROPS reads 32 after a fifth run of 17 words
-  beside a full link, expected 33 to 35`, the test `purge_lower_link`). The
-  test `move_purge` now makes six moves, so that two links hold words once
-  the kept runs are granted.
+| bug | rule (interface specification) | repair | tests | in a finished layout |
+|---|---|---|---|---|
+| A purge never ends while the carrier's link keeps a backlog of it, so every later word of the carrier is discarded | Moving a carrier between links; Scheduler and credit | `82ce9db`, `cca1fdc`: the purge ends once the kept runs are granted and at most one link holds the carrier's words, whose words are then delivered in order; while two or more links hold words, the discards take them in turn | `purge_full_link`, `purge_lower_link`, `move_purge` | none |
+| Step 1 of the move passes while the old link still holds the carrier's words, and the lower link's newer words overtake them | Moving a carrier between links | `ae342a2`, `f0273ab`, `edda18b`: the scheduler keeps each carrier's report order over the links as runs and grants only the oldest run's link | `move_backpressure`, `move_back` | top-29 |
+| A half word left on a link when a swap takes its carrier's slots away is lost uncounted, and later paired with a new sample | Carrier words; Throughput | `ae342a2`: dropped and counted in `DROPS` | `move_half_word` | link-15 |
+| After `ring_rst_n` in mid frame, the frame's later rows are read from page 0 | Slot map | `ae342a2`: the slot map holds the frame's page from position 0 | `ring_reset_page` | link-15 |
+| A carrier moved four times while the DSP holds it gives up its order | Moving a carrier between links; Scheduler and credit | `a2f1d60`, `82e8761`: a report past the four kept runs starts a purge, counted in `ORDER_DROPS` (`8'h19`); its end as in the first row | `move_purge` | top-29 without the purge's end |
 
-The bench has these tests in its twelve runs at both levels, and the Murphi
+Two further changes alter no port behaviour: `c9d578c` keeps the carrier
+buffer's head word as a net for a setup path on `car_ready`, and `adc9f0d`
+writes an assertion-only helper of the scheduler with constant indices so
+that Icarus Verilog compiles the top's RTL. Both are in top-29. The Murphi
 models check the report order, the move, the move back and the purge
-(`doc/protocol_model.rst`). The link clock check holds the plan's 20 ps of
-spread, and `make signoff` fails at its end when the link misses it unless
-`signoff/pending` lists the miss. The hand-off's timing models carry the
-SDC's derates on their input constraints, and its manifest
-(`runs/handoff_manifest.txt`) names link-15, top-29 and `8c416c4`.
+(`doc/protocol_model.rst`).
+
+## Status
 
 Open:
 
-- Top-29 misses the sign-off's clock slew limit (`signoff/pending`): 60.7 ps
-  at TT against 60 on 5 pins, carrier buffer 7's SRAM address registers in
-  the channel between two SRAMs, which the tree stage left 28 to 42 um from
-  their leaf buffer. The route session of the ECO now moves such a leaf
-  buffer to its sinks (`TOP_ECO_CLOCK_SLEW`, 55 ps at SS). On a probe
-  (top-30, top-29's swap database) the slew is met (50.9 ps), but the moved
-  leaf costs a scan hold path from carrier buffer 7 into carrier buffer 6
-  1.0 ps at FF, because the session's hold repair reads the moved clock nets
-  with their old parasitics. That must be mended before a `make signoff`
-  with the step, which is the next run of record, followed by
-  `signoff run --release` on the top. At the current commit, `make signoff`
-  runs the step as the probe did.
+- The current RTL has no signed-off layout. `make signoff` at the current
+  commit lays the top out again from synthesis. Its ECO route session moves a
+  clock leaf buffer that stands far from its sinks to them (the fix for
+  top-29's slew miss), estimates the moved leaf nets again before its
+  repairs, and puts a hold buffer on a path's short branch where the endpoint
+  has no setup room, and ahead of output ports. The last run of the top,
+  top-31 at `a765feb` (`runs/signoff_08.rst`), met the clock slew but missed
+  hold at FF by 8.7 ps on `car_ready[3]` into carrier buffer 3's `car_data[59]`
+  register and by 2.3 ps on 8 of its `car_data` outputs; the short-branch and
+  output repairs came after it, and no run with them has finished. It was no
+  `make signoff`, so `signoff/pending` lists top-29's misses.
 - The link's own clock tree misses the plan's budget (`signoff/pending`):
-  213.7 to 235.3 ps with 21.6 ps of spread in link-15 (link-13's database),
-  against 180 to 230 ps and 20 ps (link-10 spread 22.2 ps).
+  213.7 to 235.3 ps with 21.6 ps of spread in link-15, against 180 to 230 ps
+  and 20 ps (link-10 spread 22.2 ps).
+- `signoff run --release` has not been run on the top since top-15.
 
-Weaknesses: top-29 meets setup at SS by 3.0 ps (`car_ready[3]` into carrier buffer 3's output registers), and its ECO route session read 2 `car_data` outputs up to 0.5 ps short on shift-mode FF hold, which sign-off's own figures pass (+4.6 ps). A purge goes on while two or more links hold words of the carrier, so a
-carrier mapped on two links at once, against the move procedure, with both
-reporting faster than their discards, keeps it going. The Murphi models reach
-a purge only with one or three runs kept (the RTL keeps four), two links and
-queues of at most two words, so they never skip an empty link in the discard
-turn; they have, for the move back, one bank and one word of credit, and
-`pipe_grants` runs past the five-minute limit with 3 threads (protocol model
-notes, Results). Two top mutants survive with no port effect (M2, M3 in the review table), and two link mutants (M1, M4). The exact-latency checks of the bench pin the current pipeline. Register
-arrays are mapped as the RTL is read, which takes them out of ORFS's memory
-size check. The top's insertion target takes 7 ps off the link's measured
-insertion, a figure drawn from one run (top-12), and the ECO's clock session
-adds 1 ps to the link's latest sink, from link-10 alone. The clock report gives the plan's segment budgets for information, and top-29 misses three of them: the top's mean sink 7.8 ps from the links' (budget 5), its sinks spread over 40.7 ps (budget 40), and each link's sinks over 23.2 ps after its pin with the derate (budget 20). The ECO's route
-session reroutes every tile of the level even for a few new cells
-(38 minutes on top-29). The padding balances the groups at SS only,
-and the flow repairs slew at SS, so a net just under the limit there can
-break it at FF (top-18). The repeater rule for far clock sinks is a distance,
-80 um, set between top-24's failing sinks (95 um) and its farthest passing
-ones (74 um). The switch register pull is 15 um, judged on one placement. The
-project's own target check reads no clock slew limit from the SDC, so only
-sign-off's `clocks` check catches clock slew. The bench's twelve runs take
-about 46 s together, over the sign-off command's 40 s guidance. A change of
-assertion-only RTL changes the top's synthesized netlist and so its whole
-layout: top-29 is a new placement and tree, not top-28 again.
+Weaknesses:
+
+- Top-29 meets setup at SS by 3.0 ps (`car_ready[3]` into carrier buffer 3's
+  output registers). The purge's end made each of the top's eight report
+  order units about 313 cells larger (913 against 600 in top-31's
+  synthesis), and top-31's global route took 1,681 s against 313 s for
+  top-29.
+- A purge goes on while two or more links hold words of the carrier, so a
+  carrier mapped on two links at once, against the move procedure, with both
+  reporting faster than their discards, keeps it going.
+- The Murphi models reach a purge only with one or three runs kept (the RTL
+  keeps four), two links and queues of at most two words, so they never skip
+  an empty link in the discard turn; they have, for the move back, one bank
+  and one word of credit, and `pipe_grants` runs past the five-minute limit
+  with 3 threads (protocol model notes, Results).
+- Two top mutants survive with no port effect (M2, M3 in the review table),
+  and two link mutants (M1, M4). The exact-latency checks of the bench pin
+  the current pipeline. The bench's twelve runs take about 46 s together,
+  over the sign-off command's 40 s guidance.
+- Register arrays are mapped as the RTL is read, which takes them out of
+  ORFS's memory size check. A change of assertion-only RTL changes the top's
+  synthesized netlist and so its whole layout (top-29 against top-28).
+- The top's insertion target takes 7 ps off the link's measured insertion, a
+  figure drawn from one run (top-12), and the ECO's clock session adds 1 ps
+  to the link's latest sink, from link-10 alone. The clock report gives the
+  plan's segment budgets for information, and top-29 misses three of them:
+  the top's mean sink 7.8 ps from the links' (budget 5), its sinks spread
+  over 40.7 ps (budget 40), and each link's sinks over 23.2 ps after its pin
+  with the derate (budget 20).
+- The ECO's route session reroutes every tile of the level even for a few
+  new cells (38 minutes on top-29, 57 on top-31). The padding balances the
+  groups at SS only, and the flow repairs slew at SS, so a net just under the
+  limit there can break it at FF (top-18).
+- The clock leaf move judges slew at SS against a threshold of 55 ps and
+  moves the buffer to its sinks' centre. The session then estimates the
+  moved leaf nets from placement, while the buffer's input net keeps its
+  extracted parasitics from before the move; on top-30's database the
+  session's hold figure for the scan path into carrier buffer 6 was some
+  8 ps more pessimistic than sign-off's (-1.0 ps at FF).
+- The repeater rule for far clock sinks is a distance, 80 um, set between
+  top-24's failing sinks (95 um) and its farthest passing ones (74 um). The
+  switch register pull is 15 um, judged on one placement. The project's own
+  target check reads no clock slew limit from the SDC, so only sign-off's
+  `clocks` check catches clock slew.
 
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0` (a local tag on the landing of this
 section; its hash is in the closing note of the landing). Its
 design is the RTL frozen at `5267f6b`, built by `make signoff` from commit
-`778181f` with the two steps noted above, and signed off as link-10 and
+`778181f`, whose last steps were run by hand with its make targets
+(`runs/signoff_01.rst`), and signed off as link-10 and
 top-15: SIGNOFF PASS at both levels, and `signoff run --release`: SIGNOFF PASS at
 both levels. The hand-off is `build/handoff` as
 `make handoff` writes it (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF
