@@ -4611,23 +4611,18 @@ module iqr_tb;
       lost_books(8'b1111 << c, a, b, books_drops);
     endtask
 
-    // The mirror case: carrier 0 ends its moves on link 0, which runs full
-    // with it, while link 1 still holds the fifth run. Link 0 keeps words of
-    // the carrier all along, so only discards in turn empty link 1: its fifth
-    // run must be discarded whole, link 0 loses as many words give or take
-    // one, and then link 0's words must reach the DSP in order.
-    task test_purge_lower_link();
-      int        c;
-      int        a;
-      int        b;
+    // The mirror case: carrier c ends its moves on link b, which runs full
+    // with it, while link a still holds the fifth run. Link b keeps words of
+    // the carrier all along, so only discards in turn empty link a: its fifth
+    // run must be discarded whole, link b loses as many words give or take
+    // one, and then link b's words must reach the DSP in order.
+    task purge_beside_full(int c, int a, int b);
       int        path [$];
       bit [3:0]  links;
       int        cut;
+      string     planned;
       bit [63:0] order_drops;
       bit [63:0] books_drops;
-      c = 0;
-      a = 1;
-      b = 0;
       links = (4'b0001 << a) | (4'b0001 << b);
       for (int l = 0; l < 4; l++)
         map_clear(l);
@@ -4638,15 +4633,20 @@ module iqr_tb;
       wait_swap_done(a);
       wait_swap_done(b);
 
-      // other pages: link 1 without the carrier, link 0 with 4 slots of it
+      // other pages: link a without the carrier, link b with 4 slots of it
       map_without(a, c);
       map_from_model(b, page_model[b]);
       map_spread(b, c, 4);
       load_maps(links, page_model[a] ^ 1);
 
+      // The first run must keep words beyond the limit, or it is granted
+      // whole while the DSP holds the carrier and only three runs are left
+      // when the fifth starts.
       note($sformatf("carrier %0d held on link %0d", c, a));
       ready_mode[c] = 1;
-      wait_cycles(3 * 258);
+      wait_cycles(6 * 258);
+      if (owed_on(c, a) <= limit_model[c])
+        fail($sformatf("bench: link %0d holds no words of carrier %0d beyond the %0d in its buffer", a, c, limit_model[c]));
       path = '{a, b, a, b};
       for (int m = 1; m < path.size(); m++) begin
         move_step(c, path[m - 1], 0);
@@ -4654,9 +4654,9 @@ module iqr_tb;
         wait_cycles(3 * 258);
       end
 
-      // Link 0's page with the carrier is free between the steps of the
+      // Link b's page with the carrier is free between the steps of the
       // fourth move, so the full map goes in there, ahead of the fifth run.
-      // Link 0's queue of the carrier fills once it runs full.
+      // Link b's queue of the carrier fills once it runs full.
       move_step(c, b, 0);
       gen_lossy[b] = 8'b1 << c;
       map_full(b, c);
@@ -4678,8 +4678,9 @@ module iqr_tb;
       wait_cycles(2 * 258);
 
       // the sixth run joins the fourth in the books
-      if (owed_runs(c, 0) != "1 0 1 0")
-        fail($sformatf("bench: carrier %0d owed words on links %s, planned 1 0 1 0", c, owed_runs(c, 0)));
+      planned = $sformatf("%0d %0d %0d %0d", a, b, a, b);
+      if (owed_runs(c, 0) != planned)
+        fail($sformatf("bench: carrier %0d owed words on links %s, planned %s", c, owed_runs(c, 0), planned));
       note($sformatf("link %0d holds %0d words of the fifth run, all to be discarded", a, cut));
 
       let_go_full(c, b, order_drops);
@@ -4689,8 +4690,8 @@ module iqr_tb;
       stop_traffic(links);
       exp_order_drops = order_drops;
 
-      // The scoreboard takes the discarded words of link 0 for lossy ones,
-      // so link 0's DROPS is checked in the books instead
+      // The scoreboard takes the discarded words of link b for lossy ones,
+      // so link b's DROPS is checked in the books instead
       sb_drain();
       sb_final();
       check_link_counters(a);
@@ -4698,6 +4699,23 @@ module iqr_tb;
       check_top_counters();
       watched_final(c, b);
       lost_books(8'b1111 << c, a, b, books_drops);
+    endtask
+
+    task test_purge_lower_link();
+      purge_beside_full(0, 1, 0);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // purge_turn: the discard turn between links 0 and 3
+    // ---------------------------------------------------------------------
+
+    // Carrier 1 on links 0 and 3, link 3 running full. The turn after a
+    // discard from link 0 passes over links 1 and 2, and after one from link 3
+    // it wraps round to link 0. A turn that keeps coming back to link 3 takes
+    // every discard from the full link, which never runs dry while it
+    // reports, so link 0's fifth run stays and the purge does not end.
+    task test_purge_turn();
+      purge_beside_full(1, 0, 3);
     endtask
 
     // ---------------------------------------------------------------------
@@ -4798,6 +4816,7 @@ module iqr_tb;
         "move_purge":        return 130.0e3;
         "purge_full_link":   return 160.0e3;
         "purge_lower_link":  return 160.0e3;
+        "purge_turn":        return 160.0e3;
         default:             return 500.0e3;
       endcase
     endfunction
@@ -4838,6 +4857,7 @@ module iqr_tb;
         "move_purge":        test_move_purge();
         "purge_full_link":   test_purge_full_link();
         "purge_lower_link":  test_purge_lower_link();
+        "purge_turn":        test_purge_turn();
         default:             fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
