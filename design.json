@@ -75,7 +75,7 @@
       "+test=reset_ring,ring_reset_page",
       "+test=reset_both",
       "+test=staging",
-      "+test=move,move_half_word,move_backpressure,move_back,move_purge,purge_full_link,purge_lower_link,purge_turn",
+      "+test=move,move_half_word,move_backpressure,move_back,move_purge,purge_full_link,purge_lower_link,purge_turn,purge_turn_middle",
       "+test=vectors",
       "+test=drops"
     ]

@@ -207,8 +207,8 @@ was found by a simulation of the top at the highest carrier rate.
        purge ends when one link is left, and that link's words become the
        oldest run and are delivered.
      - ``test=purge_full_link``, ``test=purge_lower_link``,
-       ``test=purge_turn``, ``test=move_purge``, Murphi models (protocol
-       model notes)
+       ``test=purge_turn``, ``test=purge_turn_middle``, ``test=move_purge``,
+       Murphi models (protocol model notes)
    * - M1
      - A mutant that survives the mutants check (survivor 15 of the link-08
        sign-off run). The first stage of the link's ``ring_rst_n``

@@ -4716,6 +4716,19 @@ module iqr_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // purge_turn_middle: the discard turn between links 2 and 1
+    // ---------------------------------------------------------------------
+
+    // Carrier 1 on links 2 and 1, link 1 running full. The turn after a
+    // discard from link 1 goes to link 2, and after one from link 2 it wraps
+    // round past links 3 and 0 to link 1. A turn taken from the wrong half of
+    // the links, link 3 after link 1 or link 0 after link 2, picks link 1 both
+    // times, so the full link loses more words than the fifth run holds.
+    task test_purge_turn_middle();
+      purge_beside_full(1, 2, 1, 6);
+    endtask
+
+    // ---------------------------------------------------------------------
     // vectors: lane words and expected carrier words from the reference model
     // ---------------------------------------------------------------------
 
@@ -4814,6 +4827,7 @@ module iqr_tb;
         "purge_full_link":   return 160.0e3;
         "purge_lower_link":  return 160.0e3;
         "purge_turn":        return 160.0e3;
+        "purge_turn_middle": return 160.0e3;
         default:             return 500.0e3;
       endcase
     endfunction
@@ -4855,6 +4869,7 @@ module iqr_tb;
         "purge_full_link":   test_purge_full_link();
         "purge_lower_link":  test_purge_lower_link();
         "purge_turn":        test_purge_turn();
+        "purge_turn_middle": test_purge_turn_middle();
         default:             fail($sformatf("unknown test %s", test_name));
       endcase
     endtask

@@ -59,7 +59,7 @@ which finished layout holds the repair.
 
 | bug | rule (interface specification) | repair | tests | in a finished layout |
 |---|---|---|---|---|
-| A purge never ends while the carrier's link keeps a backlog of it, so every later word of the carrier is discarded | Moving a carrier between links; Scheduler and credit | `82ce9db`, `cca1fdc`: the purge ends once the kept runs are granted and at most one link holds the carrier's words, whose words are then delivered in order; while two or more links hold words, the discards take them in turn | `purge_full_link`, `purge_lower_link`, `purge_turn`, `move_purge` | none |
+| A purge never ends while the carrier's link keeps a backlog of it, so every later word of the carrier is discarded | Moving a carrier between links; Scheduler and credit | `82ce9db`, `cca1fdc`: the purge ends once the kept runs are granted and at most one link holds the carrier's words, whose words are then delivered in order; while two or more links hold words, the discards take them in turn | `purge_full_link`, `purge_lower_link`, `purge_turn`, `purge_turn_middle`, `move_purge` | none |
 | Step 1 of the move passes while the old link still holds the carrier's words, and the lower link's newer words overtake them | Moving a carrier between links | `ae342a2`, `f0273ab`, `edda18b`: the scheduler keeps each carrier's report order over the links as runs and grants only the oldest run's link | `move_backpressure`, `move_back` | top-29 |
 | A half word left on a link when a swap takes its carrier's slots away is lost uncounted, and later paired with a new sample | Carrier words; Throughput | `ae342a2`: dropped and counted in `DROPS` | `move_half_word` | link-15 |
 | After `ring_rst_n` in mid frame, the frame's later rows are read from page 0 | Slot map | `ae342a2`: the slot map holds the frame's page from position 0 | `ring_reset_page` | link-15 |
