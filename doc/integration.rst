@@ -120,33 +120,33 @@ makes the link close hold as if the top added no delay.
    * - ``lane_data``, ``lane_valid`` (in)
      - ``clk``
      - 0, 600 ps
-     - +141.7
-     - +1.8
+     - +132.7
+     - +3.7
    * - ``rd_data``, ``rd_valid``, ``rd_carrier`` (out)
      - ``clk``
      - 0, 600 ps
-     - +471.4
-     - +20.8
+     - +491.1
+     - +22.5
    * - ``sched_push``, ``sched_bank_busy`` (out), ``sched_grant_valid``,
        ``sched_grant_carrier`` (in)
      - ``clk``
      - 0, 600 ps
-     - +439.9
-     - +27.6
+     - +501.9
+     - +27.3
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 0, 5,000 ps
-     - +9399.5
-     - +89.8
+     - +9420.6
+     - +48.4
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - ``clk`` (chains 0 to 2), ``ring_clk`` (chain 3)
      - 0, 500 ps (``clk``), 0, 5,000 ps (``ring_clk``), ``scan_en`` 0, 100 ps
-     - +155.3
-     - +3.5
+     - +160.4
+     - +4.1
    * - ``rst_n``, ``ring_rst_n``
      - none
      - asynchronous, 1,000 ps to the synchronizers, no hold check
-     - +263.7
+     - +156.2
      - no check
 
 Top ports
@@ -179,30 +179,30 @@ alike.
      - 350 ps
      - 535 ps
      - 0
-     - +141.7
-     - +1.8
+     - +132.7
+     - +3.7
    * - ``car_ready``; ``car_data``, ``car_valid``
      - in; out
      - 500 ps
      - 685 ps; 500 ps
      - 0; -185, -139, -111 ps at SS, TT, FF
-     - +3.0
-     - +2.6
+     - +9.0
+     - +2.8
    * - ``ring_in_*``, ``ring_out_*``
      - in, out
      - 5,000 ps
      - 5,000 ps
      - 0
-     - +4660.7
-     - +35.6
+     - +4633.6
+     - +42.5
    * - ``scan_in``, ``scan_out`` on ``clk``; chains 3, 7, 11, 15, 19 on
        ``ring_clk``
      - in, out
      - 500 ps; 5,000 ps
      - 500 ps (``scan_out`` 100 ps in ``func``); 5,000 ps
      - 0
-     - +155.3
-     - +3.5
+     - +160.4
+     - +4.1
    * - ``scan_en``
      - in
      - none
@@ -215,13 +215,12 @@ alike.
      - asynchronous
      - 1,000 ps to the synchronizers
      - no hold check
-     - +263.7
+     - +156.2
      - no check
 
-The carrier group meets setup at SS by 3.0 ps, on ``car_ready[3]`` into
-carrier buffer 3's output registers (the same path as in top-29's own
-sign-off), so ``car_ready`` must keep to its 500 ps with almost nothing to
-spare.
+The carrier group meets setup at SS by 9.0 ps, on ``car_ready[1]`` into
+carrier buffer 1's output registers (the same path as in top-32's own
+sign-off), so ``car_ready`` must keep to its 500 ps with little to spare.
 
 The register that each corner takes as the reference of ``clk`` (top-29's
 sign-off, and the hand-off SDC) is

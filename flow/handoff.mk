@@ -10,12 +10,12 @@ HANDOFF_MODES = func shift
 
 # A database does not record the run that made it, so the manifest takes the runs of record
 # from here.
-# Both come from one make signoff from a clean checkout of 8c416c4 (runs/signoff_07.rst); each
+# Both come from one make signoff from a clean checkout of 88c065f (runs/signoff_08.rst); each
 # commit here is the one at which the level's sign-off run of record read its constraints.
-HANDOFF_LINK_RUN ?= link-15
-HANDOFF_LINK_COMMIT ?= 8c416c4
-HANDOFF_TOP_RUN ?= top-29
-HANDOFF_TOP_COMMIT ?= 8c416c4
+HANDOFF_LINK_RUN ?= link-16
+HANDOFF_LINK_COMMIT ?= 88c065f
+HANDOFF_TOP_RUN ?= top-32
+HANDOFF_TOP_COMMIT ?= 88c065f
 
 # The constraints take their port budgets from the sign-off install's helper.
 HANDOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
