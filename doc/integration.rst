@@ -9,10 +9,11 @@ against them, and because flat timing across both levels needs the link's
 netlist, SPEF and SDC.
 
 Every figure on this page comes from one ``make signoff`` run from a fresh
-clone of commit ``8c416c4`` with an empty ``build/``, which built link-15 and
-top-29 (``runs/signoff_07.rst``). Link-15 gives SIGNOFF PASS. Top-29 fails
-one sign-off check, clock slew on five register clock pins, and so is not
-signed off. `Open items`_ lists what is not met. Times are at the slow corner (SS) unless a table says otherwise.
+clone of commit ``88c065f`` with an empty ``build/``, which built link-16 and
+top-32 (``runs/signoff_08.rst``). Both give SIGNOFF PASS, the link on 28
+checks and the top on 29. Link-16 is the same database as link-15, with the
+same digest, so the figures of the link alone are unchanged. `Open items`_ lists what
+is not met. Times are at the slow corner (SS) unless a table says otherwise.
 
 Hand-off views
 --------------
@@ -23,8 +24,8 @@ that gives each file's size, sha256, run, commit and source. It first checks
 every database, stream and link view against the inputs that the level's
 sign-off run recorded, and fails on any difference. A database does not record
 its run, so the manifest takes each level's run and commit from the
-``HANDOFF_*`` settings of ``flow/handoff.mk``, whose defaults name link-15,
-top-29 and ``8c416c4``.
+``HANDOFF_*`` settings of ``flow/handoff.mk``, whose defaults name link-16,
+top-32 and ``88c065f``.
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +54,8 @@ top-29 and ``8c416c4``.
        models carry the derates on their input constraints. The tool writes
        nominal delays, so each input's setup and hold constraints are then
        shifted by what the SDC's derates change on its worst path: 1,248
-       constraints of each top model, by at most 29.4 ps (SS), 22.7 ps (TT)
-       and 18.6 ps (FF), and 368 of each link model, by at most 24.0, 18.5 and
+       constraints of each top model, by at most 28.9 ps (SS), 22.4 ps (TT)
+       and 19.0 ps (FF), and 368 of each link model, by at most 24.0, 18.5 and
        16.8 ps
    * - netlist
      - ``L.v``, ``L.pg.v`` (with supplies)
@@ -64,7 +65,7 @@ top-29 and ``8c416c4``.
      - copies of the sign-off run's extraction
    * - constraints
      - ``L_MODE_CORNER.sdc``, modes ``func`` and ``shift``
-     - ``write_sdc`` from the level's mode constraints at ``8c416c4``, read on
+     - ``write_sdc`` from the level's mode constraints at ``88c065f``, read on
        the sign-off run's copy of the final database with that corner's
        sign-off SPEF, every value resolved
    * - SDC check
@@ -96,8 +97,8 @@ Port budgets
 Both clocks carry 30 ps of setup and 8 ps of hold uncertainty. Every input is
 driven by a BUFx4 in the constraints, and every output sees 4 fF at the link
 and 8 fF at the top. The measured columns are the worst slack over the
-group's paths in the flat design of top-29 with link-15 and both levels' SPEF
-(``make flat-timing``, ``runs/flat_timing_excerpt_top29.txt``), in ps, over both
+group's paths in the flat design of top-32 with link-16 and both levels' SPEF
+(``make flat-timing``, ``runs/flat_timing_excerpt_top32.txt``), in ps, over both
 modes. Every group meets setup and hold.
 
 Link ports
@@ -222,11 +223,11 @@ The carrier group meets setup at SS by 9.0 ps, on ``car_ready[1]`` into
 carrier buffer 1's output registers (the same path as in top-32's own
 sign-off), so ``car_ready`` must keep to its 500 ps with little to spare.
 
-The register that each corner takes as the reference of ``clk`` (top-29's
+The register that each corner takes as the reference of ``clk`` (top-32's
 sign-off, and the hand-off SDC) is
-``u_xbar/g_row[1].word[44]$_DFF_P_/CLK`` at SS,
-``u_sched/granted[15]$_SDFF_PN0_/CLK`` at TT and
-``u_xbar/g_row[2].word[20]$_DFF_P_/CLK`` at FF, in both modes. The flat
+``u_xbar/row_select[3][0]$_SDFF_PP0_/CLK`` at SS,
+``g_carbuf[2].u_carbuf/sram_read_addr[7]$_SDFF_PN0_/CLK`` at TT and
+``g_carbuf[4].u_carbuf/g_fifo_entry[1].word[55]$_DFF_P_/CLK`` at FF, in both modes. The flat
 run takes the same register as the top's own sign-off at each corner and mode,
 where a flat search for the mean would take the links' registers too.
 
@@ -238,12 +239,12 @@ an H-tree to the four link clock pins and column trees, padded to the link's
 insertion, to the top's own registers and SRAMs. The budgets are those of the
 implementation plan (section Clocking). The measured figures come from the
 clock report of the flat design with both levels' SPEF at SS
-(``make clock-report``, ``runs/clock_report_top29.txt``): late arrivals with
+(``make clock-report``, ``runs/clock_report_top32.txt``): late arrivals with
 the 5% derate (10% on SRAMs), skew as the latest late less the earliest early
 arrival. The link's own latency report gives the insertion from its pin
 without derate: 213.7 to 235.3 ps (mean 225.3, spread 21.6) with a BUFx4 at
 the pin, and 205.1 to 226.7 ps (mean 216.8) with the pin driven as the top's
-H-tree drives it (link-15).
+H-tree drives it (link-16).
 
 Link instances
 ^^^^^^^^^^^^^^
@@ -266,24 +267,24 @@ the pin counts to the top.
      - 595 ps
      - 100 ps over the block
    * - ``u_link0``
-     - 212.5 ps
-     - 202.6, 215.9, 226.9 ps (24.3)
-     - 439.5 ps
-     - 83.1 ps
+     - 216.4 ps
+     - 202.6, 215.9, 227.0 ps (24.3)
+     - 443.4 ps
+     - 84.0 ps
    * - ``u_link1``
-     - 210.6 ps
-     - 201.9, 215.1, 226.2 ps (24.3)
-     - 436.8 ps
-     - 82.4 ps
+     - 213.0 ps
+     - 202.5, 215.8, 226.8 ps (24.3)
+     - 439.8 ps
+     - 83.4 ps
    * - ``u_link2``
-     - 211.9 ps
-     - 202.2, 215.5, 226.6 ps (24.3)
-     - 438.4 ps
-     - 82.5 ps
+     - 215.3 ps
+     - 201.8, 215.1, 226.1 ps (24.3)
+     - 441.4 ps
+     - 82.7 ps
    * - ``u_link3``
-     - 209.8 ps
+     - 211.9 ps
      - 202.1, 215.3, 226.4 ps (24.3)
-     - 436.3 ps
+     - 438.3 ps
      - 82.5 ps
 
 The top's own sinks and the block
@@ -298,24 +299,25 @@ The top's own sinks and the block
      - measured
    * - the top's own sinks: late min, mean, max; earliest early
      - mean within 5 ps of the link mean (nominal)
-     - late 401.7, 418.4, 444.4 ps; earliest early 346.4 ps; nominal mean
-       398.5 ps against the link mean 406.3 ps, 7.8 apart (over the plan's
+     - late 402.8, 421.4, 445.0 ps; earliest early 350.5 ps; nominal mean
+       401.4 ps against the link mean 409.2 ps, 7.8 apart (over the plan's
        5 ps, which the clock report gives for information only)
    * - earliest and latest groups of the top
      - within the block's skew
-     - earliest: the SRAMs of carrier buffers 0 and 1 (408.4 and 408.5
-       ps), the registers on column 0's driver (from 401.7 ps, the top's
-       earliest late arrival), and carrier 1's switch registers, under
-       ``u_xbar/g_switch[1].u_switch_gate/u_icg`` (early 346.4 ps, the
-       block's earliest); latest: ``clk_column_0_outputs``, the carrier
-       output registers of column 0 (mean 436.3 ps, up to 444.4 ps, 18 ps
+     - earliest: the SRAMs of carrier buffers 0 and 1 (407.5 and 407.2
+       ps), the registers on column 0's driver (from 402.8 ps, the top's
+       earliest late arrival), and the crossbar registers under
+       ``u_xbar/g_row[5].u_row_gate/u_icg`` and
+       ``u_xbar/g_switch[5].u_switch_gate/u_icg`` (early 350.5 ps, the
+       block's earliest); latest: ``clk_column_3_outputs``, the carrier
+       output registers of column 3 (mean 437.6 ps, up to 445.0 ps, 16 ps
        after the top's mean where 15 was aimed)
    * - every sink of the block, latest late (insertion)
      - 595 ps
-     - 444.4 ps (met)
+     - 445.0 ps (met)
    * - skew over every sink of the block
      - 100 ps
-     - 98.0 ps (met)
+     - 94.5 ps (met)
 
 SRAMs
 ^^^^^
@@ -335,116 +337,116 @@ by ``/u_sram/u_ram`` for the carrier buffers and the slot maps.
      - early
    * - ``g_carbuf[0].u_carbuf``
      - top
-     - 408.5 ps
-     - 356.1 ps
+     - 407.5 ps
+     - 355.5 ps
    * - ``g_carbuf[1].u_carbuf``
      - top
-     - 408.4 ps
-     - 356.0 ps
+     - 407.2 ps
+     - 355.3 ps
    * - ``g_carbuf[2].u_carbuf``
      - top
-     - 410.9 ps
-     - 356.7 ps
+     - 418.2 ps
+     - 362.4 ps
    * - ``g_carbuf[3].u_carbuf``
      - top
-     - 410.0 ps
-     - 355.9 ps
+     - 418.0 ps
+     - 362.3 ps
    * - ``g_carbuf[4].u_carbuf``
      - top
-     - 418.1 ps
-     - 364.7 ps
+     - 427.2 ps
+     - 373.4 ps
    * - ``g_carbuf[5].u_carbuf``
      - top
-     - 418.1 ps
-     - 364.8 ps
+     - 427.6 ps
+     - 373.7 ps
    * - ``g_carbuf[6].u_carbuf``
      - top
-     - 418.5 ps
-     - 365.0 ps
+     - 422.5 ps
+     - 368.8 ps
    * - ``g_carbuf[7].u_carbuf``
      - top
-     - 418.9 ps
-     - 365.3 ps
+     - 422.7 ps
+     - 369.0 ps
    * - ``u_link0/u_slot_path/u_slot_map``
      - u_link0
-     - 424.1 ps
-     - 367.6 ps
+     - 428.0 ps
+     - 370.6 ps
    * - ``u_link0/u_staging/g_bank[0].u_sram``
      - u_link0
-     - 429.8 ps
-     - 372.9 ps
+     - 433.7 ps
+     - 375.9 ps
    * - ``u_link0/u_staging/g_bank[1].u_sram``
      - u_link0
-     - 431.9 ps
-     - 375.4 ps
+     - 435.8 ps
+     - 378.4 ps
    * - ``u_link0/u_staging/g_bank[2].u_sram``
      - u_link0
-     - 421.7 ps
-     - 366.4 ps
+     - 425.6 ps
+     - 369.4 ps
    * - ``u_link0/u_staging/g_bank[3].u_sram``
      - u_link0
-     - 423.2 ps
-     - 367.7 ps
+     - 427.1 ps
+     - 370.7 ps
    * - ``u_link1/u_slot_path/u_slot_map``
      - u_link1
-     - 421.2 ps
-     - 365.6 ps
+     - 424.5 ps
+     - 367.7 ps
    * - ``u_link1/u_staging/g_bank[0].u_sram``
      - u_link1
-     - 427.0 ps
-     - 370.8 ps
+     - 430.2 ps
+     - 372.9 ps
    * - ``u_link1/u_staging/g_bank[1].u_sram``
      - u_link1
-     - 429.0 ps
-     - 373.3 ps
+     - 432.3 ps
+     - 375.4 ps
    * - ``u_link1/u_staging/g_bank[2].u_sram``
      - u_link1
-     - 418.8 ps
-     - 364.3 ps
+     - 422.0 ps
+     - 366.4 ps
    * - ``u_link1/u_staging/g_bank[3].u_sram``
      - u_link1
-     - 420.4 ps
-     - 365.6 ps
+     - 423.6 ps
+     - 367.7 ps
    * - ``u_link2/u_slot_path/u_slot_map``
      - u_link2
-     - 423.0 ps
-     - 367.1 ps
+     - 426.0 ps
+     - 370.0 ps
    * - ``u_link2/u_staging/g_bank[0].u_sram``
      - u_link2
-     - 428.7 ps
-     - 372.3 ps
+     - 431.7 ps
+     - 375.2 ps
    * - ``u_link2/u_staging/g_bank[1].u_sram``
      - u_link2
-     - 430.8 ps
-     - 374.9 ps
+     - 433.7 ps
+     - 377.7 ps
    * - ``u_link2/u_staging/g_bank[2].u_sram``
      - u_link2
-     - 420.6 ps
-     - 365.8 ps
+     - 423.5 ps
+     - 368.7 ps
    * - ``u_link2/u_staging/g_bank[3].u_sram``
      - u_link2
-     - 422.1 ps
-     - 367.1 ps
+     - 425.1 ps
+     - 370.0 ps
    * - ``u_link3/u_slot_path/u_slot_map``
      - u_link3
-     - 420.6 ps
-     - 364.8 ps
+     - 422.7 ps
+     - 366.9 ps
    * - ``u_link3/u_staging/g_bank[0].u_sram``
      - u_link3
-     - 426.4 ps
-     - 370.0 ps
+     - 428.5 ps
+     - 372.1 ps
    * - ``u_link3/u_staging/g_bank[1].u_sram``
      - u_link3
-     - 428.4 ps
-     - 372.5 ps
+     - 430.5 ps
+     - 374.6 ps
    * - ``u_link3/u_staging/g_bank[2].u_sram``
      - u_link3
-     - 418.2 ps
-     - 363.5 ps
+     - 420.3 ps
+     - 365.6 ps
    * - ``u_link3/u_staging/g_bank[3].u_sram``
      - u_link3
-     - 419.8 ps
-     - 364.8 ps
+     - 421.8 ps
+     - 366.9 ps
 
 What the chip provides
 ----------------------
@@ -457,7 +459,7 @@ Clocks
   carrier outputs' hold budget assumes that the DFE is clocked at most 139 ps
   (TT) and 111 ps (FF) after the block's reference register, which is what a
   DFE tree that scales like a BUFx12f gives. The block's insertion from the
-  port to any sink is at most 595 ps at SS with derate (444.4 ps, top-29).
+  port to any sink is at most 595 ps at SS with derate (445.0 ps, top-32).
   The port is driven by a BUFx4 or stronger.
 - ``ring_clk``: 100 MHz, asynchronous to ``clk``, driven by a BUFx4 or
   stronger.
@@ -535,18 +537,18 @@ netlists (``make scan-shift``), which shifted every chain through.
    * - 16
      - top
      - ``clk``
-     - 1,796
+     - 1,812
    * - 17, 18
      - top
      - ``clk``
-     - 1,795
+     - 1,811
    * - 19
      - top
      - ``ring_clk``
      - 157
 
 A full load of the longest chain takes 2,509 cycles, 25.1 us at 100 MHz
-(top-29 and link-15 netlists, every chain shifted 512 bits through with none
+(top-32 and link-16 netlists, every chain shifted 512 bits through with none
 wrong).
 
 Power
@@ -558,13 +560,13 @@ link's supply pins. The static drop limit of 3% per rail is shared as 1.0% in
 the link and 2.0% in the top, counted from the top's M9 pins, so the chip's
 grid brings the supply to those pins. The drops take the SRAMs at the
 specification's 2.0 mW (256 by 64) and 1.2 mW (128 by 64): 0.60% (4.2 mV) in
-the link (link-15) and 1.71% (12.0 mV) in the top (top-29).
+the link (link-16) and 1.71% (12.0 mV) in the top (top-32).
 
 Open items
 ----------
 
-The link gives SIGNOFF PASS and the top SIGNOFF FAIL. The top's miss and one
-miss of the project's own checks stand in ``signoff/pending``:
+Both levels give SIGNOFF PASS. One miss of the project's own checks stands in
+``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -573,19 +575,19 @@ miss of the project's own checks stand in ``signoff/pending``:
    * - item
      - limit
      - measured
-   * - clock slew at the top's register clock pins, TT (sign-off's
-       ``clocks``)
-     - 60 ps
-     - 60.7 ps on 5 of 5,551 pins (top-29), the SRAM address registers of
-       carrier buffer 7, whose leaf clock buffer stands 28 to 42 um from
-       them. Every timing figure on this page includes its effect
    * - spread of a link's own ``clk`` sinks after its pin, nominal, SS
      - 20 ps within 180 to 230 ps
      - 21.6 ps, and the latest sink 5.3 ps past 230 ps (213.7 to 235.3 ps
        with a BUFx4 at the pin, and 205.1 to 226.7 ps with the pin driven as
-       the top's H-tree drives it, link-15). The block's skew is taken flat
-       over every sink, the links' included, so it includes this spread. A
-       chip that times a link from its pin must allow 21.6 ps
+       the top's H-tree drives it, link-16). The block's skew of 94.5 ps
+       (top-32) is taken flat over every sink, the links' included, so it
+       includes this spread. A chip that times a link from its pin must
+       allow 21.6 ps
+
+The clock report also misses three of the plan's segment budgets, which it
+gives for information only (top-32, nominal, SS). The top's own sinks have a
+mean 7.8 ps from the links' where the budget is 5 ps, and a spread of 40.1 ps
+against 40 ps. Each link's sinks spread 23.2 ps after its pin against 20 ps.
 
 Not run
 ^^^^^^^
@@ -594,7 +596,8 @@ Not run
   not compared with its netlist, nor its abstract with its stream.
 - The link's timing models are written from the flow's own extraction of the
   link's final database, not from the sign-off SPEF.
-- ``signoff run --release`` on top-29, since its sign-off fails.
+- ``signoff run --release`` on top-32 had not finished when these notes were
+  written. On link-16 it passes, on 29 checks.
 - Dynamic IR drop and electromigration.
 
 Estimates from the SRAMs' view
