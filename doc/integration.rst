@@ -11,9 +11,10 @@ netlist, SPEF and SDC.
 Every figure on this page comes from one ``make signoff`` run from a fresh
 clone of commit ``88c065f`` with an empty ``build/``, which built link-16 and
 top-32 (``runs/signoff_08.rst``). Both give SIGNOFF PASS, the link on 28
-checks and the top on 29. Link-16 is the same database as link-15, with the
-same digest, so the figures of the link alone are unchanged. `Open items`_ lists what
-is not met. Times are at the slow corner (SS) unless a table says otherwise.
+checks and the top on 29, and ``signoff run --release`` passes on 29 and 30.
+Link-16 is the same database as link-15, with the same digest, so the
+figures of the link alone are unchanged. `Open items`_ lists what is not
+met. Times are at the slow corner (SS) unless a table says otherwise.
 
 Hand-off views
 --------------
@@ -596,8 +597,6 @@ Not run
   not compared with its netlist, nor its abstract with its stream.
 - The link's timing models are written from the flow's own extraction of the
   link's final database, not from the sign-off SPEF.
-- ``signoff run --release`` on top-32 had not finished when these notes were
-  written. On link-16 it passes, on 29 checks.
 - Dynamic IR drop and electromigration.
 
 Estimates from the SRAMs' view

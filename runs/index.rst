@@ -493,3 +493,25 @@ macros, taps or fill.
      -
      -
      - ``signoff_08.rst``
+   * - link-16
+     - link
+     - make signoff from a fresh clone of ``6744689``, fast-forwarded to ``88c065f`` during the link's route: the same database as link-13, sign-off PASS (28 checks), ``--release`` PASS (29 checks)
+     - +8.9 (sign-off, SS)
+     - 0
+     - +26.1 (SS), +6.6 (FF) (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 39,438
+     - 6,145
+     - ``signoff_08.rst``
+   * - top-32
+     - top
+     - the same make signoff: top-31 again up to the ECO, whose route session put 38 hold buffers on short branches and ahead of ``car_data`` outputs and ended clean (2,273 s), sign-off PASS (29 checks), ``--release`` PASS (30 checks), clock slew 48.5 ps; flat insertion 445.0 ps, skew 94.5 ps
+     - +9.0 (sign-off, func SS, ``car_ready[1]``)
+     - 0
+     - +15.0 (SS), +2.7 (FF) (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 39,081
+     - 5,353
+     - ``signoff_08.rst``
